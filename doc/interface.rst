@@ -1,0 +1,369 @@
+NPD interface specification
+===========================
+
+This page gives every port of ``npd_top`` and ``npd_lane``, the registers, the
+internal handshakes that a port can observe, and the outcome wherever two
+requests meet on one address or resource. Arithmetic and schedules are in the
+block specification (doc/plan.rst). All times are in cycles of the clock named.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_a``, ``clk_b``
+     - in
+     - 1
+     - 
+     - port symbol clocks, 800 MHz
+   * - ``clk_adp``
+     - in
+     - 1
+     - 
+     - engine clock, 400 MHz
+   * - ``hclk``
+     - in
+     - 1
+     - 
+     - AHB-Lite clock, 200 MHz
+   * - ``scan_clk``
+     - in
+     - 1
+     - 
+     - scan shift clock, 100 MHz, used only when ``test_mode`` is 1
+   * - ``rst_a_n``, ``rst_b_n``, ``rst_adp_n``, ``hresetn``
+     - in
+     - 1
+     - async
+     - active-low resets of the four domains
+   * - ``ffe_a_sample``, ``ffe_b_sample``
+     - in
+     - 40
+     - ``clk_a``, ``clk_b``
+     - FFE samples, pair ``p`` in bits ``10p+9`` to ``10p``
+   * - ``dec_a_decision``, ``dec_b_decision``
+     - out
+     - 16
+     - ``clk_a``, ``clk_b``
+     - decision index of pair ``p`` in bits ``4p+3`` to ``4p``
+   * - ``dec_a_soft``, ``dec_b_soft``
+     - out
+     - 40
+     - ``clk_a``, ``clk_b``
+     - corrected soft sample of pair ``p`` in bits ``10p+9`` to ``10p``
+   * - ``lpi_a_state``, ``lpi_b_state``
+     - in
+     - 2
+     - ``clk_a``, ``clk_b``
+     - LPI state from the decoder: ``00`` active, ``01`` sleep, ``10`` quiet,
+       ``11`` wake
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - 
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 
+     - ``hclk``
+     - AHB-Lite slave outputs, ``ahb_hresp`` 1 for ERROR
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``scan_clk`` for every clock, opens every gate and holds the
+       reset synchronisers released
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - shift enable
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - 20
+     - ``scan_clk``
+     - chains 0 to 7 on ``clk_a``, 8 to 15 on ``clk_b``, 16 to 18 on
+       ``clk_adp``, 19 on ``hclk``
+
+Pair indices 0 to 3 are lanes a0 to a3 and 4 to 7 are lanes b0 to b3. A sample
+is captured at the rising clock edge that ends the cycle in which it is on the
+pins, and its decision and soft sample are on the ``dec_*`` pins three cycles
+later (``FIGURE decision_latency_cycles`` = 3). The lanes take one sample per
+clock on every cycle, with no stall.
+
+Lane ports
+----------
+
+Every lane port is synchronous to ``clk``. Outputs are driven from registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - lane clock, from the lane's regional gate
+   * - ``rst``
+     - in
+     - 1
+     - synchronous reset, active high, from the link
+   * - ``sample``
+     - in
+     - 10
+     - FFE sample
+   * - ``decision``
+     - out
+     - 4
+     - decision index
+   * - ``soft``
+     - out
+     - 10
+     - corrected soft sample
+   * - ``cmd_valid``
+     - in
+     - 1
+     - one-cycle command strobe
+   * - ``cmd_op``
+     - in
+     - 2
+     - ``01`` SNAPSHOT, ``10`` WRITE, ``11`` COMMIT, ``00`` no operation
+   * - ``cmd_tap``
+     - in
+     - 5
+     - tap number 1 to TAPS, for WRITE
+   * - ``cmd_coef``
+     - in
+     - 12
+     - coefficient, for WRITE
+   * - ``cmd_done``
+     - out
+     - 1
+     - one-cycle pulse when a command has taken effect
+   * - ``snap_ready``
+     - out
+     - 1
+     - the SRAM holds a complete snapshot taken since the last SNAPSHOT
+   * - ``snap_wen``
+     - out
+     - 1
+     - SRAM write enable
+   * - ``snap_waddr``
+     - out
+     - 7
+     - SRAM word address
+   * - ``snap_wdata``
+     - out
+     - 64
+     - SRAM write data
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - 
+     - scan; the chains are stitched after synthesis, and ``scan_out`` is
+       tied low in the RTL
+
+Lane commands
+~~~~~~~~~~~~~
+
+A command is presented by one cycle of ``cmd_valid`` with ``cmd_op``,
+``cmd_tap`` and ``cmd_coef``. The lane answers every command with exactly one
+``cmd_done`` pulse, 1 to 24 cycles after ``cmd_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Effect
+     - ``cmd_done``
+   * - WRITE, tap 1
+     - shadow ``c1``, builds the shadow tap-one table, sets the flag
+     - after the table is built
+   * - WRITE, tap 2 to TAPS
+     - shadow ``ci``
+     - after the write
+   * - WRITE, tap 0 or above TAPS
+     - none
+     - as for a write
+   * - COMMIT, flag set
+     - copies the shadow set into the active set, as the block specification's
+       switch rule gives, and clears the flag
+     - after the last tap has switched
+   * - COMMIT, flag clear
+     - none
+     - as for a commit
+   * - SNAPSHOT
+     - clears ``snap_ready`` and starts a capture
+     - once the first sample has been taken
+   * - no operation
+     - none
+     - 1 cycle after
+
+A ``cmd_valid`` while a command is still in progress (before its ``cmd_done``)
+is ignored and gets no ``cmd_done``. The link never does this. While ``rst`` is
+high the lane ignores ``cmd_valid`` and drives ``cmd_done``, ``snap_ready`` and
+``snap_wen`` low.
+
+Registers
+---------
+
+The slave takes 32-bit accesses (``ahb_hsize`` = ``010``) only. Any other size
+gets a two-cycle ERROR response and has no effect. Reads of unmapped addresses
+return 0 and writes to them are ignored, both with OKAY. Address bits 1 and 0
+are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields (reset value)
+   * - ``0x000``
+     - CTRL
+     - RW
+     - ``[0]`` ADAPT_EN (0); ``[1]`` CLEAR, write 1 to clear the coefficient
+       store, reads 1 while the clear is pending (0)
+   * - ``0x004``
+     - STEP
+     - RW
+     - ``[4:0]`` MU_A (18); ``[12:8]`` MU_B (18)
+   * - ``0x008``
+     - LEAK
+     - RW
+     - ``[4:0]`` LEAK (0, no leak)
+   * - ``0x00C``
+     - TAP_EN
+     - RW
+     - ``[TAPS-1:0]``, bit ``i-1`` enables tap ``i`` (all ones); higher bits
+       read 0
+   * - ``0x010``
+     - STATUS
+     - RO, W1C
+     - ``[7:0]`` SKIP, sticky per pair, write 1 to clear (0); ``[15:8]`` VALID,
+       the store's valid bits; ``[16]`` ENGINE_RESET, the engine domain is in
+       reset; ``[17]`` RELEASED_A; ``[18]`` RELEASED_B
+   * - ``0x014``
+     - ROUNDS
+     - RO
+     - ``[15:0]`` completed rounds since ``rst_adp_n``, modulo 2^16
+   * - ``0x018``
+     - INFO
+     - RO
+     - ``[4:0]`` TAPS
+   * - ``0x400`` to ``0x7FC``
+     - COEF window
+     - RO
+     - pair ``haddr[9:7]``, tap ``haddr[6:2] + 1``: ``[15:0]`` the store word
+       as the engine would use it (0 for a disabled tap or an invalid pair),
+       sign-extended to ``[31:16]``; taps above TAPS read 0 without a crossing
+
+Status bits from the engine domain (VALID, SKIP, RELEASED, ROUNDS) reach
+``hclk`` through synchronisers, and ROUNDS is carried in Gray code, so a read
+can lag the engine by up to four ``hclk`` cycles. A write to a read-only field
+is ignored.
+
+Coefficient window
+~~~~~~~~~~~~~~~~~~
+
+A read of the window holds ``ahb_hreadyout`` low while the request crosses to
+``clk_adp``, the engine reads the store and the answer crosses back. The request
+is a four-phase handshake with a sequence bit that toggles on every window
+access. The slave raises a request only when the answer of the previous one has
+fallen, and takes an answer only when its sequence bit matches, so an answer
+from before a reset is never taken for the next access. The read ends with an
+ERROR response when the engine domain is in reset (STATUS.ENGINE_RESET) at the
+start of the access or becomes so during it, or when no answer has arrived
+after 64 ``hclk`` cycles. A normal answer takes about 12 ``hclk`` cycles.
+
+Configuration capture
+~~~~~~~~~~~~~~~~~~~~~
+
+When a pair's correlation starts, the engine raises a configuration request.
+The register file, at the ``hclk`` edge at which it sees the request, copies
+ADAPT_EN, STEP, LEAK and TAP_EN into a hold register and raises the
+acknowledge. The engine takes the hold register once it sees the acknowledge.
+The hold register is stable from the acknowledge until the request falls.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AHB write to STEP, LEAK, TAP_EN or CTRL during the engine's
+       configuration capture
+     - The engine takes the values held at the ``hclk`` edge at which the hold
+       register is loaded. A write whose register update falls on that same
+       edge is not taken, and takes effect at the next pair. A pair never uses
+       a mix of old and new fields.
+   * - window read of a pair during its update
+     - The answer is the 16-bit word that the store held at one ``clk_adp``
+       edge during the access, so either the old or the new value of that tap,
+       never a mix of bits. Which one is free.
+   * - window read of a pair whose coefficients are being sent
+     - as above; the store does not change while its values are sent
+   * - SNAPSHOT while that pair's SRAM is being read
+     - does not happen: the engine sends SNAPSHOT to pair ``k`` only after it
+       has finished reading pair ``k``'s SRAM in the previous round. A lane
+       reset during a read leaves the SRAM as it was, and the engine finishes
+       the correlation on the captured data.
+   * - COMMIT with writes pending
+     - The link sends one command at a time, and the lane ignores a strobe
+       while a command is in progress. A COMMIT therefore copies the shadow set
+       as left by every WRITE that was acknowledged before it. A COMMIT after a
+       lane reset and before a new WRITE to tap one copies nothing.
+   * - release of a port during a command to one of its lanes
+     - The engine abandons the command (drops the request), holds the bundle
+       for the guard time, skips that pair for the round and then
+       acknowledges the release. The lane may or may not have executed the
+       command. The port's gates close only once all four links are idle.
+   * - release during a snapshot capture
+     - The snapshot is abandoned. The pair is skipped and its snapshot is taken
+       again when the port is active.
+   * - time-out racing a late acknowledge
+     - If the acknowledge is seen in the same cycle as the time-out expires,
+       the time-out wins: the command is treated as possibly executed, the
+       guard time runs, and the pair is skipped. The link still lowers its
+       acknowledge when it sees the request low, and the engine waits for that
+       before the next request to that lane.
+   * - CTRL.CLEAR or ``hresetn`` during an update
+     - The update is cancelled and writes nothing; any coefficient transfer in
+       progress is abandoned as for a release; then the valid bits clear.
+   * - CTRL.CLEAR or ``hresetn`` with the engine gated
+     - The pending clear opens the engine's gate, and the valid bits clear
+       within 16 ``clk_adp`` cycles of the synchronised request.
+   * - ``rst_adp_n`` during a window read
+     - ERROR response, as above.
+   * - any port while its domain is in reset
+     - The port accepts nothing. Lanes ignore samples for the purpose of state
+       and commands; the links neither capture nor acknowledge; the AHB slave
+       holds ``ahb_hreadyout`` high, ignores transfers and returns OKAY with
+       read data 0 until its reset synchroniser releases, two ``hclk`` edges
+       after ``hresetn`` rises.
+   * - first access after a reset ends
+     - A transfer whose address phase is in the first cycle after the slave's
+       reset synchroniser releases is served normally. A lane command in the
+       first cycle after ``rst`` falls is served normally.
+
+LPI
+---
+
+``lpi_a_state`` and ``lpi_b_state`` are registered on their port's clock. The
+port asks for a release on QUIET (``10``) and withdraws it on any other state.
+The lane clocks of a port stop at most 256 ``clk_a`` cycles after QUIET
+arrives when the engine is running (a command time-out and the guard time
+bound it), and at most 16 cycles after it when the engine domain is in reset,
+provided the port's links are idle. They restart within 4
+cycles of any other state. Decisions during a quiet period are not defined.

@@ -1,0 +1,591 @@
+NPD block specification
+=======================
+
+The NPD block removes coloured noise and radio-frequency interference from the
+FFE output of a dual-port 10GBASE-T receiver. Each of the eight pairs has a lane
+that subtracts a prediction of its noise, formed from past noise by a
+``TAPS``-tap predictor, and slices the corrected sample with a modulo PAM16
+slicer that follows the Tomlinson-Harashima precoding of the link. A shared
+block-LMS engine takes a 1,024-sample noise snapshot of one pair at a time into
+that pair's SRAM, correlates it and writes leaky coefficient updates back to the
+lane. The block is written in SystemVerilog and implemented in ASAP7.
+
+The ports and registers are specified in the interface specification
+(doc/interface.rst). This page gives the arithmetic, the schedules, the resets,
+the floorplan and the clock plan.
+
+Levels and clocks
+-----------------
+
+``npd_lane`` is hardened once and placed eight times (``u_lane_a0`` to
+``u_lane_a3`` on port A, ``u_lane_b0`` to ``u_lane_b3`` on port B).
+``npd_top`` holds the lanes, the eight snapshot SRAMs, the lane links, the
+engine, the read bus, the AHB-Lite slave, the register file, the LPI
+controller and the clock root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+     - Reset
+   * - ``clk_a``
+     - 1.25 ns
+     - port A lanes, their links and port A's LPI control
+     - ``rst_a_n``
+   * - ``clk_b``
+     - 1.25 ns
+     - port B, mirrored
+     - ``rst_b_n``
+   * - ``clk_adp``
+     - 2.5 ns
+     - engine, SRAM read side, read bus, engine gate control
+     - ``rst_adp_n``
+   * - ``hclk``
+     - 5 ns
+     - AHB-Lite slave and register file
+     - ``hresetn``
+   * - ``scan_clk``
+     - 10 ns
+     - every scanned register, in shift mode only
+     - none
+
+The five clocks are asynchronous to each other. The lane has one clock port,
+``clk``, and no crossing. Every crossing is at the top, in the lane links, in
+the engine's synchronisers and in the register file.
+
+TAPS is a parameter of ``npd_lane`` and ``npd_top`` with one default. It is
+never overridden at instantiation. We set it from the first synthesis so that
+the placed lane comes nearest 23,000 cells (see Sizing below).
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+   * - FFE sample ``y``
+     - 10
+     - two's complement, LSB = 1/32 of a PAM16 unit, range -16 to +16 units
+   * - decision index ``d``
+     - 4
+     - unsigned, 0 to 15, level ``L(d) = 64*d - 480`` sample LSBs (-15 to +15 units)
+   * - corrected soft sample ``z``
+     - 10
+     - same as the sample
+   * - wrapped noise ``e``
+     - 10
+     - two's complement, sample LSBs
+   * - noise ``n``
+     - 8
+     - ``e`` saturated to -128 to +127 (about 4 units each way)
+   * - lane coefficient ``c``
+     - 12
+     - two's complement, value ``c/1024``, range -2 to +2
+   * - store coefficient ``w``
+     - 16
+     - two's complement, value ``w/16384``, lane coefficient ``c = w[15:4]``
+   * - correlation ``r``
+     - 26
+     - two's complement, exact sum of products of ``n``
+   * - normalised correlation ``rho``
+     - 16
+     - ``r`` shifted right by 9 (arithmetic), then saturated
+   * - gradient ``G``
+     - 40
+     - two's complement, exact
+
+Because the precoder folds the transmit signal into 32 units, every quantity
+that lives in sample LSBs is taken modulo 2^10, and the lane's arithmetic wraps
+for free in 10-bit two's complement.
+
+Lane
+----
+
+Operation
+~~~~~~~~~
+
+We number symbols by the clock cycle in which their sample sits in the input
+register: the sample ``y[t]`` is on the ``sample`` pins in cycle ``t-1``, is
+captured at the edge that starts cycle ``t``, and its decision and soft sample
+are on the ``decision`` and ``soft`` pins in cycle ``t+2``. The lane therefore
+has three registers from pin to pin (input, decision, output) against the limit
+of five symbol clocks.
+
+For each symbol the lane computes
+
+.. code-block:: text
+
+   P[t] = c1 * e[t-1] + sum(i = 2 .. TAPS) ci * n[t-i]          (exact, kept modulo 2^20)
+   V[t] = (1024 * y[t] - P[t] + 512) mod 2^20
+   z[t] = V[t][19:10]                                             (soft output)
+   d[t] = {~z[t][9], z[t][8:6]}                                   (decision output)
+   e[t] = (y[t] - L(d[t])) mod 2^10                               (wrapped noise)
+   n[t] = saturate(e[t], -128, 127)
+
+Tap one takes the wrapped 10-bit noise and every other tap the saturated 8-bit
+noise. In normal operation the two agree. The prediction is rounded to the
+sample LSB by the constant 512, and the slicer is the bit select above, since
+adding 512 to ``z`` maps the sixteen decision regions onto its top four bits.
+
+Example: with all coefficients zero, ``z[t] = y[t]``. A sample of +9.4 units
+(301) gives ``d = 12``, level +9 (288), and noise +13 LSBs.
+
+Tap one and tap two
+~~~~~~~~~~~~~~~~~~~
+
+Only tap one closes in one cycle. Its product is split as
+
+.. code-block:: text
+
+   c1 * e[t-1] = c1 * y[t-1] - c1 * L(d[t-1]) - 1024 * c1 * j[t-1]
+
+where ``j`` is +1, 0 or -1 as the subtraction ``y - L(d)`` wraps above +511,
+stays in range or wraps below -512. The first term is a product of registered
+values formed in cycle ``t-1``. The second is a 16-entry table of ``c1`` times
+each level, selected by the decision register in cycle ``t``. The third is
+``c1`` shifted by ten places, selected by a wrap flag that is precomputed for
+each of the sixteen levels in cycle ``t-1`` and picked by the decision register
+alongside the table. The loop in cycle ``t`` is then a table select, a
+carry-save add of the prepared terms, a 20-bit carry-propagate add and the
+slicer's bit select.
+
+Tap two has no spare cycle either. Its term ``c2 * n[t-2]`` is formed in cycle
+``t-1`` from the registered decision ``d[t-2]`` and the delayed sample: a
+subtract, the saturation, a multiply and an add into the registered sum of taps
+three onwards. Taps three onwards use registered copies of the fresh noise in
+transposed form, and tap ``i`` may take up to ``i-3`` pipeline stages.
+
+Coefficient sets
+~~~~~~~~~~~~~~~~
+
+The lane holds a shadow set and an active set. WRITE loads one tap of the
+shadow set. When tap one is written the lane also builds the shadow side of the
+tap-one table, so the table is ready before the next command is accepted.
+COMMIT copies the whole shadow set, table included, into the active set.
+
+A commit must not mix two sets inside one product. The rule is that every noise
+sample is multiplied by one coefficient set in all of its taps. If COMMIT is
+presented (``cmd_valid`` high) in cycle ``c``, the noise samples ``e[k]`` and
+``n[k]`` with ``k <= c`` keep the old set in every tap, and those with
+``k >= c+1`` take the new set in every tap. So the term of tap ``i`` in symbol
+``t`` uses the new coefficient from symbol ``t = c+1+i`` on. Each term switches
+on its own symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term of symbol ``t``
+     - Formed in cycle
+     - First symbol with the new set
+   * - ``c1 * y[t-1]``
+     - ``t-1``
+     - ``c+2``
+   * - ``c1 * L(d[t-1])`` and the wrap term
+     - ``t``
+     - ``c+2``
+   * - ``c2 * n[t-2]``
+     - ``t-1``
+     - ``c+3``
+   * - ``ci * n[t-i]``, ``i >= 3``
+     - from ``t-i+2``
+     - ``c+1+i``
+
+The lane keeps a flag, set by a WRITE to tap one and cleared by a lane reset
+and by COMMIT. A COMMIT while the flag is clear is acknowledged and copies
+nothing. The engine always writes tap one first, so a lane reset in the middle
+of an update leaves the active set as it was, and a half-written shadow set is
+never activated.
+
+A lane reset clears both sets, the tables and the flag, so the lane runs
+uncorrected until the engine's next visit. Decisions and soft samples are
+defined from the 32nd cycle after ``rst`` falls, once the predictor's partial
+sums have been flushed by zero coefficients.
+
+Snapshot writer
+~~~~~~~~~~~~~~~
+
+SNAPSHOT presented in cycle ``c`` clears ``snap_ready`` and starts a capture of
+the 1,024 noise samples ``n[c+1]`` to ``n[c+1024]``. Sample ``s[m] = n[c+1+m]``
+goes into word ``m/8``, bits ``8*(m mod 8)+7`` to ``8*(m mod 8)``, so word ``w``
+holds eight consecutive samples, the oldest in the low byte. Each word is
+written once, in order, with one ``snap_wen`` cycle. ``snap_ready`` rises in the
+cycle after word 127 is presented and stays high until the next SNAPSHOT or a
+lane reset. A SNAPSHOT during a capture restarts it from word 0.
+
+Engine
+------
+
+Arithmetic
+~~~~~~~~~~
+
+For pair ``k`` the engine reads the snapshot ``s[0]`` to ``s[1023]`` and
+computes, for lags ``j = 0`` to ``TAPS``,
+
+.. code-block:: text
+
+   r(j)   = sum(m = j .. 1023) s[m] * s[m-j]
+   rho(j) = saturate(r(j) >>> 9, -32768, 32767)
+
+It then updates the taps in order ``j = 1`` to ``TAPS``. Each tap's gradient
+uses the values already updated for the taps below it, so the update needs no
+second copy of the set:
+
+.. code-block:: text
+
+   G(j) = (rho(j) << 14) - sum(i = 1 .. TAPS) w(i) * rho(|i-j|)
+   w(j) = saturate(w(j) - leak(w(j)) + (G(j) >>> mu), -32768, 32767)
+   leak(w) = (LEAK = 0) ? 0 : (w >>> LEAK)
+
+``mu`` is STEP.MU_A for pairs 0 to 3 and STEP.MU_B for pairs 4 to 7. A tap whose
+enable bit is clear is written as zero and takes no part in any gradient. A pair
+whose valid bit is clear is read as all zeros, and its update sets the bit. The
+fixed point is the Wiener solution ``R w = rho``, which the leak pulls towards
+zero by about ``2^-LEAK`` per update.
+
+Example: a constant noise of +8 LSBs gives ``r(j) = 64 * (1024 - j)``, so
+``rho(0) = 128`` and ``rho(1) = 127``.
+
+Schedule
+~~~~~~~~
+
+The 16 multiply-accumulates work as two lags by eight samples. One pass reads
+the 128 words of the snapshot once and accumulates ``r(2p+1)`` and ``r(2p+2)``
+for pass ``p``, so each tap costs 64 cycles and a pair takes
+``64 * TAPS`` cycles (rounded up to a whole pass when TAPS is odd). A history of
+the last 32 samples supplies ``s[m-j]`` across word boundaries, and samples
+before ``s[0]`` are zero. Lag 0 comes from one squarer-accumulator that takes
+sample ``p`` of each word in pass ``p``, for ``p = 0`` to 7.
+
+The passes of pair ``k`` fill correlation buffer one. At the end of the pair
+the buffers swap, and the serial 16-bit multiply-accumulate computes pair
+``k``'s gradients and updates (``TAPS*TAPS`` products and ``TAPS`` updates,
+about 600 cycles at 24 taps) from buffer two while pair ``k+1`` is correlated.
+Pair ``k``'s coefficients are then sent (WRITE for taps 1 to ``TAPS``, tap one
+first, then COMMIT). Pair ``k+1``'s SNAPSHOT is sent when pair ``k``'s
+correlation starts, so its capture (512 ``clk_adp`` cycles) ends well before it
+is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - SRAM read
+     - Serial MAC
+     - Commands
+   * - ``k``
+     - pair ``k``, ``64*TAPS`` cycles
+     - update of pair ``k-1``
+     - SNAPSHOT to ``k+1``, then WRITE and COMMIT to ``k-1``
+
+A slot lasts ``64*TAPS`` cycles plus a fill of at most 16 cycles, so a round
+of eight pairs takes at most ``512*TAPS + 128`` cycles (12,416 at 24 taps).
+Pairs are taken in the order a0, a1, a2, a3, b0, b1, b2, b3 (pair indices 0
+to 7). A pair is skipped for the round when its port is released, when a
+command to it times out, or when its snapshot is not ready 2,048 cycles after
+the SNAPSHOT was acknowledged. A skip sets the pair's bit in STATUS.SKIP.
+
+The tap-enable word, the step sizes and the leak are captured once per pair,
+when its correlation starts, through the configuration handshake with the
+register file. A change therefore takes effect at the next pair boundary.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+The store holds ``8 x TAPS`` words of 16 bits and one valid bit per pair. The
+valid bits are cleared by ``hresetn`` and by CTRL.CLEAR, not by ``rst_adp_n``,
+so a reset of the engine alone keeps the trained coefficients and the live lanes
+are not driven back towards zero.
+
+A clear is latched on the ungated ``clk_adp``. While it is pending it holds the
+engine's gate open, cancels any update and coefficient transfer in progress, and
+then clears the valid bits. An update that was cancelled writes nothing back.
+
+Command crossing
+~~~~~~~~~~~~~~~~
+
+The engine drives one command bundle (op, tap and coefficient, 19 bits) to all
+eight links, and each lane has its own request and acknowledge, four-phase with
+level signals. The engine raises a request with the bundle held. The link
+synchronises it on the lane's clock, captures the bundle on the rising edge of
+the synchronised request, pulses ``cmd_valid`` and raises the acknowledge on
+``cmd_done``. It lowers the acknowledge when it sees the request low. The
+engine synchronises the acknowledge, drops the request, and starts its next
+request to that lane only once the acknowledge is low again. The bundle is
+stable from request to acknowledge, so the crossing is qualified by the
+request's synchroniser.
+
+The engine waits at most 64 ``clk_adp`` cycles for each acknowledge and for its
+fall. When it drops a request that was not acknowledged (a time-out or a
+release), it holds the bundle and raises no other request for a guard time of 8
+cycles (20 ns), longer than the slowest link's synchroniser and capture (three
+``clk_a`` cycles, 3.75 ns), and it treats the command as possibly executed.
+Because tap one is always written first and a COMMIT needs the lane's flag, a
+command that was half-received never activates a partial set.
+
+LPI and clock gating
+~~~~~~~~~~~~~~~~~~~~
+
+The decoder reports each port's LPI state. QUIET (``2'b10``) asks for the port's
+lane clocks to stop, and every other state asks for them to run. When a port
+enters QUIET its LPI control raises a release request to the engine. The engine
+finishes or abandons the current command to that port's lanes, then
+acknowledges. While the engine domain is in reset the port takes its release as
+granted, since the engine sends nothing then. The port's four gates close only
+when the release is granted and all four links are idle: each link has seen its
+request low for the synchroniser's depth, has finished any command and has its
+acknowledge low. On any other state the gates reopen at once, and the engine
+sees the port again after the release request falls. A snapshot cut by a quiet
+period is discarded and taken again.
+
+The engine's own gate is open while the engine domain is in reset, while any
+release request differs from its acknowledgement, while any command, snapshot
+wait, configuration or window handshake is not at rest, while a store clear is
+pending, and while a round is due (CTRL.ADAPT_EN set and some port not
+released). It closes only when the engine is idle and every port is either
+active with adaptation off or released. A disable (ADAPT_EN cleared) takes
+effect at the next pair boundary. A disabled engine still answers releases,
+because a pending release opens its gate.
+
+Every gate's enable register sits beside the gate on an ungated branch that
+arrives with the rest of its domain, so it is balanced like any other register.
+The enable path loses only the tree below the gate (about 330 ps on ``clk_a``)
+against the gate's own early clock. Gate enables are timed with no exception.
+
+Resets
+------
+
+Every reset asserts and releases through ``npd_reset_sync``: two plain flops on
+the domain's running (ungated) clock, followed by a register whose output is an
+ordinary synchronous reset, timed to every register it reaches. There is no
+asynchronous assertion inside the block, so a reset edge that misses some
+registers' setup is not possible. Datapath registers that are overwritten before
+use carry no reset. The engine's command bundle registers are never reset, so a
+reset of the engine alone can end a request early but cannot change its data
+while a lane may be sampling it. In shift mode the synchronisers' outputs are
+held released by ``test_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What it leaves
+     - Minimum length
+   * - ``rst_a_n``
+     - port A's lanes (both coefficient sets, flags, snapshot state), their
+       links and port A's LPI control; opens port A's gates first
+     - the SRAM contents, the engine and its store
+     - 8 ``clk_a`` cycles
+   * - ``rst_b_n``
+     - port B, mirrored
+     - as above
+     - 8 ``clk_b`` cycles
+   * - ``rst_adp_n``
+     - the engine's sequencer, accumulators, handshakes and status; opens the
+       engine's gate first
+     - the coefficient store and its valid bits, the command bundle
+     - 8 ``clk_adp`` cycles and 4 ``hclk`` cycles
+   * - ``hresetn``
+     - the AHB slave and the register file; clears the store's valid bits
+     - everything in the other domains
+     - 8 ``hclk`` cycles
+
+The lengths cover the synchroniser (two cycles), the reset register, the gate
+reopening (enable register and gate latch, two cycles) and at least two cycles
+of reset at every register, with margin. ``rst_adp_n`` also reaches ``clk_a``,
+``clk_b`` (release taken as granted) and ``hclk`` (window accesses end in
+ERROR) through two-flop synchronisers, so it must be seen for at least 4
+``hclk`` cycles. A reset must be asserted at power-up for at least its minimum
+length.
+
+Floorplan
+---------
+
+The die is a strip of aspect 6:1 between the FFE block to the south and the
+LDPC decoder to the north. The first cut is below. It is recomputed at RTL
+freeze from the placed lane's cell area at 58% utilisation, and the outline then
+becomes a goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First cut
+     - Derivation
+   * - lane
+     - 64.8 x 64.8 um, all ``R0``
+     - about 2,400 um2 of cells at 58%, square, on the 0.27 um row grid
+   * - channel between lanes
+     - 10.8 um, no standard cells
+     - room for the M6 and M7 crossing wires, at most 12 um
+   * - south band
+     - 40 um high
+     - the SRAM (33.6 um) with its 2 um halo, and the links, trunks and read
+       bus beside it
+   * - SRAM
+     - 8.36 x 33.6 um, upright, 2 um halo
+     - at the west side of its lane's slot, pins facing the lane's clock pin
+   * - lane row
+     - 8 x 64.8 + 7 x 10.8 = 594 um
+     - port A west, port B east
+   * - east column
+     - about 46 um
+     - AHB slave, register file, east pins and the engine's east part
+   * - die
+     - about 642 x 107 um
+     - 107 = 40 + 64.8 + edge margins; 642 = 6 x 107
+
+The engine's region is the band under lanes b2 and b3, east of their SRAMs,
+together with the east column. The coefficient and correlation stores alone
+are about 1,360 um2 of scan flops, which the band east of the lane row could not
+hold.
+
+Pins by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - south
+     - ``ffe_a_sample`` and ``ffe_b_sample`` bits under their lanes; ``clk_a``
+       and ``rst_a_n`` at the centre of port A, ``clk_b`` and ``rst_b_n`` at the
+       centre of port B
+   * - north
+     - ``dec_*`` bits over their lanes; ``lpi_a_state`` and ``lpi_b_state`` by
+       the centre
+   * - east
+     - AHB-Lite, ``hclk``, ``hresetn``, ``clk_adp``, ``rst_adp_n``, ``scan_clk``,
+       ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+
+Inside the lane, samples, clock, reset, command and snapshot pins are on the
+south edge and decisions on the north edge. Lanes route on M1 to M5 with their
+supply straps and pins on M5. The top routes signals up to M7 and crosses the
+lanes on M6 and M7 only. M8 and M9 carry the top's supply, with M6 and M7 straps
+down to the lanes' M5 pins.
+
+Clock plan
+----------
+
+``clk_a`` enters at the centre of port A and runs a buffered trunk on M6 along
+the band, balanced as a two-level H (pin to two branch points to four taps), so
+that the four lane clock pins arrive within 30 ps. The regional gate of each
+lane sits at its tap, with its enable register beside it on an ungated branch.
+``clk_b`` is mirrored. ``clk_adp`` enters at the east end, and its trunk runs
+west along the band to the farthest SRAM, about 600 um, on the widest rule and
+the strongest buffers, with the engine's gate at the east. ``hclk`` is local to
+the east column. SRAM clock pins hang on the register tree, not on a macro tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Plan
+     - Limit
+   * - ``clk_a``, ``clk_b`` insertion
+     - trunk 150 ps, gate 30 ps, lane tree under 300 ps
+     - 600 ps
+   * - ``clk_adp`` insertion
+     - 330 ps (estimate)
+     - 350 ps
+   * - ``hclk`` insertion
+     - local tree, under 200 ps
+     - 350 ps
+   * - skew
+     - 100 ps per symbol domain, 80 ps for ``clk_adp`` and ``hclk``
+     - same
+   * - lane clock pins of one port
+     - two-level H
+     - 30 ps
+   * - tap-one loop at SS
+     - about 400 ps of logic, 40 ps uncertainty, 5% OCV, flop overhead
+     - 1,250 ps
+   * - gate enable setup at SS
+     - about 750 ps of slack on ``clk_a``
+     - not negative, no exception
+   * - SLVT share
+     - the tap-one loop and repair only
+     - 32% of cells
+   * - static IR drop
+     - 1% inside the lane, 2% at the top, 3 mW per SRAM
+     - 3% per rail
+   * - idle power
+     - both ports quiet, standard-cell power at TT
+     - 15% of full load
+
+Scan
+----
+
+Every flop but the reset synchronisers' first two stages is scanned. Chains
+never cross clock trees. The lane has eight chains (``scan_in[7:0]``,
+``scan_out[7:0]``). At the top, lane chain ``i`` of a0 to a3 and the port A
+links form top chain ``i`` of port A, and likewise for port B. The top has 20
+chains: 8 on ``clk_a``, 8 on ``clk_b``, 3 on ``clk_adp`` and 1 on ``hclk``. In
+shift mode every clock comes from ``scan_clk`` through the root muxes, every
+clock gate is open through its test enable, and the reset synchronisers are
+held released. A lockup latch is placed where a chain must change tree.
+
+Sizing
+------
+
+The first synthesis sets TAPS, within 16 to 28, to bring the placed lane
+nearest 23,000 cells. The top's own count is reported against 17,000. If the
+design is still off with TAPS set, the figures and the reason are recorded in
+the run records. Nothing is padded or cut to reach a size.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``npd_clock_root``
+     - all
+     - one ``npd_clock_mux`` per clock pin, selecting ``scan_clk`` when
+       ``test_mode`` is 1
+   * - ``npd_lane_link`` x8
+     - lane's port clock, ungated and gated
+     - lane reset synchroniser, gate enable register and regional gate
+       (ungated side), request synchroniser, bundle capture, ``cmd_valid``
+       strobe, acknowledge and idle flag (gated side)
+   * - ``npd_snapshot_ram`` x8
+     - write on the lane's gated clock, read on the engine's gated clock
+     - wrapper of ``fakeregfile_128x64``, write mask tied on
+   * - ``npd_read_bus``
+     - engine's gated clock
+     - SRAM read enables and address out, 64-bit read data back with a valid
+       bit, one registered stage per two SRAMs
+   * - ``npd_engine``
+     - engine's gated clock
+     - pair sequencer, 16 correlation MACs, lag-0 squarer, two correlation
+       buffers, serial update MAC, coefficient store, command sender,
+       acknowledge and ``snap_ready`` synchronisers, configuration and window
+       handshakes, status
+   * - ``npd_lpi_ctrl``
+     - ``clk_a``, ``clk_b``, ungated ``clk_adp``
+     - per-port LPI decode and release handshake, lane gate enables, the
+       synchronisers of every request that must wake the engine, the pending
+       clear, and the engine's gate enable register
+   * - ``npd_ahb_slave``
+     - ``hclk``
+     - AHB-Lite protocol, wait states and the two-cycle ERROR response
+   * - ``npd_regs``
+     - ``hclk``
+     - registers, configuration hold register, window request, status
+       synchronisers
+
+Each kit cell that the RTL names is behind a wrapper: ``npd_clock_gate``
+(``ICGx1``, test enable tied to ``test_mode``), ``npd_clock_mux``, ``npd_sync``
+(two flops), ``npd_reset_sync`` and ``npd_snapshot_ram``.
+
+The read bus returns a word with a valid bit, so the engine does not need to
+know how many stages lie between it and the pair's SRAM. Because only one SRAM
+is read at a time, the stages never carry two words for one cycle.
