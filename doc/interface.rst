@@ -126,10 +126,10 @@ Every lane port is synchronous to ``clk``. Outputs are driven from registers.
      - out
      - 4
      - decision index
-   * - ``soft``
+   * - ``soft_sample``
      - out
      - 10
-     - corrected soft sample
+     - corrected soft sample (``soft`` alone is a SystemVerilog keyword)
    * - ``cmd_valid``
      - in
      - 1

@@ -112,7 +112,7 @@ Operation
 We number symbols by the clock cycle in which their sample sits in the input
 register: the sample ``y[t]`` is on the ``sample`` pins in cycle ``t-1``, is
 captured at the edge that starts cycle ``t``, and its decision and soft sample
-are on the ``decision`` and ``soft`` pins in cycle ``t+2``. The lane therefore
+are on the ``decision`` and ``soft_sample`` pins in cycle ``t+2``. The lane therefore
 has three registers from pin to pin (input, decision, output) against the limit
 of five symbol clocks.
 

@@ -1,0 +1,134 @@
+NPD design review
+=================
+
+The plan was checked against the requirements by working concrete cases
+through it. Every case below failed on the plan as first written, and the plan
+was changed before the RTL. The last column names the bench run, script or
+layout run that covers the case. Bench runs are named by their plusargs
+(``npd_lane_tb`` and ``npd_top_tb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tap two had no pipeline cycle. The noise of symbol ``n-2`` leaves its
+       copy register at the start of cycle ``n``, so a quarter-rate tone
+       (``c1 = 0``, ``c2 = -1``) came out 3 dB worse instead of removed.
+     - high
+     - Tap two is formed in the cycle before from the registered decision.
+       Only taps three onwards use the noise copies, with up to ``i-3``
+       stages.
+     - lane ``test=r1``
+   * - R2
+     - The link's acknowledge was a toggle in one place and four-phase in
+       another. A toggle stays high, the engine times out and skips every
+       lane from then on.
+     - high
+     - Four-phase with level request and acknowledge.
+     - top ``test=workload`` (every pair updated in every round)
+   * - R3
+     - Lags 0 to 24 on 16 MACs gave about 13,700 cycles a round against
+       12,288.
+     - high
+     - The MACs compute lags 1 to TAPS, lag 0 comes from a squarer, and the
+       update runs on a serial MAC during the next pair.
+     - top ``test=workload`` (``FIGURE round_cycles`` against
+       ``512*TAPS + 128``)
+   * - R4
+     - A commit switched the tap-one table and ``c1`` on one edge, so one
+       symbol carried ``(c1new - c1old)`` times the decision level (4.5
+       units off for a first commit of ``c1 = 0.5`` on level +9).
+     - high
+     - The table is built on the shadow side, and each term switches on its
+       own symbol so that every noise sample meets one set.
+     - lane ``test=r4``
+   * - R5
+     - The engine's gate could close with a release unanswered, so no lane
+       gate closed and idle power stayed near full load.
+     - high
+     - The engine's gate stays open while a release differs from its
+       acknowledgement or any handshake is not at rest. In engine reset a
+       release is taken as granted.
+     - top ``test=r5``, ``test=quiet`` and the idle-power figure
+   * - R6
+     - A window read while ``rst_adp_n`` was held drove ``hreadyout`` low for
+       ever, and after ``hresetn`` alone a read could take a stale answer.
+     - high
+     - ERROR on engine reset or after 64 ``hclk`` cycles, and a sequence bit
+       on every request.
+     - top ``test=r6``
+   * - R7
+     - ``rst_adp_n`` cleared the store, so within one round every converged
+       lane was pulled towards zero.
+     - high
+     - The store and its valid bits are cleared only by ``hresetn`` and
+       CTRL.CLEAR.
+     - top ``test=r7``
+   * - R8
+     - An abandoned request left the shared bundle unprotected, so a link
+       that caught the short request captured the next lane's bundle.
+     - medium
+     - After any unacknowledged drop the engine holds the bundle and raises
+       no request for an 8-cycle guard time.
+     - top ``test=r8``
+   * - R9
+     - Disabled taps kept their old values in the gradient, 5 to 7 dB worse
+       on a single tone.
+     - medium
+     - A disabled tap is zero in the store, the gradient and the lane, and
+       the enables are latched per pair.
+     - top ``test=r9``
+   * - R10
+     - Enable registers on the raw trunk tap arrived about 330 ps early,
+       against a 100 ps skew limit.
+     - medium
+     - Each enable register sits beside its gate on an ungated branch that is
+       balanced with the domain.
+     - clock report on the routed top (not built yet)
+   * - R11
+     - The coefficient and correlation stores alone filled the band east of
+       the lane row.
+     - medium
+     - A 40 um band, and the engine's region under lanes b2 and b3 plus the
+       east column.
+     - first placed top, utilisation per region
+   * - S1
+     - A reset that asserts asynchronously but is used as a synchronous
+       reset can miss setup at some registers. With the engine writing pair 3,
+       tap 12, some address bits clear while the write enable stays, and the
+       store takes pair 3's word into pair 1.
+     - high
+     - Every reset asserts and releases through plain flops on the running
+       clock and is timed as an ordinary synchronous signal.
+     - reset timing in ``signoff`` (slack), top ``test=r7`` and
+       ``test=reset_min``
+   * - S2
+     - A lane reset shorter than the engine's time-out, in the middle of an
+       update, left taps 1 to 12 at zero and 13 to 24 trained, and COMMIT
+       activated that set.
+     - high
+     - A lane flag, set by the WRITE of tap one (always sent first) and
+       cleared by reset and COMMIT. COMMIT with the flag clear copies nothing.
+     - lane ``test=commands``, top ``test=reset_min``
+   * - S3
+     - A port's gates could close while a link's synchroniser held a request
+       that the link had not captured, and the link ran a wrong command on
+       wake.
+     - high
+     - A port's gates close only once all four links have seen their request
+       low for the synchroniser's depth, finished any command and lowered
+       their acknowledge.
+     - top ``test=r5``
+   * - S4
+     - A store clear was lost while the engine was gated, and undone by an
+       update that was running.
+     - high
+     - A pending clear is latched on ungated ``clk_adp``, opens the engine's
+       gate, and cancels any update or transfer in progress.
+     - top ``test=clear``
