@@ -9,7 +9,7 @@ simplest form, so no pipeline detail of the RTL appears here.
 import math
 import random
 
-TAPS = 24
+TAPS = 28
 
 OP_NONE = 0
 OP_SNAPSHOT = 1

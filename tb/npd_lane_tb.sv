@@ -4,7 +4,7 @@
 module npd_lane_tb;
 
   // Keep equal to the default of npd_lane
-  localparam int TAPS = 24;
+  localparam int TAPS = 28;
 
   localparam int DEPTH = 1 << 16;
   localparam int HEADER = 16;

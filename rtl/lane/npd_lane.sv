@@ -1,7 +1,7 @@
 // NPD lane: registered sample, tap-one slicer, predictor, coefficient sets,
 // snapshot writer and registered outputs, one symbol per clock.
 module npd_lane #(
-  parameter int TAPS = 24
+  parameter int TAPS = 28
 ) (
   input  logic        clk,
   input  logic        rst,

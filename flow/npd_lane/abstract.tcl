@@ -1,0 +1,45 @@
+# npd_lane views for the top: LEF and one corner's Liberty per session
+
+source flow/npd_lane/settings.tcl
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+set_thread_count $thread_count
+
+set corner $::env(NPD_CORNER)
+set view_name [dict get {slow slow typical typ fast fast} $corner]
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+read_db $build_dir/3_place.odb
+read_corner_liberty $corner $vts
+source $platform_dir/setRC.tcl
+
+# Constraints without driving cells
+# write_timing_model adds the input driver's delay to every arc, so the views
+# are written from a copy of the functional SDC that leaves it out.
+set source [open $func_sdc r]
+set lines [split [read $source] \n]
+close $source
+set copy [open $view_dir/npd_lane_views.sdc w]
+set skipping 0
+foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+        set skipping 1
+    }
+    if {!$skipping} {
+        puts $copy $line
+    }
+    if {$skipping && ![regexp {\\$} $line]} {
+        set skipping 0
+    }
+}
+close $copy
+read_sdc_strict $view_dir/npd_lane_views.sdc
+
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name npd_lane_$view_name -cell_name npd_lane $view_dir/npd_lane_$view_name.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/npd_lane.lef
+}
