@@ -162,3 +162,8 @@ stage-gates-fail: $(LANE)/3_stitch.odb
 bad-inputs: check-floorplan-fails stage-gates-fail
 
 -include flow/npd_top/top.mk
+
+# CI: the test command of the README
+.PHONY: ci
+ci:
+	bash tests/run_ci.sh

@@ -29,30 +29,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_a", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "clk_b", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "clk_adp", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "hclk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_a",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_b",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_adp",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "hclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_a_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_a_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_b_n", "active": "low", "sync": false},
-    {"port": "rst_adp_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "rst_b_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_adp_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "npd_top_tb",
-    "files": ["tb/fakeregfile_128x64.sv", "tb/npd_top_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/fakeregfile_128x64.sv",
+      "tb/npd_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=quiet",
       "+test=r5",
       "+test=resets",
-      "+test=reset_min",
+      "+test=reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=r6",
       "+test=r7",
       "+test=r8",
@@ -62,9 +105,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/npd_model.py",
-  "macros": ["fakeregfile_128x64", "npd_lane"],
+  "macros": [
+    "fakeregfile_128x64",
+    "npd_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/npd_top/config.mk", "sdc": ["constraints/npd_top_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/npd_top/config.mk",
+    "sdc": [
+      "constraints/npd_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

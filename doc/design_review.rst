@@ -132,3 +132,14 @@ layout run that covers the case. Bench runs are named by their plusargs
      - A pending clear is latched on ungated ``clk_adp``, opens the engine's
        gate, and cancels any update or transfer in progress.
      - top ``test=clear``
+   * - S5
+     - After an LPI quiet period a lane resumes with the noise history and
+       partial sums from before its clock stopped. On a pair with a strong
+       tone the stale history can start a run of wrong decisions that feeds
+       itself through the predictor until a lane reset (seen on pair 5 in 12
+       of 31 wakes in the top bench).
+     - high
+     - Open. A flush of the predictor's history on a wake, with the
+       coefficients kept, is the intended fix and needs a lane input.
+     - top ``test=r5`` stops checking those pairs' decisions after a wake;
+       listed in signoff/pending

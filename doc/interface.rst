@@ -161,7 +161,8 @@ Every lane port is synchronous to ``clk``. Outputs are driven from registers.
    * - ``snap_waddr``
      - out
      - 7
-     - SRAM word address
+     - SRAM word address; 0 after reset, and between writes it holds the
+       address of the last word written
    * - ``snap_wdata``
      - out
      - 64
@@ -350,8 +351,10 @@ Outcomes where requests meet
      - The port accepts nothing. Lanes ignore samples for the purpose of state
        and commands; the links neither capture nor acknowledge; the AHB slave
        holds ``ahb_hreadyout`` high, ignores transfers and returns OKAY with
-       read data 0 until its reset synchroniser releases, two ``hclk`` edges
-       after ``hresetn`` rises.
+       read data 0 until its reset synchroniser releases. The synchroniser's
+       two flops and its output register release the slave on the third
+       ``hclk`` edge after ``hresetn`` rises, so the first transfer served has
+       its address phase on the fourth edge.
    * - first access after a reset ends
      - A transfer whose address phase is in the first cycle after the slave's
        reset synchroniser releases is served normally. A lane command in the
@@ -367,3 +370,9 @@ arrives when the engine is running (a command time-out and the guard time
 bound it), and at most 16 cycles after it when the engine domain is in reset,
 provided the port's links are idle. They restart within 4
 cycles of any other state. Decisions during a quiet period are not defined.
+After a wake the lane resumes with the noise history and partial sums of the
+cycle in which its clock stopped. On a pair with a strong tone, and so large
+coefficients, this stale history can start a run of wrong decisions that
+feeds itself through the predictor and lasts until the lane is reset. The
+block does not yet flush the predictor on a wake; the case is listed as open
+in the design review (S5).

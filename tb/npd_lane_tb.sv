@@ -129,6 +129,7 @@ module npd_lane_tb;
 
   logic        armed = 1'b0;
   logic        rst_before = 1'b1;
+  logic [6:0]  held_waddr = '0;
 
   function automatic void fail(input string message);
     errors++;
@@ -212,10 +213,11 @@ module npd_lane_tb;
       capture_open = 1'b0;
       old_open = 1'b0;
       ready_next = 1'b0;
-      if (cmd_done !== 1'b0 || snap_wen !== 1'b0 || snap_ready !== 1'b0) begin
-        fail($sformatf("cycle %0d: cmd_done %b snap_wen %b snap_ready %b during rst",
-                       cycle, cmd_done, snap_wen, snap_ready));
+      if (cmd_done !== 1'b0 || snap_wen !== 1'b0 || snap_ready !== 1'b0 || snap_waddr !== 7'd0) begin
+        fail($sformatf("cycle %0d: cmd_done %b snap_wen %b snap_ready %b snap_waddr %0d during rst",
+                       cycle, cmd_done, snap_wen, snap_ready, snap_waddr));
       end
+      held_waddr = '0;
       return;
     end
     if (!armed) begin
@@ -277,6 +279,12 @@ module npd_lane_tb;
       end
     end else if (snap_wen !== 1'b0) begin
       fail($sformatf("cycle %0d: snap_wen is %b", cycle, snap_wen));
+    end else if (snap_waddr !== held_waddr) begin
+      fail($sformatf("cycle %0d: snap_waddr moved to %0d between writes (last written %0d)",
+                     cycle, snap_waddr, held_waddr));
+    end
+    if (snap_wen === 1'b1) begin
+      held_waddr = snap_waddr;
     end
 
     if (snap_ready !== ready_expected) begin
