@@ -1,0 +1,393 @@
+// Sample drivers, decision checkers and the lane's arithmetic
+
+localparam int LATENCY = 3;
+localparam int FLUSH_CYCLES = 32;
+
+// Per-port cycle count, advanced at every falling edge of the port clock
+int drive_index [2];
+logic [1:0] lpi_request [2];
+int lpi_change_index [2];
+realtime lpi_change_time [2];
+logic [1:0] lpi_last [2];
+
+// Sent symbols and samples, by drive index
+logic [3:0] sent_history [PAIRS][HISTORY];
+logic [9:0] sample_history [PAIRS][HISTORY];
+int noise_history [PAIRS][HISTORY];
+int wrapped_history [PAIRS][HISTORY];
+logic [31:0] symbol_state [PAIRS];
+int noise_phase [PAIRS];
+int noise_gain [PAIRS];
+
+// Decision checks, masked until hold_until
+bit check_armed [PAIRS];
+bit after_gap [PAIRS];
+int hold_until [PAIRS];
+int decision_errors [PAIRS];
+int decisions_checked [PAIRS];
+
+// Residual statistics
+bit measure_on [PAIRS];
+longint residual_sum [PAIRS];
+int residual_count [PAIRS];
+int residual_peak [PAIRS];
+int decisions_correct [PAIRS];
+
+// Exact arithmetic against one or two candidate sets
+bit exact_on [PAIRS];
+int exact_from [PAIRS];
+int exact_candidates [PAIRS];
+int exact_coef [PAIRS][2][MAX_TAPS + 1];
+int exact_mismatches [PAIRS][2];
+int exact_checked [PAIRS];
+
+// Output activity per port
+logic [55:0] last_outputs [2];
+int last_change_index [2];
+realtime last_change_time [2];
+int changes_seen [2];
+
+// Latency search
+bit latency_on;
+int latency_matches [PAIRS][8];
+int latency_samples;
+
+function automatic int level_of(logic [3:0] decision);
+  return 64 * int'(decision) - 480;
+endfunction
+
+function automatic int wrap10(int value);
+  logic [9:0] bits;
+  bits = value[9:0];
+  return int'(signed'(bits));
+endfunction
+
+function automatic int saturate_noise(int value);
+  if (value > 127) begin
+    return 127;
+  end
+  if (value < -128) begin
+    return -128;
+  end
+  return value;
+endfunction
+
+function automatic logic [31:0] next_symbol_state(logic [31:0] state);
+  logic [31:0] value;
+  value = state;
+  value = value ^ (value << 13);
+  value = value ^ (value >> 17);
+  value = value ^ (value << 5);
+  return value;
+endfunction
+
+function automatic int slot(int index);
+  return ((index % HISTORY) + HISTORY) % HISTORY;
+endfunction
+
+// Soft sample of symbol t for a given set, from the bench's history
+function automatic logic [9:0] expected_soft(int pair, int t, int candidate);
+  longint prediction;
+  longint total;
+  logic [19:0] sum_bits;
+  prediction = longint'(exact_coef[pair][candidate][1]) * wrapped_history[pair][slot(t - 1)];
+  for (int tap = 2; tap <= taps; tap++) begin
+    prediction += longint'(exact_coef[pair][candidate][tap]) * saturate_noise(wrapped_history[pair][slot(t - tap)]);
+  end
+  total = 1024 * longint'(signed'(sample_history[pair][slot(t)])) - prediction + 512;
+  sum_bits = total[19:0];
+  return sum_bits[19:10];
+endfunction
+
+function automatic logic [3:0] slicer(logic [9:0] soft_sample);
+  return {~soft_sample[9], soft_sample[8:6]};
+endfunction
+
+task automatic initialise_ports();
+  for (int pair = 0; pair < PAIRS; pair++) begin
+    symbol_state[pair] = 32'h1234_5678 ^ (32'h9E37_79B9 * (pair + 1)) ^ seed;
+    noise_phase[pair] = (pair * 613) % NOISE_LENGTH;
+    noise_gain[pair] = 16;
+    check_armed[pair] = 1'b0;
+    after_gap[pair] = 1'b0;
+    hold_until[pair] = 0;
+    measure_on[pair] = 1'b0;
+    exact_on[pair] = 1'b0;
+    exact_from[pair] = 0;
+    exact_candidates[pair] = 1;
+    exact_checked[pair] = 0;
+    exact_mismatches[pair][0] = 0;
+    exact_mismatches[pair][1] = 0;
+    decision_errors[pair] = 0;
+    decisions_checked[pair] = 0;
+    residual_sum[pair] = 0;
+    residual_count[pair] = 0;
+    residual_peak[pair] = 0;
+    decisions_correct[pair] = 0;
+    for (int lag = 0; lag < 8; lag++) begin
+      latency_matches[pair][lag] = 0;
+    end
+    for (int i = 0; i < HISTORY; i++) begin
+      sent_history[pair][i] = '0;
+      sample_history[pair][i] = '0;
+      noise_history[pair][i] = 0;
+      wrapped_history[pair][i] = 0;
+    end
+  end
+  for (int port = 0; port < 2; port++) begin
+    drive_index[port] = 0;
+    lpi_request[port] = LPI_ACTIVE;
+    lpi_change_index[port] = 0;
+    lpi_change_time[port] = 0;
+    lpi_last[port] = LPI_ACTIVE;
+    last_change_index[port] = 0;
+    last_change_time[port] = 0;
+    last_outputs[port] = '0;
+    changes_seen[port] = 0;
+  end
+  latency_on = 1'b0;
+  latency_samples = 0;
+endtask
+
+// One cycle of a port: look at the outputs, then drive the next samples
+task automatic port_cycle(int port);
+  logic [15:0] decisions;
+  logic [39:0] softs;
+  logic [55:0] outputs;
+  int k;
+  int t;
+
+  k = drive_index[port];
+  t = k - LATENCY;
+  decisions = (port == 0) ? dec_a_decision : dec_b_decision;
+  softs = (port == 0) ? dec_a_soft : dec_b_soft;
+  outputs = {decisions, softs};
+
+  if (outputs !== last_outputs[port]) begin
+    last_change_index[port] = k;
+    last_change_time[port] = $realtime;
+    changes_seen[port]++;
+  end
+  last_outputs[port] = outputs;
+
+  for (int lane = 0; lane < 4; lane++) begin
+    automatic int pair = 4 * port + lane;
+    automatic logic [3:0] decision = decisions[4*lane +: 4];
+    automatic logic [9:0] soft_sample = softs[10*lane +: 10];
+    automatic logic [3:0] sent = sent_history[pair][slot(t)];
+    automatic int residual;
+
+    if (t < 0) begin
+      continue;
+    end
+    wrapped_history[pair][slot(t)] = wrap10(int'(signed'(sample_history[pair][slot(t)])) - level_of(decision));
+
+    if (latency_on) begin
+      for (int lag = 1; lag < 8; lag++) begin
+        if (decision === sent_history[pair][slot(k - lag)]) begin
+          latency_matches[pair][lag]++;
+        end
+      end
+    end
+
+    if (check_armed[pair] && !after_gap[pair] && k >= hold_until[pair]) begin
+      decisions_checked[pair]++;
+      if (decision !== sent) begin
+        decision_errors[pair]++;
+        if (decision_errors[pair] <= 3) begin
+          fail($sformatf("pair %0d symbol %0d: decision %0d, sent %0d", pair, t, decision, sent));
+        end
+      end
+    end
+
+    if (measure_on[pair] && k >= hold_until[pair]) begin
+      residual = wrap10(int'(signed'(soft_sample)) - level_of(sent));
+      residual_sum[pair] += residual * residual;
+      residual_count[pair]++;
+      if (residual < 0) begin
+        residual = -residual;
+      end
+      if (residual > residual_peak[pair]) begin
+        residual_peak[pair] = residual;
+      end
+      if (decision === sent) begin
+        decisions_correct[pair]++;
+      end
+    end
+
+    if (exact_on[pair] && k >= exact_from[pair]) begin
+      exact_checked[pair]++;
+      for (int candidate = 0; candidate < exact_candidates[pair]; candidate++) begin
+        automatic logic [9:0] expected = expected_soft(pair, t, candidate);
+        if (soft_sample !== expected || decision !== slicer(expected)) begin
+          exact_mismatches[pair][candidate]++;
+          if (exact_candidates[pair] == 1 && exact_mismatches[pair][candidate] <= 3) begin
+            fail($sformatf("pair %0d symbol %0d: soft %0d decision %0d, the set read from the window gives %0d",
+                           pair, t, signed'(soft_sample), decision, signed'(expected)));
+          end
+        end
+      end
+    end
+  end
+
+  if (port == 0) begin
+    lpi_a_state = lpi_request[0];
+  end else begin
+    lpi_b_state = lpi_request[1];
+  end
+  if (lpi_request[port] != lpi_last[port]) begin
+    lpi_change_index[port] = k;
+    lpi_change_time[port] = $realtime;
+    lpi_last[port] = lpi_request[port];
+  end
+
+  for (int lane = 0; lane < 4; lane++) begin
+    automatic int pair = 4 * port + lane;
+    automatic logic [3:0] symbol;
+    automatic int noise;
+    automatic logic [9:0] sample;
+    symbol_state[pair] = next_symbol_state(symbol_state[pair]);
+    symbol = symbol_state[pair][31:28];
+    noise = (noise_value(pair, noise_phase[pair]) * noise_gain[pair] + 8) >>> 4;
+    noise_phase[pair] = (noise_phase[pair] + 1) % NOISE_LENGTH;
+    sample = 10'(level_of(symbol) + noise);
+    sent_history[pair][slot(k)] = symbol;
+    sample_history[pair][slot(k)] = sample;
+    noise_history[pair][slot(k)] = noise;
+    if (port == 0) begin
+      ffe_a_sample[10*lane +: 10] = sample;
+    end else begin
+      ffe_b_sample[10*lane +: 10] = sample;
+    end
+  end
+  drive_index[port] = k + 1;
+endtask
+
+initial begin
+  ffe_a_sample = '0;
+  ffe_b_sample = '0;
+end
+
+always @(negedge clk_a) begin
+  port_cycle(0);
+end
+
+always @(negedge clk_b) begin
+  port_cycle(1);
+end
+
+// Helpers for the runs
+
+function automatic int port_of(int pair);
+  return pair / 4;
+endfunction
+
+function automatic int now_index(int port);
+  return drive_index[port];
+endfunction
+
+// Hold a port's checks off for a number of cycles from now
+function automatic void hold_port(int port, int cycles);
+  for (int lane = 0; lane < 4; lane++) begin
+    automatic int pair = 4 * port + lane;
+    if (hold_until[pair] < drive_index[port] + cycles) begin
+      hold_until[pair] = drive_index[port] + cycles;
+    end
+  end
+endfunction
+
+// A quiet gap leaves the predictor with noise from before it. The model shows
+// the strong-tone pairs locking into wrong decisions after some gaps, so those
+// pairs are not checked again until a lane reset clears their sets.
+function automatic void mark_gap(int port);
+  for (int lane = 0; lane < 4; lane++) begin
+    if (locks_after_gap(4 * port + lane)) begin
+      after_gap[4 * port + lane] = 1'b1;
+    end
+  end
+endfunction
+
+// Set the hold of a port's checks to a number of cycles from now
+function automatic void release_hold(int port, int cycles);
+  for (int lane = 0; lane < 4; lane++) begin
+    hold_until[4 * port + lane] = drive_index[port] + cycles;
+  end
+endfunction
+
+function automatic void arm_checks(bit on);
+  for (int pair = 0; pair < PAIRS; pair++) begin
+    check_armed[pair] = on;
+  end
+endfunction
+
+function automatic void start_measure();
+  for (int pair = 0; pair < PAIRS; pair++) begin
+    residual_sum[pair] = 0;
+    residual_count[pair] = 0;
+    residual_peak[pair] = 0;
+    decisions_correct[pair] = 0;
+    measure_on[pair] = 1'b1;
+  end
+endfunction
+
+function automatic void stop_measure();
+  for (int pair = 0; pair < PAIRS; pair++) begin
+    measure_on[pair] = 1'b0;
+  end
+endfunction
+
+// Mean square residual in sixteenths of an LSB squared
+function automatic int measured_residual(int pair);
+  if (residual_count[pair] == 0) begin
+    return -1;
+  end
+  return int'((residual_sum[pair] * 16) / residual_count[pair]);
+endfunction
+
+function automatic void check_residual(int pair, int expected, string label);
+  int measured;
+  int limit;
+  measured = measured_residual(pair);
+  limit = (expected * 3) / 2 + 16;
+  note($sformatf("%s: pair %0d residual %0.2f LSB^2 over %0d symbols, model %0.2f, limit %0.2f, peak %0d",
+                 label, pair, measured / 16.0, residual_count[pair], expected / 16.0, limit / 16.0,
+                 residual_peak[pair]));
+  if (residual_count[pair] < 1000) begin
+    fail($sformatf("%s: pair %0d residual measured over only %0d symbols", label, pair, residual_count[pair]));
+  end else if (measured > limit) begin
+    fail($sformatf("%s: pair %0d residual %0.2f LSB^2 above %0.2f (model %0.2f)", label, pair,
+                   measured / 16.0, limit / 16.0, expected / 16.0));
+  end
+endfunction
+
+// Wait for a number of cycles of a port
+task automatic wait_port_cycles(int port, int cycles);
+  int target;
+  target = drive_index[port] + cycles;
+  while (drive_index[port] < target) begin
+    if (port == 0) begin
+      @(negedge clk_a);
+    end else begin
+      @(negedge clk_b);
+    end
+  end
+endtask
+
+// Exact checks: candidate sets are loaded by the caller
+function automatic void start_exact(int pair, int candidates, int settle);
+  exact_candidates[pair] = candidates;
+  exact_mismatches[pair][0] = 0;
+  exact_mismatches[pair][1] = 0;
+  exact_checked[pair] = 0;
+  exact_from[pair] = drive_index[port_of(pair)] + settle;
+  exact_on[pair] = 1'b1;
+endfunction
+
+function automatic void stop_exact(int pair);
+  exact_on[pair] = 1'b0;
+endfunction
+
+// Outputs of a port stopped: no change for a number of cycles
+function automatic bit port_frozen(int port, int cycles);
+  return drive_index[port] - last_change_index[port] >= cycles;
+endfunction
