@@ -161,6 +161,15 @@ stage-gates-fail: $(LANE)/3_stitch.odb
 
 bad-inputs: check-floorplan-fails stage-gates-fail
 
+# The picture needs the GUI, drawn off screen.
+$(LANE)/npd_lane_placed.png: $(LANE)/3_place.odb flow/npd_lane/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit -threads $(THREADS) \
+		flow/npd_lane/image.tcl 2>&1 | tee $(LANE)/logs/image.log
+	test -s $@
+
+.PHONY: image-lane
+image-lane: $(LANE)/npd_lane_placed.png
+
 -include flow/npd_top/top.mk
 
 # CI: the test command of the README

@@ -70,8 +70,8 @@ reason = "four-phase configuration, window and clear handshakes between the regi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.adapt_en", "u_lpi.clear_req"]
-reason = "ADAPT_EN and the pending clear are levels that the other side only samples"
+from = ["u_regs.adapt_en"]
+reason = "ADAPT_EN is a level that the engine side only samples"
 
 [[crossing]]
 scheme = "synchroniser"

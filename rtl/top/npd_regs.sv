@@ -38,7 +38,6 @@ module npd_regs #(
   input  logic [7:0]       skip_toggle,
   input  logic [15:0]      rounds_gray,
   input  logic [1:0]       release_ack,
-  input  logic             clear_pending,
 
   // to npd_lpi_ctrl
   output logic             adapt_en,
@@ -74,7 +73,6 @@ module npd_regs #(
   logic [15:0]     rounds_next;
   logic [1:0]      released_sync;
   logic            clear_ack_sync;
-  logic            clear_pending_sync;
 
   logic            win_active;
   logic [5:0]      win_count;
@@ -130,12 +128,6 @@ module npd_regs #(
     .clk (clk),
     .d   (clear_ack),
     .q   (clear_ack_sync)
-  );
-
-  npd_sync u_clear_pending_sync (
-    .clk (clk),
-    .d   (clear_pending),
-    .q   (clear_pending_sync)
   );
 
   // Control, step, leak and tap enables
@@ -276,7 +268,7 @@ module npd_regs #(
       reg_rdata = {{16{win_word[15]}}, win_word};
     end else begin
       case (reg_addr)
-        ADDR_CTRL: reg_rdata[1:0] = {clear_req | clear_queued | clear_ack_sync | clear_pending_sync, adapt_en};
+        ADDR_CTRL: reg_rdata[1:0] = {clear_req | clear_queued | clear_ack_sync, adapt_en};
         ADDR_STEP: reg_rdata[12:0] = {mu_b, 3'd0, mu_a};
         ADDR_LEAK: reg_rdata[4:0] = leak;
         ADDR_TAP_EN: reg_rdata[TAPS-1:0] = tap_en;

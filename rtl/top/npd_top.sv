@@ -710,7 +710,6 @@ module npd_top #(
     .skip_toggle   (skip_toggle),
     .rounds_gray   (rounds_gray),
     .release_ack   (release_ack),
-    .clear_pending (clear_req),
     .adapt_en      (reg_adapt_en),
     .clear_req     (reg_clear_req),
     .clear_ack     (reg_clear_ack)

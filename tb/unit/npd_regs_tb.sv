@@ -116,7 +116,6 @@ module npd_regs_tb;
     .skip_toggle   (skip_toggle),
     .rounds_gray   (rounds_gray),
     .release_ack   (release_ack),
-    .clear_pending (clear_pending),
     .adapt_en      (adapt_en),
     .clear_req     (clear_req),
     .clear_ack     (clear_ack)
@@ -646,15 +645,6 @@ module npd_regs_tb;
     if (clears != earlier + 2) begin
       fail($sformatf("%0d clears for two writes", clears - earlier));
     end
-    // A pending clear alone reads as 1
-    clear_pending = 1'b1;
-    repeat (4) @(posedge hclk);
-    #1;
-    check_word(12'h000, 32'h0000_0002);
-    clear_pending = 1'b0;
-    repeat (4) @(posedge hclk);
-    #1;
-    check_word(12'h000, 32'h0000_0000);
   endtask
 
   // hresetn in the middle of a window access
