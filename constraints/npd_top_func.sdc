@@ -149,7 +149,7 @@ set_false_path -hold -from $bus_held -to [get_clocks clk_adp]
 
 # Into hclk: configuration request, window acknowledge, engine reset state,
 # status bits, Gray-coded ROUNDS, release state and the clear handshake
-set sync_hclk [get_pins {u_regs/u_cfg_sync/meta*/D u_regs/u_win_ack_sync/meta*/D u_regs/u_engine_rst_sync/meta*/D u_regs/u_valid_sync/meta*/D u_regs/u_skip_sync/meta*/D u_regs/u_rounds_sync/meta*/D u_regs/u_released_sync/meta*/D u_regs/u_clear_ack_sync/meta*/D u_regs/u_clear_pending_sync/meta*/D}]
+set sync_hclk [get_pins {u_regs/u_cfg_sync/meta*/D u_regs/u_win_ack_sync/meta*/D u_regs/u_engine_rst_sync/meta*/D u_regs/u_valid_sync/meta*/D u_regs/u_skip_sync/meta*/D u_regs/u_rounds_sync/meta*/D u_regs/u_released_sync/meta*/D u_regs/u_clear_ack_sync/meta*/D}]
 # synchroniser first stages fed from clk_adp
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_adp] -to $sync_hclk
 # no hold check between unrelated clocks

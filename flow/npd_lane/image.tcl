@@ -8,6 +8,6 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/M1" visible true
 gui::set_display_controls "Layers/M5" visible true
-save_image -width 1000 \
+save_image -width 600 \
   -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
   build/npd_lane/npd_lane_placed.png

@@ -1,0 +1,47 @@
+# Electrical repair and legal placement of the top
+
+source [file dirname [info script]]/load.tcl
+read_db $::env(NPD_TOP_DIR)/3_gpl.odb
+stage_settings
+read_sdc $::env(NPD_TOP_SDC)
+
+# Synthesis drives every constant from one tie cell of each kind. Each
+# load gets a tie of its own beside it before the long nets are buffered.
+repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_R/H
+
+estimate_parasitics -placement
+repair_design
+
+# New buffers join no group, and legalisation keeps cells out of regions
+# they are not in. Each buffer inside a region's box joins that region.
+set block [ord::get_db_block]
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        incr joined
+        break
+      }
+    }
+    if {[$inst getGroup] ne "NULL"} {
+      break
+    }
+  }
+}
+puts "detailed placement: $joined new cells joined the region they stand in"
+
+# Repair puts buffers along long nets, some of them over a lane, whose
+# nearest rows lie up to a lane's height away.
+detailed_placement -max_displacement {100 80}
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $::env(NPD_TOP_DIR)/3_place.odb

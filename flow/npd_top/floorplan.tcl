@@ -1,0 +1,344 @@
+# Top floorplan: the lane row over the south band, SRAMs, pins, keep-outs, regions and taps
+
+source [file dirname [info script]]/load.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(NPD_SRAM_LEF)
+read_lef $::env(NPD_LANE_LEF)
+read_verilog $::env(NPD_TOP_NETLIST)
+link_design npd_top
+stage_settings
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+proc to_um {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+# Macros by master
+set lane_slots {a0 a1 a2 a3 b0 b1 b2 b3}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^u_lane_([ab][0-3])$} $name -> slot]} {
+    set lane($slot) $inst
+    set lane_master $master
+  } elseif {[regexp {^u_ram_([ab][0-3])\M} $name -> slot]} {
+    set ram($slot) $inst
+    set ram_master $master
+  } else {
+    error "unexpected macro $name ([$master getName])"
+  }
+}
+foreach slot $lane_slots {
+  if {![info exists lane($slot)] || ![info exists ram($slot)]} {
+    error "lane or SRAM of slot $slot not found"
+  }
+}
+
+# Outline
+# The outline follows from the lane abstract, so a new lane size moves
+# every slot. Sizes are counted in sites (0.054 um) and rows (0.27 um).
+# The lane row is eight lanes and seven channels, the band holds the
+# upright SRAM with its halo, and the die keeps the strip's 6:1 aspect.
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite asap7sc7p5t] ne "NULL"} {
+    set site [$lib findSite asap7sc7p5t]
+  }
+}
+set site_w [$site getWidth]
+set row_h [$site getHeight]
+set lane_w [$lane_master getWidth]
+set lane_h [$lane_master getHeight]
+set ram_w [$ram_master getWidth]
+set ram_h [$ram_master getHeight]
+set halo [um 2.0]
+set channel [expr {200 * $site_w}]
+set margin [expr {4 * $row_h}]
+set band [expr {int(ceil(double([um 40.0]) / $row_h)) * $row_h}]
+set lane_row [expr {8 * $lane_w + 7 * $channel}]
+set die_h [expr {2 * $margin + $band + $lane_h}]
+set die_w [expr {int(round(6.0 * $die_h / $site_w)) * $site_w}]
+set east_column [expr {$die_w - 2 * $margin - $lane_row}]
+
+if {$channel > [um 12.0]} {
+  error "channel of [to_um $channel] um is over 12 um"
+}
+if {$band < $ram_h + 2 * $halo} {
+  error "band of [to_um $band] um does not hold the SRAM and its halo"
+}
+if {$east_column < [um 30.0]} {
+  error "east column of [to_um $east_column] um is too narrow"
+}
+
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$die_w - $margin}]
+set core_y1 [expr {$die_h - $margin}]
+set band_top [expr {$core_y0 + $band}]
+set row_end [expr {$core_x0 + $lane_row}]
+
+puts "floorplan: lane [to_um $lane_w] x [to_um $lane_h] um, channel [to_um $channel] um, band [to_um $band] um"
+puts "floorplan: lane row [to_um $lane_row] um, east column [to_um $east_column] um, margin [to_um $margin] um"
+puts "floorplan: die [to_um $die_w] x [to_um $die_h] um"
+
+initialize_floorplan -site [$site getName] \
+  -die_area "0 0 [to_um $die_w] [to_um $die_h]" \
+  -core_area "[to_um $core_x0] [to_um $core_y0] [to_um $core_x1] [to_um $core_y1]"
+source $platform/openRoad/make_tracks.tcl
+
+# Lanes and SRAMs
+# Each SRAM stands at the west side of its lane's slot, flush with the
+# core's south edge. Its pins (all on one side) are turned towards the
+# lane's clock pin.
+set index 0
+foreach slot $lane_slots {
+  set x($slot) [expr {$core_x0 + $index * ($lane_w + $channel)}]
+  incr index
+  place_macro -macro_name [$lane($slot) getName] -orientation R0 \
+    -location "[to_um $x($slot)] [to_um $band_top]"
+  $lane($slot) setPlacementStatus FIRM
+  set x($slot) [[$lane($slot) getBBox] xMin]
+}
+set band_top [[$lane(a0) getBBox] yMin]
+
+foreach slot $lane_slots {
+  set clock_box [[$lane($slot) findITerm clk] getBBox]
+  set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+  set ram_clock [lindex [[$ram_master findMTerm wclk] getMPins] 0]
+  set pin_box [lindex [$ram_clock getGeometry] 0]
+  set pins_west [expr {[$pin_box xMin] < $ram_w / 2}]
+  set lane_east [expr {$clock_x > $x($slot) + $ram_w / 2}]
+  set orient [expr {$pins_west == $lane_east ? "MY" : "R0"}]
+  place_macro -macro_name [$ram($slot) getName] -orientation $orient \
+    -location "[to_um $x($slot)] [to_um $core_y0]"
+  $ram($slot) setPlacementStatus FIRM
+  puts "floorplan: [$ram($slot) getName] $orient at [to_um $x($slot)] [to_um $core_y0]"
+}
+
+# Lane keep-outs
+# The top reaches over a lane only on M6 and M7. The blockage stops short
+# of the lane's edge by the depth of its pins, so that they stay reachable.
+set pin_depth 0
+foreach mterm [$lane_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set depth [expr {min([$box yMax], $lane_h - [$box yMin], [$box xMax], $lane_w - [$box xMin])}]
+      set pin_depth [expr {max($pin_depth, $depth)}]
+    }
+  }
+}
+set inset [expr {$pin_depth + [um 0.5]}]
+foreach slot $lane_slots {
+  set box [$lane($slot) getBBox]
+  foreach layer {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+  }
+}
+
+# Pins
+# Samples enter under their lane and decisions leave over it, east of the
+# SRAM's footprint. Each port's clock and reset enter at the middle of its
+# four lanes, and the engine's clock at the band on the east edge.
+proc pair_bits {bus width pair} {
+  set bits {}
+  for {set bit [expr {$width * $pair}]} {$bit < $width * ($pair + 1)} {incr bit} {
+    lappend bits "$bus\[$bit\]"
+  }
+  return $bits
+}
+
+set placed_pins {}
+foreach port {a b} {
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set slot $port$pair
+    set west [to_um [expr {$x($slot) + $ram_w + $halo}]]
+    set east [to_um [expr {$x($slot) + $lane_w}]]
+    set samples [pair_bits ffe_${port}_sample 10 $pair]
+    set_io_pin_constraint -pin_names $samples -region bottom:$west-$east
+    set decisions [concat [pair_bits dec_${port}_decision 4 $pair] [pair_bits dec_${port}_soft 10 $pair]]
+    set_io_pin_constraint -pin_names $decisions -region top:[to_um $x($slot)]-$east
+    lappend placed_pins {*}$samples {*}$decisions
+  }
+}
+
+set row_middle [expr {$core_x0 + $lane_row / 2}]
+set lpi_pins {lpi_a_state[0] lpi_a_state[1] lpi_b_state[0] lpi_b_state[1]}
+set_io_pin_constraint -pin_names $lpi_pins \
+  -region top:[to_um [expr {$row_middle - $channel / 2}]]-[to_um [expr {$row_middle + $channel / 2}]]
+lappend placed_pins {*}$lpi_pins
+
+set pin_size {0.024 0.240}
+foreach {port first} {a a0 b b0} {
+  set middle [expr {$x($first) + 2 * $lane_w + $channel + $channel / 2}]
+  place_pin -pin_name clk_$port -layer M5 -pin_size $pin_size \
+    -location "[to_um $middle] 0"
+  place_pin -pin_name rst_${port}_n -layer M5 -pin_size $pin_size \
+    -location "[to_um [expr {$middle + [um 1.008]}]] 0"
+  lappend placed_pins clk_$port rst_${port}_n
+}
+place_pin -pin_name clk_adp -layer M4 -pin_size [lreverse $pin_size] \
+  -location "[to_um $die_w] [to_um [expr {$core_y0 + $band / 2}]]"
+lappend placed_pins clk_adp
+
+set east_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $placed_pins} {
+    continue
+  }
+  if {![regexp {^(ahb_|hclk$|hresetn$|rst_adp_n$|scan_|test_mode$)} $name]} {
+    error "port $name has no edge in the floorplan"
+  }
+  lappend east_pins $name
+}
+set_io_pin_constraint -pin_names $east_pins -region right:*
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
+
+# Regions
+# Cells are sorted by the first level of their hierarchical name. Cells
+# that synthesis left without one take the unit of most of their neighbours.
+set groups {}
+set unit_of {}
+set unnamed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regexp {^\\?([A-Za-z][A-Za-z0-9_]*)[./]} [$inst getName] -> unit]} {
+    dict set unit_of $inst $unit
+    dict lappend groups $unit $inst
+  } else {
+    lappend unnamed $inst
+  }
+}
+
+for {set pass 0} {$pass < 32 && [llength $unnamed] > 0} {incr pass} {
+  set still {}
+  foreach inst $unnamed {
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[dict exists $unit_of $neighbour]} {
+          dict incr votes [dict get $unit_of $neighbour]
+        }
+      }
+    }
+    if {[dict size $votes] == 0} {
+      lappend still $inst
+      continue
+    }
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    dict set unit_of $inst $best
+    dict lappend groups $best $inst
+  }
+  if {[llength $still] == [llength $unnamed]} {
+    break
+  }
+  set unnamed $still
+}
+puts "floorplan: [llength $unnamed] cells left outside every unit"
+
+proc unit_name {pattern} {
+  set found [lsearch -all -inline -regexp [dict keys $::groups] $pattern]
+  if {[llength $found] != 1} {
+    error "expected one unit matching $pattern, found {$found} among {[dict keys $::groups]}"
+  }
+  return [lindex $found 0]
+}
+
+proc unit_area {unit} {
+  set area 0
+  foreach inst [dict get $::groups $unit] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return $area
+}
+
+proc make_region {name type boxes units} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach unit $units {
+    foreach inst [dict get $::groups $unit] {
+      $group addInst $inst
+      incr count
+    }
+  }
+  set room 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set room [expr {$room + double($x1 - $x0) * ($y1 - $y0)}]
+  }
+  puts "floorplan: region $name holds $count cells in [to_um [expr {$room / $::dbu}]] um2"
+}
+
+# Rows stop 2 um short of every macro, and a region is sized for its
+# cells at half density with a floor of 20 rows. The link and host regions
+# are fences, so that the engine's cells, whose region holds them, cannot
+# crowd them out.
+set link_west [expr {$ram_w + $halo}]
+set link_width [expr {$lane_w - $link_west}]
+set link_top [expr {$band_top - $halo}]
+set link_bottom $link_top
+foreach slot $lane_slots {
+  set link_unit($slot) [unit_name "link.*_$slot\$"]
+  set rows [expr {int(ceil(2.0 * [unit_area $link_unit($slot)] / $link_width / $row_h))}]
+  set link_bottom [expr {min($link_bottom, $link_top - max(20, $rows) * $row_h)}]
+}
+foreach slot $lane_slots {
+  make_region link_$slot EXCLUSIVE [list [list [expr {$x($slot) + $link_west}] $link_bottom \
+    [expr {$x($slot) + $lane_w}] $link_top]] [list $link_unit($slot)]
+}
+
+set host_units [list [unit_name {^u_ahb}] [unit_name {^u_regs}]]
+set host_area 0
+foreach host $host_units {
+  set host_area [expr {$host_area + [unit_area $host]}]
+}
+set column_x0 [expr {$row_end + $halo}]
+set host_rows [expr {max(40, int(ceil(2.0 * $host_area / ($core_x1 - $column_x0) / $row_h)))}]
+set host_bottom [expr {$core_y1 - $host_rows * $row_h}]
+make_region host EXCLUSIVE [list [list $column_x0 $host_bottom $core_x1 $core_y1]] $host_units
+
+# The engine takes the band under lanes b2 and b3 below their links, and
+# the east column below the host region. The boxes must not overlap other
+# regions, because legalisation gives each site to one region only.
+set engine_boxes [list \
+  [list $x(b2) $core_y0 $row_end $link_bottom] \
+  [list $row_end $core_y0 $core_x1 $host_bottom]]
+make_region engine INCLUSIVE $engine_boxes [list [unit_name {^u_engine$}]]
+
+# Taps
+# Rows narrower than a channel are dropped, which empties the channels
+# between lanes. A soft blockage there would do the same for the placer,
+# but global placement counts every blockage into each region's fixed area
+# and then diverges on the small link regions.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 -halo_width_y 2 -row_min_width [to_um $channel]
+
+write_db $::env(NPD_TOP_DIR)/2_floorplan.odb

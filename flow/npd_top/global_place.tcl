@@ -1,0 +1,26 @@
+# Global placement of the top with its regions
+
+source [file dirname [info script]]/load.tcl
+read_db $::env(NPD_TOP_DIR)/2_scan.odb
+stage_settings
+read_sdc $::env(NPD_TOP_SDC)
+
+# The target density sits 20 points above the engine region's fill, and
+# never under the kit flow's 0.6.
+set block [ord::get_db_block]
+set engine_rows 0
+foreach box [[$block findRegion engine] getBoundaries] {
+  set engine_rows [expr {$engine_rows + [row_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set engine_cells 0
+foreach inst [[lindex [[$block findRegion engine] getGroups] 0] getInsts] {
+  set master [$inst getMaster]
+  set engine_cells [expr {$engine_cells + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set density [format %.2f [expr {min(0.85, max(0.6, $engine_cells / $engine_rows + 0.2))}]]
+puts "global placement: engine cells [format %.0f $engine_cells] um2 on [format %.0f $engine_rows] um2 of rows, density $density"
+
+place_with_regions -density $density
+
+write_db $::env(NPD_TOP_DIR)/3_gpl.odb

@@ -1,0 +1,150 @@
+# Slow-corner libraries and wire parasitics for the top's stages
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count 4
+source $platform/liberty_suppressions.tcl
+
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*] {
+      read_liberty $lib
+    }
+  }
+}
+read_liberty $::env(NPD_SRAM_LIB)
+read_liberty $::env(NPD_LANE_LIB)
+
+# Settings that need the design loaded. Cells are barred as the kit's
+# flow bars them, plus the flop without a scan twin. The kit's tables stop
+# at M7, so the supply straps on M8 and M9 take the extraction rules' sheet
+# values to let the grid analysis run.
+proc stage_settings {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  source $::platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc overlap {box x0 y0 x1 y1} {
+  set left [expr {max([$box xMin], $x0)}]
+  set bottom [expr {max([$box yMin], $y0)}]
+  set right [expr {min([$box xMax], $x1)}]
+  set top [expr {min([$box yMax], $y1)}]
+  if {$left >= $right || $bottom >= $top} {
+    return {}
+  }
+  return [list $left $bottom $right $top]
+}
+
+# The placer takes a region as its bounding box and ignores the macros in
+# it, and it counts every placement blockage into every region's fixed
+# area. So the engine's bounding box is cleared by blockages over its
+# lanes, SRAMs and channel for this step, and the small link and host regions, which a
+# blockage would leave with no free area, sit it out. Their nets keep them
+# near their pins, and they are moved into their boxes afterwards.
+proc place_with_regions {args} {
+  set block [ord::get_db_block]
+  set boxes [[$block findRegion engine] getBoundaries]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set cleared {}
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [overlap [$inst getBBox] $x0 $y0 $x1 $y1]
+      if {$box ne {}} {
+        lappend cleared [odb::dbBlockage_create $block {*}$box]
+      }
+      if {[string match u_lane_* [$inst getName]]} {
+        lappend lanes [$inst getBBox]
+      }
+    }
+  }
+  set lanes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $lanes]
+  for {set index 1} {$index < [llength $lanes]} {incr index} {
+    set west [lindex $lanes [expr {$index - 1}]]
+    set east [lindex $lanes $index]
+    set left [expr {max([$west xMax], $x0)}]
+    set right [expr {min([$east xMin], $x1)}]
+    if {$left < $right} {
+      lappend cleared [odb::dbBlockage_create $block $left [$west yMin] $right [$west yMax]]
+    }
+  }
+
+  set held {}
+  foreach region [$block getRegions] {
+    if {[$region getName] eq "engine"} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    set members [$group getInsts]
+    foreach inst $members {
+      $group removeInst $inst
+    }
+    lappend held [$region getName] [$region getRegionType] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+
+  global_placement {*}$args
+
+  foreach blockage $cleared {
+    odb::dbBlockage_destroy $blockage
+  }
+
+  # Each held cell outside its box is pulled to the nearest point inside.
+  set moved 0
+  foreach {name type box members} $held {
+    lassign $box x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+      $group addInst $inst
+      set master [$inst getMaster]
+      lassign [$inst getLocation] x y
+      set inside_x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+      set inside_y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+      if {$inside_x != $x || $inside_y != $y} {
+        $inst setLocation $inside_x $inside_y
+        incr moved
+      }
+    }
+  }
+  puts "global placement: $moved cells moved into their link or host region"
+}
+
+# Row area and standard-cell area inside a box, in um2
+proc row_area {x0 y0 x1 y1} {
+  set area 0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [overlap [$row getBBox] $x0 $y0 $x1 $y1]
+    if {$box ne {}} {
+      lassign $box left bottom right top
+      set area [expr {$area + double($right - $left) * ($top - $bottom)}]
+    }
+  }
+  return [expr {$area / pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}]
+}
+
+proc cell_area {x0 y0 x1 y1} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {$x + [$master getWidth] / 2}]
+    set y [expr {$y + [$master getHeight] / 2}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return [expr {$area / pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}]
+}

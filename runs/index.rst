@@ -1,0 +1,47 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner in
+functional mode. Figures at placement use ideal clocks and placement
+parasitics, and figures at the top rest on the placed lane's abstract and the
+SRAM's typical-only view, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`lane-place-taps24`
+     - acf44a7
+     - lane detailed placement
+     - +156.9
+     - 0
+     - -8.5
+     - not routed
+     - not routed
+     - 2,378 synthesised
+   * - :doc:`lane-place-taps28`
+     - 0d5e36c
+     - lane detailed placement, views
+     - +100.9
+     - 0
+     - -4.8
+     - not routed
+     - not routed
+     - 2,701 placed, die 70.74 x 70.74
+   * - :doc:`top-place-1`
+     - see record
+     - top detailed placement
+     - +302.7 (clk_b)
+     - 0
+     - not checked
+     - not routed
+     - not routed
+     - 6,648 synthesised, die 678.8 x 113.1
