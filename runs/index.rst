@@ -37,7 +37,7 @@ SRAM's typical-only view, so they are estimates.
      - not routed
      - 2,701 placed, die 70.74 x 70.74
    * - :doc:`top-place-1`
-     - see record
+     - 0365144
      - top detailed placement
      - +302.7 (clk_b)
      - 0
