@@ -440,6 +440,14 @@ becomes a goal.
      - about 642 x 107 um
      - 107 = 40 + 64.8 + edge margins; 642 = 6 x 107
 
+With TAPS set to 28 the placed lane holds 2,701 um2 of cells, which at 58%
+gives a 70.74 um square (262 rows of 0.27 um). The lane row is then
+8 x 70.74 + 7 x 10.8 = 641.5 um, the band and the lane give a height of
+113.1 um with edge margins, and the 6:1 aspect makes the die 678.8 um wide. That
+leaves an east column of about 35 um, narrower than the first cut's 46 um, so
+more of the engine sits in the band under b2 and b3. These sizes stand until
+RTL freeze.
+
 The engine's region is the band under lanes b2 and b3, east of their SRAMs,
 together with the east column. The coefficient and correlation stores alone
 are about 1,360 um2 of scan flops, which the band east of the lane row could not
@@ -537,6 +545,11 @@ The first synthesis sets TAPS, within 16 to 28, to bring the placed lane
 nearest 23,000 cells. The top's own count is reported against 17,000. If the
 design is still off with TAPS set, the figures and the reason are recorded in
 the run records. Nothing is padded or cut to reach a size.
+
+The first synthesis placed 17,039 lane cells at 24 taps and about 575 more per
+tap, so no value in the range reaches 23,000. TAPS is 28, which places 19,349
+cells. The top's own logic synthesises to about 33,000 cells, most of them in
+the engine's correlation MACs and coefficient store.
 
 Top units
 ---------
