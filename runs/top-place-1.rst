@@ -92,6 +92,10 @@ synchroniser first stages and ``scan_in`` paths whose only timing is their
 ``set_max_delay`` bound. The gate now fails only on an endpoint that has no
 timed path at all, and finds none.
 
+The same figures came out of ``make place-top report-top`` in a fresh clone
+with an empty build folder (6 min 44 s, lane stages included), so the placed
+top rebuilds exactly at 4 threads.
+
 Not checked: clock trees, hold, routing, IR drop and power. The M6 to M7 via
 cut pitch has not been through DRC.
 
