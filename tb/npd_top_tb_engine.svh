@@ -349,7 +349,8 @@ endfunction
 task automatic window_read(input int pair, input int tap, output logic [15:0] word, output bit error,
                            input string label);
   logic [31:0] data;
-  ahb_request(1'b0, coef_address(pair, tap), 32'h0, 3'b010, dc_slot(pair) >= 0, label, data, error);
+  ahb_request(1'b0, coef_address(pair, tap), 32'h0, 3'b010, dc_slot(pair) >= 0 && !probe_on[pair], label, data,
+              error);
   word = data[15:0];
   check_window_answer(pair, tap, data, error);
 endtask
@@ -581,4 +582,226 @@ task automatic expect_running(int port, string label);
   if (changes_seen[port] - earlier < 24) begin
     fail($sformatf("%s: port %s outputs stopped", label, port ? "B" : "A"));
   end
+endtask
+
+// Probe: every lane against the store on full-range samples
+task automatic probe_lanes(int cycles, string label);
+  arm_checks(1'b0);
+  for (int pair = 0; pair < PAIRS; pair++) begin
+    probe_on[pair] = 1'b1;
+    load_exact_from_store(pair, 0);
+    start_exact(pair, 1, taps + 8);
+  end
+  wait_port_cycles(0, cycles + taps + 8);
+  wait_port_cycles(1, 16);
+  for (int pair = 0; pair < PAIRS; pair++) begin
+    stop_exact(pair);
+    if (exact_checked[pair] < cycles / 2) begin
+      fail($sformatf("%s: pair %0d checked on %0d symbols only", label, pair, exact_checked[pair]));
+    end else if (exact_mismatches[pair][0] != 0) begin
+      fail($sformatf("%s: lane of pair %0d differs from the store on %0d of %0d probe symbols", label, pair,
+                     exact_mismatches[pair][0], exact_checked[pair]));
+    end
+  end
+  note($sformatf("%s: all eight lanes match the store on %0d probe symbols each", label, exact_checked[0]));
+endtask
+
+// Window reads of a whole pair with no trajectory check
+task automatic read_pair_plain(int pair);
+  store_copy[pair][0] = '0;
+  for (int tap = 1; tap <= taps; tap++) begin
+    coef_read_ok(pair, tap, store_copy[pair][tap]);
+  end
+endtask
+
+// Sets on either side of the transfer under check
+int commit_old [MAX_TAPS + 1];
+int commit_new [MAX_TAPS + 1];
+
+// The logged symbols of a pair must fit one commit cycle c under the switch
+// rule: tap i of symbol t takes the new set once t - i >= c + 1. Candidates
+// for c are struck out symbol by symbol. Only c in (t - TAPS - 1, t - 1)
+// gives a mixed sum, so the two ends are kept as bounds.
+function automatic void check_commit(int pair, string label);
+  int count;
+  int first;
+  int lowest;
+  int highest;
+  int base;
+  int found_low;
+  int found_high;
+  bit struck [];
+  longint old_term [MAX_TAPS + 1];
+  longint new_term [MAX_TAPS + 1];
+  count = log_count[pair];
+  first = taps + 1;
+  base = taps + 2 - first;
+  lowest = first - taps - 2;
+  highest = count;
+  struck = new[count + taps + 4];
+  for (int t = first; t < count; t++) begin
+    longint mixed;
+    for (int tap = 1; tap <= taps; tap++) begin
+      automatic int e = wrap10(int'(signed'(log_sample[pair][t - tap])) - level_of(log_decision[pair][t - tap]));
+      automatic int x = (tap == 1) ? e : saturate_noise(e);
+      old_term[tap] = longint'(commit_old[tap]) * x;
+      new_term[tap] = longint'(commit_new[tap]) * x;
+    end
+    mixed = 0;
+    for (int tap = 1; tap <= taps; tap++) begin
+      mixed += old_term[tap];
+    end
+    for (int used_new = 0; used_new <= taps; used_new++) begin
+      automatic longint total;
+      automatic logic [19:0] sum_bits;
+      automatic logic [9:0] expected;
+      automatic bit match;
+      if (used_new > 0) begin
+        mixed += new_term[used_new] - old_term[used_new];
+      end
+      total = 1024 * longint'(signed'(log_sample[pair][t])) - mixed + 512;
+      sum_bits = total[19:0];
+      expected = sum_bits[19:10];
+      match = (log_soft[pair][t] === expected) && (log_decision[pair][t] === slicer(expected));
+      if (!match) begin
+        if (used_new == 0) begin
+          if (highest > t - 2) begin
+            highest = t - 2;
+          end
+        end else if (used_new == taps) begin
+          if (lowest < t - taps) begin
+            lowest = t - taps;
+          end
+        end else begin
+          struck[t - 1 - used_new + base] = 1'b1;
+        end
+      end
+    end
+  end
+  found_low = -1;
+  found_high = -1;
+  for (int c = lowest; c <= highest; c++) begin
+    if (!struck[c + base]) begin
+      if (found_low < 0) begin
+        found_low = c;
+      end
+      found_high = c;
+    end
+  end
+  if (count < first + 100) begin
+    fail($sformatf("%s: pair %0d logged %0d symbols only", label, pair, count));
+  end else if (found_low < 0) begin
+    fail($sformatf("%s: pair %0d fits no single commit cycle under the switch rule (%0d symbols)", label, pair,
+                   count));
+  end else if (found_low >= count - 2) begin
+    fail($sformatf("%s: pair %0d kept the old set through %0d logged symbols", label, pair, count));
+  end else if (found_high < first - 1) begin
+    fail($sformatf("%s: pair %0d ran the new set from the start of the log", label, pair));
+  end else begin
+    note($sformatf("%s: pair %0d switched at one commit, log symbol %0d to %0d of %0d", label, pair, found_low,
+                   found_high, count));
+  end
+endfunction
+
+// One pair's update and transfer. The store of a pair holds the lane's set
+// until its next update starts, which is at least a correlation away when
+// this is called.
+task automatic watch_transfer(int pair, string label);
+  read_pair_plain(pair);
+  for (int tap = 0; tap <= taps; tap++) begin
+    commit_old[tap] = int'(signed'(store_copy[pair][tap][15:4]));
+  end
+  wait_update_start(pair);
+  log_count[pair] = 0;
+  log_on[pair] = 1'b1;
+  #(1.2 * taps * taps * 2.5 + 200.0);
+  read_pair_plain(pair);
+  for (int tap = 0; tap <= taps; tap++) begin
+    commit_new[tap] = int'(signed'(store_copy[pair][tap][15:4]));
+  end
+  #(500.0);
+  log_on[pair] = 1'b0;
+  check_commit(pair, label);
+endtask
+
+// First update from a cleared store on a snapshot of constant noise
+function automatic int saturate_word(longint value);
+  if (value > 32767) begin
+    return 32767;
+  end
+  if (value < -32768) begin
+    return -32768;
+  end
+  return int'(value);
+endfunction
+
+function automatic void model_first_update(input int level, input int mu, output int weights [MAX_TAPS + 1]);
+  longint rho [MAX_TAPS + 1];
+  for (int lag = 0; lag <= taps; lag++) begin
+    rho[lag] = saturate_word((longint'(level) * level * (1024 - lag)) >>> 9);
+  end
+  for (int tap = 0; tap <= MAX_TAPS; tap++) begin
+    weights[tap] = 0;
+  end
+  for (int tap = 1; tap <= taps; tap++) begin
+    longint gradient;
+    longint leak_part;
+    gradient = rho[tap] << 14;
+    for (int other = 1; other <= taps; other++) begin
+      gradient -= longint'(weights[other]) * rho[other > tap ? other - tap : tap - other];
+    end
+    leak_part = leak_setting == 0 ? 0 : longint'(weights[tap]) >>> leak_setting;
+    weights[tap] = saturate_word(longint'(weights[tap]) - leak_part + (gradient >>> mu));
+  end
+endfunction
+
+// One round of constant noise from a cleared store, with every pair's first
+// update checked tap by tap. Levels of -1 set every bit of every SRAM word and
+// levels of 0 clear them. Pair 7 changes level once its capture is over and
+// its correlation has begun, so a capture that went on past its 1,024 samples
+// would show in its update.
+task automatic constant_round(string label);
+  int levels [PAIRS] = '{-1, 0, -1, 0, -1, 0, -1, -1};
+  int expected [MAX_TAPS + 1];
+  status_t status;
+  int waited;
+  set_adapt(1'b0);
+  wait_engine_idle();
+  reg_write(ADDR_CTRL, 32'h2);
+  waited = 0;
+  do begin
+    read_status(status);
+    waited++;
+  end while (status.valid !== 8'h00 && waited < 40);
+  for (int pair = 0; pair < PAIRS; pair++) begin
+    constant_on[pair] = 1'b1;
+    constant_level[pair] = levels[pair];
+  end
+  fork
+    pulse_reset(0, MIN_RESET_A);
+    pulse_reset(1, MIN_RESET_A);
+    pulse_reset(2, MIN_RESET_ADP);
+  join
+  wait_engine_out_of_reset(label);
+  wait_port_cycles(0, FLUSH_CYCLES + 16);
+  set_adapt(1'b1);
+  wait_update_start(6);
+  set_adapt(1'b0);
+  constant_level[7] = 0;
+  wait_engine_idle();
+  for (int pair = 0; pair < PAIRS; pair++) begin
+    automatic int mismatches = 0;
+    read_pair_plain(pair);
+    model_first_update(levels[pair], pair < 4 ? mu_a_setting : mu_b_setting, expected);
+    for (int tap = 1; tap <= taps; tap++) begin
+      if (int'(signed'(store_copy[pair][tap])) != expected[tap]) begin
+        mismatches++;
+        if (mismatches <= 2) begin
+          fail($sformatf("%s: pair %0d tap %0d reads %0d, the model's first update gives %0d", label, pair, tap,
+                         signed'(store_copy[pair][tap]), expected[tap]));
+        end
+      end
+    end
+  end
+  note($sformatf("%s: first updates of all eight pairs checked", label));
 endtask

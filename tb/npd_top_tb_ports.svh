@@ -41,6 +41,23 @@ int exact_coef [PAIRS][2][MAX_TAPS + 1];
 int exact_mismatches [PAIRS][2];
 int exact_checked [PAIRS];
 
+// Probe stimulus: samples drawn over the whole 10-bit range, so that the
+// slicer wraps and the noise saturates in every tap
+bit probe_on [PAIRS];
+logic [31:0] probe_state [PAIRS];
+
+// Constant noise in place of the table, in sample LSBs
+bit constant_on [PAIRS];
+int constant_level [PAIRS];
+
+// Symbol log of one pair at a time, checked after the run of a transfer
+localparam int LOG_LENGTH = 8192;
+bit log_on [PAIRS];
+int log_count [PAIRS];
+logic [9:0] log_sample [PAIRS][LOG_LENGTH];
+logic [9:0] log_soft [PAIRS][LOG_LENGTH];
+logic [3:0] log_decision [PAIRS][LOG_LENGTH];
+
 // Output activity per port
 logic [55:0] last_outputs [2];
 int last_change_index [2];
@@ -118,6 +135,12 @@ task automatic initialise_ports();
     exact_checked[pair] = 0;
     exact_mismatches[pair][0] = 0;
     exact_mismatches[pair][1] = 0;
+    probe_on[pair] = 1'b0;
+    constant_on[pair] = 1'b0;
+    constant_level[pair] = 0;
+    probe_state[pair] = 32'h2545_F491 ^ (32'h0101_0101 * (pair + 3)) ^ seed;
+    log_on[pair] = 1'b0;
+    log_count[pair] = 0;
     decision_errors[pair] = 0;
     decisions_checked[pair] = 0;
     residual_sum[pair] = 0;
@@ -181,6 +204,13 @@ task automatic port_cycle(int port);
       continue;
     end
     wrapped_history[pair][slot(t)] = wrap10(int'(signed'(sample_history[pair][slot(t)])) - level_of(decision));
+
+    if (log_on[pair] && log_count[pair] < LOG_LENGTH) begin
+      log_sample[pair][log_count[pair]] = sample_history[pair][slot(t)];
+      log_soft[pair][log_count[pair]] = soft_sample;
+      log_decision[pair][log_count[pair]] = decision;
+      log_count[pair]++;
+    end
 
     if (latency_on) begin
       for (int lag = 1; lag < 8; lag++) begin
@@ -250,7 +280,14 @@ task automatic port_cycle(int port);
     symbol = symbol_state[pair][31:28];
     noise = (noise_value(pair, noise_phase[pair]) * noise_gain[pair] + 8) >>> 4;
     noise_phase[pair] = (noise_phase[pair] + 1) % NOISE_LENGTH;
+    if (constant_on[pair]) begin
+      noise = constant_level[pair];
+    end
     sample = 10'(level_of(symbol) + noise);
+    if (probe_on[pair]) begin
+      probe_state[pair] = next_symbol_state(probe_state[pair]);
+      sample = probe_state[pair][21:12];
+    end
     sent_history[pair][slot(k)] = symbol;
     sample_history[pair][slot(k)] = sample;
     noise_history[pair][slot(k)] = noise;

@@ -244,6 +244,18 @@ task automatic run_workload();
   end
 
   check_lanes_against_store("workload end");
+
+  // Full-range samples against the store, then one transfer per odd pair
+  // checked against the commit switch rule
+  probe_lanes(1500, "workload probe");
+  set_adapt(1'b1);
+  for (int pair = 1; pair < PAIRS - 1; pair += 2) begin
+    watch_transfer(pair, "workload transfer");
+  end
+
+  // S2 on full-range samples, where every tap of a half set would show
+  lane_reset_trial(0, 2150.0 + random_offset(100.0), "S2 rst_a_n early in the transfer to a0, probe samples");
+  set_adapt(1'b0);
 endtask
 
 // Register map: sizes, unmapped and read-only addresses, field widths
@@ -338,6 +350,8 @@ task automatic run_quiet();
   if (status.released_a !== 1'b0 || status.released_b !== 1'b0) begin
     fail($sformatf("after wake: RELEASED_A %b RELEASED_B %b", status.released_a, status.released_b));
   end
+
+  constant_round("quiet constant noise");
 endtask
 
 // Quiet entry on each port and both, with the engine running, disabled and in reset
@@ -380,6 +394,9 @@ task automatic run_r5();
   start_run(1'b1);
   wait_rounds(1, "r5 first round");
 
+  // Every lane holds the store's set after a clean round, as S3 assumes
+  quiet_then_engine_reset("S3 quiet in the transfer to a1, then rst_adp_n");
+
   // Engine mid-command: just after a pair's update, while its set is sent
   wait_update_end(1, round_ns(), seen);
   #(random_offset(400.0));
@@ -419,6 +436,59 @@ task automatic run_r5();
   // A full round after all of it leaves every lane with the store's set
   wait_rounds(1, "r5 round after the releases");
   check_lanes_against_store("r5 end");
+endtask
+
+// Port A goes quiet while the engine has a request outstanding to a1, and
+// rst_adp_n is asserted while the port is released. After the wake a1 must
+// run its old set or its new one, and a0, a2 and a3 the store's, so that no
+// stale request has been executed.
+task automatic quiet_then_engine_reset(string label);
+  bit seen;
+  string outcome;
+  logic [15:0] old_set [MAX_TAPS + 1];
+  set_adapt(1'b0);
+  wait_engine_idle();
+  read_store_pair(1);
+  old_set = store_copy[1];
+  set_adapt(1'b1);
+  wait_update_end(1, round_ns(), seen);
+  if (!seen) begin
+    fail($sformatf("%s: pair 1 not updated within a round", label));
+    return;
+  end
+  #(200.0 + random_offset(800.0));
+  enter_quiet(0, 1'b0);
+  expect_stop(0, STOP_CYCLES_RUNNING, label);
+  set_reset(2, 1'b0);
+  #(100.0);
+  set_adapt(1'b0);
+  leave_quiet(0, label);
+  #(100.0);
+  set_reset(2, 1'b1);
+  wait_engine_out_of_reset(label);
+  for (int pair = 0; pair < 4; pair++) begin
+    read_store_pair(pair);
+    load_exact_from_store(pair, 0);
+  end
+  exact_coef[1][1][0] = 0;
+  for (int tap = 1; tap <= taps; tap++) begin
+    exact_coef[1][1][tap] = int'(signed'(old_set[tap][15:4]));
+  end
+  for (int pair = 0; pair < 4; pair++) begin
+    start_exact(pair, pair == 1 ? 2 : 1, taps + 48);
+  end
+  wait_port_cycles(0, 1200 + taps + 48);
+  for (int pair = 0; pair < 4; pair++) begin
+    stop_exact(pair);
+    if (exact_checked[pair] < 1000) begin
+      fail($sformatf("%s: pair %0d checked on %0d symbols only", label, pair, exact_checked[pair]));
+    end else if (exact_mismatches[pair][0] != 0 && (pair != 1 || exact_mismatches[pair][1] != 0)) begin
+      fail($sformatf("%s: lane of pair %0d runs a set that the engine never committed", label, pair));
+    end
+  end
+  outcome = exact_mismatches[1][0] == 0 ? "the store's set" : "its old set";
+  note($sformatf("%s: a1 runs %s", label, outcome));
+  set_adapt(1'b1);
 endtask
 
 // Each reset alone in mid-traffic, with an access in the first cycle after it
@@ -603,7 +673,6 @@ endtask
 task automatic run_reset_min();
   bit seen;
   bit error;
-  bit use_store [4];
   logic [15:0] word;
   logic [15:0] other;
   status_t status;
@@ -645,21 +714,15 @@ task automatic run_reset_min();
   rounds_value = 0;
   wait_rounds(1, "engine after minimum rst_adp_n");
 
-  // rst_a_n and rst_b_n at their minimum during commands to their lanes
+  // S2: rst_a_n and rst_b_n at their minimum during the transfer to a lane.
+  // The update takes about 2 us from its first store write and the transfer
+  // another 2 us, so these offsets put the reset after the tap-one WRITE and
+  // before COMMIT. A lane that kept its flag through the reset would then
+  // activate a half set.
   read_store("before minimum lane resets");
-  for (int lane = 0; lane < 4; lane++) begin
-    use_store[lane] = (lane == 1);
-  end
-  wait_update_end(1, round_ns(), seen);
-  #(random_offset(600.0));
-  pulse_reset(0, MIN_RESET_A);
-  read_store_pair(1);
-  check_port_sets(0, use_store, lane_check_cycles(), "after minimum rst_a_n");
-  wait_update_end(5, round_ns(), seen);
-  #(random_offset(600.0));
-  pulse_reset(1, MIN_RESET_A);
-  read_store_pair(5);
-  check_port_sets(1, use_store, lane_check_cycles(), "after minimum rst_b_n");
+  lane_reset_trial(0, 2150.0 + random_offset(100.0), "S2 rst_a_n early in the transfer to a0");
+  lane_reset_trial(3, 2900.0 + random_offset(200.0), "S2 rst_a_n midway in the transfer to a3");
+  lane_reset_trial(5, 3500.0 + random_offset(200.0), "S2 rst_b_n late in the transfer to b1");
 
   // hresetn at its minimum during a window read
   fork
@@ -701,6 +764,34 @@ endtask
 function automatic int lane_check_cycles();
   return int'((slot_ns() - 70.0 * taps - 800.0) / 1.25) - taps - 48;
 endfunction
+
+// A lane reset at an offset from the start of the pair's update. Once the
+// transfer is over the lane must run the zero set, or the whole new set if
+// the reset missed the transfer, and its neighbours the zero set.
+task automatic lane_reset_trial(int pair, realtime offset, string label);
+  bit use_store [4];
+  realtime start;
+  string outcome;
+  for (int lane = 0; lane < 4; lane++) begin
+    use_store[lane] = (lane == pair % 4);
+  end
+  wait_update_start(pair);
+  start = $realtime;
+  #(offset);
+  pulse_reset(port_of(pair), MIN_RESET_A);
+  if ($realtime - start < 2700.0) begin
+    #(2700.0 - ($realtime - start));
+  end
+  read_store_pair(pair);
+  check_port_sets(port_of(pair), use_store, lane_check_cycles(), label);
+  outcome = "neither";
+  if (exact_mismatches[pair][0] == 0) begin
+    outcome = "the zero set";
+  end else if (exact_mismatches[pair][1] == 0) begin
+    outcome = "the new set";
+  end
+  note($sformatf("%s at %0.0f ns: lane of pair %0d runs %s", label, offset, pair, outcome));
+endtask
 
 task automatic read_store_pair(int pair);
   for (int tap = 1; tap <= taps; tap++) begin
@@ -889,6 +980,61 @@ task automatic run_r7();
                    "r7 round after rst_adp_n");
   end
   read_subset(seen_mask, "r7 after the round");
+
+  // S1: rst_adp_n at its minimum early, midway and late in the update of
+  // pair 0. A cleared sequencer starts its next round at a0, so the first
+  // update after each trial's reset is pair 0's. The first trial leaves pair
+  // 0 off its trajectory, so only that one checks its words against the model.
+  set_adapt(1'b0);
+  wait_engine_idle();
+  pulse_reset(2, MIN_RESET_ADP);
+  wait_engine_out_of_reset("S1 start");
+  read_store("S1 reference");
+  reset_in_update(trajectory_lowest(0), 0.2, "S1 early in the update of pair 0");
+  reset_in_update(-1, 1.0, "S1 midway in the update of pair 0");
+  reset_in_update(-1, 1.7, "S1 late in the update of pair 0");
+endtask
+
+// rst_adp_n during the update of pair 0, with ADAPT_EN already cleared so that
+// the engine stays idle after it. Every other pair keeps every word. With the
+// trajectory position known (count >= 0), each tap of pair 0 holds its old
+// word or the model's next one.
+task automatic reset_in_update(int count, real offset_us, string label);
+  logic [15:0] earlier_words [PAIRS][MAX_TAPS + 1];
+  logic [15:0] word;
+  logic [15:0] next_word;
+  int pair;
+  int changed;
+  pair = 0;
+  earlier_words = store_copy;
+  set_adapt(1'b1);
+  wait_update_start(pair);
+  set_adapt(1'b0);
+  #(offset_us * 1000.0 + random_offset(2.5));
+  pulse_reset(2, MIN_RESET_ADP);
+  wait_engine_out_of_reset(label);
+  changed = 0;
+  for (int other = 0; other < PAIRS; other++) begin
+    for (int tap = 1; tap <= taps; tap++) begin
+      coef_read_ok(other, tap, word);
+      store_copy[other][tap] = word;
+      if (other != pair) begin
+        if (word != earlier_words[other][tap]) begin
+          fail($sformatf("%s: pair %0d tap %0d reads %h, was %h", label, other, tap, word, earlier_words[other][tap]));
+        end
+      end else if (word != earlier_words[other][tap]) begin
+        changed++;
+        if (count >= 0) begin
+          next_word = trajectory_word(0, 0, count + 1, tap);
+          if (count >= trajectory_updates || word != next_word) begin
+            fail($sformatf("%s: tap %0d reads %h, neither its old word %h nor the model's next %h", label, tap,
+                           word, earlier_words[other][tap], next_word));
+          end
+        end
+      end
+    end
+  end
+  note($sformatf("%s: %0d of %0d taps of pair %0d updated, other pairs unchanged", label, changed, taps, pair));
 endtask
 
 // Releases and time-outs placed in the cycles of requests

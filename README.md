@@ -45,14 +45,14 @@ lane's abstract and the SRAM's typical-only view, so they are estimates.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the bit-exact reference model
-(`model/`), the full RTL, the lane and top testbenches (all runs pass, lane
-coverage 100% of lines and branches, lane mutants at their bars), constraints
+(`model/`), the full RTL, the lane and top testbenches (all runs pass, coverage and
+mutants at their bars at both levels; the top's mutants are 29 of 30 and 16 of
+20 caught), constraints
 for `func` and `shift` at both levels, synthesis, and both levels' floorplan,
 power grid, scan and placement.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top's mutants check is under its bars (25 of 30 and 12 of 20 caught);
 - a lane keeps its stale noise history over an LPI quiet period, and a pair with
   a strong tone can lose decisions after a wake until a lane reset (review S5);
 - the lane comes to 19,349 cells against about 23,000 planned even at the
@@ -71,7 +71,7 @@ frontend, OpenROAD, OpenSTA, Verilator, Python 3 and GNU make.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-test, `signoff run --only lock,design,bench,mutants` on the lane and
-`--only lock,design,bench` on the top, the lane's flow through global placement
+`--only lock,design,bench,mutants` on the top, the lane's flow through global placement
 with its gates (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), the floorplan and scan target check and
 its bad inputs, the top's synthesis, and `signoff run --early` on each level.
