@@ -45,3 +45,12 @@ SRAM's typical-only view, so they are estimates.
      - not routed
      - not routed
      - 6,648 synthesised, die 678.8 x 113.1
+   * - :doc:`top-mutants-1`
+     - see record
+     - top bench mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
