@@ -170,6 +170,7 @@ $(LANE)/npd_lane_placed.png: $(LANE)/3_place.odb flow/npd_lane/image.tcl
 .PHONY: image-lane
 image-lane: $(LANE)/npd_lane_placed.png
 
+-include flow/npd_lane/route.mk
 -include flow/npd_top/top.mk
 
 # CI: the test command of the README

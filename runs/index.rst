@@ -54,3 +54,12 @@ SRAM's typical-only view, so they are estimates.
      - 
      - 
      - 
+   * - :doc:`lane-route-1`
+     - see record
+     - lane routed, GDS
+     - +61.3 (SS)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 2,794 placed
