@@ -46,7 +46,7 @@ SRAM's typical-only view, so they are estimates.
      - not routed
      - 6,648 synthesised, die 678.8 x 113.1
    * - :doc:`top-mutants-1`
-     - see record
+     - 7643c45
      - top bench mutants
      - 
      - 
@@ -55,7 +55,7 @@ SRAM's typical-only view, so they are estimates.
      - 
      - 
    * - :doc:`lane-route-1`
-     - see record
+     - a3a7f61
      - lane routed, GDS
      - +61.3 (SS)
      - 0

@@ -4,7 +4,7 @@ Lane clock tree, routing and GDS, first pass
 The placed lane (TAPS = 28, 70.74 um square) was taken from
 ``build/npd_lane/3_place.odb`` through the new stages, each on 8 threads:
 ``make -f Makefile -f flow/npd_lane/route.mk gds-lane image-lane-route``
-(``make gds-lane image-lane-route`` once the Makefile includes the fragment). The
+(the Makefile includes the fragment, so ``make gds-lane image-lane-route`` does the same). The
 clock tree, both repairs and every report load SS and FF together, in
 functional mode. Timing after the final stage uses parasitics extracted by
 OpenRCX with the kit's one set of rules, read once for each corner.

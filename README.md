@@ -14,8 +14,9 @@ lane links and the engine.
 
 ![placed top](runs/images/top_place_1.png)
 
-The design is **not signed off**. Both levels are placed; clock trees, routing,
-GDS and the whole `signoff` run come next (see Status).
+The design is **not signed off**. Both levels are placed and the lane is routed
+to GDS with no routing violation; the top's clock trees and routing and the
+whole `signoff` run at both levels come next (see Status).
 
 ## Targets and results
 
@@ -30,7 +31,9 @@ lane's abstract and the SRAM's typical-only view, so they are estimates.
 | LMS round | `512*TAPS + 128` = 14,464 cycles | 14,446 | top bench `test=workload` | 5c8c49a |
 | lane setup at placement | within about 62 ps of 1.25 ns | +100.9 ps slack | [lane-place-taps28](runs/lane-place-taps28.rst) | 0d5e36c |
 | top setup at placement | not negative | +302.7 ps worst (`clk_b`), estimate | [top-place-1](runs/top-place-1.rst) | 0365144 |
-| hold at SS and FF | not negative | not yet checked (no tree) | | |
+| lane setup and hold, routed and extracted | not negative | setup +61.3 ps at SS, hold +30.6 ps at SS and +8.3 ps at FF | [lane-route-1](runs/lane-route-1.rst) | a3a7f61 |
+| lane clock tree | skew within 100 ps | insertion 134 to 169 ps at SS, skew 35 ps | [lane-route-1](runs/lane-route-1.rst) | a3a7f61 |
+| top hold at SS and FF | not negative | not yet checked (no top tree) | | |
 | lane cells | about 23,000 | 19,349 placed at TAPS = 28 | [lane-place-taps28](runs/lane-place-taps28.rst) | 0d5e36c |
 | top's own cells | about 17,000 | 33,240 synthesised, macros included | [top-place-1](runs/top-place-1.rst) | 0365144 |
 | lane utilisation | 58% | 57.9% in 70.74 x 70.74 um | [lane-place-taps28](runs/lane-place-taps28.rst) | 0d5e36c |
@@ -57,8 +60,9 @@ Open, each listed in `signoff/pending` with its figure:
   a strong tone can lose decisions after a wake until a lane reset (review S5);
 - the lane comes to 19,349 cells against about 23,000 planned even at the
   largest TAPS, and the top's own logic to about twice its 17,000;
-- clock trees, routing, GDS, the clock report, idle power, IR drop and the
-  whole `signoff` run at both levels.
+- the top's clock trees, routing and GDS, the clock report, idle power, IR drop
+  and the whole `signoff` run at both levels; the lane's views are still
+  written from its placed database.
 
 ## Tools
 
@@ -79,6 +83,7 @@ its bad inputs, the top's synthesis, and `signoff run --early` on each level.
 | Target | Result |
 |---|---|
 | `synth-lane`, `floorplan-lane`, `pdn-lane`, `scan-lane`, `gpl-lane`, `stitch-lane`, `place-lane` | lane stages, each saving a database in `build/npd_lane/` |
+| `cts-lane`, `grt-lane`, `route-lane`, `final-lane`, `gds-lane`, `image-lane-route` | lane clock tree, routing, final database and GDS |
 | `abstract-lane` | lane LEF and Liberty (one corner per session) in `build/npd_lane/views/` |
 | `synth-top`, `floorplan-top`, `pdn-top`, `scan-top`, `gpl-top`, `place-top`, `report-top` | top stages in `build/npd_top/` |
 | `image-lane`, `image-top` | layout pictures |
