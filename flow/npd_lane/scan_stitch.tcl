@@ -27,6 +27,40 @@ if {$count == 0} {
     error "no scan flops"
 }
 
+# Tie cells and buffers that drive only a net with no load left
+proc remove_dead_cone {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers $iterm
+    }
+    foreach iterm $drivers {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} {
+            continue
+        }
+        set inputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend inputs [$pin getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            remove_dead_cone $input
+        }
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
 # Chains by band
 # The flops are cut into as many horizontal bands of equal count as there are
 # chains, chain 0 at the bottom, and each band is walked west to east, from
@@ -55,18 +89,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # The scan output is tied low in the RTL. Its tie cell goes, and a buffer
     # next to the last flop drives the port, so the top's load stays off the
     # functional net.
+    # Synthesis may have put a buffer between the tie cell and the port, so the
+    # whole cone that fed the port is removed, or the old net keeps a driver
+    # under the port's name and fights the new one in the netlist.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$port getNet]
     if {$tie_net ne "NULL"} {
         $port disconnect
-        foreach iterm [$tie_net getITerms] {
-            if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [$iterm isOutputSignal]} {
-                odb::dbInst_destroy [$iterm getInst]
-            }
-        }
-        if {[llength [$tie_net getITerms]] == 0} {
-            odb::dbNet_destroy $tie_net
-        }
+        remove_dead_cone $tie_net
     }
     set buffer [odb::dbInst_create $block $tail_buffer "scan_out_buffer_$chain"]
     set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
