@@ -63,3 +63,12 @@ SRAM's typical-only view, so they are estimates.
      - 0
      - 0
      - 2,794 placed
+   * - :doc:`lane-signoff-1`
+     - see record
+     - lane SIGNOFF PASS
+     - +74.8 (SS)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 2,794 placed, die 70.74 x 70.74
