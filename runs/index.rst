@@ -64,7 +64,7 @@ SRAM's typical-only view, so they are estimates.
      - 0
      - 2,794 placed
    * - :doc:`lane-signoff-1`
-     - see record
+     - 98974ef
      - lane SIGNOFF PASS
      - +74.8 (SS)
      - 0

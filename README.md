@@ -14,9 +14,10 @@ lane links and the engine.
 
 ![placed top](runs/images/top_place_1.png)
 
-The design is **not signed off**. Both levels are placed and the lane is routed
-to GDS with no routing violation; the top's clock trees and routing and the
-whole `signoff` run at both levels come next (see Status).
+The design is **not signed off**. The lane partition gives SIGNOFF PASS on its
+own ([lane-signoff-1](runs/lane-signoff-1.rst), commit 98974ef); the top is
+placed, and its clock trees, routing and whole `signoff` run come next (see
+Status).
 
 ## Targets and results
 
@@ -31,6 +32,8 @@ lane's abstract and the SRAM's typical-only view, so they are estimates.
 | LMS round | `512*TAPS + 128` = 14,464 cycles | 14,446 | top bench `test=workload` | 5c8c49a |
 | lane setup at placement | within about 62 ps of 1.25 ns | +100.9 ps slack | [lane-place-taps28](runs/lane-place-taps28.rst) | 0d5e36c |
 | top setup at placement | not negative | +302.7 ps worst (`clk_b`), estimate | [top-place-1](runs/top-place-1.rst) | 0365144 |
+| lane partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | [lane-signoff-1](runs/lane-signoff-1.rst) | 98974ef |
+| lane static IR drop | 1% share of 3% | 0.079% | [lane-signoff-1](runs/lane-signoff-1.rst) | 98974ef |
 | lane setup and hold, routed and extracted | not negative | setup +61.3 ps at SS, hold +30.6 ps at SS and +8.3 ps at FF | [lane-route-1](runs/lane-route-1.rst) | a3a7f61 |
 | lane clock tree | skew within 100 ps | insertion 134 to 169 ps at SS, skew 35 ps | [lane-route-1](runs/lane-route-1.rst) | a3a7f61 |
 | top hold at SS and FF | not negative | not yet checked (no top tree) | | |
@@ -61,8 +64,9 @@ Open, each listed in `signoff/pending` with its figure:
 - the lane comes to 19,349 cells against about 23,000 planned even at the
   largest TAPS, and the top's own logic to about twice its 17,000;
 - the top's clock trees, routing and GDS, the clock report, idle power, IR drop
-  and the whole `signoff` run at both levels; the lane's views are still
-  written from its placed database.
+  and the top's whole `signoff` run; the lane's views are still written from
+  its placed database, and the project's own sign-off scripts (scan shift
+  simulation, four-state simulation, flat timing) are not written yet.
 
 ## Tools
 
