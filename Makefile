@@ -76,7 +76,7 @@ $(eval $(call lane_stage,place,$(LANE)/3_place.odb,$(LANE)/3_stitch.odb))
 # Lane views, one corner per session
 LANE_VIEWS := $(LANE)/views/npd_lane.lef $(addprefix $(LANE)/views/npd_lane_,slow.lib typ.lib fast.lib)
 
-$(LANE)/stamps/abstract: FORCE $(LANE)/3_place.odb flow/npd_lane/abstract.tcl $(LANE_SCRIPTS) constraints/npd_lane_func.sdc
+$(LANE)/stamps/abstract: FORCE $(LANE)/6_final.odb $(LANE)/6_final.spef flow/npd_lane/abstract.tcl $(LANE_SCRIPTS) constraints/npd_lane_func.sdc
 	$(call stamp,$(THREADS))
 
 $(LANE_VIEWS) &: $(LANE)/stamps/abstract
@@ -172,6 +172,7 @@ image-lane: $(LANE)/npd_lane_placed.png
 
 -include flow/npd_lane/route.mk
 -include flow/npd_top/top.mk
+-include $(sort $(wildcard checks/*.mk))
 
 # CI: the test command of the README
 .PHONY: ci

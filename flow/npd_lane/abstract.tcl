@@ -10,9 +10,8 @@ set view_name [dict get {slow slow typical typ fast fast} $corner]
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
 read_corner_liberty $corner $vts
-source $platform_dir/setRC.tcl
 
 # Constraints without driving cells
 # write_timing_model adds the input driver's delay to every arc, so the views
@@ -34,9 +33,13 @@ foreach line $lines {
     }
 }
 close $copy
+set ::clock_tree_built 1
 read_sdc_strict $view_dir/npd_lane_views.sdc
 
-estimate_parasitics -placement
+# Routed parasitics
+# The views carry the lane's own tree, so the top balances its trunks
+# against the routed insertion delay.
+read_spef $build_dir/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name npd_lane_$view_name -cell_name npd_lane $view_dir/npd_lane_$view_name.lib
 
