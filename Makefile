@@ -172,9 +172,15 @@ image-lane: $(LANE)/npd_lane_placed.png
 
 -include flow/npd_lane/route.mk
 -include flow/npd_top/top.mk
+-include flow/npd_top/route.mk
 -include $(sort $(wildcard checks/*.mk))
 
 # CI: the test command of the README
 .PHONY: ci
 ci:
 	bash tests/run_ci.sh
+
+# Sign-off: both levels to GDS, `signoff` on each, and the own checks
+.PHONY: signoff
+signoff:
+	bash tests/run_signoff.sh
