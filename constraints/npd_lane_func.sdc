@@ -38,6 +38,14 @@ set samples [get_ports sample*]
 set_input_delay {*}$outside -max 650 $samples
 set_input_delay {*}$outside -min 0 $samples
 
+# Wake flush
+# One register per port in the LPI control drives the four lanes' flush pins,
+# up to about 300 um away. Its clock-to-output, the repeated wire and the skew
+# take about 400 ps. The pin feeds only the input register, so the sample
+# pins' 650 ps leaves the top its margin at no cost to the lane.
+set_input_delay {*}$outside -max 650 [get_ports flush]
+set_input_delay {*}$outside -min 0 [get_ports flush]
+
 # Decisions and soft samples
 # The top's decoder budget is 560 ps. The lane's north edge lies a few um
 # under the die edge, so the wire and output buffer take about 50 ps, and the

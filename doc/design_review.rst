@@ -2,8 +2,10 @@ NPD design review
 =================
 
 The plan was checked against the requirements by working concrete cases
-through it. Every case below failed on the plan as first written, and the plan
-was changed before the RTL. The last column names the bench run, script or
+through it. Cases R1 to R11 and S1 to S4 failed on the plan as first written,
+and the plan was changed before the RTL. S5 was found later by the top
+testbench. Its fix adds a lane port, so the changed plan was reviewed again in
+the same way, and the cases of that review are listed after S5. The last column names the bench run, script or
 layout run that covers the case. Bench runs are named by their plusargs
 (``npd_lane_tb`` and ``npd_top_tb``).
 
@@ -139,7 +141,10 @@ layout run that covers the case. Bench runs are named by their plusargs
        itself through the predictor until a lane reset (seen on pair 5 in 12
        of 31 wakes in the top bench).
      - high
-     - Open. A flush of the predictor's history on a wake, with the
-       coefficients kept, is the intended fix and needs a lane input.
-     - top ``test=r5`` stops checking those pairs' decisions after a wake;
-       listed in signoff/pending
+     - A lane input ``flush`` makes the noise enter the history as zero. The
+       LPI control raises it when the gates open and holds it for 32 cycles,
+       so the history is clear before the flush ends. The coefficients stay.
+     - top ``test=r5`` (every pair's decisions after each wake, and every
+       lane exact through four wakes per port, one cut short in its flush),
+       lane ``test=workload`` (four wakes of a strong-tone set),
+       ``test=commands`` and ``test=snapshot``

@@ -122,6 +122,11 @@ Every lane port is synchronous to ``clk``. Outputs are driven from registers.
      - in
      - 10
      - FFE sample
+   * - ``flush``
+     - in
+     - 1
+     - wake flush from the LPI control, captured with the sample; the sample
+       taken with it high enters the predictor's history as zero noise
    * - ``decision``
      - out
      - 4
@@ -369,10 +374,40 @@ The lane clocks of a port stop at most 256 ``clk_a`` cycles after QUIET
 arrives when the engine is running (a command time-out and the guard time
 bound it), and at most 16 cycles after it when the engine domain is in reset,
 provided the port's links are idle. They restart within 4
-cycles of any other state. Decisions during a quiet period are not defined.
-After a wake the lane resumes with the noise history and partial sums of the
-cycle in which its clock stopped. On a pair with a strong tone, and so large
-coefficients, this stale history can start a run of wrong decisions that
-feeds itself through the predictor and lasts until the lane is reset. The
-block does not yet flush the predictor on a wake; the case is listed as open
-in the design review (S5).
+cycles of any other state. Decisions during a quiet period are not defined,
+and the ``dec_*`` pins hold their last values while the clocks are stopped.
+
+A lane whose clock stops keeps its noise history and partial sums, and on a
+strong-tone pair a prediction from that stale history can start a run of
+wrong decisions that feeds itself through the predictor. The port's LPI
+control therefore raises the four lanes' ``flush`` on the edge that opens
+the gates after a quiet period and holds it for ``FLUSH_CYCLES`` cycles (block
+specification, LPI and clock gating), so every lane samples it high on its
+first ``FLUSH_CYCLES`` edges after the wake. A wake that is cut
+short by a new quiet period gets a whole flush again at the next wake. A port
+reset reopens the gates with no flush, since it clears the coefficients.
+
+Counting the first symbol taken after the wake as symbol 0, a verifier sees
+the following on each pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbols
+     - On the ``dec_*`` pins
+   * - the two taken just before the clocks stopped
+     - in the first two cycles after the restart, computed as if there had
+       been no stop
+   * - 0 to TAPS-1
+     - predicted in part from noise taken before the quiet period, and on a
+       strong-tone pair some decisions can be wrong
+   * - 0 to ``FLUSH_CYCLES - 1``
+     - flushed, so their noise counts as zero in taps two onwards
+   * - TAPS onwards
+     - no prediction uses noise from before the quiet period
+   * - ``FLUSH_CYCLES + TAPS`` onwards
+     - every tap holds noise taken after the flush, and the decisions are as
+       good as before the quiet period
+
+Every output follows the block specification's arithmetic bit for bit, with
+the flushed symbols' noise taken as zero.

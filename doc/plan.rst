@@ -120,17 +120,22 @@ For each symbol the lane computes
 
 .. code-block:: text
 
-   P[t] = c1 * e[t-1] + sum(i = 2 .. TAPS) ci * n[t-i]          (exact, kept modulo 2^20)
+   P[t] = c1 * e[t-1] + sum(i = 2 .. TAPS) ci * h[t-i]          (exact, kept modulo 2^20)
    V[t] = (1024 * y[t] - P[t] + 512) mod 2^20
    z[t] = V[t][19:10]                                             (soft output)
    d[t] = {~z[t][9], z[t][8:6]}                                   (decision output)
    e[t] = (y[t] - L(d[t])) mod 2^10                               (wrapped noise)
    n[t] = saturate(e[t], -128, 127)
+   h[t] = f[t] ? 0 : n[t]                                         (history)
 
-Tap one takes the wrapped 10-bit noise and every other tap the saturated 8-bit
-noise. In normal operation the two agree. The prediction is rounded to the
-sample LSB by the constant 512, and the slicer is the bit select above, since
-adding 512 to ``z`` maps the sixteen decision regions onto its top four bits.
+Tap one takes the wrapped 10-bit noise and every other tap the history, the
+saturated 8-bit noise. In normal operation the two agree. ``f[t]`` is
+the ``flush`` pin, captured with ``y[t]`` in the lane's input register. While
+it is high the symbol's noise enters the history as zero, but the snapshot
+still takes ``n[t]``, and tap one, which has no history, still takes
+``e[t-1]``. The prediction is rounded to the sample LSB by the constant 512,
+and the slicer is the bit select above, since adding 512 to ``z`` maps the
+sixteen decision regions onto its top four bits.
 
 Example: with all coefficients zero, ``z[t] = y[t]``. A sample of +9.4 units
 (301) gives ``d = 12``, level +9 (288), and noise +13 LSBs.
@@ -154,11 +159,13 @@ alongside the table. The loop in cycle ``t`` is then a table select, a
 carry-save add of the prepared terms, a 20-bit carry-propagate add and the
 slicer's bit select.
 
-Tap two has no spare cycle either. Its term ``c2 * n[t-2]`` is formed in cycle
+Tap two has no spare cycle either. Its term ``c2 * h[t-2]`` is formed in cycle
 ``t-1`` from the registered decision ``d[t-2]`` and the delayed sample: a
-subtract, the saturation, a multiply and an add into the registered sum of taps
-three onwards. Taps three onwards use registered copies of the fresh noise in
-transposed form, and tap ``i`` may take up to ``i-3`` pipeline stages.
+subtract, the saturation, the flush gate, a multiply and an add into the
+registered sum of taps three onwards. The flush is delayed beside the sample,
+so the gate is driven by a register and costs one gate level. Taps three
+onwards use registered copies of the fresh history in transposed form, and tap
+``i`` may take up to ``i-3`` pipeline stages.
 
 Coefficient sets
 ~~~~~~~~~~~~~~~~
@@ -342,6 +349,31 @@ acknowledge low. On any other state the gates reopen at once, and the engine
 sees the port again after the release request falls. A snapshot cut by a quiet
 period is discarded and taken again.
 
+A lane keeps its noise history and partial sums while its clock is stopped,
+and they no longer match the noise when it restarts. On a strong-tone pair,
+with large coefficients, that stale prediction can start a run of wrong
+decisions that feeds itself through the history. On the edge that opens a
+port's gates after a quiet period, its LPI control therefore raises the
+port's ``flush`` and holds it for ``FLUSH_CYCLES`` = 32 cycles. The control
+keeps its own copy of the links' gate enable registers, so it sees the gates
+open on the same edge as the links, and each lane samples the flush high on
+its first ``FLUSH_CYCLES`` edges. Coefficients, the commit flag, the snapshot
+writer and the outputs carry on as usual, and a lane still takes one sample
+per clock. A new wake restarts the count, so a wake cut short by another quiet
+period is flushed again in full. A port reset needs no flush, because it
+clears both coefficient sets and the zero coefficients drop the stale history
+from every product.
+
+Clearing the history takes ``TAPS - 1`` flushed symbols, 27 at 28 taps. The
+count is ``TAPS`` plus the four lane registers between the ``flush`` pin and
+the prepared sum (flush input, delayed sample, noise copies, prepared sum), so
+it covers every TAPS of the allowed range.
+
+Each flush register is on the port's ungated clock, like the gate enable
+registers, and drives the four lanes' ``flush`` pins as an ordinary
+same-domain path with no exception. The lane gives the pin the sample pins'
+budget of 650 ps, since the pin feeds only the input register.
+
 The engine's own gate is open while the engine domain is in reset, while any
 release request differs from its acknowledgement, while any command, snapshot
 wait, configuration or window handshake is not at rest, while a store clear is
@@ -471,8 +503,8 @@ Pins by edge:
      - AHB-Lite, ``hclk``, ``hresetn``, ``clk_adp``, ``rst_adp_n``, ``scan_clk``,
        ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
 
-Inside the lane, samples, clock, reset, command and snapshot pins are on the
-south edge and decisions on the north edge. Lanes route on M1 to M5 with their
+Inside the lane, samples, flush, clock, reset, command and snapshot pins are on
+the south edge and decisions on the north edge. Lanes route on M1 to M5 with their
 supply straps and pins on M5. The top routes signals up to M7 and crosses the
 lanes on M6 and M7 only. M8 and M9 carry the top's supply, with M6 and M7 straps
 down to the lanes' M5 pins.
@@ -584,9 +616,9 @@ Top units
        handshakes, status
    * - ``npd_lpi_ctrl``
      - ``clk_a``, ``clk_b``, ungated ``clk_adp``
-     - per-port LPI decode and release handshake, lane gate enables, the
-       synchronisers of every request that must wake the engine, the pending
-       clear, and the engine's gate enable register
+     - per-port LPI decode and release handshake, lane gate enables, wake
+       flush registers, the synchronisers of every request that must wake the
+       engine, the pending clear, and the engine's gate enable register
    * - ``npd_ahb_slave``
      - ``hclk``
      - AHB-Lite protocol, wait states and the two-cycle ERROR response

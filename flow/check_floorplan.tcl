@@ -20,7 +20,7 @@ set targets {
         vts {LVT RVT SLVT}
         macro_libs {}
         pins {
-            south {sample* clk rst cmd_* snap_* scan_*}
+            south {sample* flush clk rst cmd_* snap_* scan_*}
             north {decision* soft*}
         }
     }

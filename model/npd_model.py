@@ -3,7 +3,8 @@
 The lane is modelled per symbol rather than per register. Every noise sample
 keeps the coefficient set that was active when it was formed, which is the
 commit rule of the block specification (Lane, Coefficient sets) in its
-simplest form, so no pipeline detail of the RTL appears here.
+simplest form, so no pipeline detail of the RTL appears here. A symbol taken
+with flush high enters taps two onwards as zero noise.
 """
 
 import math
@@ -21,6 +22,9 @@ SAMPLES_PER_WORD = 8
 
 # Outputs are defined from this many cycles after rst falls
 RESET_FLUSH_CYCLES = 32
+
+# The LPI control holds a lane's flush high for this many cycles after a wake
+WAKE_FLUSH_CYCLES = 32
 
 
 def wrap(value, bits):
@@ -83,13 +87,15 @@ class Symbol:
     cleared. A bench compares the outputs of checked symbols only.
     """
 
-    def __init__(self, index, sample, soft, decision, coefficients, defined):
+    def __init__(self, index, sample, soft, decision, coefficients, defined, flushed=False):
         self.index = index
         self.sample = sample
         self.soft = soft
         self.decision = decision
         self.error = wrap(sample - level(decision), 10)
         self.noise = saturate(self.error, -128, 127)
+        self.flushed = flushed
+        self.history_noise = 0 if flushed else self.noise
         self.coefficients = coefficients
         self.defined = defined
         self.shown = True
@@ -172,7 +178,7 @@ class LaneModel:
         return previous.coefficients[1] * previous.error
 
     def tap_term(self, tap, older):
-        return older.coefficients[tap] * older.noise
+        return older.coefficients[tap] * older.history_noise
 
     def prediction(self):
         total = self.tap_one(self.history[0])
@@ -180,20 +186,20 @@ class LaneModel:
         for tap in range(2, self.taps + 1):
             older = self.history[tap - 1]
             total += self.tap_term(tap, older)
-            if older.coefficients[tap] != 0 and not older.defined:
+            if older.coefficients[tap] != 0 and not older.defined and not older.flushed:
                 defined = False
         return total, defined
 
     # One clock
 
-    def cycle(self, sample, rst=False, command=None):
+    def cycle(self, sample, rst=False, command=None, flush=False):
         self.cycle_index += 1
         now = self.cycle_index
         if rst:
             self._reset(now)
         elif command is not None:
             self._command(now, command)
-        return self._symbol(now + 1, wrap(sample, 10))
+        return self._symbol(now + 1, wrap(sample, 10), flush)
 
     def _reset(self, now):
         self.shadow = list(self.zero_set)
@@ -228,13 +234,13 @@ class LaneModel:
             self.capture.cut_cycle = now
             self.capture = None
 
-    def _symbol(self, index, sample):
+    def _symbol(self, index, sample, flush):
         predicted, defined = self.prediction()
         total = (1024 * sample - predicted + 512) % (1 << 20)
         soft, decision = slice_sum(total)
         if index <= self.undefined_until:
             defined = False
-        symbol = Symbol(index, sample, soft, decision, self.active, defined)
+        symbol = Symbol(index, sample, soft, decision, self.active, defined, flush)
         self.history.insert(0, symbol)
         self.history.pop()
         if self.capture is not None:

@@ -1,8 +1,8 @@
 """Self-test of the reference model: python3 -m model.test_npd_model"""
 
 from model.npd_model import (
-    Channel, EngineModel, LaneModel, commit, correlate, lane_coefficient, level,
-    normalise, slice_sum, snapshot, update, wrap, write,
+    WAKE_FLUSH_CYCLES, Channel, EngineModel, LaneModel, commit, correlate, lane_coefficient,
+    level, normalise, slice_sum, snapshot, update, wrap, write,
 )
 
 
@@ -78,6 +78,71 @@ def test_snapshot_packing():
     for m in range(1024):
         byte = (words[m // 8] >> (8 * (m % 8))) & 0xFF
         assert byte == by_index[41 + m].noise & 0xFF
+
+
+def test_flush_terms():
+    # Flushed symbols enter taps two onwards as zero, tap one keeps e[t-1],
+    # and a capture during the flush still takes the true noise
+    taps = 6
+    lane = LaneModel(taps)
+    channel = Channel(7)
+    channel.white_rms = 20.0
+    coefficients = {tap: 150 * tap - 500 for tap in range(1, taps + 1)}
+    commands = {10 + 5 * tap: write(tap, coefficients[tap]) for tap in range(1, taps + 1)}
+    commands[60] = commit()
+    commands[95] = snapshot()
+    flushed = range(100, 110)
+    symbols = []
+    for cycle in range(1200):
+        symbols.append(lane.cycle(channel.next(), rst=cycle < 2, command=commands.get(cycle),
+                                  flush=cycle in flushed))
+    by_index = {symbol.index: symbol for symbol in symbols}
+    assert all(by_index[cycle + 1].flushed == (cycle in flushed) for cycle in range(90, 130))
+    for index in range(80, 130):
+        predicted = coefficients[1] * by_index[index - 1].error
+        for tap in range(2, taps + 1):
+            older = by_index[index - tap]
+            predicted += 0 if older.index - 1 in flushed else coefficients[tap] * older.noise
+        total = (1024 * by_index[index].sample - predicted + 512) % (1 << 20)
+        assert slice_sum(total) == (by_index[index].soft, by_index[index].decision)
+    capture = lane.captures[0]
+    assert capture.complete
+    assert capture.samples[:20] == [by_index[96 + m].noise for m in range(20)]
+    assert any(by_index[cycle + 1].noise != 0 for cycle in flushed)
+
+
+def wake_outputs(flush_cycles, history_seed):
+    """Outputs after a wake of two lanes that differ only in what they saw before it."""
+    taps = 24
+    lane = LaneModel(taps)
+    before = Channel(history_seed)
+    before.tone(0.09, 20.0)
+    before.white_rms = 8.0
+    after = Channel(99)
+    after.tone(0.09, 20.0, 1.0)
+    after.white_rms = 8.0
+    commands = {4 + tap: write(tap, 0 if tap == 1 else 900 - 70 * tap) for tap in range(1, taps + 1)}
+    commands[taps + 6] = commit()
+    for cycle in range(300):
+        lane.cycle(before.next(), rst=cycle < 2, command=commands.get(cycle))
+    outputs = []
+    for cycle in range(200):
+        symbol = lane.cycle(after.next(), flush=cycle < flush_cycles)
+        outputs.append((symbol.soft, symbol.decision))
+    return outputs
+
+
+def test_wake_flush_clears_history():
+    # With c1 = 0 the outputs from symbol TAPS after the wake on depend only
+    # on what the lane took after it, once the flush has covered the history
+    taps = 24
+    flushed = [wake_outputs(WAKE_FLUSH_CYCLES, seed) for seed in (21, 22)]
+    assert flushed[0][taps:] == flushed[1][taps:]
+    assert flushed[0][:taps] != flushed[1][:taps]
+    short = [wake_outputs(taps - 8, seed) for seed in (21, 22)]
+    assert short[0][taps:] != short[1][taps:]
+    stale = [wake_outputs(0, seed) for seed in (21, 22)]
+    assert stale[0][taps:] != stale[1][taps:]
 
 
 class MixedTapOne(LaneModel):

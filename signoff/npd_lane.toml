@@ -33,6 +33,11 @@ input_ns = [0.0, 0.65]
 modes = ["func"]
 
 [[timing.port]]
+name = "flush"
+input_ns = [0.0, 0.65]
+modes = ["func"]
+
+[[timing.port]]
 name = "decision*"
 output_ns = [0.0, 0.71]
 modes = ["func"]

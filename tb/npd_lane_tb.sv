@@ -9,7 +9,7 @@ module npd_lane_tb;
   localparam int DEPTH = 1 << 16;
   localparam int HEADER = 16;
   localparam logic [47:0] MAGIC = 48'h4E50_445F_4C4E;
-  localparam logic [7:0] FORMAT = 8'd1;
+  localparam logic [7:0] FORMAT = 8'd2;
   localparam int DONE_LIMIT = 24;
   localparam int WORDS = 128;
   localparam int RECORD = 1 + WORDS + 16;
@@ -33,7 +33,8 @@ module npd_lane_tb;
   localparam logic [1:0] MODE_IGNORED = 2'd2;
 
   typedef struct packed {
-    logic [15:0] unused;
+    logic [14:0] unused;
+    logic        flush;
     logic [9:0]  soft_value;
     logic [3:0]  decision;
     logic        checked;
@@ -57,6 +58,7 @@ module npd_lane_tb;
   logic        clk = 1'b0;
   logic        rst = 1'b1;
   logic [9:0]  sample = '0;
+  logic        flush = 1'b0;
   logic [3:0]  decision;
   logic [9:0]  soft_sample;
   logic        cmd_valid = 1'b0;
@@ -74,6 +76,7 @@ module npd_lane_tb;
     .clk         (clk),
     .rst         (rst),
     .sample      (sample),
+    .flush       (flush),
     .decision    (decision),
     .soft_sample (soft_sample),
     .cmd_valid   (cmd_valid),
@@ -99,6 +102,7 @@ module npd_lane_tb;
   int    cycles = 0;
   int    captures = 0;
   int    errors = 0;
+  int    flushed = 0;
 
   // Command state
   cycle_word_t pending [$];
@@ -338,7 +342,11 @@ module npd_lane_tb;
     cycle_word_t word;
     word = cycle_word(cycle);
     sample = word.sample;
+    flush = word.flush;
     rst = word.rst;
+    if (word.flush) begin
+      flushed++;
+    end
     cmd_valid = 1'b0;
     cmd_op = word.op;
     cmd_tap = word.tap;
@@ -523,8 +531,8 @@ module npd_lane_tb;
     if (strobes_planned > 0 && strobes_busy == 0) begin
       fail("no strobe could be presented while a command was in progress");
     end
-    $display("note: %0d commands, %0d answered, %0d snapshot writes, %0d captures complete",
-             accepted, answered, writes, captures_done);
+    $display("note: %0d commands, %0d answered, %0d snapshot writes, %0d captures complete, %0d cycles of flush",
+             accepted, answered, writes, captures_done, flushed);
     $display("note: strobes ignored %0d while busy and %0d during rst, %0d not presented (lane already idle)",
              strobes_busy, strobes_reset, strobes_skipped);
 

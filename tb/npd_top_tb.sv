@@ -35,11 +35,6 @@ module npd_top_tb;
   localparam int STOP_CYCLES_ENGINE_RESET = 16;
   localparam int RESTART_CYCLES = 4;
 
-  // After a quiet period the predictor resumes on noise from before it, and a
-  // tone pair can slice wrongly for a while, so decisions are checked again
-  // only this many cycles after the wake.
-  localparam int WAKE_SETTLE_CYCLES = 2000;
-
   // Ports of the design
   logic        clk_a;
   logic        clk_b;

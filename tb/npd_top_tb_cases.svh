@@ -57,6 +57,15 @@ task automatic load_taps_case();
   if (has_unknown(case_words[last])) begin
     fatal($sformatf("%s is missing or short", name));
   end
+
+  // Decisions are checked again from WAKE_FLUSH_CYCLES + TAPS symbols after a
+  // wake, so the model must have every pair right from there
+  for (int pair = 0; pair < PAIRS; pair++) begin
+    if (wake_errors_end(pair) >= WAKE_FLUSH_CYCLES + taps) begin
+      fatal($sformatf("%s: the model slices pair %0d wrongly %0d symbols after a wake", name, pair,
+                      wake_errors_end(pair)));
+    end
+  end
 endtask
 
 // Expected mean square residuals, in sixteenths of an LSB squared
@@ -72,9 +81,9 @@ function automatic int raw_noise_power(int pair);
   return case_words[16 + pair];
 endfunction
 
-// The model finds this pair able to slice wrongly for good after a quiet gap
-function automatic bit locks_after_gap(int pair);
-  return case_words[40 + pair] != 0;
+// The model's last wrong decision after a wake, in symbols from the wake
+function automatic int wake_errors_end(int pair);
+  return int'(case_words[40 + pair]) - 1;
 endfunction
 
 function automatic int residual_ramped();

@@ -55,8 +55,6 @@ function automatic int dc_pair(int slot_index);
   return 4 * slot_index;
 endfunction
 
-bit port_in_reset [2];
-
 // Resets by index: 0 rst_a_n, 1 rst_b_n, 2 rst_adp_n, 3 hresetn
 task automatic set_reset(int which, logic value);
   case (which)
@@ -81,9 +79,6 @@ endfunction
 
 function automatic void lane_reset_ended(int port);
   port_in_reset[port] = 1'b0;
-  for (int lane = 0; lane < 4; lane++) begin
-    after_gap[4 * port + lane] = 1'b0;
-  end
   release_hold(port, 3 + FLUSH_CYCLES + LATENCY + 8);
 endfunction
 
@@ -517,7 +512,6 @@ task automatic enter_quiet(int port, bit via_sleep);
     wait_port_cycles(port, 8);
   end
   lpi_request[port] = LPI_QUIET;
-  hold_port(port, 1 << 30);
   wait_port_cycles(port, 1);
 endtask
 
@@ -570,8 +564,35 @@ task automatic leave_quiet(int port, string label);
   end
   wait_port_cycles(port, 16);
   lpi_request[port] = LPI_ACTIVE;
-  release_hold(port, WAKE_SETTLE_CYCLES);
-  mark_gap(port);
+  release_hold(port, 0);
+endtask
+
+// A wake cut short: QUIET again a few cycles after the lanes restart, so that
+// they stop inside their flush and take a whole flush again at the next wake.
+// The engine must be in reset, which grants the release at once.
+task automatic cut_wake(int port, string label);
+  int earlier;
+  int waited;
+  lpi_request[port] = LPI_WAKE;
+  earlier = wakes_seen[port];
+  waited = 0;
+  while (wakes_seen[port] == earlier && waited < RESTART_CYCLES + 8) begin
+    wait_port_cycles(port, 1);
+    waited++;
+  end
+  if (wakes_seen[port] == earlier) begin
+    fail($sformatf("%s: port %s outputs still frozen after WAKE", label, port ? "B" : "A"));
+  end
+  wait_port_cycles(port, 4);
+  lpi_request[port] = LPI_QUIET;
+  expect_stop(port, STOP_CYCLES_ENGINE_RESET, label);
+  if (flush_left[port] == 0) begin
+    fail($sformatf("%s: port %s stopped after its flush had ended", label, port ? "B" : "A"));
+  end else begin
+    note($sformatf("%s: port %s stopped with %0d cycles of its flush left", label, port ? "B" : "A",
+                   flush_left[port]));
+  end
+  leave_quiet(port, label);
 endtask
 
 // The other port keeps running while one is quiet

@@ -2,6 +2,10 @@
 
 localparam int LATENCY = 3;
 localparam int FLUSH_CYCLES = 32;
+localparam int WAKE_FLUSH_CYCLES = 32;
+
+// A port may be gated from its QUIET request until this many cycles after it
+localparam int WATCH_CYCLES = 64;
 
 // Per-port cycle count, advanced at every falling edge of the port clock
 int drive_index [2];
@@ -13,16 +17,33 @@ logic [1:0] lpi_last [2];
 // Sent symbols and samples, by drive index
 logic [3:0] sent_history [PAIRS][HISTORY];
 logic [9:0] sample_history [PAIRS][HISTORY];
-int noise_history [PAIRS][HISTORY];
-int wrapped_history [PAIRS][HISTORY];
 logic [31:0] symbol_state [PAIRS];
 int noise_phase [PAIRS];
 int noise_gain [PAIRS];
 
-// Decision checks, masked until hold_until
+// Lane edges as seen on the pins. While a port may be gated, a cycle in which
+// none of its four lanes' outputs changes is taken as one without a lane edge,
+// and the first edge after such a cycle as a wake. Two samples are in a
+// lane's pipeline at any time, and they come out after the wake.
+bit port_in_reset [2];
+int watch_until [2];
+bit edge_missed [2];
+int flush_left [2];
+int wakes_seen [2];
+int pipe_index [2][2];
+bit pipe_flushed [2][2];
+logic [9:0] pipe_sample [PAIRS][2];
+logic [3:0] pipe_sent [PAIRS][2];
+
+// Symbols in the order the lane took them, for the exact arithmetic
+int lane_count [PAIRS];
+int lane_wrapped [PAIRS][HISTORY];
+bit lane_flushed [PAIRS][HISTORY];
+
+// Decision checks, masked until hold_until and for a while after a wake
 bit check_armed [PAIRS];
-bit after_gap [PAIRS];
 int hold_until [PAIRS];
+int wake_hold [PAIRS];
 int decision_errors [PAIRS];
 int decisions_checked [PAIRS];
 
@@ -40,6 +61,7 @@ int exact_candidates [PAIRS];
 int exact_coef [PAIRS][2][MAX_TAPS + 1];
 int exact_mismatches [PAIRS][2];
 int exact_checked [PAIRS];
+int exact_flushed [PAIRS];
 
 // Probe stimulus: samples drawn over the whole 10-bit range, so that the
 // slicer wraps and the noise saturates in every tap
@@ -98,20 +120,26 @@ function automatic logic [31:0] next_symbol_state(logic [31:0] state);
   return value;
 endfunction
 
+// HISTORY is a power of two, so the mask is the modulo for negative indices too
 function automatic int slot(int index);
-  return ((index % HISTORY) + HISTORY) % HISTORY;
+  return index & (HISTORY - 1);
 endfunction
 
-// Soft sample of symbol t for a given set, from the bench's history
-function automatic logic [9:0] expected_soft(int pair, int t, int candidate);
+// Soft sample of the lane's next symbol for a given set. A symbol taken during
+// a wake flush counts as zero noise in taps two onwards.
+function automatic logic [9:0] expected_soft(int pair, int candidate, logic [9:0] sample);
   longint prediction;
   longint total;
   logic [19:0] sum_bits;
-  prediction = longint'(exact_coef[pair][candidate][1]) * wrapped_history[pair][slot(t - 1)];
+  int position;
+  position = lane_count[pair];
+  prediction = longint'(exact_coef[pair][candidate][1]) * lane_wrapped[pair][slot(position - 1)];
   for (int tap = 2; tap <= taps; tap++) begin
-    prediction += longint'(exact_coef[pair][candidate][tap]) * saturate_noise(wrapped_history[pair][slot(t - tap)]);
+    if (!lane_flushed[pair][slot(position - tap)]) begin
+      prediction += longint'(exact_coef[pair][candidate][tap]) * saturate_noise(lane_wrapped[pair][slot(position - tap)]);
+    end
   end
-  total = 1024 * longint'(signed'(sample_history[pair][slot(t)])) - prediction + 512;
+  total = 1024 * longint'(signed'(sample)) - prediction + 512;
   sum_bits = total[19:0];
   return sum_bits[19:10];
 endfunction
@@ -126,13 +154,15 @@ task automatic initialise_ports();
     noise_phase[pair] = (pair * 613) % NOISE_LENGTH;
     noise_gain[pair] = 16;
     check_armed[pair] = 1'b0;
-    after_gap[pair] = 1'b0;
     hold_until[pair] = 0;
+    wake_hold[pair] = 0;
+    lane_count[pair] = 0;
     measure_on[pair] = 1'b0;
     exact_on[pair] = 1'b0;
     exact_from[pair] = 0;
     exact_candidates[pair] = 1;
     exact_checked[pair] = 0;
+    exact_flushed[pair] = 0;
     exact_mismatches[pair][0] = 0;
     exact_mismatches[pair][1] = 0;
     probe_on[pair] = 1'b0;
@@ -153,8 +183,12 @@ task automatic initialise_ports();
     for (int i = 0; i < HISTORY; i++) begin
       sent_history[pair][i] = '0;
       sample_history[pair][i] = '0;
-      noise_history[pair][i] = 0;
-      wrapped_history[pair][i] = 0;
+      lane_wrapped[pair][i] = 0;
+      lane_flushed[pair][i] = 1'b0;
+    end
+    for (int stage = 0; stage < 2; stage++) begin
+      pipe_sample[pair][stage] = '0;
+      pipe_sent[pair][stage] = '0;
     end
   end
   for (int port = 0; port < 2; port++) begin
@@ -167,6 +201,15 @@ task automatic initialise_ports();
     last_change_time[port] = 0;
     last_outputs[port] = '0;
     changes_seen[port] = 0;
+    port_in_reset[port] = 1'b0;
+    watch_until[port] = 0;
+    edge_missed[port] = 1'b0;
+    flush_left[port] = 0;
+    wakes_seen[port] = 0;
+    pipe_index[port][0] = -LATENCY;
+    pipe_index[port][1] = 1 - LATENCY;
+    pipe_flushed[port][0] = 1'b0;
+    pipe_flushed[port][1] = 1'b0;
   end
   latency_on = 1'b0;
   latency_samples = 0;
@@ -177,14 +220,16 @@ task automatic port_cycle(int port);
   logic [15:0] decisions;
   logic [39:0] softs;
   logic [55:0] outputs;
+  bit lane_edge;
+  bit flushed;
   int k;
   int t;
 
   k = drive_index[port];
-  t = k - LATENCY;
   decisions = (port == 0) ? dec_a_decision : dec_b_decision;
   softs = (port == 0) ? dec_a_soft : dec_b_soft;
   outputs = {decisions, softs};
+  lane_edge = k >= watch_until[port] || outputs !== last_outputs[port];
 
   if (outputs !== last_outputs[port]) begin
     last_change_index[port] = k;
@@ -193,20 +238,52 @@ task automatic port_cycle(int port);
   end
   last_outputs[port] = outputs;
 
+  // Wake: the lanes sample the LPI control's flush on their first edges
+  if (lane_edge && edge_missed[port]) begin
+    wakes_seen[port]++;
+    flush_left[port] = port_in_reset[port] ? 0 : WAKE_FLUSH_CYCLES;
+    for (int lane = 0; lane < 4; lane++) begin
+      wake_hold[4 * port + lane] = k + 2 + WAKE_FLUSH_CYCLES + taps;
+    end
+  end
+  edge_missed[port] = !lane_edge;
+  if (port_in_reset[port]) begin
+    flush_left[port] = 0;
+  end
+
+  // The symbol on the pins leaves the pipeline, the sample of the last cycle enters it
+  t = lane_edge ? pipe_index[port][0] : -1;
+  flushed = pipe_flushed[port][0];
+  if (lane_edge) begin
+    pipe_index[port][0] = pipe_index[port][1];
+    pipe_flushed[port][0] = pipe_flushed[port][1];
+    pipe_index[port][1] = k - 1;
+    pipe_flushed[port][1] = flush_left[port] > 0;
+    if (flush_left[port] > 0) begin
+      flush_left[port]--;
+    end
+  end
+
   for (int lane = 0; lane < 4; lane++) begin
     automatic int pair = 4 * port + lane;
     automatic logic [3:0] decision = decisions[4*lane +: 4];
     automatic logic [9:0] soft_sample = softs[10*lane +: 10];
-    automatic logic [3:0] sent = sent_history[pair][slot(t)];
+    automatic logic [9:0] sample = pipe_sample[pair][0];
+    automatic logic [3:0] sent = pipe_sent[pair][0];
     automatic int residual;
 
+    if (lane_edge) begin
+      pipe_sample[pair][0] = pipe_sample[pair][1];
+      pipe_sent[pair][0] = pipe_sent[pair][1];
+      pipe_sample[pair][1] = sample_history[pair][slot(k - 1)];
+      pipe_sent[pair][1] = sent_history[pair][slot(k - 1)];
+    end
     if (t < 0) begin
       continue;
     end
-    wrapped_history[pair][slot(t)] = wrap10(int'(signed'(sample_history[pair][slot(t)])) - level_of(decision));
 
     if (log_on[pair] && log_count[pair] < LOG_LENGTH) begin
-      log_sample[pair][log_count[pair]] = sample_history[pair][slot(t)];
+      log_sample[pair][log_count[pair]] = sample;
       log_soft[pair][log_count[pair]] = soft_sample;
       log_decision[pair][log_count[pair]] = decision;
       log_count[pair]++;
@@ -220,7 +297,7 @@ task automatic port_cycle(int port);
       end
     end
 
-    if (check_armed[pair] && !after_gap[pair] && k >= hold_until[pair]) begin
+    if (check_armed[pair] && k >= hold_until[pair] && k >= wake_hold[pair]) begin
       decisions_checked[pair]++;
       if (decision !== sent) begin
         decision_errors[pair]++;
@@ -230,7 +307,7 @@ task automatic port_cycle(int port);
       end
     end
 
-    if (measure_on[pair] && k >= hold_until[pair]) begin
+    if (measure_on[pair] && k >= hold_until[pair] && k >= wake_hold[pair]) begin
       residual = wrap10(int'(signed'(soft_sample)) - level_of(sent));
       residual_sum[pair] += residual * residual;
       residual_count[pair]++;
@@ -247,8 +324,11 @@ task automatic port_cycle(int port);
 
     if (exact_on[pair] && k >= exact_from[pair]) begin
       exact_checked[pair]++;
+      if (flushed) begin
+        exact_flushed[pair]++;
+      end
       for (int candidate = 0; candidate < exact_candidates[pair]; candidate++) begin
-        automatic logic [9:0] expected = expected_soft(pair, t, candidate);
+        automatic logic [9:0] expected = expected_soft(pair, candidate, sample);
         if (soft_sample !== expected || decision !== slicer(expected)) begin
           exact_mismatches[pair][candidate]++;
           if (exact_candidates[pair] == 1 && exact_mismatches[pair][candidate] <= 3) begin
@@ -258,6 +338,10 @@ task automatic port_cycle(int port);
         end
       end
     end
+
+    lane_wrapped[pair][slot(lane_count[pair])] = wrap10(int'(signed'(sample)) - level_of(decision));
+    lane_flushed[pair][slot(lane_count[pair])] = flushed;
+    lane_count[pair]++;
   end
 
   if (port == 0) begin
@@ -269,6 +353,9 @@ task automatic port_cycle(int port);
     lpi_change_index[port] = k;
     lpi_change_time[port] = $realtime;
     lpi_last[port] = lpi_request[port];
+  end
+  if (lpi_request[port] == LPI_QUIET) begin
+    watch_until[port] = k + WATCH_CYCLES;
   end
 
   for (int lane = 0; lane < 4; lane++) begin
@@ -290,7 +377,6 @@ task automatic port_cycle(int port);
     end
     sent_history[pair][slot(k)] = symbol;
     sample_history[pair][slot(k)] = sample;
-    noise_history[pair][slot(k)] = noise;
     if (port == 0) begin
       ffe_a_sample[10*lane +: 10] = sample;
     end else begin
@@ -329,17 +415,6 @@ function automatic void hold_port(int port, int cycles);
     automatic int pair = 4 * port + lane;
     if (hold_until[pair] < drive_index[port] + cycles) begin
       hold_until[pair] = drive_index[port] + cycles;
-    end
-  end
-endfunction
-
-// A quiet gap leaves the predictor with noise from before it. The model shows
-// the strong-tone pairs locking into wrong decisions after some gaps, so those
-// pairs are not checked again until a lane reset clears their sets.
-function automatic void mark_gap(int port);
-  for (int lane = 0; lane < 4; lane++) begin
-    if (locks_after_gap(4 * port + lane)) begin
-      after_gap[4 * port + lane] = 1'b1;
     end
   end
 endfunction
@@ -416,6 +491,7 @@ function automatic void start_exact(int pair, int candidates, int settle);
   exact_mismatches[pair][0] = 0;
   exact_mismatches[pair][1] = 0;
   exact_checked[pair] = 0;
+  exact_flushed[pair] = 0;
   exact_from[pair] = drive_index[port_of(pair)] + settle;
   exact_on[pair] = 1'b1;
 endfunction

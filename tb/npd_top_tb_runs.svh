@@ -436,6 +436,49 @@ task automatic run_r5();
   // A full round after all of it leaves every lane with the store's set
   wait_rounds(1, "r5 round after the releases");
   check_lanes_against_store("r5 end");
+  exact_through_wakes("r5 exact");
+endtask
+
+// With adaptation off every lane keeps the store's set, so each symbol is
+// checked against it through the stop, the wake and the flush. The engine is
+// then held in reset for a wake that is cut short inside its flush.
+task automatic exact_through_wakes(string label);
+  int wakes [2];
+  wakes[0] = wakes_seen[0];
+  wakes[1] = wakes_seen[1];
+  for (int pair = 0; pair < PAIRS; pair++) begin
+    load_exact_from_store(pair, 0);
+    start_exact(pair, 1, 0);
+  end
+  quiet_case(1'b1, 1'b0, STOP_CYCLES_RUNNING, 300.0, {label, ", port A"});
+  quiet_case(1'b0, 1'b1, STOP_CYCLES_RUNNING, 300.0, {label, ", port B"});
+  set_reset(2, 1'b0);
+  #100.0;
+  enter_quiet(0, 1'b0);
+  enter_quiet(1, 1'b0);
+  expect_stop(0, STOP_CYCLES_ENGINE_RESET, label);
+  expect_stop(1, STOP_CYCLES_ENGINE_RESET, label);
+  #(random_offset(200.0));
+  cut_wake(0, {label, ", wake cut short"});
+  cut_wake(1, {label, ", wake cut short"});
+  quiet_case(1'b1, 1'b1, STOP_CYCLES_ENGINE_RESET, 300.0, {label, ", both ports, rst_adp_n held"});
+  set_reset(2, 1'b1);
+  wait_port_cycles(0, WAKE_FLUSH_CYCLES + taps + 200);
+  wait_port_cycles(1, 16);
+  // The first and the last wake of each port run a whole flush, and the
+  // others may be cut by the next quiet period
+  for (int pair = 0; pair < PAIRS; pair++) begin
+    stop_exact(pair);
+    if (exact_mismatches[pair][0] != 0) begin
+      fail($sformatf("%s: lane of pair %0d differs from the store's set with the flush on %0d of %0d symbols",
+                     label, pair, exact_mismatches[pair][0], exact_checked[pair]));
+    end else if (exact_flushed[pair] <= 2 * WAKE_FLUSH_CYCLES) begin
+      fail($sformatf("%s: pair %0d checked on %0d flushed symbols only", label, pair, exact_flushed[pair]));
+    end
+  end
+  note($sformatf("%s: all eight lanes exact through %0d and %0d wakes, %0d and %0d symbols, %0d and %0d flushed",
+                 label, wakes_seen[0] - wakes[0], wakes_seen[1] - wakes[1], exact_checked[0], exact_checked[4],
+                 exact_flushed[0], exact_flushed[4]));
 endtask
 
 // Port A goes quiet while the engine has a request outstanding to a1, and
@@ -1059,8 +1102,7 @@ task automatic run_r8();
         enter_quiet(port, 1'b0);
         wait_port_cycles(port, 20 + $urandom % 300);
         lpi_request[port] = LPI_ACTIVE;
-        release_hold(port, WAKE_SETTLE_CYCLES);
-        mark_gap(port);
+        release_hold(port, 0);
       end else begin
         // Time-out: the port's links stay in reset past the engine's 64-cycle wait
         pulse_reset(port, 200.0 + random_offset(200.0));
@@ -1069,6 +1111,7 @@ task automatic run_r8();
     end
   end
   note($sformatf("r8: %0d releases and time-outs placed", events));
+  quiet_after_snapshot("r8 release after a SNAPSHOT");
   rounds_value = 0;
   forget_rounds();
   begin
@@ -1077,6 +1120,26 @@ task automatic run_r8();
   end
   wait_rounds(2, "r8 clean rounds");
   check_lanes_against_store("r8 end");
+endtask
+
+// Port A goes quiet just after the engine has sent the SNAPSHOT to a2 and
+// before the update of a0 ends, so a0 gets no transfer and that SNAPSHOT
+// stays the last command. a0 to a3 are skipped, and b0 must be taken as
+// usual although the last command went to a released port.
+task automatic quiet_after_snapshot(string label);
+  status_t status;
+  wait_update_start(0);
+  reg_write(ADDR_STATUS, 32'hFF);
+  enter_quiet(0, 1'b0);
+  expect_stop(0, STOP_CYCLES_RUNNING, label);
+  #(2.0 * slot_ns());
+  read_status(status);
+  if (status.skip !== 8'h0F) begin
+    fail($sformatf("%s: SKIP is %b, expected pairs 0 to 3 only", label, status.skip));
+  end else begin
+    note($sformatf("%s: SKIP %b", label, status.skip));
+  end
+  leave_quiet(0, label);
 endtask
 
 // Tap enables changed mid-round

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import copy
 import pathlib
 import random
 import sys
@@ -11,12 +12,12 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.npd_model import (  # noqa: E402
-    TAPS, Capture, Channel, EngineModel, LaneModel, commit, level, no_operation,
-    snapshot, wrap, write,
+    TAPS, WAKE_FLUSH_CYCLES, Capture, Channel, EngineModel, LaneModel, commit, level,
+    no_operation, snapshot, wrap, write,
 )
 
 MAGIC = 0x4E50_445F_4C4E
-FORMAT = 1
+FORMAT = 2
 HEADER_WORDS = 16
 MAX_WORDS = 1 << 16
 
@@ -28,9 +29,12 @@ IGNORED = 2
 # A command is answered within this many cycles
 DONE_LIMIT = 24
 
+# Symbols taken after each wake in the workload
+WAKE_SETTLE = 400
+
 # One clock: pins, how the bench presents the command, the model's symbol and
 # the level that was sent (None for a forced sample)
-Cycle = collections.namedtuple("Cycle", "sample rst command mode symbol sent")
+Cycle = collections.namedtuple("Cycle", "sample rst command mode symbol sent flush")
 
 # Samples at the ends of the range and at decision boundaries
 EDGE_SAMPLES = (-512, 511, -480, 480, -481, 479, -449, -448, 447, 448, -512, 0, -1, 31, 32,
@@ -44,9 +48,14 @@ class Scenario:
         self.model = LaneModel(taps)
         self.channel = Channel(seed)
         self.random = random.Random(seed + 7919)
+        self.flush_random = random.Random(seed + 104729)
         self.cycles = []
         self.window = (0, 0)
         self.residual = None
+        self.flush_left = 0
+        self.flush_chance = 0.0
+        self.wakes = []
+        self.stale_errors = []
 
     @property
     def now(self):
@@ -59,8 +68,20 @@ class Scenario:
             sample = wrap(forced, 10)
             sent = None
         accepted = None if mode == IGNORED else command
-        symbol = self.model.cycle(sample, rst, accepted)
-        self.cycles.append(Cycle(sample, rst, command, mode, symbol, sent))
+        flush = self.flush_left > 0 or self.flush_random.random() < self.flush_chance
+        self.flush_left = max(0, self.flush_left - 1)
+        symbol = self.model.cycle(sample, rst, accepted, flush)
+        self.cycles.append(Cycle(sample, rst, command, mode, symbol, sent, flush))
+
+    def flush(self, count=WAKE_FLUSH_CYCLES):
+        self.flush_left = count
+
+    def wake(self, gap):
+        """The lane's clock stops for gap samples, then the LPI control's flush."""
+        for _ in range(gap):
+            self.channel.next()
+        self.wakes.append(self.now)
+        self.flush()
 
     def idle(self, count):
         for _ in range(count):
@@ -103,8 +124,8 @@ class Scenario:
     # per cycle follows, then 145 words per capture (start and cut, 128 data
     # words, 16 words of byte masks). A cycle word holds, from bit 0: sample
     # (10), rst, command present, op (2), tap (5), coef (12), mode (2), checked,
-    # and the model's decision (4) and soft sample (10) for this cycle's
-    # sample. Idle cycles carry random command fields with no command present.
+    # the model's decision (4) and soft sample (10) for this cycle's sample,
+    # and flush. Idle cycles carry random command fields with no command present.
 
     def cycle_word(self, cycle):
         sample, rst, command, mode, symbol = cycle.sample, cycle.rst, cycle.command, cycle.mode, cycle.symbol
@@ -126,6 +147,7 @@ class Scenario:
         word |= int(symbol.checked) << 33
         word |= symbol.decision << 34
         word |= (symbol.soft & 0x3FF) << 38
+        word |= int(cycle.flush) << 48
         return word
 
     def capture_words(self, capture):
@@ -174,6 +196,15 @@ class Scenario:
         return sum(1 for cycle in self.cycles
                    if cycle.symbol.checked and cycle.sent is not None and cycle.symbol.decision != cycle.sent)
 
+    def last_error_after(self, first, last):
+        """Cycles from first to the last wrong decision before last, or -1."""
+        latest = -1
+        for index in range(first, last):
+            cycle = self.cycles[index]
+            if cycle.sent is not None and cycle.symbol.decision != cycle.sent:
+                latest = index - first
+        return latest
+
     def residual_peak(self, first, last):
         """Largest |soft - L(decision)| on the pins over cycles first .. last-1."""
         peak = 0
@@ -189,9 +220,13 @@ class Scenario:
         commands = [cycle for cycle in self.cycles if cycle.command is not None]
         accepted = sum(1 for cycle in commands if cycle.mode != IGNORED and not cycle.rst)
         ignored = len(commands) - accepted
+        flushed = sum(1 for cycle in self.cycles if cycle.flush)
         return (f"{self.name}: {len(self.cycles)} cycles, {len(symbols)} checked symbols, "
                 f"{self.decision_errors()} decision errors, {wraps} wraps, {saturated} saturated, "
-                f"{accepted} commands, {ignored} ignored strobes, {len(self.model.captures)} captures")
+                f"{accepted} commands, {ignored} ignored strobes, {len(self.model.captures)} captures, "
+                f"{flushed} flushed, {len(self.wakes)} wakes"
+                + (f" (last wrong decision after each without the flush: {self.stale_errors})"
+                   if self.stale_errors else ""))
 
     def write(self, directory, command_line):
         path = directory / f"lane_{self.name}.hex"
@@ -235,6 +270,20 @@ def workload(taps, seed):
         scenario.idle(200)
     scenario.idle(400)
     scenario.window = (60, scenario.now)
+
+    # Wakes from quiet periods of several lengths on the trained set. The
+    # flush must end every run of wrong decisions within TAPS symbols, where
+    # the same wake without it may not.
+    for gap in (187, 561, 1309, 2431):
+        stale = copy.deepcopy(scenario)
+        stale.wake(gap)
+        stale.flush(0)
+        stale.idle(WAKE_SETTLE)
+        scenario.wake(gap)
+        scenario.idle(WAKE_SETTLE)
+        latest = scenario.last_error_after(scenario.wakes[-1], scenario.now)
+        assert latest < taps, (gap, latest)
+        scenario.stale_errors.append(stale.last_error_after(stale.wakes[-1], stale.now))
     return scenario
 
 
@@ -303,7 +352,8 @@ def commands(taps, seed):
     scenario.fixed(commit())
     scenario.idle(60)
 
-    # Tap one arms the flag
+    # Tap one arms the flag, with a flush over the table build and the commit
+    scenario.flush(40)
     scenario.send([write(1, first[0])])
     scenario.fixed(commit())
     scenario.idle(60)
@@ -361,12 +411,16 @@ def commands(taps, seed):
 
     # Back to back, every tap, then WRITEs straight after the COMMIT, which
     # must not reach the active set
+    # A random flush pattern throughout.
     third = random_set(rng, taps, 250)
+    scenario.flush_chance = 0.3
     scenario.load(third)
     scenario.send([write(tap, -third[tap - 1]) for tap in (3, taps, 2, 1)])
     scenario.idle(80)
     scenario.fixed(commit())
     scenario.idle(120)
+    scenario.flush_chance = 0.0
+    scenario.idle(60)
     return scenario
 
 
@@ -380,7 +434,9 @@ def snapshots(taps, seed):
 
     # Plain capture, then snap_ready held
     scenario.fixed(snapshot())
-    scenario.idle(1024 + 150)
+    scenario.idle(300)
+    scenario.flush()
+    scenario.idle(1024 + 150 - 300)
 
     # A feedback-heavy set so that the noise saturates
     harsh = [0] * taps
@@ -390,9 +446,10 @@ def snapshots(taps, seed):
     scenario.load(harsh)
     scenario.idle(50)
 
-    # Restart in the middle of word 50
+    # Restart in the middle of word 50, with a flush from the restart on
     scenario.fixed(snapshot())
     scenario.idle(8 * 50 + 2)
+    scenario.flush()
     scenario.fixed(snapshot())
     scenario.idle(1024 + 150)
 
@@ -420,7 +477,9 @@ def resets(taps, seed):
 
     # Mid-traffic, mid-command and mid-snapshot, with strobes during rst
     scenario.fixed(snapshot())
-    scenario.idle(300)
+    scenario.idle(290)
+    scenario.flush(20)
+    scenario.idle(10)
     scenario.fixed(write(1, 1200))
     scenario.reset(8, {1: write(1, 1500), 3: snapshot(), 5: commit()})
     scenario.fixed(no_operation())

@@ -10,7 +10,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model.npd_model import (  # noqa: E402
-    LaneModel, commit, correlate, lane_coefficient, level, normalise, update, wrap, write,
+    WAKE_FLUSH_CYCLES, LaneModel, commit, correlate, lane_coefficient, level, normalise, update,
+    wrap, write,
 )
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -38,7 +39,7 @@ RAMP_GAIN = 23
 RAMP_ROUND = 3
 
 # top_taps<N>.hex holds HEADER_WORDS of expected figures (residuals, raw
-# powers, peaks, pairs that lock after a gap), then the window words of pairs
+# powers, peaks, the last wrong decision after a wake), then the window words of pairs
 # 0 and 4 for each branch and update count, TAPS words a row. Branch 0 keeps
 # every tap, branch b disables taps above REDUCED_TAPS from update
 # FIRST_BRANCH + b - 1 on.
@@ -192,9 +193,10 @@ def expected_residuals(noise, taps):
     return results
 
 
-def errors_after_gap(weights, noise, taps, gap, seed):
-    """Cycles from the wake to the last wrong decision, or -1, when the lane
-    clock stops for a number of cycles while the samples go on."""
+def errors_after_gap(weights, noise, taps, gap, seed, flush_cycles=WAKE_FLUSH_CYCLES):
+    """Symbols from the wake to the last wrong decision, or -1, when the lane
+    clock stops for a number of cycles while the samples go on, and the LPI
+    control flushes the lane on the wake."""
     lane = LaneModel(taps)
     generator = random.Random(seed)
     commands = {4 + tap: write(tap, lane_coefficient(weights[tap])) for tap in range(1, taps + 1)}
@@ -208,18 +210,27 @@ def errors_after_gap(weights, noise, taps, gap, seed):
             continue
         symbol_level = generator.randrange(16)
         sample = wrap(level(symbol_level) + noise[position % NOISE_LENGTH], 10)
-        symbol = lane.cycle(sample, rst=index < 2, command=commands.get(index))
+        flush = stop + gap <= index < stop + gap + flush_cycles
+        symbol = lane.cycle(sample, rst=index < 2, command=commands.get(index), flush=flush)
         position += 1
         if index > 2 * taps + 40 and symbol.decision != symbol_level:
             last = index - stop - gap
     return last
 
 
-def locks_after_gap(pair, noise, taps):
-    """A pair whose decisions can stay wrong long after a quiet gap."""
-    weights = train(pair, [noise] * RAMP_ROUND, taps, [full_enable(taps)] * RAMP_ROUND, SCHEDULE_SEEDS[0])[-1]
-    latest = max(errors_after_gap(weights, noise, taps, gap, gap) for gap in range(13, 3000, 187))
-    return latest > 1000
+def wake_errors_end(pair, noise, taps):
+    """The last wrong decision after a wake, over gaps and trained sets.
+
+    The bench checks every decision from WAKE_FLUSH_CYCLES + TAPS symbols after
+    a wake on, so the model must have every pair right from there."""
+    latest = -1
+    for seed in SCHEDULE_SEEDS[:2]:
+        sets = train(pair, [noise] * ROUNDS_SIMULATED, taps, [full_enable(taps)] * ROUNDS_SIMULATED, seed)
+        for weights in (sets[RAMP_ROUND - 1], sets[-1]):
+            latest = max([latest] + [errors_after_gap(weights, noise, taps, gap, gap) for gap in range(13, 3000, 374)])
+    if latest >= WAKE_FLUSH_CYCLES + taps:
+        raise SystemExit(f"TAPS {taps}, pair {pair}: a wrong decision {latest} symbols after a wake")
+    return latest
 
 
 def raw_power(values):
@@ -280,15 +291,15 @@ def main():
             header[8 + pair] = math.ceil(16 * results[pair]["reduced"])
             header[16 + pair] = math.ceil(16 * raw_power(noise[pair]))
             header[32 + pair] = results[pair]["peak"]
+        wake_ends = [wake_errors_end(pair, noise[pair], taps) for pair in range(PAIRS)]
         for pair in range(PAIRS):
-            header[40 + pair] = int(locks_after_gap(pair, noise[pair], taps))
+            header[40 + pair] = wake_ends[pair] + 1
         header[24] = math.ceil(16 * results[RAMP_PAIR]["ramp"])
         header[25] = math.ceil(16 * raw_power(apply_gain(noise[RAMP_PAIR], RAMP_GAIN)))
         write_words(os.path.join(CASES, f"top_taps{taps}.hex"), header + dc_trajectories(taps), 8)
         summary = " ".join(f"{results[p]['full']:.1f}/{results[p]['reduced']:.1f}" for p in range(PAIRS))
-        locking = [pair for pair in range(PAIRS) if header[40 + pair]]
         print(f"TAPS {taps}: residual full/reduced {summary}, ramp {results[RAMP_PAIR]['ramp']:.1f}, "
-              f"peak {max(results[p]['peak'] for p in range(PAIRS))}, lock after a gap {locking}")
+              f"peak {max(results[p]['peak'] for p in range(PAIRS))}, last wrong decision after a wake {wake_ends}")
 
     for name in os.listdir(CASES):
         if name.startswith("top_") and name.endswith(".hex"):

@@ -74,7 +74,7 @@ set pin_plan {
     bottom 0.02 0.14 {scan_en scan_in*}
     bottom 0.17 0.46 {snap_wen snap_waddr* snap_wdata*}
     bottom 0.53 0.68 {rst cmd_valid cmd_op* cmd_tap* cmd_coef* cmd_done snap_ready}
-    bottom 0.70 0.84 {sample*}
+    bottom 0.70 0.84 {sample* flush}
     bottom 0.86 0.98 {scan_out*}
     top    0.30 0.70 {decision* soft*}
 }

@@ -6,6 +6,7 @@ module npd_lane #(
   input  logic        clk,
   input  logic        rst,
   input  logic [9:0]  sample,
+  input  logic        flush,
   output logic [3:0]  decision,
   output logic [9:0]  soft_sample,
   input  logic        cmd_valid,
@@ -26,6 +27,7 @@ module npd_lane #(
 );
 
   logic [9:0]          sample_q;
+  logic                flush_q;
   logic [19:5]         prepared_sum;
   logic [19:5]         prepared_carry;
   logic                prepared_low;
@@ -46,7 +48,9 @@ module npd_lane #(
   npd_lane_input u_input (
     .clk      (clk),
     .sample   (sample),
-    .sample_q (sample_q)
+    .flush    (flush),
+    .sample_q (sample_q),
+    .flush_q  (flush_q)
   );
 
   npd_slicer u_slicer (
@@ -66,6 +70,7 @@ module npd_lane #(
   npd_predictor #(.TAPS(TAPS)) u_predictor (
     .clk            (clk),
     .sample         (sample_q),
+    .flush          (flush_q),
     .decision       (noise_decision),
     .coef_one       (active_one),
     .coef           (active_coef),

@@ -3,12 +3,15 @@
 // straight away and hold copies of it for the transposed chain of taps three
 // onwards. The prepared sum for the next symbol is 512 minus c1*y[t-1] minus
 // all of these taps. It is handed over in carry-save form, so the slicer adds
-// only what depends on its own decision and no carry is propagated here.
+// only what depends on its own decision and no carry is propagated here. A
+// symbol taken with flush high enters taps two onwards as zero noise, while
+// the snapshot still gets its true noise.
 module npd_predictor #(
   parameter int TAPS = 24
 ) (
   input  logic                clk,
   input  logic [9:0]          sample,
+  input  logic                flush,
   input  logic [3:0]          decision,
   input  logic [11:0]         coef_one,
   input  logic [TAPS:2][11:0] coef,
@@ -87,6 +90,8 @@ module npd_predictor #(
   logic [9:0]             wrapped;
   logic                   overflow;
   logic [7:0]             fresh;
+  logic                   history_flush;
+  logic [7:0]             history;
   logic [3:0][2:0]        fresh_digits;
   logic [COPIES-1:0][11:0] digit_copy;
   logic [TAPS:4][19:0]    chain;
@@ -96,14 +101,18 @@ module npd_predictor #(
   // 4-bit subtract of the decision from its top bits.
   always_ff @(posedge clk) begin
     sample_offset <= sample + 10'd480;
+    history_flush <= flush;
   end
 
   assign wrapped = {sample_offset[9:6] - decision, sample_offset[5:0]};
   assign overflow = wrapped[9] ? ~&wrapped[8:7] : |wrapped[8:7];
   assign fresh = overflow ? {wrapped[9], {7{~wrapped[9]}}} : wrapped[7:0];
 
+  // Noise for the history, zero while flushed
+  assign history = history_flush ? 8'd0 : fresh;
+
   // Noise copies, already Booth coded
-  assign fresh_digits = noise_digits(fresh);
+  assign fresh_digits = noise_digits(history);
 
   for (genvar k = 0; k < COPIES; k++) begin : g_copy
     (* keep *)

@@ -1,6 +1,8 @@
 // The LPI controller turns each port's LPI state into a release request to
 // the engine and closes the port's four lane gates once the release is
-// granted and the links are idle. On the ungated clk_adp it synchronises every
+// granted and the links are idle. When the gates open again it raises the
+// port's flush for a fixed count, so the lanes drop the noise history from
+// before the quiet period. On the ungated clk_adp it synchronises every
 // request that must wake the engine, keeps the pending store clear and drives
 // the enable register of the engine's own gate.
 
@@ -19,6 +21,8 @@ module npd_lpi_ctrl (
   input  logic [3:0] link_idle_b,
   output logic       gate_en_a,
   output logic       gate_en_b,
+  output logic       flush_a,
+  output logic       flush_b,
 
   // engine, clk_adp
   input  logic       engine_rst,
@@ -43,6 +47,10 @@ module npd_lpi_ctrl (
   localparam logic [1:0] LPI_ACTIVE = 2'b00;
   localparam logic [1:0] LPI_QUIET = 2'b10;
 
+  // Wake flush in lane cycles, TAPS plus the lane's four registers from the
+  // flush pin to the prepared sum
+  localparam int FLUSH_CYCLES = 32;
+
   logic       port_a_rst;
   logic [1:0] state_a;
   logic       quiet_a;
@@ -51,6 +59,8 @@ module npd_lpi_ctrl (
   logic       engine_rst_a;
   logic [2:0] engine_rst_seen_a;
   logic       granted_a;
+  logic       gate_open_a;
+  logic [4:0] flush_count_a;
 
   logic       port_b_rst;
   logic [1:0] state_b;
@@ -60,6 +70,8 @@ module npd_lpi_ctrl (
   logic       engine_rst_b;
   logic [2:0] engine_rst_seen_b;
   logic       granted_b;
+  logic       gate_open_b;
+  logic [4:0] flush_count_b;
 
   logic       clear_req_sync;
   logic       clear_prev;
@@ -109,6 +121,29 @@ module npd_lpi_ctrl (
   assign granted_a = (release_a & ack_a) | engine_rst_seen_a[2];
   assign gate_en_a = port_a_rst | ~(quiet_a & granted_a & (&link_idle_a));
 
+  // Wake flush. gate_open_a copies the links' gate enable registers, which
+  // load gate_en_a on the same edge and are forced open by the same reset,
+  // so flush_a rises with the gates and the lanes sample it high on their
+  // first FLUSH_CYCLES edges. A reset clears the coefficients, so it needs
+  // no flush.
+  always_ff @(posedge clk_a) begin
+    if (port_a_rst) begin
+      gate_open_a <= 1'b1;
+      flush_a <= 1'b0;
+      flush_count_a <= '0;
+    end else begin
+      gate_open_a <= gate_en_a;
+      if (gate_en_a & ~gate_open_a) begin
+        flush_a <= 1'b1;
+        flush_count_a <= 5'(FLUSH_CYCLES - 1);
+      end else if (flush_count_a != '0) begin
+        flush_count_a <= flush_count_a - 5'd1;
+      end else begin
+        flush_a <= 1'b0;
+      end
+    end
+  end
+
   // Port B
   npd_reset_sync u_reset_sync_b (
     .clk       (clk_b),
@@ -147,6 +182,24 @@ module npd_lpi_ctrl (
 
   assign granted_b = (release_b & ack_b) | engine_rst_seen_b[2];
   assign gate_en_b = port_b_rst | ~(quiet_b & granted_b & (&link_idle_b));
+
+  always_ff @(posedge clk_b) begin
+    if (port_b_rst) begin
+      gate_open_b <= 1'b1;
+      flush_b <= 1'b0;
+      flush_count_b <= '0;
+    end else begin
+      gate_open_b <= gate_en_b;
+      if (gate_en_b & ~gate_open_b) begin
+        flush_b <= 1'b1;
+        flush_count_b <= 5'(FLUSH_CYCLES - 1);
+      end else if (flush_count_b != '0) begin
+        flush_count_b <= flush_count_b - 5'd1;
+      end else begin
+        flush_b <= 1'b0;
+      end
+    end
+  end
 
   // Wake requests into clk_adp
   npd_sync u_release_sync_a (

@@ -62,6 +62,8 @@ module npd_top #(
   logic [7:0]        link_idle;
   logic              gate_en_a;
   logic              gate_en_b;
+  logic              flush_a;
+  logic              flush_b;
   logic [7:0]        lane_cmd_valid;
   logic [7:0][1:0]   lane_cmd_op;
   logic [7:0][4:0]   lane_cmd_tap;
@@ -189,6 +191,7 @@ module npd_top #(
     .clk         (lane_clk[0]),
     .rst         (lane_rst[0]),
     .sample      (ffe_a_sample[9:0]),
+    .flush       (flush_a),
     .decision    (dec_a_decision[3:0]),
     .soft_sample (dec_a_soft[9:0]),
     .cmd_valid   (lane_cmd_valid[0]),
@@ -241,6 +244,7 @@ module npd_top #(
     .clk         (lane_clk[1]),
     .rst         (lane_rst[1]),
     .sample      (ffe_a_sample[19:10]),
+    .flush       (flush_a),
     .decision    (dec_a_decision[7:4]),
     .soft_sample (dec_a_soft[19:10]),
     .cmd_valid   (lane_cmd_valid[1]),
@@ -293,6 +297,7 @@ module npd_top #(
     .clk         (lane_clk[2]),
     .rst         (lane_rst[2]),
     .sample      (ffe_a_sample[29:20]),
+    .flush       (flush_a),
     .decision    (dec_a_decision[11:8]),
     .soft_sample (dec_a_soft[29:20]),
     .cmd_valid   (lane_cmd_valid[2]),
@@ -345,6 +350,7 @@ module npd_top #(
     .clk         (lane_clk[3]),
     .rst         (lane_rst[3]),
     .sample      (ffe_a_sample[39:30]),
+    .flush       (flush_a),
     .decision    (dec_a_decision[15:12]),
     .soft_sample (dec_a_soft[39:30]),
     .cmd_valid   (lane_cmd_valid[3]),
@@ -397,6 +403,7 @@ module npd_top #(
     .clk         (lane_clk[4]),
     .rst         (lane_rst[4]),
     .sample      (ffe_b_sample[9:0]),
+    .flush       (flush_b),
     .decision    (dec_b_decision[3:0]),
     .soft_sample (dec_b_soft[9:0]),
     .cmd_valid   (lane_cmd_valid[4]),
@@ -449,6 +456,7 @@ module npd_top #(
     .clk         (lane_clk[5]),
     .rst         (lane_rst[5]),
     .sample      (ffe_b_sample[19:10]),
+    .flush       (flush_b),
     .decision    (dec_b_decision[7:4]),
     .soft_sample (dec_b_soft[19:10]),
     .cmd_valid   (lane_cmd_valid[5]),
@@ -501,6 +509,7 @@ module npd_top #(
     .clk         (lane_clk[6]),
     .rst         (lane_rst[6]),
     .sample      (ffe_b_sample[29:20]),
+    .flush       (flush_b),
     .decision    (dec_b_decision[11:8]),
     .soft_sample (dec_b_soft[29:20]),
     .cmd_valid   (lane_cmd_valid[6]),
@@ -553,6 +562,7 @@ module npd_top #(
     .clk         (lane_clk[7]),
     .rst         (lane_rst[7]),
     .sample      (ffe_b_sample[39:30]),
+    .flush       (flush_b),
     .decision    (dec_b_decision[15:12]),
     .soft_sample (dec_b_soft[39:30]),
     .cmd_valid   (lane_cmd_valid[7]),
@@ -643,6 +653,8 @@ module npd_top #(
     .link_idle_b    (link_idle[7:4]),
     .gate_en_a      (gate_en_a),
     .gate_en_b      (gate_en_b),
+    .flush_a        (flush_a),
+    .flush_b        (flush_b),
     .engine_rst     (engine_rst),
     .release_req    (release_req),
     .release_ack    (release_ack),

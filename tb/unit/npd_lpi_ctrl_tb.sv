@@ -35,6 +35,8 @@ module npd_lpi_ctrl_tb;
   logic [3:0] link_idle_b = 4'hF;
   logic       gate_en_a;
   logic       gate_en_b;
+  logic       flush_a;
+  logic       flush_b;
   logic       engine_rst = 1'b1;
   logic [1:0] release_req;
   logic [1:0] release_ack = 2'b00;
@@ -119,6 +121,8 @@ module npd_lpi_ctrl_tb;
     .link_idle_b    (link_idle_b),
     .gate_en_a      (gate_en_a),
     .gate_en_b      (gate_en_b),
+    .flush_a        (flush_a),
+    .flush_b        (flush_b),
     .engine_rst     (engine_rst),
     .release_req    (release_req),
     .release_ack    (release_ack),
@@ -204,6 +208,65 @@ module npd_lpi_ctrl_tb;
     if (!gate_en_b && link_idle_b != 4'hF) begin
       fail("port B gate closed with a link busy");
     end
+  end
+
+  // Wake flush. Lane a0 must sample flush_a high on exactly its first 32
+  // edges after every gap in its clock, and flush_b must be high for the 32
+  // cycles after each edge that opens port B's gates. A reset reopens the
+  // gates with no flush, and test mode runs the lane clock whatever the gates.
+  localparam int FLUSH_CYCLES = 32;
+  realtime last_lane_edge = 0.0;
+  int      flush_left_a = 0;
+  int      flush_left_b = 0;
+  int      settled_a = 0;
+  int      settled_b = 0;
+  logic    gate_was_b = 1'b1;
+  int      flush_wakes [2] = '{0, 0};
+  bit      flush_checks = 1'b1;
+
+  always @(posedge lane_clk) begin
+    automatic bit gap = $realtime - last_lane_edge > 1.9;
+    last_lane_edge = $realtime;
+    if (lane_rst || test_mode || !flush_checks) begin
+      settled_a = 0;
+      flush_left_a = 0;
+    end else begin
+      if (gap && settled_a >= 8) begin
+        flush_left_a = FLUSH_CYCLES;
+        flush_wakes[0]++;
+      end
+      if (settled_a >= 8 && flush_a !== (flush_left_a > 0)) begin
+        fail($sformatf("lane a0 sampled flush %b with %0d flushed edges due", flush_a, flush_left_a));
+      end
+      if (flush_left_a > 0) begin
+        flush_left_a--;
+      end
+      if (settled_a < 8) begin
+        settled_a++;
+      end
+    end
+  end
+
+  always @(posedge clk_b) begin
+    if (!rst_b_n || test_mode || !flush_checks) begin
+      settled_b = 0;
+      flush_left_b = 0;
+    end else begin
+      if (settled_b >= 8 && flush_b !== (flush_left_b > 0)) begin
+        fail($sformatf("flush_b is %b with %0d flushed cycles due", flush_b, flush_left_b));
+      end
+      if (flush_left_b > 0) begin
+        flush_left_b--;
+      end
+      if (gate_en_b && !gate_was_b && settled_b >= 8) begin
+        flush_left_b = FLUSH_CYCLES;
+        flush_wakes[1]++;
+      end
+      if (settled_b < 8) begin
+        settled_b++;
+      end
+    end
+    gate_was_b = gate_en_b;
   end
 
   task automatic wait_gate_a(input logic level, input int limit, input string what, output int cycles);
@@ -547,6 +610,7 @@ module npd_lpi_ctrl_tb;
   endtask
 
   task automatic test_test_mode();
+    flush_checks = 1'b0;
     @(posedge clk_a);
     rst_a_n = 1'b0;
     test_mode = 1'b1;
@@ -583,6 +647,10 @@ module npd_lpi_ctrl_tb;
     test_clear();
     test_clear_meets_done();
     test_test_mode();
+    $display("note: %0d wakes of lane a0 and %0d of port B with their flush checked", flush_wakes[0], flush_wakes[1]);
+    if (flush_wakes[0] < 4 || flush_wakes[1] < 2) begin
+      fail("too few wakes to check the flush");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
