@@ -5,7 +5,7 @@ The plan was checked against the requirements by working concrete cases
 through it. Cases R1 to R11 and S1 to S4 failed on the plan as first written,
 and the plan was changed before the RTL. S5 was found later by the top
 testbench. Its fix adds a lane port, so the changed plan was reviewed again in
-the same way, and the cases of that review are listed after S5. The last column names the bench run, script or
+the same way, and the cases of that review are S6 to S8. The last column names the bench run, script or
 layout run that covers the case. Bench runs are named by their plusargs
 (``npd_lane_tb`` and ``npd_top_tb``).
 
@@ -143,8 +143,50 @@ layout run that covers the case. Bench runs are named by their plusargs
      - high
      - A lane input ``flush`` makes the noise enter the history as zero. The
        LPI control raises it when the gates open and holds it for 32 cycles,
-       so the history is clear before the flush ends. The coefficients stay.
+       so a wrong decision made from the stale history is not fed back. The
+       coefficients stay.
      - top ``test=r5`` (every pair's decisions after each wake, and every
        lane exact through four wakes per port, one cut short in its flush),
        lane ``test=workload`` (four wakes of a strong-tone set),
        ``test=commands`` and ``test=snapshot``
+   * - S6
+     - On a pair whose tone grew after the predictor converged, beyond half a
+       level spacing (an fs/4 tone of 40 LSB with ``c2 = -1024``), the zero
+       history after the flush decides every even symbol wrong, and the error
+       sustains itself. Without the flush the lane recovers only when the quiet
+       period is a multiple of the tone's period.
+     - medium
+     - None in the RTL. The flush restarts the lane as a lane reset with the
+       coefficients kept would, and such a tone can't be acquired from a zero
+       history either. The limit is stated in the interface's LPI section. A
+       wake that re-acquires from known symbols would need its own review.
+     - model ``test_wake_tone_limit``; listed in signoff/pending
+   * - S7
+     - Tap one is not flushed, so the first symbol after a wake is predicted
+       from the last noise before the stop. With ``c1`` of 0.5 or more a
+       single wrong decision can sustain itself through tap one.
+     - low
+     - None. That holds for any wrong decision, not only after a wake, and tap
+       one uses stale noise for symbol 0 only. Zeroing it would add a gate to
+       the tap-one loop.
+     - reasoning only
+   * - S8
+     - The interface gives the restart as within 4 cycles of a non-QUIET state
+       and no pin marks the first symbol after a wake, so a verifier can't
+       place symbol 0 from the ports alone.
+     - low
+     - Open. The top testbench finds the restart from the lane outputs, which
+       can't tell a repeated output from a stopped clock.
+     - listed in signoff/pending
+
+The S5 review also worked these cases, which held: a quiet period shorter than
+the flush or a second QUIET inside it (the next wake reloads the whole count),
+a one-cycle quiet period, the edge alignment of the flush with the first lane
+edge, a wake with a command in flight (the gates close only with the links
+idle), a COMMIT during the flush, a port reset or ``rst_adp_n`` during the
+flush, a snapshot during the flush (it takes true noise), TAPS from 16 to 28
+against the count of 32, the flush gate off the tap-one loop, hold on the flush
+wire, and scan shift with ``test_mode``. Its point that the flush wire's budget
+is not derived is left to the top's timing runs, and its point that the LPI
+control's flops are not scanned does not hold, since the top's scan stage stops
+on any flop outside a chain.

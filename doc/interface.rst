@@ -388,7 +388,7 @@ short by a new quiet period gets a whole flush again at the next wake. A port
 reset reopens the gates with no flush, since it clears the coefficients.
 
 Counting the first symbol taken after the wake as symbol 0, a verifier sees
-the following on each pair.
+the following on each pair (``TAPS`` is at most 28, below ``FLUSH_CYCLES``).
 
 .. list-table::
    :header-rows: 1
@@ -399,15 +399,27 @@ the following on each pair.
      - in the first two cycles after the restart, computed as if there had
        been no stop
    * - 0 to TAPS-1
-     - predicted in part from noise taken before the quiet period, and on a
-       strong-tone pair some decisions can be wrong
-   * - 0 to ``FLUSH_CYCLES - 1``
-     - flushed, so their noise counts as zero in taps two onwards
-   * - TAPS onwards
-     - no prediction uses noise from before the quiet period
-   * - ``FLUSH_CYCLES + TAPS`` onwards
-     - every tap holds noise taken after the flush, and the decisions are as
-       good as before the quiet period
+     - predicted in part from noise taken before the quiet period, so some
+       decisions can be wrong on a strong-tone pair. Their own noise enters
+       taps two onwards as zero, so such an error is not fed back.
+   * - TAPS to ``FLUSH_CYCLES - 1``
+     - taps two onwards hold only zeros, so only tap one predicts. Their own
+       noise still enters as zero.
+   * - ``FLUSH_CYCLES`` onwards
+     - noise enters the history as taken. From ``FLUSH_CYCLES + TAPS - 1`` on,
+       every tap holds noise taken after the flush.
 
 Every output follows the block specification's arithmetic bit for bit, with
 the flushed symbols' noise taken as zero.
+
+After the flush the lane restarts from a zero history with its coefficients
+kept, which is how it starts after a lane reset once the coefficients are
+loaded. It recovers where the pair's noise can be decided from a zero
+prediction. A tone larger than half a level spacing (32 LSB at the slicer) is
+beyond that, and its decisions can stay wrong after a wake as after a reset.
+For example, take an fs/4 tone that grew after the predictor had converged
+to ``c2 = -1024``. At 20 LSB and a quiet period of two symbols, the stale
+history gives 150 wrong decisions in the 300 symbols from symbol 100 on, and
+the flush gives none. At 40 LSB the flush leaves every even symbol wrong, and
+without it the lane does as badly or worse unless the quiet period is a
+multiple of four symbols.

@@ -364,10 +364,14 @@ period is flushed again in full. A port reset needs no flush, because it
 clears both coefficient sets and the zero coefficients drop the stale history
 from every product.
 
-Clearing the history takes ``TAPS - 1`` flushed symbols, 27 at 28 taps. The
-count is ``TAPS`` plus the four lane registers between the ``flush`` pin and
-the prepared sum (flush input, delayed sample, noise copies, prepared sum), so
-it covers every TAPS of the allowed range.
+The flush does not drop the stale noise sooner, since that noise leaves tap
+``k`` at symbol ``k`` either way. What it changes is what follows it. A
+decision made wrong by the stale prediction enters the history as zero, so it
+can't feed the next predictions, and by symbol 32 the history holds zeros in
+place of noise formed from wrong decisions. The lane then goes on as it would
+after a lane reset with its coefficients kept. The count of 32 is above
+``TAPS - 1`` for every TAPS of the allowed range. A tone too large to be
+decided from a zero prediction stays a limit (interface, LPI).
 
 Each flush register is on the port's ungated clock, like the gate enable
 registers, and drives the four lanes' ``flush`` pins as an ordinary

@@ -1,5 +1,8 @@
 """Self-test of the reference model: python3 -m model.test_npd_model"""
 
+import math
+import random
+
 from model.npd_model import (
     WAKE_FLUSH_CYCLES, Channel, EngineModel, LaneModel, commit, correlate, lane_coefficient,
     level, normalise, slice_sum, snapshot, update, wrap, write,
@@ -143,6 +146,40 @@ def test_wake_flush_clears_history():
     assert short[0][taps:] != short[1][taps:]
     stale = [wake_outputs(0, seed) for seed in (21, 22)]
     assert stale[0][taps:] != stale[1][taps:]
+
+
+def tone_wake_errors(amplitude, stop, flush_cycles):
+    """Wrong decisions after a wake on a pair with an fs/4 tone and c2 = -1."""
+    rng = random.Random(1)
+    lane = LaneModel(28)
+    commands = {4: write(1, 0), 5: write(2, -1024), 6: commit()}
+    phase = 0
+    before = 0
+    for cycle in range(600):
+        tone = amplitude * min(1.0, cycle / 400) * math.cos(math.pi * phase / 2)
+        data = rng.randrange(16)
+        symbol = lane.cycle(level(data) + round(tone), rst=cycle < 2, command=commands.get(cycle))
+        before += cycle >= 500 and symbol.decision != data
+        phase += 1
+    phase += stop
+    after = 0
+    for cycle in range(400):
+        tone = amplitude * math.cos(math.pi * phase / 2)
+        data = rng.randrange(16)
+        symbol = lane.cycle(level(data) + round(tone), flush=cycle < flush_cycles)
+        after += cycle >= 100 and symbol.decision != data
+        phase += 1
+    return before, after
+
+
+def test_wake_tone_limit():
+    # Within the reach of a zero history the flush recovers where the stale
+    # history does not. Beyond it (a tone over half a level spacing) the
+    # flush locks as a reset would, which the interface states as a limit.
+    assert tone_wake_errors(20, 2, 0) == (0, 150)
+    assert tone_wake_errors(20, 2, WAKE_FLUSH_CYCLES) == (0, 0)
+    assert tone_wake_errors(40, 2, WAKE_FLUSH_CYCLES) == (0, 150)
+    assert tone_wake_errors(40, 4, 0) == (0, 0)
 
 
 class MixedTapOne(LaneModel):
