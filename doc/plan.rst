@@ -481,13 +481,17 @@ gives a 70.74 um square (262 rows of 0.27 um). The lane row is then
 8 x 70.74 + 7 x 10.8 = 641.5 um, the band and the lane give a height of
 113.1 um with edge margins, and the 6:1 aspect makes the die 678.8 um wide. That
 leaves an east column of about 35 um, narrower than the first cut's 46 um, so
-more of the engine sits in the band under b2 and b3. These sizes stand until
-RTL freeze.
+more of the engine sits in the band. At RTL freeze the lane with the wake
+flush still holds 2,701 um2 of placed cells, so these sizes are fixed, and the
+die of 678.78 x 113.13 um is a goal of the top's sign-off.
 
-The engine's region is the band under lanes b2 and b3, east of their SRAMs,
-together with the east column. The coefficient and correlation stores alone
-are about 1,360 um2 of scan flops, which the band east of the lane row could not
-hold.
+The engine's region is the band under lanes b0 to b3 below their links,
+together with the east column below the host region. The coefficient and
+correlation stores alone are about 1,360 um2 of scan flops, which the band east
+of the lane row could not hold. The first cut gave the engine only the band
+under b2 and b3, where its 30,000 cells filled about 60% of the free rows and
+global routing overflowed by 15,282 (run top-route-1), so the band under b0
+and b1, which held only their links, was added.
 
 Pins by edge:
 

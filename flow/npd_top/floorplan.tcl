@@ -325,11 +325,14 @@ set host_rows [expr {max(40, int(ceil(2.0 * $host_area / ($core_x1 - $column_x0)
 set host_bottom [expr {$core_y1 - $host_rows * $row_h}]
 make_region host EXCLUSIVE [list [list $column_x0 $host_bottom $core_x1 $core_y1]] $host_units
 
-# The engine takes the band under lanes b2 and b3 below their links, and
-# the east column below the host region. The boxes must not overlap other
-# regions, because legalisation gives each site to one region only.
+# The engine takes the band under lanes b0 to b3 below their links, and
+# the east column below the host region. Under b2 and b3 alone its cells
+# sat at about 60% of the free rows and global routing overflowed by
+# 15,282 there, so the band under b0 and b1 was added. The boxes must not
+# overlap other regions, because legalisation gives each site to one
+# region only.
 set engine_boxes [list \
-  [list $x(b2) $core_y0 $row_end $link_bottom] \
+  [list $x(b0) $core_y0 $row_end $link_bottom] \
   [list $row_end $core_y0 $core_x1 $host_bottom]]
 make_region engine INCLUSIVE $engine_boxes [list [unit_name {^u_engine$}]]
 

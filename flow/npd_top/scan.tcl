@@ -320,10 +320,16 @@ foreach {clock chains slots} $chain_plan {
       set previous_clock [$clock_iterm getNet]
     }
 
+    # The port's old net can stay on as a link of the chain. It still has the
+    # port's name, which the written netlist would tie to the port again, so
+    # it is renamed.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set dead [$port getNet]
     $port disconnect
     $port connect $previous
+    if {$dead ne "NULL" && [$dead getName] eq [$port getName]} {
+      $dead rename scan_${chain}_link
+    }
     drop_if_dead $dead
   }
 }
