@@ -41,7 +41,22 @@ read_sdc_strict $view_dir/npd_lane_views.sdc
 # against the routed insertion delay.
 read_spef $build_dir/6_final.spef
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name npd_lane_$view_name -cell_name npd_lane $view_dir/npd_lane_$view_name.lib
+set view $view_dir/npd_lane_$view_name.lib
+write_timing_model -library_name npd_lane_$view_name -cell_name npd_lane $view
+
+# Pin slew limit
+# write_timing_model gives the pins no slew limit, so a long top wire into
+# a lane would pass unseen. Every lane input drives one of the lane's own
+# port buffers, so the view takes the kit's 320 ps for every pin.
+set file [open $view r]
+set text [read $file]
+close $file
+if {![regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1  default_max_transition : 320;\n" text]} {
+    error "no nom_voltage line in $view"
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/npd_lane.lef
