@@ -13,28 +13,7 @@ repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_R/H
 estimate_parasitics -placement
 repair_design
 
-# New buffers join no group, and legalisation keeps cells out of regions
-# they are not in. Each buffer inside a region's box joins that region.
-set block [ord::get_db_block]
-set joined 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        [lindex [$region getGroups] 0] addInst $inst
-        incr joined
-        break
-      }
-    }
-    if {[$inst getGroup] ne "NULL"} {
-      break
-    }
-  }
-}
+set joined [join_regions]
 puts "detailed placement: $joined new cells joined the region they stand in"
 
 # Repair puts buffers along long nets, some of them over a lane, whose

@@ -1,18 +1,29 @@
-# Slow-corner libraries and wire parasitics for the top's stages
+# Libraries, wire parasitics and shared procedures of the top's stages
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 4
 source $platform/liberty_suppressions.tcl
 
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*] {
-      read_liberty $lib
+# From the clock tree on, the stages time SS and FF together. The SRAM has
+# a typical view only, which serves both corners under the SDC's derate.
+if {[info exists ::env(NPD_LANE_FAST_LIB)]} {
+  define_corners slow fast
+  set corner_views [list slow SS $::env(NPD_LANE_LIB) fast FF $::env(NPD_LANE_FAST_LIB)]
+} else {
+  set corner_views [list {} SS $::env(NPD_LANE_LIB)]
+}
+foreach {corner tag lane_lib} $corner_views {
+  set corner_flag [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      # FF has two SIMPLE views, and the older one has the other families' date.
+      set lib [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*]] 0]
+      read_liberty {*}$corner_flag $lib
     }
   }
+  read_liberty {*}$corner_flag $::env(NPD_SRAM_LIB)
+  read_liberty {*}$corner_flag $lane_lib
 }
-read_liberty $::env(NPD_SRAM_LIB)
-read_liberty $::env(NPD_LANE_LIB)
 
 # Settings that need the design loaded. Cells are barred as the kit's
 # flow bars them, plus the flop without a scan twin. The kit's tables stop
@@ -147,4 +158,108 @@ proc cell_area {x0 y0 x1 y1} {
     }
   }
   return [expr {$area / pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}]
+}
+
+# New buffers join no group, and legalisation keeps cells out of regions
+# they are not in. Each buffer inside a region's box joins that region.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+          incr joined
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        break
+      }
+    }
+  }
+  return $joined
+}
+
+# Latest rising arrival at a pin at one corner, in ps
+proc late_arrival {pin corner} {
+  set latest {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $corner} {
+      set time [$path arrival]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return [expr {$latest * 1e12}]
+}
+
+# Stage reports at both corners: timing, tree latency and skew, the lane
+# clock pins' arrival, and a summary of figures that later runs compare
+proc report_stage {stage} {
+  set reports $::env(NPD_TOP_DIR)/reports
+  file mkdir $reports
+  foreach corner {slow fast} {
+    report_clock_skew -corner $corner -digits 1 > $reports/${stage}_skew_$corner.rpt
+    report_clock_latency -scenes $corner -digits 1 > $reports/${stage}_latency_$corner.rpt
+    report_checks -corner $corner -path_delay max -group_path_count 5 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 5 \
+      -format full_clock_expanded -digits 1 > $reports/${stage}_hold_$corner.rpt
+  }
+
+  set summary [open $reports/${stage}_summary.txt w]
+  foreach corner {slow fast} {
+    foreach {kind delay} {setup -max hold -min} {
+      puts $summary [format "%s_wns_%s_ps %.1f" $kind $corner [sta::worst_slack -corner $corner $delay]]
+      puts $summary [format "%s_tns_%s_ps %.1f" $kind $corner [sta::total_negative_slack -corner $corner $delay]]
+    }
+  }
+
+  # Insertion delay and spread of the register clock pins of each clock
+  set clock_pins [all_registers -clock_pins]
+  foreach corner {slow fast} {
+    set arrivals {}
+    foreach pin $clock_pins {
+      foreach clock [get_property $pin clocks] {
+        dict lappend arrivals [get_name $clock] [late_arrival $pin $corner]
+      }
+    }
+    dict for {clock times} $arrivals {
+      set early [tcl::mathfunc::min {*}$times]
+      set late [tcl::mathfunc::max {*}$times]
+      puts $summary [format "clock_%s_%s_ps insertion %.1f, spread %.1f over %d pins" \
+        $clock $corner $late [expr {$late - $early}] [llength $times]]
+    }
+  }
+
+  # Lane clock pins, grouped by the clock that reaches them
+  foreach corner {slow fast} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne "npd_lane"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/clk]
+      set clock [get_name [lindex [get_property $pin clocks] 0]]
+      dict lappend arrivals $clock [late_arrival $pin $corner]
+    }
+    dict for {clock times} $arrivals {
+      set early [tcl::mathfunc::min {*}$times]
+      set late [tcl::mathfunc::max {*}$times]
+      puts $summary [format "lane_clock_%s_%s_ps %.1f to %.1f, spread %.1f" \
+        $clock $corner $early $late [expr {$late - $early}]]
+    }
+  }
+  close $summary
+  puts [exec cat $reports/${stage}_summary.txt]
 }

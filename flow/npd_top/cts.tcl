@@ -1,0 +1,610 @@
+# npd_top clock trunks, the trees below their taps, and repair at SS and FF
+
+source [file dirname [info script]]/load.tcl
+set_thread_count 8
+read_db $::env(NPD_TOP_DIR)/3_place.odb
+stage_settings
+read_sdc $::env(NPD_TOP_SDC)
+
+# Parasitic estimates
+# The platform's clock wire is 51 ohm/um. The trunks' long horizontal runs
+# take M6 or M4 at double width, so clock wires are estimated with M6's
+# 12 ohm/um. The lane's tree, on M4 and M5, used M5's.
+set_wire_rc -clock -layer M6
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+set sram_buffer BUFx4_ASAP7_75t_L
+
+proc dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# A clock buffer at x, y (dbu) on input_net that takes over the loads. Its
+# output net takes its name with _net added, because a Verilog module can't
+# hold a net and an instance of the same name.
+proc add_clock_buffer {name master input_net loads x y} {
+  if {[$::block findInst $name] ne "NULL" || [$::block findNet ${name}_net] ne "NULL"} {
+    error "clock buffer $name: the name is taken"
+  }
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Port buffers
+# buffer_ports leaves scan_en alone because it is under case analysis, so it
+# gets its own buffer. The case is lifted for one repair_design, which then
+# builds the tree to every scan enable.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set scan_enable [get_ports scan_en]
+set port_box [[$block findBTerm scan_en] getBBox]
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port_buffer \
+  -location [list [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [$port_box yCenter]]]
+unset_case_analysis $scan_enable
+repair_design
+set_case_analysis 0 $scan_enable
+
+# The buffers stand on their pins, outside the core, and the north edge
+# lies over the lanes, where there are no rows. Each one is moved into the
+# core, and from over the lane row down into the band below the links,
+# so that it can join the region it stands in.
+set core [$block getCoreArea]
+set lane_row_east [$core xMin]
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "npd_lane"} {
+    set lane_row_east [expr {max($lane_row_east, [[$inst getBBox] xMax])}]
+    set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+  }
+}
+set link_bottom $band_top
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    if {[$box yMax] <= $band_top && [$box yMax] > $band_top - [dbu 3.0]} {
+      set link_bottom [expr {min($link_bottom, [$box yMin])}]
+    }
+  }
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    if {$inside_x < $lane_row_east && $inside_y >= $link_bottom} {
+      set inside_y [expr {$link_bottom - [dbu 1.0]}]
+    }
+    if {$inside_x != $x || $inside_y != $y} {
+      $inst setLocation $inside_x $inside_y
+      incr moved
+    }
+  }
+}
+puts "cts: $moved port buffers moved into the rows"
+
+# Clock roots
+# Each clock pin drives its scan mux, which is moved onto the pin. The
+# mux output is the root net of the domain.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach clock {clk_a clk_b clk_adp hclk} {
+  set pin [$block findBTerm $clock]
+  set mux [[lindex [[$pin getNet] getITerms] 0] getInst]
+  lassign [centre [lindex [$pin getBPins] 0]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$mux getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+  $mux setLocation $x $y
+  set root($clock) [[$mux findITerm Y] getNet]
+}
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on a macro tree of their own,
+# clocked well before the registers. Their clock pins are taken off now
+# and get buffers of their own once the register trees are built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  foreach name {wclk rclk} {
+    set iterm [$inst findITerm $name]
+    lappend sram_pins $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# Gates and their enable registers
+# Each regional gate sits at its tap, with its enable register (and any
+# inverter between them) beside it.
+proc gates_on {net} {
+  set gates {}
+  foreach iterm [loads_of $net] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  return $gates
+}
+
+# A cell moved out of its region's box leaves the region, or legalisation
+# would pull it back.
+proc leave_group {inst x y} {
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    return
+  }
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return
+    }
+  }
+  $group removeInst $inst
+}
+
+set clock_cells {}
+
+proc place_gate {gate x y} {
+  leave_group $gate $x $y
+  $gate setLocation $x $y
+  lappend ::clock_cells $gate
+  set x [expr {$x + [[$gate getMaster] getWidth]}]
+  set enable [driver_of [[$gate findITerm ENA] getNet]]
+  while {$enable ne "NULL"} {
+    leave_group $enable $x $y
+    $enable setLocation $x $y
+    lappend ::clock_cells $enable
+    set x [expr {$x + [[$enable getMaster] getWidth]}]
+    set master [[$enable getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      break
+    }
+    set enable [driver_of [[$enable findITerm A] getNet]]
+  }
+}
+
+proc clock_buffer {args} {
+  set net [add_clock_buffer {*}$args]
+  lappend ::clock_cells [driver_of $net]
+  return $net
+}
+
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set gates {}
+set tree_nets {}
+set feed_nets {}
+set balanced {}
+foreach clock {clk_a clk_b clk_adp hclk} {
+  lappend clock_cells [driver_of $root($clock)]
+}
+
+# Port trunks
+# Each port's clock runs from its pin to two branch points and on to four
+# taps, one under each lane's clock pin, all at equal wire length. At a tap
+# the lane's gate takes the clock first, and every tap net has the same
+# short length, so that the four lanes' gates see the same load. A buffer after the gate drives the
+# lane's clock pin and the root of the link's gated registers. The link's
+# ungated registers and the port's LPI control hang on branches that are
+# delayed later to arrive with the gated registers. The LPI branch starts
+# beside the root buffer, so that both branch points see the same wire.
+foreach port {a b} {
+  set clock clk_$port
+  set net $root($clock)
+  set taps {}
+  foreach gate [gates_on $net] {
+    set lane_clock [[$gate findITerm GCLK] getNet]
+    set lane_pin NULL
+    foreach iterm [loads_of $lane_clock] {
+      if {[[[$iterm getInst] getMaster] getName] eq "npd_lane"} {
+        set lane_pin $iterm
+      }
+    }
+    if {$lane_pin eq "NULL"} {
+      error "gate [$gate getName] drives no lane"
+    }
+    lappend taps [list [lindex [centre $lane_pin] 0] $gate $lane_clock $lane_pin]
+  }
+  if {[llength $taps] != 4} {
+    error "$clock reaches [llength $taps] lane gates, not four"
+  }
+  set taps [lsort -integer -index 0 $taps]
+
+  # The gate stands at the top of its link's region, under the lane's
+  # clock pin, and the tap buffer at the region's bottom.
+  set tap_inputs {}
+  set index 0
+  foreach tap $taps {
+    lassign $tap x gate lane_clock lane_pin
+    lappend gates $gate
+    set box [lindex [[[$gate getGroup] getRegion] getBoundaries] 0]
+    set gate_y [expr {[$box yMax] - $row_height}]
+    place_gate $gate $x $gate_y
+    set unit [lindex [split [$gate getName] /] 0]
+    set loads {}
+    foreach iterm [loads_of $net] {
+      if {[string match $unit/* [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    set tap_net [clock_buffer ${clock}_tap_$index $tap_buffer $net $loads $x [$box yMin]]
+    lappend tap_inputs [[$block findInst ${clock}_tap_$index] findITerm A]
+
+    set ungated {}
+    foreach iterm [loads_of $tap_net] {
+      if {[$iterm getInst] ne $gate} {
+        lappend ungated $iterm
+      }
+    }
+    clock_buffer ${clock}_ungated_$index $delay_buffer $tap_net $ungated [expr {$x + [dbu 2.0]}] [$box yMin]
+    lappend balanced ${clock}_ungated_$index $clock
+
+    set drive_net [clock_buffer ${clock}_gate_$index $tap_buffer $lane_clock [loads_of $lane_clock] \
+      [expr {$x - [dbu 2.0]}] $gate_y]
+    set registers {}
+    foreach iterm [loads_of $drive_net] {
+      if {$iterm ne $lane_pin} {
+        lappend registers $iterm
+      }
+    }
+    set register_net [clock_buffer ${clock}_link_$index $tap_buffer $drive_net $registers \
+      [expr {$x - [dbu 4.0]}] $gate_y]
+    lappend tree_nets [$register_net getName]
+    dict set feed_nets [$lane_clock getName] [list $drive_net]
+    incr index
+  }
+
+  # Branch points midway between the taps of each pair, the root buffer
+  # midway between the branch points, all at the trunk's height in the band
+  set trunk_y [expr {[$box yMin] - [dbu 6.0]}]
+  set x_taps [lmap tap $taps {lindex $tap 0}]
+  set west_x [expr {([lindex $x_taps 0] + [lindex $x_taps 1]) / 2}]
+  set east_x [expr {([lindex $x_taps 2] + [lindex $x_taps 3]) / 2}]
+  clock_buffer ${clock}_branch_west $trunk_buffer $net [lrange $tap_inputs 0 1] $west_x $trunk_y
+  clock_buffer ${clock}_branch_east $trunk_buffer $net [lrange $tap_inputs 2 3] $east_x $trunk_y
+
+  set others {}
+  foreach iterm [loads_of $net] {
+    if {![string match ${clock}_branch_* [[$iterm getInst] getName]]} {
+      lappend others $iterm
+    }
+  }
+  set root_x [expr {($west_x + $east_x) / 2}]
+  if {[llength $others] > 0} {
+    set side_net [clock_buffer ${clock}_side $tap_buffer $net $others [expr {$root_x + [dbu 2.0]}] $trunk_y]
+    lappend tree_nets [$side_net getName]
+    lappend balanced ${clock}_side $clock
+  }
+
+  clock_buffer ${clock}_trunk $trunk_buffer $net [loads_of $net] $root_x $trunk_y
+  puts "cts: $clock trunk from x [ord::dbu_to_microns $root_x] to taps at [lmap x $x_taps {ord::dbu_to_microns $x}]"
+}
+
+# Engine trunk
+# clk_adp enters at the east end, where the engine's gate is placed. Behind
+# the gate a trunk of strong buffers runs west along the band with a stop
+# in each channel between two SRAM slots, and every stop has a tap for the
+# read bus and engine registers nearest it. The engine's region east of
+# the lane row's last two slots has a tap of its own at the trunk's start.
+set net $root(clk_adp)
+set gate [gates_on $net]
+if {[llength $gate] != 1} {
+  error "clk_adp reaches [llength $gate] gates, not one"
+}
+set mux [driver_of $net]
+lassign [$mux getLocation] mux_x mux_y
+set gate_x [expr {$mux_x - [dbu 3.0]}]
+place_gate $gate [expr {$gate_x - [dbu 2.0]}] $mux_y
+lappend gates $gate
+
+set ungated {}
+foreach iterm [loads_of $net] {
+  if {[$iterm getInst] ne $gate} {
+    lappend ungated $iterm
+  }
+}
+set ungated_net [clock_buffer clk_adp_ungated $tap_buffer $net $ungated [expr {$gate_x - [dbu 4.0]}] [expr {$mux_y + $row_height}]]
+lappend tree_nets [$ungated_net getName]
+lappend balanced clk_adp_ungated clk_adp
+
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "npd_lane"} {
+    lappend lanes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set lanes [lsort -integer -index 0 $lanes]
+set stops {}
+for {set index 0} {$index < [llength $lanes]} {incr index 2} {
+  lappend stops [expr {([lindex $lanes $index 1] + [lindex $lanes [expr {$index + 1}] 0]) / 2}]
+}
+set engine_x [lindex $lanes end-1 0]
+
+set engine_net [[$gate findITerm GCLK] getNet]
+set groups {}
+set east {}
+foreach iterm [loads_of $engine_net] {
+  lassign [centre $iterm] x y
+  if {$x >= $engine_x} {
+    lappend east $iterm
+    continue
+  }
+  set nearest 0
+  for {set stop 1} {$stop < [llength $stops]} {incr stop} {
+    if {abs($x - [lindex $stops $stop]) < abs($x - [lindex $stops $nearest])} {
+      set nearest $stop
+    }
+  }
+  dict lappend groups $nearest $iterm
+}
+
+# A tap with few registers drives them straight from a trunk buffer,
+# because a tree below it would make the far end of the band later still.
+set direct_sinks 80
+set trunk_y [expr {$mux_y - [dbu 4.0]}]
+set trunk_nets {}
+set chain {}
+for {set stop 0} {$stop < [llength $stops]} {incr stop} {
+  set x [lindex $stops $stop]
+  set loads $chain
+  if {[dict exists $groups $stop]} {
+    set sinks [dict get $groups $stop]
+    if {[llength $sinks] <= $direct_sinks} {
+      clock_buffer clk_adp_tap_$stop $trunk_buffer $engine_net $sinks $x $trunk_y
+    } else {
+      set local [clock_buffer clk_adp_tap_$stop $tap_buffer $engine_net $sinks $x $trunk_y]
+      lappend tree_nets [$local getName]
+    }
+    lappend balanced clk_adp_tap_$stop clk_adp
+    lappend loads [[$block findInst clk_adp_tap_$stop] findITerm A]
+  }
+  set trunk [clock_buffer clk_adp_trunk_$stop $trunk_buffer $engine_net $loads $x $trunk_y]
+  lappend trunk_nets $trunk
+  set chain [list [[$block findInst clk_adp_trunk_$stop] findITerm A]]
+}
+set east_net [clock_buffer clk_adp_engine $tap_buffer $engine_net $east {*}[centroid $east]]
+lappend tree_nets [$east_net getName]
+set drive [clock_buffer clk_adp_drive $trunk_buffer $engine_net [loads_of $engine_net] \
+  [expr {[lindex [$gate getLocation] 0] - [dbu 2.0]}] $trunk_y]
+lappend trunk_nets $drive
+dict set feed_nets [$engine_net getName] $trunk_nets
+puts "cts: clk_adp trunk stops at [lmap x $stops {ord::dbu_to_microns $x}], engine tap with [llength $east] sinks"
+
+# The engine trunk takes double width and spacing on the clock layers.
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+foreach trunk $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$trunk getName]
+}
+
+lappend tree_nets [$root(hclk) getName]
+
+# Trunk cells into legal rows, then fixed, before the trees are built
+# around them. Left placed, later steps moved a branch buffer 110 um.
+join_regions
+global_connect
+detailed_placement -max_displacement {100 80}
+foreach inst $clock_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# Trees below the taps
+# Only the listed nets get a tree, so the trunks stay as placed. The tree
+# builder finds no layout for its balancing load (CTS-0118) with two
+# corners loaded, so the sinks are balanced without one.
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $tap_buffer \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -dont_use_dummy_load
+
+# SRAM clock buffers
+# Each SRAM clock pin gets a buffer of its own, fed from the trunk net of
+# its clock whose driver is nearest. The buffer stands by that driver and
+# drives the wire to the pin, which keeps the trunk nets short.
+foreach {iterm net} $sram_pins {
+  lassign [centre $iterm] x y
+  set best NULL
+  set best_distance 0
+  foreach feed [dict get $feed_nets [$net getName]] {
+    lassign [[driver_of $feed] getLocation] feed_x feed_y
+    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $feed
+      set best_distance $distance
+    }
+  }
+  set name [string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  lassign [[driver_of $best] getLocation] feed_x feed_y
+  add_clock_buffer $name $sram_buffer $best [list $iterm] $feed_x [expr {$feed_y + $row_height}]
+  set clock [get_name [lindex [get_property [get_pins [[driver_of $best] getName]/Y] clocks] 0]]
+  lappend balanced $name $clock
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance
+# Ungated branches, SRAM clock pins and early taps are delayed to the mean
+# arrival of their clock's gated registers at SS. Each gets a chain of
+# small buffers in front of it, sized from the delay of its first buffer.
+proc clock_sinks {net {registers_only 0}} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {![string match ICG* $master] && !($registers_only && [[$inst getMaster] isBlock])} {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# A delay buffer goes in front of the branch buffer, and the last one is
+# taken out again where the branch ends up late.
+proc delay_branch {name target} {
+  global delay_count
+  set inst [$::block findInst $name]
+  set pins [clock_sinks [[$inst findITerm Y] getNet]]
+  set mean [mean_arrival $pins]
+  set step 0
+  if {![info exists delay_count($name)]} {
+    set delay_count($name) 0
+  }
+  set start $delay_count($name)
+  while {$mean < $target - $step / 2 && $delay_count($name) < $start + 40} {
+    set input [$inst findITerm A]
+    lassign [$inst getLocation] x y
+    add_clock_buffer ${name}_delay_$delay_count($name) $::delay_buffer [$input getNet] [list $input] $x $y
+    incr delay_count($name)
+    set later [mean_arrival $pins]
+    set step [expr {max($step, $later - $mean)}]
+    set mean $later
+  }
+  while {$delay_count($name) > 0} {
+    set last [$::block findInst ${name}_delay_[expr {$delay_count($name) - 1}]]
+    set input [$inst findITerm A]
+    set feed [[$last findITerm A] getNet]
+    set output [$input getNet]
+    $input disconnect
+    $input connect $feed
+    set earlier [mean_arrival $pins]
+    if {abs($earlier - $target) >= abs($mean - $target)} {
+      $input disconnect
+      $input connect $output
+      break
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    incr delay_count($name) -1
+    set mean $earlier
+  }
+  return [list $delay_count($name) $mean]
+}
+
+report_worst_slack -max
+set targets {}
+foreach gate $gates {
+  set registers [clock_sinks [[$gate findITerm GCLK] getNet] 1]
+  dict lappend targets [get_name [lindex [get_property [lindex $registers 0] clocks] 0]] {*}$registers
+}
+
+# Two rounds, because legalisation spreads the new buffers and moves the
+# branches by up to 60 ps. The far end of the engine trunk arrives well
+# after the engine's own tree, so the engine is delayed first, to come
+# within half the skew limit of the latest tap.
+set engine_margin 40.0
+foreach round {1 2} {
+  set latest 0
+  foreach {name clock} $balanced {
+    if {[string match clk_adp_tap_* $name]} {
+      set latest [expr {max($latest, [mean_arrival [clock_sinks [[[$block findInst $name] findITerm Y] getNet] 1]])}]
+    }
+  }
+  lassign [delay_branch clk_adp_engine [expr {$latest - $engine_margin}]] count mean
+  puts [format "cts: clk_adp_engine has %d delay buffers and arrives at %.1f ps" $count $mean]
+  dict for {clock registers} $targets {
+    set target($clock) [mean_arrival $registers]
+    puts [format "cts: %s gated registers arrive at %.1f ps on average at SS" $clock $target($clock)]
+  }
+  foreach {name clock} $balanced {
+    lassign [delay_branch $name $target($clock)] count mean
+    puts [format "cts: %s has %d delay buffers and arrives at %.1f ps" $name $count $mean]
+  }
+  join_regions
+  global_connect
+  detailed_placement -max_displacement {100 80}
+  estimate_parasitics -placement
+}
+
+# Port budgets from the built tree
+# The SDC measures every port delay from the mean clock arrival, so it is
+# read again once the tree exists, before any repair sees the ports.
+set ::clock_tree_built 1
+read_sdc $::env(NPD_TOP_SDC)
+estimate_parasitics -placement
+report_stage 4_cts_tree
+
+# Repair at both corners
+# Hold keeps 10 ps beyond the SDC's uncertainty, because a lane inside the
+# top reads 4 to 6 ps less hold than alone.
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 10
+join_regions
+global_connect
+detailed_placement -max_displacement {100 80}
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_cts
+report_design_area
+
+write_db $::env(NPD_TOP_DIR)/4_cts.odb
