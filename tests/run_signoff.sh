@@ -1,27 +1,26 @@
 #!/usr/bin/env bash
 # Sign-off run: both levels from the checkout to GDS, `signoff` on each level,
 # then the project's own checks on the final layouts and their bad inputs.
+# Steps that don't depend on each other run side by side.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/signoff_run
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 cores=${SIGNOFF_CORES:-8}
 
+# Each step leaves its log and a result file, so steps can run in the background
 step() {
     local name=$1
     shift
-    echo "=== $name: $*"
+    echo "=== $name: start $(date +%H:%M:%S): $*"
     local start=$SECONDS
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo "PASS $((SECONDS - start))" > "$out/$name.result"
         echo "=== $name: PASS ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "FAIL $((SECONDS - start))" > "$out/$name.result"
         echo "=== $name: FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
         tail -25 "$out/$name.log"
     fi
@@ -37,27 +36,36 @@ verdict() {
     [ $status -eq 0 ] && tail -1 "$log" | grep -q '^SIGNOFF PASS'
 }
 
-# Lane
+steps() {
+    for name in "$@"; do
+        step "$name" make "$name"
+    done
+}
+
+# Lane to GDS and its views
 step lane_gds make gds-lane abstract-lane image-lane-route
-step lane_signoff verdict "$out/lane.signoff" signoff run signoff/npd_lane.toml -j "$cores"
 
-# Top, which reads the lane's whole run
+# The lane's sign-off and own checks beside the top's flow
+step lane_signoff verdict "$out/lane.signoff" signoff run signoff/npd_lane.toml -j 4 &
+lane_signoff=$!
+steps scan-shift-lane four-state-lane lane-utilisation scan-shift-fails four-state-fails \
+    lane-utilisation-fails slvt-share-fails &
+lane_checks=$!
 step top_gds make gds-top image-top-route
-step top_signoff verdict "$out/top.signoff" signoff run signoff/npd_top.toml -j "$cores"
+wait $lane_signoff
 
-# Own checks on the final layouts
-for check in scan-shift-lane scan-shift-top four-state-lane four-state-top \
-        flat-timing clock-report slvt-share lane-utilisation idle-power; do
-    step "$check" make "$check"
-done
+# The top's sign-off reads the lane's whole run
+step top_signoff verdict "$out/top.signoff" signoff run signoff/npd_top.toml -j "$cores" &
+top_signoff=$!
+steps scan-shift-top four-state-top flat-timing clock-report slvt-share idle-power \
+    flat-timing-fails clock-report-fails idle-power-fails
+wait $lane_checks
+wait $top_signoff
 
-# Each own check must fail on its bad input
-for check in scan-shift four-state flat-timing clock-report slvt-share lane-utilisation idle-power; do
-    step "$check-fails" make "$check-fails"
-done
-
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+passed=$(grep -l '^PASS' "$out"/*.result | wc -l)
+failed=$(grep -l '^FAIL' "$out"/*.result | wc -l)
+for result in $(grep -l '^FAIL' "$out"/*.result); do
+    echo "failed: $(basename "$result" .result)"
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
