@@ -8,11 +8,10 @@ read_db $::env(NPD_TOP_DIR)/5_1_grt.odb
 set reports $::env(NPD_TOP_DIR)/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The band under lanes b2 and b3 reaches detailed routing with global
-# congestion, which leaves about 50,000 violations after the first round
-# there. The router is stopped after three rounds to bound its run time,
-# and what remains is recorded for sign-off to judge.
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 -droute_end_iter 3
+# The first round leaves about 34,000 violations on the widened engine
+# region and takes 20 minutes. The router is stopped after six rounds to
+# bound its run time, and what remains is recorded for sign-off to judge.
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 -droute_end_iter 6
 set violations [detailed_route_num_drvs]
 set summary [open $reports/5_route_summary.txt w]
 puts $summary "router_violations $violations"
