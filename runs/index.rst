@@ -72,3 +72,21 @@ SRAM's typical-only view, so they are estimates.
      - 0
      - 0
      - 2,794 placed, die 70.74 x 70.74
+   * - :doc:`lane-signoff-2`
+     - 9495dd1
+     - lane SIGNOFF PASS, frozen RTL
+     - +126.6 (SS)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 2,773 placed, die 70.74 x 70.74
+   * - :doc:`top-route-1`
+     - 94af335
+     - top global route, estimate
+     - +278.2 (SS)
+     - 0
+     - +5.4 (FF)
+     - 0 (was 13,471)
+     - 34,466 after the first round of a trial
+     - die 678.78 x 113.13
