@@ -555,20 +555,22 @@ foreach gate $gates {
   dict lappend targets [get_name [lindex [get_property [lindex $registers 0] clocks] 0]] {*}$registers
 }
 
-# Two rounds, because legalisation spreads the new buffers and moves the
-# branches by up to 60 ps. The far end of the engine trunk arrives well
-# after the engine's own tree, so the engine is delayed first, to come
-# within half the skew limit of the latest tap.
+# The far end of the engine trunk arrives well after the engine's own
+# tree, so the engine is delayed first, once, to come within half the skew
+# limit of the latest tap. Balanced again in a second round, it followed
+# the taps that had been delayed to its own mean, and its chain grew from
+# 7 to 11 buffers. The other branches take two rounds, because
+# legalisation spreads the new buffers and moves them by up to 60 ps.
 set engine_margin 40.0
-foreach round {1 2} {
-  set latest 0
-  foreach {name clock} $balanced {
-    if {[string match clk_adp_tap_* $name]} {
-      set latest [expr {max($latest, [mean_arrival [clock_sinks [[[$block findInst $name] findITerm Y] getNet] 1]])}]
-    }
+set latest 0
+foreach {name clock} $balanced {
+  if {[string match clk_adp_tap_* $name]} {
+    set latest [expr {max($latest, [mean_arrival [clock_sinks [[[$block findInst $name] findITerm Y] getNet] 1]])}]
   }
-  lassign [delay_branch clk_adp_engine [expr {$latest - $engine_margin}]] count mean
-  puts [format "cts: clk_adp_engine has %d delay buffers and arrives at %.1f ps" $count $mean]
+}
+lassign [delay_branch clk_adp_engine [expr {$latest - $engine_margin}]] count mean
+puts [format "cts: clk_adp_engine has %d delay buffers and arrives at %.1f ps" $count $mean]
+foreach round {1 2} {
   dict for {clock registers} $targets {
     set target($clock) [mean_arrival $registers]
     puts [format "cts: %s gated registers arrive at %.1f ps on average at SS" $clock $target($clock)]

@@ -186,13 +186,13 @@ set pin_size {0.024 0.240}
 foreach {port first} {a a0 b b0} {
   set middle [expr {$x($first) + 2 * $lane_w + $channel + $channel / 2}]
   place_pin -pin_name clk_$port -layer M5 -pin_size $pin_size \
-    -location "[to_um $middle] 0"
+    -location "[to_um $middle] 0" -force_to_die_boundary
   place_pin -pin_name rst_${port}_n -layer M5 -pin_size $pin_size \
-    -location "[to_um [expr {$middle + [um 1.008]}]] 0"
+    -location "[to_um [expr {$middle + [um 1.008]}]] 0" -force_to_die_boundary
   lappend placed_pins clk_$port rst_${port}_n
 }
 place_pin -pin_name clk_adp -layer M4 -pin_size [lreverse $pin_size] \
-  -location "[to_um $die_w] [to_um [expr {$core_y0 + $band / 2}]]"
+  -location "[to_um $die_w] [to_um [expr {$core_y0 + $band / 2}]]" -force_to_die_boundary
 lappend placed_pins clk_adp
 
 set east_pins {}
