@@ -71,17 +71,20 @@ proc add_clock_buffer {name master input_net loads x y} {
 }
 
 # Port buffers
-# buffer_ports leaves scan_en alone because it is under case analysis, so it
-# gets its own buffer. The case is lifted for one repair_design, which then
-# builds the tree to every scan enable.
+# buffer_ports leaves scan_en and test_mode alone because they are under
+# case analysis, so each gets its own buffer. The cases are lifted for one
+# repair_design, which then builds the trees to every scan enable, root
+# mux, gate test enable and reset bypass.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-set scan_enable [get_ports scan_en]
-set port_box [[$block findBTerm scan_en] getBBox]
-insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port_buffer \
-  -location [list [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [$port_box yCenter]]]
-unset_case_analysis $scan_enable
+set test_ports [get_ports {scan_en test_mode}]
+foreach port {scan_en test_mode} {
+  set port_box [[$block findBTerm $port] getBBox]
+  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_port_buffer \
+    -location [list [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [$port_box yCenter]]]
+}
+unset_case_analysis $test_ports
 repair_design
-set_case_analysis 0 $scan_enable
+set_case_analysis 0 $test_ports
 
 # The buffers stand on their pins, outside the core, and the north edge
 # lies over the lanes, where there are no rows. Each one is moved into the

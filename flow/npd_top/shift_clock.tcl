@@ -1,0 +1,675 @@
+# npd_top scan clock line to the four root muxes, balanced for shift at SS
+
+source [file dirname [info script]]/load.tcl
+read_db $::env(NPD_TOP_DIR)/4_cts.odb
+stage_settings
+
+set_wire_rc -clock -layer M6
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set reports $::env(NPD_TOP_DIR)/reports
+file mkdir $reports
+set summary [open $reports/4_1_shift_summary.txt w]
+
+proc note {name value} {
+  puts $::summary "$name $value"
+  puts "shift clock: $name $value"
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Root muxes
+# Each functional clock pin drives the A1 leg of its npd_clock_mux, and the
+# B1 leg takes scan_clk.
+set clocks {clk_a clk_b clk_adp hclk}
+foreach clock $clocks {
+  set mux NULL
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "A1" && [string match *${clock}_mux/* [$inst getName]]} {
+      set mux $inst
+    }
+  }
+  if {$mux eq "NULL"} {
+    error "no npd_clock_mux takes $clock on its A1 pin"
+  }
+  set root_mux($clock) $mux
+  set scan_leg($clock) [$mux findITerm B1]
+}
+
+# Clock sinks of a functional root, through buffers, inverters and gates
+proc clock_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend queue [[$inst findITerm GCLK] getNet]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+foreach clock $clocks {
+  set sinks 0
+  foreach iterm [clock_sinks [[$root_mux($clock) findITerm Y] getNet]] {
+    set pin [sta_pin $iterm]
+    set inst [$iterm getInst]
+    dict set domain_of [get_full_name [$pin instance]] [list $clock $pin [[$inst getMaster] getName]]
+    lappend domain_cells($clock) [$pin instance]
+    incr sinks
+  }
+  note "sinks_$clock" $sinks
+}
+
+# Lane clock latency
+# Lane registers clock later than the lane's clk pin by the lane's own tree,
+# which its timing views give as the clock tree path.
+proc lane_latency {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set times {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> time]} {
+      error "$liberty gives no $kind clock tree path"
+    }
+    lappend times $time
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+set tree_latency(slow) [lane_latency $::env(NPD_LANE_LIB)]
+set tree_latency(fast) [lane_latency $::env(NPD_LANE_FAST_LIB)]
+note lane_tree_latency_slow_ps [format %.1f $tree_latency(slow)]
+note lane_tree_latency_fast_ps [format %.1f $tree_latency(fast)]
+
+# Shift constraints
+# The shift SDC stands beside the functional one that the stages are given.
+# OpenSTA disables the rising CLK to GCLK arc of the kit's ICG once its test
+# enable is held at 1, so every register behind a gate would see no active
+# edge. The test enable is set to 0 on each such gate in this session only,
+# which passes the clock as through an open gate.
+set shift_sdc [file join [file dirname $::env(NPD_TOP_SDC)] npd_top_shift.sdc]
+proc read_shift_sdc {} {
+  set ::clock_tree_built 1
+  read_sdc $::shift_sdc
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set pin [get_pins [get_full_name $gate]/SE]
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      set_case_analysis 0 $pin
+    }
+  }
+  estimate_parasitics -placement
+}
+read_shift_sdc
+
+# Port path ends
+# Every register or lane pin where a shift-mode port path starts or ends,
+# except the reset pins, which have no hold check. A lane pin counts at
+# its clk pin plus the lane's tree. Domains are balanced on these ends,
+# not on all their registers, because the port budgets are what the line
+# can fix.
+set quiet_inputs {scan_clk test_mode scan_en rst_a_n rst_b_n rst_adp_n hresetn}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni [concat $clocks $quiet_inputs]} {
+    lappend data_inputs $port
+  }
+}
+set port_ends {}
+set unclocked 0
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat -trace_arcs enabled] \
+               [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]] {
+  if {[catch {get_full_name [$pin instance]} inst]} {
+    continue
+  }
+  if {![dict exists $domain_of $inst]} {
+    incr unclocked
+    continue
+  }
+  lassign [dict get $domain_of $inst] clock clock_pin master
+  dict lappend port_ends $clock [list $clock_pin [expr {$master eq "npd_lane"}]]
+}
+note port_ends_without_clock $unclocked
+foreach clock $clocks {
+  if {![dict exists $port_ends $clock]} {
+    error "no port path ends on $clock"
+  }
+  note "port_ends_$clock" [llength [dict get $port_ends $clock]]
+}
+
+# Clock arrival at a pin, midway between early and late, in ps
+proc clock_arrival {pin corner} {
+  set early {}
+  set late {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] ne $corner} {
+        continue
+      }
+      set time [$path arrival]
+      if {$side eq "min"} {
+        set early [expr {$early eq "" ? $time : min($early, $time)}]
+      } else {
+        set late [expr {$late eq "" ? $time : max($late, $time)}]
+      }
+    }
+    $paths finish
+  }
+  if {$early eq "" || $late eq ""} {
+    error "[get_full_name $pin] sees no rising scan_clk at $corner"
+  }
+  return [expr {($early + $late) / 2 * 1e12}]
+}
+
+proc end_arrivals {clock corner} {
+  sta::find_timing
+  set times {}
+  foreach end [dict get $::port_ends $clock] {
+    lassign $end pin lane
+    lappend times [expr {[clock_arrival $pin $corner] + ($lane ? $::tree_latency($corner) : 0)}]
+  }
+  return $times
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Worst hold slack of the given paths, from a report that is kept
+proc hold_slack {report corner args} {
+  report_checks {*}$args -path_delay min -corner $corner -format end > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set found [regexp -all -inline {\s(-?[0-9.]+) \((?:VIOLATED|MET)\)} $text]
+  if {[llength $found] == 0} {
+    error "no hold path in $report"
+  }
+  return [tcl::mathfunc::min {*}[lmap {line slack} $found {set slack}]]
+}
+
+# Figures of one state: each domain's port-end and register arrivals, then
+# the slacks of the whole design and of the port paths
+proc report_shift {state} {
+  foreach corner {slow fast} {
+    set ends {}
+    foreach clock $::clocks {
+      set times [end_arrivals $clock $corner]
+      lappend ends {*}$times
+      note "${state}_${clock}_port_ends_${corner}_ps" [format "%.1f to %.1f, mean %.1f" \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+    }
+    set overall [mean $ends]
+    set worst 0
+    foreach clock $::clocks {
+      set worst [expr {max($worst, abs([mean [end_arrivals $clock $corner]] - $overall))}]
+    }
+    note "${state}_port_mean_spread_${corner}_ps" [format %.1f $worst]
+    set registers {}
+    dict for {inst info} $::domain_of {
+      lassign $info clock pin master
+      if {$master ni {npd_lane fakeregfile_128x64}} {
+        dict lappend registers $clock [clock_arrival $pin $corner]
+      }
+    }
+    dict for {clock times} $registers {
+      note "${state}_${clock}_registers_${corner}_ps" [format "%.1f to %.1f, mean %.1f" \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+    }
+    note "${state}_mean_arrival_${corner}_ps" [format %.1f [mean_clock_arrival scan_clk $corner]]
+    note "${state}_setup_wns_${corner}_ps" [format %.1f [sta::worst_slack -corner $corner -max]]
+    note "${state}_hold_wns_${corner}_ps" [format %.1f [sta::worst_slack -corner $corner -min]]
+    foreach clock $::clocks {
+      set cells $::domain_cells($clock)
+      set prefix $::reports/4_1_shift_${state}_${clock}_$corner
+      note "${state}_${clock}_input_hold_${corner}_ps" [hold_slack ${prefix}_in.rpt $corner -from $::data_inputs -to $cells]
+      note "${state}_${clock}_output_hold_${corner}_ps" [hold_slack ${prefix}_out.rpt $corner -from $cells -to [all_outputs]]
+    }
+  }
+}
+
+report_shift before
+
+# Free sites
+# Each new cell goes to the nearest free run of sites, so no placed cell
+# moves and the functional trees keep their timing. Exclusive regions take
+# no cell of ours.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows_at {}
+foreach row [$block getRows] {
+  dict lappend rows_at [[$row getBBox] yMin] $row
+}
+set used {}
+proc take {x0 y0 x1 y1} {
+  for {set y [expr {$y0 - ($y0 % $::row_height)}]} {$y < $y1} {incr y $::row_height} {
+    dict lappend ::used $y [list $x0 $x1]
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach region [$block getRegions] {
+  if {[$region getRegionType] eq "EXCLUSIVE"} {
+    foreach box [$region getBoundaries] {
+      take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+foreach y [dict keys $used] {
+  dict set used $y [lsort -integer -index 0 [dict get $used $y]]
+}
+
+proc free_site {width x y} {
+  set best {}
+  set best_cost 0
+  for {set reach 10} {$best eq "" && $reach <= 160} {set reach [expr {$reach * 4}]} {
+    dict for {row_y rows} $::rows_at {
+      set cost_y [expr {abs($row_y - $y)}]
+      if {$cost_y > $reach * $::row_height} {
+        continue
+      }
+      set taken [expr {[dict exists $::used $row_y] ? [dict get $::used $row_y] : {}}]
+      foreach row $rows {
+        set origin [[$row getBBox] xMin]
+        set row_end [[$row getBBox] xMax]
+        set gaps {}
+        set start $origin
+        foreach interval $taken {
+          lassign $interval left right
+          if {$left > $start} {
+            lappend gaps $start [expr {min($left, $row_end)}]
+          }
+          set start [expr {max($start, $right)}]
+        }
+        lappend gaps $start $row_end
+        foreach {left right} $gaps {
+          set left [expr {$origin + (($left - $origin + $::site_width - 1) / $::site_width) * $::site_width}]
+          if {$right - $left < $width} {
+            continue
+          }
+          set want [expr {min(max($x, $left), $right - $width)}]
+          set want [expr {$origin + (($want - $origin) / $::site_width) * $::site_width}]
+          if {$want < $left} {
+            set want $left
+          }
+          set cost [expr {abs($want - $x) + $cost_y}]
+          if {$best eq "" || $cost < $best_cost} {
+            set best [list $want $row_y $row]
+            set best_cost $cost
+          }
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free site near [ord::dbu_to_microns $x], [ord::dbu_to_microns $y]"
+  }
+  return $best
+}
+
+proc free_up {inst} {
+  set box [$inst getBBox]
+  set row_y [$box yMin]
+  set kept {}
+  foreach interval [dict get $::used $row_y] {
+    if {$interval ne [list [$box xMin] [$box xMax]]} {
+      lappend kept $interval
+    }
+  }
+  dict set ::used $row_y $kept
+}
+
+# A buffer at the free site nearest x, y (dbu) on input_net, driving the
+# given loads. Its output net carries the _net suffix.
+set new_cells {}
+proc add_buffer {name master input_net loads x y} {
+  if {[$::block findInst $name] ne "NULL" || [$::block findNet ${name}_net] ne "NULL"} {
+    error "scan clock buffer $name: the name is taken"
+  }
+  set master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $::block $master $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  lassign [free_site [$master getWidth] $x $y] site_x site_y row
+  $inst setOrient [$row getOrient]
+  $inst setLocation $site_x $site_y
+  $inst setPlacementStatus PLACED
+  take $site_x $site_y [expr {$site_x + [$master getWidth]}] [expr {$site_y + [$master getHeight]}]
+  dict set ::used $site_y [lsort -integer -index 0 [dict get $::used $site_y]]
+  lappend ::new_cells $name
+  return $output
+}
+
+# Functional layout before the change
+set layout_before {}
+foreach inst [$block getInsts] {
+  dict set layout_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Old scan_clk buffers
+# The port's net reaches the four B1 pins through the repair's buffers only.
+# They are removed, and the port net is kept.
+set port_net [[$block findBTerm scan_clk] getNet]
+set old_cells {}
+set queue [list $port_net]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend old_cells $inst
+      lappend queue [[$inst findITerm Y] getNet]
+    } elseif {$iterm ni [lmap clock $clocks {set scan_leg($clock)}]} {
+      error "scan_clk reaches [$inst getName]/[[$iterm getMTerm] getName], which is no root mux"
+    }
+  }
+}
+foreach clock $clocks {
+  $scan_leg($clock) disconnect
+}
+foreach inst $old_cells {
+  set output [[$inst findITerm Y] getNet]
+  free_up $inst
+  dict unset layout_before [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+note old_buffers_removed [llength $old_cells]
+
+set dbu [$block getDbUnitsPerMicron]
+proc dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Line
+# A strong buffer at the port, then a trunk of strong buffers west along
+# the band below the links to the clk_a mux. Every root has a leg: a drive
+# buffer beside its mux, fed from the trunk stop nearest it, and the delay
+# buffers that balance the domain go in front of the drive buffer.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set drive_buffer BUFx4_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+set trunk_spacing [dbu 80.0]
+set trunk_y [dbu 30.0]
+
+set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set port_x [expr {min([$port_box xCenter], [[$block getCoreArea] xMax])}]
+set stop_net [add_buffer scan_clk_port $trunk_buffer $port_net {} $port_x [$port_box yCenter]]
+set stops [list [list [$port_box xCenter] $stop_net]]
+
+lassign [pin_centre $scan_leg(clk_a)] west_x
+set count [expr {int(ceil(double($port_x - $west_x) / $trunk_spacing))}]
+for {set index 0} {$index < $count} {incr index} {
+  set x [expr {$port_x - ($index + 1) * ($port_x - $west_x) / $count}]
+  set stop_net [add_buffer scan_clk_trunk_$index $trunk_buffer $stop_net {} $x $trunk_y]
+  lappend stops [list $x $stop_net]
+}
+note trunk_buffers $count
+
+foreach clock $clocks {
+  lassign [pin_centre $scan_leg($clock)] x y
+  set nearest [lindex $stops 0]
+  foreach stop $stops {
+    if {abs([lindex $stop 0] - $x) < abs([lindex $nearest 0] - $x)} {
+      set nearest $stop
+    }
+  }
+  set tap_net($clock) [lindex $nearest 1]
+  add_buffer scan_clk_${clock}_drive $drive_buffer $tap_net($clock) [list $scan_leg($clock)] $x $y
+  set delays($clock) {}
+}
+
+# Leg delay
+# A delay buffer goes in at the leg's tap, in front of the chain, and is
+# taken out again from there.
+proc leg_head {clock} {
+  if {[llength $::delays($clock)] > 0} {
+    return [$::block findInst [lindex $::delays($clock) 0]]
+  }
+  return [$::block findInst scan_clk_${clock}_drive]
+}
+
+proc tap_point {clock} {
+  set driver NULL
+  foreach iterm [$::tap_net($clock) getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  return [$driver getLocation]
+}
+
+proc add_delay {clock} {
+  set head [leg_head $clock]
+  set name scan_clk_${clock}_delay_[llength $::delays($clock)]
+  add_buffer $name $::delay_buffer $::tap_net($clock) [list [$head findITerm A]] {*}[tap_point $clock]
+  set ::delays($clock) [linsert $::delays($clock) 0 $name]
+}
+
+proc remove_delay {clock} {
+  set head [leg_head $clock]
+  set output [[$head findITerm Y] getNet]
+  set next [lindex [loads_of $output] 0]
+  $next disconnect
+  $next connect $::tap_net($clock)
+  free_up $head
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $output
+  set ::delays($clock) [lrange $::delays($clock) 1 end]
+  set ::new_cells [lsearch -all -inline -not -exact $::new_cells [$head getName]]
+}
+
+proc leg_means {} {
+  estimate_parasitics -placement
+  set means {}
+  foreach clock $::clocks {
+    dict set means $clock [mean [end_arrivals $clock slow]]
+  }
+  return $means
+}
+
+# Balance
+# The latest domain sets the target, and the others are delayed to it at
+# SS. A parasitic estimate and timing update take about ten seconds, so
+# the legs are changed together between them, each by as many buffers as
+# its step from the last round asks. The first buffer of a leg takes over
+# the wire to the drive buffer and adds about twice the later steps.
+set means [leg_means]
+set reference [lindex [lsort -real -decreasing -stride 2 -index 1 $means] 0]
+foreach clock $clocks {
+  note "built_${clock}_slow_ps" [format %.1f [dict get $means $clock]]
+  if {$clock ne $reference} {
+    add_delay $clock
+    add_delay $clock
+  }
+}
+set earlier [leg_means]
+foreach clock $clocks {
+  if {$clock ne $reference} {
+    remove_delay $clock
+  }
+}
+set means [leg_means]
+foreach clock $clocks {
+  if {$clock ne $reference} {
+    set step($clock) [expr {max(5.0, [dict get $earlier $clock] - [dict get $means $clock])}]
+  }
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+  set target [dict get $means $reference]
+  set off 0
+  foreach clock $clocks {
+    if {$clock eq $reference} {
+      continue
+    }
+    set held($clock) [llength $delays($clock)]
+    set change [expr {round(($target - [dict get $means $clock]) / $step($clock))}]
+    set change [expr {max($change, -$held($clock))}]
+    for {set index 0} {$index < $change} {incr index} {
+      add_delay $clock
+    }
+    for {set index 0} {$index < -$change} {incr index} {
+      remove_delay $clock
+    }
+    if {$change != 0} {
+      set off 1
+    }
+  }
+  if {!$off} {
+    break
+  }
+  set before $means
+  set means [leg_means]
+  foreach clock $clocks {
+    if {$clock ne $reference && [llength $delays($clock)] != $held($clock)} {
+      set moved [expr {([dict get $means $clock] - [dict get $before $clock]) / ([llength $delays($clock)] - $held($clock))}]
+      set step($clock) [expr {min(60.0, max(5.0, $moved))}]
+    }
+  }
+}
+foreach clock $clocks {
+  note "balanced_${clock}" [format "%d delay buffers, %.1f ps" [llength $delays($clock)] [dict get $means $clock]]
+  if {$clock ne $reference} {
+    note "step_${clock}_slow_ps" [format %.1f $step($clock)]
+  }
+}
+if {$off} {
+  error "the legs are still off the target after eight rounds"
+}
+
+# Legalisation
+# Every new cell stands on a free site already, so this must move none of
+# the old ones. The legaliser also sets every cell to its row's
+# orientation, which undoes the tree stage's mirroring, so the old cells
+# get theirs back.
+join_regions
+global_connect
+detailed_placement -max_displacement {100 80}
+dict for {name before} $layout_before {
+  lassign $before master location orient
+  set inst [$block findInst $name]
+  if {[$inst getOrient] ne $orient} {
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+  }
+}
+check_placement -verbose
+
+set moved 0
+set changed 0
+dict for {name before} $layout_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "$name is gone"
+  }
+  lassign $before master location orient
+  if {[[$inst getMaster] getName] ne $master} {
+    incr changed
+  } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    incr moved
+  }
+}
+note old_cells_moved $moved
+note old_cells_resized $changed
+if {$moved || $changed} {
+  error "legalisation moved $moved and resized $changed cells of the functional layout"
+}
+note new_cells [llength $new_cells]
+
+# Later repair works in functional mode, where scan_clk is no clock, so
+# the line is kept from it.
+foreach name $new_cells {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+
+# Shift timing after the change
+# The SDC is read again, so that the port budgets count from the new mean.
+read_shift_sdc
+report_shift after
+
+# Shift hold repair
+# The scan_in paths to the clk_adp chain heads carry about 40 ps of data
+# delay, less than the 5% derates take over some 660 ps of unshared clock
+# path, so they get hold buffers with the shift constraints loaded. The
+# functional paths they share are only the sample and bus inputs, which
+# have hundreds of ps of setup to spare.
+# The repair puts its buffers by the east pins, in the host region's fence,
+# which has no room for them. Each one is moved onto the cell that it
+# drives and joins that cell's region.
+set before_repair [lmap inst [$block getInsts] {$inst getName}]
+repair_timing -hold -hold_margin 10
+set known [dict create]
+foreach name $before_repair {
+  dict set known $name 1
+}
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $known [$inst getName]]} {
+    lappend added $inst
+  }
+}
+
+# A chain of buffers is walked from its end, so each one lands on a cell
+# that has already been moved.
+foreach pass {1 2 3 4} {
+  foreach inst $added {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+        $inst setLocation {*}[[$iterm getInst] getLocation]
+        break
+      }
+    }
+  }
+}
+join_regions
+global_connect
+detailed_placement -max_displacement {300 100}
+estimate_parasitics -placement
+report_shift repaired
+close $summary
+
+write_db $::env(NPD_TOP_DIR)/4_1_shift.odb
