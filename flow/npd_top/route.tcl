@@ -10,8 +10,8 @@ file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 # The router does not converge on this layout: 33,476, 17,711, 16,370 and
 # about 15,400 violations after its first four rounds, at 10 to 25 minutes
-# a round. Until the cause is found it stops after the first round, and what
-# remains is recorded for sign-off to judge.
+# a round. Until the cause is found it stops after rounds 0 and 1 (the last
+# round counts from 0), and what remains is recorded for sign-off to judge.
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 -droute_end_iter 1
 set violations [detailed_route_num_drvs]
 set summary [open $reports/5_route_summary.txt w]
