@@ -90,3 +90,12 @@ SRAM's typical-only view, so they are estimates.
      - 0 (was 13,471)
      - 34,466 after the first round of a trial
      - die 678.78 x 113.13
+   * - :doc:`top-shift-clock-1`
+     - 319f4a2
+     - top global route with the scan clock stage, estimate
+     - +310.5 (SS)
+     - 0
+     - -8.5 (FF)
+     - 1 gcell
+     - not routed
+     - die 678.78 x 113.13
