@@ -31,6 +31,7 @@ $(eval $(call top_route_stage,final,$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)
 # kit ships no layout of the snapshot SRAM, so its cell stays empty. The
 # layer setup names its LEFs relative to the DEF's real folder, and a LEF
 # that is not found costs the GDS its vias with only a warning.
+# The SRAM's own warning that its empty cell is left out is expected.
 TOP_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 	$(addprefix $(ASAP7)/lef/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef) \
 	$(ASAP7)/lef/fakeregfile_128x64.lef $(LANE)/views/npd_lane.lef
@@ -47,7 +48,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/objects/klayout.lyt $(TOP_GDS_CELL
 		-rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd out_file=$@ \
 		-rd tech_file=$(TOP)/objects/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_gds.log
-	! grep -iE '^\[ERROR\]|warning.*(lef|via)' $(TOP)/logs/6_gds.log
+	! grep -iE '^\[ERROR\]|warning.*(lef|via)' $(TOP)/logs/6_gds.log | grep -v "LEF Cell 'fakeregfile_128x64' ignored"
 
 # The picture needs the GUI, drawn off screen.
 $(TOP)/npd_top_routed.png: $(TOP)/6_final.odb flow/npd_top/route_image.tcl
