@@ -99,3 +99,12 @@ SRAM's typical-only view, so they are estimates.
      - 1 gcell
      - not routed
      - die 678.78 x 113.13
+   * - :doc:`top-signoff-1`
+     - 1380e8a, f1be425
+     - top routed, GDS, SIGNOFF FAIL
+     - +303.1
+     - 0
+     - -21.3 (FF func), -222.6 (SS shift)
+     - 0
+     - 17,711 router violations
+     - 5,415 cells, die 678.78 x 113.13

@@ -12,89 +12,133 @@ for synthesis and our own Tcl stages after it. Eight hardened `npd_lane`
 instances sit in one row of a 6:1 strip above a band that holds the SRAMs, the
 lane links and the engine.
 
-![placed top](runs/images/top_place_1.png)
+![routed top](runs/images/top_route_1.png)
 
-The design is **not signed off**. The lane partition gives SIGNOFF PASS on its
-own ([lane-signoff-1](runs/lane-signoff-1.rst), commit 98974ef); the top is
-placed, and its clock trees, routing and whole `signoff` run come next (see
-Status).
+The design is **not signed off**. The lane partition gives SIGNOFF PASS on the
+frozen RTL ([lane-signoff-2](runs/lane-signoff-2.rst)). The top is routed to GDS
+by `make signoff` from a clean checkout, and its first whole `signoff` run
+([top-signoff-1](runs/top-signoff-1.rst)) fails the checks listed under Status.
+
+## RTL freeze
+
+The RTL is frozen at commit 9495dd1, which added the lane's wake flush (design
+review S5). Later RTL changes need a reason from a report, a review or a
+failing test. At the freeze the placed lane holds 2,701 um2 of cells, which at
+58% utilisation gives a 70.74 um square. With 10.8 um channels, a 40.23 um band
+and 1.08 um margins, the strip is 113.13 um high and, at 6:1, 678.78 um wide.
+These outlines are goals of each level's sign-off configuration
+(`die_area_um2`).
 
 ## Targets and results
 
-Timing figures are at the slow corner in functional mode. Placement figures
-use ideal clocks and placement parasitics, and the top's rest on the placed
-lane's abstract and the SRAM's typical-only view, so they are estimates.
+Timing figures are at the slow corner in functional mode unless named. The
+top's figures rest on the lane's Liberty view and the SRAM's typical-only
+view, so they are estimates where marked.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| throughput | 1 symbol per clock | 1.0 | top bench `test=workload` | 5c8c49a |
-| sample pin to decision pin | at most 5 clocks | 3 | lane and top benches | 5c8c49a |
-| LMS round | `512*TAPS + 128` = 14,464 cycles | 14,446 | top bench `test=workload` | 5c8c49a |
-| lane setup at placement | within about 62 ps of 1.25 ns | +100.9 ps slack | [lane-place-taps28](runs/lane-place-taps28.rst) | 0d5e36c |
-| top setup at placement | not negative | +302.7 ps worst (`clk_b`), estimate | [top-place-1](runs/top-place-1.rst) | 0365144 |
-| lane partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | [lane-signoff-1](runs/lane-signoff-1.rst) | 98974ef |
-| lane static IR drop | 1% share of 3% | 0.079% | [lane-signoff-1](runs/lane-signoff-1.rst) | 98974ef |
-| lane setup and hold, routed and extracted | not negative | setup +61.3 ps at SS, hold +30.6 ps at SS and +8.3 ps at FF | [lane-route-1](runs/lane-route-1.rst) | a3a7f61 |
-| lane clock tree | skew within 100 ps | insertion 134 to 169 ps at SS, skew 35 ps | [lane-route-1](runs/lane-route-1.rst) | a3a7f61 |
-| top hold at SS and FF | not negative | not yet checked (no top tree) | | |
-| lane cells | about 23,000 | 19,349 placed at TAPS = 28 | [lane-place-taps28](runs/lane-place-taps28.rst) | 0d5e36c |
-| top's own cells | about 17,000 | 33,240 synthesised, macros included | [top-place-1](runs/top-place-1.rst) | 0365144 |
-| lane utilisation | 58% | 57.9% in 70.74 x 70.74 um | [lane-place-taps28](runs/lane-place-taps28.rst) | 0d5e36c |
-| channels between lanes | at most 12 um | 10.8 um | [top-place-1](runs/top-place-1.rst) | 0365144 |
-| strip aspect | 6:1 | 678.8 x 113.1 um | [top-place-1](runs/top-place-1.rst) | 0365144 |
-| SLVT share | at most 32% | 0% in the lane at placement | [lane-place-taps28](runs/lane-place-taps28.rst) | 0d5e36c |
-| insertion delay, skew, lane clock pin spread, gate enable slack | 600/350 ps, 100/80 ps, 30 ps, not negative | not built yet | | |
-| idle power at TT | at most 15% of full load | not measured yet | | |
-| static IR drop | 3% per rail | not measured yet | | |
+| throughput | 1 symbol per clock | 1.0 | top bench `test=workload` | 9495dd1 |
+| sample pin to decision pin | at most 5 clocks | 3 | lane and top benches | 9495dd1 |
+| LMS round | `512*TAPS + 128` = 14,464 cycles | 14,446 | top bench `test=workload` | 9495dd1 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | [top-signoff-1](runs/top-signoff-1.rst) (lane part), [lane-signoff-2](runs/lane-signoff-2.rst) | 1380e8a |
+| lane setup and hold | not negative | +126.6 ps, +8.9 ps | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
+| lane static IR drop | 1% share of 3% | 0.095% | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
+| top setup | not negative | +303.1 ps | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
+| top hold at SS and FF | not negative | -21.3 ps at FF (func), -222.6 ps at SS (shift) | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
+| top static IR drop | 2% share of 3% | passed in `signoff` | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
+| insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 376.2, 403.4, 636.3 (miss), 185.0 ps | [top-signoff-1](runs/top-signoff-1.rst), `clock-report` | 1380e8a |
+| skew | 100 ps symbol, 80 ps top-only | 103.0, 110.7 (misses), 84.9 (miss), 12.9 ps | [top-signoff-1](runs/top-signoff-1.rst), `clock-report` | 1380e8a |
+| a port's four lane clock pins | within 30 ps | 3.7 ps (A), 12.9 ps (B) | [top-signoff-1](runs/top-signoff-1.rst), `clock-report` | 1380e8a |
+| gate enables at SS and FF | not negative | setup at least +907 ps, hold at least +108 ps | [top-signoff-1](runs/top-signoff-1.rst), `clock-report` | 1380e8a |
+| routing | no violation | 17,711 router violations | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
+| idle power at TT | at most 15% of full load | 1.09% on the placed top, estimate; not run on the routed top | `idle-power` | 87983f0 |
+| SLVT share | at most 32% | 0% | [top-signoff-1](runs/top-signoff-1.rst), `slvt-share` | 1380e8a |
+| lane utilisation | 58% | 56.95% placed, 58.95% routed | `lane-utilisation` | 1380e8a |
+| lane cells | about 23,000 | 19,875 at TAPS = 28 | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
+| top's own cells | about 17,000 | 33,258 synthesised, 36,114 routed | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
+| channels, strip | at most 12 um, 6:1 | 10.8 um, 678.78 x 113.13 um | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
+
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`), the bit-exact reference model
-(`model/`), the full RTL, the lane and top testbenches (all runs pass, coverage and
-mutants at their bars at both levels; the top's mutants are 29 of 30 and 16 of
-20 caught), constraints
-for `func` and `shift` at both levels, synthesis, and both levels' floorplan,
-power grid, scan and placement.
+review (`doc/design_review.rst`, with a second review of the wake flush), the
+bit-exact model, the RTL, both testbenches (every run passes; coverage
+100%/100% of lane lines and branches and 98.1%/97.2% at the top; mutants
+30/30 and 20/20 in the lane, 29/30 and 17/20 at the top), constraints for
+`func` and `shift` at both levels, the lane from synthesis to GDS with SIGNOFF
+PASS, and the top from synthesis to GDS.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- a lane keeps its stale noise history over an LPI quiet period, and a pair with
-  a strong tone can lose decisions after a wake until a lane reset (review S5);
-- the lane comes to 19,349 cells against about 23,000 planned even at the
-  largest TAPS, and the top's own logic to about twice its 17,000;
-- the top's clock trees, routing and GDS, the clock report, idle power, IR drop
-  and the top's whole `signoff` run; the lane's views are still written from
-  its placed database, and the project's own sign-off scripts (scan shift
-  simulation, four-state simulation, flat timing) are not written yet.
+- the top's detailed route does not converge (17,711 violations after two
+  rounds), so routing, DRC and LVS fail;
+- hold at FF in func and in shift, and the slew of the unbuffered `test_mode`,
+  in the first routed top; the scan clock stage and the `test_mode` buffers
+  that fix them at placement (shift hold +9.7 ps, [top-shift-clock-1](runs/top-shift-clock-1.rst))
+  came after that build and are not routed yet;
+- `clk_adp` insertion of 636 ps against 350 ps, skew over its limit on three
+  clocks, and clock pin slew at the far end of `clk_adp`;
+- `rtl` (76 engine store registers differ, not diagnosed), `structure` (seven
+  unread AHB inputs without an entry) and `crossings` (the command request's
+  entry name);
+- decisions stay unknown in the four-state runs, while the control outputs are
+  known;
+- idle power has no figure from the routed top yet;
+- the design review's S6 (a large tone after a wake) and S8 (no pin marks the
+  first symbol after a wake), and the cell counts against their estimates.
 
 ## Tools
 
 `signoff` (the machine's sign-off command) is required: only SIGNOFF PASS from
 it counts as signed off. The build also needs OpenROAD-flow-scripts with the
 ASAP7 platform (`FLOW_HOME`, default `/opt/orfs/flow`), Yosys with its slang
-frontend, OpenROAD, OpenSTA, Verilator, Python 3 and GNU make.
+frontend, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and
+GNU make.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-self-test, `signoff run --only lock,design,bench,mutants` on the lane and
-`--only lock,design,bench,mutants` on the top, the lane's flow through global placement
-with its gates (unconstrained endpoints, constraints that match nothing,
-illegal macros, unconnected supplies), the floorplan and scan target check and
-its bad inputs, the top's synthesis, and `signoff run --early` on each level.
+self-test, `signoff run --only lock,design,bench,coverage,mutants` on both
+levels, the lane's flow through global placement with its gates
+(unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies), the floorplan and scan target check and its bad inputs,
+the top's synthesis, and `signoff run --early` on each level. It takes about
+14 minutes.
 
-| Target | Result |
+`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff`
+whole on each level (both modes), and runs the project's own checks on the
+final layouts, each of which also runs once on a bad input that it must
+reject. It fails where any of them misses. It took about two and a half hours on
+eight threads in its first run; results are in `build/signoff_run/`.
+
+| Own check | Target | What it does |
+|---|---|---|
+| scan shift | `scan-shift-lane`, `scan-shift-top` | traces every chain in the routed netlist and shifts patterns through all of them in a gate-level simulation |
+| four-state | `four-state-lane`, `four-state-top` | Icarus from all-unknown registers, resets at their minimum length; no control output may stay unknown |
+| flat timing | `flat-timing` | OpenSTA on both routed netlists with each lane copy's SPEF, `func` and `shift` at SS and FF |
+| clock report | `clock-report` | tap and lane clock pin arrivals, insertion and skew per clock, the nine gate enables' setup and hold, at SS and FF |
+| SLVT share | `slvt-share` | cells by threshold flavour over both levels |
+| lane utilisation | `lane-utilisation` | placed and routed cell area over the lane's core |
+| idle power | `idle-power` | standard-cell power at TT from gate-level activity of the top bench's quiet and workload windows |
+
+The SDCs set no clock-path slew limit, so no clock slew script is needed; the
+clock pin slew at TT is judged by `signoff` itself. Each check has a `-fails`
+target that runs it on a bad input.
+
+| Stage targets | Result |
 |---|---|
-| `synth-lane`, `floorplan-lane`, `pdn-lane`, `scan-lane`, `gpl-lane`, `stitch-lane`, `place-lane` | lane stages, each saving a database in `build/npd_lane/` |
-| `cts-lane`, `grt-lane`, `route-lane`, `final-lane`, `gds-lane`, `image-lane-route` | lane clock tree, routing, final database and GDS |
-| `abstract-lane` | lane LEF and Liberty (one corner per session) in `build/npd_lane/views/` |
-| `synth-top`, `floorplan-top`, `pdn-top`, `scan-top`, `gpl-top`, `place-top`, `report-top` | top stages in `build/npd_top/` |
-| `image-lane`, `image-top` | layout pictures |
+| `synth-lane` to `place-lane`, `cts-lane`, `grt-lane`, `route-lane`, `final-lane`, `gds-lane` | lane stages, each saving a database in `build/npd_lane/` |
+| `abstract-lane` | lane LEF and Liberty, one corner per session, from the routed lane |
+| `synth-top` to `place-top`, `cts-top`, `grt-top`, `route-top`, `final-top`, `gds-top` | top stages in `build/npd_top/` (the scan clock stage runs between `cts-top` and `grt-top`) |
+| `image-lane`, `image-lane-route`, `image-top`, `image-top-route` | layout pictures |
 | `check-floorplan-lane`, `check-floorplan-top`, `bad-inputs` | floorplan and scan target check, and its failure on bad inputs |
 
 Every stage reruns only when the content of its inputs changes. `build/` may be
-a link to a folder elsewhere.
+a link to a folder elsewhere. The hand-off views are `6_final.gds`,
+`6_final.v`, `6_final.spef` and `6_final.def` of each level, the lane's LEF and
+Liberty in `build/npd_lane/views/`, and the SDCs in `constraints/`.
 
 ## Layout
 
@@ -103,9 +147,10 @@ a link to a folder elsewhere.
 | `rtl/lane`, `rtl/top`, `rtl/common` | RTL, one module per file |
 | `tb/` | lane and top testbenches, SRAM model; `tb/unit/` unit benches |
 | `model/` | reference model and its self-test |
-| `tests/` | vector generators, generated cases, CI script |
+| `tests/` | vector generators, generated cases, CI and sign-off scripts |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and physical stages by level |
+| `checks/` | the project's own sign-off checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and records |
