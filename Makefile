@@ -88,7 +88,7 @@ $(LANE_VIEWS) &: $(LANE)/stamps/abstract
 # Top synthesis
 # The lane is a black box here. Its views are needed only once the netlist is
 # loaded into a database.
-$(TOP_SYNTH)/stamps/synth: FORCE $(TOP_RTL) flow/npd_top/config.mk flow/common/drop_block_parameters.tcl constraints/npd_top_func.sdc
+$(TOP_SYNTH)/stamps/synth: FORCE $(TOP_RTL) flow/npd_top/config.mk flow/common/drop_block_parameters.tcl flow/npd_top/synth_canonicalize.tcl constraints/npd_top_func.sdc
 	$(call stamp,$(SYNTH_DONT_USE) $(THREADS))
 
 $(TOP_SYNTH)/1_2_yosys.v: $(TOP_SYNTH)/stamps/synth

@@ -46,11 +46,21 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# Bus inputs that the slave does not read. Registers are 32-bit words at
+# word addresses, so HADDR[1:0] is not decoded; only HTRANS[1] separates
+# NONSEQ and SEQ from IDLE and BUSY, and a BUSY transfer is answered as
+# IDLE; the widest register field is TAP_EN with 28 taps, so HWDATA[31:28]
+# is written to no register.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "word-aligned 32-bit registers (HADDR[1:0]), HTRANS[1] alone decides a transfer, and no register field is wider than the 28 taps (HWDATA[31:28])"
+
 # Crossings. The five clocks are unrelated, and every crossing is at this level.
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cmd_req", "u_link_a*.cmd_ack", "u_link_b*.cmd_ack"]
+from = ["u_engine.u_sender.cmd_req", "u_link_a*.cmd_ack", "u_link_b*.cmd_ack"]
 reason = "four-phase command handshake with level request and acknowledge, each bit into its own npd_sync"
 
 [[crossing]]

@@ -13,7 +13,7 @@ export VERILOG_FILES = $(sort $(wildcard $(NPD_ROOT)/rtl/common/*.sv $(NPD_ROOT)
 export SDC_FILE = $(NPD_ROOT)/constraints/npd_top_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = npd_lane
-export SYNTH_CANONICALIZE_TCL = $(NPD_ROOT)/flow/common/drop_block_parameters.tcl
+export SYNTH_CANONICALIZE_TCL = $(NPD_ROOT)/flow/npd_top/synth_canonicalize.tcl
 
 # Macros
 # The snapshot SRAM comes from the platform. The lane's abstract is read only
