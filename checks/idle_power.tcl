@@ -25,7 +25,7 @@ proc read_result {file} {
         dict set result [lindex $line 0] [lrange $line 1 end]
     }
     close $channel
-    foreach key {vcd pins_total nets_total unannotated sequential combinational clock macro standard macros} {
+    foreach key {vcd top_parasitics lane_parasitics parasitics pins_total nets_total unannotated sequential combinational clock macro standard macros} {
         if {![dict exists $result $key]} {
             fail "$file has no $key"
         }
@@ -81,7 +81,9 @@ puts $summary "Activity: $method"
 foreach line [split [string trim $windows] \n] {
     puts $summary [format "%s window: %.1f to %.1f ns" {*}$line]
 }
-puts $summary "Top parasitics: [dict get $workload top_parasitics]; lane parasitics: [dict get $workload lane_parasitics]"
+puts $summary "Parasitics: [dict get $workload top_parasitics] at the top and [dict get $workload lane_parasitics] in every lane"
+set parasitics [dict get $workload parasitics]
+puts $summary "Nets stitched across lane pins: [dict get $parasitics stitched], drivers without load or wire: [dict get $parasitics no_load]"
 puts $summary ""
 puts $summary "| window   | group          | internal mW | switching mW | leakage mW | total mW |"
 puts $summary "|----------|----------------|-------------|--------------|------------|----------|"

@@ -190,9 +190,16 @@ idle-power: $(IDLE)/quiet.power $(IDLE)/workload.power
 		NPD_WINDOWS=$(IDLE)/windows.txt NPD_IDLE_LIMIT=$(IDLE_LIMIT) NPD_ACTIVITY_METHOD='$(IDLE_METHOD)' NPD_DATABASES='$(IDLE_DATABASES)' \
 		NPD_CHECK_DIR=$(IDLE) tclsh checks/idle_power.tcl)
 
-# Bad inputs: quiet activity from the same run before the ports go quiet, and
-# an activity dump that can't be read
+# Bad inputs: quiet activity from the same run before the ports go quiet, an
+# activity dump that can't be read, and a top SPEF that lacks every 100th net
+# with no lane pin
 IDLE_BAD := $(CHECKS_DIR)/idle-power-fails
+
+$(IDLE_BAD)/top_thinned.spef: $(IDLE)/stamps/top
+	@mkdir -p $(@D)
+	awk '/^\*D_NET/ {inside = 1; block = ""; nets++} \
+		inside {block = block $$0 "\n"; if (/^\*END/) {inside = 0; if (nets % 100 || block ~ /\*D npd_lane/) printf "%s", block; else dropped++}; next} \
+		{print} END {print "left out " dropped " of " nets " nets" > "/dev/stderr"}' $(CHECK_TOP_SPEF) > $@
 
 $(IDLE_BAD)/windows.txt: $(IDLE)/windows.txt checks/power_windows.tcl
 	@mkdir -p $(@D)
@@ -200,7 +207,7 @@ $(IDLE_BAD)/windows.txt: $(IDLE)/windows.txt checks/power_windows.tcl
 
 $(eval $(call idle_window,quiet,$(IDLE_BAD),$(IDLE_BAD)/windows.txt))
 
-idle-power-fails: $(IDLE_BAD)/quiet.power $(IDLE)/workload.power
+idle-power-fails: $(IDLE_BAD)/quiet.power $(IDLE)/workload.power $(IDLE_BAD)/top_thinned.spef
 	@echo "idle-power on bad inputs, each of which must fail" > $(IDLE_BAD)/summary.txt
 	$(call expect_fail,idle-power,$(IDLE_BAD)/window.log,\
 		NPD_QUIET_RESULT=$(IDLE_BAD)/quiet.power NPD_WORKLOAD_RESULT=$(IDLE)/workload.power \
@@ -215,4 +222,15 @@ idle-power-fails: $(IDLE_BAD)/quiet.power $(IDLE)/workload.power
 		NPD_QUIET_RESULT=$(IDLE_BAD)/empty.power NPD_WORKLOAD_RESULT=$(IDLE)/workload.power \
 		NPD_WINDOWS=$(IDLE)/windows.txt NPD_IDLE_LIMIT=$(IDLE_LIMIT) NPD_ACTIVITY_METHOD='$(IDLE_METHOD)' NPD_DATABASES='$(IDLE_DATABASES)' \
 		NPD_CHECK_DIR=$(IDLE_BAD)/unread tclsh checks/idle_power.tcl)
-	@echo "idle-power-fails PASS: the check failed on both bad inputs" | tee -a $(IDLE_BAD)/summary.txt
+	@rm -f $(IDLE_BAD)/thinned.power
+	$(call expect_fail,idle-power,$(IDLE_BAD)/thinned.log,\
+		NPD_LANE_NETLIST=$(IDLE)/lane.v NPD_TOP_NETLIST=$(IDLE)/top.v NPD_LANE_SPEF=$(CHECK_LANE_SPEF) \
+		NPD_TOP_SPEF=$(IDLE_BAD)/top_thinned.spef NPD_VCD=$(IDLE)/workload.vcd NPD_VCD_SCOPE=npd_power_dump/bench/dut \
+		NPD_POWER_RESULT=$(IDLE_BAD)/thinned.power sta -no_init -exit -threads $(CHECK_THREADS) checks/power.tcl; \
+		NPD_QUIET_RESULT=$(IDLE)/quiet.power NPD_WORKLOAD_RESULT=$(IDLE_BAD)/thinned.power \
+		NPD_WINDOWS=$(IDLE)/windows.txt NPD_IDLE_LIMIT=$(IDLE_LIMIT) NPD_ACTIVITY_METHOD='$(IDLE_METHOD)' NPD_DATABASES='$(IDLE_DATABASES)' \
+		NPD_CHECK_DIR=$(IDLE_BAD)/thinned tclsh checks/idle_power.tcl)
+	@grep -q 'drivers with loads have no parasitics' $(IDLE_BAD)/thinned.log || \
+		{ echo "idle-power failed on the thinned SPEF for another reason than its missing nets, see $(IDLE_BAD)/thinned.log"; exit 1; }
+	@grep -o '[0-9]* drivers with loads have no parasitics' $(IDLE_BAD)/thinned.log | sed 's|^|thinned: power.tcl: |' | tee -a $(IDLE_BAD)/summary.txt
+	@echo "idle-power-fails PASS: the check failed on all three bad inputs" | tee -a $(IDLE_BAD)/summary.txt

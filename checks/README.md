@@ -64,6 +64,61 @@ defined only with `snap_wen` high or in a read data phase. The bench stops on
 any output that is neither checked nor left out, so a new port must be placed
 in one of the two lists.
 
+## Idle power
+
+`make idle-power` compares the standard-cell power at TT of the routed design
+with both ports in LPI against its power under full load, and passes when the
+ratio is at most 15%. The RTL bench runs the `quiet` and `workload` tests
+first, and `power_windows.tcl` takes the bench's own quiet window and one
+engine slot of the workload run. The netlists of both levels are written from
+their final databases without fillers, taps and end caps, simulated together
+in Verilator with zero delay, and dumped over each window by
+`power_dump.sv`. `power.tcl` then reads both netlists into sta, so every lane
+copy sits under the top, and reports power on the activity of the dump. The
+eight SRAM macros are reported but left out of the standard-cell figure.
+
+Each lane copy takes the lane's SPEF under its instance, and the top takes
+its own. A net that crosses a lane pin has its wire split over the two files,
+because the top's SPEF stops at the lane pin and the lane's starts at the port.
+sta keeps a single parasitic network for such a net, named as its top-level
+net, so reading the two files as they are keeps only one side. On the first
+routed top this left 1,053 drivers with loads outside their parasitics: 285
+top drivers without the wire inside the lane and 768 lane drivers without the
+wire at the top. `power.tcl` therefore joins the two parts of every such net
+at the lane pin into one D_NET under the top net's name, and reads the file of
+these (`quiet.stitched.spef` and `workload.stitched.spef`) last. Inner nodes
+of the lane part are renumbered into the top net, and lane names take the
+instance path with their flattened `/` escaped.
+
+The parasitics must then cover every load of every driver. A driver whose net
+has no load has no wire either, because the router leaves a one-pin net alone,
+so these are counted in the summary and nothing more. On the first routed top
+there are seven: the ports `ahb_haddr[1:0]` and `ahb_htrans[0]`, and the four
+buffers of `ahb_hwdata[31:28]` in `u_ahb`. Any other driver without
+parasitics, a driver with a load outside them, a warning from `read_spef`, a
+SPEF line that is not understood, or a lane pin without a net in either file
+stops the check.
+
+| Result | Figure on the first routed top |
+|---|---|
+| quiet, standard cells | 1.626 mW |
+| workload, standard cells | 69.071 mW |
+| idle over full load | 2.35% |
+| SRAM macros, quiet and workload | 2.158 mW and 26.852 mW |
+| run time, from the databases | 23 minutes, 15 of them for the Verilator build |
+
+The figure is marked as an estimate, because 1,024 of the 694,974 pins take no
+activity from the dump: the 512 SRAM pins and 512 pins of AO22 and AO221
+cells. `make idle-power-fails` runs the check on three bad inputs: a quiet
+window 5 µs earlier, while the ports are still busy, an empty dump, and a top
+SPEF without every 100th net that has no lane pin (365 of 37,554 nets). It
+passes only when the check fails on each, and on the last for the missing
+parasitics. The databases are `build/npd_lane/6_final.{odb,spef}` and
+`build/npd_top/6_final.{odb,spef}`, and can be changed with `CHECK_LANE_DIR`
+and `CHECK_TOP_DIR`, or with `CHECK_LANE_ODB`, `CHECK_LANE_SPEF`,
+`CHECK_TOP_ODB` and `CHECK_TOP_SPEF`. The results go to
+`build/checks/idle-power`, or below `CHECKS_DIR`.
+
 ## Bad inputs
 
 `make scan-shift-fails` moves the SI pin of a flop in the middle of lane chain
