@@ -398,7 +398,9 @@ foreach iterm [loads_of $engine_net] {
 
 # A tap with few registers drives them straight from a trunk buffer,
 # because a tree below it would make the far end of the band later still.
-set direct_sinks 80
+# With 80 sinks on one buffer, the read bus's far registers saw 169 ps of
+# clock slew at TT against the limit of 60.
+set direct_sinks 16
 set trunk_y [expr {$mux_y - [dbu 4.0]}]
 set trunk_nets {}
 set chain {}
@@ -407,6 +409,7 @@ for {set stop 0} {$stop < [llength $stops]} {incr stop} {
   set loads $chain
   if {[dict exists $groups $stop]} {
     set sinks [dict get $groups $stop]
+    puts "cts: clk_adp tap $stop has [llength $sinks] sinks"
     if {[llength $sinks] <= $direct_sinks} {
       clock_buffer clk_adp_tap_$stop $trunk_buffer $engine_net $sinks $x $trunk_y
     } else {

@@ -18,7 +18,7 @@ foreach inst [[lindex [[$block findRegion engine] getGroups] 0] getInsts] {
   set master [$inst getMaster]
   set engine_cells [expr {$engine_cells + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set density [format %.2f [expr {min(0.85, max(0.6, $engine_cells / $engine_rows + 0.2))}]]
+set density [format %.2f [expr {min(0.85, max(0.55, $engine_cells / $engine_rows + 0.2))}]]
 puts "global placement: engine cells [format %.0f $engine_cells] um2 on [format %.0f $engine_rows] um2 of rows, density $density"
 
 place_with_regions -density $density

@@ -14,18 +14,18 @@ set reports $::env(NPD_TOP_DIR)/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The lane's adjustment of 0.25 left the engine's part of the band, under
-# lanes b2 and b3, with 15,000 gcells of overflow after two rounds, and 0.1
-# left 2,600. Placement packs the engine's cells to 95% in places there.
-set_global_routing_layer_adjustment M2-M7 0.05
+# The kit flow's adjustment of 0.25, as in the lane. A lower value hid the
+# engine's crowded rows from the global router, and detailed routing
+# then stalled there.
+set_global_routing_layer_adjustment M2-M7 0.25
 
-# The router runs out of rounds there without clearing every gcell, so it
-# is allowed to finish with congestion, and the overflow is written to the
-# summary for the detailed router to clear. With congestion left, the
-# router drops the clock nets' wide rules one at a time and starts its
-# rounds again, about seven minutes each, so the rules are taken off first.
+# The tree builder's own rules come off its nets, and only the engine
+# trunk keeps its double width and spacing. While gcells stayed congested,
+# the router dropped the rules one net at a time and started its rounds
+# again, about seven minutes each.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
     puts "global route: wide rule taken off [$net getName]"
     $net setNonDefaultRule NULL
   }
@@ -33,9 +33,19 @@ foreach net [[ord::get_db_block] getNets] {
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose -allow_congestion \
   -congestion_iterations 5
 
-# No repair on routed parasitics here. With the band's congestion left in
-# the routing, repair_design had not finished its first round after five
-# minutes, so timing stands as the tree stage left it.
+global_connect
+
+# Hold repair
+# Functional hold at FF is repaired on the routed estimates, both corners
+# loaded, with a margin for the difference from extracted parasitics. The
+# new buffers are legalised and only their nets are routed again.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 15
+join_regions
+global_route -start_incremental
+detailed_placement -max_displacement {100 80}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/5_1_congestion_repair.rpt
 global_connect
 
 estimate_parasitics -global_routing
@@ -43,10 +53,12 @@ report_stage 5_1_grt
 
 # Overflow as the router's last report gives it, one count per gcell edge
 set congested 0
-if {[file exists $reports/5_1_congestion.rpt]} {
-  set report [open $reports/5_1_congestion.rpt]
-  set congested [llength [regexp -all -inline {violation type} [read $report]]]
-  close $report
+foreach file [list $reports/5_1_congestion.rpt $reports/5_1_congestion_repair.rpt] {
+  if {[file exists $file]} {
+    set report [open $file]
+    set congested [expr {max($congested, [llength [regexp -all -inline {violation type} [read $report]]])}]
+    close $report
+  }
 }
 set summary [open $reports/5_1_grt_summary.txt a]
 puts $summary "overflow_gcells $congested"

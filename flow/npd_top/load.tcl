@@ -47,6 +47,32 @@ proc overlap {box x0 y0 x1 y1} {
   return [list $left $bottom $right $top]
 }
 
+proc covered {box strips} {
+  lassign $box left bottom right top
+  foreach strip $strips {
+    lassign $strip x0 y0 x1 y1
+    if {$left >= $x0 && $right <= $x1 && $bottom >= $y0 && $top <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Offset and scale that take the span of positions into low..high, or
+# leave them as they are when they already lie inside
+proc axis_map {positions low high} {
+  set first [tcl::mathfunc::min {*}$positions]
+  set last [tcl::mathfunc::max {*}$positions]
+  if {$first >= $low && $last <= $high} {
+    return {0 1.0}
+  }
+  if {$last == $first} {
+    return [list [expr {($low + $high) / 2.0 - $first}] 1.0]
+  }
+  set scale [expr {double($high - $low) / ($last - $first)}]
+  return [list [expr {$low - $scale * $first}] $scale]
+}
+
 # The placer takes a region as its bounding box and ignores the macros in
 # it, and it counts every placement blockage into every region's fixed
 # area. So the engine's bounding box is cleared by blockages over its
@@ -60,12 +86,30 @@ proc place_with_regions {args} {
   set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
   set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
   set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  # The bounding box above each of the region's boxes lies outside the
+  # region. Without a blockage there, the placer spread about 3,000 engine
+  # cells over the link strip under the lanes, and legalisation then packed
+  # them into the rows under it at 100%, where detailed routing stalled.
   set cleared {}
+  set outside {}
+  foreach box $boxes {
+    if {[$box yMax] < $y1} {
+      set strip [list [$box xMin] [$box yMax] [$box xMax] $y1]
+      foreach other $boxes {
+        if {[overlap $other {*}$strip] ne {}} {
+          error "the region's box [$other xMin] [$other yMin] lies above another"
+        }
+      }
+      lappend outside $strip
+      lappend cleared [odb::dbBlockage_create $block {*}$strip]
+    }
+  }
+
   set lanes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [overlap [$inst getBBox] $x0 $y0 $x1 $y1]
-      if {$box ne {}} {
+      if {$box ne {} && ![covered $box $outside]} {
         lappend cleared [odb::dbBlockage_create $block {*}$box]
       }
       if {[string match u_lane_* [$inst getName]]} {
@@ -79,8 +123,9 @@ proc place_with_regions {args} {
     set east [lindex $lanes $index]
     set left [expr {max([$west xMax], $x0)}]
     set right [expr {min([$east xMin], $x1)}]
-    if {$left < $right} {
-      lappend cleared [odb::dbBlockage_create $block $left [$west yMin] $right [$west yMax]]
+    set channel [overlap $west $left $y0 $right $y1]
+    if {$left < $right && $channel ne {} && ![covered $channel $outside]} {
+      lappend cleared [odb::dbBlockage_create $block {*}$channel]
     }
   }
 
@@ -107,7 +152,10 @@ proc place_with_regions {args} {
     odb::dbBlockage_destroy $blockage
   }
 
-  # Each held cell outside its box is pulled to the nearest point inside.
+  # The held cells are mapped into their box, keeping the placer's spread
+  # along each axis on which they overflow it. Pulling each cell only to the
+  # nearest point inside stacked the host's cells along the box's edge at
+  # 97% of the rows.
   set moved 0
   foreach {name type box members} $held {
     lassign $box x0 y0 x1 y1
@@ -115,12 +163,20 @@ proc place_with_regions {args} {
     $region setRegionType $type
     odb::dbBox_create $region $x0 $y0 $x1 $y1
     set group [odb::dbGroup_create $region $name]
+    set width 0
+    set height 0
     foreach inst $members {
       $group addInst $inst
-      set master [$inst getMaster]
-      lassign [$inst getLocation] x y
-      set inside_x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
-      set inside_y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+      set width [expr {max($width, [[$inst getMaster] getWidth])}]
+      set height [expr {max($height, [[$inst getMaster] getHeight])}]
+    }
+    set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+    set x_map [axis_map $xs $x0 [expr {$x1 - $width}]]
+    set y_map [axis_map $ys $y0 [expr {$y1 - $height}]]
+    foreach inst $members x $xs y $ys {
+      set inside_x [expr {int([lindex $x_map 0] + [lindex $x_map 1] * $x)}]
+      set inside_y [expr {int([lindex $y_map 0] + [lindex $y_map 1] * $y)}]
       if {$inside_x != $x || $inside_y != $y} {
         $inst setLocation $inside_x $inside_y
         incr moved
