@@ -451,10 +451,12 @@ foreach inst $clock_cells {
 # Trees below the taps
 # Only the listed nets get a tree, so the trunks stay as placed. The tree
 # builder finds no layout for its balancing load (CTS-0118) with two
-# corners loaded, so the sinks are balanced without one.
+# corners loaded, so the sinks are balanced without one. The clusters are
+# kept to 50 um across: clk_adp's ungated sinks lie along the whole band,
+# and one leaf buffer drove a flop 560 um away (316 ps of wire).
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $tap_buffer \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_max_diameter 50 -dont_use_dummy_load
 
 # SRAM clock buffers
 # Each SRAM clock pin gets a buffer of its own, fed from the trunk net of
