@@ -361,9 +361,29 @@ foreach iterm [loads_of $net] {
     lappend ungated $iterm
   }
 }
-set ungated_net [clock_buffer clk_adp_ungated $tap_buffer $net $ungated [expr {$gate_x - [dbu 4.0]}] [expr {$mux_y + $row_height}]]
+# The ungated sinks beside the root, the gate's enable register among
+# them, get a buffer of their own. In the tree, the builder paired that
+# register with a flop 560 um west on one leaf (316 ps of wire).
+set ungated_x [expr {$gate_x - [dbu 4.0]}]
+set ungated_y [expr {$mux_y + $row_height}]
+set near {}
+set far {}
+foreach iterm $ungated {
+  lassign [centre $iterm] x y
+  if {abs($x - $ungated_x) + abs($y - $ungated_y) < [dbu 20.0]} {
+    lappend near $iterm
+  } else {
+    lappend far $iterm
+  }
+}
+set ungated_net [clock_buffer clk_adp_ungated $tap_buffer $net $far $ungated_x $ungated_y]
 lappend tree_nets [$ungated_net getName]
 lappend balanced clk_adp_ungated clk_adp
+if {[llength $near] > 0} {
+  clock_buffer clk_adp_ungated_near $tap_buffer $net $near $ungated_x [expr {$ungated_y + $row_height}]
+  lappend balanced clk_adp_ungated_near clk_adp
+  puts "cts: clk_adp ungated sinks: [llength $near] beside the root, [llength $far] on the tree"
+}
 
 set lanes {}
 foreach inst [$block getInsts] {
