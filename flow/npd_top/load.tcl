@@ -58,19 +58,31 @@ proc covered {box strips} {
   return 0
 }
 
-# Offset and scale that take the span of positions into low..high, or
-# leave them as they are when they already lie inside
-proc axis_map {positions low high} {
-  set first [tcl::mathfunc::min {*}$positions]
-  set last [tcl::mathfunc::max {*}$positions]
-  if {$first >= $low && $last <= $high} {
-    return {0 1.0}
+# Cells in even columns over a box, in the order of their positions
+proc spread_into_box {members x0 y0 x1 y1} {
+  set entries [lmap inst $members {list $inst {*}[$inst getLocation]}]
+  set entries [lsort -integer -index 1 $entries]
+  set count [llength $entries]
+  set columns [expr {max(1, int(round(sqrt($count * double($x1 - $x0) / ($y1 - $y0)))))}]
+  set per_column [expr {int(ceil(double($count) / $columns))}]
+  set width [expr {double($x1 - $x0) / $columns}]
+  set moved 0
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * $per_column}]
+    set cells [lsort -integer -index 2 [lrange $entries $first [expr {$first + $per_column - 1}]]]
+    set pitch [expr {double($y1 - $y0) / max(1, [llength $cells])}]
+    set index 0
+    foreach entry $cells {
+      set inst [lindex $entry 0]
+      set master [$inst getMaster]
+      set x [expr {int(min($x0 + $column * $width, $x1 - [$master getWidth]))}]
+      set y [expr {int(min($y0 + $index * $pitch, $y1 - [$master getHeight]))}]
+      $inst setLocation $x $y
+      incr moved
+      incr index
+    }
   }
-  if {$last == $first} {
-    return [list [expr {($low + $high) / 2.0 - $first}] 1.0]
-  }
-  set scale [expr {double($high - $low) / ($last - $first)}]
-  return [list [expr {$low - $scale * $first}] $scale]
+  return $moved
 }
 
 # The placer takes a region as its bounding box and ignores the macros in
@@ -152,10 +164,10 @@ proc place_with_regions {args} {
     odb::dbBlockage_destroy $blockage
   }
 
-  # The held cells are mapped into their box, keeping the placer's spread
-  # along each axis on which they overflow it. Pulling each cell only to the
-  # nearest point inside stacked the host's cells along the box's edge at
-  # 97% of the rows.
+  # The held cells are spread evenly over their box, in the placer's order:
+  # sorted by x into columns, and by y within each column. Pulled to the
+  # nearest point inside, the host's cells stacked along the box's edge at
+  # 97% of the rows, and an affine map of their spread still left 86%.
   set moved 0
   foreach {name type box members} $held {
     lassign $box x0 y0 x1 y1
@@ -163,25 +175,10 @@ proc place_with_regions {args} {
     $region setRegionType $type
     odb::dbBox_create $region $x0 $y0 $x1 $y1
     set group [odb::dbGroup_create $region $name]
-    set width 0
-    set height 0
     foreach inst $members {
       $group addInst $inst
-      set width [expr {max($width, [[$inst getMaster] getWidth])}]
-      set height [expr {max($height, [[$inst getMaster] getHeight])}]
     }
-    set xs [lmap inst $members {lindex [$inst getLocation] 0}]
-    set ys [lmap inst $members {lindex [$inst getLocation] 1}]
-    set x_map [axis_map $xs $x0 [expr {$x1 - $width}]]
-    set y_map [axis_map $ys $y0 [expr {$y1 - $height}]]
-    foreach inst $members x $xs y $ys {
-      set inside_x [expr {int([lindex $x_map 0] + [lindex $x_map 1] * $x)}]
-      set inside_y [expr {int([lindex $y_map 0] + [lindex $y_map 1] * $y)}]
-      if {$inside_x != $x || $inside_y != $y} {
-        $inst setLocation $inside_x $inside_y
-        incr moved
-      }
-    }
+    set moved [expr {$moved + [spread_into_box $members $x0 $y0 $x1 $y1]}]
   }
   puts "global placement: $moved cells moved into their link or host region"
 }

@@ -489,6 +489,7 @@ proc add_delay {clock} {
 
 proc remove_delay {clock} {
   set head [leg_head $clock]
+  set head_name [$head getName]
   set output [[$head findITerm Y] getNet]
   set next [lindex [loads_of $output] 0]
   $next disconnect
@@ -497,7 +498,7 @@ proc remove_delay {clock} {
   odb::dbInst_destroy $head
   odb::dbNet_destroy $output
   set ::delays($clock) [lrange $::delays($clock) 1 end]
-  set ::new_cells [lsearch -all -inline -not -exact $::new_cells [$head getName]]
+  set ::new_cells [lsearch -all -inline -not -exact $::new_cells $head_name]
 }
 
 proc leg_means {} {
