@@ -108,3 +108,21 @@ SRAM's typical-only view, so they are estimates.
      - 0
      - 17,711 router violations
      - 5,415 cells, die 678.78 x 113.13
+   * - :doc:`top-place-2`
+     - 00104b7, 9b9defc
+     - top global route
+     - +129.3
+     - 0
+     - +9.9 (FF func)
+     - 466 edges
+     - not routed
+     - engine's fullest bin 68.1%
+   * - :doc:`top-signoff-2`
+     - 9b9defc
+     - top routed, GDS, not signed off
+     - +126.6
+     - 0
+     - -9.9 (FF func), -52.7 (FF shift)
+     - 110 gcells
+     - 3,818 router violations
+     - die 678.78 x 113.13

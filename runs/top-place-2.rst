@@ -63,14 +63,21 @@ out again.
      - 1 gcell (0.05)
      - 506 edges in 157 gcells (0.25)
 
-Still open
-----------
+Later fixes
+-----------
 
 The tree stage at 00104b7 put one clk_adp flop of the ungated branch
-(``u_lpi/u_hclk_rst_sync/q``, at x 116 um) on a leaf buffer whose other sink
-stands at x 673 um, so the flop's clock arrives 316 ps after its leaf buffer
-(752.8 ps at SS after the tree, against 443 to 535 ps for the other 6,145
-clk_adp pins). With clusters limited to 50 um in 9b9defc, that flop's arrival stayed at
-752.8 ps.
-The host's fullest bin stays at 88%. FF hold after global route was -50.4 ps
-with only 9 hold buffers inserted (RSZ-0064).
+(``u_lpi/u_hclk_rst_sync/q``, at x 116 um) on a leaf buffer whose other sink,
+the engine gate's enable register, stands at x 673 um. The flop's clock came
+316 ps after its leaf buffer: 752.8 ps at SS after the tree, against 443 to
+535 ps for the other 6,145 clk_adp pins. With clusters limited to 50 um
+(9b9defc) the arrival stayed at 752.8 ps. In 559d0a1 the enable register
+takes a buffer of its own beside the root, and the tree stage then gives
+clk_adp 522.2 ps of insertion and 43.5 ps of spread at SS (94.7 ps at FF).
+
+The whole run of 9b9defc (:doc:`top-signoff-2`) left 2,190 of its 3,818
+router violations in the host's corner. In 20d8b45 the host region takes three
+times its cells' area (50 rows), starts at the lane row's end, and its cells
+are spread in even columns in the placer's order. Its fullest bin after
+placement falls from 88.3% to below 68% (the engine's fullest is 72.6%). That
+build has been run to detailed placement only.

@@ -12,12 +12,12 @@ for synthesis and our own Tcl stages after it. Eight hardened `npd_lane`
 instances sit in one row of a 6:1 strip above a band that holds the SRAMs, the
 lane links and the engine.
 
-![routed top](runs/images/top_route_1.png)
+![routed top, run top-signoff-2](runs/images/top_route_2.png)
 
 The design is **not signed off**. The lane partition gives SIGNOFF PASS on the
 frozen RTL ([lane-signoff-2](runs/lane-signoff-2.rst)). The top is routed to GDS
-by `make signoff` from a clean checkout, and its first whole `signoff` run
-([top-signoff-1](runs/top-signoff-1.rst)) fails the checks listed under Status.
+by `make signoff` from a clean checkout, and its latest whole `signoff` run
+([top-signoff-2](runs/top-signoff-2.rst)) fails the checks listed under Status.
 
 ## RTL freeze
 
@@ -40,24 +40,24 @@ view, so they are estimates where marked.
 | throughput | 1 symbol per clock | 1.0 | top bench `test=workload` | 9495dd1 |
 | sample pin to decision pin | at most 5 clocks | 3 | lane and top benches | 9495dd1 |
 | LMS round | `512*TAPS + 128` = 14,464 cycles | 14,446 | top bench `test=workload` | 9495dd1 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | [top-signoff-1](runs/top-signoff-1.rst) (lane part), [lane-signoff-2](runs/lane-signoff-2.rst) | 1380e8a |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | [top-signoff-2](runs/top-signoff-2.rst) (lane part), [lane-signoff-2](runs/lane-signoff-2.rst) | 9b9defc |
 | lane setup and hold | not negative | +126.6 ps, +8.9 ps | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
 | lane static IR drop | 1% share of 3% | 0.095% | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
-| top setup | not negative | +303.1 ps | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
-| top hold at SS and FF | not negative | -21.3 ps at FF (func), -222.6 ps at SS (shift) | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
-| top static IR drop | 2% share of 3% | passed in `signoff` | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
-| insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 376.2, 403.4, 636.3 (miss), 185.0 ps | [top-signoff-1](runs/top-signoff-1.rst), `clock-report` | 1380e8a |
-| skew | 100 ps symbol, 80 ps top-only | 103.0, 110.7 (misses), 84.9 (miss), 12.9 ps | [top-signoff-1](runs/top-signoff-1.rst), `clock-report` | 1380e8a |
-| a port's four lane clock pins | within 30 ps | 3.7 ps (A), 12.9 ps (B) | [top-signoff-1](runs/top-signoff-1.rst), `clock-report` | 1380e8a |
-| gate enables at SS and FF | not negative | setup at least +907 ps, hold at least +108 ps | [top-signoff-1](runs/top-signoff-1.rst), `clock-report` | 1380e8a |
-| routing | no violation | 17,711 router violations | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
+| top sign-off | SIGNOFF PASS | not signed off: electrical, slack, clocks, routing, LVS open | [top-signoff-2](runs/top-signoff-2.rst) | 9b9defc |
+| top setup | not negative | +126.6 ps (flat, func SS) | [top-signoff-2](runs/top-signoff-2.rst), `flat-timing` | 9b9defc |
+| top hold at SS and FF | not negative | -9.9 ps at FF (func), -15.9 / -26.5 / -52.7 ps at SS / TT / FF (shift) | [top-signoff-2](runs/top-signoff-2.rst) | 9b9defc |
+| top static IR drop | 2% share of 3% | passed in `signoff` | [top-signoff-2](runs/top-signoff-2.rst) | 9b9defc |
+| insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 393.3, 441.0, 907.3 (miss), 185.1 ps | [top-signoff-2](runs/top-signoff-2.rst), `clock-report` | 9b9defc |
+| skew | 100 ps symbol, 80 ps top-only | 122.4, 136.5 (misses), 442.4 (miss), 14.0 ps | [top-signoff-2](runs/top-signoff-2.rst), `clock-report` | 9b9defc |
+| a port's four lane clock pins | within 30 ps | 24.8 ps (A), 21.9 ps (B) | [top-signoff-2](runs/top-signoff-2.rst), `clock-report` | 9b9defc |
+| gate enables at SS and FF | not negative | setup at least +854.7 ps, hold at least +105.4 ps | [top-signoff-2](runs/top-signoff-2.rst), `clock-report` | 9b9defc |
+| routing | no violation | 3,818 router violations | [top-signoff-2](runs/top-signoff-2.rst) | 9b9defc |
 | idle power at TT | at most 15% of full load | 1.09% on the placed top, estimate; not run on the routed top | `idle-power` | 87983f0 |
-| SLVT share | at most 32% | 0% | [top-signoff-1](runs/top-signoff-1.rst), `slvt-share` | 1380e8a |
+| SLVT share | at most 32% | 0% | [top-signoff-2](runs/top-signoff-2.rst), `slvt-share` | 9b9defc |
 | lane utilisation | 58% | 56.95% placed, 58.95% routed | `lane-utilisation` | 1380e8a |
 | lane cells | about 23,000 | 19,875 at TAPS = 28 | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
 | top's own cells | about 17,000 | 33,258 synthesised, 36,114 routed | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
-| channels, strip | at most 12 um, 6:1 | 10.8 um, 678.78 x 113.13 um | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
+| channels, strip | at most 12 um, 6:1 | 10.8 um, 678.78 x 113.13 um | [top-signoff-2](runs/top-signoff-2.rst) | 9b9defc |
 
 
 ## Status
@@ -68,24 +68,22 @@ bit-exact model, the RTL, both testbenches (every run passes; coverage
 100%/100% of lane lines and branches and 98.1%/97.2% at the top; mutants
 30/30 and 20/20 in the lane, 29/30 and 17/20 at the top), constraints for
 `func` and `shift` at both levels, the lane from synthesis to GDS with SIGNOFF
-PASS, and the top from synthesis to GDS.
+PASS, the top from synthesis to GDS, and the top's `rtl`, `structure` and
+`crossings` checks (run top-signoff-2).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top's detailed route does not converge (17,711 violations after two
-  rounds), so routing, DRC and LVS fail;
-- hold at FF in func and in shift, and the slew of the unbuffered `test_mode`,
-  in the first routed top; the scan clock stage and the `test_mode` buffers
-  that fix them at placement (shift hold +9.7 ps, [top-shift-clock-1](runs/top-shift-clock-1.rst))
-  came after that build and are not routed yet;
-- `clk_adp` insertion of 636 ps against 350 ps, skew over its limit on three
-  clocks, and clock pin slew at the far end of `clk_adp`;
-- `rtl` (76 engine store registers differ, not diagnosed), `structure` (seven
-  unread AHB inputs without an entry) and `crossings` (the command request's
-  entry name);
+- the top's detailed route leaves 3,818 violations after its two rounds, most
+  in the host region's corner, so routing and LVS fail; the larger, evenly
+  spread host region of 20d8b45 is not routed yet;
+- hold at FF in func (-9.9 ps, scan-in paths) and in shift (down to -52.7 ps
+  at FF), and the slew of the scan and test enables at the engine's gate;
+- `clk_adp` insertion and skew, from one flop on a far leaf of the ungated
+  tree (fixed at the tree stage in 559d0a1, not yet routed), the skew of
+  `clk_a` and `clk_b`, and the port skew of `clk_b`;
 - decisions stay unknown in the four-state runs, while the control outputs are
   known;
-- idle power has no figure from the routed top yet;
+- idle power has no figure from a cleanly routed top;
 - the design review's S6 (a large tone after a wake) and S8 (no pin marks the
   first symbol after a wake), and the cell counts against their estimates.
 
