@@ -19,6 +19,7 @@ which are removed.
 
 .. code-block:: text
 
+   OPEN  drc          3 of 15 items passed
    OPEN  electrical   7 of 13 items passed
    OPEN  slack        32 of 36 items passed
    OPEN  lvs          5 of 7 items passed
@@ -27,6 +28,15 @@ which are removed.
    FAIL  rtl          7 of 8 items passed  (stale row npd_top:rtl)
    FAIL  structure    7 of 8 items passed  (stale row npd_top:structure)
    FAIL  crossings    16 of 17 items passed  (stale row npd_top:crossings)
+   SIGNOFF FAIL npd_top (not signed off): 20 passed; failed: rtl, structure,
+   crossings; open: routing, drc, lvs, slack, clocks, electrical, record
+
+Passed: lock, size, equiv, design, bench, coverage, placement, grid,
+parasitics, corners, macros, power (123.8 mW on the workload), constrained,
+exceptions, sdc, gatesim, ir, levels and goals. signoff's worst setup slack is
++180.2 ps. Its DRC (about 35 minutes of the run) finds the router's misses
+again, most of them in the host corner: for example 162 M4 spacing and 38 V4
+spacing errors.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +44,9 @@ which are removed.
    * - Item
      - top-signoff-1
      - top-signoff-2
-   * - setup, func SS (flat timing)
-     - +126.6 ps
-     - +126.6 ps
+   * - setup, worst mode and corner
+     - +303.1 ps
+     - +180.2 ps (+126.6 ps in flat timing, inside the lane)
    * - hold, func FF
      - -21.3 ps, 78 endpoints
      - -9.9 ps, 19 endpoints (scan-in paths)
