@@ -72,8 +72,9 @@ spacing errors.
      - fail
      - pass
 
-The own checks on the final layouts: ``scan-shift-top`` and ``slvt-share``
-pass. ``flat-timing`` fails on the hold figures above (func SS setup +126.6 ps,
+The own checks on the final layouts: ``scan-shift-top``, ``slvt-share`` and
+``idle-power`` pass. Idle power is 1.629 mW against 68.934 mW under load, or
+2.36%, an estimate (1,024 pins without activity, SRAM on its typical view). ``flat-timing`` fails on the hold figures above (func SS setup +126.6 ps,
 hold +30.5 ps). ``clock-report`` fails on clk_adp's insertion (907.3 ps at SS)
 and skew (442.4 ps), and on the skew of clk_a (122.4 ps) and clk_b
 (136.5 ps). The lane pin spread is 24.8 and 21.9 ps against 30, and every gate

@@ -52,7 +52,7 @@ view, so they are estimates where marked.
 | a port's four lane clock pins | within 30 ps | 24.8 ps (A), 21.9 ps (B) | [top-signoff-2](runs/top-signoff-2.rst), `clock-report` | 9b9defc |
 | gate enables at SS and FF | not negative | setup at least +854.7 ps, hold at least +105.4 ps | [top-signoff-2](runs/top-signoff-2.rst), `clock-report` | 9b9defc |
 | routing | no violation | 3,818 router violations | [top-signoff-2](runs/top-signoff-2.rst) | 9b9defc |
-| idle power at TT | at most 15% of full load | 1.09% on the placed top, estimate; not run on the routed top | `idle-power` | 87983f0 |
+| idle power at TT | at most 15% of full load | 2.36% on the routed top, estimate | [top-signoff-2](runs/top-signoff-2.rst), `idle-power` | 9b9defc |
 | SLVT share | at most 32% | 0% | [top-signoff-2](runs/top-signoff-2.rst), `slvt-share` | 9b9defc |
 | lane utilisation | 58% | 56.95% placed, 58.95% routed | `lane-utilisation` | 1380e8a |
 | lane cells | about 23,000 | 19,875 at TAPS = 28 | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
@@ -83,7 +83,8 @@ Open, each listed in `signoff/pending` with its figure:
   `clk_a` and `clk_b`, and the port skew of `clk_b`;
 - decisions stay unknown in the four-state runs, while the control outputs are
   known;
-- idle power has no figure from a cleanly routed top;
+- idle power (2.36%) comes from a routed top that still has router
+  violations;
 - the design review's S6 (a large tone after a wake) and S8 (no pin marks the
   first symbol after a wake), and the cell counts against their estimates.
 
