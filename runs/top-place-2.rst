@@ -79,5 +79,14 @@ The whole run of 9b9defc (:doc:`top-signoff-2`) left 2,190 of its 3,818
 router violations in the host's corner. In 20d8b45 the host region takes three
 times its cells' area (50 rows), starts at the lane row's end, and its cells
 are spread in even columns in the placer's order. Its fullest bin after
-placement falls from 88.3% to below 68% (the engine's fullest is 72.6%). That
-build has been run to detailed placement only.
+placement falls from 88.3% to below 68% (the engine's fullest is 72.6%).
+
+That placement was taken on to global route in a scratch folder, together
+with a trial buffer spacing of 60 um for the tree builder, which is not
+committed. Global route then overflowed in 617 gcells (110 in
+:doc:`top-signoff-2`), setup at SS fell to -99.1 ps, and clk_adp still
+arrived up to 785.0 ps with 283.5 ps of spread. The ungated clk_adp tree's
+first level is one unbuffered wire across the band, which read 131 ps on
+placement estimates and 877 ps on global-route estimates in the build of
+559d0a1, and the buffer spacing did not change that. So 20d8b45 is not yet
+shown to route better, and the ungated tree needs its own trunk.

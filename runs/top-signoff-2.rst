@@ -87,10 +87,13 @@ Causes and what came after
 - The 1,196.5 ps clock slew is the flop that the tree builder hung on a leaf
   560 um away (:doc:`top-place-2`). 559d0a1 drives the gate's enable register
   from its own buffer, and the tree stage then gives clk_adp 522.2 ps of
-  insertion and 43.5 ps of spread at SS. That build was not routed here.
+  insertion and 43.5 ps of spread at SS. At global route the same build still
+  reads 759.1 ps and 264.2 ps, because the ungated tree's first level is one
+  unbuffered wire across the band (877 ps on global-route estimates).
 - Most router violations sit in the host corner. 20d8b45 gives the host
   region 50 rows and spreads its cells evenly, which takes its fullest bin
-  from 88% to below 68% at placement. Not routed yet.
+  from 88% to below 68% at placement, but global route then overflowed in
+  617 gcells (:doc:`top-place-2`). Not routed.
 - The scan and test enables reach the engine's gate at the east end on long
   unbuffered wires (1.5 ns). Their port buffers need repeaters.
 - Shift hold is repaired at placement only, and the route moves it by up to

@@ -75,12 +75,14 @@ Open, each listed in `signoff/pending` with its figure:
 
 - the top's detailed route leaves 3,818 violations after its two rounds, most
   in the host region's corner, so routing and LVS fail; the larger, evenly
-  spread host region of 20d8b45 is not routed yet;
+  spread host region of 20d8b45 overflowed in 617 gcells at global route
+  (top-place-2) and is not routed;
 - hold at FF in func (-9.9 ps, scan-in paths) and in shift (down to -52.7 ps
   at FF), and the slew of the scan and test enables at the engine's gate;
-- `clk_adp` insertion and skew, from one flop on a far leaf of the ungated
-  tree (fixed at the tree stage in 559d0a1, not yet routed), the skew of
-  `clk_a` and `clk_b`, and the port skew of `clk_b`;
+- `clk_adp` insertion and skew: the ungated tree's first level is one
+  unbuffered wire across the band (877 ps on global-route estimates), which
+  559d0a1 does not fix after the tree stage; the skew of `clk_a` and `clk_b`,
+  and the port skew of `clk_b`;
 - decisions stay unknown in the four-state runs, while the control outputs are
   known;
 - idle power (2.36%) comes from a routed top that still has router
