@@ -78,8 +78,11 @@ The own checks on the final layouts: ``scan-shift-top``, ``slvt-share`` and
 hold +30.5 ps). ``clock-report`` fails on clk_adp's insertion (907.3 ps at SS)
 and skew (442.4 ps), and on the skew of clk_a (122.4 ps) and clk_b
 (136.5 ps). The lane pin spread is 24.8 and 21.9 ps against 30, and every gate
-enable has positive slack. ``four-state-top`` fails as listed (decisions stay
-unknown).
+enable has positive slack. ``four-state-lane`` and ``four-state-top`` fail as
+listed (decisions stay unknown). Every ``-fails`` target passes, that is, each
+check rejects its bad inputs. ``make signoff`` ends with 15 steps passed and 5
+failed: clock-report, flat-timing, four-state-lane, four-state-top and the
+top's sign-off.
 
 Causes and what came after
 --------------------------
