@@ -57,8 +57,8 @@ wait $lane_signoff
 # The top's sign-off reads the lane's whole run
 step top_signoff verdict "$out/top.signoff" signoff run signoff/npd_top.toml -j "$cores" &
 top_signoff=$!
-steps scan-shift-top four-state-top flat-timing clock-report slvt-share idle-power \
-    flat-timing-fails clock-report-fails idle-power-fails
+steps scan-shift-top four-state-top flat-timing clock-report slvt-share idle-power well-taps \
+    flat-timing-fails clock-report-fails idle-power-fails well-taps-fails
 wait $lane_checks
 wait $top_signoff
 

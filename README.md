@@ -123,6 +123,13 @@ eight threads in its first run; results are in `build/signoff_run/`.
 | SLVT share | `slvt-share` | cells by threshold flavour over both levels |
 | lane utilisation | `lane-utilisation` | placed and routed cell area over the lane's core |
 | idle power | `idle-power` | standard-cell power at TT from gate-level activity of the top bench's quiet and workload windows |
+| well taps | `well-taps` | every merged n-well of the lane's and the top's GDS holds an n-tap of a tap cell |
+
+At the top, `signoff`'s LVS item `wells` counts every n-well inside the lane
+macros as untapped, although it takes the lane as checked by its own run and
+each of those n-wells holds a lane tap cell. That item stays open in
+`signoff/pending` with a reason starting 'tool:', and `well-taps` stands in
+for it.
 
 The SDCs set no clock-path slew limit, so no clock slew script is needed; the
 clock pin slew at TT is judged by `signoff` itself. Each check has a `-fails`

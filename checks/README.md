@@ -119,6 +119,54 @@ and `CHECK_TOP_DIR`, or with `CHECK_LANE_ODB`, `CHECK_LANE_SPEF`,
 `CHECK_TOP_ODB` and `CHECK_TOP_SPEF`. The results go to
 `build/checks/idle-power`, or below `CHECKS_DIR`.
 
+## Well taps
+
+`make well-taps` checks that every n-well of the merged GDS holds an n-tap,
+first on the lane and then on the top. `well_taps.py` flattens the top cell,
+merges the n-well (layer 1/0) and takes as a tap every piece of active (11/0)
+under N-select (12/0) inside the n-well. That shape is the n-tap of the kit's
+tap cells (`TAPCELL_ASAP7_75t_L`, `_R` and `_SL`). The logic cells and fillers
+draw N-select only over their p-type half, so they add no taps, and a tap that
+is found outside a tap cell fails the check because it could hide an open well.
+The figures are split by lane copy, found by the bounding box of its instance,
+and the top's own area, and up to ten untapped wells are listed by their
+bounding boxes in µm.
+
+At the top this check stands in for the `wells` item of the sign-off's LVS
+group, which is left open as a pending row with a `tool:` reason. On the GDS
+of run top-signoff-2 that item reports 1,016 n-wells that reach no tap. This is
+eight times 127, and every well it names lies inside a lane copy (607.242,76.68
+µm at the top is 35.37,35.37 µm in the lane). The sign-off treats the lane as a
+macro that is traced to its pins and not checked inside, and the same item
+passes on the lane alone. Our check finds a tap in each of the 127 n-wells of
+every lane copy.
+
+| Area, GDS of run top-signoff-2 | N-wells | Taps | Untapped |
+|---|---|---|---|
+| lane GDS | 127 | 764 | 0 |
+| each lane copy at the top (`u_lane_a0` to `u_lane_b3`) | 127 | 764 | 0 |
+| top outside the lanes | 668 | 4,083 | 0 |
+| whole top | 1,684 | 10,195 | 0 |
+
+No tap was found outside a tap cell. The top takes about 50 s and 1.8 GB, the
+lane 3 s.
+
+The check asks only for one tap in every well. It does not measure the
+distance from a device to its nearest tap, and it does not trace the taps to
+VDD, so neither is covered at the top while the `wells` item is open.
+
+`make well-taps-fails` runs the check on three bad inputs, and passes only when
+it fails on each for the expected reason. The first is a lane copy from which
+`well_taps.py --drop-taps` has removed all 764 tap cells, which fails on having
+no tap at all (129 n-wells, since the tap cells' own n-well joins some strips).
+The second keeps only the 388 tap cells whose origin lies at or above
+y = 35 µm, and fails with 63 of its 128 n-wells untapped. The third is a GDS
+that does not exist. The GDS files are `build/npd_lane/6_final.gds` and
+`build/npd_top/6_final.gds`, set by `CHECK_LANE_DIR` and `CHECK_TOP_DIR` or by
+`WELL_LANE_GDS` and `WELL_TOP_GDS`, and are never rebuilt by the check. The
+results go to `build/checks/well-taps` and `build/checks/well-taps-fails`, or
+below `CHECKS_DIR`.
+
 ## Bad inputs
 
 `make scan-shift-fails` moves the SI pin of a flop in the middle of lane chain
