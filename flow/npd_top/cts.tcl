@@ -72,9 +72,8 @@ proc add_clock_buffer {name master input_net loads x y} {
 
 # Port buffers
 # buffer_ports leaves scan_en and test_mode alone because they are under
-# case analysis, so each gets its own buffer. The cases are lifted for one
-# repair_design, which then builds the trees to every scan enable, root
-# mux, gate test enable and reset bypass.
+# case analysis, so each gets its own buffer. Their trees are built once
+# the gates stand at their taps (see below).
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 set test_ports [get_ports {scan_en test_mode}]
 foreach port {scan_en test_mode} {
@@ -82,9 +81,6 @@ foreach port {scan_en test_mode} {
   insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_port_buffer \
     -location [list [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [$port_box yCenter]]]
 }
-unset_case_analysis $test_ports
-repair_design
-set_case_analysis 0 $test_ports
 
 # The buffers stand on their pins, outside the core, and the north edge
 # lies over the lanes, where there are no rows. Each one is moved into the
@@ -355,36 +351,6 @@ set gate_x [expr {$mux_x - [dbu 3.0]}]
 place_gate $gate [expr {$gate_x - [dbu 2.0]}] $mux_y
 lappend gates $gate
 
-set ungated {}
-foreach iterm [loads_of $net] {
-  if {[$iterm getInst] ne $gate} {
-    lappend ungated $iterm
-  }
-}
-# The ungated sinks beside the root, the gate's enable register among
-# them, get a buffer of their own. In the tree, the builder paired that
-# register with a flop 560 um west on one leaf (316 ps of wire).
-set ungated_x [expr {$gate_x - [dbu 4.0]}]
-set ungated_y [expr {$mux_y + $row_height}]
-set near {}
-set far {}
-foreach iterm $ungated {
-  lassign [centre $iterm] x y
-  if {abs($x - $ungated_x) + abs($y - $ungated_y) < [dbu 20.0]} {
-    lappend near $iterm
-  } else {
-    lappend far $iterm
-  }
-}
-set ungated_net [clock_buffer clk_adp_ungated $tap_buffer $net $far $ungated_x $ungated_y]
-lappend tree_nets [$ungated_net getName]
-lappend balanced clk_adp_ungated clk_adp
-if {[llength $near] > 0} {
-  clock_buffer clk_adp_ungated_near $tap_buffer $net $near $ungated_x [expr {$ungated_y + $row_height}]
-  lappend balanced clk_adp_ungated_near clk_adp
-  puts "cts: clk_adp ungated sinks: [llength $near] beside the root, [llength $far] on the tree"
-}
-
 set lanes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "npd_lane"} {
@@ -397,6 +363,86 @@ for {set index 0} {$index < [llength $lanes]} {incr index 2} {
   lappend stops [expr {([lindex $lanes $index 1] + [lindex $lanes [expr {$index + 1}] 0]) / 2}]
 }
 set engine_x [lindex $lanes end-1 0]
+
+# A tap with few registers drives them straight from a trunk buffer,
+# because a tree below it would make the far end of the band later still.
+# With 80 sinks on one buffer, the read bus's far registers saw 169 ps of
+# clock slew at TT against the limit of 60.
+set direct_sinks 16
+set trunk_y [expr {$mux_y - [dbu 4.0]}]
+
+# Ungated sinks
+# The gate's enable register and the other ungated sinks beside the root
+# get a buffer of their own. In the tree, the builder paired that register
+# with a flop 560 um west on one leaf (316 ps of wire). The rest (the LPI
+# control's synchronisers and the engine's reset synchroniser) lie along
+# the band under the port A lanes. Left to the tree builder, their first
+# level was one unbuffered wire across the band, 877 ps on global-route
+# estimates, so they get a trunk of their own: a strong buffer at each
+# stop from the east end to the westmost stop that has sinks, and a tap
+# there for the sinks nearest it. The sinks in the engine's east column
+# hang on one buffer at their centroid.
+set ungated {}
+foreach iterm [loads_of $net] {
+  if {[$iterm getInst] ne $gate} {
+    lappend ungated $iterm
+  }
+}
+set ungated_x [expr {$gate_x - [dbu 4.0]}]
+set ungated_y [expr {$mux_y + $row_height}]
+set near {}
+set ungated_east {}
+set ungated_groups {}
+foreach iterm $ungated {
+  lassign [centre $iterm] x y
+  if {abs($x - $ungated_x) + abs($y - $ungated_y) < [dbu 20.0]} {
+    lappend near $iterm
+  } elseif {$x >= $engine_x} {
+    lappend ungated_east $iterm
+  } else {
+    set nearest 0
+    for {set stop 1} {$stop < [llength $stops]} {incr stop} {
+      if {abs($x - [lindex $stops $stop]) < abs($x - [lindex $stops $nearest])} {
+        set nearest $stop
+      }
+    }
+    dict lappend ungated_groups $nearest $iterm
+  }
+}
+if {[llength $near] > 0} {
+  clock_buffer clk_adp_ungated_near $tap_buffer $net $near $ungated_x [expr {$ungated_y + $row_height}]
+  lappend balanced clk_adp_ungated_near clk_adp
+}
+if {[llength $ungated_east] > 0} {
+  set ungated_net [clock_buffer clk_adp_ungated $tap_buffer $net $ungated_east {*}[centroid $ungated_east]]
+  lappend tree_nets [$ungated_net getName]
+  lappend balanced clk_adp_ungated clk_adp
+}
+if {[dict size $ungated_groups] > 0} {
+  set ungated_trunk_y [expr {$trunk_y - [dbu 2.0]}]
+  set chain {}
+  for {set stop [tcl::mathfunc::min {*}[dict keys $ungated_groups]]} {$stop < [llength $stops]} {incr stop} {
+    set x [expr {[lindex $stops $stop] + [dbu 2.0]}]
+    set loads $chain
+    if {[dict exists $ungated_groups $stop]} {
+      set sinks [dict get $ungated_groups $stop]
+      puts "cts: clk_adp ungated tap $stop has [llength $sinks] sinks"
+      if {[llength $sinks] <= $direct_sinks} {
+        clock_buffer clk_adp_ungated_tap_$stop $trunk_buffer $net $sinks $x $ungated_trunk_y
+      } else {
+        set local [clock_buffer clk_adp_ungated_tap_$stop $tap_buffer $net $sinks $x $ungated_trunk_y]
+        lappend tree_nets [$local getName]
+      }
+      lappend balanced clk_adp_ungated_tap_$stop clk_adp
+      lappend loads [[$block findInst clk_adp_ungated_tap_$stop] findITerm A]
+    }
+    clock_buffer clk_adp_ungated_trunk_$stop $trunk_buffer $net $loads $x $ungated_trunk_y
+    set chain [list [[$block findInst clk_adp_ungated_trunk_$stop] findITerm A]]
+  }
+  clock_buffer clk_adp_ungated_drive $trunk_buffer $net $chain $ungated_x $ungated_trunk_y
+}
+puts "cts: clk_adp ungated sinks: [llength $near] beside the root, [llength $ungated_east] in the east column,\
+ [dict size $ungated_groups] trunk taps"
 
 set engine_net [[$gate findITerm GCLK] getNet]
 set groups {}
@@ -416,12 +462,6 @@ foreach iterm [loads_of $engine_net] {
   dict lappend groups $nearest $iterm
 }
 
-# A tap with few registers drives them straight from a trunk buffer,
-# because a tree below it would make the far end of the band later still.
-# With 80 sinks on one buffer, the read bus's far registers saw 169 ps of
-# clock slew at TT against the limit of 60.
-set direct_sinks 16
-set trunk_y [expr {$mux_y - [dbu 4.0]}]
 set trunk_nets {}
 set chain {}
 for {set stop 0} {$stop < [llength $stops]} {incr stop} {
@@ -458,6 +498,17 @@ foreach trunk $trunk_nets {
 }
 
 lappend tree_nets [$root(hclk) getName]
+
+# Test enable trees
+# The cases are lifted for one repair_design, which builds the trees to
+# every scan enable, root mux, gate test enable and reset bypass. It runs
+# after the gates and their enable registers are moved to their taps: run
+# before, it left the engine's gate at the east end on a 420 um branch of
+# a repeater tree built for the gate's placed position in the west, and
+# both enables reached it with 1.5 ns of slew.
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
 
 # Trunk cells into legal rows, then fixed, before the trees are built
 # around them. Left placed, later steps moved a branch buffer 110 um.

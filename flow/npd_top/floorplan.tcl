@@ -321,14 +321,14 @@ foreach host $host_units {
   set host_area [expr {$host_area + [unit_area $host]}]
 }
 set column_x0 [expr {$row_end + $halo}]
-# The host region takes three times its cells' area, because the bus pins
-# along the east edge crowd its rows: at twice, its fullest bin was 88% and
-# held most of the router's violations. Its box starts at the lane row's
-# end, like the engine's, so that no buffer stands in the rowless strip
-# beside the last lane outside every region.
-set host_rows [expr {max(40, int(ceil(3.0 * $host_area / ($core_x1 - $column_x0) / $row_h)))}]
+# The host region takes twice its cells' area. At three times (50 rows,
+# from the lane row's end) the engine's global placement changed with it:
+# global route overflowed on 1,048 edges against 488, and a loop from the
+# link of b3 through the LPI control missed setup by 148.2 ps. The host's
+# crowding is met by spreading its cells evenly instead.
+set host_rows [expr {max(40, int(ceil(2.0 * $host_area / ($core_x1 - $column_x0) / $row_h)))}]
 set host_bottom [expr {$core_y1 - $host_rows * $row_h}]
-make_region host EXCLUSIVE [list [list $row_end $host_bottom $core_x1 $core_y1]] $host_units
+make_region host EXCLUSIVE [list [list $column_x0 $host_bottom $core_x1 $core_y1]] $host_units
 
 # The engine takes the band under lanes b0 to b3 below their links, and
 # the east column below the host region. Under b2 and b3 alone its cells

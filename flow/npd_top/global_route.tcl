@@ -37,8 +37,10 @@ global_connect
 
 # Hold repair
 # Functional hold at FF is repaired on the routed estimates, both corners
-# loaded, with a margin for the difference from extracted parasitics. The
-# new buffers are legalised and only their nets are routed again.
+# loaded, with a margin for the difference from extracted parasitics. A
+# margin of 30 ps took 9,298 endpoints into the repair, against 1,341 at
+# 15 ps in the build of 559d0a1, so the margin stays at 15 ps. The new
+# buffers are legalised and only their nets are routed again.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 15
 join_regions

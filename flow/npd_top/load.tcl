@@ -239,6 +239,54 @@ proc join_regions {} {
   return $joined
 }
 
+# Shift constraints
+# The shift SDC stands beside the functional one that the stages are given.
+# OpenSTA disables the rising CLK to GCLK arc of the kit's ICG once its test
+# enable is held at 1, so every register behind a gate would see no active
+# edge. The test enable is set to 0 on each such gate in this session only,
+# which passes the clock as through an open gate.
+proc read_shift_sdc {{estimate -placement}} {
+  set ::clock_tree_built 1
+  read_sdc [file join [file dirname $::env(NPD_TOP_SDC)] npd_top_shift.sdc]
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set pin [get_pins [get_full_name $gate]/SE]
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      set_case_analysis 0 $pin
+    }
+  }
+  estimate_parasitics $estimate
+}
+
+# Shift hold repair puts its buffers by the east pins, in the host
+# region's fence, which has no room for them. Each buffer added since the
+# given list of names is moved onto the cell that it drives. A chain of
+# buffers is walked from its end, so each one lands on a cell that has
+# already been moved.
+proc move_new_buffers {before} {
+  set block [ord::get_db_block]
+  set known [dict create]
+  foreach name $before {
+    dict set known $name 1
+  }
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  foreach pass {1 2 3 4} {
+    foreach inst $added {
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+          $inst setLocation {*}[[$iterm getInst] getLocation]
+          break
+        }
+      }
+    }
+  }
+  return [llength $added]
+}
+
 # Latest rising arrival at a pin at one corner, in ps
 proc late_arrival {pin corner} {
   set latest {}

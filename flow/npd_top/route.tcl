@@ -2,17 +2,19 @@
 
 source [file dirname [info script]]/load.tcl
 set_thread_count 8
-read_db $::env(NPD_TOP_DIR)/5_1_grt.odb
+read_db $::env(NPD_TOP_DIR)/5_2_shift_hold.odb
 
 # Detailed route
 set reports $::env(NPD_TOP_DIR)/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The router does not converge on this layout: 33,476, 17,711, 16,370 and
-# about 15,400 violations after its first four rounds, at 10 to 25 minutes
-# a round. Until the cause is found it stops after rounds 0 and 1 (the last
-# round counts from 0), and what remains is recorded for sign-off to judge.
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 -droute_end_iter 1
+# The router runs ten rounds (the last counts from 0). On the layout of
+# the second whole run it left 14,893, 3,818, 3,102, 1,739, 1,579, 1,529,
+# 1,348 and 1,344 violations after rounds 0 to 7, at about 16 minutes for
+# each of the first two and 6 for each later one, so further rounds would
+# cost more time than they remove. What remains is recorded for sign-off to
+# judge.
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 -droute_end_iter 9
 set violations [detailed_route_num_drvs]
 set summary [open $reports/5_route_summary.txt w]
 puts $summary "router_violations $violations"

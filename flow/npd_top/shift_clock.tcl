@@ -109,23 +109,6 @@ note lane_tree_latency_slow_ps [format %.1f $tree_latency(slow)]
 note lane_tree_latency_fast_ps [format %.1f $tree_latency(fast)]
 
 # Shift constraints
-# The shift SDC stands beside the functional one that the stages are given.
-# OpenSTA disables the rising CLK to GCLK arc of the kit's ICG once its test
-# enable is held at 1, so every register behind a gate would see no active
-# edge. The test enable is set to 0 on each such gate in this session only,
-# which passes the clock as through an open gate.
-set shift_sdc [file join [file dirname $::env(NPD_TOP_SDC)] npd_top_shift.sdc]
-proc read_shift_sdc {} {
-  set ::clock_tree_built 1
-  read_sdc $::shift_sdc
-  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    set pin [get_pins [get_full_name $gate]/SE]
-    if {[sta::pin_sim_logic_value $pin] eq "1"} {
-      set_case_analysis 0 $pin
-    }
-  }
-  estimate_parasitics -placement
-}
 read_shift_sdc
 
 # Port path ends
@@ -638,34 +621,9 @@ report_shift after
 # path, so they get hold buffers with the shift constraints loaded. The
 # functional paths they share are only the sample and bus inputs, which
 # have hundreds of ps of setup to spare.
-# The repair puts its buffers by the east pins, in the host region's fence,
-# which has no room for them. Each one is moved onto the cell that it
-# drives and joins that cell's region.
 set before_repair [lmap inst [$block getInsts] {$inst getName}]
 repair_timing -hold -hold_margin 10
-set known [dict create]
-foreach name $before_repair {
-  dict set known $name 1
-}
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $known [$inst getName]]} {
-    lappend added $inst
-  }
-}
-
-# A chain of buffers is walked from its end, so each one lands on a cell
-# that has already been moved.
-foreach pass {1 2 3 4} {
-  foreach inst $added {
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
-        $inst setLocation {*}[[$iterm getInst] getLocation]
-        break
-      }
-    }
-  }
-}
+move_new_buffers $before_repair
 join_regions
 global_connect
 detailed_placement -max_displacement {300 100}
