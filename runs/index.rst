@@ -126,3 +126,12 @@ SRAM's typical-only view, so they are estimates.
      - 110 gcells
      - 3,818 router violations
      - die 678.78 x 113.13
+   * - :doc:`top-route-2`
+     - 9b9defc, 1ca10f2
+     - top detailed route (13 rounds), global route and shift hold
+     - -148.2 (20d8b45 layout)
+     - -363.4
+     - -74.0 (FF func), +6.8 (FF shift)
+     - 1,048 edges (20d8b45 layout)
+     - 974 router violations, 953 in the host corner
+     - host's fullest bin below 61%
