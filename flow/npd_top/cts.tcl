@@ -30,46 +30,6 @@ proc centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc loads_of {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-# A clock buffer at x, y (dbu) on input_net that takes over the loads. Its
-# output net takes its name with _net added, because a Verilog module can't
-# hold a net and an instance of the same name.
-proc add_clock_buffer {name master input_net loads x y} {
-  if {[$::block findInst $name] ne "NULL" || [$::block findNet ${name}_net] ne "NULL"} {
-    error "clock buffer $name: the name is taken"
-  }
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $::block ${name}_net]
-  $output setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $output
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $output
-}
-
 # Port buffers
 # buffer_ports leaves scan_en and test_mode alone because they are under
 # case analysis, so each gets its own buffer. Their trees are built once
@@ -559,31 +519,6 @@ estimate_parasitics -placement
 # Ungated branches, SRAM clock pins and early taps are delayed to the mean
 # arrival of their clock's gated registers at SS. Each gets a chain of
 # small buffers in front of it, sized from the delay of its first buffer.
-proc clock_sinks {net {registers_only 0}} {
-  set sinks {}
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    foreach iterm [loads_of $net] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } elseif {![string match ICG* $master] && !($registers_only && [[$inst getMaster] isBlock])} {
-        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $sinks
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
 # A delay buffer goes in front of the branch buffer, and the last one is
 # taken out again where the branch ends up late.

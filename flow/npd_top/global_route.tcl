@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 set_thread_count 8
-read_db $::env(NPD_TOP_DIR)/4_1_shift.odb
+read_db $::env(NPD_TOP_DIR)/4_2_balance.odb
 stage_settings
 set ::clock_tree_built 1
 read_sdc $::env(NPD_TOP_SDC)
@@ -19,17 +19,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # then stalled there.
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# The tree builder's own rules come off its nets, and only the engine
-# trunk keeps its double width and spacing. While gcells stayed congested,
-# the router dropped the rules one net at a time and started its rounds
-# again, about seven minutes each.
-foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
-    puts "global route: wide rule taken off [$net getName]"
-    $net setNonDefaultRule NULL
-  }
-}
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose -allow_congestion \
   -congestion_iterations 5
 

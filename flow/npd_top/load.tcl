@@ -287,6 +287,75 @@ proc move_new_buffers {before} {
   return [llength $added]
 }
 
+# Clock nets
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# A clock buffer at x, y (dbu) on input_net that takes over the loads. Its
+# output net takes its name with _net added, because a Verilog module can't
+# hold a net and an instance of the same name.
+proc add_clock_buffer {name master input_net loads x y} {
+  set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    error "clock buffer $name: the name is taken"
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Clock sinks of a net through buffers, gates left out
+proc clock_sinks {net {registers_only 0}} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {![string match ICG* $master] && !($registers_only && [[$inst getMaster] isBlock])} {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 # Latest rising arrival at a pin at one corner, in ps
 proc late_arrival {pin corner} {
   set latest {}

@@ -1,0 +1,88 @@
+# npd_top clock branches balanced again on global-route parasitics at SS
+
+source [file dirname [info script]]/load.tcl
+set_thread_count 8
+read_db $::env(NPD_TOP_DIR)/4_1_shift.odb
+stage_settings
+set ::clock_tree_built 1
+read_sdc $::env(NPD_TOP_SDC)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# The tree builder's own rules come off its nets, and only the engine
+# trunk keeps its double width and spacing. While gcells stayed congested,
+# the router dropped the rules one net at a time and started its rounds
+# again, about seven minutes each.
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+    puts "balance: wide rule taken off [$net getName]"
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Tree balance on the router's parasitics
+# The tree stage balances each branch on placement estimates. On the
+# router's, the ungated clk_adp taps came 143 to 168 ps after the gated
+# registers' mean and the port B LPI branch 102 ps, so every balanced
+# branch has delay buffers added or taken off its chain once more, at
+# about 17 ps a buffer. The targets are the mean arrivals of each clock's
+# gated registers, as at the tree stage. The global route that measures
+# them is thrown away, and the next stage routes the changed layout anew.
+global_route -allow_congestion -congestion_iterations 5
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set targets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set registers [clock_sinks [[$inst findITerm GCLK] getNet] 1]
+    dict lappend targets [get_name [lindex [get_property [lindex $registers 0] clocks] 0]] {*}$registers
+  }
+}
+dict for {clock registers} $targets {
+  set target($clock) [mean_arrival $registers]
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clk_([ab])_(ungated_[0-9]|side)$} $name -> port]} {
+    lappend branches $name clk_$port
+  } elseif {[regexp {^clk_adp_(ungated|ungated_near|ungated_tap_[0-9]|tap_[0-9]|engine)$} $name]} {
+    lappend branches $name clk_adp
+  } elseif {[regexp {^u_ram_([ab])[0-3]_u_sram_(wclk|rclk)$} $name -> port pin]} {
+    lappend branches $name [expr {$pin eq "rclk" ? "clk_adp" : "clk_$port"}]
+  }
+}
+
+foreach {name clock} $branches {
+  set inst [$block findInst $name]
+  set mean [mean_arrival [clock_sinks [[$inst findITerm Y] getNet]]]
+  set count 0
+  while {[$block findInst ${name}_delay_$count] ne "NULL"} {
+    incr count
+  }
+  set change [expr {max(-$count, int(round(($target($clock) - $mean) / 17.0)))}]
+  puts [format "balance: %s arrives at %.1f ps against %.1f, %d delay buffers %+d" \
+    $name $mean $target($clock) $count $change]
+  for {set step 0} {$step < $change} {incr step} {
+    set input [$inst findITerm A]
+    add_clock_buffer ${name}_delay_$count BUFx2_ASAP7_75t_L [$input getNet] [list $input] {*}[$inst getLocation]
+    incr count
+  }
+  for {set step 0} {$step < -$change} {incr step} {
+    incr count -1
+    set last [$block findInst ${name}_delay_$count]
+    set input [$inst findITerm A]
+    set output [$input getNet]
+    $input disconnect
+    $input connect [[$last findITerm A] getNet]
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+  }
+}
+join_regions
+global_connect
+detailed_placement -max_displacement {100 80}
+
+write_db $::env(NPD_TOP_DIR)/4_2_balance.odb
