@@ -135,3 +135,12 @@ SRAM's typical-only view, so they are estimates.
      - 1,048 edges (20d8b45 layout)
      - 974 router violations, 953 in the host corner
      - host's fullest bin below 61%
+   * - :doc:`top-signoff-3`
+     - 1ca10f2
+     - top routed, GDS, not signed off
+     - +42.4 (-68.5 flat)
+     - 0 (-1,459.6 flat)
+     - +8.1 (FF func and shift)
+     - 111 gcells
+     - 51 router violations
+     - 5,656.3 cells, die 678.78 x 113.13

@@ -12,12 +12,12 @@ for synthesis and our own Tcl stages after it. Eight hardened `npd_lane`
 instances sit in one row of a 6:1 strip above a band that holds the SRAMs, the
 lane links and the engine.
 
-![routed top, run top-signoff-2](runs/images/top_route_2.png)
+![routed top, run top-signoff-3](runs/images/top_route_3.png)
 
 The design is **not signed off**. The lane partition gives SIGNOFF PASS on the
 frozen RTL ([lane-signoff-2](runs/lane-signoff-2.rst)). The top is routed to GDS
 by `make signoff` from a clean checkout, and its latest whole `signoff` run
-([top-signoff-2](runs/top-signoff-2.rst)) fails the checks listed under Status.
+([top-signoff-3](runs/top-signoff-3.rst)) fails the checks listed under Status.
 
 ## RTL freeze
 
@@ -40,24 +40,24 @@ view, so they are estimates where marked.
 | throughput | 1 symbol per clock | 1.0 | top bench `test=workload` | 9495dd1 |
 | sample pin to decision pin | at most 5 clocks | 3 | lane and top benches | 9495dd1 |
 | LMS round | `512*TAPS + 128` = 14,464 cycles | 14,446 | top bench `test=workload` | 9495dd1 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | [top-signoff-2](runs/top-signoff-2.rst) (lane part), [lane-signoff-2](runs/lane-signoff-2.rst) | 9b9defc |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | [top-signoff-3](runs/top-signoff-3.rst) (lane part), [lane-signoff-2](runs/lane-signoff-2.rst) | 1ca10f2 |
 | lane setup and hold | not negative | +126.6 ps, +8.9 ps | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
 | lane static IR drop | 1% share of 3% | 0.095% | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
-| top sign-off | SIGNOFF PASS | not signed off: electrical, slack, clocks, routing, LVS open | [top-signoff-2](runs/top-signoff-2.rst) | 9b9defc |
-| top setup | not negative | +126.6 ps (flat, func SS) | [top-signoff-2](runs/top-signoff-2.rst), `flat-timing` | 9b9defc |
-| top hold at SS and FF | not negative | -9.9 ps at FF (func), -15.9 / -26.5 / -52.7 ps at SS / TT / FF (shift) | [top-signoff-2](runs/top-signoff-2.rst) | 9b9defc |
-| top static IR drop | 2% share of 3% | passed in `signoff` | [top-signoff-2](runs/top-signoff-2.rst) | 9b9defc |
-| insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 393.3, 441.0, 907.3 (miss), 185.1 ps | [top-signoff-2](runs/top-signoff-2.rst), `clock-report` | 9b9defc |
-| skew | 100 ps symbol, 80 ps top-only | 122.4, 136.5 (misses), 442.4 (miss), 14.0 ps | [top-signoff-2](runs/top-signoff-2.rst), `clock-report` | 9b9defc |
-| a port's four lane clock pins | within 30 ps | 24.8 ps (A), 21.9 ps (B) | [top-signoff-2](runs/top-signoff-2.rst), `clock-report` | 9b9defc |
-| gate enables at SS and FF | not negative | setup at least +854.7 ps, hold at least +105.4 ps | [top-signoff-2](runs/top-signoff-2.rst), `clock-report` | 9b9defc |
-| routing | no violation | 3,818 router violations | [top-signoff-2](runs/top-signoff-2.rst) | 9b9defc |
-| idle power at TT | at most 15% of full load | 2.36% on the routed top, estimate | [top-signoff-2](runs/top-signoff-2.rst), `idle-power` | 9b9defc |
-| SLVT share | at most 32% | 0% | [top-signoff-2](runs/top-signoff-2.rst), `slvt-share` | 9b9defc |
+| top sign-off | SIGNOFF PASS | not signed off: electrical, clocks, routing, DRC open, LVS wells (tool) | [top-signoff-3](runs/top-signoff-3.rst) | 1ca10f2 |
+| top setup | not negative | +42.4 ps in `signoff`, -68.5 ps flat (func SS, sample inputs into lane a3) | [top-signoff-3](runs/top-signoff-3.rst), `flat-timing` | 1ca10f2 |
+| top hold at SS and FF | not negative | +8.1 ps at FF (func and shift) | [top-signoff-3](runs/top-signoff-3.rst) | 1ca10f2 |
+| top static IR drop | 2% share of 3% | passed in `signoff` | [top-signoff-3](runs/top-signoff-3.rst) | 1ca10f2 |
+| insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 391.7, 419.7, 638.0 (miss), 169.3 ps | [top-signoff-3](runs/top-signoff-3.rst), `clock-report` | 1ca10f2 |
+| skew | 100 ps symbol, 80 ps top-only | 106.7 (miss), 97.0, 140.5 (miss), 15.1 ps | [top-signoff-3](runs/top-signoff-3.rst), `clock-report` | 1ca10f2 |
+| a port's four lane clock pins | within 30 ps | 21.2 ps (A), 13.0 ps (B) | [top-signoff-3](runs/top-signoff-3.rst), `clock-report` | 1ca10f2 |
+| gate enables at SS and FF | not negative | setup at least +876.3 ps, hold at least +102.6 ps | [top-signoff-3](runs/top-signoff-3.rst), `clock-report` | 1ca10f2 |
+| routing | no violation | 51 router violations (the clk_adp trunk's wide wires) | [top-signoff-3](runs/top-signoff-3.rst) | 1ca10f2 |
+| idle power at TT | at most 15% of full load | 2.56% on the routed top, estimate | [top-signoff-3](runs/top-signoff-3.rst), `idle-power` | 1ca10f2 |
+| SLVT share | at most 32% | 0% | [top-signoff-3](runs/top-signoff-3.rst), `slvt-share` | 1ca10f2 |
 | lane utilisation | 58% | 56.95% placed, 58.95% routed | `lane-utilisation` | 1380e8a |
 | lane cells | about 23,000 | 19,875 at TAPS = 28 | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
 | top's own cells | about 17,000 | 33,258 synthesised, 36,114 routed | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
-| channels, strip | at most 12 um, 6:1 | 10.8 um, 678.78 x 113.13 um | [top-signoff-2](runs/top-signoff-2.rst) | 9b9defc |
+| channels, strip | at most 12 um, 6:1 | 10.8 um, 678.78 x 113.13 um | [top-signoff-3](runs/top-signoff-3.rst) | 1ca10f2 |
 
 
 ## Status
@@ -68,25 +68,25 @@ bit-exact model, the RTL, both testbenches (every run passes; coverage
 100%/100% of lane lines and branches and 98.1%/97.2% at the top; mutants
 30/30 and 20/20 in the lane, 29/30 and 17/20 at the top), constraints for
 `func` and `shift` at both levels, the lane from synthesis to GDS with SIGNOFF
-PASS, the top from synthesis to GDS, and the top's `rtl`, `structure` and
-`crossings` checks (run top-signoff-2).
+PASS, the top from synthesis to GDS, the top's `rtl`, `structure` and
+`crossings` checks (run top-signoff-2), and its setup and hold in every mode
+and corner in `signoff` (run top-signoff-3).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top's detailed route leaves 3,818 violations after its two rounds, most
-  in the host region's corner, so routing and LVS fail; the larger, evenly
-  spread host region of 20d8b45 overflowed in 617 gcells at global route
-  (top-place-2) and is not routed;
-- hold at FF in func (-9.9 ps, scan-in paths) and in shift (down to -52.7 ps
-  at FF), and the slew of the scan and test enables at the engine's gate;
-- `clk_adp` insertion and skew: the ungated tree's first level is one
-  unbuffered wire across the band (877 ps on global-route estimates), which
-  559d0a1 does not fix after the tree stage; the skew of `clk_a` and `clk_b`,
-  and the port skew of `clk_b`;
+- the top's detailed route leaves 51 violations, all on the clk_adp trunk's
+  double-width wires, whose width ASAP7's deck does not allow (four DRC
+  rules beyond a stock block's);
+- slew at the clk_b root mux's select and on scan-in nets into the engine,
+  and clock pin slew at TT inside the engine;
+- `clk_adp` insertion (638.0 ps against 350) and skew (140.5 ps), and the
+  skew of `clk_a` (106.7 ps); a stage that balances the branches again on
+  global-route parasitics (efb287c) came after the last whole run;
+- flat func setup into the lanes (-68.5 ps), lost to the hold buffers of
+  the shift repairs on the sample inputs;
+- LVS `wells` at the top, a fault of the tool's (see Building and testing);
 - decisions stay unknown in the four-state runs, while the control outputs are
   known;
-- idle power (2.36%) comes from a routed top that still has router
-  violations;
 - the design review's S6 (a large tone after a wake) and S8 (no pin marks the
   first symbol after a wake), and the cell counts against their estimates.
 
@@ -139,7 +139,7 @@ target that runs it on a bad input.
 |---|---|
 | `synth-lane` to `place-lane`, `cts-lane`, `grt-lane`, `route-lane`, `final-lane`, `gds-lane` | lane stages, each saving a database in `build/npd_lane/` |
 | `abstract-lane` | lane LEF and Liberty, one corner per session, from the routed lane |
-| `synth-top` to `place-top`, `cts-top`, `grt-top`, `route-top`, `final-top`, `gds-top` | top stages in `build/npd_top/` (the scan clock stage runs between `cts-top` and `grt-top`, and the shift hold repair between `grt-top` and `route-top`) |
+| `synth-top` to `place-top`, `cts-top`, `grt-top`, `route-top`, `final-top`, `gds-top` | top stages in `build/npd_top/` (the scan clock and balance stages run between `cts-top` and `grt-top`, and the shift hold repair between `grt-top` and `route-top`) |
 | `image-lane`, `image-lane-route`, `image-top`, `image-top-route` | layout pictures |
 | `check-floorplan-lane`, `check-floorplan-top`, `bad-inputs` | floorplan and scan target check, and its failure on bad inputs |
 
