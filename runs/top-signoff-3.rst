@@ -103,7 +103,10 @@ spreads are 21.2 and 13.0 ps, and every gate enable has positive slack.
 ``idle-power`` passes at 2.56% (quiet 1.768 mW over 69.132 mW under load), an
 estimate, because 1,024 pins take no activity and the SRAM has a typical view
 only. ``well-taps`` finds 0 of 1,684 n-wells untapped in the top's GDS.
-``scan-shift-top`` and ``slvt-share`` pass.
+``scan-shift-top`` and ``slvt-share`` pass, and every ``-fails`` target
+passes, that is, each check rejects its bad inputs. ``make signoff`` ended at
+21:54 with 17 steps passed and 5 failed: clock-report, flat-timing,
+four-state-lane, four-state-top and the top's sign-off.
 
 .. figure:: images/top_route_3.png
 
