@@ -25,8 +25,11 @@ on M5, on the clk_adp trunk's nets with the double-width rule
 deck's four new rules are the same wires: M4.W.3 (16), M5.AUX.3 (20), M5.W.3
 (5) and M6.W.3 (4), where a width of twice the minimum is not allowed and M5
 may not bend. The wide rule of the trunk is therefore illegal in ASAP7 as it
-stands, and must use an odd multiple of the width or spacing alone. That is
-not yet changed. Global route overflowed on 493 edges in 111 gcells.
+stands. Run again in scratch from this run's global route with the trunk
+on double spacing alone, the router left 12,642, 1,597, 960, 6 and 0
+violations after rounds 0 to 4 (38 minutes), and cts.tcl now gives the
+trunk that rule. A whole run with it is still to come. Global route
+overflowed on 493 edges in 111 gcells.
 
 Sign-off
 --------
@@ -112,6 +115,6 @@ four-state-lane, four-state-top and the top's sign-off.
 
    The routed top of this run.
 
-Not done: the trunk's wide rule, the slew of the clk_b mux's select and of
+Not done: a whole run with the trunk's new rule, the slew of the clk_b mux's select and of
 the scan-in nets, and the flat setup loss from the shift hold buffers. The
 balance stage of efb287c, which came after this run, is not part of it.

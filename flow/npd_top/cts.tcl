@@ -451,8 +451,12 @@ lappend trunk_nets $drive
 dict set feed_nets [$engine_net getName] $trunk_nets
 puts "cts: clk_adp trunk stops at [lmap x $stops {ord::dbu_to_microns $x}], engine tap with [llength $east] sinks"
 
-# The engine trunk takes double width and spacing on the clock layers.
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# The engine trunk takes double spacing on the clock layers. At double
+# width as well, its wires broke ASAP7's rules against widths of an even
+# multiple of the minimum and against bends on M5 (51 router violations and
+# four DRC rules in the third whole run); with spacing alone the router
+# finished that layout clean in five rounds.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach trunk $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$trunk getName]
 }

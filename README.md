@@ -76,7 +76,9 @@ Open, each listed in `signoff/pending` with its figure:
 
 - the top's detailed route leaves 51 violations, all on the clk_adp trunk's
   double-width wires, whose width ASAP7's deck does not allow (four DRC
-  rules beyond a stock block's);
+  rules beyond a stock block's); with double spacing alone, a scratch route
+  of the same layout ended clean, and that rule is in the flow but not yet
+  in a whole run;
 - slew at the clk_b root mux's select and on scan-in nets into the engine,
   and clock pin slew at TT inside the engine;
 - `clk_adp` insertion (638.0 ps against 350) and skew (140.5 ps), and the
