@@ -19,7 +19,9 @@ set dbu [$block getDbUnitsPerMicron]
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
-set sram_buffer BUFx4_ASAP7_75t_L
+# An SRAM clock pin takes 25 fF: on a BUFx4 the SRAMs' read clocks saw
+# more than 60 ps of slew at TT in the third whole run.
+set sram_buffer BUFx16f_ASAP7_75t_L
 
 proc dbu {microns} {
   return [expr {round($microns * $::dbu)}]
@@ -101,6 +103,14 @@ foreach clock {clk_a clk_b clk_adp hclk} {
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
   $mux setLocation $x $y
   set root($clock) [[$mux findITerm Y] getNet]
+  # The mux's select inverter (test_mode to A2) goes on the row above it.
+  # Left where global placement put it, clk_b's stood 264 um west of its
+  # mux, and A2 saw 0.807 ns of slew at SS in the third whole run.
+  set select [driver_of [[$mux findITerm A2] getNet]]
+  if {![string match INV* [[$select getMaster] getName]] || [llength [loads_of [[$mux findITerm A2] getNet]]] != 1} {
+    error "the $clock root mux's A2 is not driven by an inverter of its own"
+  }
+  $select setLocation $x [expr {$y + ($y + $row_height <= [$core yMax] - $row_height ? $row_height : -$row_height)}]
 }
 
 # SRAM clock pins
@@ -327,8 +337,24 @@ set engine_x [lindex $lanes end-1 0]
 # A tap with few registers drives them straight from a trunk buffer,
 # because a tree below it would make the far end of the band later still.
 # With 80 sinks on one buffer, the read bus's far registers saw 169 ps of
-# clock slew at TT against the limit of 60.
+# clock slew at TT against the limit of 60. Spread wide, few sinks break
+# it too: in the third whole run a BUFx16f drove 11 LPI and reset
+# synchroniser flops across 115 um (28 fF of wire), and 7 of them saw more
+# than 60 ps, so sinks spread over more than direct_span get a tree.
 set direct_sinks 16
+set direct_span [dbu 40.0]
+proc direct {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {[llength $sinks] <= $::direct_sinks && $span <= $::direct_span}]
+}
 set trunk_y [expr {$mux_y - [dbu 4.0]}]
 
 # Ungated sinks
@@ -387,7 +413,7 @@ if {[dict size $ungated_groups] > 0} {
     if {[dict exists $ungated_groups $stop]} {
       set sinks [dict get $ungated_groups $stop]
       puts "cts: clk_adp ungated tap $stop has [llength $sinks] sinks"
-      if {[llength $sinks] <= $direct_sinks} {
+      if {[direct $sinks]} {
         clock_buffer clk_adp_ungated_tap_$stop $trunk_buffer $net $sinks $x $ungated_trunk_y
       } else {
         set local [clock_buffer clk_adp_ungated_tap_$stop $tap_buffer $net $sinks $x $ungated_trunk_y]
@@ -430,7 +456,7 @@ for {set stop 0} {$stop < [llength $stops]} {incr stop} {
   if {[dict exists $groups $stop]} {
     set sinks [dict get $groups $stop]
     puts "cts: clk_adp tap $stop has [llength $sinks] sinks"
-    if {[llength $sinks] <= $direct_sinks} {
+    if {[direct $sinks]} {
       clock_buffer clk_adp_tap_$stop $trunk_buffer $engine_net $sinks $x $trunk_y
     } else {
       set local [clock_buffer clk_adp_tap_$stop $tap_buffer $engine_net $sinks $x $trunk_y]
@@ -487,16 +513,24 @@ foreach inst $clock_cells {
 # Only the listed nets get a tree, so the trunks stay as placed. The tree
 # builder finds no layout for its balancing load (CTS-0118) with two
 # corners loaded, so the sinks are balanced without one. The clusters are
-# kept to 50 um across: clk_adp's ungated sinks lie along the whole band,
-# and one leaf buffer drove a flop 560 um away (316 ps of wire).
+# kept small: clk_adp's ungated sinks lie along the whole band, and one
+# leaf buffer drove a flop 560 um away (316 ps of wire). In the third
+# whole run the builder hung 30 flops on a BUFx8 (22 to 51 fF), and 65
+# engine flops saw up to 153 ps of clock slew at TT against the limit of
+# 60; at 20 flops and 50 um on a BUFx12f, a scratch run still had leaves
+# of 28 fF of wire and 89 ps at SS on global-route parasitics. Leaves now
+# take at most 14 flops within 35 um.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $tap_buffer \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_max_diameter 50 -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_max_diameter 35 -dont_use_dummy_load \
+  -sink_clustering_size 14 -sink_clustering_buffer $tap_buffer
 
 # SRAM clock buffers
 # Each SRAM clock pin gets a buffer of its own, fed from the trunk net of
-# its clock whose driver is nearest. The buffer stands by that driver and
-# drives the wire to the pin, which keeps the trunk nets short.
+# its clock whose driver is nearest. The buffer stands at the pin, so the
+# long wire from the trunk is on its input: driving a 70 um wire and the
+# pin's 25 fF from beside the trunk, it gave the read clocks up to 218 ps
+# of slew at SS on global-route parasitics.
 foreach {iterm net} $sram_pins {
   lassign [centre $iterm] x y
   set best NULL
@@ -510,8 +544,7 @@ foreach {iterm net} $sram_pins {
     }
   }
   set name [string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-  lassign [[driver_of $best] getLocation] feed_x feed_y
-  add_clock_buffer $name $sram_buffer $best [list $iterm] $feed_x [expr {$feed_y + $row_height}]
+  add_clock_buffer $name $sram_buffer $best [list $iterm] $x $y
   set clock [get_name [lindex [get_property [get_pins [[driver_of $best] getName]/Y] clocks] 0]]
   lappend balanced $name $clock
 }

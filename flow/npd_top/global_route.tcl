@@ -31,6 +31,20 @@ global_connect
 # 15 ps in the build of 559d0a1, so the margin stays at 15 ps. The new
 # buffers are legalised and only their nets are routed again.
 estimate_parasitics -global_routing
+
+# Slew and capacitance repair
+# The tree stage repairs on placement estimates. On the routed top of the
+# third whole run 187 pins were over the 320 ps slew limit at SS: the scan
+# enable's leaf nets of up to 59 flops, scan stitches of 100 um from a
+# flop's QN, and weak drivers of 80 um nets in the engine. They are
+# repaired again here on the router's estimates, with the test inputs'
+# case analysis lifted so that their trees are repaired too, and with a
+# margin for the difference from extraction.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 $test_ports
+
 repair_timing -hold -hold_margin 15
 join_regions
 global_route -start_incremental

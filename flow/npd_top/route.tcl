@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 set_thread_count 8
-read_db $::env(NPD_TOP_DIR)/5_2_shift_hold.odb
+read_db $::env(NPD_TOP_DIR)/5_3_shift_hold.odb
 
 # Detailed route
 set reports $::env(NPD_TOP_DIR)/reports
