@@ -526,11 +526,13 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $tap_buffer \
   -sink_clustering_size 14 -sink_clustering_buffer $tap_buffer
 
 # SRAM clock buffers
-# Each SRAM clock pin gets a buffer of its own, fed from the trunk net of
-# its clock whose driver is nearest. The buffer stands at the pin, so the
-# long wire from the trunk is on its input: driving a 70 um wire and the
-# pin's 25 fF from beside the trunk, it gave the read clocks up to 218 ps
-# of slew at SS on global-route parasitics.
+# Each SRAM clock pin gets two buffers, fed from the trunk net of its clock
+# whose driver is nearest: one beside that driver, which drives the long
+# wire, and one at the pin, which drives the pin's 25 fF. One buffer beside
+# the trunk gave the read clocks up to 218 ps of slew at SS on global-route
+# parasitics; one buffer at the pin left the long wires on the trunk nets,
+# and the clk_adp trunk's stops took up to 121 ps each at FF. The delay
+# buffers that balance the branch go in front of the buffer at the pin.
 foreach {iterm net} $sram_pins {
   lassign [centre $iterm] x y
   set best NULL
@@ -545,6 +547,9 @@ foreach {iterm net} $sram_pins {
   }
   set name [string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
   add_clock_buffer $name $sram_buffer $best [list $iterm] $x $y
+  lassign [[driver_of $best] getLocation] feed_x feed_y
+  add_clock_buffer ${name}_feed $tap_buffer $best [list [[$block findInst $name] findITerm A]] \
+    $feed_x [expr {$feed_y + $row_height}]
   set clock [get_name [lindex [get_property [get_pins [[driver_of $best] getName]/Y] clocks] 0]]
   lappend balanced $name $clock
 }
