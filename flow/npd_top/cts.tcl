@@ -404,6 +404,7 @@ if {[llength $ungated_east] > 0} {
   lappend tree_nets [$ungated_net getName]
   lappend balanced clk_adp_ungated clk_adp
 }
+set ungated_trunk_nets {}
 if {[dict size $ungated_groups] > 0} {
   set ungated_trunk_y [expr {$trunk_y - [dbu 2.0]}]
   set chain {}
@@ -422,10 +423,10 @@ if {[dict size $ungated_groups] > 0} {
       lappend balanced clk_adp_ungated_tap_$stop clk_adp
       lappend loads [[$block findInst clk_adp_ungated_tap_$stop] findITerm A]
     }
-    clock_buffer clk_adp_ungated_trunk_$stop $trunk_buffer $net $loads $x $ungated_trunk_y
+    lappend ungated_trunk_nets [clock_buffer clk_adp_ungated_trunk_$stop $trunk_buffer $net $loads $x $ungated_trunk_y]
     set chain [list [[$block findInst clk_adp_ungated_trunk_$stop] findITerm A]]
   }
-  clock_buffer clk_adp_ungated_drive $trunk_buffer $net $chain $ungated_x $ungated_trunk_y
+  lappend ungated_trunk_nets [clock_buffer clk_adp_ungated_drive $trunk_buffer $net $chain $ungated_x $ungated_trunk_y]
 }
 puts "cts: clk_adp ungated sinks: [llength $near] beside the root, [llength $ungated_east] in the east column,\
  [dict size $ungated_groups] trunk taps"
@@ -481,9 +482,14 @@ puts "cts: clk_adp trunk stops at [lmap x $stops {ord::dbu_to_microns $x}], engi
 # width as well, its wires broke ASAP7's rules against widths of an even
 # multiple of the minimum and against bends on M5 (51 router violations and
 # four DRC rules in the third whole run); with spacing alone the router
-# finished that layout clean in five rounds.
+# finished that layout clean in five rounds. The ungated trunk beside it
+# takes the same rule: global-route estimates leave the wider spacing out,
+# and with the rule on the engine trunk alone its stops came out 28 ps
+# faster at FF after extraction than estimated while the ungated trunk's
+# did not, which left the scan stitches from the read bus into the LPI
+# synchronisers 14.4 ps short of hold at FF in the fourth whole run.
 create_ndr -name clock_trunk -spacing {M4:M7 *2}
-foreach trunk $trunk_nets {
+foreach trunk [concat $trunk_nets $ungated_trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$trunk getName]
 }
 
