@@ -144,3 +144,21 @@ SRAM's typical-only view, so they are estimates.
      - 111 gcells
      - 51 router violations
      - 5,656.3 cells, die 678.78 x 113.13
+   * - :doc:`top-signoff-4`
+     - 2622e40
+     - top routed, GDS, not signed off
+     - +42.9 (-66.4 flat)
+     - 0 (-1,363.2 flat)
+     - -14.4 (FF func and shift), -10.8 (SS)
+     - 100 gcells
+     - 0 router violations, no DRC rule beyond a stock block's
+     - 5,650.0 cells, die 678.78 x 113.13
+   * - :doc:`top-scratch-legs`
+     - 75090d7, b8c46fb, 3c916c5
+     - top global route, shift legs and shift hold (scratch)
+     - +36.0 (global route)
+     - 0
+     - +6.0 (FF shift), -12.3 (FF func, global route)
+     - not counted
+     - not routed
+     - 29 to 43 clock pins over 60 ps at TT (estimate)
