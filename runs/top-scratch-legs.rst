@@ -100,3 +100,20 @@ became 28 ps faster at FF while the ungated trunk's (no rule) stayed as
 estimated: 69.3 and 62.8 ps at global route, 57.8 and 45.3 ps after
 extraction. Global-route estimates leave the rule's spacing out, so the
 ungated trunk now takes the same rule and both are estimated alike.
+
+Hold repair at global route with the new leaves
+-----------------------------------------------
+
+From the tree stage of 3c916c5 on (leaves of 14 sinks within 35 um), the
+functional hold repair at global route found 1,855 endpoints inside its
+15 ps margin, as before (1,372 in the fourth whole run), but inserted only
+27 buffers and stopped with RSZ-0064, leaving -12.3 ps at FF on a scan
+stitch between ``u_read_bus`` flops under clk_adp taps 1 and 0. Run again
+alone with ``-verbose``, the repair fixed the worst stitch down to -33.7 ps
+against its margin on ``u_read_bus/read_last[3]`` SI, then added and took
+back buffers round after round with the total held at -120.6 ps: the
+repair rolls back passes that don't improve the worst endpoint, so the
+endpoints behind it are not repaired. With the leaves of 75090d7's first
+form (20 sinks within 50 um) the same stage inserted 1,474 buffers and met
+its margin. Why that one stitch can't be repaired was not found in this
+session; the fifth whole run carries the stall.
