@@ -117,3 +117,17 @@ endpoints behind it are not repaired. With the leaves of 75090d7's first
 form (20 sinks within 50 um) the same stage inserted 1,474 buffers and met
 its margin. Why that one stitch can't be repaired was not found in this
 session; the fifth whole run carries the stall.
+
+Tried and left out: clk_adp branches to the latest
+--------------------------------------------------
+
+The balance stage sets each clk_adp branch to the mean of the gated
+registers, which the engine's 4,985 flops set, so the far trunk taps stay
+late. In scratch from the tree stage of 3c916c5, every clk_adp branch was
+set instead to the latest one's arrival with its delay buffers taken out
+(679.5 ps at SS, tap 0's). The hold repair at global route then met its
+margin (1,802 buffers, none left within 15 ps at FF), but clk_adp's
+insertion at SS rose from 686.1 to 790.7 ps, its spread at SS from 176.9 to
+198.7 ps (at FF it fell from 176.9 to 112.9 ps), setup at SS fell from
++93.5 to +24.7 ps, and func hold at SS ended at -12.5 ps after the
+incremental routes. The stage was left as it is.
