@@ -162,3 +162,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not routed
      - 29 to 43 clock pins over 60 ps at TT (estimate)
+   * - :doc:`top-signoff-5`
+     - 3c916c5
+     - top routed, GDS, not signed off
+     - +94.7 (+94.9 flat)
+     - 0
+     - -6.3 (SS func and shift), +6.1 (FF)
+     - 91 gcells
+     - 0 router violations, no DRC rule beyond a stock block's
+     - 5,820.8 cells, die 678.78 x 113.13

@@ -131,16 +131,19 @@ proc best_change {clock means target steps} {
   return $best
 }
 
+# The new cells' supply pins are connected while dont_touch is lifted:
+# global_connect passes over dont_touch cells without a word, and in the
+# fifth whole run 13 leg buffers reached sign-off with no supply.
 proc reroute {changes} {
   global_route -start_incremental
   scan_line_touch 0
   uplevel #0 $changes
-  scan_line_touch 1
   join_regions
   detailed_placement -max_displacement {100 80}
+  global_connect
+  scan_line_touch 1
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::reports/5_2_congestion_legs.rpt
-  global_connect
   estimate_parasitics -global_routing
 }
 
@@ -206,6 +209,17 @@ foreach clock $clocks {
     [dict get $means slow $clock] [dict get $means fast $clock]]
 }
 note legs_settled $settled
+
+# Every cell of the line has both supplies.
+foreach inst [$block getInsts] {
+  if {[string match scan_clk_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+  }
+}
 
 # The SDC is read again, so that the port budgets count from the new mean.
 read_shift_sdc -global_routing

@@ -40,24 +40,24 @@ view, so they are estimates where marked.
 | throughput | 1 symbol per clock | 1.0 | top bench `test=workload` | 9495dd1 |
 | sample pin to decision pin | at most 5 clocks | 3 | lane and top benches | 9495dd1 |
 | LMS round | `512*TAPS + 128` = 14,464 cycles | 14,446 | top bench `test=workload` | 9495dd1 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | [top-signoff-3](runs/top-signoff-3.rst) (lane part), [lane-signoff-2](runs/lane-signoff-2.rst) | 1ca10f2 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | [top-signoff-5](runs/top-signoff-5.rst) (lane part), [lane-signoff-2](runs/lane-signoff-2.rst) | 3c916c5 |
 | lane setup and hold | not negative | +126.6 ps, +8.9 ps | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
 | lane static IR drop | 1% share of 3% | 0.095% | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
-| top sign-off | SIGNOFF PASS | not signed off: electrical, clocks, routing, DRC open, LVS wells (tool) | [top-signoff-3](runs/top-signoff-3.rst) | 1ca10f2 |
-| top setup | not negative | +42.4 ps in `signoff`, -68.5 ps flat (func SS, sample inputs into lane a3) | [top-signoff-3](runs/top-signoff-3.rst), `flat-timing` | 1ca10f2 |
-| top hold at SS and FF | not negative | +8.1 ps at FF (func and shift) | [top-signoff-3](runs/top-signoff-3.rst) | 1ca10f2 |
-| top static IR drop | 2% share of 3% | passed in `signoff` | [top-signoff-3](runs/top-signoff-3.rst) | 1ca10f2 |
-| insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 391.7, 419.7, 638.0 (miss), 169.3 ps | [top-signoff-3](runs/top-signoff-3.rst), `clock-report` | 1ca10f2 |
-| skew | 100 ps symbol, 80 ps top-only | 106.7 (miss), 97.0, 140.5 (miss), 15.1 ps | [top-signoff-3](runs/top-signoff-3.rst), `clock-report` | 1ca10f2 |
-| a port's four lane clock pins | within 30 ps | 21.2 ps (A), 13.0 ps (B) | [top-signoff-3](runs/top-signoff-3.rst), `clock-report` | 1ca10f2 |
-| gate enables at SS and FF | not negative | setup at least +876.3 ps, hold at least +102.6 ps | [top-signoff-3](runs/top-signoff-3.rst), `clock-report` | 1ca10f2 |
-| routing | no violation | 51 router violations (the clk_adp trunk's wide wires) | [top-signoff-3](runs/top-signoff-3.rst) | 1ca10f2 |
-| idle power at TT | at most 15% of full load | 2.56% on the routed top, estimate | [top-signoff-3](runs/top-signoff-3.rst), `idle-power` | 1ca10f2 |
-| SLVT share | at most 32% | 0% | [top-signoff-3](runs/top-signoff-3.rst), `slvt-share` | 1ca10f2 |
+| top sign-off | SIGNOFF PASS | not signed off: hold at SS, slew (4 pins), clock pin slew (6 pins), supply pins of 13 late buffers (grid, IR), LVS wells (tool) | [top-signoff-5](runs/top-signoff-5.rst) | 3c916c5 |
+| top setup | not negative | +94.7 ps in `signoff`, +94.9 ps flat (func SS) | [top-signoff-5](runs/top-signoff-5.rst), `flat-timing` | 3c916c5 |
+| top hold at SS and FF | not negative | -6.3 ps at SS (2 endpoints, func and shift), +6.1 ps at FF | [top-signoff-5](runs/top-signoff-5.rst), `flat-timing` | 3c916c5 |
+| top static IR drop | 2% share of 3% | passed in `signoff` in top-signoff-4; no figure in top-signoff-5 (13 buffers without supply) | [top-signoff-4](runs/top-signoff-4.rst), [top-signoff-5](runs/top-signoff-5.rst) | 2622e40, 3c916c5 |
+| insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 390.3, 423.5, 594.5 (miss), 168.0 ps at SS | [top-signoff-5](runs/top-signoff-5.rst), `clock-report` | 3c916c5 |
+| skew | 100 ps symbol, 80 ps top-only | 102.1 (miss), 111.3 (miss), 160.7 (miss), 12.1 ps at SS | [top-signoff-5](runs/top-signoff-5.rst), `clock-report` | 3c916c5 |
+| a port's four lane clock pins | within 30 ps | 16.2 ps (A), 12.1 ps (B) | [top-signoff-5](runs/top-signoff-5.rst), `clock-report` | 3c916c5 |
+| gate enables at SS and FF | not negative | every one positive | [top-signoff-5](runs/top-signoff-5.rst), `clock-report` | 3c916c5 |
+| routing | no violation | 0 router violations, no DRC rule beyond a stock block's; 91 gcells over capacity at global route | [top-signoff-4](runs/top-signoff-4.rst), [top-signoff-5](runs/top-signoff-5.rst) | 2622e40, 3c916c5 |
+| idle power at TT | at most 15% of full load | 2.55% on the routed top, estimate | [top-signoff-4](runs/top-signoff-4.rst), `idle-power` | 2622e40 |
+| SLVT share | at most 32% | 0% | [top-signoff-5](runs/top-signoff-5.rst), `slvt-share` | 3c916c5 |
 | lane utilisation | 58% | 56.95% placed, 58.95% routed | `lane-utilisation` | 1380e8a |
 | lane cells | about 23,000 | 19,875 at TAPS = 28 | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
 | top's own cells | about 17,000 | 33,258 synthesised, 36,114 routed | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
-| channels, strip | at most 12 um, 6:1 | 10.8 um, 678.78 x 113.13 um | [top-signoff-3](runs/top-signoff-3.rst) | 1ca10f2 |
+| channels, strip | at most 12 um, 6:1 | 10.8 um, 678.78 x 113.13 um | [top-signoff-5](runs/top-signoff-5.rst) | 3c916c5 |
 
 
 ## Status
@@ -69,23 +69,26 @@ bit-exact model, the RTL, both testbenches (every run passes; coverage
 30/30 and 20/20 in the lane, 29/30 and 17/20 at the top), constraints for
 `func` and `shift` at both levels, the lane from synthesis to GDS with SIGNOFF
 PASS, the top from synthesis to GDS, the top's `rtl`, `structure` and
-`crossings` checks (run top-signoff-2), and its setup and hold in every mode
-and corner in `signoff` (run top-signoff-3).
+`crossings` checks (run top-signoff-2), its setup in every mode and corner
+(run top-signoff-5), and its detailed route and DRC deck, clean in runs
+top-signoff-4 and top-signoff-5.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure (run top-signoff-5 at
+3c916c5 unless named):
 
-- the top's detailed route leaves 51 violations, all on the clk_adp trunk's
-  double-width wires, whose width ASAP7's deck does not allow (four DRC
-  rules beyond a stock block's); with double spacing alone, a scratch route
-  of the same layout ended clean, and that rule is in the flow but not yet
-  in a whole run;
-- slew at the clk_b root mux's select and on scan-in nets into the engine,
-  and clock pin slew at TT inside the engine;
-- `clk_adp` insertion (638.0 ps against 350) and skew (140.5 ps), and the
-  skew of `clk_a` (106.7 ps); a stage that balances the branches again on
-  global-route parasitics (efb287c) came after the last whole run;
-- flat func setup into the lanes (-68.5 ps), lost to the hold buffers of
-  the shift repairs on the sample inputs;
+- hold at SS: -6.3 ps on 2 endpoints, a scan stitch from a flop under
+  clk_adp's trunk tap 2 to one on the engine branch; global-route estimates
+  leave the trunk rule's spacing out, so the taps' flops launch earlier after
+  extraction than the repairs saw;
+- the supply pins of the 13 delay buffers that the shift legs stage added,
+  which `global_connect` passed over as dont_touch (`grid`, and no `ir`
+  figure); the stage is fixed in the flow, not yet in a whole run;
+- slew on 4 pins at SS, and clock pin slew at TT on 6 pins (88.7 ps against
+  60);
+- `clk_adp` insertion (594.5 ps against 350) and skew (160.7 ps against 80),
+  and the skews of `clk_a` (102.1 ps) and `clk_b` (111.3 ps);
+- 91 gcells over capacity at the first global route, which the detailed
+  router resolves;
 - LVS `wells` at the top, a fault of the tool's (see Building and testing);
 - decisions stay unknown in the four-state runs, while the control outputs are
   known;
@@ -113,8 +116,9 @@ the top's synthesis, and `signoff run --early` on each level. It takes about
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff`
 whole on each level (both modes), and runs the project's own checks on the
 final layouts, each of which also runs once on a bad input that it must
-reject. It fails where any of them misses. It took about two and a half hours on
-eight threads in its first run; results are in `build/signoff_run/`.
+reject. It fails where any of them misses. It takes about three hours on
+eight threads (2 h 56 min in run top-signoff-4); results are in
+`build/signoff_run/`.
 
 | Own check | Target | What it does |
 |---|---|---|
