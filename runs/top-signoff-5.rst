@@ -69,7 +69,14 @@ Sign-off
   message (seen in a session on this run's ``6_final.odb``: the pins stayed
   unconnected with dont_touch set and were connected once it was lifted).
   The stage now connects the cells first and stops if any cell of the scan
-  clock line has no supply; that is not yet in a whole run.
+  clock line has no supply; that is not yet in a whole run. On a copy of
+  this run's ``6_final.odb`` with ``global_connect`` run again once the
+  cells' dont_touch was lifted, ``signoff run --only grid,ir`` (a partial
+  run, not a sign-off) passed both: 7 of 7 grid items, and a static drop of
+  1.37% on VDD and 1.44% on VSS against 2%, an estimate, since the SRAMs'
+  power is only what their Liberty states. The shift legs stage of the
+  fixed script, run in scratch on a global route of 3c916c5's layout, left
+  no cell of the line without a supply.
 - LVS ``wells`` still counts the 1,016 n-wells inside the lanes as untapped
   with signoff 1.6d.
 - Power on the workload 125.09 mW; the top's cells cover 5,820.8 um2 (39,451

@@ -46,7 +46,7 @@ view, so they are estimates where marked.
 | top sign-off | SIGNOFF PASS | not signed off: hold at SS, slew (4 pins), clock pin slew (6 pins), supply pins of 13 late buffers (grid, IR), LVS wells (tool) | [top-signoff-5](runs/top-signoff-5.rst) | 3c916c5 |
 | top setup | not negative | +94.7 ps in `signoff`, +94.9 ps flat (func SS) | [top-signoff-5](runs/top-signoff-5.rst), `flat-timing` | 3c916c5 |
 | top hold at SS and FF | not negative | -6.3 ps at SS (2 endpoints, func and shift), +6.1 ps at FF | [top-signoff-5](runs/top-signoff-5.rst), `flat-timing` | 3c916c5 |
-| top static IR drop | 2% share of 3% | passed in `signoff` in top-signoff-4; no figure in top-signoff-5 (13 buffers without supply) | [top-signoff-4](runs/top-signoff-4.rst), [top-signoff-5](runs/top-signoff-5.rst) | 2622e40, 3c916c5 |
+| top static IR drop | 2% share of 3% | no figure in top-signoff-5 (13 buffers without supply); 1.44% (VSS) and 1.37% (VDD) with them connected on a copy of its database, partial run, estimate | [top-signoff-5](runs/top-signoff-5.rst) | 3c916c5 |
 | insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 390.3, 423.5, 594.5 (miss), 168.0 ps at SS | [top-signoff-5](runs/top-signoff-5.rst), `clock-report` | 3c916c5 |
 | skew | 100 ps symbol, 80 ps top-only | 102.1 (miss), 111.3 (miss), 160.7 (miss), 12.1 ps at SS | [top-signoff-5](runs/top-signoff-5.rst), `clock-report` | 3c916c5 |
 | a port's four lane clock pins | within 30 ps | 16.2 ps (A), 12.1 ps (B) | [top-signoff-5](runs/top-signoff-5.rst), `clock-report` | 3c916c5 |
