@@ -56,7 +56,7 @@ view, so they are estimates where marked.
 | SLVT share | at most 32% | 0% | [top-signoff-5](runs/top-signoff-5.rst), `slvt-share` | 3c916c5 |
 | lane utilisation | 58% | 56.95% placed, 58.95% routed | `lane-utilisation` | 1380e8a |
 | lane cells | about 23,000 | 19,875 at TAPS = 28 | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
-| top's own cells | about 17,000 | 33,258 synthesised, 36,114 routed | [top-signoff-1](runs/top-signoff-1.rst) | 1380e8a |
+| top's own cells | about 17,000 | 32,963 synthesised, 39,451 routed | [top-signoff-5](runs/top-signoff-5.rst) | 3c916c5 |
 | channels, strip | at most 12 um, 6:1 | 10.8 um, 678.78 x 113.13 um | [top-signoff-5](runs/top-signoff-5.rst) | 3c916c5 |
 
 
