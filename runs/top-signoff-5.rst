@@ -95,7 +95,10 @@ Own checks
   and 12.1 ps at SS; every gate enable positive.
 - ``four-state-lane`` and ``four-state-top`` fail as before (decisions
   unknown, control outputs known).
+- ``idle-power``: 2.54% of full load (estimate, partial annotation).
+- ``well-taps``: 0 of 1,684 n-wells untapped.
 - ``scan-shift-lane``, ``scan-shift-top``, ``lane-utilisation``,
   ``slvt-share`` and the ``-fails`` steps that had run by the time of this
-  record passed; ``idle-power``, ``well-taps`` and the remaining ``-fails``
-  steps were still running.
+  record passed; ``flat-timing-fails``, ``clock-report-fails`` and
+  ``idle-power-fails`` were still running, and their results are not
+  recorded here.

@@ -52,7 +52,7 @@ view, so they are estimates where marked.
 | a port's four lane clock pins | within 30 ps | 16.2 ps (A), 12.1 ps (B) | [top-signoff-5](runs/top-signoff-5.rst), `clock-report` | 3c916c5 |
 | gate enables at SS and FF | not negative | every one positive | [top-signoff-5](runs/top-signoff-5.rst), `clock-report` | 3c916c5 |
 | routing | no violation | 0 router violations, no DRC rule beyond a stock block's; 91 gcells over capacity at global route | [top-signoff-4](runs/top-signoff-4.rst), [top-signoff-5](runs/top-signoff-5.rst) | 2622e40, 3c916c5 |
-| idle power at TT | at most 15% of full load | 2.55% on the routed top, estimate | [top-signoff-4](runs/top-signoff-4.rst), `idle-power` | 2622e40 |
+| idle power at TT | at most 15% of full load | 2.54% on the routed top, estimate | [top-signoff-5](runs/top-signoff-5.rst), `idle-power` | 3c916c5 |
 | SLVT share | at most 32% | 0% | [top-signoff-5](runs/top-signoff-5.rst), `slvt-share` | 3c916c5 |
 | lane utilisation | 58% | 56.95% placed, 58.95% routed | `lane-utilisation` | 1380e8a |
 | lane cells | about 23,000 | 19,875 at TAPS = 28 | [lane-signoff-2](runs/lane-signoff-2.rst) | 9495dd1 |
