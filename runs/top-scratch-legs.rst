@@ -131,3 +131,28 @@ insertion at SS rose from 686.1 to 790.7 ps, its spread at SS from 176.9 to
 198.7 ps (at FF it fell from 176.9 to 112.9 ps), setup at SS fell from
 +93.5 to +24.7 ps, and func hold at SS ended at -12.5 ps after the
 incremental routes. The stage was left as it is.
+
+Tried and left out: an ECO stage on the routed database
+-------------------------------------------------------
+
+A stage between the router and the final stage was written to repair on
+extracted parasitics (``extract_parasitics`` with the kit's rules,
+``read_spef`` for each corner), then lock the unchanged cells around
+``detailed_placement``, take the wires off every net of a new or resized
+cell, and run ``global_route -start_incremental`` / ``-end_incremental`` and
+``detailed_route``. Two tries, both in scratch:
+
+- On the routed database of :doc:`top-signoff-3`, ``repair_design`` found 89
+  slew violations (190 pins over before) and inserted 118 buffers; the
+  router stopped after 18 minutes with ``checkConnectivity break, net
+  ahb_hwdata[0]`` and a segmentation fault.
+- On the routed database of :doc:`top-signoff-5`, ``repair_timing -hold
+  -hold_margin 5`` inserted 5 buffers on 10 nets, but none of those nets
+  had a wire to take off (``getWire`` gave none after the repair), and the
+  router read all 437,054 guides and reported 1,038,859 violations at 60%
+  of its first round, which is a full route over the old wires. It was
+  stopped there.
+
+So the stage as written is no ECO, and it stays out of the flow. An ECO
+needs the changed nets' old wires found before the repair edits them, or
+the router held to those nets.
