@@ -40,3 +40,9 @@ min = 1.0
 [[goal]]
 figure = "bench_decision_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 2,701 um2 of placed cells at 58% utilisation
+# on a square of 262 rows (70.74 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5004.2

@@ -89,9 +89,3 @@ name = "*"
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 modes = ["shift"]
-
-# Outline fixed at RTL freeze: 2,701 um2 of placed cells at 58% on a square of
-# 262 rows (70.74 um)
-[[goal]]
-figure = "die_area_um2"
-max = 5004.2

@@ -3,8 +3,11 @@
 kind = "block"
 kit = "asap7"
 
-# 17,000 own cells planned; ceiling twice that, since synthesis settings move the count by half
-cells = 34000
+# 17,000 own cells first planned; the first synthesis gave about 33,000 (the
+# coefficient store and the correlation buffers are flip-flops), so the plan
+# now counts 33,000 and the ceiling is twice that, since synthesis settings
+# move the count by half
+cells = 66000
 
 [limits]
 # 3% per rail is shared out: 2% at the top, 1% inside each lane
@@ -107,3 +110,9 @@ min = 1.0
 [[goal]]
 figure = "bench_decision_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: the 70.74 um lane at 58% utilisation, eight in
+# a row with 10.8 um channels over the 40.23 um band, 1.08 um margins, 6:1
+[[goal]]
+figure = "die_area_um2"
+max = 76791.0

@@ -130,10 +130,3 @@ scheme = "other"
 from = ["rst_a_n", "rst_b_n", "rst_adp_n", "hresetn"]
 modes = ["shift"]
 reason = "in shift test_mode holds every reset synchroniser's output released, and the raw pins reach only the unscanned first stages"
-
-# Outline fixed at RTL freeze: eight 70.74 um lanes with 10.8 um channels,
-# the 40.23 um band and 1.08 um margins give 113.13 um, and the 6:1 aspect
-# 678.78 um
-[[goal]]
-figure = "die_area_um2"
-max = 76791.0

@@ -26,7 +26,7 @@ review S5). Later RTL changes need a reason from a report, a review or a
 failing test. At the freeze the placed lane holds 2,701 um2 of cells, which at
 58% utilisation gives a 70.74 um square. With 10.8 um channels, a 40.23 um band
 and 1.08 um margins, the strip is 113.13 um high and, at 6:1, 678.78 um wide.
-These outlines are goals of each level's sign-off configuration
+These outlines are goals in each level's locked limits
 (`die_area_um2`).
 
 ## Targets and results
