@@ -116,3 +116,18 @@ flat-timing-one:
 	mkdir -p $(FLAT_OUT)
 	echo flat func slow | $(call flat_sessions,$(FLAT_OUT),checks/flat_timing.tcl)
 	tclsh checks/timing_table.tcl $(FLAT_OUT)/summary "Flat timing, slack in ps" $(FLAT_OUT)/flat_func_slow
+
+# Clock stages
+# The latest and earliest sink of one clock, stage by stage, on the routed
+# top at SS. It is a reading aid for the clock plan, not a check.
+STAGES_CLOCK ?= clk_adp
+STAGES_TOP_DIR ?= build/npd_top
+STAGES_OUT ?= build/checks/clock_stages
+.PHONY: clock-stages
+clock-stages:
+	mkdir -p $(STAGES_OUT)
+	env NPD_TOP_DIR=$(abspath $(STAGES_TOP_DIR)) NPD_CLOCK=$(STAGES_CLOCK) NPD_OUT=$(abspath $(STAGES_OUT))/$(STAGES_CLOCK).txt \
+		NPD_TOP_SDC=$(CURDIR)/constraints/npd_top_func.sdc NPD_LANE_LIB=$(CURDIR)/$(LANE)/views/npd_lane_slow.lib \
+		NPD_SRAM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+		openroad -no_init -exit -threads 4 checks/clock_stages.tcl > $(STAGES_OUT)/$(STAGES_CLOCK).log 2>&1
+	cat $(STAGES_OUT)/$(STAGES_CLOCK).txt

@@ -171,3 +171,12 @@ SRAM's typical-only view, so they are estimates.
      - 91 gcells
      - 0 router violations, no DRC rule beyond a stock block's
      - 5,820.8 cells, die 678.78 x 113.13
+   * - :doc:`top-clock-adp-1`
+     - 3c916c5 (read with this commit's ``clock-stages``)
+     - clk_adp stages on the routed top of top-signoff-5
+     - not timed
+     - not timed
+     - not timed
+     - not counted
+     - not routed here
+     - insertion 594.5 ps at SS, 153 ps before the trunk (estimate)
