@@ -26,7 +26,7 @@ foreach net [[ord::get_db_block] getNets] {
 # router's, the ungated clk_adp taps came 143 to 168 ps after the gated
 # registers' mean and the port B LPI branch 102 ps, so every balanced
 # branch has delay buffers added or taken off its chain once more, at
-# about 17 ps a buffer. The targets are the mean arrivals of each clock's
+# about 17 ps a buffer (14 ps for the SLVT ones of clk_adp). The targets are the mean arrivals of each clock's
 # gated registers, as at the tree stage. The global route that measures
 # them is thrown away, and the next stage routes the changed layout anew.
 global_route -allow_congestion -congestion_iterations 5
@@ -62,12 +62,14 @@ foreach {name clock} $branches {
   while {[$block findInst ${name}_delay_$count] ne "NULL"} {
     incr count
   }
-  set change [expr {max(-$count, int(round(($target($clock) - $mean) / 17.0)))}]
+  set master [expr {$clock eq "clk_adp" ? "BUFx2_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_L"}]
+  set step_ps [expr {$clock eq "clk_adp" ? 14.0 : 17.0}]
+  set change [expr {max(-$count, int(round(($target($clock) - $mean) / $step_ps)))}]
   puts [format "balance: %s arrives at %.1f ps against %.1f, %d delay buffers %+d" \
     $name $mean $target($clock) $count $change]
   for {set step 0} {$step < $change} {incr step} {
     set input [$inst findITerm A]
-    add_clock_buffer ${name}_delay_$count BUFx2_ASAP7_75t_L [$input getNet] [list $input] {*}[$inst getLocation]
+    add_clock_buffer ${name}_delay_$count $master [$input getNet] [list $input] {*}[$inst getLocation]
     incr count
   }
   for {set step 0} {$step < -$change} {incr step} {

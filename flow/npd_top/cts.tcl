@@ -118,6 +118,7 @@ foreach clock {clk_a clk_b clk_adp hclk} {
 # clocked well before the registers. Their clock pins are taken off now
 # and get buffers of their own once the register trees are built.
 set sram_pins {}
+set read_clock_xs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
@@ -125,6 +126,9 @@ foreach inst [$block getInsts] {
   foreach name {wclk rclk} {
     set iterm [$inst findITerm $name]
     lappend sram_pins $iterm [$iterm getNet]
+    if {$name eq "rclk"} {
+      lappend read_clock_xs [lindex [centre $iterm] 0]
+    }
     $iterm disconnect
   }
 }
@@ -274,7 +278,7 @@ foreach port {a b} {
     set register_net [clock_buffer ${clock}_link_$index $tap_buffer $drive_net $registers \
       [expr {$x - [dbu 4.0]}] $gate_y]
     lappend tree_nets [$register_net getName]
-    dict set feed_nets [$lane_clock getName] [list $drive_net]
+    dict set feed_nets [$lane_clock getName] [list $lane_clock]
     incr index
   }
 
@@ -306,10 +310,11 @@ foreach port {a b} {
 
 # Engine trunk
 # clk_adp enters at the east end, where the engine's gate is placed. Behind
-# the gate a trunk of strong buffers runs west along the band with a stop
-# in each channel between two SRAM slots, and every stop has a tap for the
-# read bus and engine registers nearest it. The engine's region east of
-# the lane row's last two slots has a tap of its own at the trunk's start.
+# the gate one buffer drives a trunk of strong buffers west along the band
+# to the SRAM cluster, with stops at most 110 um apart from the centre of
+# the SRAMs' read clock pins, and every stop has a tap for the registers
+# nearest it. The engine's east end, nearer the gate than the first stop,
+# has a tap of its own on the drive buffer's net.
 set net $root(clk_adp)
 set gate [gates_on $net]
 if {[llength $gate] != 1} {
@@ -318,21 +323,18 @@ if {[llength $gate] != 1} {
 set mux [driver_of $net]
 lassign [$mux getLocation] mux_x mux_y
 set gate_x [expr {$mux_x - [dbu 3.0]}]
+$gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 place_gate $gate [expr {$gate_x - [dbu 2.0]}] $mux_y
 lappend gates $gate
 
-set lanes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "npd_lane"} {
-    lappend lanes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
-  }
-}
-set lanes [lsort -integer -index 0 $lanes]
+set drive_x [expr {$gate_x - [dbu 4.0]}]
+set west_x [expr {round([tcl::mathfunc::min {*}$read_clock_xs] + [tcl::mathfunc::max {*}$read_clock_xs]) / 2}]
+set spans [expr {max(1, int(ceil(double($drive_x - $west_x) / [dbu 110.0])))}]
 set stops {}
-for {set index 0} {$index < [llength $lanes]} {incr index 2} {
-  lappend stops [expr {([lindex $lanes $index 1] + [lindex $lanes [expr {$index + 1}] 0]) / 2}]
+for {set index 0} {$index < $spans} {incr index} {
+  lappend stops [expr {$west_x + $index * ($drive_x - $west_x) / $spans}]
 }
-set engine_x [lindex $lanes end-1 0]
+set engine_x [expr {([lindex $stops end] + $drive_x) / 2}]
 
 # A tap with few registers drives them straight from a trunk buffer,
 # because a tree below it would make the far end of the band later still.
@@ -361,9 +363,9 @@ set trunk_y [expr {$mux_y - [dbu 4.0]}]
 # The gate's enable register and the other ungated sinks beside the root
 # get a buffer of their own. In the tree, the builder paired that register
 # with a flop 560 um west on one leaf (316 ps of wire). The rest (the LPI
-# control's synchronisers and the engine's reset synchroniser) lie along
-# the band under the port A lanes. Left to the tree builder, their first
-# level was one unbuffered wire across the band, 877 ps on global-route
+# control's synchronisers and the engine's reset synchroniser) lie in the
+# engine's region. Left to the tree builder when they lay along the whole
+# band, their first level was one unbuffered wire, 877 ps on global-route
 # estimates, so they get a trunk of their own: a strong buffer at each
 # stop from the east end to the westmost stop that has sinks, and a tap
 # there for the sinks nearest it. The sinks in the engine's east column
@@ -531,14 +533,27 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $tap_buffer \
   -sink_clustering_enable -sink_clustering_max_diameter 35 -dont_use_dummy_load \
   -sink_clustering_size 14 -sink_clustering_buffer $tap_buffer
 
+proc slvt_twin {master_name} {
+  regsub {_ASAP7_75t_[RL]$} $master_name _ASAP7_75t_SL twin
+  return $twin
+}
+
 # SRAM clock buffers
-# Each SRAM clock pin gets two buffers, fed from the trunk net of its clock
-# whose driver is nearest: one beside that driver, which drives the long
-# wire, and one at the pin, which drives the pin's 25 fF. One buffer beside
-# the trunk gave the read clocks up to 218 ps of slew at SS on global-route
-# parasitics; one buffer at the pin left the long wires on the trunk nets,
-# and the clk_adp trunk's stops took up to 121 ps each at FF. The delay
-# buffers that balance the branch go in front of the buffer at the pin.
+# Each SRAM clock pin gets a buffer at the pin, which drives the pin's
+# 25 fF, fed from the trunk net of its clock whose driver is nearest. One
+# buffer beside that driver drives the wire towards the pin, and a write
+# clock whose lane's tap lies far along the band gets a repeater every
+# 100 um or less. One buffer beside the trunk gave the read clocks up to
+# 218 ps of slew at SS on global-route parasitics, and one buffer at the
+# pin left the long wires on the trunk nets. Repeaters stay out of the
+# cluster's rows, which hold no cells. A write clock starts at its gate's
+# output and its buffers are SLVT, because the far ones came up to 118 ps
+# after the port's registers with LVT buffers behind the lane's drive
+# buffer. The delay buffers that balance the branch go in front of the
+# buffer at the pin.
+set cluster_x0 [tcl::mathfunc::min {*}[lmap {iterm net} $sram_pins {[[$iterm getInst] getBBox] xMin}]]
+set cluster_x1 [tcl::mathfunc::max {*}[lmap {iterm net} $sram_pins {[[$iterm getInst] getBBox] xMax}]]
+set repeater_span [dbu 100.0]
 foreach {iterm net} $sram_pins {
   lassign [centre $iterm] x y
   set best NULL
@@ -552,13 +567,60 @@ foreach {iterm net} $sram_pins {
     }
   }
   set name [string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-  add_clock_buffer $name $sram_buffer $best [list $iterm] $x $y
+  set pin_master $sram_buffer
+  set hop_master $tap_buffer
+  if {[[$iterm getMTerm] getName] eq "wclk"} {
+    set pin_master [slvt_twin $sram_buffer]
+    set hop_master [slvt_twin $tap_buffer]
+  }
+  add_clock_buffer $name $pin_master $best [list $iterm] $x $y
+  set load [[$block findInst $name] findITerm A]
   lassign [[driver_of $best] getLocation] feed_x feed_y
-  add_clock_buffer ${name}_feed $tap_buffer $best [list [[$block findInst $name] findITerm A]] \
-    $feed_x [expr {$feed_y + $row_height}]
-  set clock [get_name [lindex [get_property [get_pins [[driver_of $best] getName]/Y] clocks] 0]]
+  set feed_y [expr {$feed_y + $row_height}]
+  set hops [expr {int(ceil(double(abs($x - $feed_x)) / $repeater_span))}]
+  for {set hop [expr {$hops - 1}]} {$hop >= 1} {incr hop -1} {
+    set hop_x [expr {$feed_x + $hop * ($x - $feed_x) / $hops}]
+    if {$hop_x > $cluster_x0 - [dbu 2.0] && $hop_x < $cluster_x1 + [dbu 2.0]} {
+      set hop_x [expr {$feed_x < $x ? $cluster_x0 - [dbu 4.0] : $cluster_x1 + [dbu 4.0]}]
+    }
+    add_clock_buffer ${name}_hop_$hop $hop_master $best [list $load] $hop_x $trunk_y
+    set load [[$block findInst ${name}_hop_$hop] findITerm A]
+  }
+  add_clock_buffer ${name}_feed $hop_master $best [list $load] $feed_x $feed_y
+  set clock [get_name [lindex [get_property [get_pins ${name}_feed/A] clocks] 0]]
   lappend balanced $name $clock
 }
+
+# clk_adp clock cells in SLVT
+# Every buffer, gate and mux of the engine clock, from its root mux down
+# to the leaves, is swapped to its SLVT twin. The delay buffers of its
+# branches are SLVT as well, and the engine's gate became the two-drive
+# SLVT ICG before it was placed.
+set slvt_cells 0
+set queue [list [[$mux findITerm A1] getNet]]
+set seen {}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue current]
+  foreach iterm [loads_of $current] {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|ICG|AO22)} $master_name] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set twin [slvt_twin $master_name]
+    if {$twin ne $master_name} {
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      incr slvt_cells
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+puts "cts: $slvt_cells clk_adp clock cells swapped to SLVT"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -570,8 +632,11 @@ estimate_parasitics -placement
 
 # A delay buffer goes in front of the branch buffer, and the last one is
 # taken out again where the branch ends up late.
-proc delay_branch {name target} {
+proc delay_branch {name target {master ""}} {
   global delay_count
+  if {$master eq ""} {
+    set master $::delay_buffer
+  }
   set inst [$::block findInst $name]
   set pins [clock_sinks [[$inst findITerm Y] getNet]]
   set mean [mean_arrival $pins]
@@ -583,7 +648,7 @@ proc delay_branch {name target} {
   while {$mean < $target - $step / 2 && $delay_count($name) < $start + 40} {
     set input [$inst findITerm A]
     lassign [$inst getLocation] x y
-    add_clock_buffer ${name}_delay_$delay_count($name) $::delay_buffer [$input getNet] [list $input] $x $y
+    add_clock_buffer ${name}_delay_$delay_count($name) $master [$input getNet] [list $input] $x $y
     incr delay_count($name)
     set later [mean_arrival $pins]
     set step [expr {max($step, $later - $mean)}]
@@ -630,7 +695,7 @@ foreach {name clock} $balanced {
     set latest [expr {max($latest, [mean_arrival [clock_sinks [[[$block findInst $name] findITerm Y] getNet] 1]])}]
   }
 }
-lassign [delay_branch clk_adp_engine [expr {$latest - $engine_margin}]] count mean
+lassign [delay_branch clk_adp_engine [expr {$latest - $engine_margin}] [slvt_twin $delay_buffer]] count mean
 puts [format "cts: clk_adp_engine has %d delay buffers and arrives at %.1f ps" $count $mean]
 foreach round {1 2} {
   dict for {clock registers} $targets {
@@ -638,7 +703,7 @@ foreach round {1 2} {
     puts [format "cts: %s gated registers arrive at %.1f ps on average at SS" $clock $target($clock)]
   }
   foreach {name clock} $balanced {
-    lassign [delay_branch $name $target($clock)] count mean
+    lassign [delay_branch $name $target($clock) [expr {$clock eq "clk_adp" ? [slvt_twin $delay_buffer] : $delay_buffer}]] count mean
     puts [format "cts: %s has %d delay buffers and arrives at %.1f ps" $name $count $mean]
   }
   join_regions

@@ -111,19 +111,27 @@ foreach slot $lane_slots {
 }
 set band_top [[$lane(a0) getBBox] yMin]
 
+# SRAM cluster
+# The eight SRAMs stand side by side in the band from the west edge of
+# lane b0's slot, port A's four to the west, so that every clk_adp sink
+# lies within about 350 um of its pin on the east edge. Each is turned with
+# its pins (all on one side) to the east, towards the read bus and the
+# engine, and the 2 um halos of two neighbours make a 4 um gap for the
+# pins' wires.
+set ram_pitch [expr {$ram_w + 2 * $halo}]
+set cluster_x0 [expr {$x(b0) + $halo}]
+set index 0
 foreach slot $lane_slots {
-  set clock_box [[$lane($slot) findITerm clk] getBBox]
-  set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
-  set ram_clock [lindex [[$ram_master findMTerm wclk] getMPins] 0]
-  set pin_box [lindex [$ram_clock getGeometry] 0]
-  set pins_west [expr {[$pin_box xMin] < $ram_w / 2}]
-  set lane_east [expr {$clock_x > $x($slot) + $ram_w / 2}]
-  set orient [expr {$pins_west == $lane_east ? "MY" : "R0"}]
-  place_macro -macro_name [$ram($slot) getName] -orientation $orient \
-    -location "[to_um $x($slot)] [to_um $core_y0]"
+  set ram_x [expr {$cluster_x0 + $index * $ram_pitch}]
+  incr index
+  place_macro -macro_name [$ram($slot) getName] -orientation MY \
+    -location "[to_um $ram_x] [to_um $core_y0]"
   $ram($slot) setPlacementStatus FIRM
-  puts "floorplan: [$ram($slot) getName] $orient at [to_um $x($slot)] [to_um $core_y0]"
+  puts "floorplan: [$ram($slot) getName] MY at [to_um $ram_x] [to_um $core_y0]"
 }
+set cluster_x1 [expr {$cluster_x0 + 8 * $ram_pitch - 2 * $halo}]
+set cluster_top [expr {$core_y0 + $ram_h}]
+puts "floorplan: SRAM cluster from x [to_um $cluster_x0] to [to_um $cluster_x1] um"
 
 # Lane keep-outs
 # The top reaches over a lane only on M6 and M7. The blockage stops short
@@ -151,9 +159,9 @@ foreach slot $lane_slots {
 }
 
 # Pins
-# Samples enter under their lane and decisions leave over it, east of the
-# SRAM's footprint. Each port's clock and reset enter at the middle of its
-# four lanes, and the engine's clock at the band on the east edge.
+# Samples enter under their lane and decisions leave over it. Each port's
+# clock and reset enter at the middle of its four lanes, and the engine's
+# clock at the band on the east edge.
 proc pair_bits {bus width pair} {
   set bits {}
   for {set bit [expr {$width * $pair}]} {$bit < $width * ($pair + 1)} {incr bit} {
@@ -166,7 +174,7 @@ set placed_pins {}
 foreach port {a b} {
   for {set pair 0} {$pair < 4} {incr pair} {
     set slot $port$pair
-    set west [to_um [expr {$x($slot) + $ram_w + $halo}]]
+    set west [to_um $x($slot)]
     set east [to_um [expr {$x($slot) + $lane_w}]]
     set samples [pair_bits ffe_${port}_sample 10 $pair]
     set_io_pin_constraint -pin_names $samples -region bottom:$west-$east
@@ -300,19 +308,34 @@ proc make_region {name type boxes units} {
 # Rows stop 2 um short of every macro, and a region is sized for its
 # cells at half density with a floor of 20 rows. The link and host regions
 # are fences, so that the engine's cells, whose region holds them, cannot
-# crowd them out.
-set link_west [expr {$ram_w + $halo}]
-set link_width [expr {$lane_w - $link_west}]
+# crowd them out. A link stays under its lane's clock pin: b1's takes the
+# part of its slot east of the SRAM cluster, and b0's, whose slot the
+# cluster fills, the rows between the SRAMs' halo and the lane. Those rows
+# are the only ones near the SRAMs' clock pins, so b0's region lets the
+# SRAM clock buffers in.
 set link_top [expr {$band_top - $halo}]
 set link_bottom $link_top
 foreach slot $lane_slots {
   set link_unit($slot) [unit_name "link.*_$slot\$"]
-  set rows [expr {int(ceil(2.0 * [unit_area $link_unit($slot)] / $link_width / $row_h))}]
+  set rows [expr {int(ceil(2.0 * [unit_area $link_unit($slot)] / $lane_w / $row_h))}]
   set link_bottom [expr {min($link_bottom, $link_top - max(20, $rows) * $row_h)}]
 }
+set cluster_east [expr {$cluster_x1 + $halo}]
+set cluster_cap [expr {$cluster_top + $halo}]
 foreach slot $lane_slots {
-  make_region link_$slot EXCLUSIVE [list [list [expr {$x($slot) + $link_west}] $link_bottom \
-    [expr {$x($slot) + $lane_w}] $link_top]] [list $link_unit($slot)]
+  set west $x($slot)
+  set east [expr {$x($slot) + $lane_w}]
+  set bottom $link_bottom
+  set type EXCLUSIVE
+  if {$east > $cluster_x0 - $halo && $west < $cluster_east} {
+    if {$east - $cluster_east >= [um 40.0]} {
+      set west $cluster_east
+    } else {
+      set bottom [expr {int(ceil(double($cluster_cap) / $row_h)) * $row_h}]
+      set type INCLUSIVE
+    }
+  }
+  make_region link_$slot $type [list [list $west $bottom $east $link_top]] [list $link_unit($slot)]
 }
 
 set host_units [list [unit_name {^u_ahb}] [unit_name {^u_regs}]]
@@ -330,16 +353,64 @@ set host_rows [expr {max(40, int(ceil(2.0 * $host_area / ($core_x1 - $column_x0)
 set host_bottom [expr {$core_y1 - $host_rows * $row_h}]
 make_region host EXCLUSIVE [list [list $column_x0 $host_bottom $core_x1 $core_y1]] $host_units
 
-# The engine takes the band under lanes b0 to b3 below their links, and
-# the east column below the host region. Under b2 and b3 alone its cells
-# sat at about 60% of the free rows and global routing overflowed by
-# 15,282 there, so the band under b0 and b1 was added. The boxes must not
-# overlap other regions, because legalisation gives each site to one
-# region only.
+# The engine takes the band east of the SRAM cluster below the links, and
+# the east column below the host region. The read bus and every other
+# clk_adp register outside the host (the LPI control's synchronisers and
+# the reset synchronisers) join it, so that the whole engine clock stays
+# within reach of its pin. The boxes must not overlap other regions,
+# because legalisation gives each site to one region only.
 set engine_boxes [list \
-  [list $x(b0) $core_y0 $row_end $link_bottom] \
+  [list $cluster_east $core_y0 $row_end $link_bottom] \
   [list $row_end $core_y0 $core_x1 $host_bottom]]
-make_region engine INCLUSIVE $engine_boxes [list [unit_name {^u_engine$}]]
+set engine_units [list [unit_name {^u_engine$}] [unit_name {^u_read_bus$}] [unit_name {^u_adp_reset_sync$}]]
+make_region engine INCLUSIVE $engine_boxes $engine_units
+
+set adp_root [lindex [[[$block findBTerm clk_adp] getNet] getITerms] 0]
+set adp_nets [list [[[$adp_root getInst] findITerm Y] getNet]]
+foreach iterm [[lindex $adp_nets 0] getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend adp_nets [[[$iterm getInst] findITerm GCLK] getNet]
+  }
+}
+set engine_group [$block findGroup engine]
+set joined 0
+foreach net $adp_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [$inst getGroup] eq "NULL" && [[$inst getMaster] isSequential]} {
+      $engine_group addInst $inst
+      incr joined
+    }
+  }
+}
+puts "floorplan: $joined other clk_adp registers join the engine region"
+
+# The LPI control stands at the strip's centre, west of the SRAM cluster,
+# between the two ports' links. Left free, its port B half was placed
+# under lane a0, 545 um from lane b3's link, and the loop from that link's
+# idle flag through the port's decode back to its gate enable came within
+# 7 ps of setup at the tree stage. Its clk_adp registers are in the engine
+# region already.
+set lpi_cells {}
+set lpi_area 0
+foreach inst [dict get $groups [unit_name {^u_lpi$}]] {
+  if {[$inst getGroup] eq "NULL"} {
+    lappend lpi_cells $inst
+    set master [$inst getMaster]
+    set lpi_area [expr {$lpi_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set lpi_height [expr {$link_bottom - $core_y0}]
+set lpi_width [expr {max([um 20.0], int(ceil(2.0 * $lpi_area / $lpi_height / $site_w)) * $site_w)}]
+set lpi_east [expr {$cluster_x0 - $halo}]
+set lpi_region [odb::dbRegion_create $block lpi]
+$lpi_region setRegionType INCLUSIVE
+odb::dbBox_create $lpi_region [expr {$lpi_east - $lpi_width}] $core_y0 $lpi_east $link_bottom
+set lpi_group [odb::dbGroup_create $lpi_region lpi]
+foreach inst $lpi_cells {
+  $lpi_group addInst $inst
+}
+puts "floorplan: region lpi holds [llength $lpi_cells] cells in [to_um [expr {$lpi_width * double($lpi_height) / $dbu}]] um2"
 
 # Taps
 # Rows narrower than a channel are dropped, which empties the channels
