@@ -443,55 +443,80 @@ Floorplan
 ---------
 
 The die is a strip of aspect 6:1 between the FFE block to the south and the
-LDPC decoder to the north. The first cut is below. It is recomputed at RTL
-freeze from the placed lane's cell area at 58% utilisation, and the outline then
-becomes a goal.
+LDPC decoder to the north. The lane row fills the top of the strip, and a
+band along the south edge holds the links, the SRAMs, the engine and the
+clock trunks. The outline was fixed at RTL freeze from the placed lane's
+cell area and is a goal of both levels' sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - First cut
+     - Value
      - Derivation
    * - lane
-     - 64.8 x 64.8 um, all ``R0``
-     - about 2,400 um2 of cells at 58%, square, on the 0.27 um row grid
+     - 70.74 x 70.74 um (262 rows), all ``R0``, port A west, port B east
+     - 2,701 um2 of placed cells at 58% on a square, on the 0.27 um row grid
+   * - lane core
+     - 68.58 um square (4,703 um2), 1.08 um margins
+     - utilisation is counted on the core, 57.4% placed
    * - channel between lanes
      - 10.8 um, no standard cells
      - room for the M6 and M7 crossing wires, at most 12 um
    * - south band
-     - 40 um high
-     - the SRAM (33.6 um) with its 2 um halo, and the links, trunks and read
-       bus beside it
-   * - SRAM
-     - 8.36 x 33.6 um, upright, 2 um halo
-     - at the west side of its lane's slot, pins facing the lane's clock pin
+     - 40.23 um (149 rows)
+     - the SRAM (33.6 um) with its 2 um halo, and the links above the engine
    * - lane row
-     - 8 x 64.8 + 7 x 10.8 = 594 um
-     - port A west, port B east
+     - 8 x 70.74 + 7 x 10.8 = 641.52 um
+     - eight lanes and seven channels
    * - east column
-     - about 46 um
-     - AHB slave, register file, east pins and the engine's east part
+     - 35.1 um
+     - what the 6:1 aspect leaves east of the lane row
    * - die
-     - about 642 x 107 um
-     - 107 = 40 + 64.8 + edge margins; 642 = 6 x 107
+     - 678.78 x 113.13 um (76,790 um2)
+     - 113.13 = 40.23 + 70.74 + margins, and 6 x 113.13
+   * - SRAM cluster
+     - eight SRAMs side by side, all ``MY`` (pins east), from x = 329.26 um at
+       a pitch of 12.36 um, a0 to b3 from west to east
+     - each SRAM is 8.36 x 33.6 um with a 2 um halo, so two neighbours leave a
+       4 um gap for the pins' wires
+   * - links
+     - 20 rows at the top of the band under each lane's clock pin
+     - b1's takes its slot east of the cluster (53.4 um wide), b0's the 9
+       rows between the SRAMs' halo and its lane
+   * - engine region
+     - the band from x = 426.1 um to the lane row's end below the links, and
+       the east column below the host region (10,622 um2)
+     - holds the engine, the read bus, the engine's reset synchroniser and
+       every other ``clk_adp`` register outside the host
+   * - host region
+     - the top 40 rows of the east column
+     - AHB slave and register file at twice their cell area
 
-With TAPS set to 28 the placed lane holds 2,701 um2 of cells, which at 58%
-gives a 70.74 um square (262 rows of 0.27 um). The lane row is then
-8 x 70.74 + 7 x 10.8 = 641.5 um, the band and the lane give a height of
-113.1 um with edge margins, and the 6:1 aspect makes the die 678.8 um wide. That
-leaves an east column of about 35 um, narrower than the first cut's 46 um, so
-more of the engine sits in the band. At RTL freeze the lane with the wake
-flush still holds 2,701 um2 of placed cells, so these sizes are fixed, and the
-die of 678.78 x 113.13 um is a goal of the top's sign-off.
+The first cut put each SRAM at the west side of its own lane's slot, so the
+``clk_adp`` trunk had to reach about 675 um west from its pin. Its routed
+insertion was 574 to 907 ps at SS in the five whole runs top-signoff-1 to
+top-signoff-5 against 350 ps. Run
+top-clock-adp-1 traced the latest and earliest sinks and found 153 ps in the
+root mux, the gate and the drive buffer, 75 to 95 ps a trunk hop of 163 um,
+and a branch delayed by nine buffers to meet the far taps. The SRAMs
+therefore stand together just east of the strip's centre, and every
+``clk_adp`` sink lies within about 340 um of the pin. The westmost one is SRAM
+a0's read clock at x = 337.6 um.
 
-The engine's region is the band under lanes b0 to b3 below their links,
-together with the east column below the host region. The coefficient and
-correlation stores alone are about 1,360 um2 of scan flops, which the band east
-of the lane row could not hold. The first cut gave the engine only the band
-under b2 and b3, where its 30,000 cells filled about 60% of the free rows and
-global routing overflowed by 15,282 (run top-route-1), so the band under b0
-and b1, which held only their links, was added.
+The write side moves instead. Each lane's gated clock and its 72 snapshot
+wires (``snap_wen``, ``snap_waddr``, ``snap_wdata``) run along the band to its
+SRAM, at most about 300 um from lane a0. The write clock starts at the
+lane's gate, with a repeater every 100 um or less, and is balanced into its
+port's tree with the lane flops. A snapshot word is written once every eight
+symbols, but the path is timed at the full 1.25 ns. The read bus shrinks to
+the cluster's width.
+
+The engine's region is smaller than in the first cut (13,868 um2), and its
+minimum density at global placement rose from 37% to 59%. The first cut had
+routed the engine at about 60% of its free rows under lanes b2 and b3 only
+with 15,282 overflows (run top-route-1), so the density and the congestion
+map are judged at global route before any whole run.
 
 Pins by edge:
 
@@ -524,10 +549,56 @@ Clock plan
 the band, balanced as a two-level H (pin to two branch points to four taps), so
 that the four lane clock pins arrive within 30 ps. The regional gate of each
 lane sits at its tap, with its enable register beside it on an ungated branch.
-``clk_b`` is mirrored. ``clk_adp`` enters at the east end, and its trunk runs
-west along the band to the farthest SRAM, about 600 um, on the widest rule and
-the strongest buffers, with the engine's gate at the east. ``hclk`` is local to
-the east column. SRAM clock pins hang on the register tree, not on a macro tree.
+The gate's output drives the lane's clock pin and the link's gated registers
+through one buffer each, and the SRAM's write clock through a branch of its
+own that runs east along the band with a repeater every 100 um or less. The
+write branches are SLVT, and each is delayed to the mean arrival of its
+port's gated registers where it comes early. ``clk_b`` is mirrored. ``hclk`` is
+local to the east column. SRAM clock pins hang on the register trees, not on
+a macro tree.
+
+``clk_adp`` enters on the east edge at the band and passes its root mux and
+the engine's gate, a two-drive ICG, both at the pin. One buffer behind the
+gate drives the trunk, whose stops the tree stage places from the centre of
+the SRAMs' read clock pins towards the gate, at most 110 um apart (three
+stops, about 96 um apart, at x = 380.9, 477.3 and 573.7 um). Each stop has a
+strong trunk buffer and a tap, and the tree builder drives only what lies
+below the taps. Engine registers east of the last stop hang on a tap at the
+drive buffer. The ungated sinks (the gate's enable register, the LPI
+control's synchronisers and the reset synchroniser) take a trunk of their
+own beside it. Every clock cell on the ``clk_adp`` path is SLVT, about 530
+cells. The trunks take double spacing on M4 to M7.
+
+The ``clk_adp`` budget at SS, per stage, comes from run top-clock-adp-1,
+scaled for SLVT where the cell changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First cut (routed, top-signoff-5)
+     - Plan
+   * - root mux
+     - 55 ps (RVT)
+     - 45 ps (SLVT)
+   * - gate
+     - 48 ps (one-drive RVT)
+     - 35 ps (two-drive SLVT)
+   * - drive buffer and its wire
+     - 48 to 51 ps
+     - 40 ps
+   * - trunk to the farthest tap
+     - 4 hops, 75 to 95 ps each
+     - 3 hops of 96 um, about 40 ps each
+   * - tap, tree and leaf
+     - 65 ps (SRAM) to 230 ps (engine)
+     - 60 ps (SRAM feed and pin buffer) to 130 ps (three levels)
+   * - balancing delay
+     - 188 ps on the engine branch
+     - none planned
+   * - insertion
+     - 594.5 ps
+     - about 300 to 340 ps, against 350
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +610,7 @@ the east column. SRAM clock pins hang on the register tree, not on a macro tree.
      - trunk 150 ps, gate 30 ps, lane tree under 300 ps
      - 600 ps
    * - ``clk_adp`` insertion
-     - 330 ps (estimate)
+     - about 300 to 340 ps at SS (estimate, see above)
      - 350 ps
    * - ``hclk`` insertion
      - local tree, under 200 ps
