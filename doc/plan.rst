@@ -211,7 +211,8 @@ never activated.
 A lane reset clears both sets, the tables and the flag, so the lane runs
 uncorrected until the engine's next visit. Decisions and soft samples are
 defined from the 32nd cycle after ``rst`` falls, once the predictor's partial
-sums have been flushed by zero coefficients.
+sums have been flushed by zero coefficients. The reset also gives the loop
+through the slicer and the predictor a known start (see Resets).
 
 Snapshot writer
 ~~~~~~~~~~~~~~~
@@ -413,8 +414,9 @@ held released by ``test_mode``.
      - What it leaves
      - Minimum length
    * - ``rst_a_n``
-     - port A's lanes (both coefficient sets, flags, snapshot state), their
-       links and port A's LPI control; opens port A's gates first
+     - port A's lanes (both coefficient sets, flags, snapshot state, and the
+       start of the slicer and predictor loop, below), their links and port
+       A's LPI control; opens port A's gates first
      - the SRAM contents, the engine and its store
      - 8 ``clk_a`` cycles
    * - ``rst_b_n``
@@ -430,6 +432,33 @@ held released by ``test_mode``.
      - the AHB slave and the register file; clears the store's valid bits
      - everything in the other domains
      - 8 ``hclk`` cycles
+
+The lane's ``rst``, from its link's reset register, also starts the loop
+through the slicer and the predictor from known values. Without this the
+four-state check (``make four-state-lane`` and ``four-state-top``,
+checks/README.md) failed at both levels: from unknown registers the decisions
+and soft samples stayed unknown in every cycle, because a zero coefficient
+times an unknown history digit, and the tap-one table read with an unknown
+decision, are unknown in four-state logic although every choice gives the
+same value. While ``rst`` is high the lane
+
+- sets the predictor's flush register, so the history takes zero noise, as
+  under the ``flush`` pin;
+- loads every Booth-coded copy of the fresh noise with the code of zero noise;
+- clears the partial sums of tap four and of every odd tap (13 of the 25
+  registers of taps four to 28);
+- clears the slicer's three table selects.
+
+Each even tap's partial sum from six up is then formed in the second reset
+cycle from a cleared sum and a reset noise copy, so it is known when ``rst``
+falls, and so is the prepared sum. The prepared sum, at the end of the tap-two
+path, the wrap select, the noise decision and the output registers carry no
+reset: they take a known decision in the first cycle after ``rst`` falls, and
+the output pins are known from the second. A partial sum left without reset is
+known after two reset cycles only if the sum above it and its noise copy are
+reset, so no smaller set of whole registers does it for a reset of two cycles.
+Every value these registers take is the one that the cleared coefficients would
+leave anyway, so no output from the 32nd cycle after ``rst`` falls changes.
 
 The lengths cover the synchroniser (two cycles), the reset register, the gate
 reopening (enable register and gate latch, two cycles) and at least two cycles

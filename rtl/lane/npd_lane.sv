@@ -55,6 +55,7 @@ module npd_lane #(
 
   npd_slicer u_slicer (
     .clk            (clk),
+    .rst            (rst),
     .sample         (sample_q),
     .prepared_sum   (prepared_sum),
     .prepared_carry (prepared_carry),
@@ -69,6 +70,7 @@ module npd_lane #(
 
   npd_predictor #(.TAPS(TAPS)) u_predictor (
     .clk            (clk),
+    .rst            (rst),
     .sample         (sample_q),
     .flush          (flush_q),
     .decision       (noise_decision),

@@ -6,10 +6,21 @@
 // only what depends on its own decision and no carry is propagated here. A
 // symbol taken with flush high enters taps two onwards as zero noise, while
 // the snapshot still gets its true noise.
+//
+// A lane reset starts the loop's registers from known values, so that an
+// unknown start settles in four-state simulation as it does in the hardware.
+// The flush register is set, so the history is zero while rst is high, the
+// noise copies take the code of zero noise, and the partial sums of tap four
+// and of every odd tap are cleared. An even tap from six up then takes only
+// known values in the second cycle of the reset, and the prepared sum only
+// known values from then on. The zero coefficients of the reset make all of
+// these values what they would become anyway, so only the outputs of the
+// unspecified cycles after a reset can differ.
 module npd_predictor #(
   parameter int TAPS = 24
 ) (
   input  logic                clk,
+  input  logic                rst,
   input  logic [9:0]          sample,
   input  logic                flush,
   input  logic [3:0]          decision,
@@ -101,7 +112,7 @@ module npd_predictor #(
   // 4-bit subtract of the decision from its top bits.
   always_ff @(posedge clk) begin
     sample_offset <= sample + 10'd480;
-    history_flush <= flush;
+    history_flush <= rst | flush;
   end
 
   assign wrapped = {sample_offset[9:6] - decision, sample_offset[5:0]};
@@ -117,7 +128,11 @@ module npd_predictor #(
   for (genvar k = 0; k < COPIES; k++) begin : g_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      digit_copy[k] <= fresh_digits;
+      if (rst) begin
+        digit_copy[k] <= noise_digits(8'd0);
+      end else begin
+        digit_copy[k] <= fresh_digits;
+      end
     end
   end
 
@@ -152,8 +167,20 @@ module npd_predictor #(
     assign {sum_c, carry_c} = carry_save(sum_a, carry_a, sum_b);
     assign {sum_d, carry_d} = carry_save(sum_c, carry_c, carry_b);
 
-    always_ff @(posedge clk) begin
-      chain[i] <= sum_d + carry_d;
+    // Tap four and the odd taps are reset. The others take known values
+    // from the reset tap above them.
+    if (i == 4 || i % 2 == 1) begin : g_reset
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          chain[i] <= '0;
+        end else begin
+          chain[i] <= sum_d + carry_d;
+        end
+      end
+    end else begin : g_free
+      always_ff @(posedge clk) begin
+        chain[i] <= sum_d + carry_d;
+      end
     end
   end
 

@@ -7,6 +7,7 @@
 // one carry-propagate add. Sums are kept as bits 19 to 5 of the 20-bit value.
 module npd_slicer (
   input  logic              clk,
+  input  logic              rst,
   input  logic [9:0]        sample,
   input  logic [19:5]       prepared_sum,
   input  logic [19:5]       prepared_carry,
@@ -90,6 +91,10 @@ module npd_slicer (
   // Decision registers
   // Each table multiplexer group, the wrap select and the noise path get
   // their own copy of the decision, so neither loop waits for a buffer tree.
+  // Only the table selects are reset. A reset clears the tables, so their
+  // value does not matter, but an unknown select would keep the tap-one loop
+  // unknown in four-state simulation. The wrap values are cleared too, and the
+  // other copies settle once the prepared sum is known.
   assign next_decision = {~total[19], total[18:16]};
 
   always_ff @(posedge clk) begin
@@ -100,7 +105,11 @@ module npd_slicer (
   for (genvar g = 0; g < 3; g++) begin : g_select
     (* keep *)
     always_ff @(posedge clk) begin
-      table_select[g] <= next_decision;
+      if (rst) begin
+        table_select[g] <= '0;
+      end else begin
+        table_select[g] <= next_decision;
+      end
     end
   end
 
