@@ -171,6 +171,15 @@ SRAM's typical-only view, so they are estimates.
      - 91 gcells
      - 0 router violations, no DRC rule beyond a stock block's
      - 5,820.8 cells, die 678.78 x 113.13
+   * - :doc:`lane-signoff-3`
+     - 65c03d7
+     - lane SIGNOFF PASS, loop reset for the four-state check
+     - +122.5 (SS)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 2,819 placed, die 70.74 x 70.74
    * - :doc:`top-clock-adp-1`
      - 3c916c5 (read with this commit's ``clock-stages``)
      - clk_adp stages on the routed top of top-signoff-5
