@@ -188,15 +188,14 @@ or a log line that is not understood ends in FAIL.
 
 ## Open results
 
-The four-state check fails on the decisions and soft samples at both levels.
-On the routed lane and the placed top they stay unknown in every cycle
-sampled, while every other output checked is known. The decision register,
-the slicer's table select, the noise history and the predictor's Booth digit
-copies and partial sums carry no reset, and from an unknown start the loop
-through them never settles in four-state simulation. A Booth row of a zero
-coefficient is unknown whenever its digit is, and the tap-one table is read
-with an unknown decision, although in both cases every choice gives the same
-value. The RTL shows the same in Icarus, and holding `flush` high for 32
-cycles after reset does not change it, at RTL or in the netlist. A two-state
-simulation, and the hardware, are not affected, because with zero
-coefficients the prediction is zero whatever the history.
+None. The four-state check used to fail on the decisions and soft samples at
+both levels: the loop through the slicer and the predictor carried no reset,
+and from an unknown start it never settled in four-state logic, since a Booth
+row of a zero coefficient is unknown whenever its digit is and the tap-one
+table was read with an unknown select. Since commit 65c03d7 the lane's `rst`
+sets the history flush register, loads the noise copies with the code of zero
+noise, and clears the partial sums of tap four and of the odd taps and the
+slicer's table selects (block specification, Resets). On the routed lane of
+run lane-signoff-3, alone and under the routed top of run top-signoff-5,
+every output checked is known in every sample
+([lane-signoff-3](../runs/lane-signoff-3.rst)).
