@@ -698,7 +698,7 @@ the limits follow them.
      - Measured
      - First estimate
    * - lane at TAPS = 28
-     - 19,875 cells routed
+     - 20,407 cells routed, 532 more since the loop's reset (see Resets)
      - 23,000
    * - top's own logic
      - about 33,000 cells synthesised
