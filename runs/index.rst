@@ -172,7 +172,7 @@ SRAM's typical-only view, so they are estimates.
      - 0 router violations, no DRC rule beyond a stock block's
      - 5,820.8 cells, die 678.78 x 113.13
    * - :doc:`lane-signoff-3`
-     - 65c03d7
+     - 6c6321f
      - lane SIGNOFF PASS, loop reset for the four-state check
      - +122.5 (SS)
      - 0

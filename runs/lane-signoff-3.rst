@@ -2,7 +2,7 @@ Lane sign-off with the loop's reset
 ===================================
 
 ``make gds-lane abstract-lane ROUTE_THREADS=4`` rebuilt the lane from
-synthesis at 65c03d7 in an empty ``build/`` in 19 minutes, 12 of them in the
+synthesis at 6c6321f in an empty ``build/`` in 19 minutes, 12 of them in the
 router. Synthesis to placement and the views ran on four threads. The scripts
 of the tree, global route, route and final stages set eight threads
 themselves (``cts.tcl``: eight from there to the GDS), so those ran on eight,
@@ -114,7 +114,7 @@ GDS finds 127 n-wells, 764 taps and none untapped.
 
    * - Figure
      - before (lane of top-signoff-5 at 3c916c5; sign-off figures from :doc:`lane-signoff-2`)
-     - this run (65c03d7)
+     - this run (6c6321f)
    * - setup slack, sign-off worst (func SS)
      - +126.6 ps
      - +122.5 ps

@@ -192,7 +192,7 @@ None. The four-state check used to fail on the decisions and soft samples at
 both levels: the loop through the slicer and the predictor carried no reset,
 and from an unknown start it never settled in four-state logic, since a Booth
 row of a zero coefficient is unknown whenever its digit is and the tap-one
-table was read with an unknown select. Since commit 65c03d7 the lane's `rst`
+table was read with an unknown select. Since commit 6c6321f the lane's `rst`
 sets the history flush register, loads the noise copies with the code of zero
 noise, and clears the partial sums of tap four and of the odd taps and the
 slicer's table selects (block specification, Resets). On the routed lane of
