@@ -112,24 +112,32 @@ foreach slot $lane_slots {
 set band_top [[$lane(a0) getBBox] yMin]
 
 # SRAM cluster
-# The eight SRAMs stand side by side in the band from the west edge of
-# lane b0's slot, port A's four to the west, so that every clk_adp sink
-# lies within about 350 um of its pin on the east edge. Each is turned with
-# its pins (all on one side) to the east, towards the read bus and the
-# engine, and the 2 um halos of two neighbours make a 4 um gap for the
-# pins' wires.
-set ram_pitch [expr {$ram_w + 2 * $halo}]
-set cluster_x0 [expr {$x(b0) + $halo}]
+# The eight SRAMs stand in the band across the strip's centre, port A's
+# four to the west, so that every clk_adp sink lies within about 380 um of
+# its pin on the east edge. The cluster starts 40 um west of lane b0's
+# slot: from the slot's edge it left the engine 10,622 um2 of region, a
+# minimum density of 59% at global placement. They stand in pairs whose pins (all
+# on one side) face a column of rows between them, and each column holds
+# the read bus stage of its pair. With all eight turned east and the read
+# bus east of the cluster, the 512 read data wires crossed the SRAMs on M6
+# alone and global routing overflowed on 549 gcells at the cluster's east
+# end. Neighbouring pairs stand back to back. A column keeps 2 um halos
+# and rows of 8.96 um, wider than the rows left in the lane channels.
+set column [expr {240 * $site_w}]
+set pair_w [expr {2 * $ram_w + $column}]
+set cluster_x0 [expr {$x(b0) + $halo - 740 * $site_w}]
 set index 0
 foreach slot $lane_slots {
-  set ram_x [expr {$cluster_x0 + $index * $ram_pitch}]
+  set pair [expr {$index / 2}]
+  set ram_x [expr {$cluster_x0 + $pair * $pair_w + ($index % 2) * ($ram_w + $column)}]
+  set orient [expr {$index % 2 ? "R0" : "MY"}]
   incr index
-  place_macro -macro_name [$ram($slot) getName] -orientation MY \
+  place_macro -macro_name [$ram($slot) getName] -orientation $orient \
     -location "[to_um $ram_x] [to_um $core_y0]"
   $ram($slot) setPlacementStatus FIRM
-  puts "floorplan: [$ram($slot) getName] MY at [to_um $ram_x] [to_um $core_y0]"
+  puts "floorplan: [$ram($slot) getName] $orient at [to_um $ram_x] [to_um $core_y0]"
 }
-set cluster_x1 [expr {$cluster_x0 + 8 * $ram_pitch - 2 * $halo}]
+set cluster_x1 [expr {$cluster_x0 + 4 * $pair_w}]
 set cluster_top [expr {$core_y0 + $ram_h}]
 puts "floorplan: SRAM cluster from x [to_um $cluster_x0] to [to_um $cluster_x1] um"
 
@@ -308,9 +316,10 @@ proc make_region {name type boxes units} {
 # Rows stop 2 um short of every macro, and a region is sized for its
 # cells at half density with a floor of 20 rows. The link and host regions
 # are fences, so that the engine's cells, whose region holds them, cannot
-# crowd them out. A link stays under its lane's clock pin: b1's takes the
-# part of its slot east of the SRAM cluster, and b0's, whose slot the
-# cluster fills, the rows between the SRAMs' halo and the lane. Those rows
+# crowd them out. A link stays under its lane's clock pin: a3's takes the
+# part of its slot west of the SRAM cluster, b1's the part east of it, and
+# b0's, whose slot the cluster fills, the rows between the SRAMs' halo and
+# the lane. Those rows
 # are the only ones near the SRAMs' clock pins, so b0's region lets the
 # SRAM clock buffers in.
 set link_top [expr {$band_top - $halo}]
@@ -328,7 +337,9 @@ foreach slot $lane_slots {
   set bottom $link_bottom
   set type EXCLUSIVE
   if {$east > $cluster_x0 - $halo && $west < $cluster_east} {
-    if {$east - $cluster_east >= [um 40.0]} {
+    if {$cluster_x0 - $halo - $west >= [um 40.0]} {
+      set east [expr {$cluster_x0 - $halo}]
+    } elseif {$east - $cluster_east >= [um 40.0]} {
       set west $cluster_east
     } else {
       set bottom [expr {int(ceil(double($cluster_cap) / $row_h)) * $row_h}]
@@ -362,8 +373,70 @@ make_region host EXCLUSIVE [list [list $column_x0 $host_bottom $core_x1 $core_y1
 set engine_boxes [list \
   [list $cluster_east $core_y0 $row_end $link_bottom] \
   [list $row_end $core_y0 $core_x1 $host_bottom]]
-set engine_units [list [unit_name {^u_engine$}] [unit_name {^u_read_bus$}] [unit_name {^u_adp_reset_sync$}]]
+set engine_units [list [unit_name {^u_engine$}] [unit_name {^u_adp_reset_sync$}]]
 make_region engine INCLUSIVE $engine_boxes $engine_units
+
+# Each read bus stage takes the column of its pair. A flop's stage is in
+# its name (brackets may come escaped), and each other cell takes the
+# stage of the flops it feeds.
+proc read_stage {name} {
+  if {[regexp {/stage_data\\?\[([0-9]+)\\?\]} $name -> bit]} {
+    return [expr {$bit / 64}]
+  } elseif {[regexp {/read_last\\?\[([0-9]+)\\?\]} $name -> bit]} {
+    return [expr {$bit / 2}]
+  } elseif {[regexp {/stage_valid\\?\[([0-9]+)\\?\]} $name -> bit]} {
+    return $bit
+  } elseif {[regexp {/rd_(data|valid)\M} $name]} {
+    return 3
+  }
+  return ""
+}
+set read_cells [dict get $groups [unit_name {^u_read_bus$}]]
+set stage_of {}
+set queue {}
+foreach inst $read_cells {
+  set stage [read_stage [$inst getName]]
+  if {$stage ne "" && [[$inst getMaster] isSequential]} {
+    dict set stage_of $inst $stage
+    lappend queue $inst
+  }
+}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set source [$other getInst]
+      if {[$other isOutputSignal] && [lsearch -exact $read_cells $source] >= 0 \
+          && ![dict exists $stage_of $source] && ![[$source getMaster] isSequential]} {
+        dict set stage_of $source [dict get $stage_of $inst]
+        lappend queue $source
+      }
+    }
+  }
+}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set column_x0 [expr {$cluster_x0 + $pair * $pair_w + $ram_w + $halo}]
+  set members {}
+  dict for {inst stage} $stage_of {
+    if {$stage == $pair} {
+      lappend members $inst
+    }
+  }
+  set region [odb::dbRegion_create $block read_$pair]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $column_x0 $core_y0 [expr {$column_x0 + $column - 2 * $halo}] \
+    [expr {int(floor(double($cluster_top + $halo) / $row_h)) * $row_h}]
+  set group [odb::dbGroup_create $region read_$pair]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "floorplan: region read_$pair holds [llength $members] cells"
+}
+puts "floorplan: [expr {[llength $read_cells] - [dict size $stage_of]}] read bus cells outside every stage"
 
 set adp_root [lindex [[[$block findBTerm clk_adp] getNet] getITerms] 0]
 set adp_nets [list [[[$adp_root getInst] findITerm Y] getNet]]
@@ -413,11 +486,11 @@ foreach inst $lpi_cells {
 puts "floorplan: region lpi holds [llength $lpi_cells] cells in [to_um [expr {$lpi_width * double($lpi_height) / $dbu}]] um2"
 
 # Taps
-# Rows narrower than a channel are dropped, which empties the channels
-# between lanes. A soft blockage there would do the same for the placer,
+# Rows narrower than an SRAM column's are dropped, which empties the
+# channels between lanes (6.8 um of rows inside their halos). A soft blockage there would do the same for the placer,
 # but global placement counts every blockage into each region's fixed area
 # and then diverges on the small link regions.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 2 -halo_width_y 2 -row_min_width [to_um $channel]
+  -halo_width_x 2 -halo_width_y 2 -row_min_width [to_um [expr {$column - 2 * $halo - 20 * $site_w}]]
 
 write_db $::env(NPD_TOP_DIR)/2_floorplan.odb
