@@ -505,19 +505,28 @@ cell area and is a goal of both levels' sign-off.
      - 678.78 x 113.13 um (76,790 um2)
      - 113.13 = 40.23 + 70.74 + margins, and 6 x 113.13
    * - SRAM cluster
-     - eight SRAMs side by side, all ``MY`` (pins east), from x = 329.26 um at
-       a pitch of 12.36 um, a0 to b3 from west to east
-     - each SRAM is 8.36 x 33.6 um with a 2 um halo, so two neighbours leave a
-       4 um gap for the pins' wires
+     - eight SRAMs in four pairs from x = 289.3 to 408.0 um, a0 to b3 from west
+       to east, the first of each pair ``MY`` and the second ``R0``
+     - each SRAM is 8.36 x 33.6 um with its pins on one edge and a 2 um halo.
+       A pair's pins face a 12.96 um column between them, and neighbouring
+       pairs stand back to back
+   * - read bus
+     - stage ``n`` in the column of pair ``n`` (rows of 8.96 um)
+     - the stage takes its pair's 128 read data wires at its own column, so
+       only the 64-bit chain crosses an SRAM
    * - links
      - 20 rows at the top of the band under each lane's clock pin
-     - b1's takes its slot east of the cluster (53.4 um wide), b0's the 9
-       rows between the SRAMs' halo and its lane
+     - a3's takes its slot west of the cluster (41.6 um wide), b1's its slot
+       east of it (69.5 um), and b0's the 9 rows between the SRAMs' halo and
+       its lane
+   * - LPI control
+     - the band west of the cluster, 20 um wide
+     - at the strip's centre, between the two ports' links
    * - engine region
-     - the band from x = 426.1 um to the lane row's end below the links, and
-       the east column below the host region (10,622 um2)
-     - holds the engine, the read bus, the engine's reset synchroniser and
-       every other ``clk_adp`` register outside the host
+     - the band from x = 410.0 um to the lane row's end below the links, and
+       the east column below the host region (11,151 um2)
+     - holds the engine, its reset synchroniser and every other ``clk_adp``
+       register outside the host and the read bus
    * - host region
      - the top 40 rows of the east column
      - AHB slave and register file at twice their cell area
@@ -525,27 +534,42 @@ cell area and is a goal of both levels' sign-off.
 The first cut put each SRAM at the west side of its own lane's slot, so the
 ``clk_adp`` trunk had to reach about 675 um west from its pin. Its routed
 insertion was 574 to 907 ps at SS in the five whole runs top-signoff-1 to
-top-signoff-5 against 350 ps. Run
-top-clock-adp-1 traced the latest and earliest sinks and found 153 ps in the
-root mux, the gate and the drive buffer, 75 to 95 ps a trunk hop of 163 um,
-and a branch delayed by nine buffers to meet the far taps. The SRAMs
-therefore stand together just east of the strip's centre, and every
-``clk_adp`` sink lies within about 340 um of the pin. The westmost one is SRAM
-a0's read clock at x = 337.6 um.
+top-signoff-5 against 350 ps. Run top-clock-adp-1 traced the latest and
+earliest sinks and found 153 ps in the root mux, the gate and the drive
+buffer, 75 to 95 ps a trunk hop of 163 um, and a branch delayed by nine
+buffers to meet the far taps. The SRAMs therefore stand together across the
+strip's centre, and every ``clk_adp`` sink lies within about 380 um of the
+pin. The westmost one is SRAM a0's read clock at x = 297.7 um.
+
+Where the cluster stands is a trade between the engine's room and the reach
+of its clock. Starting at the west edge of lane b0's slot, with all eight
+SRAMs turned east, left the engine 10,622 um2 at a minimum density of 59%
+at global placement, where the first cut had routed the engine at about 60%
+of its rows under lanes b2 and b3 only with 15,282 overflows (run
+top-route-1). The same layout overflowed on 549 gcells at the cluster's
+east end, because the 512 read data wires crossed the SRAMs on M6 to reach
+the read bus in the engine's region. The cluster therefore starts 40 um
+further west, its pairs face columns that hold the read bus stages, and the
+engine's region grows to 11,151 um2 (run top-cluster-1).
 
 The write side moves instead. Each lane's gated clock and its 72 snapshot
 wires (``snap_wen``, ``snap_waddr``, ``snap_wdata``) run along the band to its
-SRAM, at most about 300 um from lane a0. The write clock starts at the
+SRAM, at most about 260 um from lane a0. The write clock starts at the
 lane's gate, with a repeater every 100 um or less, and is balanced into its
 port's tree with the lane flops. A snapshot word is written once every eight
-symbols, but the path is timed at the full 1.25 ns. The read bus shrinks to
-the cluster's width.
+symbols, but the path is timed at the full 1.25 ns. Setup has about 700 ps
+to spare at SS. Hold at FF is the binding side, because the SLVT write
+branch and the lane's own tree scale differently between corners, so the
+short write paths (lanes a3, b0 and b1) take hold buffers.
 
-The engine's region is smaller than in the first cut (13,868 um2), and its
-minimum density at global placement rose from 37% to 59%. The first cut had
-routed the engine at about 60% of its free rows under lanes b2 and b3 only
-with 15,282 overflows (run top-route-1), so the density and the congestion
-map are judged at global route before any whole run.
+The SRAM's supply is a set of M4 bars across its width. Each SRAM has its
+own M5 straps at a pitch of 2.16 um, tied to those bars and to the core
+grid's M6, which runs at 5.4 um over the whole strip. The eight SRAMs at
+3 mW each draw 34 to 38 mA within about 120 um, and the top's 2% share of
+the drop is 14 mV at 0.7 V. The sign-off's static analysis gives the figure.
+
+The 64 write mask pins of each SRAM are held high by one tie cell in its
+column. The snapshot always writes whole words.
 
 Pins by edge:
 
