@@ -100,7 +100,8 @@
       "+test=r7",
       "+test=r8",
       "+test=r9",
-      "+test=clear"
+      "+test=clear",
+      "+test=resume"
     ]
   },
   "spec": "doc/plan.rst",

@@ -22,7 +22,8 @@ task automatic run_test();
   wait (1'b0);
 endtask
 
-string run_names [10] = '{"workload", "quiet", "r5", "resets", "reset_min", "r6", "r7", "r8", "r9", "clear"};
+string run_names [11] = '{"workload", "quiet", "r5", "resets", "reset_min", "r6", "r7", "r8", "r9", "clear",
+                            "resume"};
 
 task automatic end_of_run();
   for (int pair = 0; pair < PAIRS; pair++) begin
@@ -112,6 +113,14 @@ initial begin
   wait (run_started);
   if (test_name == "clear") begin
     run_clear();
+    end_of_run();
+  end
+end
+
+initial begin
+  wait (run_started);
+  if (test_name == "resume") begin
+    run_resume();
     end_of_run();
   end
 end
@@ -1335,4 +1344,56 @@ task automatic clear_settles(int pair, string label);
       fail($sformatf("%s: pair %0d tap %0d reads %0d after the clear", label, pair, tap, signed'(word)));
     end
   end
+endtask
+
+// ADAPT_EN cleared during a pair's correlation lets that pair be updated and
+// stops the engine at the pair boundary. Set again while the pair's
+// coefficients are sent, it starts the next pair and with it the SNAPSHOT to
+// the pair after, which must wait for the command in flight. No port is
+// released or reset and no command can time out, so no pair may be skipped
+// and every lane must end with the store's set.
+task automatic run_resume();
+  bit seen;
+  status_t status;
+  int pair;
+  realtime offset;
+  start_run(1'b1);
+  wait_rounds(1, "resume first round");
+  reg_write(ADDR_STATUS, 32'hFF);
+
+  pair = 1;
+  wait_update_end(pair - 1, 1.5 * round_ns(), seen);
+  if (!seen) begin
+    fatal("resume: pair 0 not updated within a round");
+  end
+  set_adapt(1'b0);
+  for (int trial = 0; trial < 12; trial++) begin
+    wait_update_end(pair, 2.0 * slot_ns(), seen);
+    if (!seen) begin
+      fatal($sformatf("resume trial %0d: pair %0d not updated within two slots of its correlation", trial, pair));
+    end
+    // Steps of 131 ns put the trials at different points of the commands in
+    // flight
+    offset = 131.0 * trial + random_offset(60.0);
+    #(offset);
+    set_adapt(1'b1);
+    note($sformatf("resume trial %0d: ADAPT_EN set %0.1f ns into the transfer to pair %0d", trial, offset, pair));
+    // The next pair has taken its configuration after 500 ns, so clearing
+    // ADAPT_EN then stops the engine after that pair's update
+    if (trial < 11) begin
+      #(500.0);
+      set_adapt(1'b0);
+    end
+    pair = (pair + 1) % PAIRS;
+  end
+
+  wait_rounds(1, "resume round after the trials");
+  read_status(status);
+  if (status.skip !== 8'h00) begin
+    fail($sformatf("resume: SKIP is %b with no release, reset or time-out", status.skip));
+  end
+  if (status.valid !== 8'hFF) begin
+    fail($sformatf("resume: VALID is %b", status.valid));
+  end
+  check_lanes_against_store("resume end");
 endtask
