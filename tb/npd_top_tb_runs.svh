@@ -352,6 +352,7 @@ task automatic run_quiet();
     fail($sformatf("quiet: RELEASED_A %b RELEASED_B %b", status.released_a, status.released_b));
   end
 
+  brief_wakes(0, "quiet brief wakes of port A");
   leave_quiet(0, "quiet");
   leave_quiet(1, "quiet");
   wait_port_cycles(0, 2000);
@@ -360,7 +361,35 @@ task automatic run_quiet();
     fail($sformatf("after wake: RELEASED_A %b RELEASED_B %b", status.released_a, status.released_b));
   end
 
+  // The round under way when the ports woke may still skip, the next may not
+  begin
+    bit changed;
+    poll_rounds(changed);
+  end
+  wait_rounds(1, "quiet round after the wakes");
+  reg_write(ADDR_STATUS, 32'hFF);
+  wait_rounds(1, "quiet whole round after the wakes");
+  read_status(status);
+  if (status.skip !== 8'h00 || status.valid !== 8'hFF) begin
+    fail($sformatf("quiet whole round after the wakes: SKIP %b, VALID %b", status.skip, status.valid));
+  end
+
   constant_round("quiet constant noise");
+endtask
+
+// Port B stays quiet while port A wakes for 3 to 60 cycles at a time. Each
+// wake lets the engine start a pair of port A, and the QUIET that follows
+// meets its SNAPSHOT at a later point each time, from before the request to
+// after the acknowledge. The lanes must stop again within the bound every
+// time, and a round must complete once both ports are awake.
+task automatic brief_wakes(int port, string label);
+  for (int cycles = 3; cycles <= 60; cycles++) begin
+    lpi_request[port] = LPI_WAKE;
+    wait_port_cycles(port, cycles);
+    lpi_request[port] = LPI_QUIET;
+    wait_port_cycles(port, 1);
+    expect_stop(port, STOP_CYCLES_RUNNING, $sformatf("%s, %0d cycles", label, cycles));
+  end
 endtask
 
 // Quiet entry on each port and both, with the engine running, disabled and in reset
