@@ -100,14 +100,16 @@ Open, each listed in `signoff/pending` with its figure (run top-signoff-5 at
 `signoff` (the machine's sign-off command) is required: only SIGNOFF PASS from
 it counts as signed off. The build also needs OpenROAD-flow-scripts with the
 ASAP7 platform (`FLOW_HOME`, default `/opt/orfs/flow`), Yosys with its slang
-frontend, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and
-GNU make.
+frontend, SymbiYosys with Yices, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
+KLayout, Python 3 and GNU make.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-test, `signoff run --only lock,design,bench,coverage,mutants` on both
-levels, the lane's flow through global placement with its gates
+levels, the proof that the top's surviving mutant in the lane's `copy_step_two`
+changes no output (`tests/proofs/copy_step_two.sh`, with a bad copy that it
+must reject), the lane's flow through global placement with its gates
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the floorplan and scan target check and its bad inputs,
 the top's synthesis, and `signoff run --early` on each level. It takes about
@@ -161,7 +163,7 @@ Liberty in `build/npd_lane/views/`, and the SDCs in `constraints/`.
 | `rtl/lane`, `rtl/top`, `rtl/common` | RTL, one module per file |
 | `tb/` | lane and top testbenches, SRAM model; `tb/unit/` unit benches |
 | `model/` | reference model and its self-test |
-| `tests/` | vector generators, generated cases, CI and sign-off scripts |
+| `tests/` | vector generators, generated cases, CI and sign-off scripts, mutant proofs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and physical stages by level |
 | `checks/` | the project's own sign-off checks |
