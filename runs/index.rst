@@ -189,3 +189,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not routed here
      - insertion 594.5 ps at SS, 153 ps before the trunk (estimate)
+   * - :doc:`top-mutants-2`
+     - 2f74c4e
+     - top bench mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

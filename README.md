@@ -65,8 +65,9 @@ view, so they are estimates where marked.
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review (`doc/design_review.rst`, with a second review of the wake flush), the
 bit-exact model, the RTL, both testbenches (every run passes; coverage
-100%/100% of lane lines and branches and 98.1%/97.2% at the top; mutants
-30/30 and 20/20 in the lane, 29/30 and 17/20 at the top), constraints for
+100%/100% of lane lines and branches and 98.5%/97.7% at the top; mutants
+30/30 and 20/20 in the lane, 29/30 and 18/20 at the top, with survivor 100
+proved to change no output, run top-mutants-2), constraints for
 `func` and `shift` at both levels, the lane from synthesis to GDS with SIGNOFF
 PASS, the top from synthesis to GDS, the top's `rtl`, `structure` and
 `crossings` checks (run top-signoff-2), its setup in every mode and corner
