@@ -190,7 +190,7 @@ SRAM's typical-only view, so they are estimates.
      - not routed here
      - insertion 594.5 ps at SS, 153 ps before the trunk (estimate)
    * - :doc:`top-mutants-2`
-     - 2f74c4e
+     - a31b3e8
      - top bench mutants
      - 
      - 

@@ -56,7 +56,7 @@ survivor, because its own proof did not show it equivalent.
 
    * - Figure
      - 2a28d62
-     - 2f74c4e
+     - a31b3e8
    * - mutants, all modules
      - 29 of 30
      - 29 of 30
@@ -73,7 +73,7 @@ survivor, because its own proof did not show it equivalent.
      - 10
      - 11, 35.1 to 38.8 s of wall time together at load averages of 10 to 13
 
-The check's survivors at 2f74c4e:
+The check's survivors at a31b3e8:
 
 .. code-block:: text
 
@@ -104,9 +104,9 @@ The check's survivors at 2f74c4e:
 
 Figures come from the ``signoff`` runs ``--only mutants`` and ``--only
 coverage`` at 2a28d62, ``--only mutants`` and ``--only design,bench,coverage``
-at 2f74c4e, and from ``tests/proofs/copy_step_two.sh``. CI's command for the
+at a31b3e8, and from ``tests/proofs/copy_step_two.sh``. CI's command for the
 top, ``--only lock,design,bench,coverage,mutants`` (at ``-j 4``), gave SIGNOFF
-PARTIAL at 9a690ad with the same three survivors in 620 s, and ``lock`` was
+PARTIAL at 0e48541 with the same three survivors in 620 s, and ``lock`` was
 N/A because this checkout has no lock file. The bench runs now come close to
 the 40 s that ``signoff`` asks of them together. The proof step was run on its
 own. The lane's function checks and the rest of ``make ci`` were not run,
