@@ -15,6 +15,7 @@ set ::clock_tree_built 1
 read_sdc $::env(NPD_TOP_SDC)
 set_propagated_clock [all_clocks]
 if {$parasitics in {global_routing placement}} {
+  set_wire_rc -clock -layer M6
   estimate_parasitics -$parasitics
 } else {
   read_spef $parasitics
@@ -22,11 +23,14 @@ if {$parasitics in {global_routing placement}} {
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Routed length of a net in um, from its wire's points
+# Routed length of a net in um, from its wire's points, or "unrouted"
 proc wire_um {net_name} {
   set net [$::block findNet $net_name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    error "net $net_name has no routed wire"
+  if {$net eq "NULL"} {
+    error "net $net_name is not in the database"
+  }
+  if {[$net getWire] eq "NULL"} {
+    return "unrouted"
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
@@ -145,7 +149,10 @@ foreach {kind sink} [list latest $latest earliest $earliest] {
   foreach row [stages $sink] {
     lassign $row name cell start arrival length where load
     set stage [format %.1f [expr {$arrival - $start}]]
-    puts $out [format "%-48s %-22s %9s %9s %9s %8.1f  %s (%s)" $name $cell $start $arrival $stage $length $load $where]
+    if {[string is double -strict $length]} {
+      set length [format %.1f $length]
+    }
+    puts $out [format "%-48s %-22s %9s %9s %9s %8s  %s (%s)" $name $cell $start $arrival $stage $length $load $where]
   }
 }
 close $out

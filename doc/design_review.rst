@@ -190,3 +190,122 @@ wire, and scan shift with ``test_mode``. Its point that the flush wire's budget
 is not derived is left to the top's timing runs, and its point that the LPI
 control's flops are not scanned does not hold, since the top's scan stage stops
 on any flop outside a chain.
+
+Review of the clustered floorplan
+---------------------------------
+
+The SRAMs moved from each lane's slot into one cluster by the engine, so
+the floorplan and the clock plan were reviewed again in the same way, by
+working cases from the requirements and the changed plan only. F1 and F2
+were raised with the change, C1 to C10 came from the review, and the
+cluster's density and IR drop were left to runs. Run top-cluster-1 holds
+the placement and global-route attempts, and top-signoff-6 the whole run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The engine reads SRAM 0 about 340 um from the ``clk_adp`` pin. With
+       the first cut's routed stage delays (274 to 295 ps from the root mux
+       to the leaf) and eight 25 fF read clocks at the far end, the new path
+       came to 434 to 455 ps against 350.
+     - high
+     - Run top-clock-adp-1 traced where the time went. The trunk is placed
+       by script as three SLVT stops about 100 um apart, the root mux, gate
+       and trunk are SLVT, and the tree builder drives only what lies below
+       the taps.
+     - clock report at the tree stage and at global route (top-cluster-1),
+       then ``clock-report`` of top-signoff-6
+   * - F2
+     - 2,701 um2 on the whole 70.74 um lane reads as 54%, not 58%.
+     - low
+     - Utilisation is counted on the lane's core (68.58 um square, 4,703 um2,
+       57.4% placed). The plan's Floorplan gives the core beside the outline.
+     - ``lane-utilisation``
+   * - C1
+     - The engine's region was planned at 59% minimum density, the density
+       at which the first cut failed to route, while it also carried the
+       read data and the b1 to b3 write wires.
+     - high
+     - The cluster starts 40 um further west, so the region grows from
+       10,622 to 11,151 um2 (53% at global placement), and the read bus
+       leaves it for the columns of the cluster (C4).
+     - global placement and global route of top-cluster-1
+   * - C2
+     - ``clk_adp`` skew came to 81 ps at SS with 5% OCV, because the taps
+       near the gate and the ungated branch arrive early and no balancing was
+       planned.
+     - medium
+     - Every tap, the ungated branches and the SRAM read clocks are delayed
+       to the mean of the gated registers at the tree stage and again on
+       global-route parasitics, with SLVT delay buffers.
+     - ``clock-report`` of top-signoff-6
+   * - C3
+     - The ``clk_a`` and ``clk_b`` budget gave the gate 30 ps, but the
+       one-drive ICG with the write branch as a third load takes about
+       83 ps at SS, and the buffer behind it was not counted.
+     - medium
+     - The write branch and the lane's drive buffer are the gate's only two
+       loads, and the budget counts the gate and its buffer. Insertion is
+       measured against 600 ps.
+     - ``clock-report`` of top-signoff-6
+   * - C4
+     - Over the SRAMs only M6 runs east and west, and a cut over SRAM b3
+       needed 625 to 698 tracks of 813, with the read bus in the engine's
+       region taking all 512 read data wires across the cluster.
+     - medium
+     - Pairs of SRAMs face columns that hold their read bus stages, so only
+       the 64-bit chain crosses an SRAM. The first layout's 549 overflowing
+       gcells at the cluster's east end were the failing case.
+     - congestion at global route (top-cluster-1), routing of top-signoff-6
+   * - C5
+     - The SLVT write branches and the lane's own tree scale differently, so
+       the write clock balanced at SS is 16 to 38 ps late at FF, and the short
+       write paths (a3, b0, b1) fail hold by 13 to 19 ps before repair.
+     - medium
+     - Hold is repaired at FF with the SRAM's 50 ps hold need, and the write
+       branches are balanced on global-route parasitics.
+     - hold at FF in top-signoff-6 (``timing``, ``flat-timing``)
+   * - C6
+     - The plan gave no IR budget for eight SRAMs together and described no
+       grid over them that reaches their M4 supply bars.
+     - medium
+     - Each SRAM has its own M5 straps at 2.16 um tied to its bars and to the
+       core grid's M6. The plan states the current and the share.
+     - ``ir`` of top-signoff-6
+   * - C7
+     - The first ``clk_adp`` stop, the ``clk_b`` west branch point and b0's tap
+       fell on SRAMs or in their halos.
+     - low
+     - Legalisation moves them into the rows above the cluster or the
+       columns. The spread of a port's four lane clock pins is measured.
+     - ``clock-report`` of top-signoff-6
+   * - C8
+     - A tie cell for each of the 512 write mask pins would crowd the SRAM
+       pin gaps.
+     - low
+     - Each SRAM's 64 mask pins share one tie cell.
+     - ``routing`` of top-signoff-6
+   * - C9
+     - In shift, a ``clk_adp`` chain step from an early ungated flop to a
+       gated engine flop failed hold by about 170 ps with C2 left in.
+     - low
+     - The ungated branches are balanced (C2), the scan legs again on
+       global-route parasitics, and shift hold has a stage of its own.
+     - shift hold in top-signoff-6
+   * - C10
+     - The LPI control had no place, the SLVT row still named only the loop,
+       the gate was described as two-drive while the wrapper is ICGx1, and
+       the read clocks' tap was in effect a macro tree.
+     - low
+     - The LPI control has a region at the strip's centre. The tree stage
+       swaps the engine's gate to the two-drive SLVT ICG. The plan's SLVT
+       row counts the clock cells. The read clocks hang on the first stop's
+       net like the registers, balanced to them.
+     - ``slvt-share`` and ``clock-report`` of top-signoff-6

@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^clk_([ab])_(ungated_[0-9]|side)$} $name -> port]} {
     lappend branches $name clk_$port
-  } elseif {[regexp {^clk_adp_(ungated|ungated_near|ungated_tap_[0-9]|tap_[0-9]|engine)$} $name]} {
+  } elseif {[regexp {^clk_adp_(ungated|ungated_near|ungated_tap_[0-9]|tap_[0-9](_column_[0-9])?|engine)$} $name]} {
     lappend branches $name clk_adp
   } elseif {[regexp {^u_ram_([ab])[0-3]_u_sram_(wclk|rclk)$} $name -> port pin]} {
     lappend branches $name [expr {$pin eq "rclk" ? "clk_adp" : "clk_$port"}]

@@ -163,17 +163,38 @@ proc leave_group {inst x y} {
 
 set clock_cells {}
 
+# The chain runs west where east would leave the core: the engine's gate
+# stands at the east edge, and repair had put two wire buffers on its
+# enable.
 proc place_gate {gate x y} {
   leave_group $gate $x $y
   $gate setLocation $x $y
   lappend ::clock_cells $gate
-  set x [expr {$x + [[$gate getMaster] getWidth]}]
+  set chain_width 0
   set enable [driver_of [[$gate findITerm ENA] getNet]]
   while {$enable ne "NULL"} {
+    set chain_width [expr {$chain_width + [[$enable getMaster] getWidth]}]
+    set master [[$enable getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      break
+    }
+    set enable [driver_of [[$enable findITerm A] getNet]]
+  }
+  set west [expr {$x + [[$gate getMaster] getWidth] + $chain_width > [[$::block getCoreArea] xMax]}]
+  if {!$west} {
+    set x [expr {$x + [[$gate getMaster] getWidth]}]
+  }
+  set enable [driver_of [[$gate findITerm ENA] getNet]]
+  while {$enable ne "NULL"} {
+    if {$west} {
+      set x [expr {$x - [[$enable getMaster] getWidth]}]
+    }
     leave_group $enable $x $y
     $enable setLocation $x $y
     lappend ::clock_cells $enable
-    set x [expr {$x + [[$enable getMaster] getWidth]}]
+    if {!$west} {
+      set x [expr {$x + [[$enable getMaster] getWidth]}]
+    }
     set master [[$enable getMaster] getName]
     if {![string match BUF* $master] && ![string match INV* $master]} {
       break
@@ -451,13 +472,55 @@ foreach iterm [loads_of $engine_net] {
   dict lappend groups $nearest $iterm
 }
 
+# Columns of the SRAM cluster
+# The read bus stages stand in the columns between the SRAMs of each pair.
+# As one tap's tree across the cluster they came 70 ps after the read
+# clocks at the tree stage, so each column has a tap of its own.
+set rams {}
+foreach {iterm net} $sram_pins {
+  lappend rams [list [[[$iterm getInst] getBBox] xMin] [[[$iterm getInst] getBBox] xMax]]
+}
+set rams [lsort -unique -integer -index 0 $rams]
+set columns {}
+for {set index 0} {$index + 1 < [llength $rams]} {incr index 2} {
+  lappend columns [list [lindex $rams $index 1] [lindex $rams [expr {$index + 1}] 0]]
+}
+
 set trunk_nets {}
 set chain {}
 for {set stop 0} {$stop < [llength $stops]} {incr stop} {
   set x [lindex $stops $stop]
   set loads $chain
   if {[dict exists $groups $stop]} {
-    set sinks [dict get $groups $stop]
+    set sinks {}
+    set in_column {}
+    foreach iterm [dict get $groups $stop] {
+      lassign [centre $iterm] sink_x sink_y
+      set column_index [lsearch -exact [lmap column $columns {
+        expr {$sink_x >= [lindex $column 0] && $sink_x < [lindex $column 1]}
+      }] 1]
+      if {$column_index >= 0} {
+        dict lappend in_column $column_index $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    dict for {column_index column_sinks} $in_column {
+      lassign [lindex $columns $column_index] column_x0 column_x1
+      set name clk_adp_tap_${stop}_column_$column_index
+      puts "cts: clk_adp tap $stop, column $column_index has [llength $column_sinks] sinks"
+      set column_y [lindex [centroid $column_sinks] 1]
+      if {[direct $column_sinks]} {
+        clock_buffer $name $trunk_buffer $engine_net $column_sinks [expr {($column_x0 + $column_x1) / 2}] $column_y
+      } else {
+        set local [clock_buffer $name $tap_buffer $engine_net $column_sinks [expr {($column_x0 + $column_x1) / 2}] $column_y]
+        lappend tree_nets [$local getName]
+      }
+      lappend balanced $name clk_adp
+      lappend loads [[$block findInst $name] findITerm A]
+    }
+  }
+  if {[dict exists $groups $stop] && [llength $sinks] > 0} {
     puts "cts: clk_adp tap $stop has [llength $sinks] sinks"
     if {[direct $sinks]} {
       clock_buffer clk_adp_tap_$stop $trunk_buffer $engine_net $sinks $x $trunk_y

@@ -214,9 +214,28 @@ proc cell_area {x0 y0 x1 y1} {
 }
 
 # New buffers join no group, and legalisation keeps cells out of regions
-# they are not in. Each buffer inside a region's box joins that region.
+# they are not in. Each buffer inside a region's box joins that region. A
+# buffer over a lane, a channel or an SRAM, where there are no rows, joins
+# the region whose box is nearest: with the cluster in the band, repeaters
+# over lane b3 found no free row outside the regions within 100 um, and
+# detailed placement failed on 53 of them.
 proc join_regions {} {
   set block [ord::get_db_block]
+  set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+  set row_free {}
+  set lane_floor {}
+  set lane_east 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend row_free [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      if {[[$inst getMaster] getName] eq "npd_lane"} {
+        set lane_floor [expr {$lane_floor eq "" ? [$box yMin] : min($lane_floor, [$box yMin])}]
+        set lane_east [expr {max($lane_east, [$box xMax])}]
+      }
+    }
+  }
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
@@ -234,6 +253,35 @@ proc join_regions {} {
       if {[$inst getGroup] ne "NULL"} {
         break
       }
+    }
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set rowless [expr {$lane_floor ne "" && $y >= $lane_floor - $halo && $x < $lane_east}]
+    foreach area $row_free {
+      lassign $area x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set rowless 1
+      }
+    }
+    if {!$rowless} {
+      continue
+    }
+    set nearest {}
+    set nearest_distance 0
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+        set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+        if {$nearest eq "" || $dx + $dy < $nearest_distance} {
+          set nearest $region
+          set nearest_distance [expr {$dx + $dy}]
+        }
+      }
+    }
+    if {$nearest ne ""} {
+      [lindex [$nearest getGroups] 0] addInst $inst
+      incr joined
     }
   }
   return $joined

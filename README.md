@@ -91,8 +91,6 @@ Open, each listed in `signoff/pending` with its figure (run top-signoff-5 at
 - 91 gcells over capacity at the first global route, which the detailed
   router resolves;
 - LVS `wells` at the top, a fault of the tool's (see Building and testing);
-- decisions stay unknown in the four-state runs, while the control outputs are
-  known;
 - the design review's S6 (a large tone after a wake) and S8 (no pin marks the
   first symbol after a wake), and the cell counts against their estimates.
 
