@@ -173,6 +173,7 @@ image-lane: $(LANE)/npd_lane_placed.png
 -include flow/npd_lane/route.mk
 -include flow/npd_top/top.mk
 -include flow/npd_top/route.mk
+-include flow/handoff/handoff.mk
 -include $(sort $(wildcard checks/*.mk))
 
 # CI: the test command of the README
