@@ -1,24 +1,41 @@
-# Clock arrivals, insertion, skew and gate enables of the flat top at one corner
+# Clock arrivals, insertion, skew and gate enables of the flat top at one corner and mode
 source [file dirname [info script]]/flat_design.tcl
 
-if {$level ne "flat" || $mode ne "func"} {
-  error "the clock report needs the flat top in func"
+if {$level ne "flat"} {
+  error "the clock report needs the flat top"
 }
-set column [dict get {slow SS fast FF} $corner]
+set column "$mode [dict get {slow SS fast FF} $corner]"
 set lane_spread_limit [setting NPD_LANE_SPREAD_LIMIT]
 set insertion_limits [setting NPD_INSERTION_LIMITS]
 set skew_limits [setting NPD_SKEW_LIMITS]
+set tap_pattern [setting NPD_TAP_PATTERN]
+set trunk_domains [setting NPD_TRUNK_DOMAINS]
+set domains [dict keys $insertion_limits]
+set sram_file [open $out_dir/sram.txt w]
 
-note "Arrivals are the late arrival of the rising clock edge at SS or FF, with the SDC's 5% derate. A lane pin has no timing node, so its arrival is taken at the lane's first clock cell on that net."
-note "Spread is the latest minus the earliest lane pin of a port. Insertion is the latest arrival at any register clock pin of the clock, the lanes' flops and the SRAMs' clock pins included and the gates left out."
-note "Skew is the larger of two spreads over every register clock pin of the clock, related or not: latest minus earliest late arrival, and latest minus earliest early arrival."
-note "A gate enable's slack is that of the worst path into the ICG's ENA pin, with no exception."
+note "Arrivals are the late arrival of the rising clock edge at SS or FF, with the SDC's 5% derate, from the edge at the clock's own pin. A lane pin has no timing node, so its arrival is taken at the lane's first clock cell on that net."
+note "A domain is the part of the tree behind one clock pin's root mux (clk_a, clk_b, clk_adp, hclk). In shift every domain carries scan_clk through its mux."
+note "Spread is the latest minus the earliest lane pin of a port. Insertion is the latest arrival at any register clock pin of the domain, the lanes' flops and the SRAMs' clock pins included and the gates left out."
+note "The mean register arrival is the mean over the domain's register clock pins of the midpoint between early and late arrival. The port budgets of the SDC count from it."
+note "Skew is the larger of two spreads over every register clock pin of the domain, related or not: latest minus earliest late arrival, and latest minus earliest early arrival."
+note "A gate enable's slack is that of the worst path into the ICG's ENA pin, checked against the gate's own early clock, with no exception."
+note "Limits are judged in func only. In shift every gate is held open by its test enable, so its enable is reported and not judged, and the plan sets no insertion or skew limit for scan_clk."
 
 proc ps {value} {
   return [format %.1f $value]
 }
 
-# In func every clock pin has exactly one clock
+# A limit holds in func only
+proc judged {limit} {
+  return [expr {$::mode eq "func" ? $limit : ""}]
+}
+
+# A figure that rests on the SRAM's typical-only view
+proc on_sram {name} {
+  puts $::sram_file [list $name $::column]
+}
+
+# Every clock pin has exactly one clock in either mode
 proc clock_at {pin} {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
@@ -39,7 +56,32 @@ proc latency {pin} {
   return [list [expr {$early - $edge}] [expr {$late - $edge}]]
 }
 
-# Regional and engine gates
+proc driven_net {instance} {
+  set pins [$instance pin_iterator]
+  set net ""
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_driver]} {
+      set net [$pin net]
+    }
+  }
+  $pins finish
+  if {$net eq "" || $net eq "NULL"} {
+    error "[get_full_name $instance] drives no net"
+  }
+  return [$net highest_connected_net]
+}
+
+# SRAMs, gates and registers
+set sram_pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+  foreach pin [get_pins -of_objects $cell] {
+    dict set sram_pins [get_full_name $pin] 1
+  }
+}
+if {![dict size $sram_pins]} {
+  error "no fakeregfile_128x64 in the design"
+}
 if {![llength $clock_gates]} {
   error "no integrated clock gate in the design"
 }
@@ -48,6 +90,71 @@ foreach gate $clock_gates {
   set gate_clock_pin($name) [get_pins $name/CLK]
   set gate_enable_pin($name) [get_pins $name/ENA]
   set gate_by_output([get_full_name [get_pins $name/GCLK]]) $name
+}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {![info exists gate_clock_pin([get_full_name [$pin instance]])]} {
+    set register_pin($name) $pin
+  }
+}
+
+# Domains
+# Each clock pin drives its root mux, and the walk follows the mux output
+# through buffers, inverters and gates to every register clock pin. Trunk
+# taps are the buffers on the way whose names match the tap pattern.
+foreach domain $domains {
+  set roots {}
+  foreach load [sta::net_load_pins [lindex [get_nets $domain] 0]] {
+    lappend roots [driven_net [$load instance]]
+  }
+  if {[llength $roots] != 1} {
+    error "clock pin $domain drives [llength $roots] cells, not one root mux"
+  }
+  set queue $roots
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set net_name [get_full_name $net]
+    if {[info exists walked($net_name)]} {
+      error "the clock net $net_name is reached twice, from $walked($net_name) and $domain"
+    }
+    set walked($net_name) $domain
+    foreach load [sta::net_load_pins $net] {
+      set name [get_full_name $load]
+      set instance [$load instance]
+      set cell [$instance liberty_cell]
+      if {$cell eq "NULL"} {
+        continue
+      }
+      set instance_name [get_full_name $instance]
+      if {[info exists gate_clock_pin($instance_name)]} {
+        if {$name eq "$instance_name/CLK"} {
+          set gate_domain($instance_name) $domain
+          lappend queue [[[get_pins $instance_name/GCLK] net] highest_connected_net]
+        }
+      } elseif {[info exists register_pin($name)]} {
+        set domain_of($name) $domain
+      } elseif {[$cell is_buffer] || [$cell is_inverter]} {
+        if {[regexp $tap_pattern [get_name $instance]]} {
+          lappend taps($domain) $load
+        }
+        lappend queue [driven_net $instance]
+      }
+    }
+  }
+}
+set unreached {}
+foreach name [array names register_pin] {
+  if {![info exists domain_of($name)]} {
+    lappend unreached $name
+  }
+}
+if {[llength $unreached]} {
+  fail "[llength $unreached] register clock pins lie behind no clock pin's root: [first [lsort $unreached]]"
+}
+foreach domain $trunk_domains {
+  if {![info exists taps($domain)]} {
+    fail "no buffer of $domain matches the tap pattern $tap_pattern"
+  }
 }
 
 # Lane clock pins
@@ -111,75 +218,108 @@ foreach lane $lanes {
   set gate_lane($found) $lane
 }
 
-# Taps and lane pins
+# Taps, gates and lane pins
 set details [open $out_dir/clock_pins.txt w]
-puts $details [format "%-40s %-8s %-10s %10s %10s" pin clock lane early late]
+puts $details [format "%-44s %-8s %-8s %-10s %10s %10s" pin domain clock lane early late]
+foreach domain $domains {
+  if {![info exists taps($domain)]} {
+    continue
+  }
+  foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $taps($domain)] {
+    lassign [latency $pin] early late
+    set instance [get_name [$pin instance]]
+    puts $details [format "%-44s %-8s %-8s %-10s %10.1f %10.1f" [get_full_name $pin] $domain [clock_at $pin] none $early $late]
+    row "$domain at trunk tap $instance (ps)" [ps $late]
+  }
+}
+
 foreach gate [lsort [array names gate_clock_pin]] {
   set pin $gate_clock_pin($gate)
-  set clock [clock_at $pin]
+  if {![info exists gate_domain($gate)]} {
+    fail "the gate $gate lies behind no clock pin's root"
+    continue
+  }
+  set domain $gate_domain($gate)
   lassign [latency $pin] early late
   set lane [expr {[info exists gate_lane($gate)] ? $gate_lane($gate) : "none"}]
-  puts $details [format "%-40s %-8s %-10s %10.1f %10.1f" [get_full_name $pin] $clock $lane $early $late]
+  puts $details [format "%-44s %-8s %-8s %-10s %10.1f %10.1f" [get_full_name $pin] $domain [clock_at $pin] $lane $early $late]
   set label [expr {$lane eq "none" ? $gate : $lane}]
-  row "$clock at the tap of $label (ps)" [ps $late]
+  row "$domain at the gate of $label (ps)" [ps $late]
 }
 
 foreach lane [lsort $lanes] {
-  set earliest {}
+  set domain $gate_domain($lane_gate($lane))
   set latest {}
   foreach load $lane_clock_loads($lane) {
-    set clock [clock_at $load]
     lassign [latency $load] early late
-    lappend earliest $early
     lappend latest $late
-    puts $details [format "%-40s %-8s %-10s %10.1f %10.1f" [get_full_name $load] $clock $lane $early $late]
+    puts $details [format "%-44s %-8s %-8s %-10s %10.1f %10.1f" [get_full_name $load] $domain [clock_at $load] $lane $early $late]
   }
   set late [tcl::mathfunc::max {*}$latest]
-  row "$clock at the clock pin of $lane (ps)" [ps $late]
-  lappend lane_pin_arrivals($clock) $late
+  row "$domain at the clock pin of $lane (ps)" [ps $late]
+  lappend lane_pin_arrivals($domain) $late
 }
 
-foreach clock [lsort [array names lane_pin_arrivals]] {
-  set arrivals $lane_pin_arrivals($clock)
+foreach domain [lsort [array names lane_pin_arrivals]] {
+  set arrivals $lane_pin_arrivals($domain)
   set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-  row "$clock spread of [llength $arrivals] lane pins (ps)" [ps $spread] "max $lane_spread_limit"
+  row "$domain spread of [llength $arrivals] lane pins (ps)" [ps $spread] [judged "max $lane_spread_limit"]
 }
 
-# Registers, gates left out
-foreach pin [all_registers -clock_pins] {
-  set instance [get_full_name [$pin instance]]
-  if {[info exists gate_clock_pin($instance)]} {
-    continue
+# Registers by domain, gates left out
+# In func the walk must agree with the clock that OpenSTA propagates.
+foreach name [lsort [array names domain_of]] {
+  set pin $register_pin($name)
+  set domain $domain_of($name)
+  if {$mode eq "func" && [clock_at $pin] ne $domain} {
+    fail "$name lies behind the root of $domain but is clocked by [clock_at $pin]"
   }
-  set clock [clock_at $pin]
-  lassign [latency $pin] early late
-  lappend register_early($clock) $early
-  lappend register_late($clock) $late
-  if {![info exists latest_pin($clock)] || $late > $latest_late($clock)} {
-    set latest_pin($clock) [get_full_name $pin]
-    set latest_late($clock) $late
-  }
+  lappend registers($domain) [list $name {*}[latency $pin]]
 }
+
+# Pin and value of the lowest or highest arrival, early (1) or late (2)
+proc extreme {entries index order} {
+  set entry [lindex [lsort -real -index $index -$order $entries] 0]
+  return [list [lindex $entry 0] [lindex $entry $index]]
+}
+
 puts $details ""
-puts $details [format "%-8s %9s %12s %12s %12s %12s  %s" clock registers "early min" "early max" "late min" "late max" "latest pin"]
-foreach clock [lsort [array names register_late]] {
-  set early_min [tcl::mathfunc::min {*}$register_early($clock)]
-  set early_max [tcl::mathfunc::max {*}$register_early($clock)]
-  set late_min [tcl::mathfunc::min {*}$register_late($clock)]
-  set late_max [tcl::mathfunc::max {*}$register_late($clock)]
-  puts $details [format "%-8s %9d %12.1f %12.1f %12.1f %12.1f  %s" $clock [llength $register_late($clock)] \
-    $early_min $early_max $late_min $late_max $latest_pin($clock)]
-  if {![dict exists $insertion_limits $clock] || ![dict exists $skew_limits $clock]} {
-    fail "$clock has no insertion or skew limit"
+puts $details [format "%-8s %9s %12s %12s %12s %12s  %s" domain registers "early min" "early max" "late min" "late max" "latest pin"]
+foreach domain $domains {
+  if {![info exists registers($domain)]} {
+    fail "$domain reaches no register"
     continue
   }
-  row "$clock insertion (ps)" [ps $late_max] "max [dict get $insertion_limits $clock]"
-  set skew [expr {max($late_max - $late_min, $early_max - $early_min)}]
-  row "$clock skew (ps)" [ps $skew] "max [dict get $skew_limits $clock]"
-}
-foreach clock [dict keys $insertion_limits] {
-  if {![info exists register_late($clock)]} {
-    fail "$clock reaches no register"
+  set entries $registers($domain)
+  lassign [extreme $entries 1 increasing] early_min_pin early_min
+  lassign [extreme $entries 1 decreasing] early_max_pin early_max
+  lassign [extreme $entries 2 increasing] late_min_pin late_min
+  lassign [extreme $entries 2 decreasing] late_max_pin late_max
+  puts $details [format "%-8s %9d %12.1f %12.1f %12.1f %12.1f  %s" $domain [llength $entries] \
+    $early_min $early_max $late_min $late_max $late_max_pin]
+
+  set sum 0.0
+  foreach entry $entries {
+    set sum [expr {$sum + ([lindex $entry 1] + [lindex $entry 2]) / 2.0}]
+  }
+  row "$domain mean register arrival (ps)" [ps [expr {$sum / [llength $entries]}]]
+
+  set name "$domain insertion (ps)"
+  row $name [ps $late_max] [judged "max [dict get $insertion_limits $domain]"]
+  if {[dict exists $sram_pins $late_max_pin]} {
+    on_sram $name
+  }
+  set name "$domain skew (ps)"
+  if {$late_max - $late_min >= $early_max - $early_min} {
+    set skew [expr {$late_max - $late_min}]
+    set ends [list $late_max_pin $late_min_pin]
+  } else {
+    set skew [expr {$early_max - $early_min}]
+    set ends [list $early_max_pin $early_min_pin]
+  }
+  row $name [ps $skew] [judged "max [dict get $skew_limits $domain]"]
+  if {[dict exists $sram_pins [lindex $ends 0]] || [dict exists $sram_pins [lindex $ends 1]]} {
+    on_sram $name
   }
 }
 close $details
@@ -189,14 +329,18 @@ set enables [open $out_dir/enables.rpt w]
 foreach gate [lsort [array names gate_enable_pin]] {
   set label [expr {[info exists gate_lane($gate)] ? "$gate_lane($gate) gate" : $gate}]
   foreach {check min_max} {setup max hold min} {
+    set name "$label enable $check slack (ps)"
     set path [worst $min_max -to $gate_enable_pin($gate)]
     if {$path eq ""} {
       fail "no $check path reaches the enable of $gate"
-      row "$label enable $check slack (ps)" none "min 0" text
+      row $name none [judged "min 0"] text
       continue
     }
-    set slack [lindex $path 0]
-    row "$label enable $check slack (ps)" [ps $slack] "min 0" text
+    lassign $path slack start
+    row $name [ps $slack] [judged "min 0"] text
+    if {[dict exists $sram_pins $start]} {
+      on_sram $name
+    }
     if {![info exists worst_enable($check)] || $slack < $worst_enable($check)} {
       set worst_enable($check) $slack
     }
@@ -207,9 +351,10 @@ foreach gate [lsort [array names gate_enable_pin]] {
 close $enables
 foreach check {setup hold} {
   if {[info exists worst_enable($check)]} {
-    row "worst $check slack of the [llength $clock_gates] gate enables (ps)" [ps $worst_enable($check)] "min 0"
+    row "worst $check slack of the [llength $clock_gates] gate enables (ps)" [ps $worst_enable($check)] [judged "min 0"]
   }
 }
+close $sram_file
 
 # OpenSTA's latency report, for reference
 report_clock_latency -digits 1 > $out_dir/clock_latency.rpt

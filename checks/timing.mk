@@ -18,6 +18,10 @@ CLOCK_OUT ?= build/checks/clock_report
 CLOCK_LANE_SPREAD_LIMIT ?= 30
 CLOCK_INSERTION_LIMITS ?= clk_a 600 clk_b 600 clk_adp 350 hclk 350
 CLOCK_SKEW_LIMITS ?= clk_a 100 clk_b 100 clk_adp 80 hclk 80
+# Trunk taps are the tree's buffers named <domain>_tap_N or
+# <domain>_ungated_tap_N by the clock tree stage. hclk has no trunk.
+CLOCK_TAP_PATTERN ?= _tap_[0-9]+$$
+CLOCK_TRUNK_DOMAINS ?= clk_a clk_b clk_adp
 
 FLAT_STA := timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -exit -threads $(FLAT_THREADS)
 
@@ -31,7 +35,7 @@ define flat_sessions
 		echo "$$0 $$1 $$2: exit $$?, $$(tail -1 $(1)/$$0_$$1_$$2/session.log)"'
 endef
 
-FLAT_TARGETS := flat-timing flat-timing-one flat-timing-fails clock-report clock-report-fails
+FLAT_TARGETS := flat-timing flat-timing-one flat-timing-fails clock-report clock-report-fails clock-report-doc
 $(FLAT_TARGETS): export NPD_TOP_NETLIST = $(FLAT_TOP_NETLIST)
 $(FLAT_TARGETS): export NPD_TOP_SPEF = $(FLAT_TOP_SPEF)
 $(FLAT_TARGETS): export NPD_LANE_NETLIST = $(FLAT_LANE_NETLIST)
@@ -41,6 +45,8 @@ $(FLAT_TARGETS): export NPD_IDEAL_CLOCKS = $(FLAT_IDEAL_CLOCKS)
 $(FLAT_TARGETS): export NPD_LANE_SPREAD_LIMIT = $(CLOCK_LANE_SPREAD_LIMIT)
 $(FLAT_TARGETS): export NPD_INSERTION_LIMITS = $(CLOCK_INSERTION_LIMITS)
 $(FLAT_TARGETS): export NPD_SKEW_LIMITS = $(CLOCK_SKEW_LIMITS)
+$(FLAT_TARGETS): export NPD_TAP_PATTERN = $(CLOCK_TAP_PATTERN)
+$(FLAT_TARGETS): export NPD_TRUNK_DOMAINS = $(CLOCK_TRUNK_DOMAINS)
 
 # Flat timing
 # Both modes at SS and FF. The top with the lanes' Liberty views and the lane
@@ -56,14 +62,28 @@ flat-timing:
 		$(foreach mode,func shift,$(foreach corner,slow fast,$(foreach level,flat top lane,$(FLAT_OUT)/$(level)_$(mode)_$(corner))))
 
 # Clock report
-# Functional mode on the flat top, one session a corner
+# Both modes on the flat top, one session a mode and corner
+CLOCK_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CLOCK_OUT)/flat_$(mode)_$(corner)))
+
 .PHONY: clock-report
 clock-report:
 	rm -rf $(CLOCK_OUT)
 	mkdir -p $(CLOCK_OUT)
-	printf 'flat func slow\nflat func fast\n' | $(call flat_sessions,$(CLOCK_OUT),checks/clock_report.tcl)
-	tclsh checks/timing_table.tcl $(CLOCK_OUT)/summary "Clock report of the flat top, func" \
-		$(CLOCK_OUT)/flat_func_slow $(CLOCK_OUT)/flat_func_fast
+	printf 'flat func slow\nflat func fast\nflat shift slow\nflat shift fast\n' | $(call flat_sessions,$(CLOCK_OUT),checks/clock_report.tcl)
+	tclsh checks/timing_table.tcl $(CLOCK_OUT)/summary "Clock report of the flat top, func and shift" $(CLOCK_SESSIONS)
+
+# Clock report document
+# The committed page is written from the sessions of a fresh clock-report,
+# whose verdict on the limits is shown in the page rather than stopping it.
+# A session that could not run stops it. DOC_RUN names the run that built
+# the databases and DOC_RUN_COMMIT its commit.
+CLOCK_DOC ?= doc/clock_report.rst
+.PHONY: clock-report-doc
+clock-report-doc:
+	@test -n "$(DOC_RUN)" -a -n "$(DOC_RUN_COMMIT)" || { echo "clock-report-doc: set DOC_RUN and DOC_RUN_COMMIT"; exit 1; }
+	mkdir -p $(dir $(CLOCK_OUT))
+	$(MAKE) --no-print-directory clock-report > $(CLOCK_OUT).log 2>&1 || tail -n 3 $(CLOCK_OUT).log
+	tclsh checks/clock_doc.tcl $(CLOCK_DOC) "$(DOC_RUN)" "$(DOC_RUN_COMMIT)" $(CLOCK_OUT)/summary.txt $(CLOCK_SESSIONS)
 
 # Bad inputs
 # Each must make its check fail for the planted reason: clock periods cut to
@@ -78,6 +98,7 @@ CLOCK_BAD := build/checks/clock_report_fails
 define bad_copies
 	mkdir -p $(FLAT_BAD)/constraints
 	sed -E 's/-period [0-9]+/-period 200/' constraints/npd_top_func.sdc > $(FLAT_BAD)/constraints/npd_top_func.sdc
+	cp constraints/npd_top_shift.sdc $(FLAT_BAD)/constraints/
 	test $$(grep -c -- '-period 200' $(FLAT_BAD)/constraints/npd_top_func.sdc) -eq $$(grep -c -- '-period' constraints/npd_top_func.sdc)
 	test -f $(FLAT_LANE_SPEF)
 	awk '/^\*D_NET/ && !dropped { skip = 1; dropped = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
