@@ -190,6 +190,17 @@ idle-power: $(IDLE)/quiet.power $(IDLE)/workload.power
 		NPD_WINDOWS=$(IDLE)/windows.txt NPD_IDLE_LIMIT=$(IDLE_LIMIT) NPD_ACTIVITY_METHOD='$(IDLE_METHOD)' NPD_DATABASES='$(IDLE_DATABASES)' \
 		NPD_CHECK_DIR=$(IDLE) tclsh checks/idle_power.tcl)
 
+# Idle power page
+# The committed excerpt is written from the check's own summary, whatever its
+# verdict. A check that could not run leaves no result line and stops it.
+IDLE_DOC ?= doc/idle_power.rst
+.PHONY: idle-power-doc
+idle-power-doc:
+	@test -n "$(DOC_RUN)" -a -n "$(DOC_RUN_COMMIT)" || { echo "idle-power-doc: set DOC_RUN and DOC_RUN_COMMIT"; exit 1; }
+	mkdir -p $(IDLE)
+	$(MAKE) --no-print-directory idle-power > $(IDLE).log 2>&1 || tail -n 3 $(IDLE).log
+	tclsh checks/idle_doc.tcl $(IDLE_DOC) "$(DOC_RUN)" "$(DOC_RUN_COMMIT)" $(IDLE)/summary.txt $(IDLE)/run.log
+
 # Bad inputs: quiet activity from the same run before the ports go quiet, an
 # activity dump that can't be read, and a top SPEF that lacks every 100th net
 # with no lane pin
