@@ -109,3 +109,11 @@ handoff:
 
 	$(HANDOFF_PYTHON) flow/handoff/manifest.py $(HANDOFF) --records $(HANDOFF)/records.txt --notes $(HANDOFF)/notes.txt \
 		--databases lane=$(HANDOFF_LANE_DIR)/6_final.odb top=$(HANDOFF_TOP_DIR)/6_final.odb
+
+# Pin positions page for the integration notes, from the top's final DEF
+PIN_DEF ?= $(HANDOFF_TOP_DIR)/6_final.def
+PIN_PAGE ?= doc/integration_pins.rst
+.PHONY: pin-table
+pin-table:
+	@test -n "$(DOC_RUN)" -a -n "$(DOC_RUN_COMMIT)" || { echo "pin-table: set DOC_RUN and DOC_RUN_COMMIT"; exit 1; }
+	python3 flow/handoff/pin_table.py $(PIN_DEF) $(PIN_PAGE) --run "$(DOC_RUN)" --run-commit "$(DOC_RUN_COMMIT)"
