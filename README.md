@@ -126,7 +126,7 @@ eight threads (2 h 56 min in run top-signoff-4); results are in
 | scan shift | `scan-shift-lane`, `scan-shift-top` | traces every chain in the routed netlist and shifts patterns through all of them in a gate-level simulation |
 | four-state | `four-state-lane`, `four-state-top` | Icarus from all-unknown registers, resets at their minimum length; no control output may stay unknown |
 | flat timing | `flat-timing` | OpenSTA on both routed netlists with each lane copy's SPEF, `func` and `shift` at SS and FF |
-| clock report | `clock-report` | tap and lane clock pin arrivals, insertion and skew per clock, the nine gate enables' setup and hold, at SS and FF |
+| clock report | `clock-report` | trunk tap, gate and lane clock pin arrivals, insertion and skew per domain, the nine gate enables' setup and hold, at SS and FF in func and shift |
 | SLVT share | `slvt-share` | cells by threshold flavour over both levels |
 | lane utilisation | `lane-utilisation` | placed and routed cell area over the lane's core |
 | idle power | `idle-power` | standard-cell power at TT from gate-level activity of the top bench's quiet and workload windows |
@@ -151,9 +151,26 @@ target that runs it on a bad input.
 | `check-floorplan-lane`, `check-floorplan-top`, `bad-inputs` | floorplan and scan target check, and its failure on bad inputs |
 
 Every stage reruns only when the content of its inputs changes. `build/` may be
-a link to a folder elsewhere. The hand-off views are `6_final.gds`,
-`6_final.v`, `6_final.spef` and `6_final.def` of each level, the lane's LEF and
-Liberty in `build/npd_lane/views/`, and the SDCs in `constraints/`.
+a link to a folder elsewhere.
+
+## Hand-off
+
+`make handoff` gathers the views of both levels from their final routed
+databases into `build/handoff/`: the GDS (the top's with the lanes merged),
+LEF abstracts, Liberty at SS, TT and FF, netlists with and without fill and
+tap cells, SPEF, and the SDCs of both modes as sign-off reads them. The top's
+LEF and Liberty are written by `flow/handoff/top_views.tcl`, one corner per
+session, and the lane's are those of `abstract-lane`. The manifest in the
+folder names each file's target, script, corner and source, and the commit.
+The target stops on a missing input or a writer's error, and rebuilds no
+level. It takes about 3 minutes on `build/npd_lane` and `build/npd_top`, which
+`HANDOFF_LANE_DIR` and `HANDOFF_TOP_DIR` can change.
+
+The integration notes (NPD integration notes) refer to three generated pages,
+Clock report, Idle power and Pin positions. They are committed with their
+generators and rewritten from the final run by `make clock-report-doc`,
+`make idle-power-doc` and `make pin-table`, each with
+`DOC_RUN=NAME DOC_RUN_COMMIT=COMMIT` for the run whose databases it reads.
 
 ## Layout
 
@@ -167,5 +184,5 @@ Liberty in `build/npd_lane/views/`, and the SDCs in `constraints/`.
 | `flow/` | synthesis settings and physical stages by level |
 | `checks/` | the project's own sign-off checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes and their generated pages |
 | `runs/` | run table and records |
