@@ -1,0 +1,472 @@
+NPD integration notes
+=====================
+
+These notes are for the chip team that places ``npd_top``. The block is a
+hardened strip of 678.78 x 113.13 um that sits between the FFE block to the
+south and the LDPC decoder to the north. Eight hardened lanes stand in one row
+along its north side, port A (``u_lane_a0`` to ``u_lane_a3``) to the west and
+port B (``u_lane_b0`` to ``u_lane_b3``) to the east. Below them a band holds the
+eight snapshot SRAMs, the lane links, the clock trunks and the adaptation
+engine, and the east end holds the AHB-Lite slave and the register file. The
+block specification (NPD block specification, Floorplan) derives these sizes.
+
+Pins and their positions
+------------------------
+
+Every signal pin sits on the die edge, and no pin is on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - south
+     - M5
+     - ``ffe_a_sample`` and ``ffe_b_sample`` bits under their lanes,
+       ``clk_a`` and ``rst_a_n`` at the centre of port A, ``clk_b`` and
+       ``rst_b_n`` at the centre of port B
+   * - north
+     - M5
+     - ``dec_a_*`` and ``dec_b_*`` bits over their lanes, ``lpi_a_state`` and
+       ``lpi_b_state`` by the centre
+   * - east
+     - M4
+     - AHB-Lite, ``hclk``, ``hresetn``, ``clk_adp``, ``rst_adp_n``,
+       ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+
+The position of every pin and of every supply strap is given in the page Pin
+positions, which ``make pin-table`` writes from the final DEF. Bits of a bus are
+not always in index order along the edge, because the pin placer orders the
+bits within their region by wire length. For example ``ffe_a_sample[3]`` stands between bits 0 and 1, so
+the chip's wiring should be taken from that page and not from the bit index.
+
+The ports and their meaning are specified in the interface specification (NPD
+interface specification, Top ports).
+
+Clocks
+------
+
+The five clocks are asynchronous to each other, and every crossing between
+them lies inside the block. The chip needs no relation between them, and no
+path between two of them leaves the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Domain
+     - Insertion limit
+     - Skew limit
+   * - ``clk_a``
+     - south, centre of port A
+     - 1.25 ns
+     - port A lanes, links and LPI control
+     - 600 ps
+     - 100 ps
+   * - ``clk_b``
+     - south, centre of port B
+     - 1.25 ns
+     - port B, mirrored
+     - 600 ps
+     - 100 ps
+   * - ``clk_adp``
+     - east
+     - 2.5 ns
+     - engine, SRAM read side, read bus
+     - 350 ps
+     - 80 ps
+   * - ``hclk``
+     - east
+     - 5 ns
+     - AHB-Lite slave and register file
+     - 350 ps
+     - 80 ps
+   * - ``scan_clk``
+     - east
+     - 10 ns
+     - every scanned register, in shift only
+     - none
+     - none
+
+Each clock pin drives a root mux (``npd_clock_root``) that selects
+``scan_clk`` when ``test_mode`` is 1. ``clk_a`` runs a two-level H trunk along
+the band to four taps, one under each lane of the port, and each tap drives the
+lane's regional clock gate. ``clk_b`` is mirrored. ``clk_adp`` enters at the
+east end, passes the engine's gate and runs a trunk along the band to the
+engine's registers and the SRAMs.
+``hclk`` is local to the east end. The SRAM clock pins hang on the register
+trees.
+
+The arrivals at every trunk tap, gate and lane clock pin, the insertion delay,
+the skew and the mean register arrival of each domain, at SS and FF in both
+modes, are in the page Clock report, which ``make clock-report-doc`` writes
+from the routed top. The chip's clock plan should take the insertion delays
+from there.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget counts from the mean register arrival of its clock inside the
+block, as the sign-off defines it, and not from the clock pin. The mean register
+arrival of each domain is a row of the Clock report (Insertion, skew and lane
+pin spread). An input budget of 500 ps therefore means that the sample may
+reach its pin up to 500 ps after the clock edge reaches the block's registers
+on average. An output budget of 560 ps leaves the receiver 560 ps of the cycle,
+so the block drives the pin within 650 ps of that edge (1,250 ps less 560 ps
+and the setup uncertainty of 40 ps). Every input is timed as driven by a
+``BUFx2_ASAP7_75t_R`` and every output into 5 fF.
+
+.. list-table:: Functional mode (``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``ffe_a_sample``, ``ffe_b_sample``
+     - ``clk_a``, ``clk_b``
+     - 500 ps, 0 ps
+     -
+   * - ``lpi_a_state``, ``lpi_b_state``
+     - ``clk_a``, ``clk_b``
+     - 600 ps, 0 ps
+     -
+   * - ``dec_a_*``, ``dec_b_*``
+     - ``clk_a``, ``clk_b``
+     -
+     - 560 ps, 0 ps
+   * - AHB-Lite inputs and outputs
+     - ``hclk``
+     - 2500 ps, 0 ps
+     - 2500 ps, 0 ps
+   * - ``rst_a_n``, ``rst_b_n``, ``rst_adp_n``, ``hresetn``
+     - none
+     - at most 1250 ps from the pin to the first synchroniser stage, no hold
+       check
+     -
+   * - ``scan_in``, ``scan_out``
+     - none
+     - held by the tester, bounded to 1250 ps
+     - bounded to 1250 ps
+   * - ``test_mode``, ``scan_en``
+     - static
+     - held at 0
+     -
+
+In shift the budgets count from the mean arrival of ``scan_clk`` over every
+register of the block, because one clock then reaches all four domains.
+
+.. list-table:: Shift mode (``shift``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``scan_in``, ``ffe_*``, ``lpi_*`` and the AHB-Lite inputs
+     - ``scan_clk``
+     - 3000 ps, 0 ps
+     -
+   * - every output
+     - ``scan_clk``
+     -
+     - 3000 ps, 0 ps
+   * - the four resets
+     - none
+     - at most 1250 ps, no hold check
+     -
+   * - ``test_mode``, ``scan_en``
+     - static
+     - held at 1
+     -
+
+In shift the functional clock pins are not used, since every root mux selects
+``scan_clk``.
+
+The decoder can take the four lanes of a port as one word. The decision and
+soft sample of pair ``p`` are ``dec_a_decision[4p+3:4p]`` and
+``dec_a_soft[10p+9:10p]``, so a port gives 56 bits in each ``clk_a`` cycle.
+Their four lanes are clocked from taps of one H trunk, and the block
+specification limits the spread of a port's four lane clock pins to 30 ps
+(NPD block specification, Clock plan). Every bit of the word meets the same
+output budget against the mean register arrival of the whole domain, so the
+decoder captures the 56 bits on one edge with no deskew per lane. A sample
+taken in cycle ``t`` has its decision on the pins three cycles later, and a
+lane takes one sample in every cycle.
+
+Resets
+------
+
+Every reset pin is asynchronous at the pin and reaches only the first stage of
+its own ``npd_reset_sync``, which asserts and releases the domain's reset
+synchronously on the domain's running clock. Each reset must be held for at
+least its minimum length, at power-up too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+     - What it leaves
+   * - ``rst_a_n``
+     - 8 ``clk_a`` cycles
+     - port A's lanes (both coefficient sets, flags, snapshot state), their
+       links and port A's LPI control, and it opens port A's gates first
+     - the SRAM contents, the engine and its store
+   * - ``rst_b_n``
+     - 8 ``clk_b`` cycles
+     - port B, mirrored
+     - as for ``rst_a_n``
+   * - ``rst_adp_n``
+     - 8 ``clk_adp`` cycles and 4 ``hclk`` cycles
+     - the engine's sequencer, accumulators, handshakes and status, and it
+       opens the engine's gate first
+     - the coefficient store and its valid bits, the command bundle
+   * - ``hresetn``
+     - 8 ``hclk`` cycles
+     - the AHB slave and the register file, and it clears the store's valid
+       bits
+     - everything in the other domains
+
+A port reset alone leaves that port's lanes uncorrected until the engine's next
+visit, and the other port runs on. Decisions are defined from the 32nd cycle
+after a lane leaves reset. ``rst_adp_n`` alone stops adaptation but keeps the
+trained coefficients, so the live lanes are not pulled towards zero. While the
+engine is in reset the ports take their releases as granted, and window reads
+end in ERROR. ``hresetn`` alone returns every register to its reset value, so
+ADAPT_EN is cleared and adaptation stops at the next pair boundary, and it
+clears the store's valid bits, so each pair's next update starts from zero
+coefficients. The slave
+serves its first transfer with the address phase on the fourth ``hclk`` edge
+after ``hresetn`` rises (NPD interface specification, Outcomes where requests
+meet).
+
+LPI
+---
+
+The decoder drives ``lpi_a_state`` and ``lpi_b_state`` (``00`` active, ``01``
+sleep, ``10`` quiet, ``11`` wake), which the block registers on the port's
+clock. A port in QUIET stops its lanes' clocks as follows.
+
+1. QUIET arrives and the port's LPI control raises a release request to the
+   engine.
+2. The engine finishes or abandons its command to that port's lanes, skips
+   their pairs for the round and acknowledges. With the engine in reset the
+   release is taken as granted.
+3. Once the release is granted and all four links are idle, the port's four
+   regional gates close. This is at most 256 ``clk_a`` cycles after QUIET with
+   the engine running, and at most 16 with the engine in reset.
+4. While the gates are closed the ``dec_*`` pins hold their last values, and
+   decisions are not defined.
+5. On any other state the gates reopen within 4 cycles, and the LPI control
+   holds the four lanes' ``flush`` for 32 cycles so that decisions made from
+   the stale history are not fed back. The engine sees the port again once the
+   release request falls, and a snapshot cut by the quiet period is taken
+   again.
+
+The idle-power limit is 15% of full load with both ports quiet, for the
+standard cells at TT. The page Idle power gives the figure of the routed
+block. What a verifier sees on each pair after a wake is listed in the
+interface specification (NPD interface specification, LPI).
+
+Register programming
+--------------------
+
+The registers are 32-bit words on the AHB-Lite slave, which takes 32-bit
+accesses only (NPD interface specification, Registers). After reset the engine
+is idle with adaptation off, the store is empty and every lane runs with zero
+coefficients, so decisions are plain PAM16 slicing of the samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Reset value
+     - Use at start-up
+   * - ``0x000``
+     - CTRL
+     - ADAPT_EN 0
+     - set ADAPT_EN to start adaptation, write CLEAR to empty the store
+   * - ``0x004``
+     - STEP
+     - MU_A 18, MU_B 18
+     - step size of port A's and port B's pairs
+   * - ``0x008``
+     - LEAK
+     - 0 (no leak)
+     - leak shift
+   * - ``0x00C``
+     - TAP_EN
+     - all 28 taps
+     - taps in use
+   * - ``0x010``
+     - STATUS
+     - 0
+     - SKIP per pair, VALID per pair, ENGINE_RESET, RELEASED_A and RELEASED_B
+   * - ``0x014``
+     - ROUNDS
+     - 0
+     - completed rounds since ``rst_adp_n``
+   * - ``0x018``
+     - INFO
+     - TAPS
+     - reads 28
+
+A typical start is the following.
+
+1. Hold all four resets for their minimum lengths and release them.
+2. Read INFO, which gives 28, and wait until STATUS.ENGINE_RESET reads 0.
+3. Write STEP, LEAK and TAP_EN if the defaults do not suit the link.
+4. Write CTRL with ADAPT_EN set. The engine then visits pairs a0 to b3 in
+   turn, takes a 1,024-sample snapshot of each and sends it new coefficients.
+   A round takes at most ``512*TAPS + 128`` = 14,464 ``clk_adp`` cycles
+   (36.2 us at 400 MHz).
+5. Follow ROUNDS, STATUS.VALID and STATUS.SKIP. A pair is skipped for a round
+   when its port is released, a command to it times out or its snapshot is
+   late. The COEF window (``0x400`` to ``0x7FC``) reads the store, and a read
+   takes about 12 ``hclk`` cycles.
+
+STEP, LEAK and TAP_EN are captured when a pair's correlation starts, so a write
+takes effect at the next pair. Clearing ADAPT_EN also stops at the next pair
+boundary, and a disabled engine still answers releases. CTRL.CLEAR empties the
+store and cancels any update in progress.
+
+Scan
+----
+
+Every flop except the first two stages of each reset synchroniser is scanned,
+in 20 chains that never cross a clock tree. Chains 0 to 7 are on ``clk_a``, 8
+to 15 on ``clk_b``, 16 to 18 on ``clk_adp`` and 19 on ``hclk``, and top chain
+``i`` of a port runs through lane chain ``i`` of its four lanes and the port's
+links.
+
+``test_mode`` is static. At 1 it puts ``scan_clk`` on all four clock roots,
+opens every clock gate through its test enable and holds the reset
+synchronisers released. ``scan_en`` is the shift enable, timed against
+``scan_clk``. The kit's scan flop (SDFH) has only an inverting output, so every
+link of a chain inverts and a chain can shift its pattern out inverted. The
+length and polarity of each chain in the routed netlist are given by the
+project's scan shift check (``make scan-shift-top``), which traces every chain
+and shifts patterns through all of them.
+
+Supplies
+--------
+
+The block has one supply, VDD and VSS, at 0.7 V at TT (0.63 V at SS and 0.77 V
+at FF in the kit's views). Each rail is a pin of 16 straps on M9, 1.6 um wide
+and 43.2 um apart, across the whole height of the die, and M8 straps lie under
+them. M6 and M7 straps reach down to the lanes' M5 straps. The positions are in
+the page Pin positions (Supply straps). The chip grid should join every strap
+of both rails along its length, because the static IR figure of the top feeds
+each rail over all its straps.
+
+The static drop of 3% per rail is shared out as 1% inside the lane and 2% at
+the top, and each SRAM is taken to draw 3 mW. The lane has 0.095% in run lane-signoff-2. The top has no
+figure from run top-signoff-5 (see Known limits), and on a copy of its
+database with the missing supply pins connected a partial run gave 1.37% on
+VDD and 1.44% on VSS, which is an estimate.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff`` from the final routed
+databases of both levels, with a manifest that names the target, script,
+corner and source of each file and the commit it was built at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Corners
+   * - layout
+     - ``npd_top.gds`` (lanes merged, SRAM cells empty), ``npd_lane.gds``,
+       ``npd_top.def``, ``npd_lane.def``
+     -
+   * - abstract
+     - ``npd_top.lef`` (signal pins on M4 and M5, supply pins on M9,
+       obstructions on M1 to M9), ``npd_lane.lef`` (pins on M5, obstructions
+       on M1 to M5)
+     -
+   * - timing
+     - ``npd_top_{slow,typ,fast}.lib``, ``npd_lane_{slow,typ,fast}.lib``
+     - SS, TT and FF, one corner per session
+   * - netlist
+     - ``npd_top.v`` and ``npd_lane.v`` with fill and tap cells,
+       ``*_without_physical.v`` without them
+     -
+   * - parasitics
+     - ``npd_top.spef``, ``npd_lane.spef``
+     - the kit's one extraction corner
+   * - constraints
+     - ``npd_top_func.sdc``, ``npd_top_shift.sdc``, ``npd_lane_func.sdc``,
+       ``npd_lane_shift.sdc``
+     - as sign-off reads them
+
+The timing views are written from the routed databases with their SPEF and a
+copy of the functional SDC without ``set_driving_cell``, because the timing
+model would otherwise count the driver's delay into every arc. The top's view
+takes each lane as its Liberty view of the same corner. No port path of the
+top's view starts or ends at an SRAM in the databases of run top-signoff-5, and
+the manifest says so again for each build. The SDC files source the sign-off's
+port budget procedures (``at_mean_arrival``), which a chip flow must provide in
+their place. The kit ships no layout of ``fakeregfile_128x64``, so its eight
+cells in the GDS are empty and the chip must merge the SRAM's own layout.
+
+Estimates
+---------
+
+These figures and views are estimates:
+
+- every timing figure that passes an SRAM, because the SRAM has only a
+  typical view, which every corner reads under a derate of 10%
+- the SRAM power of 3 mW each in the IR analysis, and the SRAMs' own power in
+  the idle-power figure
+- the idle-power ratio, because a few pins take no activity from the
+  simulation (Idle power)
+- the top's IR drop, which comes from a partial run on a patched copy
+- any timing of the top that reads the lanes as their Liberty views in place
+  of their netlists, the top's own Liberty views among them
+
+Known limits
+------------
+
+The block is not signed off. The top's last whole sign-off run
+(top-signoff-5) leaves these items open, each on the project's pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State in run top-signoff-5
+   * - hold at SS
+     - -6.3 ps on 2 endpoints, a scan stitch in the engine, in func and shift
+   * - supply pins
+     - 13 delay buffers of the scan clock legs on no supply net, so the top's
+       grid check fails and IR has no figure. The flow connects them now, not
+       yet in a whole run.
+   * - slew
+     - 4 pins over the limit at SS, and 6 clock pins over 60 ps at TT
+   * - clock tree
+     - ``clk_adp`` insertion and skew over their limits, and ``clk_a`` and
+       ``clk_b`` skew over 100 ps at SS (Clock report)
+   * - LVS wells
+     - a fault of the sign-off tool, which counts the lanes' n-wells as
+       untapped. The project's own well tap check finds every n-well tapped.
+   * - four-state reset
+     - decisions and soft samples stay unknown in four-state simulation after
+       reset, while every control output is known. Two-state simulation and
+       the hardware are not affected.
+
+Two limits of the design itself come from the design review (NPD design
+review, cases S6 and S8). A tone larger than half a level spacing that grew after the
+predictor converged can leave a pair's decisions wrong after a wake, as after a
+reset, and the block does not re-acquire such a pair from known symbols. No
+pin marks the first symbol after a wake, and the restart is specified only as
+within 4 cycles of a non-QUIET state, so the decoder can't place symbol 0 from
+the ports alone.
