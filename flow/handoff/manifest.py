@@ -64,12 +64,14 @@ def main():
     changed = git("status", "--porcelain", "--untracked-files=no")
     untracked = git("status", "--porcelain", "--untracked-files=normal")
     untracked = [line for line in untracked.splitlines() if line.startswith("??")]
+    details = []
     if changed:
-        tree = f"dirty, {len(changed.splitlines())} tracked files changed"
-    else:
-        tree = "clean"
+        details.append(f"{len(changed.splitlines())} tracked files changed")
     if untracked:
-        tree += f", {len(untracked)} untracked paths"
+        details.append(f"{len(untracked)} untracked paths")
+    tree = "dirty" if changed else "clean"
+    if details:
+        tree += f" ({', '.join(details)})"
 
     table = [("File", "Target", "Script", "Corner", "Source", "SHA-256 (12)")]
     for name, target, script, corner, source in rows:
@@ -81,7 +83,7 @@ def main():
         "NPD hand-off manifest",
         "=====================",
         "",
-        f"Written by ``make handoff`` (flow/handoff/manifest.py) at commit {commit}; the tree was {tree}.",
+        f"Written by ``make handoff`` (flow/handoff/manifest.py) at commit {commit}. The tree was {tree}.",
         "",
     ]
     for database in args.databases:
