@@ -35,10 +35,6 @@ handoff:
 	missing=0; for file in $(HANDOFF_INPUTS); do \
 		if [ ! -s $$file ]; then echo "handoff FAIL: missing input $$file"; missing=1; fi; \
 	done; [ $$missing -eq 0 ]
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/logs
-	: > $(HANDOFF)/records.txt
-	: > $(HANDOFF)/notes.txt
 
 	# The lane's views must come from this lane database, whose hashes the
 	# abstract stage's stamp holds.
@@ -48,6 +44,10 @@ handoff:
 		if [ "$$recorded" != "$$actual" ]; then \
 			echo "handoff FAIL: the lane views in $(HANDOFF_LANE_VIEWS) were not written from $(HANDOFF_LANE_DIR)/$$file"; exit 1; fi; \
 	done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
+	: > $(HANDOFF)/records.txt
+	: > $(HANDOFF)/notes.txt
 
 	# Layouts
 	$(HANDOFF_PYTHON) flow/handoff/gds_contents.py $(HANDOFF_TOP_DIR)/6_final.gds --top npd_top \
