@@ -198,3 +198,12 @@ SRAM's typical-only view, so they are estimates.
      - 
      - 
      - 
+   * - :doc:`top-handoff-1`
+     - 3c916c5 (read with the hand-off and page targets of 2612d39 to e125bfd)
+     - hand-off views and generated pages from the databases of top-signoff-5
+     - not timed
+     - not timed
+     - not timed
+     - not counted
+     - not run
+     - idle power 2.54% at TT (estimate), 6 clock limits missed in func
