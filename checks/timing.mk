@@ -20,7 +20,7 @@ CLOCK_INSERTION_LIMITS ?= clk_a 600 clk_b 600 clk_adp 350 hclk 350
 CLOCK_SKEW_LIMITS ?= clk_a 100 clk_b 100 clk_adp 80 hclk 80
 # Trunk taps are the tree's buffers named <domain>_tap_N or
 # <domain>_ungated_tap_N by the clock tree stage. hclk has no trunk.
-CLOCK_TAP_PATTERN ?= _tap_[0-9]+$$
+CLOCK_TAP_PATTERN ?= _tap_[0-9]+(_column_[0-9]+)?$$
 CLOCK_TRUNK_DOMAINS ?= clk_a clk_b clk_adp
 
 FLAT_STA := timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -exit -threads $(FLAT_THREADS)

@@ -376,10 +376,67 @@ set engine_boxes [list \
 set engine_units [list [unit_name {^u_engine$}] [unit_name {^u_adp_reset_sync$}]]
 make_region engine INCLUSIVE $engine_boxes $engine_units
 
-# The read bus stays out of every region, so that its stages, tied to
-# their pairs' pins, take the columns. As regions of their own, the
-# columns shut out the hold buffers of the SRAMs' inputs, and one of them
-# found no site at the tree stage.
+# Each read bus stage takes the column of its pair. A flop's stage is in
+# its name (brackets may come escaped), and each other cell takes the
+# stage of the flops it feeds.
+proc read_stage {name} {
+  if {[regexp {/stage_data\\?\[([0-9]+)\\?\]} $name -> bit]} {
+    return [expr {$bit / 64}]
+  } elseif {[regexp {/read_last\\?\[([0-9]+)\\?\]} $name -> bit]} {
+    return [expr {$bit / 2}]
+  } elseif {[regexp {/stage_valid\\?\[([0-9]+)\\?\]} $name -> bit]} {
+    return $bit
+  } elseif {[regexp {/rd_(data|valid)\M} $name]} {
+    return 3
+  }
+  return ""
+}
+set read_cells [dict get $groups [unit_name {^u_read_bus$}]]
+set stage_of {}
+set queue {}
+foreach inst $read_cells {
+  set stage [read_stage [$inst getName]]
+  if {$stage ne "" && [[$inst getMaster] isSequential]} {
+    dict set stage_of $inst $stage
+    lappend queue $inst
+  }
+}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set source [$other getInst]
+      if {[$other isOutputSignal] && [lsearch -exact $read_cells $source] >= 0 \
+          && ![dict exists $stage_of $source] && ![[$source getMaster] isSequential]} {
+        dict set stage_of $source [dict get $stage_of $inst]
+        lappend queue $source
+      }
+    }
+  }
+}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set column_x0 [expr {$cluster_x0 + $pair * $pair_w + $ram_w + $halo}]
+  set members {}
+  dict for {inst stage} $stage_of {
+    if {$stage == $pair} {
+      lappend members $inst
+    }
+  }
+  set region [odb::dbRegion_create $block read_$pair]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $column_x0 $core_y0 [expr {$column_x0 + $column - 2 * $halo}] \
+    [expr {int(floor(double($cluster_top + $halo) / $row_h)) * $row_h}]
+  set group [odb::dbGroup_create $region read_$pair]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "floorplan: region read_$pair holds [llength $members] cells"
+}
+puts "floorplan: [expr {[llength $read_cells] - [dict size $stage_of]}] read bus cells outside every stage"
 
 set adp_root [lindex [[[$block findBTerm clk_adp] getNet] getITerms] 0]
 set adp_nets [list [[[$adp_root getInst] findITerm Y] getNet]]
