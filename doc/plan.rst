@@ -611,16 +611,22 @@ local to the east column. SRAM clock pins hang on the register trees, not on
 a macro tree.
 
 ``clk_adp`` enters on the east edge at the band and passes its root mux and
-the engine's gate, a two-drive ICG, both at the pin. One buffer behind the
-gate drives the trunk, whose stops the tree stage places from the centre of
-the SRAMs' read clock pins towards the gate, at most 110 um apart (three
-stops, about 96 um apart, at x = 380.9, 477.3 and 573.7 um). Each stop has a
-strong trunk buffer and a tap, and the tree builder drives only what lies
-below the taps. Engine registers east of the last stop hang on a tap at the
-drive buffer. The ungated sinks (the gate's enable register, the LPI
-control's synchronisers and the reset synchroniser) take a trunk of their
-own beside it. Every clock cell on the ``clk_adp`` path is SLVT, about 530
-cells. The trunks take double spacing on M4 to M7.
+the engine's gate, both at the pin. The tree stage swaps the gate to the
+two-drive SLVT ICG. One buffer behind the gate drives the trunk, whose stops
+the tree stage places from the centre of the SRAMs' read clock pins towards
+the gate, at most 110 um apart (three stops, at x = 348.7, 455.8 and
+563.0 um). Each stop has a strong trunk buffer and a tap for the engine
+registers nearest it, each column of the SRAM cluster has a tap of its own
+for its read bus stage, and the tree builder drives only what lies below the
+taps. Engine registers east of the last stop hang on a tap at the drive
+buffer, and each SRAM read clock on a buffer at its pin fed from the first
+stop. The ungated sinks (the gate's enable register, the LPI control's
+synchronisers and the reset synchroniser) take a trunk of their own beside
+it. Every branch is delayed to the mean arrival of the gated registers, at
+the tree stage and again on global-route parasitics, because the taps near
+the gate and the ungated branch would otherwise arrive 60 to 240 ps early.
+Every clock cell on the ``clk_adp`` path is SLVT, about 530 cells. The
+trunks take double spacing on M4 to M7.
 
 The ``clk_adp`` budget at SS, per stage, comes from run top-clock-adp-1,
 scaled for SLVT where the cell changed:
@@ -648,7 +654,8 @@ scaled for SLVT where the cell changed:
      - 60 ps (SRAM feed and pin buffer) to 130 ps (three levels)
    * - balancing delay
      - 188 ps on the engine branch
-     - none planned
+     - to the mean of the gated registers, 40 to 240 ps on the early taps and
+       the ungated branch
    * - insertion
      - 594.5 ps
      - about 300 to 340 ps, against 350
@@ -660,7 +667,8 @@ scaled for SLVT where the cell changed:
      - Plan
      - Limit
    * - ``clk_a``, ``clk_b`` insertion
-     - trunk 150 ps, gate 30 ps, lane tree under 300 ps
+     - trunk 150 to 250 ps, gate and its buffer about 110 ps, lane tree under
+       240 ps
      - 600 ps
    * - ``clk_adp`` insertion
      - about 300 to 340 ps at SS (estimate, see above)
@@ -681,7 +689,8 @@ scaled for SLVT where the cell changed:
      - about 750 ps of slack on ``clk_a``
      - not negative, no exception
    * - SLVT share
-     - the tap-one loop and repair only
+     - the tap-one loop, repair, and the ``clk_adp`` and write clock cells
+       (about 0.3% of cells)
      - 32% of cells
    * - static IR drop
      - 1% inside the lane, 2% at the top, 3 mW per SRAM
