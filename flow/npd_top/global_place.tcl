@@ -25,4 +25,16 @@ puts "global placement: engine cells [format %.0f $engine_cells] um2 on [format 
 
 place_with_regions -density $density
 
+# The read bus columns stop being regions once their stages stand in them
+foreach region [$block getRegions] {
+  if {[string match read_* [$region getName]]} {
+    set group [lindex [$region getGroups] 0]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
+
 write_db $::env(NPD_TOP_DIR)/3_gpl.odb

@@ -165,17 +165,12 @@ proc place_with_regions {args} {
   }
 
   # The held cells are spread evenly over their box, in the placer's order:
-  # sorted by x into columns, and by y within each column. The read bus
-  # columns are not made regions again. Pulled to the
+  # sorted by x into columns, and by y within each column. Pulled to the
   # nearest point inside, the host's cells stacked along the box's edge at
   # 97% of the rows, and an affine map of their spread still left 86%.
   set moved 0
   foreach {name type box members} $held {
     lassign $box x0 y0 x1 y1
-    if {[string match read_* $name]} {
-      set moved [expr {$moved + [spread_into_box $members $x0 $y0 $x1 $y1]}]
-      continue
-    }
     set region [odb::dbRegion_create $block $name]
     $region setRegionType $type
     odb::dbBox_create $region $x0 $y0 $x1 $y1
