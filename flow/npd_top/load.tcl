@@ -215,10 +215,12 @@ proc cell_area {x0 y0 x1 y1} {
 
 # New buffers join no group, and legalisation keeps cells out of regions
 # they are not in. Each buffer inside a region's box joins that region. A
-# buffer over a lane, a channel or an SRAM, where there are no rows, joins
-# the region whose box is nearest: with the cluster in the band, repeaters
-# over lane b3 found no free row outside the regions within 100 um, and
-# detailed placement failed on 53 of them.
+# buffer over a lane, a channel or an SRAM, or outside the core, where
+# there are no rows, joins the region whose box is nearest: with the
+# cluster in the band, repeaters over lane b3 found no free row outside the
+# regions within 100 um, and detailed placement failed on 53 of them, and
+# later on a hold buffer that repair had put beside an AHB pin outside the
+# core.
 proc join_regions {} {
   set block [ord::get_db_block]
   set halo [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -257,7 +259,11 @@ proc join_regions {} {
     if {[$inst getGroup] ne "NULL"} {
       continue
     }
+    set core [$block getCoreArea]
     set rowless [expr {$lane_floor ne "" && $y >= $lane_floor - $halo && $x < $lane_east}]
+    if {$x < [$core xMin] || $x >= [$core xMax] || $y < [$core yMin] || $y >= [$core yMax]} {
+      set rowless 1
+    }
     foreach area $row_free {
       lassign $area x0 y0 x1 y1
       if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
