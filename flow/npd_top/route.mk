@@ -27,7 +27,15 @@ $(eval $(call top_route_stage,global_route,$(TOP)/5_1_grt.odb,$(TOP)/4_2_balance
 $(eval $(call top_route_stage,shift_legs,$(TOP)/5_2_shift_legs.odb,$(TOP)/5_1_grt.odb constraints/npd_top_shift.sdc flow/npd_top/shift_ends.tcl))
 $(eval $(call top_route_stage,shift_hold,$(TOP)/5_3_shift_hold.odb,$(TOP)/5_2_shift_legs.odb constraints/npd_top_shift.sdc flow/npd_top/shift_ends.tcl))
 $(eval $(call top_route_stage,route,$(TOP)/5_route.odb,$(TOP)/5_3_shift_hold.odb))
-$(eval $(call top_route_stage,final,$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(TOP)/5_route.odb))
+# ECO on the extracted parasitics of the routed top: extraction, one
+# session for each mode's repairs (the second starts the router's), and
+# the figures
+TOP_ECO := flow/npd_top/eco_steps.tcl
+$(eval $(call top_route_stage,eco_extract,$(TOP)/reports/5_4_eco_routed.spef,$(TOP)/5_route.odb $(TOP_ECO)))
+$(eval $(call top_route_stage,eco_func,$(TOP)/5_4_1_eco_func.odb,$(TOP)/5_route.odb $(TOP)/reports/5_4_eco_routed.spef $(TOP_ECO)))
+$(eval $(call top_route_stage,eco,$(TOP)/5_4_eco.odb $(TOP)/reports/5_4_eco.spef,$(TOP)/5_4_1_eco_func.odb $(TOP)/reports/5_4_eco_routed.spef constraints/npd_top_shift.sdc flow/npd_top/eco_route.tcl $(TOP_ECO)))
+$(eval $(call top_route_stage,eco_report,$(TOP)/reports/5_4_eco_report.txt,$(TOP)/5_4_eco.odb $(TOP)/reports/5_4_eco.spef $(TOP_ECO)))
+$(eval $(call top_route_stage,final,$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(TOP)/5_4_eco.odb $(TOP)/reports/5_4_eco_report.txt))
 
 # GDS
 # The DEF is streamed with the kit's cell layouts and the routed lane. The
@@ -59,10 +67,11 @@ $(TOP)/npd_top_routed.png: $(TOP)/6_final.odb flow/npd_top/route_image.tcl
 		flow/npd_top/route_image.tcl 2>&1 | tee $(TOP)/logs/route_image.log
 	test -s $@
 
-.PHONY: cts-top grt-top route-top final-top gds-top image-top-route
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top image-top-route
 cts-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/reports/5_4_eco_report.txt
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 image-top-route: $(TOP)/npd_top_routed.png

@@ -146,7 +146,7 @@ target that runs it on a bad input.
 |---|---|
 | `synth-lane` to `place-lane`, `cts-lane`, `grt-lane`, `route-lane`, `final-lane`, `gds-lane` | lane stages, each saving a database in `build/npd_lane/` |
 | `abstract-lane` | lane LEF and Liberty, one corner per session, from the routed lane |
-| `synth-top` to `place-top`, `cts-top`, `grt-top`, `route-top`, `final-top`, `gds-top` | top stages in `build/npd_top/` (the scan clock and balance stages run between `cts-top` and `grt-top`, and the shift legs and shift hold stages, which balance the scan clock's legs again and then repair shift hold, between `grt-top` and `route-top`) |
+| `synth-top` to `place-top`, `cts-top`, `grt-top`, `route-top`, `eco-top`, `final-top`, `gds-top` | top stages in `build/npd_top/` (the scan clock and balance stages run between `cts-top` and `grt-top`, the shift legs and shift hold stages, which balance the scan clock's legs again and then repair shift hold, between `grt-top` and `route-top`, and the ECO stages, which repair slew, capacitance and hold in both modes on the routed top's extraction and route the changed nets again, between `route-top` and `final-top`, with their report in `reports/5_4_eco_report.txt`) |
 | `image-lane`, `image-lane-route`, `image-top`, `image-top-route` | layout pictures |
 | `check-floorplan-lane`, `check-floorplan-top`, `bad-inputs` | floorplan and scan target check, and its failure on bad inputs |
 
