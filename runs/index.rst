@@ -207,3 +207,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not run
      - idle power 2.54% at TT (estimate), 6 clock limits missed in func
+   * - :doc:`top-eco-1`
+     - f3ff7af, 51c74da
+     - ECO on the routed top of top-signoff-5 (copy), final stage
+     - +94.7
+     - 0
+     - +5.6 (SS func and shift), +5.1 (FF shift)
+     - not counted
+     - 0 router violations (27 nets routed again), routing check passes
+     - 5,822.4 cells, 13 buffers added
