@@ -208,7 +208,7 @@ SRAM's typical-only view, so they are estimates.
      - not run
      - idle power 2.54% at TT (estimate), 6 clock limits missed in func
    * - :doc:`top-eco-1`
-     - f3ff7af, 51c74da
+     - c3d1e07, a958369
      - ECO on the routed top of top-signoff-5 (copy), final stage
      - +94.7
      - 0

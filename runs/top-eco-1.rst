@@ -6,8 +6,8 @@ Runs of 25 December on a copy of the routed database of
 and synthesis files), in a build folder of our own. Every OpenROAD session
 ran with four threads, beside other work on the machine, and only one
 session that holds the top's router data ran at a time. There were three
-runs. The third used the scripts of f3ff7af, started by ``make`` through the
-wiring of 51c74da (``make TOP_ROUTE_THREADS=4 -o build/npd_top/5_route.odb
+runs. The third used the scripts of c3d1e07, started by ``make`` through the
+wiring of a958369 (``make TOP_ROUTE_THREADS=4 -o build/npd_top/5_route.odb
 eco-top``), and the first two ran the earlier forms described below. The database still carries that run's 13 delay buffers without
 supply pins, so ``global_connect`` passes over them (ODB-0383) here too.
 
@@ -234,7 +234,7 @@ Sign-off on the result
 
 ``make final-top`` then made ``6_final.odb`` from ``5_4_eco.odb``, and
 ``signoff run signoff/npd_top.toml --only timing,electrical,routing -j 4``
-ran on it from a scratch clone of 51c74da whose ``build/`` is our build
+ran on it from a scratch clone of a958369 whose ``build/`` is our build
 folder (a partial run, not a sign-off):
 
 .. code-block:: text
