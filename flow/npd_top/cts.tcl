@@ -318,11 +318,23 @@ foreach port {a b} {
       lappend others $iterm
     }
   }
+  # The LPI control at the strip's centre lies up to 200 um from a port's
+  # root, and as one side tree from the root its registers came 100 ps
+  # after the port's gated registers at global route. A side trunk with a
+  # strong buffer every 100 um or less takes the clock to them first.
   set root_x [expr {($west_x + $east_x) / 2}]
   if {[llength $others] > 0} {
-    set side_net [clock_buffer ${clock}_side $tap_buffer $net $others [expr {$root_x + [dbu 2.0]}] $trunk_y]
+    lassign [centroid $others] side_x side_y
+    set hops [expr {int(ceil(double(abs($side_x - $root_x)) / [dbu 100.0]))}]
+    set side_net [clock_buffer ${clock}_side $tap_buffer $net $others $side_x $trunk_y]
     lappend tree_nets [$side_net getName]
     lappend balanced ${clock}_side $clock
+    set load [[$block findInst ${clock}_side] findITerm A]
+    for {set hop [expr {$hops - 1}]} {$hop >= 1} {incr hop -1} {
+      clock_buffer ${clock}_side_hop_$hop $trunk_buffer $net [list $load] \
+        [expr {$root_x + $hop * ($side_x - $root_x) / $hops}] $trunk_y
+      set load [[$block findInst ${clock}_side_hop_$hop] findITerm A]
+    }
   }
 
   clock_buffer ${clock}_trunk $trunk_buffer $net [loads_of $net] $root_x $trunk_y

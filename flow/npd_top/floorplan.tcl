@@ -349,7 +349,10 @@ foreach slot $lane_slots {
   make_region link_$slot $type [list [list $west $bottom $east $link_top]] [list $link_unit($slot)]
 }
 
-set host_units [list [unit_name {^u_ahb}] [unit_name {^u_regs}]]
+# The hclk reset synchroniser joins the host. Left free, it stood in the
+# engine's band 60 to 110 um from the host region, and the hclk tree's root
+# followed it, so that hclk spread over 99.6 ps at global route.
+set host_units [list [unit_name {^u_ahb}] [unit_name {^u_regs}] [unit_name {^u_hclk_reset_sync$}]]
 set host_area 0
 foreach host $host_units {
   set host_area [expr {$host_area + [unit_area $host]}]
