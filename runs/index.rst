@@ -216,3 +216,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - 0 router violations (27 nets routed again), routing check passes
      - 5,822.4 cells, 13 buffers added
+   * - :doc:`top-cluster-1`
+     - 4b97811 to db7960e
+     - top tree and global route, SRAM cluster (scratch)
+     - +213.7 (global route)
+     - 0
+     - +24.0 (SS), +9.6 (FF), global route
+     - 0 gcells
+     - not routed
+     - clk_adp 368.5 ps at SS on the router's estimates (estimate)
