@@ -529,7 +529,8 @@ cell area and is a goal of both levels' sign-off.
        register outside the host and the read bus
    * - host region
      - the top 40 rows of the east column
-     - AHB slave and register file at twice their cell area
+     - AHB slave, register file and the ``hclk`` reset synchroniser at twice
+       their cell area
 
 The first cut put each SRAM at the west side of its own lane's slot, so the
 ``clk_adp`` trunk had to reach about 675 um west from its pin. Its routed
@@ -606,7 +607,9 @@ The gate's output drives the lane's clock pin and the link's gated registers
 through one buffer each, and the SRAM's write clock through a branch of its
 own that runs east along the band with a repeater every 100 um or less. The
 write branches are SLVT, and each is delayed to the mean arrival of its
-port's gated registers where it comes early. ``clk_b`` is mirrored. ``hclk`` is
+port's gated registers where it comes early. The port's LPI registers at the
+strip's centre take a side trunk from the root with a strong buffer every
+100 um or less. ``clk_b`` is mirrored. ``hclk`` is
 local to the east column. SRAM clock pins hang on the register trees, not on
 a macro tree.
 
