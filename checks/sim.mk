@@ -55,7 +55,7 @@ scan-shift-fails:
 	if $(SCAN_SHIFT) --level lane --netlist $(SCAN_FAILS)/broken_chain.v \
 		--work $(SCAN_FAILS)/broken_chain > /dev/null; then \
 		echo "scan-shift-fails: FAIL, the check passed a broken chain"; exit 1; fi
-	grep -q "MISMATCH" $(SCAN_FAILS)/broken_chain/summary.txt
+	grep -qE "MISMATCH|trace fault" $(SCAN_FAILS)/broken_chain/summary.txt
 	if $(SCAN_SHIFT) --level lane --netlist $(SCAN_FAILS)/no_such_netlist.v \
 		--work $(SCAN_FAILS)/missing > /dev/null; then \
 		echo "scan-shift-fails: FAIL, the check passed a missing netlist"; exit 1; fi

@@ -173,7 +173,11 @@ below `CHECKS_DIR`.
 3 onto the scan input of the flop before it, and `make four-state-fails` ties
 the D pin of the flop behind the lane's `cmd_done` to its own QN, so that it
 has no reset. Each target passes only when its check fails on that copy for
-that reason, and fails on a netlist that does not exist.
+that reason, and fails on a netlist that does not exist. The broken chain
+shows either as a shift mismatch or as a trace fault (a chain that forks),
+depending on which flops the move joins. With the lane's loop reset the
+moved pin made chain 3 skip one flop, which still shifts cleanly, so only
+the trace caught it, and the target had been looking for a mismatch alone.
 
 ## Running
 
