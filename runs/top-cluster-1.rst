@@ -213,3 +213,36 @@ runs). Two symbol-domain results got worse, and the whole run
 
 Not run at this stage: the sign-off's own clock report, extraction, and the
 write paths at FF.
+
+After the whole run was started
+-------------------------------
+
+Both symbol-domain faults were fixed in 32fdb3f and checked in a fourth
+scratch run from floorplan to global route at 4 threads: the ``hclk`` reset
+synchroniser joins the host region, and each port's LPI side branch gets a
+trunk with a strong buffer every 100 um. They are not in top-signoff-6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route, SS
+     - third cut
+     - with 32fdb3f
+   * - ``hclk`` insertion, spread (ps)
+     - 298.9, 99.6
+     - 202.9, 5.4
+   * - ``clk_b`` insertion, spread (ps)
+     - 434.6, 157.8
+     - 362.8, 82.4
+   * - ``clk_a`` insertion, spread (ps)
+     - 364.3, 85.2
+     - 365.0, 84.7
+   * - ``clk_adp`` insertion, spread (ps)
+     - 368.5, 70.4
+     - 371.1, 73.6
+   * - setup, hold at SS; hold at FF (ps)
+     - +213.7, +24.0; +9.6
+     - +252.1, +30.3; +14.1
+   * - gcells over capacity
+     - 0
+     - 0
