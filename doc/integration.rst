@@ -94,11 +94,12 @@ path between two of them leaves the block.
 Each clock pin drives a root mux (``npd_clock_root``) that selects
 ``scan_clk`` when ``test_mode`` is 1. ``clk_a`` runs a two-level H trunk along
 the band to four taps, one under each lane of the port, and each tap drives the
-lane's regional clock gate. ``clk_b`` is mirrored. ``clk_adp`` enters at the
-east end, passes the engine's gate and runs a trunk along the band to the
-engine's registers and the SRAMs.
-``hclk`` is local to the east end. The SRAM clock pins hang on the register
-trees.
+lane's regional clock gate. The gated clock also runs along the band to the
+lane's SRAM write clock. ``clk_b`` is mirrored. ``clk_adp`` enters at the east
+end, passes the engine's gate and runs a trunk of three stops west along the
+band to the SRAM cluster at the strip's centre (x = 289 to 408 um), which
+holds every ``clk_adp`` sink within about 380 um of the pin. ``hclk`` is local
+to the east end. The SRAM clock pins hang on the register trees.
 
 The arrivals at every trunk tap, gate and lane clock pin, the insertion delay,
 the skew and the mean register arrival of each domain, at SS and FF in both
