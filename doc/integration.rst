@@ -367,10 +367,10 @@ of both rails along its length, because the static IR figure of the top feeds
 each rail over all its straps.
 
 The static drop of 3% per rail is shared out as 1% inside the lane and 2% at
-the top, and each SRAM is taken to draw 3 mW. The lane has 0.095% in run lane-signoff-2. The top has no
-figure from run top-signoff-5 (see Known limits), and on a copy of its
-database with the missing supply pins connected a partial run gave 1.37% on
-VDD and 1.44% on VSS, which is an estimate.
+the top, and each SRAM is taken to draw 3 mW. The lane has 0.098% in run
+lane-signoff-3. The top has 2.56% on VDD and 2.63% on VSS in run
+top-signoff-6, over its share, worst at the SRAM cluster (see Known limits).
+Both are estimates.
 
 Views
 -----
@@ -430,7 +430,7 @@ These figures and views are estimates:
   the idle-power figure
 - the idle-power ratio, because a few pins take no activity from the
   simulation (Idle power)
-- the top's IR drop, which comes from a partial run on a patched copy
+- the top's IR drop, which assumes 3 mW for each SRAM
 - any timing of the top that reads the lanes as their Liberty views in place
   of their netlists, the top's own Liberty views among them
 
@@ -438,31 +438,32 @@ Known limits
 ------------
 
 The block is not signed off. The top's last whole sign-off run
-(top-signoff-5) leaves these items open, each on the project's pending list.
+(top-signoff-6) leaves these items open, each on the project's pending list.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in run top-signoff-5
-   * - hold at SS
-     - -6.3 ps on 2 endpoints, a scan stitch in the engine, in func and shift
-   * - supply pins
-     - 13 delay buffers of the scan clock legs on no supply net, so the top's
-       grid check fails and IR has no figure. The flow connects them now, not
-       yet in a whole run.
+     - State in run top-signoff-6
+   * - DRC
+     - rule M5.W.3 at 2 markers where the top's wire reaches lane b2's clock
+       pin
+   * - IR drop
+     - 2.56% and 2.63% against the top's 2%, at the SRAM cluster, whose grid
+       is that of the whole strip
    * - slew
-     - 4 pins over the limit at SS, and 6 clock pins over 60 ps at TT
+     - 6 pins over the limit at SS, and 1 clock pin over 60 ps at TT. The ECO
+       stage of later commits repairs slew on the routed top.
    * - clock tree
-     - ``clk_adp`` insertion and skew over their limits, and ``clk_a`` and
-       ``clk_b`` skew over 100 ps at SS (Clock report)
+     - skew over its limit for ``clk_a`` (101.6 ps), ``clk_b`` (118.2 ps) and
+       ``hclk`` (97.6 ps) at SS (Clock report). ``clk_adp`` meets its limits.
    * - LVS wells
      - a fault of the sign-off tool, which counts the lanes' n-wells as
        untapped. The project's own well tap check finds every n-well tapped.
-   * - four-state reset
-     - decisions and soft samples stay unknown in four-state simulation after
-       reset, while every control output is known. Two-state simulation and
-       the hardware are not affected.
+   * - idle power
+     - no figure from run top-signoff-6, because the check stopped reading
+       the quiet window's activity. The page Idle power gives run
+       top-signoff-5's 2.54%.
 
 Two limits of the design itself come from the design review (NPD design
 review, cases S6 and S8). A tone larger than half a level spacing that grew after the

@@ -739,8 +739,12 @@ the limits follow them.
    * - top's own logic
      - about 33,000 cells synthesised
      - 17,000
-   * - whole block, placed
-     - about 198,500 cells (eight lanes and the top)
+   * - top's own logic, routed
+     - 38,949 cells in run top-signoff-6
+     - 
+   * - whole block
+     - about 198,500 cells placed with the first lane, 202,205 routed in run
+       top-signoff-6 (eight lanes and the top)
      - about 201,000
 
 Top units
