@@ -225,3 +225,12 @@ SRAM's typical-only view, so they are estimates.
      - 0 gcells
      - not routed
      - clk_adp 368.5 ps at SS on the router's estimates (estimate)
+   * - :doc:`top-signoff-6`
+     - ced351f
+     - top routed, GDS, not signed off (SRAM cluster)
+     - +102.5 (+30.0 flat)
+     - 0
+     - +22.7 (SS), +4.2 (FF shift)
+     - 0 gcells
+     - 0 router violations, M5.W.3 at 2 markers
+     - 5,805.6 cells, die 678.78 x 113.13
