@@ -276,3 +276,31 @@ What was not checked
   place of this database is in the scripts, but that run is the first test
   of the stage on another layout.
 - The first scratch try's crash was not reproduced.
+
+On the routed top of top-signoff-6
+----------------------------------
+
+The same stages (a958369) then ran by ``make TOP_ROUTE_THREADS=4
+-o build/npd_top/5_route.odb eco-top final-top`` on a copy of the routed
+database of :doc:`top-signoff-6` (ced351f, the clustered floorplan), in a
+scratch clone of 86c69d1, followed by ``signoff run signoff/npd_top.toml
+--only timing,electrical,routing``. The ECO took 50 minutes and its first
+router try routed clean.
+
+.. code-block:: text
+
+                                    functional      shift
+   cells added                               4          2
+   nets changed                              6          4
+   nets routed again                        10
+   router violations                         0
+
+   func   slew  pins            6          0
+   shift  hold  fast        -13.2        6.4
+
+The shift figure before the repair includes the functional session's new
+cells on placement estimates. The partial sign-off run on the result passed
+every timing and slew item and ``routing``; ``slack`` and ``electrical``
+failed only on their pending rows, which had nothing left under them. It did
+not run DRC, LVS, IR, power or the project's own checks on this result, so
+the stage is still not part of a whole run.
