@@ -108,3 +108,51 @@ What is still open
    * - top's cell area, routed cells
      - 5,820.8 um2, 39,451
      - 5,805.6 um2, 38,949
+
+Own checks
+----------
+
+``make signoff`` took 2 h 11 min (lane 12 min, the top to GDS 54 min with
+the router at 31.5 min and 16.7 GB, the top's ``signoff`` 33 min) and ended
+with 17 steps passed and 5 failed:
+
+.. code-block:: text
+
+   lane_gds, lane_signoff, top_gds                         PASS
+   scan-shift-lane, scan-shift-top                          PASS
+   four-state-lane, four-state-top, four-state-fails        PASS
+   flat-timing, flat-timing-fails                           PASS
+   clock-report                                             FAIL  (skews above)
+   clock-report-fails                                       PASS
+   slvt-share, slvt-share-fails                             PASS
+   lane-utilisation, lane-utilisation-fails                 PASS
+   well-taps, well-taps-fails                               PASS  (1,552 n-wells, 0 untapped)
+   idle-power, idle-power-fails                             FAIL
+   scan-shift-fails                                         FAIL
+   top_signoff                                              FAIL
+
+Flat timing passed in every mode and corner: func setup +30.0 ps at SS
+(+103.2 ps with the lanes as their views), hold +22.7 ps at SS and +9.2 ps
+at FF, shift hold +3.9 ps at FF.
+
+``scan-shift-fails`` failed on its own expectation, not on the check: the
+check did fail on the broken chain, with a trace fault (chain 3 forks), but
+the target also looked for a shift mismatch, and with the lane's loop reset
+the moved pin makes chain 3 skip one flop, which still shifts cleanly.
+7f48f5a accepts either reason. It has not run in a whole run since.
+
+``idle-power`` and ``idle-power-fails`` stopped in the power session, where
+OpenSTA's ``read_vcd`` gave ``Error: stoll`` on the quiet window's dump, so
+this run has no idle figure. The gate-level dump itself completed. Reading
+truncated copies of the dump narrowed the stop to lines 1,547,463 to
+1,576,829 of 1,856,580, inside the value dump at the window's start
+(5,933.4 ns), where a lane's ``snap_wdata`` and an SRAM's ``wmask_in`` take
+64-bit values of all ones. A copy with every vector of 64 bits split into
+single bits stopped the same way, and the dump of top-signoff-5, with the
+same kinds of values, read cleanly, so the cause was not found. The top
+bench's ``test=quiet`` changed since top-signoff-5 (brief wakes of port A,
+run top-mutants-2), while the idle window itself did not.
+
+Not run on this database: the ECO stage, which was landed after ced351f (it
+ran afterwards on a copy of this run's routed top, see :doc:`top-eco-1`),
+and the hand-off views.
