@@ -128,8 +128,9 @@ the top's synthesis, and `signoff run --early` on each level. It takes about
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff`
 whole on each level (both modes), and runs the project's own checks on the
 final layouts, each of which also runs once on a bad input that it must
-reject. It fails where any of them misses. It takes about three hours on
-eight threads (2 h 56 min in run top-signoff-4); results are in
+reject. It fails where any of them misses. It took 2 h 11 min on eight
+threads in run top-signoff-6, and the ECO stages added after that run take
+about 50 minutes more; results are in
 `build/signoff_run/`.
 
 | Own check | Target | What it does |
