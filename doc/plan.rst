@@ -661,7 +661,8 @@ scaled for SLVT where the cell changed:
        the ungated branch
    * - insertion
      - 594.5 ps
-     - about 300 to 340 ps, against 350
+     - about 300 to 340 ps, against 350. Run top-signoff-6 measured 338.0 ps
+       at SS and 243.1 ps at FF, with 68.5 ps of skew
 
 .. list-table::
    :header-rows: 1
