@@ -162,13 +162,15 @@ $(IDLE)/gate/Vnpd_power_dump: $(IDLE)/cells.v $(IDLE)/lane.v $(IDLE)/top.v $(IDL
 
 # One window of one run: $(1) run, $(2) output folder, $(3) window file
 define idle_window
-$(2)/$(1).vcd: $(IDLE)/gate/Vnpd_power_dump $(3)
+$(2)/$(1).vcd: $(IDLE)/gate/Vnpd_power_dump $(3) checks/vcd_no_reals.awk
 	@mkdir -p $(2)
 	read -r name from to < <(grep '^$(1) ' $(3)); \
 	$(IDLE)/gate/Vnpd_power_dump +test=$(1) +period_ns=$(IDLE_PERIOD_NS) \
-		+power_from_ns=$$$$from +power_to_ns=$$$$to +power_file=$$@ > $(2)/$(1)_gate.log 2>&1
+		+power_from_ns=$$$$from +power_to_ns=$$$$to +power_file=$(2)/$(1).full.vcd > $(2)/$(1)_gate.log 2>&1
 	grep -q '^POWER DUMP DONE' $(2)/$(1)_gate.log
 	! grep -E '(ERROR|BENCH FAIL|POWER DUMP FAIL)' $(2)/$(1)_gate.log
+	awk -f checks/vcd_no_reals.awk $(2)/$(1).full.vcd > $$@
+	rm -f $(2)/$(1).full.vcd
 
 $(2)/$(1).power: $(2)/$(1).vcd $(IDLE)/lane.v $(IDLE)/top.v $(IDLE)/stamps/lane $(IDLE)/stamps/top checks/power.tcl
 	NPD_LANE_NETLIST=$(IDLE)/lane.v NPD_TOP_NETLIST=$(IDLE)/top.v NPD_LANE_SPEF=$(CHECK_LANE_SPEF) \

@@ -91,8 +91,12 @@ foreach {edge from to patterns} $pin_plan {
 }
 
 # The clock pin is at the middle of the south edge, under the lane's tree.
+# It is one track wide, as the other pins are. At two tracks (0.048 um) and
+# 0.384 um long, a pin that the top's router joins only by a via stands in
+# the top's layout as an M5 piece whose width is an even multiple of the
+# minimum, which rule M5.W.3 forbids: top-signoff-6 had that at lane b2.
 place_pin -pin_name clk -layer $edge_pin_layer -location [list [expr {$die_width / 2}] 0] \
-    -pin_size {0.048 0.384} -force_to_die_boundary
+    -pin_size {0.024 0.384} -force_to_die_boundary
 lappend planned clk
 
 foreach bterm [$block getBTerms] {
