@@ -234,3 +234,12 @@ SRAM's typical-only view, so they are estimates.
      - 0 gcells
      - 0 router violations, M5.W.3 at 2 markers
      - 5,805.6 cells, die 678.78 x 113.13
+   * - :doc:`top-ir-1`
+     - ced351f (database), 45ad7ea (grid chosen)
+     - static drop on the routed top of top-signoff-6, grid built again (scratch)
+     - not timed
+     - not timed
+     - not timed
+     - not counted
+     - not run
+     - drop 2.56% -> 1.26% (VDD), 1.36% (VSS) (estimate)
