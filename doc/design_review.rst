@@ -277,8 +277,12 @@ the placement and global-route attempts, and top-signoff-6 the whole run.
        grid over them that reaches their M4 supply bars.
      - medium
      - Each SRAM has its own M5 straps at 2.16 um tied to its bars and to the
-       core grid's M6. The plan states the current and the share.
-     - ``ir`` of top-signoff-6
+       core grid's M6. The plan states the current and the share. Run
+       top-signoff-6 read 2.56% and 2.63% against the 2% share, so M8 and M9
+       now stand at 10.8 and 21.6 um for each rail (45ad7ea, estimate of
+       1.26% and 1.36% in run top-ir-1).
+     - ``ir`` of top-signoff-6 (miss), top-ir-1 (estimate), ``ir`` of
+       top-signoff-7
    * - C7
      - The first ``clk_adp`` stop, the ``clk_b`` west branch point and b0's tap
        fell on SRAMs or in their halos.

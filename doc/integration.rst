@@ -359,9 +359,9 @@ Supplies
 --------
 
 The block has one supply, VDD and VSS, at 0.7 V at TT (0.63 V at SS and 0.77 V
-at FF in the kit's views). Each rail is a pin of 16 straps on M9, 1.6 um wide
-and 43.2 um apart, across the whole height of the die, and M8 straps lie under
-them. M6 and M7 straps reach down to the lanes' M5 straps. The positions are in
+at FF in the kit's views). Each rail is a pin of 31 straps on M9, 1.6 um wide
+and 21.6 um apart, across the whole height of the die, and M8 straps, 1.6 um
+wide and 10.8 um apart for each rail, lie under them. M6 and M7 straps reach down to the lanes' M5 straps. The positions are in
 the page Pin positions (Supply straps). The chip grid should join every strap
 of both rails along its length, because the static IR figure of the top feeds
 each rail over all its straps.

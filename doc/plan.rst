@@ -568,6 +568,13 @@ own M5 straps at a pitch of 2.16 um, tied to those bars and to the core
 grid's M6, which runs at 5.4 um over the whole strip. The eight SRAMs at
 3 mW each draw 34 to 38 mA within about 120 um, and the top's 2% share of
 the drop is 14 mV at 0.7 V. The sign-off's static analysis gives the figure.
+With M8 straps 21.6 um apart and M9 straps 43.2 um apart for each rail, it
+read 2.56% (VDD) and 2.63% (VSS) at the cluster in run top-signoff-6: an
+SRAM's current crossed up to 21.6 um of M8 to the nearest M9 strap, and M8
+and M9 have about 0.4 ohm a square. No signal is routed above M7, so the grid
+now has M8 at 10.8 um and M9 at 21.6 um for each rail. On that run's routed
+database with the grid built again, the same analysis read 1.26% and 1.36%
+(run top-ir-1, an estimate).
 
 The 64 write mask pins of each SRAM are held high by one tie cell in its
 column. The snapshot always writes whole words.
