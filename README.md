@@ -139,7 +139,7 @@ about 50 minutes more; results are in
 | four-state | `four-state-lane`, `four-state-top` | Icarus from all-unknown registers, resets at their minimum length; no control output may stay unknown |
 | flat timing | `flat-timing` | OpenSTA on both routed netlists with each lane copy's SPEF, `func` and `shift` at SS and FF |
 | clock report | `clock-report` | trunk tap, gate and lane clock pin arrivals, insertion and skew per domain, the nine gate enables' setup and hold, at SS and FF in func and shift |
-| SLVT share | at most 32% | 0.31% of the whole block (1.61% of the top's own cells) | [top-signoff-6](runs/top-signoff-6.rst), `slvt-share` | ced351f |
+| SLVT share | `slvt-share` | cells by threshold flavour over both levels |
 | lane utilisation | `lane-utilisation` | placed and routed cell area over the lane's core |
 | idle power | `idle-power` | standard-cell power at TT from gate-level activity of the top bench's quiet and workload windows |
 | well taps | `well-taps` | every merged n-well of the lane's and the top's GDS holds an n-tap of a tap cell |
