@@ -19,9 +19,15 @@ note_timing shift before
 note_electrical shift before
 
 # Repair
+# The hold margin is 15 ps here, against 5 in the first session. The
+# repair times its own new buffers' nets on placement estimates, and after
+# routing they read worse: in top-signoff-7 the 23 buffers that this
+# session added took shift hold at SS from -27.5 to +5.8 ps on the
+# estimates, and one endpoint (ahb_hwdata[5] to u_regs/skip[5]) then read
+# -2.5 ps in sign-off. Shift setup keeps about 1 ns.
 set snapshot [layout_snapshot]
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 set changed [changed_cells $snapshot]
 note_cells $snapshot $changed
 legalise_changed $snapshot $changed {100 80}
