@@ -243,3 +243,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not run
      - drop 2.56% -> 1.26% (VDD), 1.36% (VSS) (estimate)
+   * - :doc:`top-signoff-7`
+     - 45ad7ea
+     - top routed, GDS, not signed off (grid over the SRAM cluster)
+     - +268.0 (+122.5 flat)
+     - 0
+     - -2.5 (shift SS, 1 endpoint), +8.9 (FF)
+     - 0 gcells
+     - 0 router violations, no DRC marker beyond a stock block's
+     - 5,716.3 cells, IR 1.26% / 1.63% (estimate)
