@@ -368,8 +368,9 @@ each rail over all its straps.
 
 The static drop of 3% per rail is shared out as 1% inside the lane and 2% at
 the top, and each SRAM is taken to draw 3 mW. The lane has 0.098% in run
-lane-signoff-3. The top has 2.56% on VDD and 2.63% on VSS in run
-top-signoff-6, over its share, worst at the SRAM cluster (see Known limits).
+lane-signoff-3 and top-signoff-8. The top has 1.26% on VDD (at SRAM a3) and
+1.63% on VSS (at the ``clk_adp`` trunk beside the SRAM cluster) in run
+top-signoff-8, within its share.
 Both are estimates.
 
 Views
@@ -413,7 +414,7 @@ The timing views are written from the routed databases with their SPEF and a
 copy of the functional SDC without ``set_driving_cell``, because the timing
 model would otherwise count the driver's delay into every arc. The top's view
 takes each lane as its Liberty view of the same corner. No port path of the
-top's view starts or ends at an SRAM in the databases of run top-signoff-5, and
+top's view starts or ends at an SRAM in the databases of run top-signoff-8, and
 the manifest says so again for each build. The SDC files source the sign-off's
 port budget procedures (``at_mean_arrival``), which a chip flow must provide in
 their place. The kit ships no layout of ``fakeregfile_128x64``, so its eight
@@ -437,33 +438,22 @@ These figures and views are estimates:
 Known limits
 ------------
 
-The block is not signed off. The top's last whole sign-off run
-(top-signoff-6) leaves these items open, each on the project's pending list.
+The block is not signed off. The release run (top-signoff-8, commit 227ac9c)
+gives the lane SIGNOFF PASS and the top SIGNOFF OPEN: no check of the top
+fails, and these items stay open, each on the project's pending list.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in run top-signoff-6
-   * - DRC
-     - rule M5.W.3 at 2 markers where the top's wire reaches lane b2's clock
-       pin
-   * - IR drop
-     - 2.56% and 2.63% against the top's 2%, at the SRAM cluster, whose grid
-       is that of the whole strip
-   * - slew
-     - 6 pins over the limit at SS, and 1 clock pin over 60 ps at TT. The ECO
-       stage of later commits repairs slew on the routed top.
-   * - clock tree
-     - skew over its limit for ``clk_a`` (101.6 ps), ``clk_b`` (118.2 ps) and
-       ``hclk`` (97.6 ps) at SS (Clock report). ``clk_adp`` meets its limits.
+     - State in run top-signoff-8
    * - LVS wells
-     - a fault of the sign-off tool, which counts the lanes' n-wells as
-       untapped. The project's own well tap check finds every n-well tapped.
-   * - idle power
-     - no figure from run top-signoff-6, because the check stopped reading
-       the quiet window's activity. The page Idle power gives run
-       top-signoff-5's 2.54%.
+     - a fault of the sign-off tool, which counts the 1,016 n-wells inside
+       the lanes as untapped. The project's own well tap check finds every
+       n-well of the merged GDS tapped.
+   * - record
+     - the top's figures had no row in the sign-off record yet; run
+       top-release-1 writes it.
 
 Two limits of the design itself come from the design review (NPD design
 review, cases S6 and S8). A tone larger than half a level spacing that grew after the

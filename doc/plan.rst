@@ -574,7 +574,8 @@ SRAM's current crossed up to 21.6 um of M8 to the nearest M9 strap, and M8
 and M9 have about 0.4 ohm a square. No signal is routed above M7, so the grid
 now has M8 at 10.8 um and M9 at 21.6 um for each rail. On that run's routed
 database with the grid built again, the same analysis read 1.26% and 1.36%
-(run top-ir-1, an estimate).
+(run top-ir-1, an estimate), and sign-off read 1.26% and 1.63% in the
+release run top-signoff-8 (an estimate, with the SRAMs' power assumed).
 
 The 64 write mask pins of each SRAM are held high by one tie cell in its
 column. The snapshot always writes whole words.
@@ -669,7 +670,8 @@ scaled for SLVT where the cell changed:
    * - insertion
      - 594.5 ps
      - about 300 to 340 ps, against 350. Run top-signoff-6 measured 338.0 ps
-       at SS and 243.1 ps at FF, with 68.5 ps of skew
+       at SS and 243.1 ps at FF, with 68.5 ps of skew, and the release run
+       top-signoff-8 338.7 ps and 241.0 ps, with 70.7 ps
 
 .. list-table::
    :header-rows: 1
@@ -748,11 +750,13 @@ the limits follow them.
      - about 33,000 cells synthesised
      - 17,000
    * - top's own logic, routed
-     - 38,949 cells in run top-signoff-6
+     - 38,949 cells in run top-signoff-6, 38,224 in the release run
+       top-signoff-8
      - 
    * - whole block
      - about 198,500 cells placed with the first lane, 202,205 routed in run
-       top-signoff-6 (eight lanes and the top)
+       top-signoff-6 and 201,480 in the release run top-signoff-8 (eight
+       lanes and the top)
      - about 201,000
 
 Top units

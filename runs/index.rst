@@ -252,3 +252,21 @@ SRAM's typical-only view, so they are estimates.
      - 0 gcells
      - 0 router violations, no DRC marker beyond a stock block's
      - 5,716.3 cells, IR 1.26% / 1.63% (estimate)
+   * - :doc:`top-signoff-8`
+     - 227ac9c
+     - top routed, GDS, SIGNOFF OPEN (no check failed; LVS wells tool row, record); release run
+     - +267.9 (+122.5 flat)
+     - 0
+     - +5.5 (shift SS), +11.6 (shift FF), +14.9 (func FF)
+     - 0 gcells (top-signoff-7)
+     - 0 router violations, no DRC marker beyond a stock block's
+     - 5,741.0 cells, IR 1.26% / 1.63% (estimate)
+   * - :doc:`top-release-1`
+     - 227ac9c, de4892a
+     - sign-off record, release bars, hand-off views and pages from top-signoff-8's databases
+     - as top-signoff-8
+     - 0
+     - as top-signoff-8
+     - not counted
+     - not run again
+     - 24 hand-off files

@@ -12,17 +12,24 @@ for synthesis and our own Tcl stages after it. Eight hardened `npd_lane`
 instances sit in one row of a 6:1 strip above a band that holds the SRAMs, the
 lane links and the engine.
 
-![routed top of run top-signoff-6: supply grid, clock nets, the eight lanes and the SRAM cluster at the strip's centre](runs/images/top_route_6.png)
+![routed top of run top-signoff-8: supply grid with M9 straps every 21.6 um, clock nets, the eight lanes and the SRAM cluster at the strip's centre](runs/images/top_route_8.png)
 
-The design is **not signed off**. The latest whole run,
-[top-signoff-6](runs/top-signoff-6.rst) (`make signoff` from a clean checkout
-of ced351f), gives SIGNOFF PASS for the lane and SIGNOFF FAIL for the top
-with 22 checks passed. It is the first run of the clustered floorplan, in
-which the eight SRAMs stand together at the strip's centre so that `clk_adp`
-meets its 350 ps insertion cap (338.0 ps at SS). Its timing passes in every
-mode and corner. What it leaves open is listed under Status and in
-`signoff/pending`. Commits after ced351f add the ECO stage and two clock tree
-fixes that no whole run has used yet.
+**Release 1.0 is commit 227ac9c.** The design is **not signed off**: the
+lane gives SIGNOFF PASS, and the top gives SIGNOFF OPEN with 27 checks
+passed, no check failed and two items open, neither of them a miss in the
+layout: LVS `wells`, a fault of the tool's, and `record`, which a run of its
+own then wrote (see Status). `signoff run --release` gives the lane SIGNOFF
+PASS (28 checks) and the top SIGNOFF FAIL with 29 checks passed and only
+`lvs` failed, since the release bars fail the open tool row (run
+[top-release-1](runs/top-release-1.rst)).
+
+The release run is [top-signoff-8](runs/top-signoff-8.rst): `make signoff`
+at 227ac9c in a clean checkout whose `build/` held the stages of
+[top-signoff-7](runs/top-signoff-7.rst) (a clean clone of 45ad7ea with an
+empty `build/`), so that make redid only the stages whose inputs had
+changed: the ECO stage with its new hold margin and everything after it.
+`make handoff` then wrote the views from its databases. Every figure in the
+table below comes from those two runs unless another run is named.
 
 ## RTL freeze
 
@@ -43,27 +50,28 @@ view, so they are estimates where marked.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| throughput | 1 symbol per clock | 1.0 | top bench `test=workload` | 9495dd1 |
-| sample pin to decision pin | at most 5 clocks | 3 | lane and top benches | 9495dd1 |
-| LMS round | `512*TAPS + 128` = 14,464 cycles | 14,446 | top bench `test=workload` | 9495dd1 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | [top-signoff-6](runs/top-signoff-6.rst) (lane part), [lane-signoff-3](runs/lane-signoff-3.rst) | ced351f |
-| lane setup and hold | not negative | +122.5 ps, +7.7 ps | [top-signoff-6](runs/top-signoff-6.rst) (lane part) | ced351f |
-| lane static IR drop | 1% share of 3% | 0.098% | [lane-signoff-3](runs/lane-signoff-3.rst) | 6c6321f |
-| top sign-off | SIGNOFF PASS | not signed off: DRC (2 markers of M5.W.3), IR (2.56% and 2.63%), slew (6 pins), clock pin slew (1 pin), LVS wells (tool), record | [top-signoff-6](runs/top-signoff-6.rst) | ced351f |
-| top setup | not negative | +102.5 ps in `signoff`, +30.0 ps flat (func SS) | [top-signoff-6](runs/top-signoff-6.rst), `flat-timing` | ced351f |
-| top hold at SS and FF | not negative | +22.7 ps at SS, +4.2 ps at FF (shift), +9.2 ps (func) | [top-signoff-6](runs/top-signoff-6.rst), `flat-timing` | ced351f |
-| top static IR drop | 2% share of 3% | 2.56% (VDD) and 2.63% (VSS) at SRAM a3 (miss, estimate) | [top-signoff-6](runs/top-signoff-6.rst) | ced351f |
-| insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 398.3, 422.4, 338.0, 277.8 ps at SS | [top-signoff-6](runs/top-signoff-6.rst), `clock-report` | ced351f |
-| skew | 100 ps symbol, 80 ps top-only | 101.6 (miss), 118.2 (miss), 68.5, 97.6 ps (miss) at SS | [top-signoff-6](runs/top-signoff-6.rst), `clock-report` | ced351f |
-| a port's four lane clock pins | within 30 ps | 4.0 ps (A), 18.5 ps (B) | [top-signoff-6](runs/top-signoff-6.rst), `clock-report` | ced351f |
-| gate enables at SS and FF | not negative | every one positive, worst +851.8 ps setup and +108.2 ps hold | [top-signoff-6](runs/top-signoff-6.rst), `clock-report` | ced351f |
-| routing | no violation | 0 router violations, 0 gcells over capacity at global route; DRC rule M5.W.3 at 2 markers | [top-signoff-6](runs/top-signoff-6.rst) | ced351f |
-| idle power at TT | at most 15% of full load | no figure: the check stopped reading the quiet window's activity; 2.54% in top-signoff-5 (estimate) | [top-signoff-6](runs/top-signoff-6.rst), `idle-power` | ced351f |
-| SLVT share | at most 32% | 0.31% of the whole block (1.61% of the top's own cells) | [top-signoff-6](runs/top-signoff-6.rst), `slvt-share` | ced351f |
-| lane utilisation | 58% | 57.92% placed, 59.94% routed | `lane-utilisation`, [lane-signoff-3](runs/lane-signoff-3.rst) | 6c6321f |
-| lane cells | about 23,000 | 20,407 at TAPS = 28 | [lane-signoff-3](runs/lane-signoff-3.rst) | 6c6321f |
-| top's own cells | about 33,000 | 32,963 synthesised, 38,949 routed (202,205 in the whole block) | [top-signoff-6](runs/top-signoff-6.rst) | ced351f |
-| channels, strip | at most 12 um, 6:1 | 10.8 um, 678.78 x 113.13 um | [top-signoff-6](runs/top-signoff-6.rst) | ced351f |
+| throughput | 1 symbol per clock | 1.0 | top bench `test=workload` (in `signoff`) | 227ac9c |
+| sample pin to decision pin | at most 5 clocks | 3 | lane and top benches (in `signoff`) | 227ac9c |
+| LMS round | `512*TAPS + 128` = 14,464 cycles | 14,446 | top bench `test=workload` (in `signoff`) | 227ac9c |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (28 with the lock, `--release`) | [top-signoff-8](runs/top-signoff-8.rst) (lane part), [top-release-1](runs/top-release-1.rst) | 227ac9c |
+| lane setup and hold | not negative | +122.5 ps, +7.7 ps | [top-signoff-8](runs/top-signoff-8.rst) (lane part) | 227ac9c |
+| lane static IR drop | 1% share of 3% | 0.098% (estimate) | [top-signoff-8](runs/top-signoff-8.rst) (lane part) | 227ac9c |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, none failed; open: LVS wells (a tool fault), record; with `--release` and the record: 29 passed, `lvs` failed | [top-signoff-8](runs/top-signoff-8.rst), [top-release-1](runs/top-release-1.rst) | 227ac9c, de4892a |
+| top setup | not negative | +267.9 ps in `signoff`, +122.5 ps flat (func SS, the lane's own worst path) | [top-signoff-8](runs/top-signoff-8.rst), `flat-timing` | 227ac9c |
+| top hold at SS and FF | not negative | +5.5 ps at SS (shift), +14.9 ps at FF (func), +11.6 ps at FF (shift); flat +30.6 ps at SS, +8.7 ps at FF | [top-signoff-8](runs/top-signoff-8.rst), `flat-timing` | 227ac9c |
+| top static IR drop | 2% share of 3% | 1.26% (VDD), 1.63% (VSS) (estimate: the SRAMs' 3 mW is assumed) | [top-signoff-8](runs/top-signoff-8.rst) | 227ac9c |
+| insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 401.6, 412.6, 338.7 (estimate), 204.3 ps at SS | [top-signoff-8](runs/top-signoff-8.rst), `clock-report` | 227ac9c |
+| skew | 100 ps symbol, 80 ps top-only | 94.5, 91.0, 70.7, 7.1 ps at SS | [top-signoff-8](runs/top-signoff-8.rst), `clock-report` | 227ac9c |
+| a port's four lane clock pins | within 30 ps | 9.4 ps (A), 7.6 ps (B) | [top-signoff-8](runs/top-signoff-8.rst), `clock-report` | 227ac9c |
+| gate enables at SS and FF | not negative | every one positive, worst +843.6 ps setup (SS) and +116.3 ps hold (FF) | [top-signoff-8](runs/top-signoff-8.rst), `clock-report` | 227ac9c |
+| clock pin slew at TT | at most 60 ps | 49.8 ps | [top-signoff-8](runs/top-signoff-8.rst) | 227ac9c |
+| routing | no violation | 0 router violations, 0 gcells over capacity at the first global route, 0 DRC markers beyond a stock block's | [top-signoff-8](runs/top-signoff-8.rst), [top-signoff-7](runs/top-signoff-7.rst) (global route) | 227ac9c |
+| idle power at TT | at most 15% of full load | 2.51% (1.77 mW quiet against 70.52 mW, estimate) | [top-signoff-8](runs/top-signoff-8.rst), `idle-power` | 227ac9c |
+| SLVT share | at most 32% | 0.31% of the whole block (1.64% of the top's own cells) | [top-signoff-8](runs/top-signoff-8.rst), `slvt-share` | 227ac9c |
+| lane utilisation | 58% | 57.92% placed, 59.94% routed | `lane-utilisation`, [top-signoff-8](runs/top-signoff-8.rst) | 227ac9c |
+| lane cells | about 23,000 | 20,407 at TAPS = 28 | [top-signoff-8](runs/top-signoff-8.rst) | 227ac9c |
+| top's own cells | about 33,000 | 32,963 synthesised, 38,224 routed (201,480 in the whole block) | [top-signoff-8](runs/top-signoff-8.rst), `slvt-share` | 227ac9c |
+| channels, strip | at most 12 um, 6:1 | 10.8 um, 678.78 x 113.13 um | [top-signoff-8](runs/top-signoff-8.rst) | 227ac9c |
 
 
 ## Status
@@ -76,34 +84,27 @@ the clustered floorplan), the bit-exact model, the RTL, both testbenches
 at the top, with survivor 100 proved to change no output, run
 top-mutants-2), constraints for `func` and `shift` at both levels, the lane
 from synthesis to GDS with SIGNOFF PASS, and the top from synthesis to GDS.
-In run top-signoff-6 the top's timing passes in both modes at SS, TT and FF,
-its supply grid is whole, `clk_adp` meets its insertion and skew limits,
-global route leaves no gcell over capacity, the router ends with no
-violation, and the four-state, scan shift, flat timing and well tap checks
-pass at both levels.
+In run top-signoff-8 every check of `signoff` that judges the top's layout
+passes: timing in both modes at SS, TT and FF, slew and capacitance, the
+clock tree's slew and port skew, the grid and its static IR drop, routing,
+DRC and the LVS items other than `wells`. Every own check passes too: scan
+shift, four-state, flat timing, the clock report (insertion, skew and lane
+pin spread within their limits in every domain), SLVT share, lane
+utilisation, well taps and idle power, each with its bad input rejected.
 
-Open, each listed in `signoff/pending` with its figure (run top-signoff-6 at
-ced351f):
+Open, each listed in `signoff/pending`:
 
-- DRC rule M5.W.3 at 2 markers where the top's wire reaches lane b2's clock
-  pin;
-- static IR drop of 2.56% (VDD) and 2.63% (VSS) against the top's 2% share,
-  at the SRAM cluster, whose eight SRAMs now stand within 120 um (an
-  estimate, since the SRAMs' 3 mW is assumed);
-- slew on 6 pins at SS, which the ECO stage landed after ced351f repairs;
-- clock pin slew at TT on 1 pin (76.5 ps against 60) and the skews of
-  `clk_a` (101.6 ps), `clk_b` (118.2 ps) and `hclk` (97.6 ps), whose causes
-  (the LPI control's side branches and the hclk reset synchroniser's place)
-  32fdb3f fixes, checked so far at global route only (run top-cluster-1);
-- the idle-power check, which stopped reading the quiet window's activity
-  (`Error: stoll` from OpenSTA's `read_vcd`), so there is no idle figure
-  from this run; the cause was not found;
-- the `scan-shift-fails` target, which looked only for a shift mismatch
-  while the broken chain showed as a trace fault; 7f48f5a accepts both;
-- LVS `wells` at the top, a fault of the tool's (see Building and testing);
-- the `record` row, which a passing run clears;
-- the design review's S6 (a large tone after a wake) and S8 (no pin marks the
-  first symbol after a wake).
+- LVS `wells` at the top, a fault of the tool's (see Building and testing):
+  it counts the 1,016 n-wells inside the eight lane macros as untapped,
+  although every one holds a lane tap cell; `well-taps` finds none
+  untapped, and the lane alone passes the same item;
+- the design review's S6 (a large tone that grew after convergence locks
+  into wrong decisions after a wake) and S8 (no pin marks the first symbol
+  after a wake), which the specification leaves as they are.
+
+The top's figures rest on the lane's Liberty views and on the SRAM's
+typical-only view, and its IR drop on the assumed 3 mW per SRAM, so they are
+estimates.
 
 ## Tools
 
@@ -128,10 +129,10 @@ the top's synthesis, and `signoff run --early` on each level. It takes about
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff`
 whole on each level (both modes), and runs the project's own checks on the
 final layouts, each of which also runs once on a bad input that it must
-reject. It fails where any of them misses. It took 2 h 11 min on eight
-threads in run top-signoff-6, and the ECO stages added after that run take
-about 50 minutes more; results are in
-`build/signoff_run/`.
+reject. It fails where any of them misses, and while `signoff` leaves an
+item open. From an empty `build/` it took 3 h 7 min on eight threads in run
+top-signoff-7 (with a scratch run of four threads beside it for half an
+hour); results are in `build/signoff_run/`.
 
 | Own check | Target | What it does |
 |---|---|---|
@@ -183,6 +184,18 @@ Clock report, Idle power and Pin positions. They are committed with their
 generators and rewritten from the final run by `make clock-report-doc`,
 `make idle-power-doc` and `make pin-table`, each with
 `DOC_RUN=NAME DOC_RUN_COMMIT=COMMIT` for the run whose databases it reads.
+
+## Rebuilding the release
+
+Every result of release 1.0 comes from committed files. From a checkout of
+227ac9c: `make signoff` builds both levels to GDS and runs `signoff` and
+the own checks (results in `build/signoff_run/`); `make handoff` writes the
+views into `build/handoff/`; `make clock-report-doc`, `make idle-power-doc`
+and `make pin-table`, each with `DOC_RUN` and `DOC_RUN_COMMIT`, write the
+three generated pages; `signoff run signoff/npd_top.toml --record` writes
+the top's record in a run of its own, and `signoff run signoff/NAME.toml
+--release` applies the release bars to each level. `make ci` is the test
+command.
 
 ## Layout
 
