@@ -96,10 +96,10 @@ initialize_floorplan -site [$site getName] \
   -core_area "[to_um $core_x0] [to_um $core_y0] [to_um $core_x1] [to_um $core_y1]"
 source $platform/openRoad/make_tracks.tcl
 
-# Lanes and SRAMs
-# Each SRAM stands at the west side of its lane's slot, flush with the
-# core's south edge. Its pins (all on one side) are turned towards the
-# lane's clock pin.
+# Lanes
+# The eight lanes stand in one row on top of the band, all R0, port A's
+# four to the west, with a channel between neighbours. The SRAMs are
+# placed below, as one cluster.
 set index 0
 foreach slot $lane_slots {
   set x($slot) [expr {$core_x0 + $index * ($lane_w + $channel)}]
