@@ -63,6 +63,12 @@ Top ports
      - ``clk_a``, ``clk_b``
      - LPI state from the decoder: ``00`` active, ``01`` sleep, ``10`` quiet,
        ``11`` wake
+   * - ``dec_a_wake``, ``dec_b_wake``
+     - out
+     - 1
+     - ``clk_a``, ``clk_b``
+     - wake marker, 1 in the one cycle in which the port's first symbol after
+       a wake is on its ``dec_*`` pins (release 1.1, see Wake marker)
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
        ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
      - in
@@ -411,6 +417,59 @@ the following on each pair (``TAPS`` is at most 28, below ``FLUSH_CYCLES``).
 
 Every output follows the block specification's arithmetic bit for bit, with
 the flushed symbols' noise taken as zero.
+
+Wake marker
+~~~~~~~~~~~
+
+From release 1.1 each port has a marker pin, so that the decoder can place
+symbol 0 without inferring it from the decisions. ``dec_a_wake`` is 1 in
+exactly the ``clk_a`` cycle in which the four pairs of port A first carry
+symbol 0 on ``dec_a_decision`` and ``dec_a_soft``, and 0 in every other
+cycle. Port B is the same on ``clk_b``.
+
+We count the port's clock edges from the first one that samples
+``lpi_a_state`` other than QUIET after the lane clocks have stopped. That
+edge (S1) registers the state, and at S2 the gate enables load 1, so the
+gates pass S3 and every later edge while they stay open. These are the lane
+edges. The lanes take symbol 0 at the first lane edge (S3), so symbol 0 is
+the sample that is on ``ffe_a_sample`` in the cycle that ends at S3. Its
+decision and soft sample reach the pins at the third lane edge. With the
+gates open throughout, that is S5, and ``dec_a_wake`` is 1 from S5 to S6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``dec_a_wake``
+   * - wake, gates open for at least three lane edges
+     - 1 in the cycle after the third lane edge (S5 to S6), once. If the gates
+       close right after that edge, the marker is still one cycle wide, and the
+       pins then hold symbol 0 through the quiet period.
+   * - wake cut short, gates closed again after one or two lane edges
+     - 0. Symbol 0 has not left the pins, and its token is dropped at the next
+       wake, whose own symbol 0 is marked in the cycle after that wake's third
+       lane edge. A port never shows two markers for one symbol 0.
+   * - QUIET that ends before the gates have closed
+     - 0, since the lanes never stopped and there is no wake
+   * - engine domain in reset
+     - as above. The release counts as granted, so the gates can close again
+       within 16 cycles of QUIET, and a wake of exactly three lane edges gives
+       one marker cycle.
+   * - port reset (``rst_a_n`` low)
+     - A marker loaded at one of the first three edges that sample
+       ``rst_a_n`` low still appears. From the fourth such edge until the
+       reset ends, the marker and its delay line are held at 0. The reset
+       reopens the gates, but that is no wake, so no marker follows the
+       reset's end until the next wake's third lane edge.
+   * - ``test_mode`` 1
+     - not defined. The marker's registers are on the scan chains, and in shift
+       the pin follows the chain's data.
+
+A wake can start while a marker is still on its way, for example after a
+quiet period of one cycle. Only the latest wake is marked. The marker is
+driven from a register on the port's ungated clock and is timed like the
+other ``dec_*`` outputs (560 ps after the mean clock arrival in ``func``,
+3 ns in ``shift``).
 
 After the flush the lane restarts from a zero history with its coefficients
 kept, which is how it starts after a lane reset once the coefficients are

@@ -393,6 +393,56 @@ arrives with the rest of its domain, so it is balanced like any other register.
 The enable path loses only the tree below the gate (about 330 ps on ``clk_a``)
 against the gate's own early clock. Gate enables are timed with no exception.
 
+Wake marker
+^^^^^^^^^^^
+
+Release 1.1 adds a marker per port (``dec_a_wake``, ``dec_b_wake``) that is
+high in the cycle in which the port's symbol 0 after a wake is on the decision
+pins (interface, Wake marker). It is four registers per port in the LPI
+control, on the port's ungated clock, and reads only two registers of the
+control itself: ``gate_open_a``, the copy of the links' gate enables, and the
+port's reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next value (port not in reset)
+   * - ``wake_open_a``
+     - ``gate_open_a``, one edge late
+   * - ``wake_line_a[1:0]``
+     - ``01`` at the first lane edge of a wake (``gate_open_a`` high,
+       ``wake_open_a`` low), shifted up by one at every other lane edge, held
+       otherwise
+   * - ``wake_a``
+     - ``gate_open_a & wake_open_a & wake_line_a[1]``, at every edge
+
+A lane edge is an edge at which ``gate_open_a`` is high, since the gates pass
+exactly those edges. The first lane edge of a wake takes symbol 0 into the
+lanes and loads the token into ``wake_line_a``, over whatever a wake cut short
+left there. Two more lane edges carry symbol 0 to the output registers, and
+the second of them moves the token out of the line into ``wake_a``. Because
+``wake_a`` loads at every edge, it is one cycle wide even when the gates close
+right after symbol 0 leaves the pins, and a token left in the line by a wake
+cut short never fires. The port's reset sets ``wake_open_a`` and clears the
+line and the marker, so the gates that the reset reopens make no wake.
+
+The plan first had the token loaded at the edge that opens the gates, from
+the gate enable itself. That enable is a gate of the port's LPI state, its
+release grant and the four links' idle flags, which come from registers spread
+over 300 um of the band. A copy of that cone in an ECO would have put new
+gates and wires at every link. Loading the token one edge later, at the first
+lane edge, gives the same marker in every case, and its whole cone stays in
+the LPI control's region.
+
+The marker register drives the pin through a port buffer, like every other
+output. The two pins stand on the north edge just west of the LPI state pins,
+in the middle of the channel between lanes a3 and b0. Their wires run from
+the LPI region east along the top of the band and north through that channel
+on M6 and M7, about 130 um each. At SS a register, the buffer and that wire
+take roughly 200 to 350 ps of the 650 ps that the 560 ps output budget leaves
+in the cycle.
+
 Resets
 ------
 
@@ -593,7 +643,8 @@ Pins by edge:
        centre of port B
    * - north
      - ``dec_*`` bits over their lanes; ``lpi_a_state`` and ``lpi_b_state`` by
-       the centre
+       the centre, with ``dec_a_wake`` and ``dec_b_wake`` (release 1.1) just
+       west of them
    * - east
      - AHB-Lite, ``hclk``, ``hresetn``, ``clk_adp``, ``rst_adp_n``, ``scan_clk``,
        ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``

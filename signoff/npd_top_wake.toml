@@ -1,0 +1,19 @@
+include = ["signoff/npd_top.limits.toml", "signoff/npd_top.common.toml"]
+design = "designs/npd_top_wake.json"
+
+[vars]
+top_build = "build/npd_top_wake"
+lane_views = "build/npd_lane/views"
+
+[files]
+synth = "$top_build/synth/1_2_yosys.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/npd_top_wake_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/npd_top_shift.sdc"]
