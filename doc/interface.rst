@@ -381,7 +381,8 @@ arrives when the engine is running (a command time-out and the guard time
 bound it), and at most 16 cycles after it when the engine domain is in reset,
 provided the port's links are idle. They restart within 4
 cycles of any other state. Decisions during a quiet period are not defined,
-and the ``dec_*`` pins hold their last values while the clocks are stopped.
+and the decision and soft pins hold their last values while the clocks are
+stopped.
 
 A lane whose clock stops keeps its noise history and partial sums, and on a
 strong-tone pair a prediction from that stale history can start a run of
@@ -418,59 +419,6 @@ the following on each pair (``TAPS`` is at most 28, below ``FLUSH_CYCLES``).
 Every output follows the block specification's arithmetic bit for bit, with
 the flushed symbols' noise taken as zero.
 
-Wake marker
-~~~~~~~~~~~
-
-From release 1.1 each port has a marker pin, so that the decoder can place
-symbol 0 without inferring it from the decisions. ``dec_a_wake`` is 1 in
-exactly the ``clk_a`` cycle in which the four pairs of port A first carry
-symbol 0 on ``dec_a_decision`` and ``dec_a_soft``, and 0 in every other
-cycle. Port B is the same on ``clk_b``.
-
-We count the port's clock edges from the first one that samples
-``lpi_a_state`` other than QUIET after the lane clocks have stopped. That
-edge (S1) registers the state, and at S2 the gate enables load 1, so the
-gates pass S3 and every later edge while they stay open. These are the lane
-edges. The lanes take symbol 0 at the first lane edge (S3), so symbol 0 is
-the sample that is on ``ffe_a_sample`` in the cycle that ends at S3. Its
-decision and soft sample reach the pins at the third lane edge. With the
-gates open throughout, that is S5, and ``dec_a_wake`` is 1 from S5 to S6.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - ``dec_a_wake``
-   * - wake, gates open for at least three lane edges
-     - 1 in the cycle after the third lane edge (S5 to S6), once. If the gates
-       close right after that edge, the marker is still one cycle wide, and the
-       pins then hold symbol 0 through the quiet period.
-   * - wake cut short, gates closed again after one or two lane edges
-     - 0. Symbol 0 has not left the pins, and its token is dropped at the next
-       wake, whose own symbol 0 is marked in the cycle after that wake's third
-       lane edge. A port never shows two markers for one symbol 0.
-   * - QUIET that ends before the gates have closed
-     - 0, since the lanes never stopped and there is no wake
-   * - engine domain in reset
-     - as above. The release counts as granted, so the gates can close again
-       within 16 cycles of QUIET, and a wake of exactly three lane edges gives
-       one marker cycle.
-   * - port reset (``rst_a_n`` low)
-     - A marker loaded at one of the first three edges that sample
-       ``rst_a_n`` low still appears. From the fourth such edge until the
-       reset ends, the marker and its delay line are held at 0. The reset
-       reopens the gates, but that is no wake, so no marker follows the
-       reset's end until the next wake's third lane edge.
-   * - ``test_mode`` 1
-     - not defined. The marker's registers are on the scan chains, and in shift
-       the pin follows the chain's data.
-
-A wake can start while a marker is still on its way, for example after a
-quiet period of one cycle. Only the latest wake is marked. The marker is
-driven from a register on the port's ungated clock and is timed like the
-other ``dec_*`` outputs (560 ps after the mean clock arrival in ``func``,
-3 ns in ``shift``).
-
 After the flush the lane restarts from a zero history with its coefficients
 kept, which is how it starts after a lane reset once the coefficients are
 loaded. It recovers where the pair's noise can be decided from a zero
@@ -482,3 +430,66 @@ history gives 150 wrong decisions in the 300 symbols from symbol 100 on, and
 the flush gives none. At 40 LSB the flush leaves every even symbol wrong, and
 without it the lane does as badly or worse unless the quiet period is a
 multiple of four symbols.
+
+Wake marker
+~~~~~~~~~~~
+
+From release 1.1 each port has a marker pin, so that the decoder can place
+symbol 0 without inferring it from the decisions. ``dec_a_wake`` is 1 in
+exactly the ``clk_a`` cycle in which the four pairs of port A first carry
+symbol 0 on ``dec_a_decision`` and ``dec_a_soft``, and 0 in every other
+cycle. Port B is the same on ``clk_b``. The marker is driven from a register
+on the port's ungated clock, so unlike the decision and soft pins it does not
+hold its value while the lane clocks are stopped.
+
+We count the port's clock edges from E0, an edge outside reset at which the
+port's gate enables load 1 after they have held 0. The gates pass every edge
+after E0 while the enables stay 1, and these are the lane edges. The lanes
+take symbol 0 at E1, the first lane edge, so symbol 0 is the sample that is
+on ``ffe_a_sample`` in the cycle that ends at E1. Its decision and soft sample
+reach the pins at the third lane edge. With the gates open throughout, that
+is E3, and ``dec_a_wake`` is 1 from E3 to E4. In normal operation E0 is the
+second edge that samples ``lpi_a_state`` other than QUIET, because the first
+one registers the state. When the enables load 0 on the same edge that
+registers the end of QUIET, E0 is the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``dec_a_wake``
+   * - wake, gates open for at least three lane edges
+     - 1 in the cycle after the third lane edge (E3 to E4), once. If the gates
+       close right after that edge, the marker is still one cycle wide, and the
+       decision and soft pins then hold symbol 0 through the quiet period.
+   * - wake cut short, gates closed again after one or two lane edges
+     - 0. Symbol 0 has not reached the pins, and it appears there unmarked at
+       the first or second lane edge of the next wake. That wake's own symbol 0
+       is marked in the cycle after its third lane edge, so a port never shows
+       two markers for one wake.
+   * - QUIET that ends before the gate enables load 0
+     - 0, since the lanes never stopped and there is no wake
+   * - ``rst_adp_n`` released while the port's gates are closed on a release
+       that counted as granted
+     - The grant lapses from when the port sees the engine out of reset until
+       the engine's acknowledge returns, at least five ``clk_a`` cycles. The
+       gates reopen for that time, which is a wake with its flush, and a
+       marker follows if it lasts three lane edges or more, although
+       ``lpi_a_state`` is still QUIET. The decoder qualifies the marker with
+       its own LPI state.
+   * - port reset (``rst_a_n`` low)
+     - A marker loaded at one of the first three edges that sample
+       ``rst_a_n`` low still appears. From the fourth such edge until the
+       reset ends, the marker and its delay line are held at 0. The reset
+       reopens the gates, but that is no wake, so no marker follows the
+       reset's end until the next wake's third lane edge.
+   * - before the port's first reset, and after ``test_mode`` has been 1
+     - not defined until the fourth edge of a port reset. In shift the
+       marker's registers are on the scan chains and the pin follows the
+       chain's data.
+
+A wake of one or two lane edges with the engine domain in reset is possible,
+because a release then counts as granted at once. Every case above holds
+there too. The marker's output delay is 560 ps in ``func`` and 3 ns in
+``shift``, referred to the mean arrival of the port's clock, as for the
+decision and soft pins.

@@ -412,8 +412,8 @@ port's reset.
      - ``gate_open_a``, one edge late
    * - ``wake_line_a[1:0]``
      - ``01`` at the first lane edge of a wake (``gate_open_a`` high,
-       ``wake_open_a`` low), shifted up by one at every other lane edge, held
-       otherwise
+       ``wake_open_a`` low), ``{wake_line_a[0], 0}`` at each later lane edge,
+       held at the other edges
    * - ``wake_a``
      - ``gate_open_a & wake_open_a & wake_line_a[1]``, at every edge
 
@@ -425,7 +425,16 @@ the second of them moves the token out of the line into ``wake_a``. Because
 ``wake_a`` loads at every edge, it is one cycle wide even when the gates close
 right after symbol 0 leaves the pins, and a token left in the line by a wake
 cut short never fires. The port's reset sets ``wake_open_a`` and clears the
-line and the marker, so the gates that the reset reopens make no wake.
+line and the marker, so the gates that the reset reopens make no wake. All
+four registers are reset by the port's reset, and the marker is defined from
+then on.
+
+A gate-open edge that no LPI state change caused is a wake too. The case is
+the end of an engine reset while a port is released on a grant that the
+reset gave: the port sees the engine out of reset at least five cycles before
+the engine's acknowledge comes back, so its gates reopen for that long, with
+flush and marker. This is release 1.0's grant logic, which the ECO leaves as
+it is, and the interface page states the outcome.
 
 The plan first had the token loaded at the edge that opens the gates, from
 the gate enable itself. That enable is a gate of the port's LPI state, its
@@ -437,11 +446,11 @@ the LPI control's region.
 
 The marker register drives the pin through a port buffer, like every other
 output. The two pins stand on the north edge just west of the LPI state pins,
-in the middle of the channel between lanes a3 and b0. Their wires run from
+over the channel between lanes a3 and b0. Their wires run from
 the LPI region east along the top of the band and north through that channel
-on M6 and M7, about 130 um each. At SS a register, the buffer and that wire
-take roughly 200 to 350 ps of the 650 ps that the 560 ps output budget leaves
-in the cycle.
+on M6 and M7, about 130 um each. The output delay of 560 ps and the 40 ps
+of setup uncertainty leave 650 ps of the cycle, and at SS a register, the
+buffer and that wire take roughly 200 to 350 ps of it.
 
 Resets
 ------
