@@ -27,6 +27,13 @@ close $handle
 note changed_modules [llength [dict get $cones changed_modules]]
 note new_registers [llength [dict get $cones registers]]
 
+# The flow reads a bracket inside a name as part of the name and keeps it
+# escaped, so a register such as wake_line_a[0]$_SDFFE_PP0P_ is stored as
+# the flow would have stored it.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc wake_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
@@ -41,9 +48,9 @@ proc wake_net {name} {
 proc resolve {reference} {
   set kind [dict get $reference kind]
   if {$kind eq "new"} {
-    return [wake_net [string map {/ _} [dict get $reference net]]]
+    return [wake_net [string map {/ _ [ _ ] _ $ _} [dict get $reference net]]]
   }
-  set inst [$::block findInst [dict get $reference inst]]
+  set inst [$::block findInst [db_name [dict get $reference inst]]]
   if {$inst eq "NULL"} {
     error "[dict get $reference inst] is not in the released database"
   }
@@ -65,10 +72,11 @@ foreach cell [dict get $cones cells] {
     }
   }
   set master [$db findMaster $master_name]
-  if {$master eq "NULL" || [$block findInst [dict get $cell name]] ne "NULL"} {
-    error "cannot add [dict get $cell name] as a $master_name"
+  set name [db_name [dict get $cell name]]
+  if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
+    error "cannot add $name as a $master_name"
   }
-  set inst [odb::dbInst_create $block $master [dict get $cell name]]
+  set inst [odb::dbInst_create $block $master $name]
   dict for {pin reference} [dict get $cell pins] {
     [$inst findITerm $pin] connect [resolve $reference]
   }
@@ -117,8 +125,8 @@ foreach cell [dict get $cones cells] {
   if {![dict get $cell register]} {
     continue
   }
-  set leader [dict get [dict get $cell pins] CLK inst]
-  dict lappend followers $leader [dict get $cell name]
+  set leader [db_name [dict get [dict get $cell pins] CLK inst]]
+  dict lappend followers $leader [db_name [dict get $cell name]]
 }
 dict for {leader names} $followers {
   set leader_inst [$block findInst $leader]
@@ -179,7 +187,16 @@ foreach inst $added {
 }
 
 # Nets for the scratch route
+# The released ones among them are listed apart, with their pins before
+# the edit, for the picture and the run record.
 set routed [unwire_changed $snapshot $changed]
+set handle [open $wake_dir/reports/7_1_released_nets.txt w]
+foreach name $routed {
+  if {[dict exists [lindex $snapshot 1] $name]} {
+    puts $handle "$name [llength [dict get [lindex $snapshot 1] $name]] pins before"
+  }
+}
+close $handle
 set handle [open $wake_dir/7_1_nets_to_route.txt w]
 puts $handle [join $routed \n]
 close $handle

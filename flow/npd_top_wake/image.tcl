@@ -1,0 +1,42 @@
+# Picture of the ECO's area, drawn off screen: the LPI region, the channel
+# between lanes a3 and b0 and the north edge, with the ECO's cells and the
+# nets it routed highlighted
+
+set wake_dir $::env(NPD_TOP_DIR)
+read_db $wake_dir/6_final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+gui::set_display_controls "Layers/*" visible true
+foreach layer {M8 M9 V7 V8} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Regions" visible true
+
+# New cells in one colour, the routed nets in another, new nets in a third
+set handle [open $wake_dir/7_1_nets_to_route.txt]
+set routed [split [string trim [read $handle]] \n]
+close $handle
+set released [dict create]
+foreach name [split [string trim [exec cut -d { } -f 1 $wake_dir/reports/7_1_released_nets.txt]] \n] {
+  dict set released $name 1
+}
+foreach name $routed {
+  gui::highlight_net $name [expr {[dict exists $released $name] ? 3 : 2}]
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_lpi/(eco_|wake_)|output_dec_._wake)} [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 0
+  }
+}
+
+# The LPI region, the channel and the pins above it
+set lpi [lindex [[$block findRegion lpi] getBoundaries] 0]
+set die [$block getDieArea]
+set x0 [expr {double([$lpi xMin]) / $dbu - 5}]
+set x1 [expr {double([$lpi xMax]) / $dbu + 45}]
+save_image -width 1200 -area [list $x0 0 $x1 [expr {double([$die yMax]) / $dbu}]] \
+  $wake_dir/npd_top_wake_area.png
