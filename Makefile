@@ -174,6 +174,7 @@ image-lane: $(LANE)/npd_lane_placed.png
 -include flow/npd_top/top.mk
 -include flow/npd_top/route.mk
 -include flow/handoff/handoff.mk
+-include flow/handoff/plain_sdc.mk
 -include $(sort $(wildcard checks/*.mk))
 
 # CI: the test command of the README
