@@ -90,7 +90,7 @@ plain-sdc: plain-sdc-liberty
 	if [ "$(abspath $(PLAIN_SDC_OUT))" = "$(abspath $(PLAIN_SDC_HANDOFF))" ]; then \
 		grep -v '	plain-sdc	' $(PLAIN_SDC_HANDOFF)/records.txt > $(PLAIN_SDC_WORK)/records.txt || true; \
 		mv $(PLAIN_SDC_WORK)/records.txt $(PLAIN_SDC_HANDOFF)/records.txt; \
-		grep -v '^The SDC files named by level' $(PLAIN_SDC_HANDOFF)/notes.txt > $(PLAIN_SDC_WORK)/notes.txt || true; \
+		grep -v '^The SDC files' $(PLAIN_SDC_HANDOFF)/notes.txt > $(PLAIN_SDC_WORK)/notes.txt || true; \
 		mv $(PLAIN_SDC_WORK)/notes.txt $(PLAIN_SDC_HANDOFF)/notes.txt; \
 		for run in $(PLAIN_SDC_RUNS); do for corner in $(PLAIN_SDC_CORNERS); do \
 			level=$${run%%:*}; mode=$${run##*:}; view=$$(echo $$corner | sed 's/typical/typ/'); \
@@ -99,6 +99,7 @@ plain-sdc: plain-sdc-liberty
 				"$$level/6_final.odb, $$mode mode" >> $(PLAIN_SDC_HANDOFF)/records.txt; \
 		done; done; \
 		echo "The SDC files named by level, mode and corner need nothing outside this folder: each port budget is a plain delay that holds the clock arrival sign-off counts it from at that corner." >> $(PLAIN_SDC_HANDOFF)/notes.txt; \
+		echo "The SDC files named by level and mode alone are those that sign-off reads. They source the sign-off tool's port budget procedures (at_mean_arrival)." >> $(PLAIN_SDC_HANDOFF)/notes.txt; \
 		$(PLAIN_SDC_PYTHON) flow/handoff/manifest.py $(PLAIN_SDC_HANDOFF) --records $(PLAIN_SDC_HANDOFF)/records.txt \
 			--notes $(PLAIN_SDC_HANDOFF)/notes.txt \
 			--databases lane=$(PLAIN_SDC_LANE_DIR)/6_final.odb top=$(PLAIN_SDC_TOP_DIR)/6_final.odb > /dev/null; \
