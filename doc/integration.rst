@@ -120,6 +120,19 @@ so the block drives the pin within 650 ps of that edge (1,250 ps less 560 ps
 and the setup uncertainty of 40 ps). Every input is timed as driven by a
 ``BUFx2_ASAP7_75t_R`` and every output into 5 fF.
 
+The plain hand-off SDCs hold that mean arrival in their numbers. Sign-off
+counts each budget from the clock pin of the register nearest the mean, and
+OpenSTA takes that register's late arrival for setup and its early arrival
+for hold, at inputs and outputs alike. A plain input delay therefore adds the
+arrival to the budget, and a plain output delay subtracts it. In the
+functional top at SS, for example, ``clk_a`` reaches that register
+(``u_link_a2/u_reset_sync/stage_1$_DFF_P_/CLK``) at 311.88 ps late and
+268.49 ps early, so the 500 ps budget of ``ffe_a_sample`` is written as
+``-max 811.88`` and ``-min 268.49``, and the 560 ps budget of the decisions as
+``-max 248.12`` and ``-min -268.49``. A comment above each group of delays
+names the register and its arrivals. The arrivals differ by corner, so each
+corner has a file of its own, and a new layout needs new files.
+
 .. list-table:: Functional mode (``func``)
    :header-rows: 1
 
@@ -406,6 +419,10 @@ corner and source of each file and the commit it was built at.
      - ``npd_top.spef``, ``npd_lane.spef``
      - the kit's one extraction corner
    * - constraints
+     - ``npd_top_{func,shift}_{slow,typ,fast}.sdc`` and
+       ``npd_lane_{func,shift}_{slow,typ,fast}.sdc`` with plain port delays
+     - SS, TT and FF, one file per corner
+   * - sign-off constraints
      - ``npd_top_func.sdc``, ``npd_top_shift.sdc``, ``npd_lane_func.sdc``,
        ``npd_lane_shift.sdc``
      - as sign-off reads them
@@ -415,10 +432,29 @@ copy of the functional SDC without ``set_driving_cell``, because the timing
 model would otherwise count the driver's delay into every arc. The top's view
 takes each lane as its Liberty view of the same corner. No port path of the
 top's view starts or ends at an SRAM in the databases of run top-signoff-8, and
-the manifest says so again for each build. The SDC files source the sign-off's
-port budget procedures (``at_mean_arrival``), which a chip flow must provide in
-their place. The kit ships no layout of ``fakeregfile_128x64``, so its eight
+the manifest says so again for each build. The kit ships no layout of ``fakeregfile_128x64``, so its eight
 cells in the GDS are empty and the chip must merge the SRAM's own layout.
+
+The SDCs named by level, mode and corner are the ones to read in a chip flow.
+They need nothing outside the folder, and ``make plain-sdc`` writes them into
+it after ``make handoff`` from the same databases (see Port budgets for what
+their numbers are). The SDCs named by level and mode alone are those that
+sign-off reads. They source the sign-off tool's port budget procedures
+(``at_mean_arrival``), so they read only where that tool is installed. The
+files of release 1.0 are committed under ``constraints/handoff/1.0``.
+
+Read with the hand-off netlist without physical cells, the SPEF and the
+Liberty views, the plain SDCs give every port's and every endpoint's worst
+slack within 0.007 ps of sign-off's at SS, TT and FF in both modes (run
+handoff-sdc-1). Two things must match sign-off's timing session for that,
+because they are not SDC commands. The timer must use on-chip variation with
+recovery, removal and clock gating checks enabled. It must also read the
+kit's clock gate views (``ICGx*``) with the ``when`` condition removed from
+their CLK to GCLK fall arc, as sign-off does (``make plain-sdc-liberty``
+writes such copies of the kit's sequential views into ``build/plain_sdc``).
+With the views as shipped, 28,150 slack entries of the top's shift mode at SS
+differ from sign-off's in run handoff-sdc-1, and some hold endpoints are not
+timed at all.
 
 Estimates
 ---------

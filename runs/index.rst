@@ -270,3 +270,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not run again
      - 24 hand-off files
+   * - :doc:`handoff-sdc-1`
+     - 26eb77b (scripts of bc3d6ba), on the databases of release 1.0
+     - hand-off SDCs with plain port delays, timed in OpenSTA against sign-off's setup
+     - +267.9, within 0.007 ps of sign-off
+     - 0
+     - +31.3, within 0.007 ps of sign-off
+     - not counted
+     - not run
+     - 12 SDC files, every port and endpoint within 1 ps

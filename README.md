@@ -179,6 +179,29 @@ The target stops on a missing input or a writer's error, and rebuilds no
 level. It takes about 3 minutes on `build/npd_lane` and `build/npd_top`, which
 `HANDOFF_LANE_DIR` and `HANDOFF_TOP_DIR` can change.
 
+The SDCs of both modes in the folder source the sign-off tool's port budget
+procedures, so a chip flow can't read them. `make plain-sdc`, run after `make
+handoff`, adds the SDCs that a chip flow reads, one per level, mode and corner
+(`npd_top_func_slow.sdc` and so on, written by `flow/handoff/plain_sdc.tcl`).
+In them every port budget is a plain delay that includes the clock arrival
+that sign-off counts it from, so they need nothing outside the folder, and the
+manifest lists them. `make plain-sdc-check` reads each of them into OpenSTA
+with the hand-off netlist, SPEF and Liberty and fails where any port's or
+endpoint's worst slack, or the worst setup or hold, differs by more than 1 ps
+from a session set up as sign-off's, where that session differs from
+sign-off's report, or where a table is missing or can't be parsed.
+`make plain-sdc-check-fails` must see the check fail on a lane SDC whose
+decision budget is 10 ps longer. The targets take `PLAIN_SDC_TOP_DIR`,
+`PLAIN_SDC_LANE_DIR`, `PLAIN_SDC_HANDOFF`, `PLAIN_SDC_SIGNOFF` and
+`PLAIN_SDC_OUT` (defaults under `build/`), and the SDC files of each mode in
+`PLAIN_SDC_TOP_FUNC`, `PLAIN_SDC_TOP_SHIFT`, `PLAIN_SDC_LANE_FUNC` and
+`PLAIN_SDC_LANE_SHIFT`, read in order. A file that sources another SDC is
+written with that SDC in line, so a mode whose own file sources the func SDC
+and adds delays needs only that file. The files of release 1.0 are in
+`constraints/handoff/1.0`. In run [handoff-sdc-1](runs/handoff-sdc-1.rst) they
+took 6 minutes to write and 3 to check, and every slack came within 0.007 ps
+of sign-off's at SS, TT and FF in both modes.
+
 The integration notes (NPD integration notes) refer to three generated pages,
 Clock report, Idle power and Pin positions. They are committed with their
 generators and rewritten from the final run by `make clock-report-doc`,
@@ -205,7 +228,7 @@ command.
 | `tb/` | lane and top testbenches, SRAM model; `tb/unit/` unit benches |
 | `model/` | reference model and its self-test |
 | `tests/` | vector generators, generated cases, CI and sign-off scripts, mutant proofs |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode; `constraints/handoff/` the hand-off SDCs of each release |
 | `flow/` | synthesis settings and physical stages by level |
 | `checks/` | the project's own sign-off checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
