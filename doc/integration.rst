@@ -125,7 +125,7 @@ counts each budget from the clock pin of the register nearest the mean, and
 OpenSTA takes that register's late arrival for setup and its early arrival
 for hold, at inputs and outputs alike. A plain input delay therefore adds the
 arrival to the budget, and a plain output delay subtracts it. In the
-functional top at SS, for example, ``clk_a`` reaches that register
+functional top at SS in run handoff-sdc-1, for example, ``clk_a`` reaches that register
 (``u_link_a2/u_reset_sync/stage_1$_DFF_P_/CLK``) at 311.88 ps late and
 268.49 ps early, so the 500 ps budget of ``ffe_a_sample`` is written as
 ``-max 811.88`` and ``-min 268.49``, and the 560 ps budget of the decisions as
