@@ -114,7 +114,7 @@
   "flow": {
     "config": "flow/npd_top/config.mk",
     "sdc": [
-      "constraints/npd_top_func.sdc"
+      "constraints/npd_top_wake_func.sdc"
     ]
   },
   "goal": {

@@ -8,12 +8,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 gui::set_display_controls "Layers/*" visible true
-foreach layer {M8 M9 V7 V8} {
+foreach layer {M1 M2 M8 M9 V7 V8} {
   gui::set_display_controls "Layers/$layer" visible false
 }
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# Only the highlighted nets are drawn, over the cells.
+gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Regions" visible true
 
 # New cells in one colour, the routed nets in another, new nets in a third
