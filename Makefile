@@ -187,3 +187,9 @@ ci:
 .PHONY: signoff
 signoff:
 	bash tests/run_signoff.sh
+
+# Release 1.1: release 1.0's levels, the wake marker ECO, its sign-off and
+# the own checks on its layout
+.PHONY: signoff-1.1
+signoff-1.1:
+	bash tests/run_signoff_wake.sh

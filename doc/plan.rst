@@ -783,6 +783,11 @@ chains: 8 on ``clk_a``, 8 on ``clk_b``, 3 on ``clk_adp`` and 1 on ``hclk``. In
 shift mode every clock comes from ``scan_clk`` through the root muxes, every
 clock gate is open through its test enable, and the reset synchronisers are
 held released. A lockup latch is placed where a chain must change tree.
+The chains are stitched by location through the band, so the LPI control's
+``clk_a`` and ``clk_b`` registers sit on chains of their port like the links.
+Release 1.1 stitches each port's four marker registers into the chain of
+``gate_open_a`` (``gate_open_b``), just ahead of it, so that chain grows by
+four and no chain changes tree.
 
 Sizing
 ------
@@ -853,8 +858,9 @@ Top units
    * - ``npd_lpi_ctrl``
      - ``clk_a``, ``clk_b``, ungated ``clk_adp``
      - per-port LPI decode and release handshake, lane gate enables, wake
-       flush registers, the synchronisers of every request that must wake the
-       engine, the pending clear, and the engine's gate enable register
+       flush registers, the wake markers (release 1.1), the synchronisers of
+       every request that must wake the engine, the pending clear, and the
+       engine's gate enable register
    * - ``npd_ahb_slave``
      - ``hclk``
      - AHB-Lite protocol, wait states and the two-cycle ERROR response
@@ -870,3 +876,60 @@ Each kit cell that the RTL names is behind a wrapper: ``npd_clock_gate``
 The read bus returns a word with a valid bit, so the engine does not need to
 know how many stages lie between it and the pair's SRAM. Because only one SRAM
 is read at a time, the stages never carry two words for one cycle.
+
+Release 1.1 ECO
+---------------
+
+The wake marker is delivered as a functional ECO on release 1.0's final
+routed top. The released RTL, testbench, constraints and flow scripts stay
+as they are, so ``make signoff`` still builds release 1.0 and the lane keeps
+its release 1.0 database, views and sign-off. The change itself is a patch,
+and every step after it is a script on the released database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it does
+   * - patch
+     - copies the RTL, the testbench, the func SDC and the synthesis hooks to
+       ``build/npd_top_wake/source`` and applies ``eco/wake/*.patch``
+   * - synthesis
+     - runs the top's synthesis on the copy with release 1.0's settings
+   * - cones
+     - compares the two hierarchical netlists module by module, and traces
+       each new register and new port back through the changed modules'
+       gates to registers, unchanged modules and input ports, which exist in
+       the released database under the same names. Buffers are passed
+       through. Gate and net names of a changed module are not stable between
+       two synthesis runs, so every gate of a cone is copied under a new name
+   * - edit
+     - removes the fill, creates the cones' cells (registers as their scan
+       twins, under their own names), the two ports with their pins and port
+       buffers, and the scan links, places every new cell on a register it
+       reads, in that register's region, and legalises with every other cell
+       locked. The wires of every net whose pins changed are taken off
+   * - scratch route
+     - writes the design as DEF with every unchanged net moved to the special
+       nets as fixed shapes (segments, vias and patches), routes the changed
+       nets alone in a scratch session, and reads their wires back
+   * - finish
+     - writes those wires into the edited database net by net, places the
+       fill, and writes the final database, DEF, netlist, SPEF and GDS
+   * - sign-off
+     - ``signoff/npd_top_wake.toml``, with the locked limits, a ``[frozen]``
+       table against release 1.0's final database and the project's own
+       checks on the new layout
+
+The router never sees the held nets as nets, so it can neither reroute nor
+rip them, and the clock trunks and the ``clk_adp`` branch to the SRAMs keep
+their wires exactly. The nets that are routed again are the new ones and the
+released nets that gain a pin: the two LPI clock leaves that take the new
+registers, the two ``gate_open`` outputs, the two port resets, the scan enable
+branch and the two chain links that the new registers are stitched into.
+
+Synthesis of the patched copy maps two unchanged modules (the register file
+and the correlation unit) to other gates than release 1.0's did, so the cone
+tracer counts them as changed. No cone reaches them, their released gates
+stay in the database, and the sign-off's equivalence check compares the final
+netlist with the new synthesis register by register.

@@ -81,20 +81,21 @@ $(2) &: $(WAKE)/stamps/$(1)
 	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(WAKE)/logs/$(1).log | grep -v STA-1111
 endef
 
-$(eval $(call wake_stage,edit,$(WAKE)/7_1_edit.odb $(WAKE)/7_1_edit.def $(WAKE)/7_1_nets_to_route.txt,\
+$(eval $(call wake_stage,edit,$(WAKE)/7_1_edit.odb $(WAKE)/7_1_edit.def $(WAKE)/7_1_nets_to_route.txt $(WAKE)/7_1_new_cells.txt,\
 	$(WAKE_BASE)/6_final.odb $(WAKE)/7_0_cones.json flow/npd_top_wake/edit.tcl $(WAKE_SCRIPTS) $(TOP_VIEWS),\
 	$(WAKE_OPENROAD) flow/npd_top_wake/edit.tcl))
-$(eval $(call wake_stage,hold,$(WAKE)/7_2_held.def,\
-	$(WAKE)/7_1_edit.def $(WAKE)/7_1_nets_to_route.txt flow/npd_top_wake/hold_nets.py,\
+$(eval $(call wake_stage,hold,$(WAKE)/7_2_held.def $(WAKE)/7_2_nets_to_route.txt,\
+	$(WAKE)/7_1_edit.def $(WAKE)/7_1_nets_to_route.txt $(WAKE)/7_1_new_cells.txt flow/npd_top_wake/hold_nets.py,\
 	$(WAKE_PYTHON) flow/npd_top_wake/hold_nets.py $(WAKE)/7_1_edit.def --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef \
-		--route $(WAKE)/7_1_nets_to_route.txt --out $(WAKE)/7_2_held.def))
+		--route $(WAKE)/7_1_nets_to_route.txt --cells $(WAKE)/7_1_new_cells.txt \
+		--route-out $(WAKE)/7_2_nets_to_route.txt --out $(WAKE)/7_2_held.def))
 $(eval $(call wake_stage,route,$(WAKE)/7_2_routed.def,\
 	$(WAKE)/7_2_held.def flow/npd_top_wake/route_held.tcl $(WAKE_MACRO_LEFS),\
 	$(WAKE_OPENROAD) flow/npd_top_wake/route_held.tcl))
 $(eval $(call wake_stage,routes,$(WAKE)/7_2_routes.json,\
-	$(WAKE)/7_2_routed.def $(WAKE)/7_1_nets_to_route.txt flow/npd_top_wake/hold_nets.py,\
+	$(WAKE)/7_2_routed.def $(WAKE)/7_2_nets_to_route.txt flow/npd_top_wake/hold_nets.py,\
 	$(WAKE_PYTHON) flow/npd_top_wake/hold_nets.py $(WAKE)/7_2_routed.def --extract --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef \
-		--route $(WAKE)/7_1_nets_to_route.txt --out $(WAKE)/7_2_routes.json))
+		--route $(WAKE)/7_2_nets_to_route.txt --out $(WAKE)/7_2_routes.json))
 $(eval $(call wake_stage,finish,$(WAKE)/6_final.odb $(WAKE)/6_final.def $(WAKE)/6_final.v $(WAKE)/6_final.spef,\
 	$(WAKE)/7_1_edit.odb $(WAKE)/7_2_routes.json flow/npd_top_wake/finish.tcl flow/npd_top_wake/splice_routes.tcl \
 		constraints/npd_top_wake_func.sdc constraints/npd_top_func.sdc $(WAKE_SCRIPTS) $(TOP_VIEWS) $(LANE)/views/npd_lane_fast.lib,\

@@ -201,6 +201,15 @@ set handle [open $wake_dir/7_1_nets_to_route.txt w]
 puts $handle [join $routed \n]
 close $handle
 
+# Footprints of the new cells. A held wire over one of them would short to
+# its shapes, so the scratch route takes such a net too.
+set handle [open $wake_dir/7_1_new_cells.txt w]
+foreach inst $added {
+  set box [$inst getBBox]
+  puts $handle "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $handle
+
 write_db $wake_dir/7_1_edit.odb
 write_def $wake_dir/7_1_edit.def
 close $summary

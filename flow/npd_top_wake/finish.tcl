@@ -15,8 +15,21 @@ source $::env(NPD_ROOT)/flow/npd_top/eco_steps.tcl
 source [file dirname [info script]]/splice_routes.tcl
 
 # Routing of the changed nets
+# Released nets whose wires crossed a new cell were routed again too, so
+# their old wires go first.
+set handle [open $wake_dir/7_2_nets_to_route.txt]
+set rewired 0
+foreach name [split [string trim [read $handle]] \n] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+close $handle
+note released_nets_rerouted_around_new_cells $rewired
 note nets_spliced [splice_routes $block $wake_dir/7_2_routes.json]
-set handle [open $wake_dir/7_1_nets_to_route.txt]
+set handle [open $wake_dir/7_2_nets_to_route.txt]
 set unrouted 0
 foreach name [split [string trim [read $handle]] \n] {
   set net [$block findNet $name]

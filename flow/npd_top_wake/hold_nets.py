@@ -186,6 +186,24 @@ def shapes(name, routing, width_of, vias):
     return found
 
 
+def crosses(found_shapes, cells, layers, vias, reach=50):
+    """The first new cell that a wire or via of the net overlaps on its layers."""
+    for item in found_shapes:
+        if item[0] == "rect":
+            _, layer, (x0, y0, x1, y1) = item
+            if layer not in layers:
+                continue
+        else:
+            _, via, x, y = item
+            if not set(vias[via]) & layers:
+                continue
+            x0, y0, x1, y1 = x - reach, y - reach, x + reach, y + reach
+        for name, cx0, cy0, cx1, cy1 in cells:
+            if x0 < cx1 and cx0 < x1 and y0 < cy1 and cy0 < y1:
+                return name
+    return None
+
+
 def segment(start, end, width):
     half = width // 2
     (x0, y0, e0), (x1, y1, e1) = start, end
@@ -221,9 +239,21 @@ def hold(args):
     with open(args.route) as handle:
         routed = set(plain(name) for name in handle.read().split())
 
+    cells = []
+    if args.cells:
+        with open(args.cells) as handle:
+            for line in handle:
+                words = line.split()
+                if words:
+                    x0, y0, x1, y1 = (int(value) for value in words[1:5])
+                    cells.append((words[0], x0 - args.margin, y0 - args.margin, x1 + args.margin, y1 + args.margin))
+    conflict_layers = set(args.conflict_layers.split(","))
+
     kept = []
     held = []
+    crossing = []
     seen = set()
+    route_names = []
     for text in statements(lines[found["NETS"] + 1:found["END NETS"]]):
         name, pins, options, routing = split_net(text)
         seen.add(plain(name))
@@ -231,6 +261,7 @@ def hold(args):
             if routing:
                 fail(f"{name} is to be routed but still has wires")
             kept.append(text)
+            route_names.append(name)
             continue
         rule = options.get("NONDEFAULTRULE")
         if rule is not None and rule not in ndr:
@@ -241,11 +272,22 @@ def hold(args):
                 return ndr[rule][layer]
             return widths[layer]
 
+        found_shapes = shapes(name, routing, width_of, vias)
+        hit = crosses(found_shapes, cells, conflict_layers, vias)
+        if hit:
+            if options.get("USE") == "CLOCK":
+                fail(f"clock net {name} crosses new cell {hit}; move the cell")
+            crossing.append(f"{name} {hit}")
+            kept.append(f"- {name} {pin_text(pins)} + USE {options.get('USE', 'SIGNAL')}"
+                        + (f" + NONDEFAULTRULE {options['NONDEFAULTRULE']}" if "NONDEFAULTRULE" in options else "") + " ;")
+            route_names.append(name)
+            continue
+
         # The DEF reader takes no VIA statement in a special net, so each via
         # is a path of one point.
         rects = []
         points = []
-        for item in shapes(name, routing, width_of, vias):
+        for item in found_shapes:
             if item[0] == "rect":
                 _, layer, (x0, y0, x1, y1) = item
                 rects.append(f"+ RECT {layer} ( {x0} {y0} ) ( {x1} {y1} )")
@@ -275,7 +317,14 @@ def hold(args):
     out += lines[found["END NETS"]:]
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
-    print(f"hold_nets: {len(held)} nets held as fixed shapes, {len(kept)} left to route")
+    if args.route_out:
+        with open(args.route_out, "w") as handle:
+            handle.write("\n".join(route_names) + "\n")
+    if args.cells:
+        with open(args.route_out + ".crossing", "w") as handle:
+            handle.write("".join(line + "\n" for line in crossing))
+    print(f"hold_nets: {len(held)} nets held as fixed shapes, {len(kept)} left to route, "
+          f"{len(crossing)} of them released nets whose wires cross a new cell")
 
 
 def extract(args):
@@ -310,6 +359,10 @@ def main():
     parser.add_argument("--route", required=True, help="file with the names of the nets to route")
     parser.add_argument("--out", required=True)
     parser.add_argument("--extract", action="store_true")
+    parser.add_argument("--cells", help="new cells, one 'name x0 y0 x1 y1' a line: a net whose wires cross one is routed again")
+    parser.add_argument("--conflict-layers", default="M1,M2", help="layers on which the new cells have shapes")
+    parser.add_argument("--margin", type=int, default=36, help="spacing kept from a new cell, in database units")
+    parser.add_argument("--route-out", help="every net to route, the listed ones and those crossing a new cell")
     args = parser.parse_args()
     if args.extract:
         extract(args)

@@ -16,16 +16,13 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Regions" visible true
 
-# New cells in one colour, the routed nets in another, new nets in a third
-set handle [open $wake_dir/7_1_nets_to_route.txt]
+# New cells in one colour, new nets in a second and the released nets that
+# were routed again in a third
+set handle [open $wake_dir/7_2_nets_to_route.txt]
 set routed [split [string trim [read $handle]] \n]
 close $handle
-set released [dict create]
-foreach name [split [string trim [exec cut -d { } -f 1 $wake_dir/reports/7_1_released_nets.txt]] \n] {
-  dict set released $name 1
-}
 foreach name $routed {
-  gui::highlight_net $name [expr {[dict exists $released $name] ? 3 : 2}]
+  gui::highlight_net $name [expr {[regexp {^(u_lpi_(eco|wake)_|dec_._wake$)} $name] ? 2 : 3}]
 }
 foreach inst [$block getInsts] {
   if {[regexp {^(u_lpi/(eco_|wake_)|output_dec_._wake)} [$inst getName]]} {
