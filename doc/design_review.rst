@@ -175,9 +175,12 @@ layout run that covers the case. Bench runs are named by their plusargs
        and no pin marks the first symbol after a wake, so a verifier can't
        place symbol 0 from the ports alone.
      - low
-     - Open. The top testbench finds the restart from the lane outputs, which
-       can't tell a repeated output from a stopped clock.
-     - listed in signoff/pending
+     - Open in release 1.0, where the top testbench finds the restart from the
+       lane outputs, which can't tell a repeated output from a stopped clock.
+       Closed in release 1.1 by the wake markers (review of release 1.1
+       below).
+     - release 1.1: ``npd_top_tb`` ``test=wake`` and the marker watcher in
+       every run
 
 The S5 review also worked these cases, which held: a quiet period shorter than
 the flush or a second QUIET inside it (the next wake reloads the whole count),
@@ -313,3 +316,134 @@ the placement and global-route attempts, and top-signoff-6 the whole run.
        row counts the clock cells. The read clocks hang on the first stop's
        net like the registers, balanced to them.
      - ``slvt-share`` and ``clock-report`` of top-signoff-6
+
+Review of release 1.1: the wake marker
+--------------------------------------
+
+Release 1.1 adds ``dec_a_wake`` and ``dec_b_wake`` as a functional ECO on
+release 1.0's routed top. The plan's change was read against the rest of
+the plan first (W1 to W4, fixed before the RTL patch). The changed
+specification was then worked case by case, edge by edge, from the
+requirements, the plan and the interface page alone (W5 to W12). The
+interface and the plan were changed before the bench patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - With the marker register as the last stage of a line that moves only
+       on lane edges, a wake whose gates close on its third lane edge (the
+       engine in reset, so the release counts as granted at once) holds the
+       marker high through the whole quiet period.
+     - medium
+     - The marker register loads at every ungated edge, high only when a
+       lane edge moves the token out of the line.
+     - ``npd_top_tb`` ``test=wake`` (engine in reset, a wake of exactly three
+       lane edges, then QUIET)
+   * - W2
+     - A wake cut short after two lane edges leaves a token in the line, which
+       fires at the next wake's first lane edge, two symbols early.
+     - medium
+     - The first lane edge of a wake loads the token over the whole line.
+     - ``npd_top_tb`` ``test=wake`` (wakes of one and of two lane edges, each
+       followed by a second wake)
+   * - W3
+     - The router moves neighbouring nets and clock trunks, and a 10 um
+       detour on the ``clk_adp`` branch to the SRAM read clocks costs about
+       24 ps against 11 ps of insertion margin.
+     - medium
+     - The changed nets are routed in a scratch session in which every other
+       net is a set of fixed shapes, and the clock report's limits are
+       targets of the ECO. A released net whose wires cross a new cell is
+       routed again with the changed nets, and a clock net there stops the
+       stage.
+     - ``frozen`` and ``clock-report`` on the ECO's database
+   * - W4
+     - New flops left off the chains break the rule that every flop but the
+       reset synchronisers' is scanned.
+     - low
+     - The marker registers are scan flops stitched into the chain of the
+       ``gate_open`` register of their port.
+     - ``scan-shift`` and the floorplan and scan target check on the ECO's
+       netlist
+   * - W5
+     - When the enables load 0 on the same edge that registers the end of
+       QUIET, the count from the first non-QUIET edge puts the marker a cycle
+       late, and the QUIET row gives no marker at all.
+     - medium
+     - The interface counts from E0, the edge at which the enables load 1
+       after holding 0, and the QUIET row reads "before the gate enables
+       load 0".
+     - ``npd_top_tb`` ``test=wake`` (markers checked against the enables seen
+       at the lanes' outputs)
+   * - W6
+     - When ``rst_adp_n`` is released while a port's gates are closed on a
+       grant from the reset, the grant lapses for at least five ``clk_a``
+       cycles before the engine's acknowledge returns. The gates reopen, the
+       lanes flush and a marker can follow with ``lpi_a_state`` still QUIET.
+     - medium
+     - No change to release 1.0's grant logic, which the ECO leaves as it is.
+       The interface states the outcome, and the decoder qualifies the marker
+       with its own LPI state.
+     - not covered by a bench case yet; listed in signoff/pending
+   * - W7
+     - The Scan section built each port's chains from the lanes and links
+       only, so the marker registers were on no named chain.
+     - medium
+     - The Scan section says that the chains are stitched by location, so
+       the LPI control's registers are on their port's chains, and where the
+       marker registers join.
+     - ``scan-shift`` on the ECO's netlist
+   * - W8
+     - Read literally, the rule that the ``dec_*`` pins hold their values
+       while the clocks are stopped would hold the marker high through a quiet
+       period.
+     - low
+     - The rule now names the decision and soft pins, and the Wake marker
+       section says that the marker is on the ungated clock.
+     - ``npd_top_tb`` ``test=wake``
+   * - W9
+     - "Shifted up by one at every other lane edge" can be read as every
+       second edge, which gives a two-cycle marker.
+     - low
+     - The plan gives the next value of the line as ``{wake_line_a[0], 0}``
+       at each later lane edge.
+     - ``npd_top_tb`` ``test=wake``
+   * - W10
+     - The Wake marker table said "as above" under a row whose outcome is 0,
+       repeated the 16-cycle figure and claimed that only the latest wake is
+       marked, which is false after a three-edge wake and a one-cycle gap.
+     - low
+     - Each outcome is given once in the table, and a wake cut short says
+       where its symbol 0 appears.
+     - ``npd_top_tb`` ``test=wake`` (three lane edges and a one-cycle gap)
+   * - W11
+     - "560 ps after the mean clock arrival" reads as a clock-to-output limit.
+     - low
+     - The interface gives it as an output delay, as for the other decoder
+       outputs.
+     - ``slack`` of the ECO's sign-off
+   * - W12
+     - From a random power-up state the marker can be high for three cycles
+       before any reset.
+     - low
+     - The marker is defined from the fourth edge of a port reset.
+     - ``four-state`` on the ECO's netlist
+
+The review also worked these cases, which held: a normal wake, wakes cut
+short after one and two lane edges, a wake of three lane edges closed right
+after it, back-to-back wakes, a one-cycle closure after two lane edges, a
+QUIET that never closes the gates, the engine domain in reset, a port reset at
+every point of the marker's delay and across a wake, scan shift and
+``test_mode``, both ports together, the marker's cone inside the LPI region,
+the pins and the channel between lanes a3 and b0, and the output budget (650
+ps left of the cycle against about 200 to 350 ps of path). It did not check
+the ECO's method, which the documents it read did not describe, the marker's
+clock arrival against the 30 ps spread of the lane clock pins, or hold at the
+decoder, for which no minimum output delay is given.
