@@ -247,6 +247,17 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
 diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
 --- a/tb/npd_top_tb_runs.svh
 +++ b/tb/npd_top_tb_runs.svh
+@@ -22,8 +22,8 @@
+   wait (1'b0);
+ endtask
+ 
+-string run_names [11] = '{"workload", "quiet", "r5", "resets", "reset_min", "r6", "r7", "r8", "r9", "clear",
+-                            "resume"};
++string run_names [12] = '{"workload", "quiet", "r5", "resets", "reset_min", "r6", "r7", "r8", "r9", "clear",
++                            "resume", "wake"};
+ 
+ task automatic end_of_run();
+   for (int pair = 0; pair < PAIRS; pair++) begin
 @@ -34,6 +34,9 @@
    note($sformatf("decisions checked: %0d %0d %0d %0d %0d %0d %0d %0d", decisions_checked[0], decisions_checked[1],
                   decisions_checked[2], decisions_checked[3], decisions_checked[4], decisions_checked[5],
@@ -257,3 +268,328 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
    finish_bench();
  endtask
  
+@@ -125,6 +128,14 @@
+   end
+ end
+ 
++initial begin
++  wait (run_started);
++  if (test_name == "wake") begin
++    run_wake();
++    end_of_run();
++  end
++end
++
+ // Common start: resets, TAPS, configuration, checks armed once the lanes flush
+ task automatic start_run(bit adapt);
+   trajectory_reset_all(1);
+@@ -1426,3 +1437,309 @@
+   end
+   check_lanes_against_store("resume end");
+ endtask
++
++// Wake marker cases of the interface's Wake marker table. The engine domain is
++// held in reset first, so that the gates close within 16 cycles of QUIET and
++// a wake can be cut after any number of lane edges. ADAPT_EN stays 0 until the
++// engine runs, so the lanes keep the zero set and every symbol on the pins,
++// symbol 0 among them, is checked exactly against the samples driven.
++task automatic run_wake();
++  trajectory_reset_all(1);
++  rounds_value = 0;
++  power_up(1'b0);
++  configure(1'b0);
++  hold_port(0, FLUSH_CYCLES + 16);
++  hold_port(1, FLUSH_CYCLES + 16);
++  arm_checks(1'b1);
++  for (int pair = 0; pair < PAIRS; pair++) begin
++    load_exact_zero(pair, 0);
++    start_exact(pair, 1, FLUSH_CYCLES + 16);
++  end
++
++  // Engine domain in reset: wake lengths and one-cycle quiet periods
++  set_reset(2, 1'b0);
++  #100.0;
++  fork
++    wake_lengths(0, "wake, rst_adp_n held");
++    wake_lengths(1, "wake, rst_adp_n held");
++  join
++  fork
++    for (int offset = 1; offset <= 5; offset++) begin
++      short_quiet(0, offset, STOP_CYCLES_ENGINE_RESET, "wake, rst_adp_n held");
++    end
++    for (int offset = 1; offset <= 5; offset++) begin
++      short_quiet(1, offset, STOP_CYCLES_ENGINE_RESET, "wake, rst_adp_n held");
++    end
++  join
++  for (int pair = 0; pair < PAIRS; pair++) begin
++    stop_exact(pair);
++    if (exact_checked[pair] < 100 || exact_mismatches[pair][0] != 0) begin
++      fail($sformatf("wake: pair %0d differs from the zero set on %0d of %0d symbols", pair,
++                     exact_mismatches[pair][0], exact_checked[pair]));
++    end
++  end
++
++  // Port resets in the marker's delay, from the edge before S1 to S6
++  fork
++    for (int offset = -1; offset <= 4; offset++) begin
++      reset_in_marker_delay(0, offset, "wake, rst_a_n");
++    end
++    for (int offset = -1; offset <= 4; offset++) begin
++      reset_in_marker_delay(1, offset, "wake, rst_b_n");
++    end
++  join
++
++  // Engine running
++  fork
++    leave_quiet(0, "wake");
++    leave_quiet(1, "wake");
++  join
++  set_reset(2, 1'b1);
++  wait_engine_out_of_reset("wake");
++  configure(1'b1);
++  #(random_offset(2000.0));
++  fork
++    quiet_without_stop(0, "wake, engine running");
++    quiet_without_stop(1, "wake, engine running");
++  join
++  fork
++    begin
++      enter_quiet(0, 1'b0);
++      expect_stop(0, STOP_CYCLES_RUNNING, "wake, engine running");
++      short_quiet(0, 2, STOP_CYCLES_RUNNING, "wake, engine running");
++      short_quiet(0, 4, STOP_CYCLES_RUNNING, "wake, engine running");
++      leave_quiet(0, "wake, engine running");
++    end
++    begin
++      enter_quiet(1, 1'b0);
++      expect_stop(1, STOP_CYCLES_RUNNING, "wake, engine running");
++      short_quiet(1, 3, STOP_CYCLES_RUNNING, "wake, engine running");
++      leave_quiet(1, "wake, engine running");
++    end
++  join
++  for (int which = 0; which < 4; which++) begin
++    reset_around_markers(which);
++  end
++
++  set_adapt(1'b0);
++  wait_port_cycles(0, 400);
++endtask
++
++function automatic void expect_markers(int port, int earlier, int count, string label);
++  if (markers_seen[port] - earlier != count) begin
++    fail($sformatf("%s: port %s showed %0d marker cycles, expected %0d", label, port ? "B" : "A",
++                   markers_seen[port] - earlier, count));
++  end
++endfunction
++
++// WAKE from a stopped port, and QUIET again from S(cycles + 1) until it stops
++task automatic timed_wake(input int port, input int cycles, input int bound, output int edges, input string label);
++  int wakes;
++  wakes = marker_wakes[port];
++  lpi_request[port] = LPI_WAKE;
++  wait_port_cycles(port, cycles);
++  lpi_request[port] = LPI_QUIET;
++  for (int waited = 0; waited < RESTART_CYCLES + 8 && marker_wakes[port] == wakes; waited++) begin
++    wait_port_cycles(port, 1);
++  end
++  expect_stop(port, bound, label);
++  edges = wake_lane_edges[port];
++  if (marker_wakes[port] - wakes != 1) begin
++    fail($sformatf("%s: port %s made %0d wakes with QUIET again from S%0d, expected one", label, port ? "B" : "A",
++                   marker_wakes[port] - wakes, cycles + 1));
++  end
++endtask
++
++// QUIET again from S2 to S7 must give wakes of one, two and three lane edges.
++// A wake of three lane edges is marked once, in the cycle after its last, and
++// the pins then hold symbol 0. One that is cut short is not marked, and the
++// next wake is marked at its own symbol 0 only.
++task automatic wake_lengths(int port, string label);
++  bit reached [4];
++  int edges;
++  int second_edges;
++  int markers;
++  string name;
++  name = port ? "B" : "A";
++  for (int count = 0; count < 4; count++) begin
++    reached[count] = 1'b0;
++  end
++  enter_quiet(port, 1'b0);
++  expect_stop(port, STOP_CYCLES_ENGINE_RESET, label);
++  for (int cycles = 1; cycles <= 6; cycles++) begin
++    markers = markers_seen[port];
++    timed_wake(port, cycles, STOP_CYCLES_ENGINE_RESET, edges, label);
++    note($sformatf("%s: port %s, QUIET again from S%0d, %0d lane edges", label, name, cycles + 1, edges));
++    if (edges < 4) begin
++      reached[edges] = 1'b1;
++    end
++    expect_markers(port, markers, edges >= 3 ? 1 : 0, $sformatf("%s, %0d lane edges", label, edges));
++    if (edges == 3) begin
++      check_symbol_held(port, label);
++    end
++    if (edges < 3) begin
++      markers = markers_seen[port];
++      timed_wake(port, 12, STOP_CYCLES_ENGINE_RESET, second_edges, label);
++      expect_markers(port, markers, 1, $sformatf("%s, wake after one cut at %0d lane edges", label, edges));
++    end
++  end
++  for (int count = 1; count <= 3; count++) begin
++    if (!reached[count]) begin
++      fail($sformatf("%s: no QUIET from S2 to S7 gave port %s a wake of %0d lane edges", label, name, count));
++    end
++  end
++endtask
++
++// With the zero set each soft sample is its own sample, so the pins of a port
++// stopped right after its marker must show the samples of symbol 0.
++task automatic check_symbol_held(int port, string label);
++  int symbol;
++  logic [39:0] softs;
++  symbol = marker_last_symbol[port];
++  softs = port ? dec_b_soft : dec_a_soft;
++  for (int lane = 0; lane < 4; lane++) begin
++    if (softs[10*lane +: 10] !== sample_history[4 * port + lane][slot(symbol)]) begin
++      fail($sformatf("%s: pair %0d holds soft %0d in the quiet period, its symbol 0 (symbol %0d) was %0d", label,
++                     4 * port + lane, signed'(softs[10*lane +: 10]), symbol,
++                     signed'(sample_history[4 * port + lane][slot(symbol)])));
++    end
++  end
++endtask
++
++// One cycle of QUIET at S(offset + 1) of a wake of a stopped port. If the
++// gates close for it, the later wake is marked, and the first only if it had
++// its three lane edges.
++task automatic short_quiet(int port, int offset, int bound, string label);
++  int wakes;
++  int markers;
++  int expected;
++  wakes = marker_wakes[port];
++  markers = markers_seen[port];
++  lpi_request[port] = LPI_WAKE;
++  wait_port_cycles(port, offset);
++  lpi_request[port] = LPI_QUIET;
++  wait_port_cycles(port, 1);
++  lpi_request[port] = LPI_WAKE;
++  wait_port_cycles(port, 16);
++  lpi_request[port] = LPI_QUIET;
++  wait_port_cycles(port, 1);
++  expect_stop(port, bound, label);
++  case (marker_wakes[port] - wakes)
++    1: expected = 1;
++    2: expected = previous_wake_edges[port] >= 3 ? 2 : 1;
++    default: begin
++      fail($sformatf("%s: port %s made %0d wakes around one cycle of QUIET", label, port ? "B" : "A",
++                     marker_wakes[port] - wakes));
++      expected = -1;
++    end
++  endcase
++  note($sformatf("%s: port %s, one cycle of QUIET at S%0d, %0d wakes", label, port ? "B" : "A", offset + 1,
++                 marker_wakes[port] - wakes));
++  expect_markers(port, markers, expected, $sformatf("%s, one cycle of QUIET at S%0d", label, offset + 1));
++endtask
++
++// Just after a rising edge of a port clock, so that a change of the port's LPI
++// state or reset is first sampled at edge drive_index. A change made at a
++// falling edge could fall on either side of that cycle's port_cycle.
++task automatic wait_port_edge(int port);
++  if (port == 0) begin
++    @(posedge clk_a);
++  end else begin
++    @(posedge clk_b);
++  end
++  #0.1;
++endtask
++
++// Called just after a rising edge: edge_index is the first edge that samples
++// the new level
++task automatic reset_at_edge(int port, int edge_index, logic value);
++  while (drive_index[port] < edge_index) begin
++    wait_port_edge(port);
++  end
++  set_reset(port, value);
++endtask
++
++// A port reset whose first edge is offset + 1 edges after S1. The marker
++// edge S5 must be one of the first three edges of the reset, or before it.
++task automatic reset_in_marker_delay(int port, int offset, string label);
++  int markers;
++  int first;
++  markers = markers_seen[port];
++  wait_port_edge(port);
++  if (offset < 0) begin
++    set_reset(port, 1'b0);
++    wait_port_edge(port);
++  end
++  first = drive_index[port];
++  lpi_request[port] = LPI_WAKE;
++  if (offset >= 0) begin
++    reset_at_edge(port, first + offset, 1'b0);
++  end
++  reset_at_edge(port, first + offset + 12, 1'b1);
++  wait_port_cycles(port, 24);
++  expect_markers(port, markers, offset >= 2 ? 1 : 0, $sformatf("%s from S%0d", label, offset + 1));
++  enter_quiet(port, 1'b0);
++  expect_stop(port, STOP_CYCLES_ENGINE_RESET, label);
++endtask
++
++// QUIET of 1 to 3 cycles with the engine running ends before the gates close
++task automatic quiet_without_stop(int port, string label);
++  int wakes;
++  int markers;
++  for (int cycles = 1; cycles <= 3; cycles++) begin
++    wakes = marker_wakes[port];
++    markers = markers_seen[port];
++    lpi_request[port] = LPI_QUIET;
++    wait_port_cycles(port, cycles);
++    lpi_request[port] = LPI_ACTIVE;
++    wait_port_cycles(port, WATCH_CYCLES + 8);
++    if (marker_wakes[port] != wakes) begin
++      fail($sformatf("%s: a QUIET of %0d cycles stopped port %s, so its case was not reached", label, cycles,
++                     port ? "B" : "A"));
++    end
++    expect_markers(port, markers, 0, $sformatf("%s, QUIET of %0d cycles", label, cycles));
++  end
++endtask
++
++string reset_names [4] = '{"rst_a_n", "rst_b_n", "rst_adp_n", "hresetn"};
++
++// Both ports wake together and one reset is asserted in the marker's delay.
++// A port reset from S2 drops its own port's marker only.
++task automatic reset_around_markers(int which);
++  int markers [2];
++  int first;
++  string label;
++  label = {"wake, ", reset_names[which], " around the markers"};
++  enter_quiet(0, 1'b0);
++  enter_quiet(1, 1'b0);
++  fork
++    expect_stop(0, STOP_CYCLES_RUNNING, label);
++    expect_stop(1, STOP_CYCLES_RUNNING, label);
++  join
++  markers[0] = markers_seen[0];
++  markers[1] = markers_seen[1];
++  wait_port_edge(which % 2);
++  first = drive_index[which % 2];
++  lpi_request[0] = LPI_WAKE;
++  lpi_request[1] = LPI_WAKE;
++  if (which < 2) begin
++    reset_at_edge(which, first + 1, 1'b0);
++    reset_at_edge(which, first + 13, 1'b1);
++  end else begin
++    wait_port_cycles(0, 2);
++    pulse_reset(which, 1.5 * minimum_reset(which));
++  end
++  wait_port_cycles(0, 32);
++  wait_port_cycles(1, 8);
++  for (int port = 0; port < 2; port++) begin
++    expect_markers(port, markers[port], which == port ? 0 : 1, label);
++    lpi_request[port] = LPI_ACTIVE;
++  end
++  if (which == 2) begin
++    wait_engine_out_of_reset(label);
++  end
++  if (which == 3) begin
++    repeat (4) @(posedge hclk);
++    configure(1'b1);
++  end
++endtask
