@@ -283,7 +283,7 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
  // Common start: resets, TAPS, configuration, checks armed once the lanes flush
  task automatic start_run(bit adapt);
    trajectory_reset_all(1);
-@@ -1426,3 +1437,309 @@
+@@ -1426,3 +1437,310 @@
    end
    check_lanes_against_store("resume end");
  endtask
@@ -329,7 +329,7 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
 +    end
 +  end
 +
-+  // Port resets in the marker's delay, from the edge before S1 to S6
++  // Port resets in the marker's delay, first edge from the one before S1 to S5
 +  fork
 +    for (int offset = -1; offset <= 4; offset++) begin
 +      reset_in_marker_delay(0, offset, "wake, rst_a_n");
@@ -371,6 +371,7 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
 +    reset_around_markers(which);
 +  end
 +
++  // Plain traffic to the end
 +  set_adapt(1'b0);
 +  wait_port_cycles(0, 400);
 +endtask
