@@ -270,3 +270,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not run again
      - 24 hand-off files
+   * - :doc:`top-wake-bench-1`
+     - 9643147
+     - release 1.1 top bench (wake marker ECO): bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
