@@ -279,3 +279,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not run
      - 12 SDC files, every port and endpoint within 1 ps
+   * - :doc:`top-wake-bench-1`
+     - 9643147
+     - release 1.1 top bench (wake marker ECO): bench, coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 12 bench runs pass; coverage 98.5% / 97.8%; mutants 29 of 30, 18 of 20
