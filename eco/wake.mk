@@ -29,8 +29,12 @@ $(WAKE_SOURCE)/patched: $(WAKE)/stamps/source
 # Synthesis of the copy
 WAKE_ORFS := $(call orfs,npd_top,$(WAKE_SYNTH)) NPD_ROOT=$(CURDIR)/$(WAKE_SOURCE)
 
+# The bench files of the copy are left out of the stamp, so a bench change
+# does not synthesise again.
 $(WAKE)/stamps/synth: FORCE $(WAKE_SOURCE)/patched flow/npd_top/config.mk
-	$(call stamp,$(SYNTH_DONT_USE) $(THREADS))
+	@mkdir -p $(@D)
+	@{ grep -v ' \./tb/' $(WAKE_SOURCE)/patched; sha256sum flow/npd_top/config.mk; echo '$(SYNTH_DONT_USE) $(THREADS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(WAKE_SYNTH)/1_2_yosys.v: $(WAKE)/stamps/synth
 	@mkdir -p $(WAKE_SYNTH)/logs
@@ -52,7 +56,7 @@ WAKE_THREADS := 4
 WAKE_OPENROAD := openroad -no_init -exit -threads $(WAKE_THREADS)
 WAKE_PYTHON := python3
 WAKE_MACRO_LEFS := $(ASAP7)/lef/fakeregfile_128x64.lef $(LANE)/views/npd_lane.lef
-WAKE_ENV := NPD_ROOT=$(CURDIR) NPD_TOP_DIR=$(CURDIR)/$(WAKE) NPD_WAKE_BASE=$(abspath $(WAKE_BASE)) \
+WAKE_ENV := NPD_WAKE_THREADS=$(WAKE_THREADS) NPD_ROOT=$(CURDIR) NPD_TOP_DIR=$(CURDIR)/$(WAKE) NPD_WAKE_BASE=$(abspath $(WAKE_BASE)) \
 	NPD_WAKE_CONES=$(CURDIR)/$(WAKE)/7_0_cones.json \
 	NPD_TOP_SDC=$(CURDIR)/constraints/npd_top_wake_func.sdc \
 	NPD_LANE_LIB=$(CURDIR)/$(LANE)/views/npd_lane_slow.lib NPD_LANE_FAST_LIB=$(CURDIR)/$(LANE)/views/npd_lane_fast.lib \
@@ -84,18 +88,11 @@ endef
 $(eval $(call wake_stage,edit,$(WAKE)/7_1_edit.odb $(WAKE)/7_1_edit.def $(WAKE)/7_1_nets_to_route.txt $(WAKE)/7_1_new_cells.txt,\
 	$(WAKE_BASE)/6_final.odb $(WAKE)/7_0_cones.json flow/npd_top_wake/edit.tcl $(WAKE_SCRIPTS) $(TOP_VIEWS),\
 	$(WAKE_OPENROAD) flow/npd_top_wake/edit.tcl))
-$(eval $(call wake_stage,hold,$(WAKE)/7_2_held.def $(WAKE)/7_2_nets_to_route.txt,\
-	$(WAKE)/7_1_edit.def $(WAKE)/7_1_nets_to_route.txt $(WAKE)/7_1_new_cells.txt flow/npd_top_wake/hold_nets.py,\
-	$(WAKE_PYTHON) flow/npd_top_wake/hold_nets.py $(WAKE)/7_1_edit.def --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef \
-		--route $(WAKE)/7_1_nets_to_route.txt --cells $(WAKE)/7_1_new_cells.txt \
-		--route-out $(WAKE)/7_2_nets_to_route.txt --out $(WAKE)/7_2_held.def))
-$(eval $(call wake_stage,route,$(WAKE)/7_2_routed.def,\
-	$(WAKE)/7_2_held.def flow/npd_top_wake/route_held.tcl $(WAKE_MACRO_LEFS),\
-	$(WAKE_OPENROAD) flow/npd_top_wake/route_held.tcl))
-$(eval $(call wake_stage,routes,$(WAKE)/7_2_routes.json,\
-	$(WAKE)/7_2_routed.def $(WAKE)/7_2_nets_to_route.txt flow/npd_top_wake/hold_nets.py,\
-	$(WAKE_PYTHON) flow/npd_top_wake/hold_nets.py $(WAKE)/7_2_routed.def --extract --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef \
-		--route $(WAKE)/7_2_nets_to_route.txt --out $(WAKE)/7_2_routes.json))
+$(eval $(call wake_stage,route,$(WAKE)/7_2_routes.json $(WAKE)/7_2_nets_to_route.txt,\
+	$(WAKE)/7_1_edit.odb $(WAKE)/7_1_edit.def $(WAKE)/7_1_nets_to_route.txt $(WAKE)/7_1_new_cells.txt \
+		flow/npd_top_wake/route.sh flow/npd_top_wake/hold_nets.py flow/npd_top_wake/route_held.tcl \
+		flow/npd_top_wake/route_check.tcl flow/npd_top_wake/route_round.py flow/npd_top_wake/splice_routes.tcl $(WAKE_MACRO_LEFS),\
+	bash flow/npd_top_wake/route.sh))
 $(eval $(call wake_stage,finish,$(WAKE)/6_final.odb $(WAKE)/6_final.def $(WAKE)/6_final.v $(WAKE)/6_final.spef,\
 	$(WAKE)/7_1_edit.odb $(WAKE)/7_2_routes.json flow/npd_top_wake/finish.tcl flow/npd_top_wake/splice_routes.tcl \
 		constraints/npd_top_wake_func.sdc constraints/npd_top_func.sdc $(WAKE_SCRIPTS) $(TOP_VIEWS) $(LANE)/views/npd_lane_fast.lib,\

@@ -248,6 +248,10 @@ def hold(args):
                     x0, y0, x1, y1 = (int(value) for value in words[1:5])
                     cells.append((words[0], x0 - args.margin, y0 - args.margin, x1 + args.margin, y1 + args.margin))
     conflict_layers = set(args.conflict_layers.split(","))
+    released = set()
+    if args.release:
+        with open(args.release) as handle:
+            released = set(plain(name) for name in handle.read().split())
 
     kept = []
     held = []
@@ -274,6 +278,8 @@ def hold(args):
 
         found_shapes = shapes(name, routing, width_of, vias)
         hit = crosses(found_shapes, cells, conflict_layers, vias)
+        if plain(name) in released:
+            hit = hit or "a rule check of an earlier round"
         if hit:
             if options.get("USE") == "CLOCK":
                 fail(f"clock net {name} crosses new cell {hit}; move the cell")
@@ -302,7 +308,7 @@ def hold(args):
         if points:
             body += " + ROUTED " + " NEW ".join(points)
         held.append(body + " ;")
-    missing = routed - seen
+    missing = (routed | released) - seen
     if missing:
         fail(f"nets to route not found: {sorted(missing)[:5]}")
 
@@ -324,7 +330,7 @@ def hold(args):
         with open(args.route_out + ".crossing", "w") as handle:
             handle.write("".join(line + "\n" for line in crossing))
     print(f"hold_nets: {len(held)} nets held as fixed shapes, {len(kept)} left to route, "
-          f"{len(crossing)} of them released nets whose wires cross a new cell")
+          f"{len(crossing)} of them released nets whose wires cross a new cell or broke a rule in an earlier round")
 
 
 def extract(args):
@@ -363,6 +369,7 @@ def main():
     parser.add_argument("--conflict-layers", default="M1,M2", help="layers on which the new cells have shapes")
     parser.add_argument("--margin", type=int, default=36, help="spacing kept from a new cell, in database units")
     parser.add_argument("--route-out", help="every net to route, the listed ones and those crossing a new cell")
+    parser.add_argument("--release", help="file with the names of held nets to route again, wires and all")
     args = parser.parse_args()
     if args.extract:
         extract(args)
