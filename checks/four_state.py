@@ -71,8 +71,27 @@ LEVELS = {
     },
 }
 
+# Release 1.1's top with the wake markers, which are control outputs. A
+# port's reset clears its marker from the reset's fourth edge on, so the
+# marker is sampled from the end of the reset.
+LEVELS["top-wake"] = dict(LEVELS["top"], scan_level="top", groups=LEVELS["top"]["groups"] + [
+    ("wake_a", ["dec_a_wake"], "clk_a", "rst_a_n", 0),
+    ("wake_b", ["dec_b_wake"], "clk_b", "rst_b_n", 0),
+])
+
 SHIFT_PERIOD_NS = 10.0
 SAMPLE_LIMIT = 20
+
+
+def scan_level(level):
+    return LEVELS[level].get("scan_level", level)
+
+
+def design_files(args):
+    """Netlists and models of a level, the lane's netlist under the top"""
+    if scan_level(args.level) == "lane":
+        return [args.netlist], []
+    return [args.netlist, args.lane_netlist], [scan_shift.SRAM_MODEL]
 
 
 def bench_ports(design, level):
@@ -239,10 +258,9 @@ def check(args):
     lines = []
     passed = True
     try:
-        netlists = [args.netlist] + ([args.lane_netlist] if level == "top" else [])
-        models = [scan_shift.SRAM_MODEL] if level == "top" else []
+        netlists, models = design_files(args)
         design = netlist.Design(netlists, settings["top"], models)
-        chains, _ = scan_shift.trace_design(design, level)
+        chains, _ = scan_shift.trace_design(design, scan_level(level))
         longest = max(len(chain["elements"]) for chain in chains)
         lines.append(f"netlists: {' '.join(netlists)}")
         for reset, active, lengths in settings["resets"]:
@@ -301,8 +319,7 @@ def check(args):
 def remove_reset(args):
     """Copy of a netlist whose flop behind a control output holds its own value"""
     settings = LEVELS[args.level]
-    netlists = [args.netlist] + ([args.lane_netlist] if args.level == "top" else [])
-    models = [scan_shift.SRAM_MODEL] if args.level == "top" else []
+    netlists, models = design_files(args)
     design = netlist.Design(netlists, settings["top"], models)
     module = design.modules[settings["top"]]
     tracer = scan_shift.Tracer(design)
@@ -339,7 +356,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
-    if args.level == "top" and not args.lane_netlist:
+    if scan_level(args.level) == "top" and not args.lane_netlist:
         parser.error("the top needs --lane-netlist")
     try:
         if args.command == "check":

@@ -416,13 +416,33 @@ def break_chain(args):
     design = netlist.Design(netlists, LEVELS[level]["top"], models)
     module = design.modules[LEVELS[level]["top"]]
     tracer = Tracer(design)
-    chain = tracer.trace(module.name, args.chain)
     flops = {instance.name: instance for instance in module.instances}
-    own = [name for _, name in chain["elements"]
-           if name in flops and base(flops[name].master).startswith("SDF")]
-    if len(own) < 3:
-        raise CheckError(f"chain {args.chain} has fewer than three flops of its own")
-    previous, victim = own[len(own) // 2 - 1], own[len(own) // 2]
+
+    def own_flops(index):
+        chain = tracer.trace(module.name, index)
+        return [name for _, name in chain["elements"]
+                if name in flops and base(flops[name].master).startswith("SDF")]
+
+    if args.flop:
+        # The named flop's chain is searched for, and the flop before it on
+        # that chain gives the scan input.
+        wanted = args.flop.lstrip("\\").strip()
+        for index in range(len(module.bits("scan_in"))):
+            own = own_flops(index)
+            named = [position for position, name in enumerate(own) if name.lstrip("\\").strip() == wanted]
+            if named:
+                args.chain = index
+                break
+        else:
+            raise CheckError(f"{args.flop} is on no chain")
+        if named[0] == 0:
+            raise CheckError(f"{args.flop} is the first flop of chain {args.chain}")
+        previous, victim = own[named[0] - 1], own[named[0]]
+    else:
+        own = own_flops(args.chain)
+        if len(own) < 3:
+            raise CheckError(f"chain {args.chain} has fewer than three flops of its own")
+        previous, victim = own[len(own) // 2 - 1], own[len(own) // 2]
     with open(args.netlist) as handle:
         text = handle.read()
     start, end = instance_span(text, previous)
@@ -444,6 +464,7 @@ def main():
     parser.add_argument("--work", help="folder for the bench, logs and summary")
     parser.add_argument("--out", help="bad copy of the netlist, for break")
     parser.add_argument("--chain", type=int, default=0)
+    parser.add_argument("--flop", help="flop whose SI pin break moves, instead of the chain's middle one")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--simulator", choices=["icarus", "verilator"], default="icarus")
     parser.add_argument("--threads", type=int, default=3)
