@@ -222,7 +222,11 @@ if {$level eq "flat"} {
 # Clocks are propagated, as in the flow once the tree is built. A top without
 # a tree is timed with ideal clocks, on request.
 set ::clock_tree_built [expr {[setting NPD_IDEAL_CLOCKS 0] ? 0 : 1}]
-set sdc [setting NPD_SDC_DIR $project_dir/constraints]/${design}_$mode.sdc
+set sdc_name ${design}_$mode.sdc
+if {$design eq "npd_top"} {
+  set sdc_name [setting NPD_TOP_SDC_[string toupper $mode] $sdc_name]
+}
+set sdc [file join [setting NPD_SDC_DIR $project_dir/constraints] $sdc_name]
 input SDC $sdc
 close $inputs
 set lines [warnings [captured read_sdc $sdc]]

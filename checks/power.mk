@@ -97,7 +97,8 @@ IDLE := $(CHECKS_DIR)/idle-power
 
 # Sources, include folders and the first clock's period, as the design file
 # gives them to the bench, each word tagged with its group
-IDLE_DESIGN := $(shell python3 -c 'import json; design = json.load(open("designs/npd_top.json")); \
+IDLE_DESIGN_JSON ?= designs/npd_top.json
+IDLE_DESIGN := $(shell python3 -c 'import json; design = json.load(open("$(IDLE_DESIGN_JSON)")); \
 	bench = design["bench"]; \
 	print(" ".join([f"rtl:{name}" for name in design["files"]] + [f"bench:{name}" for name in bench["files"]] \
 	+ [f"inc:{name}" for name in bench["inc"]] + ["period:" + str(design["clocks"][0]["period_ns"])]))')

@@ -6,6 +6,9 @@ FLAT_LANE_NETLIST ?= build/npd_lane/6_final.v
 FLAT_LANE_SPEF ?= build/npd_lane/6_final.spef
 FLAT_LANE_VIEWS ?= build/npd_lane/views
 FLAT_SDC_DIR ?= constraints
+# The top's SDC in each mode, a file in FLAT_SDC_DIR, npd_top_<mode>.sdc when empty
+FLAT_TOP_SDC_FUNC ?=
+FLAT_TOP_SDC_SHIFT ?=
 # 1 times a top without a clock tree with ideal clocks
 FLAT_IDEAL_CLOCKS ?= 0
 FLAT_THREADS ?= 2
@@ -41,6 +44,8 @@ $(FLAT_TARGETS): export NPD_TOP_SPEF = $(FLAT_TOP_SPEF)
 $(FLAT_TARGETS): export NPD_LANE_NETLIST = $(FLAT_LANE_NETLIST)
 $(FLAT_TARGETS): export NPD_LANE_SPEF = $(FLAT_LANE_SPEF)
 $(FLAT_TARGETS): export NPD_SDC_DIR = $(FLAT_SDC_DIR)
+$(FLAT_TARGETS): export NPD_TOP_SDC_FUNC = $(FLAT_TOP_SDC_FUNC)
+$(FLAT_TARGETS): export NPD_TOP_SDC_SHIFT = $(FLAT_TOP_SDC_SHIFT)
 $(FLAT_TARGETS): export NPD_IDEAL_CLOCKS = $(FLAT_IDEAL_CLOCKS)
 $(FLAT_TARGETS): export NPD_LANE_SPREAD_LIMIT = $(CLOCK_LANE_SPREAD_LIMIT)
 $(FLAT_TARGETS): export NPD_INSERTION_LIMITS = $(CLOCK_INSERTION_LIMITS)
