@@ -40,6 +40,12 @@ set targets {
         }
     }
 }
+# Release 1.1's top is timed with its own func SDC and must have both wake
+# markers, which the pin table places on the north edge with dec_*.
+dict set targets top_wake [dict merge [dict get $targets top] {
+    sdc constraints/npd_top_wake_func.sdc
+    required {dec_a_wake dec_b_wake}
+}]
 set target [dict get $targets $level]
 set failures 0
 
@@ -214,6 +220,18 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {$misplaced == 0}] pin-sides "$pin_count signal pins, $misplaced off their planned edge"
 
+if {[dict exists $target required]} {
+    set absent {}
+    foreach name [dict get $target required] {
+        if {[$block findBTerm $name] eq "NULL"} {
+            lappend absent $name
+        }
+    }
+    set names [dict get $target required]
+    result [expr {![llength $absent]}] required-pins \
+        [expr {[llength $absent] ? "missing: $absent" : "$names present"}]
+}
+
 # Clock pins
 # The lane's clock pin is at the middle of its south edge. At the top each
 # port's clock enters within half a channel of the middle of its four lanes.
@@ -240,6 +258,22 @@ if {$level eq "lane"} {
 }
 
 # Routing layers
+# The layers that a routed net's wire runs on. The wire is decoded step by
+# step, since this build's odb has no call that lists them.
+set decoder [odb::dbWireDecoder]
+set layer_steps [lmap step {PATH JUNCTION SHORT VWIRE TECH_VIA VIA} {set ::odb::dbWireDecoder_$step}]
+proc wire_layers {wire} {
+    global decoder layer_steps
+    set layers {}
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$step in $layer_steps} {
+            dict set layers [$decoder getLayer] 1
+        }
+    }
+    return [dict keys $layers]
+}
+
 set top_signal [[$tech findLayer [dict get $target max_routing_layer]] getRoutingLevel]
 set top_supply [[$tech findLayer [dict get $target max_supply_layer]] getRoutingLevel]
 set high 0
@@ -268,7 +302,7 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach layer [odb::getWireLayers $wire] {
+        foreach layer [wire_layers $wire] {
             if {[$layer getRoutingLevel] > $limit} {
                 puts "  [$net getName] is routed on [$layer getName]"
                 incr high
