@@ -154,8 +154,9 @@ idle-power-wake-fails:
 
 # Floorplan and scan targets
 # The routed database of the ECO, with its bad inputs: top settings with the
-# wrong layer and chain count, a copy with dec_a_wake on the south edge, and
-# release 1.0's database, which lacks the markers.
+# wrong layer and chain count, a copy with dec_a_wake on the south edge, a
+# copy with the dec_b_wake net on M8, and release 1.0's database, which lacks
+# the markers.
 WAKE_FLOORPLAN := $(WAKE_CHECKS)/check_floorplan
 WAKE_FLOORPLAN_CHECK := CHECK_LEVEL=top_wake
 
@@ -181,6 +182,11 @@ check-floorplan-wake-fails:
 	$(call floorplan_must_fail,moved_marker,$(WAKE_FLOORPLAN)/moved_marker.odb,flow/npd_top/settings.tcl,pin-sides)
 	grep "dec_a_wake is on 'south', planned 'north'" $(WAKE_FLOORPLAN)/moved_marker.log
 	rm -f $(WAKE_FLOORPLAN)/moved_marker.odb
+	CHECK_ODB=$(WAKE_CHECK_DIR)/6_final.odb CHECK_MOVED_ODB=$(WAKE_FLOORPLAN)/high_wire.odb \
+		$(OPENROAD) tests/cases/check_floorplan_high_wire.tcl > $(WAKE_FLOORPLAN)/high_wire_copy.log 2>&1
+	$(call floorplan_must_fail,high_wire,$(WAKE_FLOORPLAN)/high_wire.odb,flow/npd_top/settings.tcl,routing-layers)
+	grep "dec_b_wake is routed on M8" $(WAKE_FLOORPLAN)/high_wire.log
+	rm -f $(WAKE_FLOORPLAN)/high_wire.odb
 	$(call floorplan_must_fail,released_top,$(WAKE_RELEASED_TOP_DIR)/6_final.odb,flow/npd_top/settings.tcl,required-pins)
 	@echo "check_floorplan failed on every bad input of the ECO's top, as it must"
 

@@ -211,7 +211,7 @@ targets. The logs go to `build/checks/wake/run`.
 | SLVT share | `slvt-share-wake` | the released ones, under the ECO's top |
 | well taps | `well-taps-wake` | the ECO's GDS without the tap cells whose origin lies below y = 35 µm (`WAKE_WELL_DROP_UM`), in the top and in the lane cell |
 | idle power | `idle-power-wake` | the released ones, on the ECO's databases and bench |
-| floorplan and scan targets | `check-floorplan-wake` | top settings with M8 and 18 chains, a copy with `dec_a_wake` on the south edge, and release 1.0's routed top, which has no markers |
+| floorplan and scan targets | `check-floorplan-wake` | top settings with M8 and 18 chains, a copy with `dec_a_wake` on the south edge, a copy whose `dec_b_wake` net is routed on M8, and release 1.0's routed top, which has no markers |
 
 Four-state takes the level `top-wake`, which adds `dec_a_wake` and
 `dec_b_wake` to the checked outputs. Each is sampled at every falling edge of
