@@ -279,3 +279,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not run
      - 12 SDC files, every port and endpoint within 1 ps
+   * - :doc:`top-wake-checks-1`
+     - be8d983 (scripts), on the trial ECO on release 1.0's database
+     - own checks of release 1.0 on the wake ECO's routed top and GDS
+     - +122.5 flat
+     - 0
+     - +14.0 (flat shift SS), +8.6 (flat shift FF)
+     - not counted
+     - not run
+     - 38,258 top cells (34 added), idle power not run (bench patch missing)

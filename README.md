@@ -155,6 +155,14 @@ The SDCs set no clock-path slew limit, so no clock slew script is needed; the
 clock pin slew at TT is judged by `signoff` itself. Each check has a `-fails`
 target that runs it on a bad input.
 
+For release 1.1, `make wake-own-checks` runs the same checks on the wake
+ECO's layout in `build/npd_top_wake`, one `-wake` and one `-wake-fails` target
+for each (Gate-level checks, Release 1.1's ECO). In run top-wake-checks-1, on
+the trial ECO on release 1.0's database, every check except idle power
+passed and failed on each of its bad inputs. Idle power could not run, since
+its gate build stops on the two marker pins that the released bench leaves
+open until the bench patch is in.
+
 | Stage targets | Result |
 |---|---|
 | `synth-lane` to `place-lane`, `cts-lane`, `grt-lane`, `route-lane`, `final-lane`, `gds-lane` | lane stages, each saving a database in `build/npd_lane/` |
