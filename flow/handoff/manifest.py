@@ -25,6 +25,7 @@ def main():
     parser.add_argument("--records", required=True)
     parser.add_argument("--databases", nargs="*", default=[], help="LEVEL=PATH of each final database")
     parser.add_argument("--notes", help="file of notes, one a line, listed under the table")
+    parser.add_argument("--target", default="handoff", help="make target named in the heading")
     args = parser.parse_args()
 
     rows = []
@@ -83,7 +84,7 @@ def main():
         "NPD hand-off manifest",
         "=====================",
         "",
-        f"Written by ``make handoff`` (flow/handoff/manifest.py) at commit {commit}. The tree was {tree}.",
+        f"Written by ``make {args.target}`` (flow/handoff/manifest.py) at commit {commit}. The tree was {tree}.",
         "",
     ]
     for database in args.databases:

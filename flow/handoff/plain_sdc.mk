@@ -8,11 +8,14 @@ PLAIN_SDC_SIGNOFF ?= build/signoff
 PLAIN_SDC_OUT ?= $(PLAIN_SDC_HANDOFF)
 PLAIN_SDC_WORK ?= build/plain_sdc
 PLAIN_SDC_RELEASE ?=
+PLAIN_SDC_TOP_RELEASE ?= $(PLAIN_SDC_RELEASE)
+PLAIN_SDC_LANE_RELEASE ?= $(PLAIN_SDC_RELEASE)
 PLAIN_SDC_CORNERS ?= slow typical fast
 PLAIN_SDC_CHECK_CORNERS ?= slow typical fast
 PLAIN_SDC_THREADS ?= 4
 PLAIN_SDC_TIMEOUT ?= 1800
 PLAIN_SDC_PYTHON ?= python3
+PLAIN_SDC_COMPARE_FLAGS ?=
 
 # SDC files of each level and mode, sourced in this order
 PLAIN_SDC_TOP_FUNC ?= constraints/npd_top_func.sdc
@@ -27,6 +30,8 @@ plain_sdc_mode = $(word 2,$(subst :, ,$(1)))
 plain_sdc_dir = $(if $(filter npd_top,$(1)),$(PLAIN_SDC_TOP_DIR),$(PLAIN_SDC_LANE_DIR))
 plain_sdc_view = $(patsubst typical,typ,$(1))
 plain_sdc_name = $(call plain_sdc_level,$(1))_$(call plain_sdc_mode,$(1))_$(call plain_sdc_view,$(2))
+plain_sdc_release = $(if $(filter npd_top,$(1)),$(PLAIN_SDC_TOP_RELEASE),$(PLAIN_SDC_LANE_RELEASE))
+plain_sdc_label = $(notdir $(patsubst %/,%,$(call plain_sdc_dir,$(1))))/6_final.odb$(if $(call plain_sdc_release,$(1)), of $(call plain_sdc_release,$(1)))
 PLAIN_SDC_OPENROAD := timeout $(PLAIN_SDC_TIMEOUT) openroad -no_init -exit -threads $(PLAIN_SDC_THREADS)
 PLAIN_SDC_STA := timeout $(PLAIN_SDC_TIMEOUT) sta -no_init -exit -threads $(PLAIN_SDC_THREADS)
 
@@ -53,7 +58,7 @@ define plain_sdc_write
 		NPD_SDC="$(call plain_sdc_files,$(1))" \
 		NPD_ODB=$(call plain_sdc_dir,$(call plain_sdc_level,$(1)))/6_final.odb \
 		NPD_SPEF=$(call plain_sdc_dir,$(call plain_sdc_level,$(1)))/6_final.spef \
-		NPD_DATABASE_LABEL="$(call plain_sdc_level,$(1))/6_final.odb$(if $(PLAIN_SDC_RELEASE), of $(PLAIN_SDC_RELEASE))" \
+		NPD_DATABASE_LABEL="$(call plain_sdc_label,$(call plain_sdc_level,$(1)))" \
 		NPD_SEQ_DIR=$(PLAIN_SDC_SEQ) NPD_LANE_VIEWS=$(PLAIN_SDC_LANE_VIEWS) \
 		NPD_OUT=$(PLAIN_SDC_OUT)/$(call plain_sdc_name,$(1),$(2)).sdc \
 		NPD_TABLE=$(PLAIN_SDC_WORK)/signoff_$(call plain_sdc_name,$(1),$(2)).tsv \
@@ -113,11 +118,11 @@ plain-sdc-check: plain-sdc-liberty
 	rm -f $(PLAIN_SDC_WORK)/handoff_*.tsv
 	$(foreach run,$(PLAIN_SDC_RUNS),$(foreach corner,$(PLAIN_SDC_CHECK_CORNERS),$(call plain_sdc_time,$(run),$(corner),$(PLAIN_SDC_OUT),$(PLAIN_SDC_WORK))))
 	$(PLAIN_SDC_PYTHON) flow/handoff/plain_sdc_compare.py --work $(PLAIN_SDC_WORK) --signoff $(PLAIN_SDC_SIGNOFF) \
-		--runs $(PLAIN_SDC_CHECKS) --summary $(PLAIN_SDC_WORK)/summary.tsv
+		$(PLAIN_SDC_COMPARE_FLAGS) --runs $(PLAIN_SDC_CHECKS) --summary $(PLAIN_SDC_WORK)/summary.tsv
 
 # The check on a lane SDC whose decision budget is 10 ps longer. It must fail
 # on those ports alone, each 10 ps short of sign-off's slack.
-PLAIN_SDC_BAD := $(PLAIN_SDC_WORK)/bad
+PLAIN_SDC_BAD = $(PLAIN_SDC_WORK)/bad
 .PHONY: plain-sdc-check-fails
 plain-sdc-check-fails: plain-sdc-liberty
 	rm -rf $(PLAIN_SDC_BAD)

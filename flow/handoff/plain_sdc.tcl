@@ -200,6 +200,8 @@ proc plain_lines {file} {
       foreach line [split $body \n] {
         lappend lines $indent[string trim $line]
       }
+    } elseif {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] ([^\s\[\]]+)\]\s*$} $text -> inner]} {
+      lappend lines {*}[plain_lines [file join [file dirname $file] $inner]]
     } elseif {[regexp {^\s*(?:source|read_sdc)\s+(\S+)\s*$} $text -> inner]} {
       lappend lines {*}[plain_lines $inner]
     } elseif {[budget_words $text]} {

@@ -60,15 +60,24 @@ def report_figure(report, level, mode, corner, check):
     return figures[name] * 1000.0
 
 
+def figure(value):
+    return "not read" if value is None else f"{value:.2f}"
+
+
 def compare_run(args, level, mode, corner):
     view = VIEWS[corner]
     signoff = read_table(os.path.join(args.work, f"signoff_{level}_{mode}_{view}.tsv"))
     handoff = read_table(os.path.join(args.handoff_tables or args.work, f"handoff_{level}_{mode}_{view}.tsv"))
-    report_path = os.path.join(args.signoff, level, "report.json")
-    if not os.path.isfile(report_path):
+    report_path = args.reports.get(level, os.path.join(args.signoff, level, "report.json"))
+    if level in args.without_report:
+        if os.path.exists(report_path):
+            raise CannotRun(f"{report_path} is there, so {level} is compared with it")
+        report = None
+    elif not os.path.isfile(report_path):
         raise CannotRun(f"missing sign-off report {report_path}")
-    with open(report_path) as file:
-        report = json.load(file)
+    else:
+        with open(report_path) as file:
+            report = json.load(file)
 
     label = f"{level} {mode} {TAGS[corner]}"
     differences = []
@@ -92,8 +101,10 @@ def compare_run(args, level, mode, corner):
         if abs(shift) > args.tolerance:
             differences.append(f"{label}: {kind} {check} {name}: sign-off {ours:.4f}, hand-off {theirs:.4f} ({shift:+.2f} ps)")
 
-    reported = {}
+    reported = {"setup": None, "hold": None}
     for check in ("setup", "hold"):
+        if report is None:
+            continue
         reported[check] = report_figure(report, level, mode, corner, check)
         shift = signoff[("worst", check, "")] - reported[check]
         if abs(shift) > args.tolerance:
@@ -103,8 +114,8 @@ def compare_run(args, level, mode, corner):
     ends = sum(1 for key in signoff if key[0] == "end")
     row = (
         f"{level}\t{mode}\t{TAGS[corner]}"
-        f"\t{reported['setup']:.2f}\t{signoff[('worst', 'setup', '')]:.2f}\t{handoff[('worst', 'setup', '')]:.2f}"
-        f"\t{reported['hold']:.2f}\t{signoff[('worst', 'hold', '')]:.2f}\t{handoff[('worst', 'hold', '')]:.2f}"
+        f"\t{figure(reported['setup'])}\t{signoff[('worst', 'setup', '')]:.2f}\t{handoff[('worst', 'setup', '')]:.2f}"
+        f"\t{figure(reported['hold'])}\t{signoff[('worst', 'hold', '')]:.2f}\t{handoff[('worst', 'hold', '')]:.2f}"
         f"\t{worst['port']:+.4f}\t{worst['end']:+.4f}\t{ports}\t{ends}\t{'FAIL' if differences else 'PASS'}"
     )
     return row, differences
@@ -118,7 +129,16 @@ def main():
     parser.add_argument("--runs", nargs="+", required=True, help="LEVEL:MODE:CORNER")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
     parser.add_argument("--summary", help="file for the summary table")
+    parser.add_argument("--report", nargs="*", default=[], help="LEVEL=PATH of a sign-off report elsewhere")
+    parser.add_argument("--without-report", nargs="*", default=[], help="levels compared with sign-off's session alone")
     args = parser.parse_args()
+    args.reports = {}
+    for item in args.report:
+        level, _, path = item.partition("=")
+        if not level or not path:
+            print(f"plain-sdc-check FAIL: cannot compare: unparsed report {item!r}")
+            return 2
+        args.reports[level] = path
 
     header = ("level\tmode\tcorner\tsetup report\tsetup sign-off\tsetup hand-off\thold report\thold sign-off"
               "\thold hand-off\tworst port shift\tworst end shift\tports\tends\tresult")
@@ -149,6 +169,12 @@ def main():
         print(f"plain-sdc-check FAIL: {failed} of {len(args.runs)} runs differ by more than {args.tolerance} ps")
         return 1
     print(f"plain-sdc-check PASS: {len(args.runs)} runs within {args.tolerance} ps")
+    # A level without a report was compared with the session only, and that
+    # must show in the closing lines.
+    for level in args.without_report:
+        runs = sum(1 for run in args.runs if run.split(":")[0] == level)
+        path = args.reports.get(level, os.path.join(args.signoff, level, "report.json"))
+        print(f"plain-sdc-check NOT RUN: {runs} runs of {level} against sign-off's report ({path}), compared with sign-off's session alone")
     return 0
 
 

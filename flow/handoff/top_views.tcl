@@ -109,7 +109,8 @@ if {[llength $through_sram]} {
 } else {
   set estimate "No port path of this view starts or ends at the typical-only SRAM view (fakeregfile_128x64)."
 }
-set note "Written by make handoff (flow/handoff/top_views.tcl) from $top_dir/6_final.odb with its SPEF, at $corner, one corner loaded. The lanes enter as their Liberty view npd_lane_$view_name. $estimate"
+set target [expr {[info exists ::env(NPD_HANDOFF_TARGET)] ? $::env(NPD_HANDOFF_TARGET) : "handoff"}]
+set note "Written by make $target (flow/handoff/top_views.tcl) from $top_dir/6_final.odb with its SPEF, at $corner, one corner loaded. The lanes enter as their Liberty view npd_lane_$view_name. $estimate"
 set file [open $view r]
 set text [read $file]
 close $file
