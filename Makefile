@@ -175,6 +175,7 @@ image-lane: $(LANE)/npd_lane_placed.png
 -include flow/npd_top/route.mk
 -include flow/handoff/handoff.mk
 -include flow/handoff/plain_sdc.mk
+-include flow/handoff/handoff_1_1.mk
 -include $(sort $(wildcard checks/*.mk))
 -include eco/wake.mk
 
