@@ -66,6 +66,7 @@ handoff-1.1: plain-sdc-liberty
 	mkdir -p $(HANDOFF_1_1)/logs $(PLAIN_SDC_WORK)/logs
 	: > $(HANDOFF_1_1)/records.txt
 	: > $(HANDOFF_1_1)/notes.txt
+	echo "Release 1.1 adds the outputs dec_a_wake and dec_b_wake (NPD interface, Wake marker) by a functional ECO on release 1.0's routed top. The top's layout, netlists, parasitics, views and plain SDCs come from the ECO's database $(HANDOFF_1_1_TOP_DIR)/6_final.odb and the files written with it. The lane's files are release 1.0's." >> $(HANDOFF_1_1)/notes.txt
 
 	# Single-file func SDC
 	# top_views.tcl copies the SDC it reads into the folder, where the wake
@@ -85,6 +86,7 @@ handoff-1.1: plain-sdc-liberty
 		--expect npd_lane --empty fakeregfile_128x64 --out $(HANDOFF_1_1)/logs/gds_top.txt
 	$(HANDOFF_PYTHON) flow/handoff/gds_contents.py $(HANDOFF_1_1_LANE_DIR)/6_final.gds --top npd_lane \
 		--out $(HANDOFF_1_1)/logs/gds_lane.txt
+	echo "npd_top.gds merges the routed lane (npd_lane, 8 placements). The kit ships no layout of fakeregfile_128x64, so its 8 placements are empty cells." >> $(HANDOFF_1_1)/notes.txt
 	$(call handoff_copy,$(HANDOFF_1_1_TOP_DIR)/6_final.gds,npd_top.gds,wake-gds,eco/wake.mk (def2stream.py),-,)
 	$(call handoff_copy,$(HANDOFF_1_1_LANE_DIR)/6_final.gds,npd_lane.gds,gds-lane,flow/npd_lane/route.mk (def2stream.py),-,)
 	$(call handoff_copy,$(HANDOFF_1_1_TOP_DIR)/6_final.def,npd_top.def,wake-final,flow/npd_top_wake/finish.tcl,-,)
@@ -112,6 +114,7 @@ handoff-1.1: plain-sdc-liberty
 	$(HANDOFF_PYTHON) flow/handoff/pin_views.py --lef $(HANDOFF_1_1)/npd_top.lef \
 		--liberty SS=$(HANDOFF_1_1)/npd_top_slow.lib TT=$(HANDOFF_1_1)/npd_top_typ.lib FF=$(HANDOFF_1_1)/npd_top_fast.lib \
 		--pins $(HANDOFF_1_1_PINS) --layer M5 --edge north --load 5 | tee $(HANDOFF_1_1)/logs/pin_views.txt
+	echo "npd_top.lef and npd_top_*.lib have the two new output pins, each on M5 at the north edge and with one arc from its port's clock (dec_a_wake from clk_a, dec_b_wake from clk_b). logs/pin_views.txt gives their shapes and delays." >> $(HANDOFF_1_1)/notes.txt
 	sed -n 's/.*comment *: *"\(.*\)";/\1/p' $(HANDOFF_1_1)/npd_top_slow.lib | grep -o 'No port path.*\|Estimate on.*' \
 		| sed 's/^/npd_top_*.lib: /' >> $(HANDOFF_1_1)/notes.txt
 	echo "The SRAM has a typical view only, which every corner reads under the SDC's derate of 10%. npd_top_*.lib also rests on the lane's Liberty views." >> $(HANDOFF_1_1)/notes.txt
@@ -165,10 +168,6 @@ handoff-1.1: plain-sdc-liberty
 		printf '%s\t%s\t%s\t%s\t%s\n' $$name handoff-1.1 flow/handoff/plain_sdc.tcl $$tag "$$source" >> $(HANDOFF_1_1)/records.txt; \
 	done; done
 
-	# Notes on release 1.1
-	echo "Release 1.1 adds the outputs dec_a_wake and dec_b_wake (NPD interface, Wake marker) by a functional ECO on release 1.0's routed top. Every npd_top file here comes from $(HANDOFF_1_1_TOP_DIR)/6_final.odb and the files written with it, and the lane's files are release 1.0's." >> $(HANDOFF_1_1)/notes.txt
-	echo "npd_top.lef and npd_top_*.lib have the two new output pins, each on M5 at the north edge and with one arc from its port's clock (dec_a_wake from clk_a, dec_b_wake from clk_b). logs/pin_views.txt gives their shapes and delays." >> $(HANDOFF_1_1)/notes.txt
-	echo "npd_top.gds merges the routed lane (npd_lane, 8 placements). The kit ships no layout of fakeregfile_128x64, so its 8 placements are empty cells." >> $(HANDOFF_1_1)/notes.txt
 	echo "npd_top_wake_func.sdc is the func SDC that sign-off reads for release 1.1. It sources npd_top_func.sdc, release 1.0's func SDC, from its own folder and adds the markers' output delays. npd_top_shift.sdc is release 1.0's. These SDCs source the sign-off tool's port budget procedures (at_mean_arrival)." >> $(HANDOFF_1_1)/notes.txt
 	echo "npd_top_wake_func_flat.sdc is npd_top_wake_func.sdc with npd_top_func.sdc written in place of its source line. npd_top_views.sdc is that file without set_driving_cell, as the top's views read it." >> $(HANDOFF_1_1)/notes.txt
 	echo "The SDC files named by level, mode and corner need nothing outside this folder: each port budget is a plain delay that holds the clock arrival sign-off counts it from at that corner. The top's are written from $(notdir $(HANDOFF_1_1_TOP_DIR))/6_final.odb with npd_top_wake_func.sdc and npd_top_shift.sdc, and the lane's are release 1.0's." >> $(HANDOFF_1_1)/notes.txt
