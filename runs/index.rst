@@ -279,3 +279,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not run
      - 12 SDC files, every port and endpoint within 1 ps
+   * - :doc:`top-handoff-2`
+     - cd7d2a2, on the trial ECO on release 1.0's database
+     - release 1.1 hand-off folder, plain SDCs timed in OpenSTA against sign-off's session (no sign-off report of the ECO yet)
+     - +267.9, within 0.005 ps of sign-off's session (estimate)
+     - 0
+     - +31.3, within 0.005 ps of sign-off's session (estimate)
+     - not counted
+     - not run
+     - 38 hand-off files, dec_a_wake and dec_b_wake on M5 at the north edge

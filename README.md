@@ -202,6 +202,32 @@ and adds delays needs only that file. The files of release 1.0 are in
 took 6 minutes to write and 3 to check, and every slack came within 0.007 ps
 of sign-off's at SS, TT and FF in both modes.
 
+`make handoff-1.1` writes the hand-off folder of release 1.1 into
+`build/handoff_1.1/` from the wake ECO's final top (`build/npd_top_wake`) and
+release 1.0's lane (`build/npd_lane`), which `HANDOFF_1_1_TOP_DIR` and
+`HANDOFF_1_1_LANE_DIR` can change. It holds the same kinds of file as
+`build/handoff/` and the plain SDCs too. Sign-off's func SDC of release 1.1,
+`constraints/npd_top_wake_func.sdc`, sources `npd_top_func.sdc` from its own
+folder, so the folder holds both. The top's views read a single file that the
+target generates from the two (`npd_top_wake_func_flat.sdc`, with
+`npd_top_func.sdc` written in place of the source line). The target stops
+unless `flow/handoff/pin_views.py` finds `dec_a_wake` and `dec_b_wake` on M5
+at the north edge of the LEF, each with one arc from `clk_a` or `clk_b` in
+every Liberty view. The top's plain SDCs are written from the ECO database
+with the wake func SDC. The lane's are written again from the lane database
+and must equal release 1.0's in `constraints/handoff/1.0` byte for byte. The
+manifest's notes say what changed from release 1.0, and
+`HANDOFF_1_1_TOP_RELEASE` names the top's database in the plain SDCs' first
+lines. `make handoff-1.1-check` runs `plain-sdc-check` on the folder and reads
+the top's sign-off report from `build/signoff/npd_top_wake/report.json`. Until
+sign-off has run on the ECO, `HANDOFF_1_1_WITHOUT_REPORT=npd_top` compares the
+top with the sign-off-style session alone, and the check says so in a
+`NOT RUN` line. `make handoff-1.1-check-fails` runs the lane's bad input on the
+folder and a top func SDC at SS whose `dec_a_wake` budget is 10 ps longer,
+which must fail on that port alone. In run
+[top-handoff-2](runs/top-handoff-2.rst), on the trial ECO database, the three
+targets took 8.5, 3 and 0.5 minutes.
+
 The integration notes (NPD integration notes) refer to three generated pages,
 Clock report, Idle power and Pin positions. They are committed with their
 generators and rewritten from the final run by `make clock-report-doc`,
