@@ -469,14 +469,16 @@ registers the end of QUIET, E0 is the next edge.
        two markers for one wake.
    * - QUIET that ends before the gate enables load 0
      - 0, since the lanes never stopped and there is no wake
-   * - ``rst_adp_n`` released while the port's gates are closed on a release
-       that counted as granted
-     - The grant lapses from when the port sees the engine out of reset until
-       the engine's acknowledge returns, at least five ``clk_a`` cycles. The
-       gates reopen for that time, which is a wake with its flush, and a
-       marker follows if it lasts three lane edges or more, although
-       ``lpi_a_state`` is still QUIET. The decoder qualifies the marker with
-       its own LPI state.
+   * - the engine domain's reset changes while the port's gates are closed
+       on a granted release
+     - The grant can lapse for a few cycles while the port is still in QUIET.
+       When ``rst_adp_n`` is released, it lapses from when the port sees the
+       engine out of reset until the engine's acknowledge returns, at least
+       five ``clk_a`` cycles. When ``rst_adp_n`` is asserted, the engine's
+       acknowledge can fall before the port sees the reset. Either way the
+       gates reopen for that time, which is a wake with its flush, and the
+       rows above give the marker (one if the gates pass three lane edges or
+       more). The decoder qualifies the marker with its own LPI state.
    * - port reset (``rst_a_n`` low)
      - A marker loaded at one of the first three edges that sample
        ``rst_a_n`` low still appears. From the fourth such edge until the
