@@ -384,14 +384,19 @@ interface and the plan were changed before the bench patch was written.
        at the lanes' outputs)
    * - W6
      - When ``rst_adp_n`` is released while a port's gates are closed on a
-       grant from the reset, the grant lapses for at least five ``clk_a``
-       cycles before the engine's acknowledge returns. The gates reopen, the
-       lanes flush and a marker can follow with ``lpi_a_state`` still QUIET.
+       grant from the reset, the grant was taken to lapse for at least five
+       ``clk_a`` cycles before the engine's acknowledge returns, so that the
+       gates reopen and a marker follows with ``lpi_a_state`` still QUIET.
      - medium
-     - No change to release 1.0's grant logic, which the ECO leaves as it is.
-       The interface states the outcome, and the decoder qualifies the marker
-       with its own LPI state.
-     - not covered by a bench case yet; listed in signoff/pending
+     - The bench case written for it showed that the design does not reopen
+       there: the engine acknowledges on its first edge out of reset, and the
+       port holds the reset's grant for three cycles after it sees the engine
+       out of reset, which outlasts the crossing. On assertion the
+       acknowledge can fall first, and the gates can reopen for a few edges.
+       The interface states both outcomes, and the ECO leaves release 1.0's
+       grant logic as it is.
+     - ``npd_top_tb`` ``test=r5`` (both ports released, ``rst_adp_n``
+       asserted and released)
    * - W7
      - The Scan section built each port's chains from the lanes and links
        only, so the marker registers were on no named chain.

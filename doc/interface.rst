@@ -469,16 +469,20 @@ registers the end of QUIET, E0 is the next edge.
        two markers for one wake.
    * - QUIET that ends before the gate enables load 0
      - 0, since the lanes never stopped and there is no wake
-   * - the engine domain's reset changes while the port's gates are closed
-       on a granted release
-     - The grant can lapse for a few cycles while the port is still in QUIET.
-       When ``rst_adp_n`` is released, it lapses from when the port sees the
-       engine out of reset until the engine's acknowledge returns, at least
-       five ``clk_a`` cycles. When ``rst_adp_n`` is asserted, the engine's
-       acknowledge can fall before the port sees the reset. Either way the
-       gates reopen for that time, which is a wake with its flush, and the
-       rows above give the marker (one if the gates pass three lane edges or
-       more). The decoder qualifies the marker with its own LPI state.
+   * - ``rst_adp_n`` asserted while the port's gates are closed on the
+       engine's acknowledge
+     - The acknowledge can fall up to three ``clk_a`` cycles before the port
+       sees the engine in reset, whose own grant then takes over. The gates
+       reopen for that time, which is a wake with its flush although
+       ``lpi_a_state`` is still QUIET, and the rows above give the marker (one
+       if the gates pass three lane edges). The decoder qualifies the marker
+       with its own LPI state.
+   * - ``rst_adp_n`` released while the port's gates are closed on the grant
+       of the engine's reset
+     - 0, and the gates stay closed. The engine acknowledges on its first edge
+       out of reset, and the port holds the reset's grant for three cycles
+       after it sees the engine out of reset, which outlasts the
+       acknowledge's crossing.
    * - port reset (``rst_a_n`` low)
      - A marker loaded at one of the first three edges that sample
        ``rst_a_n`` low still appears. From the fourth such edge until the
