@@ -306,3 +306,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not run
      - 38 hand-off files, dec_a_wake and dec_b_wake on M5 at the north edge
+   * - :doc:`top-wake-eco-1`
+     - 417124d to ed89399, on a copy of release 1.0's databases
+     - release 1.1 ECO trials to GDS; sign-off of the third: 29 passed, only the tool's LVS wells row failed
+     - +267.9
+     - 0
+     - +5.5 (shift SS)
+     - not counted (scratch routes)
+     - 0 routing violations; DRC 164 windows, nothing beyond a stock block's
+     - 34 cells added, 81 nets routed again, IR 1.63% (estimate)

@@ -33,3 +33,23 @@ npd_top,setup_slack_ns,0.267908
 npd_top,synth_cells,32963
 npd_top,timed_endpoints,28918
 npd_top,wire_length_um,401084
+npd_top_wake,bench_decision_latency_cycles,3
+npd_top_wake,bench_idle_end_ns,9933.4
+npd_top_wake,bench_idle_start_ns,5933.4
+npd_top_wake,bench_power_end_ns,202750
+npd_top_wake,bench_power_start_ns,130506
+npd_top_wake,bench_round_cycles,14446
+npd_top_wake,bench_symbols_per_clock,1
+npd_top_wake,cell_area_um2,5745.91
+npd_top_wake,core_area_um2,75084.5
+npd_top_wake,die_area_um2,76790.4
+npd_top_wake,excepted_endpoints,728
+npd_top_wake,exceptions,29
+npd_top_wake,hold_slack_ns,0.005546
+npd_top_wake,max_delays_ns,1.25
+npd_top_wake,period_ns,1.25
+npd_top_wake,power_mw,125.41
+npd_top_wake,setup_slack_ns,0.267908
+npd_top_wake,synth_cells,33218
+npd_top_wake,timed_endpoints,28954
+npd_top_wake,wire_length_um,401998
