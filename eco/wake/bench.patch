@@ -1,6 +1,6 @@
-diff -ruN a/tb/npd_top_tb.sv b/tb/npd_top_tb.sv
+diff -ruN a/tb/npd_top_tb.sv b1/tb/npd_top_tb.sv
 --- a/tb/npd_top_tb.sv
-+++ b/tb/npd_top_tb.sv
++++ b1/tb/npd_top_tb.sv
 @@ -53,6 +53,8 @@
    logic [39:0] dec_b_soft;
    logic [1:0]  lpi_a_state;
@@ -19,9 +19,9 @@ diff -ruN a/tb/npd_top_tb.sv b/tb/npd_top_tb.sv
      .ahb_hsel       (ahb_hsel),
      .ahb_haddr      (ahb_haddr),
      .ahb_htrans     (ahb_htrans),
-diff -ruN a/tb/npd_top_tb_engine.svh b/tb/npd_top_tb_engine.svh
+diff -ruN a/tb/npd_top_tb_engine.svh b1/tb/npd_top_tb_engine.svh
 --- a/tb/npd_top_tb_engine.svh
-+++ b/tb/npd_top_tb_engine.svh
++++ b1/tb/npd_top_tb_engine.svh
 @@ -63,6 +63,9 @@
      2: rst_adp_n = value;
      default: hresetn = value;
@@ -32,22 +32,23 @@ diff -ruN a/tb/npd_top_tb_engine.svh b/tb/npd_top_tb_engine.svh
    if (which < 2 && value == 1'b0) begin
      lane_reset_started(which);
    end
-diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
+diff -ruN a/tb/npd_top_tb_ports.svh b1/tb/npd_top_tb_ports.svh
 --- a/tb/npd_top_tb_ports.svh
-+++ b/tb/npd_top_tb_ports.svh
-@@ -35,6 +35,41 @@
++++ b1/tb/npd_top_tb_ports.svh
+@@ -35,6 +35,44 @@
  logic [9:0] pipe_sample [PAIRS][2];
  logic [3:0] pipe_sent [PAIRS][2];
  
 +// Wake marker, judged in every cycle of every run. A wake is a lane edge after
-+// an edge without one, outside a port reset, once the LPI state has left
-+// QUIET. Its symbol 0 is the sample taken at that edge, which must be S3, two
-+// edges after the first edge that sampled the new state (S1). The marker must
-+// be 1 in exactly the cycle in which symbol 0 is on the pins and 0 in every
-+// other, and a later wake takes the place of one whose symbol 0 has not come
-+// out. From the fourth edge that samples the port reset low the marker must be
-+// 0 and the pending symbol 0 is dropped. Lanes that run again while the state
-+// stays QUIET make no wake.
++// an edge without one, outside a port reset, whatever the LPI state. Its
++// symbol 0 is the sample taken at that edge. When the LPI state has left QUIET
++// since the stop, that edge must be S3, two edges after the first edge that
++// sampled the new state (S1). Lanes that run again while the state stays QUIET
++// (the engine's reset changing under a granted release) make a wake with no S1.
++// The marker must be 1 in exactly the cycle in which symbol 0 is on the pins
++// and 0 in every other, and a later wake takes the place of one whose symbol 0
++// has not come out. From the fourth edge that samples the port reset low the
++// marker must be 0 and the pending symbol 0 is dropped.
 +//
 +// Nothing is judged before that fourth edge of the first reset. A reset that
 +// changes at a clock edge leaves the next MARKER_FREE_EDGES cycles unjudged,
@@ -64,6 +65,8 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
 +bit marker_missed [2];
 +int marker_token [2];
 +int marker_s1 [2];
++int marker_first [2];
++int quiet_wakes [2];
 +int marker_last_symbol [2];
 +int lpi_last_exit [2];
 +bit lpi_exit_at [2][HISTORY];
@@ -77,7 +80,7 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
  // Symbols in the order the lane took them, for the exact arithmetic
  int lane_count [PAIRS];
  int lane_wrapped [PAIRS][HISTORY];
-@@ -210,6 +245,25 @@
+@@ -210,6 +248,27 @@
      pipe_index[port][1] = 1 - LATENCY;
      pipe_flushed[port][0] = 1'b0;
      pipe_flushed[port][1] = 1'b0;
@@ -89,6 +92,8 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
 +    marker_missed[port] = 1'b0;
 +    marker_token[port] = -1;
 +    marker_s1[port] = 0;
++    marker_first[port] = 0;
++    quiet_wakes[port] = 0;
 +    marker_last_symbol[port] = -1;
 +    lpi_last_exit[port] = -100;
 +    for (int i = 0; i < HISTORY; i++) begin
@@ -103,7 +108,7 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
    end
    latency_on = 1'b0;
    latency_samples = 0;
-@@ -254,6 +308,7 @@
+@@ -254,6 +313,7 @@
    // The symbol on the pins leaves the pipeline, the sample of the last cycle enters it
    t = lane_edge ? pipe_index[port][0] : -1;
    flushed = pipe_flushed[port][0];
@@ -111,7 +116,7 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
    if (lane_edge) begin
      pipe_index[port][0] = pipe_index[port][1];
      pipe_flushed[port][0] = pipe_flushed[port][1];
-@@ -349,7 +404,11 @@
+@@ -349,7 +409,11 @@
    end else begin
      lpi_b_state = lpi_request[1];
    end
@@ -123,7 +128,7 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
      lpi_change_index[port] = k;
      lpi_change_time[port] = $realtime;
      lpi_last[port] = lpi_request[port];
-@@ -386,6 +445,120 @@
+@@ -386,6 +450,125 @@
    drive_index[port] = k + 1;
  endtask
  
@@ -159,17 +164,22 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
 +        exit_index = lpi_last_exit[port];
 +      end
 +    end
-+    if (lane_edge && marker_missed[port] && exit_index < stop_index[port] - 2) begin
-+      note($sformatf("port %s lanes ran again at edge %0d in QUIET, which is no wake", name, k - 1));
-+    end else if (lane_edge && marker_missed[port]) begin
++    if (lane_edge && marker_missed[port]) begin
 +      marker_wakes[port]++;
 +      previous_wake_edges[port] = wake_lane_edges[port];
 +      wake_lane_edges[port] = 0;
 +      marker_token[port] = k - 1;
-+      marker_s1[port] = exit_index;
-+      if (k - 1 != exit_index + 2) begin
-+        fail($sformatf("port %s wake: first lane edge at S%0d (edge %0d), the interface gives S3", name,
-+                       k - exit_index, k - 1));
++      marker_first[port] = k - 1;
++      if (exit_index < stop_index[port] - 2) begin
++        quiet_wakes[port]++;
++        marker_s1[port] = -1;
++        note($sformatf("port %s wake at edge %0d with no exit from QUIET since the stop", name, k - 1));
++      end else begin
++        marker_s1[port] = exit_index;
++        if (k - 1 != exit_index + 2) begin
++          fail($sformatf("port %s wake: first lane edge at S%0d (edge %0d), the interface gives S3", name,
++                         k - exit_index, k - 1));
++        end
 +      end
 +    end
 +    if (!lane_edge && !marker_missed[port]) begin
@@ -209,11 +219,11 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
 +    return;
 +  end
 +  if (expected && marker !== 1'b1) begin
-+    fail($sformatf("port %s: marker %b at symbol 0 (symbol %0d) of the wake with S1 at edge %0d", name, marker, t,
-+                   marker_s1[port]));
++    fail($sformatf("port %s: marker %b at symbol 0 (symbol %0d) of the wake %s", name, marker, t,
++                   marker_s1[port] < 0 ? "in QUIET" : $sformatf("with S1 at edge %0d", marker_s1[port])));
 +  end else if (!expected && marker !== 1'b0) begin
-+    fail($sformatf("port %s: marker %b after edge %0d, outside symbol 0 of a wake (last S1 at edge %0d)", name,
-+                   marker, k - 1, marker_s1[port]));
++    fail($sformatf("port %s: marker %b after edge %0d, outside symbol 0 of a wake (last wake from edge %0d)", name,
++                   marker, k - 1, marker_first[port]));
 +  end
 +endfunction
 +
@@ -244,9 +254,9 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
  initial begin
    ffe_a_sample = '0;
    ffe_b_sample = '0;
-diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
+diff -ruN a/tb/npd_top_tb_runs.svh b1/tb/npd_top_tb_runs.svh
 --- a/tb/npd_top_tb_runs.svh
-+++ b/tb/npd_top_tb_runs.svh
++++ b1/tb/npd_top_tb_runs.svh
 @@ -22,8 +22,8 @@
    wait (1'b0);
  endtask
@@ -258,17 +268,18 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
  
  task automatic end_of_run();
    for (int pair = 0; pair < PAIRS; pair++) begin
-@@ -34,6 +34,9 @@
+@@ -34,6 +34,10 @@
    note($sformatf("decisions checked: %0d %0d %0d %0d %0d %0d %0d %0d", decisions_checked[0], decisions_checked[1],
                   decisions_checked[2], decisions_checked[3], decisions_checked[4], decisions_checked[5],
                   decisions_checked[6], decisions_checked[7]));
-+  note($sformatf("wake markers: port A %0d seen, %0d due, %0d wakes; port B %0d seen, %0d due, %0d wakes",
-+                 markers_seen[0], markers_due[0], marker_wakes[0], markers_seen[1], markers_due[1],
-+                 marker_wakes[1]));
++  note($sformatf({"wake markers: port A %0d seen, %0d due, %0d wakes (%0d in QUIET); ",
++                  "port B %0d seen, %0d due, %0d wakes (%0d in QUIET)"},
++                 markers_seen[0], markers_due[0], marker_wakes[0], quiet_wakes[0], markers_seen[1], markers_due[1],
++                 marker_wakes[1], quiet_wakes[1]));
    finish_bench();
  endtask
  
-@@ -125,6 +128,14 @@
+@@ -125,6 +129,14 @@
    end
  end
  
@@ -283,7 +294,7 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
  // Common start: resets, TAPS, configuration, checks armed once the lanes flush
  task automatic start_run(bit adapt);
    trajectory_reset_all(1);
-@@ -1426,3 +1437,310 @@
+@@ -1426,3 +1438,310 @@
    end
    check_lanes_against_store("resume end");
  endtask
