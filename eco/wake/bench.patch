@@ -1,6 +1,6 @@
-diff -ruN a/tb/npd_top_tb.sv b1/tb/npd_top_tb.sv
+diff -ruN a/tb/npd_top_tb.sv b/tb/npd_top_tb.sv
 --- a/tb/npd_top_tb.sv
-+++ b1/tb/npd_top_tb.sv
++++ b/tb/npd_top_tb.sv
 @@ -53,6 +53,8 @@
    logic [39:0] dec_b_soft;
    logic [1:0]  lpi_a_state;
@@ -19,9 +19,9 @@ diff -ruN a/tb/npd_top_tb.sv b1/tb/npd_top_tb.sv
      .ahb_hsel       (ahb_hsel),
      .ahb_haddr      (ahb_haddr),
      .ahb_htrans     (ahb_htrans),
-diff -ruN a/tb/npd_top_tb_engine.svh b1/tb/npd_top_tb_engine.svh
+diff -ruN a/tb/npd_top_tb_engine.svh b/tb/npd_top_tb_engine.svh
 --- a/tb/npd_top_tb_engine.svh
-+++ b1/tb/npd_top_tb_engine.svh
++++ b/tb/npd_top_tb_engine.svh
 @@ -63,6 +63,9 @@
      2: rst_adp_n = value;
      default: hresetn = value;
@@ -32,9 +32,9 @@ diff -ruN a/tb/npd_top_tb_engine.svh b1/tb/npd_top_tb_engine.svh
    if (which < 2 && value == 1'b0) begin
      lane_reset_started(which);
    end
-diff -ruN a/tb/npd_top_tb_ports.svh b1/tb/npd_top_tb_ports.svh
+diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
 --- a/tb/npd_top_tb_ports.svh
-+++ b1/tb/npd_top_tb_ports.svh
++++ b/tb/npd_top_tb_ports.svh
 @@ -35,6 +35,44 @@
  logic [9:0] pipe_sample [PAIRS][2];
  logic [3:0] pipe_sent [PAIRS][2];
@@ -254,9 +254,9 @@ diff -ruN a/tb/npd_top_tb_ports.svh b1/tb/npd_top_tb_ports.svh
  initial begin
    ffe_a_sample = '0;
    ffe_b_sample = '0;
-diff -ruN a/tb/npd_top_tb_runs.svh b1/tb/npd_top_tb_runs.svh
+diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
 --- a/tb/npd_top_tb_runs.svh
-+++ b1/tb/npd_top_tb_runs.svh
++++ b/tb/npd_top_tb_runs.svh
 @@ -22,8 +22,8 @@
    wait (1'b0);
  endtask
@@ -294,7 +294,119 @@ diff -ruN a/tb/npd_top_tb_runs.svh b1/tb/npd_top_tb_runs.svh
  // Common start: resets, TAPS, configuration, checks armed once the lanes flush
  task automatic start_run(bit adapt);
    trajectory_reset_all(1);
-@@ -1426,3 +1438,310 @@
+@@ -475,6 +487,111 @@
+   wait_rounds(1, "r5 round after the releases");
+   check_lanes_against_store("r5 end");
+   exact_through_wakes("r5 exact");
++  engine_reset_in_quiet("r5 rst_adp_n in QUIET");
++endtask
++
++// Both ports stay in QUIET while the engine's reset changes: released on the
++// reset with rst_adp_n held low and then rst_adp_n released, asserted again
++// over the release that the engine has now acknowledged, and released once
++// more. A change can lapse the grant, and gates that reopen make a wake in
++// QUIET with its flush, checked on the store's set, and a marker if they pass
++// three lane edges or more. On a release the interface gives a lapse of at
++// least five cycles, so that reopening is required. On an assertion it
++// depends on whether the acknowledge falls before the port sees the reset.
++task automatic engine_reset_in_quiet(string label);
++  status_t status;
++  for (int pair = 0; pair < PAIRS; pair++) begin
++    load_exact_from_store(pair, 0);
++    start_exact(pair, 1, 0);
++  end
++  set_reset(2, 1'b0);
++  #100.0;
++  enter_quiet(0, 1'b0);
++  enter_quiet(1, 1'b0);
++  fork
++    expect_stop(0, STOP_CYCLES_ENGINE_RESET, label);
++    expect_stop(1, STOP_CYCLES_ENGINE_RESET, label);
++  join
++
++  engine_reset_change(1'b1, {label, ", released"});
++  wait_engine_out_of_reset(label);
++  rounds_value = 0;
++  read_status(status);
++  if (status.released_a !== 1'b1 || status.released_b !== 1'b1) begin
++    fail($sformatf("%s: RELEASED_A %b RELEASED_B %b after rst_adp_n", label, status.released_a,
++                   status.released_b));
++  end
++  engine_reset_change(1'b0, {label, ", asserted"});
++  #(4.0 * MIN_RESET_ADP);
++  engine_reset_change(1'b1, {label, ", released again"});
++  wait_engine_out_of_reset(label);
++  rounds_value = 0;
++
++  // Wake, with every symbol of the reopenings and their flush checked
++  leave_quiet(0, label);
++  leave_quiet(1, label);
++  wait_port_cycles(0, WAKE_FLUSH_CYCLES + taps + 200);
++  wait_port_cycles(1, 16);
++  for (int pair = 0; pair < PAIRS; pair++) begin
++    stop_exact(pair);
++    if (exact_mismatches[pair][0] != 0) begin
++      fail($sformatf("%s: lane of pair %0d differs from the store's set with the flush on %0d of %0d symbols",
++                     label, pair, exact_mismatches[pair][0], exact_checked[pair]));
++    end else if (exact_flushed[pair] <= WAKE_FLUSH_CYCLES) begin
++      fail($sformatf("%s: pair %0d checked on %0d flushed symbols, no more than the last wake's own", label,
++                     pair, exact_flushed[pair]));
++    end
++  end
++  note($sformatf("%s: all eight lanes exact, %0d and %0d symbols, %0d and %0d flushed", label, exact_checked[0],
++                 exact_checked[4], exact_flushed[0], exact_flushed[4]));
++endtask
++
++// rst_adp_n set to a level with both ports in QUIET, and their reopenings
++task automatic engine_reset_change(logic value, string label);
++  int wakes [2];
++  int quiet [2];
++  int markers [2];
++  for (int port = 0; port < 2; port++) begin
++    wakes[port] = marker_wakes[port];
++    quiet[port] = quiet_wakes[port];
++    markers[port] = markers_seen[port];
++  end
++  set_reset(2, value);
++  fork
++    check_reopening(0, wakes[0], quiet[0], markers[0], value ? 5 : 0, label);
++    check_reopening(1, wakes[1], quiet[1], markers[1], value ? 5 : 0, label);
++  join
++endtask
++
++// Wait for a port in QUIET to stop again after an engine reset change, then
++// check its reopening against the Wake marker table
++task automatic check_reopening(int port, int wakes, int quiet, int markers, int least_edges, string label);
++  int waited;
++  int count;
++  int edges;
++  string name;
++  name = port ? "B" : "A";
++  wait_port_cycles(port, 8);
++  waited = 0;
++  while (!port_frozen(port, 24) && waited < STOP_CYCLES_RUNNING) begin
++    wait_port_cycles(port, 1);
++    waited++;
++  end
++  count = marker_wakes[port] - wakes;
++  edges = count == 1 ? wake_lane_edges[port] : 0;
++  note($sformatf("%s: port %s, %0d wakes, %0d lane edges, %0d marker cycles", label, name, count, edges,
++                 markers_seen[port] - markers));
++  if (!port_frozen(port, 24)) begin
++    fail($sformatf("%s: port %s lane clocks still running in QUIET", label, name));
++  end
++  if (count > 1 || quiet_wakes[port] - quiet != count) begin
++    fail($sformatf("%s: port %s made %0d wakes, %0d of them in QUIET, expected at most one in QUIET", label,
++                   name, count, quiet_wakes[port] - quiet));
++  end else if (edges < least_edges) begin
++    fail($sformatf("%s: port %s gates passed %0d lane edges, expected a wake of %0d or more", label, name,
++                   edges, least_edges));
++  end
++  expect_markers(port, markers, edges >= 3 ? 1 : 0, $sformatf("%s, %0d lane edges", label, edges));
+ endtask
+ 
+ // With adaptation off every lane keeps the store's set, so each symbol is
+@@ -1426,3 +1543,310 @@
    end
    check_lanes_against_store("resume end");
  endtask
