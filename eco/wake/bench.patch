@@ -294,7 +294,7 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
  // Common start: resets, TAPS, configuration, checks armed once the lanes flush
  task automatic start_run(bit adapt);
    trajectory_reset_all(1);
-@@ -475,6 +487,111 @@
+@@ -475,6 +487,115 @@
    wait_rounds(1, "r5 round after the releases");
    check_lanes_against_store("r5 end");
    exact_through_wakes("r5 exact");
@@ -382,7 +382,11 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
 +  int edges;
 +  string name;
 +  name = port ? "B" : "A";
-+  wait_port_cycles(port, 8);
++
++  // The change passes the engine's reset synchroniser and then the port's, so
++  // a reopening starts some ten cycles after it. Waiting only until the port
++  // has been frozen for 24 cycles would end before that.
++  wait_port_cycles(port, 64);
 +  waited = 0;
 +  while (!port_frozen(port, 24) && waited < STOP_CYCLES_RUNNING) begin
 +    wait_port_cycles(port, 1);
@@ -406,7 +410,7 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
  endtask
  
  // With adaptation off every lane keeps the store's set, so each symbol is
-@@ -1426,3 +1543,310 @@
+@@ -1426,3 +1547,310 @@
    end
    check_lanes_against_store("resume end");
  endtask
