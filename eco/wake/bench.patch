@@ -272,10 +272,10 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
    note($sformatf("decisions checked: %0d %0d %0d %0d %0d %0d %0d %0d", decisions_checked[0], decisions_checked[1],
                   decisions_checked[2], decisions_checked[3], decisions_checked[4], decisions_checked[5],
                   decisions_checked[6], decisions_checked[7]));
-+  note($sformatf({"wake markers: port A %0d seen, %0d due, %0d wakes (%0d in QUIET); ",
-+                  "port B %0d seen, %0d due, %0d wakes (%0d in QUIET)"},
-+                 markers_seen[0], markers_due[0], marker_wakes[0], quiet_wakes[0], markers_seen[1], markers_due[1],
-+                 marker_wakes[1], quiet_wakes[1]));
++  note({$sformatf("wake markers: port A %0d seen, %0d due, %0d wakes (%0d in QUIET); ", markers_seen[0],
++                  markers_due[0], marker_wakes[0], quiet_wakes[0]),
++        $sformatf("port B %0d seen, %0d due, %0d wakes (%0d in QUIET)", markers_seen[1], markers_due[1],
++                  marker_wakes[1], quiet_wakes[1])});
    finish_bench();
  endtask
  
