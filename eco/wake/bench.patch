@@ -19,6 +19,14 @@ diff -ruN a/tb/npd_top_tb.sv b/tb/npd_top_tb.sv
      .ahb_hsel       (ahb_hsel),
      .ahb_haddr      (ahb_haddr),
      .ahb_htrans     (ahb_htrans),
+@@ -114,6 +118,7 @@
+   realtime period_a;
+ 
+   function automatic void finish_bench();
++    print_wake_figures();
+     if (errors == 0) begin
+       $display("BENCH PASS");
+     end else begin
 diff -ruN a/tb/npd_top_tb_engine.svh b/tb/npd_top_tb_engine.svh
 --- a/tb/npd_top_tb_engine.svh
 +++ b/tb/npd_top_tb_engine.svh
@@ -35,7 +43,7 @@ diff -ruN a/tb/npd_top_tb_engine.svh b/tb/npd_top_tb_engine.svh
 diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
 --- a/tb/npd_top_tb_ports.svh
 +++ b/tb/npd_top_tb_ports.svh
-@@ -35,6 +35,44 @@
+@@ -35,6 +35,46 @@
  logic [9:0] pipe_sample [PAIRS][2];
  logic [3:0] pipe_sent [PAIRS][2];
  
@@ -76,11 +84,13 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
 +int marker_wakes [2];
 +int markers_seen [2];
 +int markers_due [2];
++int marker_misses [2];
++int lane_edges_seen [2];
 +
  // Symbols in the order the lane took them, for the exact arithmetic
  int lane_count [PAIRS];
  int lane_wrapped [PAIRS][HISTORY];
-@@ -210,6 +248,27 @@
+@@ -210,6 +250,29 @@
      pipe_index[port][1] = 1 - LATENCY;
      pipe_flushed[port][0] = 1'b0;
      pipe_flushed[port][1] = 1'b0;
@@ -105,10 +115,12 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
 +    marker_wakes[port] = 0;
 +    markers_seen[port] = 0;
 +    markers_due[port] = 0;
++    marker_misses[port] = 0;
++    lane_edges_seen[port] = 0;
    end
    latency_on = 1'b0;
    latency_samples = 0;
-@@ -254,6 +313,7 @@
+@@ -254,6 +317,7 @@
    // The symbol on the pins leaves the pipeline, the sample of the last cycle enters it
    t = lane_edge ? pipe_index[port][0] : -1;
    flushed = pipe_flushed[port][0];
@@ -116,7 +128,7 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
    if (lane_edge) begin
      pipe_index[port][0] = pipe_index[port][1];
      pipe_flushed[port][0] = pipe_flushed[port][1];
-@@ -349,7 +409,11 @@
+@@ -349,7 +413,11 @@
    end else begin
      lpi_b_state = lpi_request[1];
    end
@@ -128,7 +140,7 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
      lpi_change_index[port] = k;
      lpi_change_time[port] = $realtime;
      lpi_last[port] = lpi_request[port];
-@@ -386,6 +450,125 @@
+@@ -386,6 +454,137 @@
    drive_index[port] = k + 1;
  endtask
  
@@ -189,6 +201,7 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
 +  end
 +  if (lane_edge) begin
 +    wake_lane_edges[port]++;
++    lane_edges_seen[port]++;
 +  end
 +
 +  // Expected marker
@@ -219,12 +232,23 @@ diff -ruN a/tb/npd_top_tb_ports.svh b/tb/npd_top_tb_ports.svh
 +    return;
 +  end
 +  if (expected && marker !== 1'b1) begin
++    marker_misses[port]++;
 +    fail($sformatf("port %s: marker %b at symbol 0 (symbol %0d) of the wake %s", name, marker, t,
 +                   marker_s1[port] < 0 ? "in QUIET" : $sformatf("with S1 at edge %0d", marker_s1[port])));
 +  end else if (!expected && marker !== 1'b0) begin
++    marker_misses[port]++;
 +    fail($sformatf("port %s: marker %b after edge %0d, outside symbol 0 of a wake (last wake from edge %0d)", name,
 +                   marker, k - 1, marker_first[port]));
 +  end
++endfunction
++
++// Both ports together, for sign-off. A miss is a cycle in which the watcher
++// found the marker wrong, or a marker count of a case that differs from the
++// table, so one wrong marker can be counted twice.
++function automatic void print_wake_figures();
++  $display("FIGURE wake_markers_seen %0d", markers_seen[0] + markers_seen[1]);
++  $display("FIGURE wake_markers_due %0d", markers_due[0] + markers_due[1]);
++  $display("FIGURE wake_marker_misses %0d", marker_misses[0] + marker_misses[1]);
 +endfunction
 +
 +// Edges that sample a port reset, counted on the port clock
@@ -294,7 +318,7 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
  // Common start: resets, TAPS, configuration, checks armed once the lanes flush
  task automatic start_run(bit adapt);
    trajectory_reset_all(1);
-@@ -475,6 +487,115 @@
+@@ -475,6 +487,171 @@
    wait_rounds(1, "r5 round after the releases");
    check_lanes_against_store("r5 end");
    exact_through_wakes("r5 exact");
@@ -304,17 +328,43 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
 +// Both ports stay in QUIET while the engine's reset changes: released on the
 +// reset with rst_adp_n held low and then rst_adp_n released, asserted again
 +// over the release that the engine has now acknowledged, and released once
-+// more. A change can lapse the grant, and gates that reopen make a wake in
-+// QUIET with its flush, checked on the store's set, and a marker if they pass
-+// three lane edges or more. On a release the interface gives a lapse of at
-+// least five cycles, so that reopening is required. On an assertion it
-+// depends on whether the acknowledge falls before the port sees the reset.
++// more. On a release the reset's grant outlasts the acknowledge, so the gates
++// must stay closed. On an assertion the acknowledge can fall up to three
++// cycles before the port sees the reset, and gates that reopen for that time
++// make a wake in QUIET with its flush, checked on the store's set, and a
++// marker if they pass three lane edges.
++localparam int CLOSED_CYCLES = 128;
++localparam int ACK_LEAD_EDGES = 3;
++
++typedef struct packed {
++  int lane_edges;
++  int wakes;
++  int quiet_wakes;
++  int flushes;
++  int markers;
++} port_counts_t;
++
++int reopened_edges [2];
++
++function automatic port_counts_t port_counts(int port);
++  port_counts_t counts;
++  counts.lane_edges = lane_edges_seen[port];
++  counts.wakes = marker_wakes[port];
++  counts.quiet_wakes = quiet_wakes[port];
++  counts.flushes = wakes_seen[port];
++  counts.markers = markers_seen[port];
++  return counts;
++endfunction
++
 +task automatic engine_reset_in_quiet(string label);
 +  status_t status;
++  int expected;
 +  for (int pair = 0; pair < PAIRS; pair++) begin
 +    load_exact_from_store(pair, 0);
 +    start_exact(pair, 1, 0);
 +  end
++  reopened_edges[0] = 0;
++  reopened_edges[1] = 0;
 +  set_reset(2, 1'b0);
 +  #100.0;
 +  enter_quiet(0, 1'b0);
@@ -324,19 +374,15 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
 +    expect_stop(1, STOP_CYCLES_ENGINE_RESET, label);
 +  join
 +
-+  engine_reset_change(1'b1, {label, ", released"});
-+  wait_engine_out_of_reset(label);
-+  rounds_value = 0;
++  engine_reset_released({label, ", released"});
 +  read_status(status);
 +  if (status.released_a !== 1'b1 || status.released_b !== 1'b1) begin
 +    fail($sformatf("%s: RELEASED_A %b RELEASED_B %b after rst_adp_n", label, status.released_a,
 +                   status.released_b));
 +  end
-+  engine_reset_change(1'b0, {label, ", asserted"});
++  engine_reset_asserted({label, ", asserted"});
 +  #(4.0 * MIN_RESET_ADP);
-+  engine_reset_change(1'b1, {label, ", released again"});
-+  wait_engine_out_of_reset(label);
-+  rounds_value = 0;
++  engine_reset_released({label, ", released again"});
 +
 +  // Wake, with every symbol of the reopenings and their flush checked
 +  leave_quiet(0, label);
@@ -345,38 +391,67 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
 +  wait_port_cycles(1, 16);
 +  for (int pair = 0; pair < PAIRS; pair++) begin
 +    stop_exact(pair);
++    expected = WAKE_FLUSH_CYCLES + reopened_edges[pair / 4];
 +    if (exact_mismatches[pair][0] != 0) begin
 +      fail($sformatf("%s: lane of pair %0d differs from the store's set with the flush on %0d of %0d symbols",
 +                     label, pair, exact_mismatches[pair][0], exact_checked[pair]));
-+    end else if (exact_flushed[pair] <= WAKE_FLUSH_CYCLES) begin
-+      fail($sformatf("%s: pair %0d checked on %0d flushed symbols, no more than the last wake's own", label,
-+                     pair, exact_flushed[pair]));
++    end else if (exact_flushed[pair] != expected) begin
++      fail($sformatf("%s: pair %0d checked on %0d flushed symbols, the last wake and the reopening give %0d",
++                     label, pair, exact_flushed[pair], expected));
 +    end
 +  end
 +  note($sformatf("%s: all eight lanes exact, %0d and %0d symbols, %0d and %0d flushed", label, exact_checked[0],
 +                 exact_checked[4], exact_flushed[0], exact_flushed[4]));
 +endtask
 +
-+// rst_adp_n set to a level with both ports in QUIET, and their reopenings
-+task automatic engine_reset_change(logic value, string label);
-+  int wakes [2];
-+  int quiet [2];
-+  int markers [2];
-+  for (int port = 0; port < 2; port++) begin
-+    wakes[port] = marker_wakes[port];
-+    quiet[port] = quiet_wakes[port];
-+    markers[port] = markers_seen[port];
-+  end
-+  set_reset(2, value);
++// rst_adp_n released over the reset's grant: no lane edge, flush or marker on
++// either port until CLOSED_CYCLES after the engine is out of reset
++task automatic engine_reset_released(string label);
++  port_counts_t previous [2];
++  previous[0] = port_counts(0);
++  previous[1] = port_counts(1);
++  set_reset(2, 1'b1);
++  wait_engine_out_of_reset(label);
++  rounds_value = 0;
 +  fork
-+    check_reopening(0, wakes[0], quiet[0], markers[0], value ? 5 : 0, label);
-+    check_reopening(1, wakes[1], quiet[1], markers[1], value ? 5 : 0, label);
++    wait_port_cycles(0, CLOSED_CYCLES);
++    wait_port_cycles(1, CLOSED_CYCLES);
++  join
++  for (int port = 0; port < 2; port++) begin
++    expect_closed(port, previous[port], label);
++  end
++endtask
++
++function automatic void expect_closed(int port, port_counts_t previous, string label);
++  port_counts_t current;
++  string name;
++  current = port_counts(port);
++  name = port ? "B" : "A";
++  note($sformatf("%s: port %s, %0d lane edges, %0d wakes, %0d flushes, %0d marker cycles", label, name,
++                 current.lane_edges - previous.lane_edges, current.wakes - previous.wakes, current.flushes - previous.flushes,
++                 current.markers - previous.markers));
++  if (current.lane_edges != previous.lane_edges || current.wakes != previous.wakes || current.flushes != previous.flushes) begin
++    fail($sformatf("%s: port %s gates reopened for %0d lane edges, the interface keeps them closed", label, name,
++                   current.lane_edges - previous.lane_edges));
++  end
++  expect_markers(port, previous.markers, 0, label);
++endfunction
++
++// rst_adp_n asserted over the engine's acknowledge: each port may reopen once
++// for at most ACK_LEAD_EDGES lane edges
++task automatic engine_reset_asserted(string label);
++  port_counts_t previous [2];
++  previous[0] = port_counts(0);
++  previous[1] = port_counts(1);
++  set_reset(2, 1'b0);
++  fork
++    check_reopening(0, previous[0], label);
++    check_reopening(1, previous[1], label);
 +  join
 +endtask
 +
-+// Wait for a port in QUIET to stop again after an engine reset change, then
-+// check its reopening against the Wake marker table
-+task automatic check_reopening(int port, int wakes, int quiet, int markers, int least_edges, string label);
++task automatic check_reopening(int port, port_counts_t previous, string label);
++  port_counts_t current;
 +  int waited;
 +  int count;
 +  int edges;
@@ -392,25 +467,30 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
 +    wait_port_cycles(port, 1);
 +    waited++;
 +  end
-+  count = marker_wakes[port] - wakes;
-+  edges = count == 1 ? wake_lane_edges[port] : 0;
++  current = port_counts(port);
++  count = current.wakes - previous.wakes;
++  edges = current.lane_edges - previous.lane_edges;
++  reopened_edges[port] += edges;
 +  note($sformatf("%s: port %s, %0d wakes, %0d lane edges, %0d marker cycles", label, name, count, edges,
-+                 markers_seen[port] - markers));
++                 current.markers - previous.markers));
 +  if (!port_frozen(port, 24)) begin
 +    fail($sformatf("%s: port %s lane clocks still running in QUIET", label, name));
 +  end
-+  if (count > 1 || quiet_wakes[port] - quiet != count) begin
++  if (count > 1 || current.quiet_wakes - previous.quiet_wakes != count) begin
 +    fail($sformatf("%s: port %s made %0d wakes, %0d of them in QUIET, expected at most one in QUIET", label,
-+                   name, count, quiet_wakes[port] - quiet));
-+  end else if (edges < least_edges) begin
-+    fail($sformatf("%s: port %s gates passed %0d lane edges, expected a wake of %0d or more", label, name,
-+                   edges, least_edges));
++                   name, count, current.quiet_wakes - previous.quiet_wakes));
++  end else if (edges > ACK_LEAD_EDGES) begin
++    fail($sformatf("%s: port %s gates passed %0d lane edges, the acknowledge leads the reset by %0d at most",
++                   label, name, edges, ACK_LEAD_EDGES));
++  end else if (current.flushes - previous.flushes != count) begin
++    fail($sformatf("%s: port %s reopened %0d times with %0d flushes", label, name, count,
++                   current.flushes - previous.flushes));
 +  end
-+  expect_markers(port, markers, edges >= 3 ? 1 : 0, $sformatf("%s, %0d lane edges", label, edges));
++  expect_markers(port, previous.markers, edges >= 3 ? 1 : 0, $sformatf("%s, %0d lane edges", label, edges));
  endtask
  
  // With adaptation off every lane keeps the store's set, so each symbol is
-@@ -1426,3 +1547,310 @@
+@@ -1426,3 +1603,312 @@
    end
    check_lanes_against_store("resume end");
  endtask
@@ -505,6 +585,8 @@ diff -ruN a/tb/npd_top_tb_runs.svh b/tb/npd_top_tb_runs.svh
 +
 +function automatic void expect_markers(int port, int earlier, int count, string label);
 +  if (markers_seen[port] - earlier != count) begin
++    marker_misses[port] += markers_seen[port] - earlier > count ? markers_seen[port] - earlier - count :
++                                                                   count - (markers_seen[port] - earlier);
 +    fail($sformatf("%s: port %s showed %0d marker cycles, expected %0d", label, port ? "B" : "A",
 +                   markers_seen[port] - earlier, count));
 +  end
