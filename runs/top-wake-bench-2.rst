@@ -123,7 +123,7 @@ later, so it reported 0 wakes while the watcher saw one. The wait is now 64
 cycles.
 
 The case after the correction
-----------------------------
+-----------------------------
 
 The interface specification (LPI, Wake marker) now gives two rows for the
 engine domain's reset. When ``rst_adp_n`` is released while a port's gates are
