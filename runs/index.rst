@@ -289,14 +289,14 @@ SRAM's typical-only view, so they are estimates.
      - not routed
      - 12 bench runs pass; coverage 98.5% / 97.8%; mutants 29 of 30, 18 of 20
    * - :doc:`top-wake-bench-2`
-     - aac73e5
+     - aac73e5, then 0c13bba
      - release 1.1 top bench, wakes in QUIET and the engine reset case
      - not timed
      - not timed
      - not timed
      - not routed
      - not routed
-     - 11 of 12 bench runs pass (test=r5 fails, no reopening on rst_adp_n release); coverage and mutants not measured
+     - at aac73e5 11 of 12 bench runs passed (test=r5 failed: no reopening on rst_adp_n release, against the interface then); after the interface's correction, at 0c13bba, 12 of 12 pass, coverage 98.5% / 97.8%, mutants 29 of 30 and 18 of 20, 137 markers seen of 137 due
    * - :doc:`top-wake-checks-1`
      - be8d983 (scripts), on the trial ECO on release 1.0's database
      - own checks of release 1.0 on the wake ECO's routed top and GDS

@@ -35,5 +35,5 @@ set lpi [lindex [[$block findRegion lpi] getBoundaries] 0]
 set die [$block getDieArea]
 set x0 [expr {double([$lpi xMin]) / $dbu - 5}]
 set x1 [expr {double([$lpi xMax]) / $dbu + 45}]
-save_image -width 1200 -area [list $x0 0 $x1 [expr {double([$die yMax]) / $dbu}]] \
+save_image -width 700 -area [list $x0 0 $x1 [expr {double([$die yMax]) / $dbu}]] \
   $wake_dir/npd_top_wake_area.png
