@@ -40,6 +40,9 @@ npd_top_wake,bench_power_end_ns,202750
 npd_top_wake,bench_power_start_ns,130506
 npd_top_wake,bench_round_cycles,14446
 npd_top_wake,bench_symbols_per_clock,1
+npd_top_wake,bench_wake_marker_misses,0
+npd_top_wake,bench_wake_markers_due,0
+npd_top_wake,bench_wake_markers_seen,0
 npd_top_wake,cell_area_um2,5745.91
 npd_top_wake,core_area_um2,75084.5
 npd_top_wake,die_area_um2,76790.4
