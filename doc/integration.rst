@@ -10,6 +10,53 @@ eight snapshot SRAMs, the lane links, the clock trunks and the adaptation
 engine, and the east end holds the AHB-Lite slave and the register file. The
 block specification (NPD block specification, Floorplan) derives these sizes.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds one output per port, ``dec_a_wake`` and ``dec_b_wake``,
+which is 1 in the cycle in which the port's first symbol after a wake is on
+its decision and soft pins (NPD interface specification, Wake marker). It was
+made as an ECO on release 1.0's routed top, so everything else the chip team
+took from release 1.0 stands, and the lane is release 1.0's unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+   * - new pins
+     - ``dec_a_wake`` at x = 326.604 um and ``dec_b_wake`` at x = 326.460 um
+       on M5 at the north edge, just west of ``lpi_a_state[0]``, each with a
+       port buffer (``BUFx2_ASAP7_75t_L``) in the LPI region
+   * - their timing
+     - output delay 560 ps in ``func`` and 3 ns in ``shift``, from the mean
+       arrival of the port's clock, as for the decision pins. Clock to output
+       in the top's Liberty views at 5 fF: 489.5 and 485.2 ps at SS, 282.5 and
+       288.5 ps at FF (run top-handoff-2, an estimate)
+   * - what the ECO touched
+     - 34 cells added in the LPI control's region (the markers' eight scan
+       flops, 24 gates and the two port buffers), no cell of release 1.0
+       moved, resized or removed, 81 nets routed again (the 34 new nets, 9
+       released nets that take a new pin, and 38 released nets whose wires
+       crossed a new cell or came too close to a new wire)
+   * - what it left as it was
+     - the outline, every other pin and the pin order apart from the two
+       new pins, the lanes, the SRAMs, every other cell's place, the supply
+       straps on M8 and M9 and every clock net but the two LPI leaves that
+       take the new flops, as sign-off's ``[frozen]`` check compares with
+       release 1.0's final database
+   * - scan
+     - chains 6 (``clk_a``) and 8 (``clk_b``) are four flops longer, 1,012 and
+       1,014; the other chains are as in release 1.0
+   * - port budgets
+     - the register nearest the mean clock arrival, which the budgets count
+       from, is another one, so port A's input delays at SS moved by about
+       6 ps; the plain SDCs of release 1.1 must not be mixed with release
+       1.0's
+   * - views
+     - ``make handoff-1.1`` writes them into ``build/handoff_1.1``; the lane's
+       files are release 1.0's
+
 Pins and their positions
 ------------------------
 

@@ -258,9 +258,12 @@ def hold(args):
     crossing = []
     seen = set()
     route_names = []
+    clocks = []
     for text in statements(lines[found["NETS"] + 1:found["END NETS"]]):
         name, pins, options, routing = split_net(text)
         seen.add(plain(name))
+        if options.get("USE") == "CLOCK":
+            clocks.append(name)
         if plain(name) in routed:
             if routing:
                 fail(f"{name} is to be routed but still has wires")
@@ -326,6 +329,9 @@ def hold(args):
     if args.route_out:
         with open(args.route_out, "w") as handle:
             handle.write("\n".join(route_names) + "\n")
+    if args.route_out:
+        with open(args.route_out + ".clocks", "w") as handle:
+            handle.write("".join(name + "\n" for name in clocks))
     if args.cells:
         with open(args.route_out + ".crossing", "w") as handle:
             handle.write("".join(line + "\n" for line in crossing))

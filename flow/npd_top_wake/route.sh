@@ -19,7 +19,8 @@ for round in 1 2 3 4; do
     $openroad "$here/route_check.tcl"
     status=0
     python3 "$here/route_round.py" "$dir/reports/7_2_route_check.rpt" \
-        --routed "$dir/7_2_nets_to_route.txt" --extra "$dir/7_2_released_nets.txt" || status=$?
+        --routed "$dir/7_2_nets_to_route.txt" --extra "$dir/7_2_released_nets.txt" \
+        --clocks "$dir/7_2_nets_to_route.txt.clocks" || status=$?
     if [ $status -eq 0 ]; then
         echo "route: clean after round $round, $(wc -l < "$dir/7_2_nets_to_route.txt") nets routed"
         exit 0

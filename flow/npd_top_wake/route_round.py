@@ -5,7 +5,8 @@ The router keeps spacing to the fixed shapes of held nets but does not check
 every rule against them, corner spacing among them. Each violation of the
 rule check between a routed net and a held one puts the held net on the list
 for the next round, where both are routed. A violation that no round can
-clear (between two routed nets, or with a cell) is printed and fails.
+clear (between two routed nets, with a cell, or with a held clock net, which
+is never released) is printed and fails.
 """
 
 import argparse
@@ -18,12 +19,15 @@ def main():
     parser.add_argument("report", help="the rule check's report")
     parser.add_argument("--routed", required=True, help="the nets routed in this round")
     parser.add_argument("--extra", required=True, help="held nets released so far; new ones are added")
+    parser.add_argument("--clocks", required=True, help="clock nets, which are never released")
     args = parser.parse_args()
 
     with open(args.routed) as handle:
         routed = set(handle.read().split())
     with open(args.extra) as handle:
         extra = [line.strip() for line in handle if line.strip()]
+    with open(args.clocks) as handle:
+        clocks = set(handle.read().split())
 
     with open(args.report) as handle:
         text = handle.read()
@@ -41,7 +45,7 @@ def main():
         if not ours:
             continue
         held = [net for net in nets if net not in routed]
-        if len(names) == len(nets) and held:
+        if len(names) == len(nets) and held and not set(held) & clocks:
             for net in held:
                 if net not in extra and net not in released:
                     released.append(net)
