@@ -196,3 +196,19 @@ check-floorplan-wake-fails:
 .PHONY: wake-own-checks
 wake-own-checks:
 	bash tests/run_wake_checks.sh
+
+# Generated pages of release 1.1
+# The clock report, idle power and pin pages of the integration notes are
+# written from the ECO's databases, as for release 1.0. DOC_RUN names the run
+# and DOC_RUN_COMMIT its commit.
+.PHONY: clock-report-doc-wake idle-power-doc-wake pin-table-wake docs-wake
+clock-report-doc-wake:
+	$(WAKE_MAKE) clock-report-doc $(WAKE_TIMING) CLOCK_OUT=$(WAKE_CHECKS)/clock_report DOC_RUN='$(DOC_RUN)' DOC_RUN_COMMIT='$(DOC_RUN_COMMIT)'
+
+idle-power-doc-wake:
+	$(WAKE_MAKE) idle-power-doc $(WAKE_POWER) DOC_RUN='$(DOC_RUN)' DOC_RUN_COMMIT='$(DOC_RUN_COMMIT)'
+
+pin-table-wake:
+	$(WAKE_MAKE) pin-table PIN_DEF=$(WAKE_CHECK_DIR)/6_final.def DOC_RUN='$(DOC_RUN)' DOC_RUN_COMMIT='$(DOC_RUN_COMMIT)'
+
+docs-wake: clock-report-doc-wake idle-power-doc-wake pin-table-wake
