@@ -31,8 +31,10 @@ took from release 1.0 stands, and the lane is release 1.0's unchanged.
    * - their timing
      - output delay 560 ps in ``func`` and 3 ns in ``shift``, from the mean
        arrival of the port's clock, as for the decision pins. Clock to output
-       in the top's Liberty views at 5 fF: 489.5 and 485.2 ps at SS, 282.5 and
-       288.5 ps at FF (run top-handoff-2, an estimate)
+       (rising) in the top's Liberty views at 5 fF: 491.1 ps (``dec_a_wake``)
+       and 485.7 ps (``dec_b_wake``) at SS, 283.7 and 288.7 ps at FF (run
+       top-release-2, an estimate). Their setup slack at SS is +392.3 and
+       +421.4 ps on the ECO's own extraction (run top-signoff-wake-1)
    * - what the ECO touched
      - 34 cells added in the LPI control's region (the markers' eight scan
        flops, 24 gates and the two port buffers), no cell of release 1.0

@@ -12,24 +12,19 @@ for synthesis and our own Tcl stages after it. Eight hardened `npd_lane`
 instances sit in one row of a 6:1 strip above a band that holds the SRAMs, the
 lane links and the engine.
 
-![routed top of run top-signoff-8: supply grid with M9 straps every 21.6 um, clock nets, the eight lanes and the SRAM cluster at the strip's centre](runs/images/top_route_8.png)
+![release 1.1's ECO area in run top-signoff-wake-1: the LPI region in the band, the new cells and nets in light blue, the released nets routed again in purple, and the two marker wires running east and north through the channel between lanes a3 and b0](runs/images/top_wake_area_1.png)
 
-**Release 1.0 is commit 227ac9c.** The design is **not signed off**: the
-lane gives SIGNOFF PASS, and the top gives SIGNOFF OPEN with 27 checks
-passed, no check failed and two items open, neither of them a miss in the
-layout: LVS `wells`, a fault of the tool's, and `record`, which a run of its
-own then wrote (see Status). `signoff run --release` gives the lane SIGNOFF
-PASS (28 checks) and the top SIGNOFF FAIL with 29 checks passed and only
-`lvs` failed, since the release bars fail the open tool row (run
-[top-release-1](runs/top-release-1.rst)).
-
-The release run is [top-signoff-8](runs/top-signoff-8.rst): `make signoff`
-at 227ac9c in a clean checkout whose `build/` held the stages of
-[top-signoff-7](runs/top-signoff-7.rst) (a clean clone of 45ad7ea with an
-empty `build/`), so that make redid only the stages whose inputs had
-changed: the ECO stage with its new hold margin and everything after it.
-`make handoff` then wrote the views from its databases. Every figure in the
-table below comes from those two runs unless another run is named.
+**Release 1.1 is commit 5376641.** It adds the wake markers `dec_a_wake`
+and `dec_b_wake`, which close design review S8, as a functional ECO on
+release 1.0's routed top: the RTL and bench change is a patch in `eco/wake/`,
+and every step after it is a script on the released database
+(NPD block specification, Release 1.1 ECO). The design is **not signed
+off**. The top of release 1.1 gives SIGNOFF OPEN with every check passed but
+the tool's LVS `wells` row, as release 1.0's top did, and the lane is
+release 1.0's with its SIGNOFF PASS. The release run is
+[top-signoff-wake-1](runs/top-signoff-wake-1.rst), and
+[top-release-2](runs/top-release-2.rst) holds the release bars and the
+hand-off.
 
 ## RTL freeze
 
@@ -44,67 +39,72 @@ These outlines are goals in each level's locked limits
 
 ## Targets and results
 
-Timing figures are at the slow corner in functional mode unless named. The
-top's figures rest on the lane's Liberty view and the SRAM's typical-only
-view, so they are estimates where marked.
+Release 1.1's figures come from run top-signoff-wake-1 (`make signoff-1.1`
+at 5376641) unless another run is named, and release 1.0's from run
+top-signoff-8 at 227ac9c. Timing figures are at the slow corner in
+functional mode unless named. The top's figures rest on the lane's Liberty
+view and the SRAM's typical-only view, and its IR drop and power on the
+assumed 3 mW per SRAM, so they are estimates where marked.
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| throughput | 1 symbol per clock | 1.0 | top bench `test=workload` (in `signoff`) | 227ac9c |
-| sample pin to decision pin | at most 5 clocks | 3 | lane and top benches (in `signoff`) | 227ac9c |
-| LMS round | `512*TAPS + 128` = 14,464 cycles | 14,446 | top bench `test=workload` (in `signoff`) | 227ac9c |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (28 with the lock, `--release`) | [top-signoff-8](runs/top-signoff-8.rst) (lane part), [top-release-1](runs/top-release-1.rst) | 227ac9c |
-| lane setup and hold | not negative | +122.5 ps, +7.7 ps | [top-signoff-8](runs/top-signoff-8.rst) (lane part) | 227ac9c |
-| lane static IR drop | 1% share of 3% | 0.098% (estimate) | [top-signoff-8](runs/top-signoff-8.rst) (lane part) | 227ac9c |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, none failed; open: LVS wells (a tool fault), record; with `--release` and the record: 29 passed, `lvs` failed | [top-signoff-8](runs/top-signoff-8.rst), [top-release-1](runs/top-release-1.rst) | 227ac9c, de4892a |
-| top setup | not negative | +267.9 ps in `signoff`, +122.5 ps flat (func SS, the lane's own worst path) | [top-signoff-8](runs/top-signoff-8.rst), `flat-timing` | 227ac9c |
-| top hold at SS and FF | not negative | +5.5 ps at SS (shift), +14.9 ps at FF (func), +11.6 ps at FF (shift); flat +30.6 ps at SS, +8.7 ps at FF | [top-signoff-8](runs/top-signoff-8.rst), `flat-timing` | 227ac9c |
-| top static IR drop | 2% share of 3% | 1.26% (VDD), 1.63% (VSS) (estimate: the SRAMs' 3 mW is assumed) | [top-signoff-8](runs/top-signoff-8.rst) | 227ac9c |
-| insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 401.6, 412.6, 338.7 (estimate), 204.3 ps at SS | [top-signoff-8](runs/top-signoff-8.rst), `clock-report` | 227ac9c |
-| skew | 100 ps symbol, 80 ps top-only | 94.5, 91.0, 70.7, 7.1 ps at SS | [top-signoff-8](runs/top-signoff-8.rst), `clock-report` | 227ac9c |
-| a port's four lane clock pins | within 30 ps | 9.4 ps (A), 7.6 ps (B) | [top-signoff-8](runs/top-signoff-8.rst), `clock-report` | 227ac9c |
-| gate enables at SS and FF | not negative | every one positive, worst +843.6 ps setup (SS) and +116.3 ps hold (FF) | [top-signoff-8](runs/top-signoff-8.rst), `clock-report` | 227ac9c |
-| clock pin slew at TT | at most 60 ps | 49.8 ps | [top-signoff-8](runs/top-signoff-8.rst) | 227ac9c |
-| routing | no violation | 0 router violations, 0 gcells over capacity at the first global route, 0 DRC markers beyond a stock block's | [top-signoff-8](runs/top-signoff-8.rst), [top-signoff-7](runs/top-signoff-7.rst) (global route) | 227ac9c |
-| idle power at TT | at most 15% of full load | 2.51% (1.77 mW quiet against 70.52 mW, estimate) | [top-signoff-8](runs/top-signoff-8.rst), `idle-power` | 227ac9c |
-| SLVT share | at most 32% | 0.31% of the whole block (1.64% of the top's own cells) | [top-signoff-8](runs/top-signoff-8.rst), `slvt-share` | 227ac9c |
-| lane utilisation | 58% | 57.92% placed, 59.94% routed | `lane-utilisation`, [top-signoff-8](runs/top-signoff-8.rst) | 227ac9c |
-| lane cells | about 23,000 | 20,407 at TAPS = 28 | [top-signoff-8](runs/top-signoff-8.rst) | 227ac9c |
-| top's own cells | about 33,000 | 32,963 synthesised, 38,224 routed (201,480 in the whole block) | [top-signoff-8](runs/top-signoff-8.rst), `slvt-share` | 227ac9c |
-| channels, strip | at most 12 um, 6:1 | 10.8 um, 678.78 x 113.13 um | [top-signoff-8](runs/top-signoff-8.rst) | 227ac9c |
-
+| Target | Limit | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 passed, none failed, open: LVS `wells` (a tool fault) | SIGNOFF OPEN: 27 passed, open: LVS `wells`, `record` |
+| lane sign-off | SIGNOFF PASS | release 1.0's lane: SIGNOFF PASS, 28 passed | SIGNOFF PASS |
+| wake marker | one marker at each wake's symbol 0, none elsewhere | 137 markers seen of 137 due over the 12 bench runs, 0 misses | no marker (design review S8) |
+| throughput, sample to decision | 1 symbol per clock, at most 5 clocks | 1.0, 3 | 1.0, 3 |
+| LMS round | `512*TAPS + 128` = 14,464 cycles | 14,446 | 14,446 |
+| top setup | not negative | +267.9 ps; +122.5 ps flat (the lane's own path) | +267.9 ps; +122.5 ps flat |
+| top hold at SS and FF | not negative | +5.5 ps (shift SS), +14.9 ps (func FF), +11.1 ps (shift FF); flat +30.6 ps (SS), +8.7 ps (FF) | +5.5, +14.9, +11.6 ps; flat +30.6, +8.7 ps |
+| marker outputs | 560 ps output delay | setup +392.3 ps (`dec_a_wake`) and +421.4 ps (`dec_b_wake`) at SS | |
+| insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 401.6, 412.6, 338.8 (estimate), 204.3 ps | 401.6, 412.6, 338.7, 204.3 ps |
+| skew | 100 ps symbol, 80 ps top-only | 94.5, 91.0, 70.7, 7.1 ps | the same |
+| a port's four lane clock pins | within 30 ps | 9.4 ps (A), 7.6 ps (B) | the same |
+| gate enables at SS and FF | not negative | worst +843.6 ps setup, +116.3 ps hold | the same |
+| clock pin slew at TT | at most 60 ps | 49.8 ps | 49.8 ps |
+| static IR drop | 2% share of 3% at the top | 1.63% worst rail (estimate) | 1.26% (VDD), 1.63% (VSS) |
+| idle power at TT | at most 15% of full load | 2.52% (estimate) | 2.51% |
+| SLVT share | at most 32% | 0.31% | 0.31% |
+| routing, DRC | no violation | 0 routing violations, no DRC marker beyond a stock block's | the same |
+| ECO's footprint | what `[frozen]` names, with named exceptions | 34 cells added, 0 moved, resized or removed; 81 nets routed again; outline, lanes, SRAMs, other pins, M8 and M9 unchanged | |
+| cells | top about 33,000 own | 38,258 routed, 201,514 in the whole block | 38,224, 201,480 |
+| outline, channels | 6:1 strip, at most 12 um | 678.78 x 113.13 um, 10.8 um | the same |
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review (`doc/design_review.rst`, with later reviews of the wake flush and of
-the clustered floorplan), the bit-exact model, the RTL, both testbenches
-(every run passes; coverage 100%/100% of lane lines and branches and
-98.5%/97.7% at the top; mutants 30/30 and 20/20 in the lane, 29/30 and 18/20
-at the top, with survivor 100 proved to change no output, run
-top-mutants-2), constraints for `func` and `shift` at both levels, the lane
-from synthesis to GDS with SIGNOFF PASS, and the top from synthesis to GDS.
-In run top-signoff-8 every check of `signoff` that judges the top's layout
-passes: timing in both modes at SS, TT and FF, slew and capacitance, the
-clock tree's slew and port skew, the grid and its static IR drop, routing,
-DRC and the LVS items other than `wells`. Every own check passes too: scan
-shift, four-state, flat timing, the clock report (insertion, skew and lane
-pin spread within their limits in every domain), SLVT share, lane
-utilisation, well taps and idle power, each with its bad input rejected.
+Closed in release 1.0: the specification, the design review, the bit-exact
+model, the RTL, both testbenches, constraints for `func` and `shift` at both
+levels, the lane with SIGNOFF PASS, and the top to GDS with every check but
+the tool's `wells` row passing (run top-signoff-8). Release 1.1 adds the wake
+marker: its specification (NPD interface specification, Wake marker; NPD
+block specification, Wake marker and Release 1.1 ECO), its review (NPD
+design review, Review of release 1.1), the RTL and bench patch in
+`eco/wake/`, the ECO stages in `flow/npd_top_wake/`, the configuration
+`signoff/npd_top_wake.toml` with its `[frozen]` table and goals, the own
+checks on the ECO's layout and the hand-off of release 1.1.
 
 Open, each listed in `signoff/pending`:
 
-- LVS `wells` at the top, a fault of the tool's (see Building and testing):
-  it counts the 1,016 n-wells inside the eight lane macros as untapped,
-  although every one holds a lane tap cell; `well-taps` finds none
-  untapped, and the lane alone passes the same item;
+- LVS `wells` at the top of both releases, a fault of the tool's: it counts
+  the 1,016 n-wells inside the eight lane macros as untapped, although every
+  one holds a lane tap cell; `well-taps` finds none untapped in either GDS,
+  and the lane alone passes the same item;
 - the design review's S6 (a large tone that grew after convergence locks
-  into wrong decisions after a wake) and S8 (no pin marks the first symbol
-  after a wake), which the specification leaves as they are.
+  into wrong decisions after a wake), which the specification leaves as it is.
 
-The top's figures rest on the lane's Liberty views and on the SRAM's
-typical-only view, and its IR drop on the assumed 3 mW per SRAM, so they are
-estimates.
+Weaknesses of release 1.1, each written up in its run record:
+
+- The release run's `build/` started empty at 7190526 with release 1.0's
+  `make signoff`, and `make signoff-1.1` then ran at 5376641 in that build.
+  Release 1.0's stage inputs are byte for byte the same at both commits, so
+  make's content stamps kept those stages and built the ECO and everything
+  after it. No single run from an empty `build/` at 5376641 was made.
+- 38 released nets were routed again besides the 43 that the change touches,
+  because their wires crossed a new cell or broke a corner spacing rule with
+  a new wire; no clock net but the two LPI leaves that take the new flops
+  was among them.
+- The bench's check of a gate reopening when `rst_adp_n` is asserted has not
+  been seen to pass or fail on such a reopening, because the design never
+  made one in the runs.
 
 ## Tools
 
@@ -242,17 +242,31 @@ generators and rewritten from the final run by `make clock-report-doc`,
 `make idle-power-doc` and `make pin-table`, each with
 `DOC_RUN=NAME DOC_RUN_COMMIT=COMMIT` for the run whose databases it reads.
 
-## Rebuilding the release
+## Rebuilding the releases
 
-Every result of release 1.0 comes from committed files. From a checkout of
-227ac9c: `make signoff` builds both levels to GDS and runs `signoff` and
-the own checks (results in `build/signoff_run/`); `make handoff` writes the
-views into `build/handoff/`; `make clock-report-doc`, `make idle-power-doc`
-and `make pin-table`, each with `DOC_RUN` and `DOC_RUN_COMMIT`, write the
-three generated pages; `signoff run signoff/npd_top.toml --record` writes
-the top's record in a run of its own, and `signoff run signoff/NAME.toml
---release` applies the release bars to each level. `make ci` is the test
-command.
+Every result of both releases comes from committed files, and both build
+from the same checkout.
+
+Release 1.0 (227ac9c): `make signoff` builds both levels to GDS and runs
+`signoff` and the own checks (results in `build/signoff_run/`); `make
+handoff` writes the views into `build/handoff/` and `make plain-sdc` adds the
+plain SDCs; `make clock-report-doc`, `make idle-power-doc` and `make
+pin-table`, each with `DOC_RUN` and `DOC_RUN_COMMIT`, write the three
+generated pages of release 1.0; `signoff run signoff/npd_top.toml --record`
+and `signoff run signoff/NAME.toml --release` apply the record and the
+release bars. Its top gave SIGNOFF OPEN with the tool's `wells` row and the
+lane SIGNOFF PASS (runs top-signoff-8 and top-release-1).
+
+Release 1.1 (5376641): `make signoff-1.1` builds release 1.0's levels, the
+ECO on the released top (`make wake-source wake-synth wake-gds wake-image`),
+runs `signoff` on `signoff/npd_top_wake.toml` and the own checks on the
+ECO's layout (`make wake-own-checks`), with results in
+`build/signoff_wake_run/`. `make handoff-1.1` and `make handoff-1.1-check`
+write and check the views in `build/handoff_1.1/`, and `make docs-wake`
+with `DOC_RUN` and `DOC_RUN_COMMIT` writes the three generated pages from
+the ECO's databases. `signoff run signoff/npd_top_wake.toml --release`
+applies the release bars. The lane of release 1.1 is release 1.0's, and its
+sign-off run stands for it.
 
 ## Layout
 
@@ -263,8 +277,9 @@ command.
 | `model/` | reference model and its self-test |
 | `tests/` | vector generators, generated cases, CI and sign-off scripts, mutant proofs |
 | `constraints/` | SDC by level and mode; `constraints/handoff/` the hand-off SDCs of each release |
-| `flow/` | synthesis settings and physical stages by level |
+| `flow/` | synthesis settings and physical stages by level; `flow/npd_top_wake/` the release 1.1 ECO stages; `flow/handoff/` the hand-off of both releases |
 | `checks/` | the project's own sign-off checks |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `eco/` | release 1.1's RTL and bench patch and its make stages |
+| `signoff/` | sign-off configurations (`npd_top_wake.toml` for release 1.1), locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes and their generated pages |
 | `runs/` | run table and records |
