@@ -380,8 +380,7 @@ interface and the plan were changed before the bench patch was written.
      - The interface counts from E0, the edge at which the enables load 1
        after holding 0, and the QUIET row reads "before the gate enables
        load 0".
-     - ``npd_top_tb`` ``test=wake`` (markers checked against the enables seen
-       at the lanes' outputs)
+     - the marker watcher of ``npd_top_tb``, in every run, and ``test=wake``
    * - W6
      - When ``rst_adp_n`` is released while a port's gates are closed on a
        grant from the reset, the grant was taken to lapse for at least five

@@ -787,7 +787,8 @@ The chains are stitched by location through the band, so the LPI control's
 ``clk_a`` and ``clk_b`` registers sit on chains of their port like the links.
 Release 1.1 stitches each port's four marker registers into the chain of
 ``gate_open_a`` (``gate_open_b``), just ahead of it, so that chain grows by
-four and no chain changes tree.
+four and no chain changes tree. These are chains 6 (``clk_a``, 1,012 flops)
+and 8 (``clk_b``, 1,014 flops) in run top-signoff-wake-1.
 
 Sizing
 ------
