@@ -324,3 +324,21 @@ SRAM's typical-only view, so they are estimates.
      - not counted (scratch routes)
      - 0 routing violations; DRC 164 windows, nothing beyond a stock block's
      - 34 cells added, 81 nets routed again, IR 1.63% (estimate)
+   * - :doc:`top-signoff-wake-1`
+     - 7190526 (release 1.0's stages, from an empty ``build/``), 5376641 (``make signoff-1.1``)
+     - release 1.1: ECO to GDS, SIGNOFF OPEN (30 passed; open: the tool's LVS wells row), own checks 16 of 16
+     - +267.9 (+122.5 flat)
+     - 0
+     - +5.5 (shift SS), +14.9 (func FF), +11.1 (shift FF)
+     - not counted (scratch routes)
+     - 0 routing violations, no DRC marker beyond a stock block's
+     - 34 cells added, 81 nets routed again, IR 1.63% (estimate), idle 2.52% (estimate)
+   * - :doc:`top-release-2`
+     - 5376641 and the document commits after it
+     - release bars of 1.1 (30 passed, only the tool's wells row failed), release 1.0's top again (SIGNOFF OPEN, 29 passed), hand-off 1.1 and pages
+     - as top-signoff-wake-1
+     - 0
+     - as top-signoff-wake-1
+     - not counted
+     - not run again
+     - 38 hand-off files, plain SDCs within 0.005 ps of sign-off

@@ -21,10 +21,12 @@ and every step after it is a script on the released database
 (NPD block specification, Release 1.1 ECO). The design is **not signed
 off**. The top of release 1.1 gives SIGNOFF OPEN with every check passed but
 the tool's LVS `wells` row, as release 1.0's top did, and the lane is
-release 1.0's with its SIGNOFF PASS. The release run is
+release 1.0's with its SIGNOFF PASS. `signoff run --release` on the ECO's
+configuration passes 30 checks and fails only `lvs`, since the release bars
+fail the open tool row. The release run is
 [top-signoff-wake-1](runs/top-signoff-wake-1.rst), and
-[top-release-2](runs/top-release-2.rst) holds the release bars and the
-hand-off.
+[top-release-2](runs/top-release-2.rst) holds the release bars, release
+1.0's top signed off again from the same checkout, and the hand-off.
 
 ## RTL freeze
 
@@ -48,7 +50,7 @@ assumed 3 mW per SRAM, so they are estimates where marked.
 
 | Target | Limit | Release 1.1 | Release 1.0 |
 |---|---|---|---|
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 passed, none failed, open: LVS `wells` (a tool fault) | SIGNOFF OPEN: 27 passed, open: LVS `wells`, `record` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 passed, none failed, open: LVS `wells` (a tool fault) | SIGNOFF OPEN: 27 passed, open: LVS `wells`, `record` (top-signoff-8); again at 5376641: 29 passed, open: LVS `wells` (top-release-2) |
 | lane sign-off | SIGNOFF PASS | release 1.0's lane: SIGNOFF PASS, 28 passed | SIGNOFF PASS |
 | wake marker | one marker at each wake's symbol 0, none elsewhere | 137 markers seen of 137 due over the 12 bench runs, 0 misses | no marker (design review S8) |
 | throughput, sample to decision | 1 symbol per clock, at most 5 clocks | 1.0, 3 | 1.0, 3 |
