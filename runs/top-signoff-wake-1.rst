@@ -42,7 +42,14 @@ area, byte for byte::
     route: clean after round 2, 81 nets routed
 
 ``wake_gds`` took 15 minutes, synthesis and the two scratch routes most of
-it.
+it. ``make signoff-1.1`` took 1 h 14 min in all and ended::
+
+    === wake_checks: PASS (3550 s)
+    failed: wake_signoff
+    5 passed, 1 failed
+
+The one failed step is the ECO's sign-off, whose verdict is OPEN, which the
+script counts as a miss.
 
 Sign-off of the ECO's top
 -------------------------
@@ -94,7 +101,8 @@ among them the marker bench's.
 Own checks on the ECO's layout
 ------------------------------
 
-``make wake-own-checks`` (tests/run_wake_checks.sh) ran beside the sign-off.
+``make wake-own-checks`` (tests/run_wake_checks.sh) ran beside the sign-off
+and passed all 16 of its steps, each check and each bad input.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +129,8 @@ Own checks on the ECO's layout
    * - floorplan and scan targets
      - 39 items passed on the ECO's database
    * - idle power
-     - see :doc:`top-release-2`
+     - 2.52% at TT (1.78 mW quiet against 70.53 mW, an estimate); release 1.0
+       2.51%
 
 Every check also failed on each of its bad inputs. ``clk_adp`` insertion
 reads 338.8 ps against release 1.0's 338.7, with 11.2 ps left under 350; the
