@@ -26,14 +26,17 @@ configuration passes 30 checks and fails only `lvs`, since the release bars
 fail the open tool row. The release run is
 [top-signoff-wake-1](runs/top-signoff-wake-1.rst), and
 [top-release-2](runs/top-release-2.rst) holds the release bars, release
-1.0's top signed off again from the same checkout, and the hand-off.
+1.0's top run through sign-off again from the same checkout (SIGNOFF OPEN on
+the same row), and the hand-off.
 
 ## RTL freeze
 
 The RTL is frozen at commit 9495dd1, which added the lane's wake flush (design
 review S5). Later RTL changes need a reason from a report, a review or a
 failing test. The one since is 6c6321f, which gives the lane's loop
-registers a known start on reset, because the four-state check failed. At the freeze the placed lane holds 2,701 um2 of cells, which at
+registers a known start on reset, because the four-state check failed.
+Since release 1.0 the specification's lock holds `rtl/` as released, and
+release 1.1's RTL change is the patch `eco/wake/rtl.patch`. At the freeze the placed lane holds 2,701 um2 of cells, which at
 58% utilisation gives a 70.74 um square. With 10.8 um channels, a 40.23 um band
 and 1.08 um margins, the strip is 113.13 um high and, at 6:1, 678.78 um wide.
 These outlines are goals in each level's locked limits
@@ -125,8 +128,10 @@ changes no output (`tests/proofs/copy_step_two.sh`, with a bad copy that it
 must reject), the lane's flow through global placement with its gates
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the floorplan and scan target check and its bad inputs,
-the top's synthesis, and `signoff run --early` on each level. It takes about
-14 minutes.
+the top's synthesis, `signoff run --early` on each level, and for release
+1.1 the patched copy, its synthesis, `signoff run --only lock,design,bench`
+and `--early` on `signoff/npd_top_wake.toml`. It took 16 minutes on a clean
+clone of 57851dd.
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff`
 whole on each level (both modes), and runs the project's own checks on the
