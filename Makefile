@@ -175,9 +175,7 @@ image-lane: $(LANE)/npd_lane_placed.png
 -include flow/npd_top/route.mk
 -include flow/handoff/handoff.mk
 -include flow/handoff/plain_sdc.mk
--include flow/handoff/handoff_1_1.mk
 -include $(sort $(wildcard checks/*.mk))
--include eco/wake.mk
 
 # CI: the test command of the README
 .PHONY: ci
@@ -189,8 +187,3 @@ ci:
 signoff:
 	bash tests/run_signoff.sh
 
-# Release 1.1: release 1.0's levels, the wake marker ECO, its sign-off and
-# the own checks on its layout
-.PHONY: signoff-1.1
-signoff-1.1:
-	bash tests/run_signoff_wake.sh

@@ -62,6 +62,10 @@ LEVELS = {
             # defined from the 32nd cycle after that.
             ("decision_a", ["dec_a_decision", "dec_a_soft"], "clk_a", "rst_a_n", 36),
             ("decision_b", ["dec_b_decision", "dec_b_soft"], "clk_b", "rst_b_n", 36),
+            # A port's reset clears its wake marker from the reset's fourth
+            # edge on, so the marker is sampled from the end of the reset.
+            ("wake_a", ["dec_a_wake"], "clk_a", "rst_a_n", 0),
+            ("wake_b", ["dec_b_wake"], "clk_b", "rst_b_n", 0),
         ],
         # AHB read data is defined only in the data phase of a read, and no
         # transfer is made here.
@@ -70,14 +74,6 @@ LEVELS = {
         "shift": {"clock": "scan_clk", "set": {"scan_en": 1, "test_mode": 1}},
     },
 }
-
-# Release 1.1's top with the wake markers, which are control outputs. A
-# port's reset clears its marker from the reset's fourth edge on, so the
-# marker is sampled from the end of the reset.
-LEVELS["top-wake"] = dict(LEVELS["top"], scan_level="top", groups=LEVELS["top"]["groups"] + [
-    ("wake_a", ["dec_a_wake"], "clk_a", "rst_a_n", 0),
-    ("wake_b", ["dec_b_wake"], "clk_b", "rst_b_n", 0),
-])
 
 SHIFT_PERIOD_NS = 10.0
 SAMPLE_LIMIT = 20

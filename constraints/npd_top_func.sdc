@@ -51,8 +51,8 @@ set_input_delay {*}$port_a -max 500 [get_ports ffe_a_sample*]
 set_input_delay {*}$port_a -min 0 [get_ports ffe_a_sample*]
 set_input_delay {*}$port_a -max 600 [get_ports lpi_a_state*]
 set_input_delay {*}$port_a -min 0 [get_ports lpi_a_state*]
-set_output_delay {*}$port_a -max 560 [get_ports {dec_a_decision* dec_a_soft*}]
-set_output_delay {*}$port_a -min 0 [get_ports {dec_a_decision* dec_a_soft*}]
+set_output_delay {*}$port_a -max 560 [get_ports {dec_a_decision* dec_a_soft* dec_a_wake}]
+set_output_delay {*}$port_a -min 0 [get_ports {dec_a_decision* dec_a_soft* dec_a_wake}]
 
 # Port B samples, LPI state and decisions
 set port_b [at_mean_arrival clk_b]
@@ -60,8 +60,8 @@ set_input_delay {*}$port_b -max 500 [get_ports ffe_b_sample*]
 set_input_delay {*}$port_b -min 0 [get_ports ffe_b_sample*]
 set_input_delay {*}$port_b -max 600 [get_ports lpi_b_state*]
 set_input_delay {*}$port_b -min 0 [get_ports lpi_b_state*]
-set_output_delay {*}$port_b -max 560 [get_ports {dec_b_decision* dec_b_soft*}]
-set_output_delay {*}$port_b -min 0 [get_ports {dec_b_decision* dec_b_soft*}]
+set_output_delay {*}$port_b -max 560 [get_ports {dec_b_decision* dec_b_soft* dec_b_wake}]
+set_output_delay {*}$port_b -min 0 [get_ports {dec_b_decision* dec_b_soft* dec_b_wake}]
 
 # AHB-Lite
 set bus [at_mean_arrival hclk]

@@ -101,7 +101,8 @@
       "+test=r8",
       "+test=r9",
       "+test=clear",
-      "+test=resume"
+      "+test=resume",
+      "+test=wake"
     ]
   },
   "spec": "doc/plan.rst",

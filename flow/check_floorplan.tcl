@@ -31,6 +31,7 @@ set targets {
         max_supply_layer M9
         scan_chains 20
         sdc constraints/npd_top_func.sdc
+        required {dec_a_wake dec_b_wake}
         vts {LVT RVT SLVT}
         macro_libs {build/npd_lane/views/npd_lane_slow.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib}
         pins {
@@ -40,12 +41,6 @@ set targets {
         }
     }
 }
-# Release 1.1's top is timed with its own func SDC and must have both wake
-# markers, which the pin table places on the north edge with dec_*.
-dict set targets top_wake [dict merge [dict get $targets top] {
-    sdc constraints/npd_top_wake_func.sdc
-    required {dec_a_wake dec_b_wake}
-}]
 set target [dict get $targets $level]
 set failures 0
 

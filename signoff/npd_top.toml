@@ -17,3 +17,13 @@ sdc = ["constraints/npd_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/npd_top_shift.sdc"]
+
+# Wake markers: every marker due is seen in every run, and the wake cases
+# give markers at all
+[[goal]]
+figure = "bench_max_wake_marker_misses"
+max = 0
+
+[[goal]]
+figure = "bench_max_wake_markers_seen"
+min = 1

@@ -53,6 +53,8 @@ module npd_top_tb;
   logic [39:0] dec_b_soft;
   logic [1:0]  lpi_a_state;
   logic [1:0]  lpi_b_state;
+  logic        dec_a_wake;
+  logic        dec_b_wake;
   logic        ahb_hsel;
   logic [11:0] ahb_haddr;
   logic [1:0]  ahb_htrans;
@@ -89,6 +91,8 @@ module npd_top_tb;
     .dec_b_soft     (dec_b_soft),
     .lpi_a_state    (lpi_a_state),
     .lpi_b_state    (lpi_b_state),
+    .dec_a_wake     (dec_a_wake),
+    .dec_b_wake     (dec_b_wake),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),
@@ -114,6 +118,7 @@ module npd_top_tb;
   realtime period_a;
 
   function automatic void finish_bench();
+    print_wake_figures();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -63,6 +63,9 @@ task automatic set_reset(int which, logic value);
     2: rst_adp_n = value;
     default: hresetn = value;
   endcase
+  if (which < 2) begin
+    reset_change_time[which] = $realtime;
+  end
   if (which < 2 && value == 1'b0) begin
     lane_reset_started(which);
   end

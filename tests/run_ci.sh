@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # CI checks: function at both levels, the lane's flow through global placement,
-# the floorplan and scan target check, early constraint checks, and release
-# 1.1's patched copy.
+# the floorplan and scan target check and early constraint checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -50,13 +49,6 @@ step lane_early verdict "$out/lane_early.signoff" \
 step top_synth make synth-top
 step top_early verdict "$out/top_early.signoff" \
     signoff run signoff/npd_top.toml --early build/npd_top/synth/1_2_yosys.v --out "$out/top_early"
-
-# Release 1.1: the wake marker's patched copy, its synthesis and its bench
-step wake_synth make wake-source wake-synth
-step wake_function verdict "$out/wake_function.signoff" \
-    signoff run signoff/npd_top_wake.toml --only lock,design,bench -j 8 --out "$out/wake_function"
-step wake_early verdict "$out/wake_early.signoff" \
-    signoff run signoff/npd_top_wake.toml --early build/npd_top_wake/synth/1_2_yosys.v --out "$out/wake_early"
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

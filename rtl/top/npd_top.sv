@@ -26,6 +26,8 @@ module npd_top #(
   output logic [39:0] dec_b_soft,
   input  logic [1:0]  lpi_a_state,
   input  logic [1:0]  lpi_b_state,
+  output logic        dec_a_wake,
+  output logic        dec_b_wake,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -655,6 +657,8 @@ module npd_top #(
     .gate_en_b      (gate_en_b),
     .flush_a        (flush_a),
     .flush_b        (flush_b),
+    .wake_a         (dec_a_wake),
+    .wake_b         (dec_b_wake),
     .engine_rst     (engine_rst),
     .release_req    (release_req),
     .release_ack    (release_ack),
