@@ -14,6 +14,13 @@ lane links and the engine.
 
 ![release 1.1's ECO area in run top-signoff-wake-1: the LPI region in the band, the new cells and nets in light blue, the released nets routed again in purple, and the two marker wires running east and north through the channel between lanes a3 and b0](runs/images/top_wake_area_1.png)
 
+Main carries the work towards release 1.2, which recovers power by clock
+gates and a coefficient store that stands still, at release 1.1's function,
+speed, outline and pins (NPD block specification, Release 1.2: power
+recovery). Its RTL and benches are release 1.1's with the wake marker's
+patch folded in, and both levels are implemented again from them. Until
+release 1.2 is out, the figures below are those of the releases.
+
 **Release 1.1 is commit 5376641.** It adds the wake markers `dec_a_wake`
 and `dec_b_wake`, which close design review S8, as a functional ECO on
 release 1.0's routed top: the RTL and bench change is a patch in `eco/wake/`,
@@ -35,8 +42,9 @@ The RTL is frozen at commit 9495dd1, which added the lane's wake flush (design
 review S5). Later RTL changes need a reason from a report, a review or a
 failing test. The one since is 6c6321f, which gives the lane's loop
 registers a known start on reset, because the four-state check failed.
-Since release 1.0 the specification's lock holds `rtl/` as released, and
-release 1.1's RTL change is the patch `eco/wake/rtl.patch`. At the freeze the placed lane holds 2,701 um2 of cells, which at
+Release 1.1's RTL change was the patch `eco/wake/rtl.patch` at its own
+commit; main holds it in `rtl/`. The specification's lock now holds release
+1.1's block-level benches and the cases they read, not `rtl/`. At the freeze the placed lane holds 2,701 um2 of cells, which at
 58% utilisation gives a 70.74 um square. With 10.8 um channels, a 40.23 um band
 and 1.08 um margins, the strip is 113.13 um high and, at 6:1, 678.78 um wide.
 These outlines are goals in each level's locked limits
@@ -128,10 +136,9 @@ changes no output (`tests/proofs/copy_step_two.sh`, with a bad copy that it
 must reject), the lane's flow through global placement with its gates
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the floorplan and scan target check and its bad inputs,
-the top's synthesis, `signoff run --early` on each level, and for release
-1.1 the patched copy, its synthesis, `signoff run --only lock,design,bench`
-and `--early` on `signoff/npd_top_wake.toml`. It took 16 minutes on a clean
-clone of 57851dd.
+the top's synthesis and `signoff run --early` on each level. Release 1.1's
+patched copy is no longer part of it, since its patches are in `rtl/` and
+`tb/`.
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff`
 whole on each level (both modes), and runs the project's own checks on the
@@ -161,14 +168,6 @@ for it.
 The SDCs set no clock-path slew limit, so no clock slew script is needed; the
 clock pin slew at TT is judged by `signoff` itself. Each check has a `-fails`
 target that runs it on a bad input.
-
-For release 1.1, `make wake-own-checks` runs the same checks on the wake
-ECO's layout in `build/npd_top_wake`, one `-wake` and one `-wake-fails` target
-for each (Gate-level checks, Release 1.1's ECO). In run top-wake-checks-1, on
-the trial ECO on release 1.0's database, every check except idle power
-passed and failed on each of its bad inputs. Idle power could not run, since
-its gate build stops on the two marker pins that the released bench leaves
-open until the bench patch is in.
 
 | Stage targets | Result |
 |---|---|
@@ -217,31 +216,9 @@ and adds delays needs only that file. The files of release 1.0 are in
 took 6 minutes to write and 3 to check, and every slack came within 0.007 ps
 of sign-off's at SS, TT and FF in both modes.
 
-`make handoff-1.1` writes the hand-off folder of release 1.1 into
-`build/handoff_1.1/` from the wake ECO's final top (`build/npd_top_wake`) and
-release 1.0's lane (`build/npd_lane`), which `HANDOFF_1_1_TOP_DIR` and
-`HANDOFF_1_1_LANE_DIR` can change. It holds the same kinds of file as
-`build/handoff/` and the plain SDCs too. Sign-off's func SDC of release 1.1,
-`constraints/npd_top_wake_func.sdc`, sources `npd_top_func.sdc` from its own
-folder, so the folder holds both. The top's views read a single file that the
-target generates from the two (`npd_top_wake_func_flat.sdc`, with
-`npd_top_func.sdc` written in place of the source line). The target stops
-unless `flow/handoff/pin_views.py` finds `dec_a_wake` and `dec_b_wake` on M5
-at the north edge of the LEF, each with one arc from `clk_a` or `clk_b` in
-every Liberty view. The top's plain SDCs are written from the ECO database
-with the wake func SDC. The lane's are written again from the lane database
-and must equal release 1.0's in `constraints/handoff/1.0` byte for byte. The
-manifest's notes say what changed from release 1.0, and
-`HANDOFF_1_1_TOP_RELEASE` names the top's database in the plain SDCs' first
-lines. `make handoff-1.1-check` runs `plain-sdc-check` on the folder and reads
-the top's sign-off report from `build/signoff/npd_top_wake/report.json`. Until
-sign-off has run on the ECO, `HANDOFF_1_1_WITHOUT_REPORT=npd_top` compares the
-top with the sign-off-style session alone, and the check says so in a
-`NOT RUN` line. `make handoff-1.1-check-fails` runs the lane's bad input on the
-folder and a top func SDC at SS whose `dec_a_wake` budget is 10 ps longer,
-which must fail on that port alone. In run
-[top-handoff-2](runs/top-handoff-2.rst), on the trial ECO database, the three
-targets took 8.5, 3 and 0.5 minutes.
+The hand-off folder of release 1.1 is written at its own commit (see
+Rebuilding the releases); its plain SDCs are kept in
+`constraints/handoff/1.1`.
 
 The integration notes (NPD integration notes) refer to three generated pages,
 Clock report, Idle power and Pin positions. They are committed with their
@@ -251,29 +228,21 @@ generators and rewritten from the final run by `make clock-report-doc`,
 
 ## Rebuilding the releases
 
-Every result of both releases comes from committed files, and both build
-from the same checkout.
+Each release is rebuilt from its own commit, in a clean clone with an empty
+`build/` (a link to a folder elsewhere serves), with the installed tools.
+Main no longer holds release 1.1's ECO stages: the marker's RTL and bench
+change is part of `rtl/` and `tb/`, and main implements both levels again.
 
-Release 1.0 (227ac9c): `make signoff` builds both levels to GDS and runs
-`signoff` and the own checks (results in `build/signoff_run/`); `make
-handoff` writes the views into `build/handoff/` and `make plain-sdc` adds the
-plain SDCs; `make clock-report-doc`, `make idle-power-doc` and `make
-pin-table`, each with `DOC_RUN` and `DOC_RUN_COMMIT`, write the three
-generated pages of release 1.0; `signoff run signoff/npd_top.toml --record`
-and `signoff run signoff/NAME.toml --release` apply the record and the
-release bars. Its top gave SIGNOFF OPEN with the tool's `wells` row and the
-lane SIGNOFF PASS (runs top-signoff-8 and top-release-1).
+| Release | Commit | Commands, from the clone's root | Results |
+|---|---|---|---|
+| 1.0 | 227ac9c | `make signoff`; `make handoff` and `make plain-sdc`; `make clock-report-doc idle-power-doc pin-table DOC_RUN=NAME DOC_RUN_COMMIT=227ac9c` | `build/signoff_run/`, `build/handoff/` |
+| 1.1 | 5376641 | `make signoff-1.1` (release 1.0's levels, then the ECO: `wake-source wake-synth wake-gds wake-image`, its sign-off and own checks); `make handoff-1.1 handoff-1.1-check`; `make docs-wake DOC_RUN=NAME DOC_RUN_COMMIT=5376641` | `build/signoff_wake_run/`, `build/handoff_1.1/` |
 
-Release 1.1 (5376641): `make signoff-1.1` builds release 1.0's levels, the
-ECO on the released top (`make wake-source wake-synth wake-gds wake-image`),
-runs `signoff` on `signoff/npd_top_wake.toml` and the own checks on the
-ECO's layout (`make wake-own-checks`), with results in
-`build/signoff_wake_run/`. `make handoff-1.1` and `make handoff-1.1-check`
-write and check the views in `build/handoff_1.1/`, and `make docs-wake`
-with `DOC_RUN` and `DOC_RUN_COMMIT` writes the three generated pages from
-the ECO's databases. `signoff run signoff/npd_top_wake.toml --release`
-applies the release bars. The lane of release 1.1 is release 1.0's, and its
-sign-off run stands for it.
+`signoff run signoff/npd_top.toml --release` (1.0) and `signoff run
+signoff/npd_top_wake.toml --release` (1.1) apply the release bars at each
+commit. The first stage of each was run again from a clean clone at
+2026-12-26 with the tools installed then: see run record
+[release-rebuild-1](runs/release-rebuild-1.rst).
 
 ## Layout
 
@@ -284,9 +253,8 @@ sign-off run stands for it.
 | `model/` | reference model and its self-test |
 | `tests/` | vector generators, generated cases, CI and sign-off scripts, mutant proofs |
 | `constraints/` | SDC by level and mode; `constraints/handoff/` the hand-off SDCs of each release |
-| `flow/` | synthesis settings and physical stages by level; `flow/npd_top_wake/` the release 1.1 ECO stages; `flow/handoff/` the hand-off of both releases |
+| `flow/` | synthesis settings and physical stages by level; `flow/handoff/` the hand-off |
 | `checks/` | the project's own sign-off checks |
-| `eco/` | release 1.1's RTL and bench patch and its make stages |
-| `signoff/` | sign-off configurations (`npd_top_wake.toml` for release 1.1), locked limits and the pending list |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes and their generated pages |
 | `runs/` | run table and records |

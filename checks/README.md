@@ -192,58 +192,10 @@ or a log line that is not understood ends in FAIL.
 
 ## Release 1.1's ECO
 
-The wake ECO of release 1.1 (`make wake-final wake-gds`) writes its top
-into `build/npd_top_wake`, and `checks/wake.mk` runs release 1.0's own
-checks on it. Each target calls the released one through make with the
-ECO's files, so the released targets keep their defaults and results, and
-every `-fails` target runs the released bad inputs again beside bad inputs
-of the ECO's own. `make wake-own-checks` runs all of them through
-`tests/run_wake_checks.sh`, with at most one OpenROAD or sta check at a
-time beside the simulations, and ends with a line of passed and failed
-targets. The logs go to `build/checks/wake/run`.
-
-| Check | Target | Bad inputs of the ECO, in the `-fails` target |
-|---|---|---|
-| scan shift | `scan-shift-wake` | the SI pin of `u_lpi/wake_line_a[1]` moved onto the scan input of the flop before it (`scan_shift.py break --flop`) |
-| four-state | `four-state-wake` | the ECO's netlist under the released top setting, which must stop on the unsorted marker outputs, and the flop behind `dec_a_wake` with its D pin on its own QN |
-| flat timing | `flat-timing-wake` | the marker budget raised from 560 to 1,100 ps (`WAKE_MARKER_MAX`), whose worst setup path must end at a marker |
-| clock report | `clock-report-wake` | the released ones, with the ECO's func SDC beside the shortened one |
-| SLVT share | `slvt-share-wake` | the released ones, under the ECO's top |
-| well taps | `well-taps-wake` | the ECO's GDS without the tap cells whose origin lies below y = 35 µm (`WAKE_WELL_DROP_UM`), in the top and in the lane cell |
-| idle power | `idle-power-wake` | the released ones, on the ECO's databases and bench |
-| floorplan and scan targets | `check-floorplan-wake` | top settings with M8 and 18 chains, a copy with `dec_a_wake` on the south edge, a copy whose `dec_b_wake` net is routed on M8, and release 1.0's routed top, which has no markers |
-
-Four-state takes the level `top-wake`, which adds `dec_a_wake` and
-`dec_b_wake` to the checked outputs. Each is sampled at every falling edge of
-its port's clock from the cycle in which `rst_a_n` or `rst_b_n` rises,
-because the port's reset clears the marker from its fourth edge on
-(interface, Wake marker). The floorplan check takes the level `top_wake`,
-which reads the ECO's func SDC for the chains' clocks and fails when either
-marker pin is missing. The pin table already places every `dec_*` pin on the
-north edge. Until the ECO, the check had read only placed databases, whose
-nets have no wires. On a routed one it stopped at the routing layers, on an
-odb call that this build lacks, so it now decodes each wire for its layers.
-
-Flat timing and the clock report read the top's SDC of each mode as
-`FLAT_TOP_SDC_FUNC` and `FLAT_TOP_SDC_SHIFT`, file names in `FLAT_SDC_DIR`,
-which default to `npd_top_func.sdc` and `npd_top_shift.sdc`. The ECO's func
-SDC sources the released one from its own folder, so each bad copy of the
-folder holds both. Idle power reads its sources and bench from the design
-file in `IDLE_DESIGN_JSON` (default `designs/npd_top.json`). The ECO's,
-`designs/npd_top_wake.json`, names the patched copy in
-`build/npd_top_wake/source`. Its bench must connect the two marker pins,
-because the gate build stops on an open pin (`PINMISSING`).
-
-The folders are set by `WAKE_CHECK_DIR` (`build/npd_top_wake`),
-`WAKE_CHECK_LANE_DIR` (`build/npd_lane`) and `WAKE_CHECKS`
-(`build/checks/wake`). The floorplan check's last bad input reads release
-1.0's database from `WAKE_RELEASED_TOP_DIR` (`build/npd_top`), which a
-checkout that has not built release 1.0 must point at a copy of it. No
-target rebuilds a database.
-
-The lane-only checks (`scan-shift-lane`, `four-state-lane` and
-`lane-utilisation`) are not part of the set, since the ECO leaves the lane
-as it is in release 1.0.
+Release 1.1 ran these checks on its ECO's layout through `checks/wake.mk` at
+its own commit (5376641). On main the marker is part of the top, so the top's
+targets check it: four-state samples `dec_a_wake` and `dec_b_wake` from the
+end of their port's reset, and the floorplan check requires both pins.
 
 ## Open results
 
