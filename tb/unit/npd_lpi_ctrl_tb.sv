@@ -37,9 +37,11 @@ module npd_lpi_ctrl_tb;
   logic       gate_en_b;
   logic       flush_a;
   logic       flush_b;
+  logic       wake_a;
+  logic       wake_b;
   logic       engine_rst = 1'b1;
   logic [1:0] release_req;
-  logic [1:0] release_ack = 2'b00;
+  logic [1:0] release_ack;
   logic       adapt_en;
   logic       clear_req;
   logic       clear_done = 1'b0;
@@ -123,6 +125,8 @@ module npd_lpi_ctrl_tb;
     .gate_en_b      (gate_en_b),
     .flush_a        (flush_a),
     .flush_b        (flush_b),
+    .wake_a         (wake_a),
+    .wake_b         (wake_b),
     .engine_rst     (engine_rst),
     .release_req    (release_req),
     .release_ack    (release_ack),
@@ -147,7 +151,14 @@ module npd_lpi_ctrl_tb;
 
   // Engine model: each release is answered ack_delay cycles after it
   // changes, and the engine may command a port whose release it has not
-  // acknowledged
+  // acknowledged. A case can drive the acknowledge itself (ack_forced) to
+  // place its fall against engine_rst more finely than clk_adp allows.
+  logic [1:0] model_ack = 2'b00;
+  logic [1:0] forced_ack = 2'b00;
+  bit         ack_forced = 1'b0;
+
+  assign release_ack = ack_forced ? forced_ack : model_ack;
+
   int       ack_delay = 6;
   int       ack_count [2] = '{0, 0};
   int       reset_exit_age = 1000;
@@ -159,15 +170,15 @@ module npd_lpi_ctrl_tb;
   always @(posedge clk_adp) begin
     clear_done <= 1'b0;
     if (engine_rst) begin
-      release_ack <= 2'b00;
+      model_ack <= 2'b00;
       ack_count <= '{0, 0};
       reset_exit_age <= 0;
     end else begin
       reset_exit_age <= reset_exit_age + 1;
       for (int p = 0; p < 2; p++) begin
-        if (release_req[p] != release_ack[p]) begin
+        if (release_req[p] != model_ack[p]) begin
           if (ack_count[p] + 1 >= ack_delay) begin
-            release_ack[p] <= release_req[p];
+            model_ack[p] <= release_req[p];
             ack_count[p] <= 0;
           end else begin
             ack_count[p] <= ack_count[p] + 1;
@@ -267,6 +278,64 @@ module npd_lpi_ctrl_tb;
       end
     end
     gate_was_b = gate_en_b;
+  end
+
+  // Wake watch, from the gate enables alone. The links' enable registers load
+  // gate_en at every port edge, and watch_held follows them. An edge at which
+  // they load 1 after holding 0 is a wake's E0, and each later edge while
+  // they hold 1 is a lane edge. The lanes must sample flush high on a wake's
+  // first 32 lane edges, and the marker is due in the cycle after its third
+  // lane edge and in no other.
+  bit   watch_on = 1'b0;
+  logic watch_held [2] = '{1'b1, 1'b1};
+  bit   marker_due [2] = '{1'b0, 1'b0};
+  int   wake_edges [2] = '{0, 0};
+  int   watch_wakes [2] = '{0, 0};
+  int   watch_lane_edges [2] = '{0, 0};
+  int   watch_flushed [2] = '{0, 0};
+  int   markers_seen [2] = '{0, 0};
+  int   markers_due [2] = '{0, 0};
+  int   lane_a0_edges = 0;
+
+  task automatic watch_edge(input int port, input logic gate_en, input logic flush, input logic wake);
+    string name = port == 0 ? "A" : "B";
+    if (watch_on) begin
+      if (wake !== marker_due[port]) begin
+        fail($sformatf("port %s marker %b with %0d due, %0d lane edges into the wake",
+                       name, wake, marker_due[port], wake_edges[port]));
+      end
+      markers_seen[port] += int'(wake === 1'b1);
+      markers_due[port] += int'(marker_due[port]);
+    end
+    marker_due[port] = 1'b0;
+
+    if (watch_held[port] === 1'b1) begin
+      wake_edges[port]++;
+      marker_due[port] = wake_edges[port] == 3;
+      if (watch_on) begin
+        watch_lane_edges[port]++;
+        if (flush !== (wake_edges[port] <= FLUSH_CYCLES)) begin
+          fail($sformatf("port %s flush %b at lane edge %0d of the wake", name, flush, wake_edges[port]));
+        end
+        watch_flushed[port] += int'(flush === 1'b1);
+      end
+    end else if (gate_en === 1'b1) begin
+      wake_edges[port] = 0;
+      watch_wakes[port] += int'(watch_on);
+    end
+    watch_held[port] = gate_en;
+  endtask
+
+  always @(posedge clk_a) begin
+    watch_edge(0, gate_en_a, flush_a, wake_a);
+  end
+
+  always @(posedge clk_b) begin
+    watch_edge(1, gate_en_b, flush_b, wake_b);
+  end
+
+  always @(posedge lane_clk) begin
+    lane_a0_edges += int'(watch_on);
   end
 
   task automatic wait_gate_a(input logic level, input int limit, input string what, output int cycles);
@@ -464,6 +533,163 @@ module npd_lpi_ctrl_tb;
     repeat (60) @(posedge clk_a);
   endtask
 
+  // Engine reset asserted while a port is released in QUIET
+  task automatic port_cycles(input int port, input int count);
+    repeat (count) begin
+      if (port == 0) begin
+        @(posedge clk_a);
+      end else begin
+        @(posedge clk_b);
+      end
+    end
+  endtask
+
+  task automatic set_port_state(input int port, input logic [1:0] state);
+    port_cycles(port, 1);
+    #0.1;
+    if (port == 0) begin
+      lpi_a_state = state;
+    end else begin
+      lpi_b_state = state;
+    end
+  endtask
+
+  function automatic logic port_gate(input int port);
+    return port == 0 ? gate_en_a : gate_en_b;
+  endfunction
+
+  int mark_wakes;
+  int mark_edges;
+  int mark_flushed;
+  int mark_seen;
+  int mark_due;
+  int mark_lane_a0;
+  int reopenings_seen = 0;
+  int reopenings_due = 0;
+  int reopen_edges_seen = 0;
+  int reopen_edges_due = 0;
+  int reopen_markers_seen = 0;
+  int reopen_markers_due = 0;
+
+  task automatic mark_watch(input int port);
+    mark_wakes = watch_wakes[port];
+    mark_edges = watch_lane_edges[port];
+    mark_flushed = watch_flushed[port];
+    mark_seen = markers_seen[port];
+    mark_due = markers_due[port];
+    mark_lane_a0 = lane_a0_edges;
+  endtask
+
+  // Counts since the last mark against what the phase must show. A negative
+  // edges_due takes any count.
+  task automatic check_phase(input int port, input string what, input int wakes_due, input int edges_due,
+                             output int wakes, output int edges, output int seen, output int due);
+    int flushed;
+    wakes = watch_wakes[port] - mark_wakes;
+    edges = watch_lane_edges[port] - mark_edges;
+    flushed = watch_flushed[port] - mark_flushed;
+    seen = markers_seen[port] - mark_seen;
+    due = markers_due[port] - mark_due;
+    $display("%s: wakes %0d of %0d due, lane edges %0d, flushed %0d, markers %0d seen of %0d due",
+             what, wakes, wakes_due, edges, flushed, seen, due);
+    if (wakes != wakes_due) begin
+      fail($sformatf("%s: %0d wakes, %0d due", what, wakes, wakes_due));
+    end
+    if (edges_due >= 0 && edges != edges_due) begin
+      fail($sformatf("%s: gates passed %0d lane edges, %0d due", what, edges, edges_due));
+    end
+    if (flushed != (edges < FLUSH_CYCLES ? edges : FLUSH_CYCLES)) begin
+      fail($sformatf("%s: %0d flushed lane edges of %0d", what, flushed, edges));
+    end
+    if (seen != due) begin
+      fail($sformatf("%s: %0d markers seen, %0d due", what, seen, due));
+    end
+    if (port == 0 && lane_a0_edges - mark_lane_a0 != edges) begin
+      fail($sformatf("%s: lane a0 clocked %0d times, the gate enables give %0d",
+                     what, lane_a0_edges - mark_lane_a0, edges));
+    end
+    mark_watch(port);
+  endtask
+
+  // engine_rst rises just after port edge 0 and the acknowledge falls just
+  // after edge ack_lag. Through the two-flop synchronisers the port sees the
+  // acknowledge fall after edge ack_lag + 2 and the engine in reset after
+  // edge 2, and the reset's three-stage line grants the release after edge 5.
+  // The gate enables are high for the 3 - ack_lag cycles between, so the
+  // gates pass that many lane edges.
+  task automatic test_reopen_at_engine_reset(input int port);
+    string name = port == 0 ? "A" : "B";
+    int    wakes;
+    int    edges;
+    int    seen;
+    int    due;
+    int    cycles;
+
+    for (int ack_lag = 0; ack_lag <= 3; ack_lag++) begin
+      automatic int    reopen_due = 3 - ack_lag;
+      automatic string trial = $sformatf("port %s, acknowledge lag %0d", name, ack_lag);
+
+      // Quiet and released
+      ack_delay = 6;
+      set_port_state(port, LPI_QUIET);
+      cycles = 0;
+      while ((port_gate(port) !== 1'b0 || release_ack[port] !== 1'b1) && cycles < 200) begin
+        port_cycles(port, 1);
+        cycles++;
+      end
+      if (port_gate(port) !== 1'b0 || release_ack[port] !== 1'b1) begin
+        fail($sformatf("%s: not released in QUIET", trial));
+      end
+      port_cycles(port, 20);
+
+      // Reset asserted, acknowledge dropped ack_lag edges later
+      mark_watch(port);
+      watch_on = 1'b1;
+      forced_ack = model_ack;
+      ack_forced = 1'b1;
+      port_cycles(port, 1);
+      #0.1;
+      engine_rst = 1'b1;
+      port_cycles(port, ack_lag);
+      #0.1;
+      forced_ack[port] = 1'b0;
+      port_cycles(port, 40);
+      check_phase(port, {trial, ", asserted"}, int'(reopen_due > 0), reopen_due, wakes, edges, seen, due);
+      reopenings_seen += wakes;
+      reopenings_due += int'(reopen_due > 0);
+      reopen_edges_seen += edges;
+      reopen_edges_due += reopen_due;
+      reopen_markers_seen += seen;
+      reopen_markers_due += due;
+      if (port_gate(port) !== 1'b0) begin
+        fail($sformatf("%s: gates open with the engine in reset", trial));
+      end
+
+      // Reset released, the engine acknowledging on its first edge out of it
+      ack_delay = 1;
+      ack_forced = 1'b0;
+      @(posedge clk_adp);
+      #0.1;
+      engine_rst = 1'b0;
+      port_cycles(port, 64);
+      check_phase(port, {trial, ", released"}, 0, 0, wakes, edges, seen, due);
+      if (release_ack[port] !== 1'b1) begin
+        fail($sformatf("%s: release not acknowledged after the engine reset", trial));
+      end
+
+      // Wake, whose marker follows the short wake's
+      set_port_state(port, LPI_ACTIVE);
+      port_cycles(port, 64);
+      check_phase(port, {trial, ", wake"}, 1, -1, wakes, edges, seen, due);
+      if (due != 1) begin
+        fail($sformatf("%s, wake: %0d markers due from the gates", trial, due));
+      end
+      watch_on = 1'b0;
+      ack_delay = 6;
+      port_cycles(port, 20);
+    end
+  endtask
+
   // Each reason to keep the engine's gate open
   task automatic check_engine_gate(input logic want, input string what);
     repeat (8) @(posedge clk_adp);
@@ -643,6 +869,8 @@ module npd_lpi_ctrl_tb;
     test_reset_opens_gate();
     test_quiet_engine_reset();
     test_engine_reset_in_quiet();
+    test_reopen_at_engine_reset(0);
+    test_reopen_at_engine_reset(1);
     test_engine_gate();
     test_clear();
     test_clear_meets_done();
@@ -650,6 +878,16 @@ module npd_lpi_ctrl_tb;
     $display("note: %0d wakes of lane a0 and %0d of port B with their flush checked", flush_wakes[0], flush_wakes[1]);
     if (flush_wakes[0] < 4 || flush_wakes[1] < 2) begin
       fail("too few wakes to check the flush");
+    end
+    $display("note: engine reset reopenings %0d seen, %0d due, with %0d lane edges seen, %0d due",
+             reopenings_seen, reopenings_due, reopen_edges_seen, reopen_edges_due);
+    $display("note: markers in the reopenings %0d seen, %0d due; in every watched cycle %0d seen, %0d due",
+             reopen_markers_seen, reopen_markers_due, markers_seen[0] + markers_seen[1],
+             markers_due[0] + markers_due[1]);
+    if (reopenings_seen != reopenings_due || reopen_edges_seen != reopen_edges_due
+        || reopen_markers_seen != reopen_markers_due
+        || markers_seen[0] + markers_seen[1] != markers_due[0] + markers_due[1]) begin
+      fail("engine reset reopenings or their markers differ from the gate enables");
     end
     if (errors == 0) begin
       $display("BENCH PASS");
