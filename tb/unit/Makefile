@@ -5,26 +5,73 @@ BUILD ?= ../../build/unit
 FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 2
 
 COMMON = ../../rtl/common/npd_sync.sv ../../rtl/common/npd_reset_sync.sv
+LPI_SOURCES = $(COMMON) ICGx1_ASAP7_75t_R.sv ../../rtl/common/npd_clock_gate.sv ../../rtl/top/npd_lane_link.sv
 
-.PHONY: all regs link lpi
+# Verilator's $finish exits 0 whatever the bench found, so a run passes on
+# its BENCH PASS line alone.
+bench_passed = grep -q '^BENCH PASS$$' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+.PHONY: all regs link lpi lpi-fails
 
 all: regs link lpi
 
 regs:
-	mkdir -p $(BUILD)
+	mkdir -p $(BUILD)/regs
 	$(VERILATOR) $(FLAGS) --top-module npd_regs_tb --Mdir $(BUILD)/regs $(COMMON) \
 	  ../../rtl/top/npd_ahb_slave.sv ../../rtl/top/npd_regs.sv npd_regs_tb.sv
-	$(BUILD)/regs/Vnpd_regs_tb
+	$(BUILD)/regs/Vnpd_regs_tb | tee $(BUILD)/regs/run.log
+	$(call bench_passed,$(BUILD)/regs/run.log)
 
 link:
-	mkdir -p $(BUILD)
+	mkdir -p $(BUILD)/link
 	$(VERILATOR) $(FLAGS) --top-module npd_lane_link_tb --Mdir $(BUILD)/link $(COMMON) \
 	  ICGx1_ASAP7_75t_R.sv ../../rtl/common/npd_clock_gate.sv ../../rtl/top/npd_lane_link.sv npd_lane_link_tb.sv
-	$(BUILD)/link/Vnpd_lane_link_tb
+	$(BUILD)/link/Vnpd_lane_link_tb | tee $(BUILD)/link/run.log
+	$(call bench_passed,$(BUILD)/link/run.log)
 
 lpi:
-	mkdir -p $(BUILD)
-	$(VERILATOR) $(FLAGS) --top-module npd_lpi_ctrl_tb --Mdir $(BUILD)/lpi $(COMMON) \
-	  ICGx1_ASAP7_75t_R.sv ../../rtl/common/npd_clock_gate.sv ../../rtl/top/npd_lane_link.sv \
+	mkdir -p $(BUILD)/lpi
+	$(VERILATOR) $(FLAGS) --top-module npd_lpi_ctrl_tb --Mdir $(BUILD)/lpi $(LPI_SOURCES) \
 	  ../../rtl/top/npd_lpi_ctrl.sv npd_lpi_ctrl_tb.sv
-	$(BUILD)/lpi/Vnpd_lpi_ctrl_tb
+	$(BUILD)/lpi/Vnpd_lpi_ctrl_tb | tee $(BUILD)/lpi/run.log
+	$(call bench_passed,$(BUILD)/lpi/run.log)
+
+# Bad copies of the LPI control
+# Each copy carries one fault in port A's wake marker that only the engine
+# reset reopenings show: the token is not loaded when the gates reopen with
+# the port in QUIET (a reopening of three lane edges loses its marker), or
+# the marker is not held off once the gates have closed (a reopening of two
+# lane edges is marked). The target passes only when the bench fails each
+# copy with the error that its fault must give.
+LPI_FAILS = $(BUILD)/lpi_fails
+LPI_RTL = ../../rtl/top/npd_lpi_ctrl.sv
+
+lpi-fails:
+	rm -rf $(LPI_FAILS)
+	mkdir -p $(LPI_FAILS)/quiet_load $(LPI_FAILS)/cut_short
+	sed 's/if (gate_open_a & ~wake_open_a) begin/if (gate_open_a \& ~wake_open_a \& ~quiet_a) begin/' \
+	  $(LPI_RTL) > $(LPI_FAILS)/quiet_load/npd_lpi_ctrl.sv
+	sed 's/wake_a <= gate_open_a & wake_open_a & wake_line_a\[1\];/wake_a <= wake_open_a \& wake_line_a[1];/' \
+	  $(LPI_RTL) > $(LPI_FAILS)/cut_short/npd_lpi_ctrl.sv
+	@for copy in quiet_load cut_short; do \
+	  if cmp -s $(LPI_RTL) $(LPI_FAILS)/$$copy/npd_lpi_ctrl.sv; then \
+	    echo "lpi-fails FAIL: the $$copy fault did not apply to the LPI control"; exit 1; fi; \
+	done
+	$(VERILATOR) $(FLAGS) --top-module npd_lpi_ctrl_tb --Mdir $(LPI_FAILS)/quiet_load $(LPI_SOURCES) \
+	  $(LPI_FAILS)/quiet_load/npd_lpi_ctrl.sv npd_lpi_ctrl_tb.sv > $(LPI_FAILS)/quiet_load/build.log 2>&1
+	$(VERILATOR) $(FLAGS) --top-module npd_lpi_ctrl_tb --Mdir $(LPI_FAILS)/cut_short $(LPI_SOURCES) \
+	  $(LPI_FAILS)/cut_short/npd_lpi_ctrl.sv npd_lpi_ctrl_tb.sv > $(LPI_FAILS)/cut_short/build.log 2>&1
+	-$(LPI_FAILS)/quiet_load/Vnpd_lpi_ctrl_tb > $(LPI_FAILS)/quiet_load/run.log 2>&1
+	-$(LPI_FAILS)/cut_short/Vnpd_lpi_ctrl_tb > $(LPI_FAILS)/cut_short/run.log 2>&1
+	@if $(call bench_passed,$(LPI_FAILS)/quiet_load/run.log); then \
+	  echo "lpi-fails FAIL: the bench passed a copy that loads no token on a reopening in QUIET"; exit 1; fi
+	@if $(call bench_passed,$(LPI_FAILS)/cut_short/run.log); then \
+	  echo "lpi-fails FAIL: the bench passed a copy that marks a wake cut short"; exit 1; fi
+	@grep -q 'ERROR .*port A marker 0 with 1 due, 3 lane edges into the wake' $(LPI_FAILS)/quiet_load/run.log || \
+	  { echo "lpi-fails FAIL: the quiet_load copy failed without its missing marker"; exit 1; }
+	@grep -q 'ERROR .*port A marker 1 with 0 due, 2 lane edges into the wake' $(LPI_FAILS)/cut_short/run.log || \
+	  { echo "lpi-fails FAIL: the cut_short copy failed without its extra marker"; exit 1; }
+	@for copy in quiet_load cut_short; do \
+	  echo "$$copy:"; grep -E 'ERROR|^note: (engine|markers)|BENCH' $(LPI_FAILS)/$$copy/run.log; \
+	done | tee $(LPI_FAILS)/summary.txt
+	@echo "lpi-fails PASS: the bench failed both bad copies of the LPI control" | tee -a $(LPI_FAILS)/summary.txt
