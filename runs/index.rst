@@ -342,3 +342,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not run again
      - 38 hand-off files, plain SDCs within 0.005 ps of sign-off
+   * - :doc:`lpi-reopen-bench-1`
+     - 525a997, cec7942
+     - LPI control unit bench, gates reopening on rst_adp_n asserted
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 6 reopenings of 3, 2 and 1 lane edges on both ports as due, 10 markers seen of 10 due; lpi-fails fails both bad copies; top design and bench pass (137 markers seen of 137 due), test=r5 still makes no reopening
