@@ -351,3 +351,12 @@ SRAM's typical-only view, so they are estimates.
      - not routed
      - not routed
      - 6 reopenings of 3, 2 and 1 lane edges on both ports as due, 10 markers seen of 10 due; lpi-fails fails both bad copies; top design and bench pass (137 markers seen of 137 due), test=r5 still makes no reopening
+   * - :doc:`release-rebuild-1`
+     - 227ac9c, 5376641
+     - first stage of each release from a clean clone (synthesis, and release 1.1's patch and patched synthesis)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - lane 21,685 cells, 2,726.15 um2 at both; patched top 33,234 cells, 6,660.40 um2; netlists equal release 1.1's
