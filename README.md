@@ -133,7 +133,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-test, `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the proof that the top's surviving mutant in the lane's `copy_step_two`
 changes no output (`tests/proofs/copy_step_two.sh`, with a bad copy that it
-must reject), the lane's flow through global placement with its gates
+must reject), the top units' benches in `tb/unit` with the LPI control's
+bad copies, the lane's flow through global placement with its gates
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the floorplan and scan target check and its bad inputs,
 the top's synthesis and `signoff run --early` on each level. Release 1.1's
