@@ -167,6 +167,49 @@ that does not exist. The GDS files are `build/npd_lane/6_final.gds` and
 results go to `build/checks/well-taps` and `build/checks/well-taps-fails`, or
 below `CHECKS_DIR`.
 
+## Power by unit
+
+`make power-units` sums an instance power table by unit and by group and
+writes both as RST list-tables, whose first line names the script and the
+table they came from. The table is sign-off's `power/instances.tsv` or one of
+the same columns (`instance`, `cell`, `internal_w`, `switching_w`,
+`leakage_w`, `total_w`). `POWER_UNITS_LEVEL` is `top` (default) or `lane`,
+`POWER_UNITS_SIGNOFF` the sign-off folder (`build/signoff`), and
+`POWER_UNITS_TABLE`, `POWER_UNITS_REPORT` and `POWER_UNITS_OUT` can be set
+on their own.
+
+A unit is found from the instance's name: the RTL instance for logic, the
+flow's names for clock buffers and gates (`clkbuf_*`, `clk_a_*`,
+`u_ram_a0_u_sram_wclk*`, the link and engine gates), and the repair step's
+names for port, hold and repair buffers. A name that matches no unit is
+counted in the row `other` and printed, never dropped. Macros are the cells
+that are not ASAP7 standard cells, the clock group holds the clock tree (the
+lanes' too, in a flat top), and the flops and latches outside it are the
+sequential group.
+
+At the top sign-off counts each lane with its own run's `power_mw` and adds
+the locked limits' `power.macro_mw` to each SRAM, and so does the script
+(`--block npd_lane=REPORT`, `--limits`), in the column `Added`. The sums of
+internal, switching and leakage power, the macros and the total must then
+equal the report's figures within 0.01%, or the script fails. The report's
+sequential, combinational and clock figures come from sta's clock network and
+are compared, not judged. The script also fails on a missing column, a line
+that is cut short or can't be read, and a row whose parts do not add up to
+its total.
+
+`make power-instances` writes the same table for one window of the idle power
+check (`POWER_INSTANCES_WINDOW`, `workload` or `quiet`). It runs the check's
+`power.tcl` again through `checks/power_instances.tcl` on the check's
+netlists and activity dump in `POWER_INSTANCES_IDLE`, and writes
+`POWER_INSTANCES_DIR/WINDOW.tsv` beside the check's own result file. The
+script then takes that result with `--result` in place of a report, and
+`--under 'u_lane_*'` gives the lane's units as the mean of its eight copies.
+
+`make power-units-fails` runs the script on three copies of the table: one
+without its leakage column, one cut in the middle of a line, and one without
+its first 10,000 instances, whose sums miss the report's. It passes only when
+each fails for that reason.
+
 ## Bad inputs
 
 `make scan-shift-fails` moves the SI pin of a flop in the middle of lane chain
