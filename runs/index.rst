@@ -342,3 +342,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not run again
      - 38 hand-off files, plain SDCs within 0.005 ps of sign-off
+   * - :doc:`power-baseline-1`
+     - 52612e4 (script), on the tables of top-signoff-wake-1 (5376641)
+     - release 1.1's power at TT by unit and group, from sign-off and from the idle power check's windows per instance
+     - not timed
+     - not timed
+     - not timed
+     - not counted
+     - not run
+     - top 125.41 mW (estimate) with lanes 64.40, SRAMs 50.54 (24.00 of it added as assumed) and own cells 10.47, lane 8.05 mW with predictor 4.58, clock tree 1.65 and coefficient sets 1.26
