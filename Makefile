@@ -46,6 +46,8 @@ endef
 FORCE:
 
 # Lane synthesis
+# The cell count is read by awk alone: grep -m1 at the end of a pipe stops
+# early, and under pipefail sed's broken pipe then failed the stage.
 $(LANE)/stamps/synth: FORCE $(LANE_RTL) flow/npd_lane/config.mk constraints/npd_lane_func.sdc
 	$(call stamp,$(SYNTH_DONT_USE) $(THREADS))
 
@@ -53,7 +55,7 @@ $(LANE)/synth/1_synth.odb: $(LANE)/stamps/synth
 	@mkdir -p $(LANE)/logs $(LANE)/synth
 	$(call orfs,npd_lane,$(LANE)/synth) clean_synth > /dev/null
 	$(TIMED) $(call orfs,npd_lane,$(LANE)/synth) synth 2>&1 | tee $(LANE)/logs/1_synth.log
-	sed -n '/design hierarchy/,$$p' $(LANE)/synth/reports/synth_stat.txt | grep -m1 'cells$$'
+	awk '/design hierarchy/ { found = 1 } found && /cells$$/ { print; exit }' $(LANE)/synth/reports/synth_stat.txt
 	grep -A1 "Chip area for top module" $(LANE)/synth/reports/synth_stat.txt
 
 # Lane stages: $(1) script, $(2) result, $(3) inputs
@@ -95,7 +97,7 @@ $(TOP_SYNTH)/1_2_yosys.v: $(TOP_SYNTH)/stamps/synth
 	@mkdir -p $(TOP_SYNTH)/logs
 	$(call orfs,npd_top,$(TOP_SYNTH)) clean_synth > /dev/null
 	$(TIMED) $(call orfs,npd_top,$(TOP_SYNTH)) $(CURDIR)/$@ 2>&1 | tee $(TOP_SYNTH)/logs/1_2_yosys_make.log
-	sed -n '/design hierarchy/,$$p' $(TOP_SYNTH)/reports/synth_stat.txt | grep -m1 'cells$$'
+	awk '/design hierarchy/ { found = 1 } found && /cells$$/ { print; exit }' $(TOP_SYNTH)/reports/synth_stat.txt
 	grep -A1 "Chip area for top module" $(TOP_SYNTH)/reports/synth_stat.txt
 
 $(TOP_SYNTH)/stamps/odb: FORCE $(TOP_SYNTH)/1_2_yosys.v $(LANE)/views/npd_lane.lef
