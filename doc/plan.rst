@@ -934,3 +934,217 @@ and the correlation unit) to other gates than release 1.0's did, so the cone
 tracer counts them as changed. No cone reaches them, their released gates
 stay in the database, and the sign-off's equivalence check compares the final
 netlist with the new synthesis register by register.
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.1 reads 125.4 mW at TT in sign-off's power check over the top
+bench's workload, and the lane 8.05 mW over its own. Most of it is spent on
+registers and SRAM ports whose contents do not change in the cycle. Release
+1.2 stops those clocks with clock gates and lets the coefficient store stand
+still, at release 1.1's function, speed, outline and pins. Both levels are
+implemented again from the new RTL with the same stages.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The table gives release 1.1's figures by unit from sign-off's power tables
+of run top-signoff-wake-1, summed by ``checks/power_units.py`` (run record
+power-baseline-1). SRAM figures rest on the kit's typical-only view and are
+estimates.
+
+.. list-table:: Release 1.1 at TT, sign-off's power, mW
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Power
+     - What runs it
+   * - top
+     - eight lanes
+     - 64.40
+     - each lane at its own run's 8.05
+   * - top
+     - eight SRAMs, view
+     - 26.54
+     - 1.345 pJ on every edge of ``wclk`` and ``rclk``, accessed or not
+   * - top
+     - eight SRAMs, assumed
+     - 24.00
+     - the specification's 3 mW per SRAM, which sign-off adds to the view
+   * - top
+     - engine store
+     - 2.81
+     - 3,584 flops that load a new value on every ``clk_adp`` cycle
+   * - top
+     - clock tree, correlation, rest
+     - 7.66
+     -
+   * - lane
+     - predictor
+     - 4.58
+     - the taps' arithmetic, every symbol
+   * - lane
+     - clock tree
+     - 1.65
+     -
+   * - lane
+     - coefficient sets
+     - 1.26
+     - 1,199 flops clocked every symbol, loaded once a round
+   * - lane
+     - rest
+     - 0.56
+     -
+
+The assumed 24 mW does not change with any design change, so the top's
+100 mW goal leaves 76 mW for the lanes and the top's own netlist with its
+SRAM views. With every lane at its 7.2 mW goal (57.6 mW), the top's own
+netlist and SRAM views must fall from 37.0 to at most 18.4 mW. Only the
+SRAM clocks are that large, so the SRAM port gates carry the top's goal and
+the coefficient set gates the lane's.
+
+Clock gates
+~~~~~~~~~~~
+
+Every new gate is an ICG behind a wrapper (``npd_clock_gate`` at the top,
+``npd_lane_clock_gate`` in the lane, whose test enable is the lane's
+``scan_en`` since the lane has no ``test_mode``). Each is open while its
+domain's reset is asserted, because the registers reset synchronously and a
+bank clears only on an edge that reaches it, and each is open in ``shift``.
+Where a gate serves one word of a set, the word keeps its hold multiplexer,
+so an enable that opens on more edges than the loads changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers behind it
+     - Enable
+   * - ``u_ram_*/u_write_gate``
+     - the lane's gated clock
+     - the SRAM's write port
+     - ``snap_wen`` (a lane output register) or the lane's reset
+   * - ``u_ram_*/u_read_gate``
+     - the engine's gated ``clk_adp``
+     - the SRAM's read port
+     - that SRAM's read enable from the engine, or the engine's reset
+   * - ``u_engine/u_store/g_row[r].u_row_gate``, eight
+     - the engine's gated ``clk_adp``
+     - row ``r``, ``TAPS`` words of 16 bits (448 flops)
+     - a store write to row ``r``, or the engine's reset
+   * - ``u_engine/u_corr/u_buffer_gate``
+     - the engine's gated ``clk_adp``
+     - buffer one, the ``TAPS + 1`` normalised lags (464 flops)
+     - ``pass_end`` (a register), or the engine's reset
+   * - ``u_coef_shadow/u_shadow_gate``
+     - the lane's ``clk``
+     - the shadow taps, the shadow table and its build sum (591 flops)
+     - ``cmd_valid`` with a WRITE on ``cmd_op``, the table build, or ``rst``
+   * - ``u_coef_shadow/u_one_gate``
+     - the lane's ``clk``
+     - ``c1`` of the sample half (12 flops)
+     - ``cmd_valid`` with a COMMIT and the commit flag, or ``rst``
+   * - ``u_coef_shadow/u_table_gate``
+     - the lane's ``clk``
+     - the tap-one table, the wrap values and ``c2`` (272 flops)
+     - the first copy step (a register), or ``rst``
+   * - ``u_coef_shadow/u_taps_gate``
+     - the lane's ``clk``
+     - taps three onwards (312 flops at ``TAPS`` = 28)
+     - the second copy step (a register), or ``rst``
+   * - ``u_snapshot_writer/u_word_gate``
+     - the lane's ``clk``
+     - the snapshot word (64 flops)
+     - a capture in progress (a register), or ``rst``
+
+The SRAM model writes only with its strobe high and holds its read data
+while the read enable is low, so a gated edge loses nothing. The three
+commit gates keep COMMIT's switch symbols (Coefficient sets): each group
+still loads on its own step, and only the edges between loads are removed.
+The lane gates take the command pins without the sequencer's busy flag, so
+they open on a few more edges than the loads, and the hold multiplexers keep
+the sets.
+
+Every enable is a register output or one or two gate levels from registers
+and input pins. The gate sees its clock before its registers do, by the
+tree below it (about 100 ps in the lane), so an enable path has the period
+less that and the input budget. The lane's command pins arrive 400 ps into
+the 1,250 ps cycle, which leaves more than 600 ps at SS. Every gate meets
+enable setup and hold at SS and FF against its own early clock, with no
+exception, and the clock report lists all of them with the nine regional
+gates.
+
+The gates stand at the centroid of the registers they drive, and the SRAM
+gates beside each SRAM's clock pins, where the flow put a clock buffer
+before. ``clk_adp`` had 11 ps of insertion margin in release 1.1 with the
+SRAM read pins the latest sinks, so each read gate takes the place of that
+buffer stage rather than adding one.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+The store's rows no longer rotate. Each row's ``TAPS`` words stay in place,
+and a turn counter that runs from 0 to ``TAPS - 1`` on every ``clk_adp``
+cycle selects the word at each row's head through a ``TAPS``-to-1
+multiplexer. A write replaces the word at the head of its row. The heads are
+then those of a rotating store cycle for cycle. The phase counter is kept as
+it was, and a clear restarts it. The turn counter has no reset and a clear
+does not restart it, because a rotating store's rows kept turning through
+both. A proof on the unit compares it with release 1.1's store at ``phase``
+and ``head``, cycle by cycle, from any state that corresponds and through
+resets and clears (Proofs).
+
+What it saves
+~~~~~~~~~~~~~
+
+These are plan estimates from release 1.1's tables. The runs of release 1.2
+give the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 (mW)
+     - Estimate (mW)
+     - Why
+   * - SRAM views, eight
+     - 26.54
+     - about 2
+     - writes only while a snapshot is captured, reads only while the engine
+       works on the pair (about a tenth of the time)
+   * - engine store
+     - 2.81
+     - about 0.5
+     - the rows are clocked only when written, and the multiplexers change
+       once a cycle
+   * - correlation buffer one
+     - about 0.3
+     - under 0.1
+     - loaded on 12 pass ends a pair
+   * - a lane's coefficient sets and snapshot word
+     - 1.38
+     - about 0.2
+     - loaded on WRITE, COMMIT and capture cycles only
+   * - top, sign-off's figure
+     - 125.4
+     - about 90
+     - lanes at about 6.9 mW each
+
+Idle power stays the idle check's quiet figure over its own full load.
+Nothing here lowers the quiet figure (1.78 mW in release 1.1), so the ratio
+rises as the full load falls. With the full load's standard cells at 60 mW
+the allowance is 9 mW, far above the quiet figure.
+
+Proofs
+~~~~~~
+
+Each changed unit has a proof on SymbiYosys against release 1.1's ungated
+unit, cycle by cycle at the unit's outputs, from any state and through its
+resets: the snapshot SRAM wrapper with the SRAM's model, the coefficient
+store, the correlation unit, the lane's sequencer with its coefficient sets
+and the snapshot writer. The ICG is modelled as a latch that is open while
+the clock is low. Each proof is also run on bad copies (an enable that
+misses one load, a gate shut during reset), which it must reject.
+``make proofs-top`` and ``make proofs-lane`` run them.
