@@ -451,3 +451,121 @@ ps left of the cycle against about 200 to 350 ps of path). It did not check
 the ECO's method, which the documents it read did not describe, the marker's
 clock arrival against the 30 ps spread of the lane clock pins, or hold at the
 decoder, for which no minimum output delay is given.
+
+Review of release 1.2: power recovery
+-------------------------------------
+
+The plan's power section was read against the requirements and the rest of
+the plan before the RTL was written (P1 to P3). The section as written was
+then reviewed again from the requirements and the plan alone, case by case
+(P4 to P9). Each fix is in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - One gate for the whole shadow set without its per-word hold
+       multiplexers loads ``cmd_coef`` into all 28 words on every WRITE, so
+       after a round every tap holds c28. One gate for the whole active set
+       switches c1's sample half and the tap-one table on one edge, and the
+       symbol that straddles it is off by up to 15 times the change in c1.
+     - high
+     - The shadow set keeps its hold multiplexers under one gate, and the
+       active set has one gate for each of COMMIT's switch groups.
+     - the proof of ``npd_coef_shadow`` against release 1.1's unit
+       (``make proofs-lane``); the locked lane and top benches
+   * - P2
+     - The registers reset synchronously, so a bank whose gate opens only on
+       its loads keeps its old or unknown contents through a lane reset, and
+       the lane runs with them until the next COMMIT.
+     - high
+     - Every new gate is open while its domain's reset is asserted.
+     - the unit proofs, which run through resets, and their bad copies with
+       a gate shut during reset; the locked reset cases; the four-state check
+   * - P3
+     - Sign-off's 125.4 mW and the idle check's 70.5 mW of standard cells
+       and 26.9 mW of SRAM come from different methods, so neither the
+       targets nor the idle allowance was defined.
+     - medium
+     - The targets are on sign-off's figure, and the idle ratio stays the
+       idle check's quiet over its own full load.
+     - run records power-baseline-1 and the release 1.2 runs, each figure
+       named by its method and run
+   * - P4
+     - The still store's turn counter has no reset. In a four-state
+       simulation it stays unknown, every head reads unknown, and once a
+       pair's valid bit is set its coefficients and then the lane's
+       decisions are unknown, about 14,500 ``clk_adp`` cycles after reset.
+     - high
+     - None to the RTL. A restart of the turn on a clear or a reset would
+       move the heads against release 1.1's store, whose rows kept turning
+       through both. The plan and the integration notes state that a
+       four-state simulation must deposit a value on the turn counter. Sign-off's
+       gate-level runs start from random and all-one states, and the project's
+       four-state check ends long before a round.
+     - the store's proof against release 1.1's from any corresponding
+       state; a listed weakness of release 1.2
+   * - P5
+     - The still store needs a load multiplexer on each of its 3,584 words
+       and a 28-to-1 head multiplexer on each of its 128 bits, about 6,000
+       cells and 0.5 to 0.6k um2 in the engine region, which the plan did
+       not count.
+     - medium
+     - The cells and the engine region's density are taken from the top's
+       synthesis and placement and stated in the run records.
+     - the top's synthesis and placement runs of release 1.2
+   * - P6
+     - Folding the wake marker into the RTL leaves release 1.1's ECO stages
+       applying their patch a second time, with a ``[frozen]`` table against
+       a database that no target builds.
+     - medium
+     - The patch is part of ``rtl/`` and ``tb/``, the ECO's stages and
+       configuration leave main, and each release is rebuilt from its own
+       commit.
+     - CI on main; run record release-rebuild-1
+   * - P7
+     - A turn counter on the ungated ``clk_adp`` would advance while the
+       engine's gate is closed and the phase stands still, so the next
+       round's heads would be those of other taps.
+     - medium
+     - The turn counter runs on the engine's gated clock beside the phase
+       counter.
+     - the top bench's workload and quiet runs (rounds after the engine's
+       gate has closed)
+   * - P8
+     - The snapshot word gate would lose the last byte of word 127 if its
+       enable ended with the last sample presented rather than with the
+       last load.
+     - low
+     - The enable is the writer's capture register, which is high through
+       the cycle of the last load.
+     - the proof of ``npd_snapshot_writer`` against release 1.1's unit
+   * - P9
+     - The plan gave pass ends and read time for 24 taps (12 passes, a
+       tenth of the time), against 14 passes and 1,792 of 14,464 cycles at
+       ``TAPS`` = 28.
+     - low
+     - Figures corrected.
+     - the plan
+
+The second review could not decide from the plan alone the SRAM gates'
+delay against ``clk_adp``'s 11 ps of insertion margin and 9 ps of skew
+margin, the lane gates' effect on ``clk_a`` and ``clk_b`` insertion, and hold
+at FF between the read bus's last stage and the read gates. These are
+measured by the tree stage and the clock report of release 1.2's runs.
+
+It also worked these cases, which held: the power tables and the goal's
+arithmetic (76, 57.6, 37.0 and 18.4 mW), the flop counts behind each gate,
+COMMIT's switch symbols against the three commit gates' enables, each
+domain's reset alone, mid-update and at its minimum length, clears, the
+still store's write and read timing, the table build, a snapshot restart,
+shift mode through ``test_mode`` and ``scan_en``, enable setup at SS on the
+lane's command pins (about 620 ps) and on the SRAM write gate (about 650 ps),
+the 30 ps window of a port's lane clock pins, idle power, the lane's area and
+static IR drop.

@@ -942,8 +942,11 @@ Release 1.1 reads 125.4 mW at TT in sign-off's power check over the top
 bench's workload, and the lane 8.05 mW over its own. Most of it is spent on
 registers and SRAM ports whose contents do not change in the cycle. Release
 1.2 stops those clocks with clock gates and lets the coefficient store stand
-still, at release 1.1's function, speed, outline and pins. Both levels are
-implemented again from the new RTL with the same stages.
+still, at release 1.1's function, speed, outline and pins. The wake
+marker's RTL is part of ``rtl/`` now, and release 1.1's ECO stages are
+retired: ``make signoff`` implements both levels again from the new RTL with
+the same stages, and the new chains take the marker's registers like any
+other flop.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1087,12 +1090,17 @@ Coefficient store
 
 The store's rows no longer rotate. Each row's ``TAPS`` words stay in place,
 and a turn counter that runs from 0 to ``TAPS - 1`` on every ``clk_adp``
-cycle selects the word at each row's head through a ``TAPS``-to-1
-multiplexer. A write replaces the word at the head of its row. The heads are
+cycle of the engine's gated clock, beside the phase counter, selects the
+word at each row's head through a ``TAPS``-to-1 multiplexer. Both counters
+stand still while the engine's gate is closed, as the rotating rows did. A write replaces the word at the head of its row. The heads are
 then those of a rotating store cycle for cycle. The phase counter is kept as
 it was, and a clear restarts it. The turn counter has no reset and a clear
 does not restart it, because a rotating store's rows kept turning through
-both. A proof on the unit compares it with release 1.1's store at ``phase``
+both. A turn of 28 to 31 after power-up, which a rotating store has no
+counterpart for, wraps to 0 on the next edge, long before the first write.
+In a four-state simulation the turn stays unknown, and so does every head,
+so such a simulation must deposit a value on the turn counter (integration
+notes). A proof on the unit compares it with release 1.1's store at ``phase``
 and ``head``, cycle by cycle, from any state that corresponds and through
 resets and clears (Proofs).
 
@@ -1113,7 +1121,7 @@ give the figures.
      - 26.54
      - about 2
      - writes only while a snapshot is captured, reads only while the engine
-       works on the pair (about a tenth of the time)
+       works on the pair (1,792 of 14,464 cycles a round)
    * - engine store
      - 2.81
      - about 0.5
@@ -1122,7 +1130,7 @@ give the figures.
    * - correlation buffer one
      - about 0.3
      - under 0.1
-     - loaded on 12 pass ends a pair
+     - loaded on 14 pass ends a pair at ``TAPS`` = 28
    * - a lane's coefficient sets and snapshot word
      - 1.38
      - about 0.2
