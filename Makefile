@@ -15,7 +15,7 @@ TIMED := env time -f 'Elapsed %e s, peak memory %M KB'
 LANE := build/npd_lane
 TOP_SYNTH := build/npd_top/synth
 
-LANE_RTL := $(sort $(wildcard rtl/lane/*.sv))
+LANE_RTL := $(sort $(wildcard rtl/lane/*.sv)) rtl/common/npd_lane_clock_gate.sv
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) $(LANE_RTL)
 LANE_SCRIPTS := flow/npd_lane/settings.tcl flow/common/libraries.tcl flow/common/checks.tcl
 

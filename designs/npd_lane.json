@@ -1,6 +1,7 @@
 {
   "top": "npd_lane",
   "files": [
+    "rtl/common/npd_lane_clock_gate.sv",
     "rtl/lane/npd_lane_input.sv",
     "rtl/lane/npd_slicer.sv",
     "rtl/lane/npd_predictor.sv",

@@ -4,6 +4,7 @@
     "rtl/common/npd_sync.sv",
     "rtl/common/npd_reset_sync.sv",
     "rtl/common/npd_clock_gate.sv",
+    "rtl/common/npd_lane_clock_gate.sv",
     "rtl/common/npd_clock_mux.sv",
     "rtl/lane/npd_lane_input.sv",
     "rtl/lane/npd_slicer.sv",

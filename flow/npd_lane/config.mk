@@ -7,7 +7,8 @@ export DESIGN_NICKNAME = npd_lane
 NPD_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
 
 # Sources and constraints
-export VERILOG_FILES = $(sort $(wildcard $(NPD_ROOT)/rtl/lane/*.sv))
+export VERILOG_FILES = $(sort $(wildcard $(NPD_ROOT)/rtl/lane/*.sv)) \
+	$(NPD_ROOT)/rtl/common/npd_lane_clock_gate.sv
 export SDC_FILE = $(NPD_ROOT)/constraints/npd_lane_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 

@@ -4,11 +4,14 @@
 // set into the active set in three steps (c1 for c1*y, then the table, the wrap
 // values and c2, then taps three onwards), so that every noise sample meets
 // one set in all its taps. SNAPSHOT is handed to the snapshot writer.
+// The shadow set and each of the three commit groups sit behind their own
+// clock gate, open for their loads and during reset.
 module npd_coef_shadow #(
   parameter int TAPS = 24
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 cmd_valid,
   input  logic [1:0]           cmd_op,
   input  logic [4:0]           cmd_tap,
@@ -46,8 +49,17 @@ module npd_coef_shadow #(
   logic                snap_wait;
   logic [TAPS:1][11:0] shadow_coef;
   logic [15:0][14:0]   shadow_table;
+  logic [11:0]         active_two;
   logic [14:0]         coef_times_two;
   logic [14:0]         build_start;
+  logic                shadow_enable;
+  logic                one_enable;
+  logic                table_enable;
+  logic                taps_enable;
+  logic                shadow_clk;
+  logic                one_clk;
+  logic                table_clk;
+  logic                taps_clk;
 
   // Command decode
   assign accept = cmd_valid & ~busy & ~rst;
@@ -74,9 +86,48 @@ module npd_coef_shadow #(
     end
   end
 
+  // Local clock gates
+  // Every gate is open during rst, because its registers reset synchronously
+  // and clear only on an edge that reaches them. The shadow and c1 enables
+  // take the command pins without busy, so they open on a few more edges than
+  // the loads. Every group keeps its hold multiplexers, which also hold the
+  // active set while scan_en opens the gates.
+  assign shadow_enable = (cmd_valid & (cmd_op == OP_WRITE)) | building | rst;
+  assign one_enable = (cmd_valid & (cmd_op == OP_COMMIT) & commit_flag) | rst;
+  assign table_enable = copy_step_one | rst;
+  assign taps_enable = copy_step_two | rst;
+
+  npd_lane_clock_gate u_shadow_gate (
+    .clk       (clk),
+    .enable    (shadow_enable),
+    .scan_en   (scan_en),
+    .gated_clk (shadow_clk)
+  );
+
+  npd_lane_clock_gate u_one_gate (
+    .clk       (clk),
+    .enable    (one_enable),
+    .scan_en   (scan_en),
+    .gated_clk (one_clk)
+  );
+
+  npd_lane_clock_gate u_table_gate (
+    .clk       (clk),
+    .enable    (table_enable),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  npd_lane_clock_gate u_taps_gate (
+    .clk       (clk),
+    .enable    (taps_enable),
+    .scan_en   (scan_en),
+    .gated_clk (taps_clk)
+  );
+
   // Shadow taps
   for (genvar i = 1; i <= TAPS; i++) begin : g_shadow
-    always_ff @(posedge clk) begin
+    always_ff @(posedge shadow_clk) begin
       if (rst) begin
         shadow_coef[i] <= '0;
       end else if (write_cmd & (cmd_tap == 5'(i))) begin
@@ -105,7 +156,7 @@ module npd_coef_shadow #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shadow_clk) begin
     if (write_one) begin
       build_sum <= build_start;
     end else if (building) begin
@@ -113,7 +164,7 @@ module npd_coef_shadow #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shadow_clk) begin
     if (rst) begin
       shadow_table <= '0;
     end else if (building) begin
@@ -148,7 +199,7 @@ module npd_coef_shadow #(
   end
 
   // Active set
-  always_ff @(posedge clk) begin
+  always_ff @(posedge one_clk) begin
     if (rst) begin
       active_one <= '0;
     end else if (commit_cmd & commit_flag) begin
@@ -156,22 +207,24 @@ module npd_coef_shadow #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (rst) begin
       active_table <= '0;
       active_wrap_up <= '0;
       active_wrap_down <= '0;
-      active_coef[2] <= '0;
+      active_two <= '0;
     end else if (copy_step_one) begin
       active_table <= shadow_table;
       active_wrap_up <= shadow_coef[1][9:0];
       active_wrap_down <= -shadow_coef[1][9:0];
-      active_coef[2] <= shadow_coef[2];
+      active_two <= shadow_coef[2];
     end
   end
 
+  assign active_coef[2] = active_two;
+
   for (genvar i = 3; i <= TAPS; i++) begin : g_active
-    always_ff @(posedge clk) begin
+    always_ff @(posedge taps_clk) begin
       if (rst) begin
         active_coef[i] <= '0;
       end else if (copy_step_two) begin

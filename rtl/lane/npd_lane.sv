@@ -1,5 +1,6 @@
 // NPD lane: registered sample, tap-one slicer, predictor, coefficient sets,
-// snapshot writer and registered outputs, one symbol per clock.
+// snapshot writer and registered outputs, one symbol per clock. The
+// coefficient sets and the snapshot word register run on local gated clocks.
 module npd_lane #(
   parameter int TAPS = 28
 ) (
@@ -18,9 +19,9 @@ module npd_lane #(
   output logic        snap_wen,
   output logic [6:0]  snap_waddr,
   output logic [63:0] snap_wdata,
+  input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   // Scan chains are stitched after synthesis.
-  input  logic        scan_en,
   input  logic [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
@@ -85,6 +86,7 @@ module npd_lane #(
   npd_coef_shadow #(.TAPS(TAPS)) u_coef_shadow (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .cmd_valid        (cmd_valid),
     .cmd_op           (cmd_op),
     .cmd_tap          (cmd_tap),
@@ -102,6 +104,7 @@ module npd_lane #(
   npd_snapshot_writer u_snapshot_writer (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .start      (snap_start),
     .noise      (noise),
     .taken      (snap_taken),

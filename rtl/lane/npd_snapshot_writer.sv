@@ -1,10 +1,12 @@
 // Snapshot writer: packs 1,024 noise samples, eight to a word, into the SRAM.
 // A start takes the samples from the one presented in its own cycle plus one,
 // which reach the registered noise three cycles later. Bytes shift in from the
-// top, so the oldest sample of a word ends in its low byte.
+// top, so the oldest sample of a word ends in its low byte. The word register
+// runs on its own gated clock, open while a capture is open and during reset.
 module npd_snapshot_writer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [7:0]  noise,
   output logic        taken,
@@ -18,6 +20,8 @@ module npd_snapshot_writer (
   logic       capturing;
   logic       capture;
   logic [9:0] count;
+  logic       word_enable;
+  logic       word_clk;
 
   // Start delay and capture window
   // A start during a capture stops it at once, so no word of the old
@@ -44,8 +48,18 @@ module npd_snapshot_writer (
     end
   end
 
+  // Word gate
+  assign word_enable = capturing | rst;
+
+  npd_lane_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_enable),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
   // Word assembly
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (capture) begin
       snap_wdata <= {noise, snap_wdata[63:8]};
     end

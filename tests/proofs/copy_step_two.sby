@@ -6,22 +6,23 @@ outputs
 
 [options]
 prove: mode prove
-prove: depth 4
+prove: depth 8
 outputs: mode bmc
-outputs: depth 12
+outputs: depth 24
+multiclock on
 
 [engines]
 smtbmc yices
 
 [script]
-prove: read_slang --top copy_step_two_miter npd_coef_shadow.sv npd_coef_shadow_mutant.sv copy_step_two_miter.sv
-outputs: read_slang --top copy_step_two_miter -G INVARIANT=0 npd_coef_shadow.sv npd_coef_shadow_mutant.sv copy_step_two_miter.sv
+prove: read_slang --top copy_step_two_miter ICGx1_ASAP7_75t_R.sv npd_lane_clock_gate.sv npd_coef_shadow.sv npd_coef_shadow_mutant.sv copy_step_two_miter.sv
+outputs: read_slang --top copy_step_two_miter -G INVARIANT=0 ICGx1_ASAP7_75t_R.sv npd_lane_clock_gate.sv npd_coef_shadow.sv npd_coef_shadow_mutant.sv copy_step_two_miter.sv
 prep -top copy_step_two_miter
 setundef -zero -init
-async2sync
-dffunmap
 
 [files]
+../../tb/unit/ICGx1_ASAP7_75t_R.sv
+../../rtl/common/npd_lane_clock_gate.sv
 ../../rtl/lane/npd_coef_shadow.sv
 ../../build/proofs/copy_step_two/npd_coef_shadow_mutant.sv
 copy_step_two_miter.sv

@@ -6,6 +6,7 @@ module copy_step_two_miter #(
 ) (
   input logic        clk,
   input logic        rst,
+  input logic        scan_en,
   input logic        cmd_valid,
   input logic [1:0]  cmd_op,
   input logic [4:0]  cmd_tap,
@@ -24,6 +25,7 @@ module copy_step_two_miter #(
   npd_coef_shadow #(.TAPS(TAPS)) gold (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .cmd_valid        (cmd_valid),
     .cmd_op           (cmd_op),
     .cmd_tap          (cmd_tap),
@@ -41,6 +43,7 @@ module copy_step_two_miter #(
   npd_coef_shadow_mutant #(.TAPS(TAPS)) mutant (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .cmd_valid        (cmd_valid),
     .cmd_op           (cmd_op),
     .cmd_tap          (cmd_tap),
