@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Proofs that the lane's gated sequencer and snapshot writer match release
+# 1.1's ungated units at their outputs, then bad copies that must fail.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+out=build/proofs/lane_gates
+release=5376641
+mkdir -p "$out"
+
+# Release 1.1's units, renamed
+for unit in npd_coef_shadow npd_snapshot_writer; do
+    git show "$release:rtl/lane/$unit.sv" | sed "s/^module $unit /module ${unit}_ungated /" \
+        > "$out/${unit}_ungated.sv"
+    if ! grep -q "^module ${unit}_ungated " "$out/${unit}_ungated.sv"; then
+        echo "FAIL: release 1.1's $unit was not read from $release"
+        exit 1
+    fi
+done
+
+# verdict NAME SBY TASK: PASS, FAIL or ERROR from the run's status file
+verdict() {
+    local name=$1
+    local sby=$2
+    local task=$3
+    rm -rf "$out/$name"
+    (cd tests/proofs && sby -f -d "../../$out/$name" "$sby" "$task" > "../../$out/$name.log" 2>&1)
+    for result in PASS FAIL ERROR; do
+        if [ -e "$out/$name/$result" ]; then
+            echo "$result"
+            return
+        fi
+    done
+    echo "ERROR"
+}
+
+# bad UNIT NAME SED-EXPRESSION: the bad copy's verdict, ERROR if the edit missed
+bad() {
+    local unit=$1
+    local name=$2
+    local change=$3
+    sed -e "$change" "rtl/lane/$unit.sv" > "$out/${unit}_bad.sv"
+    if cmp -s "rtl/lane/$unit.sv" "$out/${unit}_bad.sv"; then
+        echo "ERROR"
+        return
+    fi
+    cp "$out/${unit}_bad.sv" "$out/$name.sv"
+    verdict "$name" "${unit#npd_}_gates.sby" bad
+}
+
+failed=0
+
+# expect NAME WANTED GOT
+expect() {
+    echo "$1: $3 (wanted $2, log $out/$1.log)"
+    if [ "$3" != "$2" ]; then
+        failed=1
+    fi
+}
+
+# Sequencer
+expect coef_shadow PASS "$(verdict coef_shadow coef_shadow_gates.sby prove)"
+expect coef_shadow_last_build_step FAIL "$(bad npd_coef_shadow coef_shadow_last_build_step \
+    's/^\(  assign shadow_enable = .*\) | building | rst;/\1 | (building \& ~build_last) | rst;/')"
+expect coef_shadow_table_on_taps_step FAIL "$(bad npd_coef_shadow coef_shadow_table_on_taps_step \
+    's/^  assign table_enable = copy_step_one | rst;/  assign table_enable = copy_step_two | rst;/')"
+expect coef_shadow_taps_shut_in_reset FAIL "$(bad npd_coef_shadow coef_shadow_taps_shut_in_reset \
+    's/^  assign taps_enable = copy_step_two | rst;/  assign taps_enable = copy_step_two;/')"
+
+# Snapshot writer
+expect snapshot_writer PASS "$(verdict snapshot_writer snapshot_writer_gates.sby prove)"
+expect snapshot_writer_first_byte FAIL "$(bad npd_snapshot_writer snapshot_writer_first_byte \
+    's/^  assign word_enable = capturing | rst;/  assign word_enable = (capturing \& (count != 10'"'"'d0)) | rst;/')"
+expect snapshot_writer_shut_in_reset FAIL "$(bad npd_snapshot_writer snapshot_writer_shut_in_reset \
+    's/^  assign word_enable = capturing | rst;/  assign word_enable = capturing \& ~rst;/')"
+
+exit $failed

@@ -1,0 +1,82 @@
+// The gated snapshot writer beside release 1.1's ungated one, from equal
+// register values, with every input free and the clock free to toggle.
+module snapshot_writer_gates_miter #(
+  parameter bit INVARIANT = 1
+) (
+  input logic       clk,
+  input logic       rst,
+  input logic       scan_en,
+  input logic       start,
+  input logic [7:0] noise
+);
+
+  logic        taken [2];
+  logic        snap_ready [2];
+  logic        snap_wen [2];
+  logic [6:0]  snap_waddr [2];
+  logic [63:0] snap_wdata [2];
+  logic        same_state;
+  logic        first = 1'b1;
+
+  npd_snapshot_writer_ungated ungated (
+    .clk        (clk),
+    .rst        (rst),
+    .start      (start),
+    .noise      (noise),
+    .taken      (taken[0]),
+    .snap_ready (snap_ready[0]),
+    .snap_wen   (snap_wen[0]),
+    .snap_waddr (snap_waddr[0]),
+    .snap_wdata (snap_wdata[0])
+  );
+
+  npd_snapshot_writer gated (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .start      (start),
+    .noise      (noise),
+    .taken      (taken[1]),
+    .snap_ready (snap_ready[1]),
+    .snap_wen   (snap_wen[1]),
+    .snap_waddr (snap_waddr[1]),
+    .snap_wdata (snap_wdata[1])
+  );
+
+  // Register state, the word gate's latch aside
+  assign same_state = ungated.pending == gated.pending
+                      && ungated.capturing == gated.capturing
+                      && ungated.count == gated.count
+                      && ungated.snap_wdata == gated.snap_wdata
+                      && ungated.snap_wen == gated.snap_wen
+                      && ungated.snap_waddr == gated.snap_waddr
+                      && ungated.snap_ready == gated.snap_ready;
+
+  // Common start, held until the first rising edge of clk
+  always_ff @(posedge clk) begin
+    first <= 1'b0;
+  end
+
+  always_comb begin
+    if (first) begin
+      assume (same_state);
+    end
+  end
+
+  // Outputs
+  always_comb begin
+    assert (taken[0] == taken[1]);
+    assert (snap_ready[0] == snap_ready[1]);
+    assert (snap_wen[0] == snap_wen[1]);
+    assert (snap_waddr[0] == snap_waddr[1]);
+    assert (snap_wdata[0] == snap_wdata[1]);
+  end
+
+  // Induction invariant
+  always_comb begin
+    if (INVARIANT) begin
+      assert (same_state);
+    end
+  end
+
+endmodule
