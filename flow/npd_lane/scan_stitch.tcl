@@ -9,15 +9,22 @@ read_db $build_dir/3_gpl.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Scan flops, all on the lane's one clock
+# Scan flops, all on the lane's one clock, directly or through a local gate
 set clock_net [[$block findBTerm clk] getNet]
+set clock_nets [list $clock_net]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $clock_net} {
+        lappend clock_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    if {[[$inst findITerm CLK] getNet] ne $clock_net} {
-        error "[$inst getName] is not clocked by clk"
+    if {[lsearch -exact $clock_nets [[$inst findITerm CLK] getNet]] < 0} {
+        error "[$inst getName] is not clocked by clk or a gate on it"
     }
     set box [$inst getBBox]
     lappend scan_flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
