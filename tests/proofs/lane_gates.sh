@@ -34,18 +34,20 @@ verdict() {
     echo "ERROR"
 }
 
-# bad UNIT NAME SED-EXPRESSION: the bad copy's verdict, ERROR if the edit missed
-bad() {
-    local unit=$1
-    local name=$2
-    local change=$3
+# changed TASK UNIT NAME SED-EXPRESSION: a changed copy's verdict, ERROR if
+# the edit missed
+changed() {
+    local task=$1
+    local unit=$2
+    local name=$3
+    local change=$4
     sed -e "$change" "rtl/lane/$unit.sv" > "$out/${unit}_bad.sv"
     if cmp -s "rtl/lane/$unit.sv" "$out/${unit}_bad.sv"; then
         echo "ERROR"
         return
     fi
     cp "$out/${unit}_bad.sv" "$out/$name.sv"
-    verdict "$name" "${unit#npd_}_gates.sby" bad
+    verdict "$name" "${unit#npd_}_gates.sby" "$task"
 }
 
 failed=0
@@ -60,18 +62,23 @@ expect() {
 
 # Sequencer
 expect coef_shadow PASS "$(verdict coef_shadow coef_shadow_gates.sby prove)"
-expect coef_shadow_last_build_step FAIL "$(bad npd_coef_shadow coef_shadow_last_build_step \
+expect coef_shadow_last_build_step FAIL "$(changed bad npd_coef_shadow coef_shadow_last_build_step \
     's/^\(  assign shadow_enable = .*\) | building | rst;/\1 | (building \& ~build_last) | rst;/')"
-expect coef_shadow_table_on_taps_step FAIL "$(bad npd_coef_shadow coef_shadow_table_on_taps_step \
+expect coef_shadow_table_on_taps_step FAIL "$(changed bad npd_coef_shadow coef_shadow_table_on_taps_step \
     's/^  assign table_enable = copy_step_one | rst;/  assign table_enable = copy_step_two | rst;/')"
-expect coef_shadow_taps_shut_in_reset FAIL "$(bad npd_coef_shadow coef_shadow_taps_shut_in_reset \
+expect coef_shadow_taps_shut_in_reset FAIL "$(changed bad npd_coef_shadow coef_shadow_taps_shut_in_reset \
     's/^  assign taps_enable = copy_step_two | rst;/  assign taps_enable = copy_step_two;/')"
 
 # Snapshot writer
 expect snapshot_writer PASS "$(verdict snapshot_writer snapshot_writer_gates.sby prove)"
-expect snapshot_writer_first_byte FAIL "$(bad npd_snapshot_writer snapshot_writer_first_byte \
+expect snapshot_writer_first_byte FAIL "$(changed bad npd_snapshot_writer snapshot_writer_first_byte \
     's/^  assign word_enable = capturing | rst;/  assign word_enable = (capturing \& (count != 10'"'"'d0)) | rst;/')"
-expect snapshot_writer_shut_in_reset FAIL "$(bad npd_snapshot_writer snapshot_writer_shut_in_reset \
+expect snapshot_writer_shut_in_reset FAIL "$(changed bad npd_snapshot_writer snapshot_writer_shut_in_reset \
     's/^  assign word_enable = capturing | rst;/  assign word_enable = capturing \& ~rst;/')"
+
+# The word register has no reset and loads only while capturing, so the word
+# gate's rst term changes no output.
+expect snapshot_writer_no_reset_term PASS "$(changed variant npd_snapshot_writer snapshot_writer_no_reset_term \
+    's/^  assign word_enable = capturing | rst;/  assign word_enable = capturing;/')"
 
 exit $failed
