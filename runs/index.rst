@@ -342,3 +342,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not run again
      - 38 hand-off files, plain SDCs within 0.005 ps of sign-off
+   * - :doc:`lane-gates-1`
+     - ee7d2c1 to 79e0085
+     - lane clock gates: proofs against release 1.1's units, lane and top function checks, lane synthesis, lane flow to scan stitching
+     - not run (enables +479.7 with ideal clocks)
+     - not run
+     - not run (enables +49.8 with ideal clocks)
+     - not routed
+     - not routed
+     - 2,727 synthesised (+1.2), 58.4% at global placement
