@@ -369,3 +369,12 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not run
      - top 125.41 mW (estimate) with lanes 64.40, SRAMs 50.54 (24.00 of it added as assumed) and own cells 10.47, lane 8.05 mW with predictor 4.58, clock tree 1.65 and coefficient sets 1.26
+   * - :doc:`lane-gates-1`
+     - ee7d2c1 to 79e0085
+     - lane clock gates: proofs against release 1.1's units, lane and top function checks, lane synthesis, lane flow to scan stitching
+     - not run (enables +479.7 with ideal clocks)
+     - not run
+     - not run (enables +49.8 with ideal clocks)
+     - not routed
+     - not routed
+     - 2,727 synthesised (+1.2), 58.4% at global placement
