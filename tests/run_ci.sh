@@ -41,7 +41,7 @@ step lane_function verdict "$out/lane_function.signoff" \
     signoff run signoff/npd_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/lane_function"
 step top_function verdict "$out/top_function.signoff" \
     signoff run signoff/npd_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
-step copy_step_two_proof tests/proofs/copy_step_two.sh
+step lane_gate_proofs make proofs-lane
 step unit_benches make -C tb/unit all lpi-fails
 step lane_flow make flow-ci
 step flow_bad_inputs make bad-inputs

@@ -131,9 +131,10 @@ KLayout, Python 3 and GNU make.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-test, `signoff run --only lock,design,bench,coverage,mutants` on both
-levels, the proof that the top's surviving mutant in the lane's `copy_step_two`
-changes no output (`tests/proofs/copy_step_two.sh`, with a bad copy that it
-must reject), the top units' benches in `tb/unit` with the LPI control's
+levels, the lane's proofs (`make proofs-lane`: the gated sequencer and
+snapshot writer against release 1.1's units, and the proof that the top's
+surviving mutant in the lane's `copy_step_two` changes no output, each with
+bad copies that it must reject), the top units' benches in `tb/unit` with the LPI control's
 bad copies, the lane's flow through global placement with its gates
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the floorplan and scan target check and its bad inputs,
