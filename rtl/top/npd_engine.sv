@@ -10,6 +10,7 @@ module npd_engine #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_mode,
 
   output logic [7:0]        cmd_req,
   input  logic [7:0]        cmd_ack,
@@ -114,6 +115,8 @@ module npd_engine #(
 
   npd_engine_store #(.TAPS(TAPS)) u_store (
     .clk        (clk),
+    .rst        (rst),
+    .test_mode  (test_mode),
     .clear      (clear_start),
     .write_en   (store_write),
     .write_row  (store_row),
@@ -129,16 +132,17 @@ module npd_engine #(
   logic [TAPS:0][15:0] corr_rho;
 
   npd_engine_corr #(.TAPS(TAPS)) u_corr (
-    .clk      (clk),
-    .rst      (rst),
-    .start    (corr_start),
-    .pair     (pair),
-    .done     (corr_done),
-    .rd_en    (rd_en),
-    .rd_addr  (rd_addr),
-    .rd_valid (rd_valid),
-    .rd_data  (rd_data),
-    .rho      (corr_rho)
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .start     (corr_start),
+    .pair      (pair),
+    .done      (corr_done),
+    .rd_en     (rd_en),
+    .rd_addr   (rd_addr),
+    .rd_valid  (rd_valid),
+    .rd_data   (rd_data),
+    .rho       (corr_rho)
   );
 
   // Update of the previous pair

@@ -10,6 +10,7 @@ module npd_engine_corr #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               test_mode,
   input  logic               start,
   input  logic [2:0]         pair,
   output logic               done,
@@ -257,7 +258,20 @@ module npd_engine_corr #(
     return shifted[15:0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  // Buffer gate
+  logic buffer_open;
+  logic buffer_clk;
+
+  assign buffer_open = pass_end || rst;
+
+  npd_clock_gate u_buffer_gate (
+    .clk       (clk),
+    .enable    (buffer_open),
+    .test_mode (test_mode),
+    .gated_clk (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (pass_end) begin
       for (int lag = 1; lag <= TAPS; lag++) begin
         if (lag == 2 * end_pass + 1) begin

@@ -211,14 +211,17 @@ module npd_top #(
   );
 
   npd_snapshot_ram u_ram_a0 (
-    .wclk  (lane_clk[0]),
-    .wen   (snap_wen[0]),
-    .waddr (snap_waddr[0]),
-    .wdata (snap_wdata[0]),
-    .rclk  (engine_clk),
-    .ren   (ram_ren[0]),
-    .raddr (ram_raddr),
-    .rdata (ram_rdata[0])
+    .wclk      (lane_clk[0]),
+    .wrst      (lane_rst[0]),
+    .wen       (snap_wen[0]),
+    .waddr     (snap_waddr[0]),
+    .wdata     (snap_wdata[0]),
+    .rclk      (engine_clk),
+    .rrst      (engine_rst),
+    .ren       (ram_ren[0]),
+    .raddr     (ram_raddr),
+    .rdata     (ram_rdata[0]),
+    .test_mode (test_mode)
   );
 
   // Pair 1, lane a1
@@ -264,14 +267,17 @@ module npd_top #(
   );
 
   npd_snapshot_ram u_ram_a1 (
-    .wclk  (lane_clk[1]),
-    .wen   (snap_wen[1]),
-    .waddr (snap_waddr[1]),
-    .wdata (snap_wdata[1]),
-    .rclk  (engine_clk),
-    .ren   (ram_ren[1]),
-    .raddr (ram_raddr),
-    .rdata (ram_rdata[1])
+    .wclk      (lane_clk[1]),
+    .wrst      (lane_rst[1]),
+    .wen       (snap_wen[1]),
+    .waddr     (snap_waddr[1]),
+    .wdata     (snap_wdata[1]),
+    .rclk      (engine_clk),
+    .rrst      (engine_rst),
+    .ren       (ram_ren[1]),
+    .raddr     (ram_raddr),
+    .rdata     (ram_rdata[1]),
+    .test_mode (test_mode)
   );
 
   // Pair 2, lane a2
@@ -317,14 +323,17 @@ module npd_top #(
   );
 
   npd_snapshot_ram u_ram_a2 (
-    .wclk  (lane_clk[2]),
-    .wen   (snap_wen[2]),
-    .waddr (snap_waddr[2]),
-    .wdata (snap_wdata[2]),
-    .rclk  (engine_clk),
-    .ren   (ram_ren[2]),
-    .raddr (ram_raddr),
-    .rdata (ram_rdata[2])
+    .wclk      (lane_clk[2]),
+    .wrst      (lane_rst[2]),
+    .wen       (snap_wen[2]),
+    .waddr     (snap_waddr[2]),
+    .wdata     (snap_wdata[2]),
+    .rclk      (engine_clk),
+    .rrst      (engine_rst),
+    .ren       (ram_ren[2]),
+    .raddr     (ram_raddr),
+    .rdata     (ram_rdata[2]),
+    .test_mode (test_mode)
   );
 
   // Pair 3, lane a3
@@ -370,14 +379,17 @@ module npd_top #(
   );
 
   npd_snapshot_ram u_ram_a3 (
-    .wclk  (lane_clk[3]),
-    .wen   (snap_wen[3]),
-    .waddr (snap_waddr[3]),
-    .wdata (snap_wdata[3]),
-    .rclk  (engine_clk),
-    .ren   (ram_ren[3]),
-    .raddr (ram_raddr),
-    .rdata (ram_rdata[3])
+    .wclk      (lane_clk[3]),
+    .wrst      (lane_rst[3]),
+    .wen       (snap_wen[3]),
+    .waddr     (snap_waddr[3]),
+    .wdata     (snap_wdata[3]),
+    .rclk      (engine_clk),
+    .rrst      (engine_rst),
+    .ren       (ram_ren[3]),
+    .raddr     (ram_raddr),
+    .rdata     (ram_rdata[3]),
+    .test_mode (test_mode)
   );
 
   // Pair 4, lane b0
@@ -423,14 +435,17 @@ module npd_top #(
   );
 
   npd_snapshot_ram u_ram_b0 (
-    .wclk  (lane_clk[4]),
-    .wen   (snap_wen[4]),
-    .waddr (snap_waddr[4]),
-    .wdata (snap_wdata[4]),
-    .rclk  (engine_clk),
-    .ren   (ram_ren[4]),
-    .raddr (ram_raddr),
-    .rdata (ram_rdata[4])
+    .wclk      (lane_clk[4]),
+    .wrst      (lane_rst[4]),
+    .wen       (snap_wen[4]),
+    .waddr     (snap_waddr[4]),
+    .wdata     (snap_wdata[4]),
+    .rclk      (engine_clk),
+    .rrst      (engine_rst),
+    .ren       (ram_ren[4]),
+    .raddr     (ram_raddr),
+    .rdata     (ram_rdata[4]),
+    .test_mode (test_mode)
   );
 
   // Pair 5, lane b1
@@ -476,14 +491,17 @@ module npd_top #(
   );
 
   npd_snapshot_ram u_ram_b1 (
-    .wclk  (lane_clk[5]),
-    .wen   (snap_wen[5]),
-    .waddr (snap_waddr[5]),
-    .wdata (snap_wdata[5]),
-    .rclk  (engine_clk),
-    .ren   (ram_ren[5]),
-    .raddr (ram_raddr),
-    .rdata (ram_rdata[5])
+    .wclk      (lane_clk[5]),
+    .wrst      (lane_rst[5]),
+    .wen       (snap_wen[5]),
+    .waddr     (snap_waddr[5]),
+    .wdata     (snap_wdata[5]),
+    .rclk      (engine_clk),
+    .rrst      (engine_rst),
+    .ren       (ram_ren[5]),
+    .raddr     (ram_raddr),
+    .rdata     (ram_rdata[5]),
+    .test_mode (test_mode)
   );
 
   // Pair 6, lane b2
@@ -529,14 +547,17 @@ module npd_top #(
   );
 
   npd_snapshot_ram u_ram_b2 (
-    .wclk  (lane_clk[6]),
-    .wen   (snap_wen[6]),
-    .waddr (snap_waddr[6]),
-    .wdata (snap_wdata[6]),
-    .rclk  (engine_clk),
-    .ren   (ram_ren[6]),
-    .raddr (ram_raddr),
-    .rdata (ram_rdata[6])
+    .wclk      (lane_clk[6]),
+    .wrst      (lane_rst[6]),
+    .wen       (snap_wen[6]),
+    .waddr     (snap_waddr[6]),
+    .wdata     (snap_wdata[6]),
+    .rclk      (engine_clk),
+    .rrst      (engine_rst),
+    .ren       (ram_ren[6]),
+    .raddr     (ram_raddr),
+    .rdata     (ram_rdata[6]),
+    .test_mode (test_mode)
   );
 
   // Pair 7, lane b3
@@ -582,14 +603,17 @@ module npd_top #(
   );
 
   npd_snapshot_ram u_ram_b3 (
-    .wclk  (lane_clk[7]),
-    .wen   (snap_wen[7]),
-    .waddr (snap_waddr[7]),
-    .wdata (snap_wdata[7]),
-    .rclk  (engine_clk),
-    .ren   (ram_ren[7]),
-    .raddr (ram_raddr),
-    .rdata (ram_rdata[7])
+    .wclk      (lane_clk[7]),
+    .wrst      (lane_rst[7]),
+    .wen       (snap_wen[7]),
+    .waddr     (snap_waddr[7]),
+    .wdata     (snap_wdata[7]),
+    .rclk      (engine_clk),
+    .rrst      (engine_rst),
+    .ren       (ram_ren[7]),
+    .raddr     (ram_raddr),
+    .rdata     (ram_rdata[7]),
+    .test_mode (test_mode)
   );
 
   // Engine
@@ -598,6 +622,7 @@ module npd_top #(
   ) u_engine (
     .clk         (engine_clk),
     .rst         (engine_rst),
+    .test_mode   (test_mode),
     .cmd_req     (cmd_req),
     .cmd_ack     (cmd_ack),
     .cmd_op      (cmd_op),

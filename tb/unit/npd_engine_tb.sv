@@ -87,6 +87,7 @@ module npd_engine_tb #(
   npd_engine #(.TAPS(TAPS)) dut (
     .clk         (clk),
     .rst         (rst),
+    .test_mode   (1'b0),
     .cmd_req     (cmd_req),
     .cmd_ack     (cmd_ack),
     .cmd_op      (cmd_op),

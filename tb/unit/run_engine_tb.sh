@@ -17,6 +17,8 @@ run_taps() {
   verilator --binary --timing -j 3 -Wno-fatal --x-assign unique --x-initial unique \
     --top-module npd_engine_tb -GTAPS="$taps" --Mdir "$work/obj" -o npd_engine_tb \
     "$root/rtl/common/npd_sync.sv" \
+    "$root/tb/unit/ICGx1_ASAP7_75t_R.sv" \
+    "$root/rtl/common/npd_clock_gate.sv" \
     "$root/rtl/top/npd_engine_store.sv" \
     "$root/rtl/top/npd_engine_corr.sv" \
     "$root/rtl/top/npd_engine_update.sv" \
