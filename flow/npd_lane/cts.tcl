@@ -3,9 +3,7 @@
 source flow/npd_lane/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
-
-# Eight threads from here to the GDS, whatever the earlier stages use
-set_thread_count 8
+set_thread_count $thread_count
 
 read_db $build_dir/3_place.odb
 define_corners slow fast
@@ -43,9 +41,17 @@ detailed_placement
 # Clock tree
 # The tree builder finds no layout for its balancing load (CTS-0118) with two
 # corners loaded, so the sinks are balanced without one.
+# It builds a tree below each local gate and feeds the gates as macros from
+# the root, so a gated flop sees the gate's feed, the gate and its own tree.
+# The five gates lie within 35 um and go in one macro cluster, and every tree
+# takes leaf clusters of up to 20 flops within 50 um, which release 1.1's
+# ungated tree had chosen for itself. With its own choice of ten flops the
+# shadow set's tree took a level more, and the lane's latest flop came
+# 13 ps later at SS.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -dont_use_dummy_load
+    -sink_clustering_enable -dont_use_dummy_load \
+    -macro_clustering_size 5 -sink_clustering_size 20 -sink_clustering_max_diameter 50
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets

@@ -8,6 +8,43 @@ set_thread_count $thread_count
 read_db $build_dir/3_stitch.odb
 read_corner_liberty slow $vts
 read_sdc_strict $func_sdc
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock gates
+# Each local gate goes to the centroid of the registers that it drives, so
+# that its tree starts in their middle, and takes the LVT master of its
+# drive, as the rest of the tree does. Detailed placement then legalises it.
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(ICGx\w+)_ASAP7_75t_\w+$} $master_name -> cell]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set registers 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr registers
+    }
+    if {$registers == 0} {
+        error "clock gate [$inst getName] drives no register"
+    }
+    $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_$primary_suffix]
+    set master [$inst getMaster]
+    set x [expr {$sum_x / $registers - [$master getWidth] / 2}]
+    set y [expr {$sum_y / $registers - [$master getHeight] / 2}]
+    $inst setLocation $x $y
+    puts [format "Clock gate %s: %d registers, centroid at %.2f, %.2f um" [$inst getName] $registers \
+        [expr {double($sum_x) / $registers / $dbu}] [expr {double($sum_y) / $registers / $dbu}]]
+}
+
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
@@ -46,8 +83,6 @@ report_design_area
 
 # Cell count, utilisation and SLVT share
 # Taps and endcaps are left out of the count, as they are of the target.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set slvt 0
 set cell_area 0.0

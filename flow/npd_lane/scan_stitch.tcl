@@ -9,15 +9,29 @@ read_db $build_dir/3_gpl.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Scan flops, all on the lane's one clock
+# Clock nets: clk and the outputs of the gates on it
 set clock_net [[$block findBTerm clk] getNet]
+set clock_nets [list $clock_net]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[[$inst findITerm CLK] getNet] ne $clock_net} {
+        error "clock gate [$inst getName] is not clocked by clk"
+    }
+    lappend clock_nets [[$inst findITerm GCLK] getNet]
+}
+
+# Scan flops, all on the lane's one clock
+# A gated flop joins the chains like any other, since every gate is open
+# while scan_en is high.
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    if {[[$inst findITerm CLK] getNet] ne $clock_net} {
-        error "[$inst getName] is not clocked by clk"
+    if {[[$inst findITerm CLK] getNet] ni $clock_nets} {
+        error "[$inst getName] is not clocked by clk or one of its gates"
     }
     set box [$inst getBBox]
     lappend scan_flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

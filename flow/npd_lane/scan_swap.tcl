@@ -43,6 +43,20 @@ foreach inst [$block getInsts] {
 }
 puts "Swapped $swapped flops to scan flops"
 
+# Clock gates
+# Every local gate must open on scan_en, or its flops would miss the shift.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+        error "clock gate [$inst getName] does not open on scan_en"
+    }
+    incr gates
+}
+puts "$gates clock gates open on scan_en"
+
 global_connect
 check_supplies
 write_db $build_dir/2_scan.odb
