@@ -3,7 +3,7 @@
 source flow/npd_lane/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
-set_thread_count 8
+set_thread_count $thread_count
 
 read_db $build_dir/4_cts.odb
 define_corners slow fast

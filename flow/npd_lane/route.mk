@@ -1,7 +1,8 @@
 # npd_lane clock tree, routing and GDS
 
-# Every run from the tree on takes eight threads, so runs repeat exactly.
-ROUTE_THREADS := 8
+# The stages from the tree on take the same four threads as the earlier
+# ones, so runs repeat exactly.
+ROUTE_THREADS := $(THREADS)
 ROUTE_OPENROAD := openroad -no_init -exit -threads $(ROUTE_THREADS)
 
 # Route stages: $(1) script, $(2) results, $(3) inputs

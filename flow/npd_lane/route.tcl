@@ -1,7 +1,7 @@
 # npd_lane detailed route and antenna check
 
 source flow/npd_lane/settings.tcl
-set_thread_count 8
+set_thread_count $thread_count
 
 read_db $build_dir/5_1_grt.odb
 
