@@ -5,7 +5,7 @@ source flow/common/libraries.tcl
 source flow/common/checks.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_5_power.odb
 define_corners slow fast
 source $platform_dir/liberty_suppressions.tcl
 foreach corner {slow fast} {

@@ -18,7 +18,12 @@ endef
 $(eval $(call lane_route_stage,cts,$(LANE)/4_cts.odb,$(LANE)/3_place.odb))
 $(eval $(call lane_route_stage,global_route,$(LANE)/5_1_grt.odb,$(LANE)/4_cts.odb))
 $(eval $(call lane_route_stage,route,$(LANE)/5_route.odb,$(LANE)/5_1_grt.odb))
-$(eval $(call lane_route_stage,final,$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef,$(LANE)/5_route.odb))
+
+# Power recovery on the routed lane, with the routed parasitics extracted in a
+# session ahead of it
+$(eval $(call lane_route_stage,power_extract,$(LANE)/reports/5_5_power_routed.spef,$(LANE)/5_route.odb))
+$(eval $(call lane_route_stage,power_recovery,$(LANE)/5_5_power.odb $(LANE)/reports/5_5_power_report.txt,$(LANE)/5_route.odb $(LANE)/reports/5_5_power_routed.spef flow/common/power_recovery.tcl))
+$(eval $(call lane_route_stage,final,$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef,$(LANE)/5_5_power.odb))
 
 # GDS
 # The DEF is streamed with the kit's cell layouts of all three flavours. The
@@ -47,10 +52,11 @@ $(LANE)/npd_lane_routed.png: $(LANE)/6_final.odb flow/npd_lane/route_image.tcl
 		flow/npd_lane/route_image.tcl 2>&1 | tee $(LANE)/logs/route_image.log
 	test -s $@
 
-.PHONY: cts-lane grt-lane route-lane final-lane gds-lane image-lane-route
+.PHONY: cts-lane grt-lane route-lane power-lane final-lane gds-lane image-lane-route
 cts-lane: $(LANE)/4_cts.odb
 grt-lane: $(LANE)/5_1_grt.odb
 route-lane: $(LANE)/5_route.odb
+power-lane: $(LANE)/5_5_power.odb
 final-lane: $(LANE)/6_final.odb
 gds-lane: $(LANE)/6_final.gds
 image-lane-route: $(LANE)/npd_lane_routed.png

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 set_thread_count 8
-read_db $::env(NPD_TOP_DIR)/5_4_eco.odb
+read_db $::env(NPD_TOP_DIR)/5_5_power.odb
 stage_settings
 set ::clock_tree_built 1
 read_sdc $::env(NPD_TOP_SDC)

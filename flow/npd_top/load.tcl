@@ -6,7 +6,11 @@ source $platform/liberty_suppressions.tcl
 
 # From the clock tree on, the stages time SS and FF together. The SRAM has
 # a typical view only, which serves both corners under the SDC's derate.
-if {[info exists ::env(NPD_LANE_FAST_LIB)]} {
+# The power recovery stage adds TT for its power estimate.
+if {[info exists ::env(NPD_LANE_TYP_LIB)]} {
+  define_corners slow fast typical
+  set corner_views [list slow SS $::env(NPD_LANE_LIB) fast FF $::env(NPD_LANE_FAST_LIB) typical TT $::env(NPD_LANE_TYP_LIB)]
+} elseif {[info exists ::env(NPD_LANE_FAST_LIB)]} {
   define_corners slow fast
   set corner_views [list slow SS $::env(NPD_LANE_LIB) fast FF $::env(NPD_LANE_FAST_LIB)]
 } else {

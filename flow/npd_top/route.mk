@@ -35,7 +35,23 @@ $(eval $(call top_route_stage,eco_extract,$(TOP)/reports/5_4_eco_routed.spef,$(T
 $(eval $(call top_route_stage,eco_func,$(TOP)/5_4_1_eco_func.odb,$(TOP)/5_route.odb $(TOP)/reports/5_4_eco_routed.spef $(TOP_ECO)))
 $(eval $(call top_route_stage,eco,$(TOP)/5_4_eco.odb $(TOP)/reports/5_4_eco.spef,$(TOP)/5_4_1_eco_func.odb $(TOP)/reports/5_4_eco_routed.spef constraints/npd_top_shift.sdc flow/npd_top/eco_route.tcl $(TOP_ECO)))
 $(eval $(call top_route_stage,eco_report,$(TOP)/reports/5_4_eco_report.txt,$(TOP)/5_4_eco.odb $(TOP)/reports/5_4_eco.spef $(TOP_ECO)))
-$(eval $(call top_route_stage,final,$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(TOP)/5_4_eco.odb $(TOP)/reports/5_4_eco_report.txt))
+
+# Power recovery on the ECO's database, with TT loaded for the power
+# estimate, and the shift figures after it in a session of their own
+TOP_POWER_ENV := $(TOP_ROUTE_ENV) NPD_LANE_TYP_LIB=$(CURDIR)/$(LANE)/views/npd_lane_typ.lib
+$(TOP)/stamps/power_recovery: FORCE $(TOP)/5_4_eco.odb $(TOP)/reports/5_4_eco.spef $(TOP)/reports/5_4_eco_report.txt \
+		$(LANE)/views/npd_lane_typ.lib flow/npd_top/power_recovery.tcl flow/common/power_recovery.tcl \
+		$(TOP_ECO) $(TOP_SCRIPTS) constraints/npd_top_func.sdc
+	$(call stamp,$(TOP_ROUTE_THREADS))
+
+$(TOP)/5_5_power.odb $(TOP)/reports/5_5_power.spef $(TOP)/reports/5_5_power_report.txt &: $(TOP)/stamps/power_recovery
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(TIMED) -o $(TOP)/logs/power_recovery.time env $(TOP_POWER_ENV) $(TOP_ROUTE_OPENROAD) flow/npd_top/power_recovery.tcl 2>&1 | tee $(TOP)/logs/power_recovery.log
+	cat $(TOP)/logs/power_recovery.time
+	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(TOP)/logs/power_recovery.log | grep -v STA-1111
+
+$(eval $(call top_route_stage,power_shift,$(TOP)/reports/5_5_power_shift_summary.txt,$(TOP)/5_5_power.odb $(TOP)/reports/5_5_power.spef constraints/npd_top_shift.sdc $(TOP_ECO)))
+$(eval $(call top_route_stage,final,$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(TOP)/5_5_power.odb $(TOP)/reports/5_5_power_shift_summary.txt))
 
 # GDS
 # The DEF is streamed with the kit's cell layouts and the routed lane. The
@@ -67,11 +83,12 @@ $(TOP)/npd_top_routed.png: $(TOP)/6_final.odb flow/npd_top/route_image.tcl
 		flow/npd_top/route_image.tcl 2>&1 | tee $(TOP)/logs/route_image.log
 	test -s $@
 
-.PHONY: cts-top grt-top route-top eco-top final-top gds-top image-top-route
+.PHONY: cts-top grt-top route-top eco-top power-top final-top gds-top image-top-route
 cts-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_route.odb
 eco-top: $(TOP)/reports/5_4_eco_report.txt
+power-top: $(TOP)/reports/5_5_power_shift_summary.txt
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 image-top-route: $(TOP)/npd_top_routed.png

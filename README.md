@@ -172,9 +172,9 @@ open until the bench patch is in.
 
 | Stage targets | Result |
 |---|---|
-| `synth-lane` to `place-lane`, `cts-lane`, `grt-lane`, `route-lane`, `final-lane`, `gds-lane` | lane stages, each saving a database in `build/npd_lane/` |
+| `synth-lane` to `place-lane`, `cts-lane`, `grt-lane`, `route-lane`, `power-lane`, `final-lane`, `gds-lane` | lane stages, each saving a database in `build/npd_lane/` (the power recovery stage between routing and fill, with its report in `reports/5_5_power_report.txt`) |
 | `abstract-lane` | lane LEF and Liberty, one corner per session, from the routed lane |
-| `synth-top` to `place-top`, `cts-top`, `grt-top`, `route-top`, `eco-top`, `final-top`, `gds-top` | top stages in `build/npd_top/` (the scan clock and balance stages run between `cts-top` and `grt-top`, the shift legs and shift hold stages, which balance the scan clock's legs again and then repair shift hold, between `grt-top` and `route-top`, and the ECO stages, which repair slew, capacitance and hold in both modes on the routed top's extraction and route the changed nets again, between `route-top` and `final-top`, with their report in `reports/5_4_eco_report.txt`) |
+| `synth-top` to `place-top`, `cts-top`, `grt-top`, `route-top`, `eco-top`, `final-top`, `gds-top` | top stages in `build/npd_top/` (the scan clock and balance stages run between `cts-top` and `grt-top`, the shift legs and shift hold stages, which balance the scan clock's legs again and then repair shift hold, between `grt-top` and `route-top`, and the ECO stages, which repair slew, capacitance and hold in both modes on the routed top's extraction and route the changed nets again, between `route-top` and `final-top`, with their report in `reports/5_4_eco_report.txt`; `power-top` then runs the power recovery stage on the ECO's database and its shift figures, with the report in `reports/5_5_power_report.txt`) |
 | `image-lane`, `image-lane-route`, `image-top`, `image-top-route` | layout pictures |
 | `check-floorplan-lane`, `check-floorplan-top`, `bad-inputs` | floorplan and scan target check, and its failure on bad inputs |
 
