@@ -11,6 +11,8 @@ proc recovery_figures {} {
         dict set figures setup_$corner [sta::worst_slack -corner $corner -max]
         dict set figures hold_$corner [sta::worst_slack -corner $corner -min]
     }
+    dict set figures slew_pins [sta::max_slew_violation_count]
+    dict set figures cap_pins [sta::max_capacitance_violation_count]
     set power [sta::design_power [sta::find_scene typical]]
     foreach {name index} {internal 0 switching 1 leakage 2 total 3 sequential 7 combinational 11 clock 15} {
         dict set figures power_${name}_mw [expr {1e3 * [lindex $power $index]}]
@@ -66,28 +68,47 @@ proc recovery_changes {block masters} {
     return $changes
 }
 
-# Changes on paths below the margin
+# Changes that break the margin or a slew limit
 # The resizer's power recovery can leave a path below the setup margin
-# that it is given: on the lane it took an inverter with 24 loads from x3
-# to x1 and left 47 ps against 65. So every changed cell on a pin with
-# less setup slack than the margin takes its old master back, again until
-# none is left. Slack through a pin covers every corner loaded.
-proc revert_below {block masters margin} {
+# that it is given, and it ignores slew limits: on the lane it took an
+# inverter with 24 loads from x3 to x1 and left 47 ps against 65, and it
+# took a buffer with 105 loads from BUFx6f to BUFx2, which gave 279 pins
+# 447 ps of slew against the kit's 320. So every changed cell on a pin with
+# less setup slack than the margin, or driving a net with a pin over the
+# slew limit, takes its old master back, again until none is left. Slack
+# and slew at a pin cover every corner loaded.
+proc breaks_bounds {inst margin slew_limit} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+            continue
+        }
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $margin} {
+            return 1
+        }
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            set load_pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            if {[get_property $load_pin slew_max] > $slew_limit} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc revert_below {block masters margin slew_limit} {
     set reverted 0
     while {1} {
         set changes [recovery_changes $block $masters]
         set below {}
         foreach inst [concat [dict get $changes swapped] [dict get $changes resized]] {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
-                    continue
-                }
-                set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-                set slack [get_property $pin slack_max]
-                if {$slack ne "INF" && $slack < $margin} {
-                    lappend below $inst
-                    break
-                }
+            if {[breaks_bounds $inst $margin $slew_limit]} {
+                lappend below $inst
             }
         }
         if {[llength $below] == 0} {
@@ -140,6 +161,11 @@ proc recovery_bounds_kept {before after setup_margin hold_margin} {
             }
         }
     }
+    foreach {name label} {slew_pins slew cap_pins capacitance} {
+        if {[dict get $after $name] > [dict get $before $name]} {
+            lappend misses "[dict get $after $name] pins over their $label limit against [dict get $before $name]"
+        }
+    }
     return $misses
 }
 
@@ -154,6 +180,8 @@ proc write_recovery_report {file title before after changes masters notes} {
         "hold WNS at SS" hold_slow ps
         "setup WNS at FF" setup_fast ps
         "hold WNS at FF" hold_fast ps
+        "pins over the slew limit" slew_pins pins
+        "pins over the capacitance limit" cap_pins pins
         "power at TT, total" power_total_mw mW
         "  internal" power_internal_mw mW
         "  switching" power_switching_mw mW
@@ -162,7 +190,7 @@ proc write_recovery_report {file title before after changes masters notes} {
         "  combinational" power_combinational_mw mW
         "  clock" power_clock_mw mW
     } {
-        set digits [expr {$unit eq "ps" ? 1 : 4}]
+        set digits [dict get {ps 1 mW 4 pins 0} $unit]
         puts $channel [format "%-30s %12.*f %12.*f  %s" $label $digits [dict get $before $name] \
             $digits [dict get $after $name] $unit]
     }

@@ -31,9 +31,11 @@ set before [recovery_figures]
 # flow's 10 ps. The resized cells' nets are timed on their old wires until
 # they are routed again, so recovery itself stops at 65 ps. Cells go to RVT
 # or to a smaller drive. The kit's fractional drives stay barred, as in
-# every other stage, so most of the changes are Vt swaps.
+# every other stage, so most of the changes are Vt swaps. No change may
+# leave a pin over the kit's slew limit of 320 ps.
 set setup_margin 50
 set recovery_margin 65
+set slew_limit 320
 set hold_margin 10
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* *_ASAP7_75t_SL}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -41,7 +43,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set masters [cell_masters $block]
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $recovery_margin
-set reverted [revert_below $block $masters $recovery_margin]
+set reverted [revert_below $block $masters $recovery_margin $slew_limit]
 set changes [recovery_changes $block $masters]
 
 # Legal placement

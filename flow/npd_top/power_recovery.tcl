@@ -26,15 +26,17 @@ set before [recovery_figures]
 # stays at the ECO's 5 ps. The resized cells' nets are timed on their old
 # wires until they are routed again, so recovery itself stops at 65 ps.
 # Cells go to a higher Vt or a smaller drive, never to SLVT, and the kit's
-# fractional drives stay barred as in every other stage.
+# fractional drives stay barred as in every other stage. No change may
+# leave a pin over the kit's slew limit of 320 ps.
 set setup_margin 50
 set recovery_margin 65
+set slew_limit 320
 set hold_margin 5
 set snapshot [layout_snapshot]
 set masters [cell_masters $block]
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $recovery_margin
-set reverted [revert_below $block $masters $recovery_margin]
+set reverted [revert_below $block $masters $recovery_margin $slew_limit]
 set changes [recovery_changes $block $masters]
 
 # Legal placement and the changed nets
