@@ -342,3 +342,30 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not run again
      - 38 hand-off files, plain SDCs within 0.005 ps of sign-off
+   * - :doc:`lane-r12-1`
+     - ee7d2c1 to 5832c0c
+     - lane of release 1.2 with five local gates, routed; the power recovery stage stopped on its own setup bound twice
+     - +94.5 (routed, before recovery)
+     - 0
+     - +25.7 (SS), +6.3 (FF)
+     - not counted
+     - 0 routing violations
+     - 2,727.3 synthesised, 58.4% placed, clock latency 178.7 to 234.1 ps at SS
+   * - :doc:`lane-r12-2`
+     - a2f319f
+     - lane of release 1.2 to GDS and views, SIGNOFF FAIL (25 passed; failed: electrical, record)
+     - +74.8
+     - 0
+     - +26.8 (SS), +10.1 (FF)
+     - not counted
+     - 0 routing violations, no DRC marker beyond a stock block's
+     - 2,837.9 routed, power 5.69 mW (release 1.1: 8.05), 279 pins over the slew limit
+   * - :doc:`lane-r12-3`
+     - 651211e
+     - lane of release 1.2 to GDS and views, SIGNOFF FAIL (26 passed; failed: record, against release 1.1's recorded power and setup)
+     - +74.8
+     - 0
+     - +26.8 (SS), +10.1 (FF)
+     - not counted
+     - 0 routing violations, no DRC marker beyond a stock block's
+     - 2,838.1 routed, power 5.69 mW (release 1.1: 8.05), clock latency 178.8 to 234.4 ps at SS
