@@ -211,6 +211,19 @@ place_pin -pin_name clk_adp -layer M4 -pin_size [lreverse $pin_size] \
   -location "[to_um $die_w] [to_um [expr {$core_y0 + $band / 2}]]" -force_to_die_boundary
 lappend placed_pins clk_adp
 
+# Wake markers
+# dec_a_wake and dec_b_wake stand one and two pin pitches west of the
+# westmost LPI state pin, where release 1.1's ECO put them. place_pins
+# chooses the state pins' slots, so the markers wait in the die's
+# north-west corner, which no pin region reaches, and move after it.
+set marker_pins {dec_a_wake dec_b_wake}
+set corner_x 0.2
+foreach pin $marker_pins {
+  place_pin -pin_name $pin -layer M5 -pin_size $pin_size -location "$corner_x [to_um $die_h]" -force_to_die_boundary
+  set corner_x [expr {$corner_x + 0.288}]
+}
+lappend placed_pins {*}$marker_pins
+
 set east_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -223,7 +236,20 @@ foreach bterm [$block getBTerms] {
   lappend east_pins $name
 }
 set_io_pin_constraint -pin_names $east_pins -region right:*
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
+set pin_distance 0.144
+place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_distance
+
+set state_boxes [lmap pin $lpi_pins {lindex [[lindex [[$block findBTerm $pin] getBPins] 0] getBoxes] 0}]
+set state_box [lindex [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $state_boxes] 0]
+set offset 0
+foreach pin $marker_pins {
+  incr offset
+  set marker_x [expr {([$state_box xMin] + [$state_box xMax]) / 2 - $offset * [um $pin_distance]}]
+  place_pin -pin_name $pin -layer [[$state_box getTechLayer] getName] \
+    -pin_size [list [to_um [$state_box getDX]] [to_um [$state_box getDY]]] \
+    -location "[to_um $marker_x] [to_um $die_h]" -force_to_die_boundary
+  puts "floorplan: $pin at x [to_um $marker_x] um"
+}
 
 # Regions
 # Cells are sorted by the first level of their hierarchical name. Cells
