@@ -1,7 +1,8 @@
 # npd_top clock branches balanced again on global-route parasitics at SS
 
+set threads [ord::thread_count]
 source [file dirname [info script]]/load.tcl
-set_thread_count 8
+set_thread_count $threads
 read_db $::env(NPD_TOP_DIR)/4_1_shift.odb
 stage_settings
 set ::clock_tree_built 1

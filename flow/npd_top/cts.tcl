@@ -1,7 +1,8 @@
 # npd_top clock trunks, the trees below their taps, and repair at SS and FF
 
+set threads [ord::thread_count]
 source [file dirname [info script]]/load.tcl
-set_thread_count 8
+set_thread_count $threads
 read_db $::env(NPD_TOP_DIR)/3_place.odb
 stage_settings
 read_sdc $::env(NPD_TOP_SDC)

@@ -1,7 +1,8 @@
 # npd_top global route, antenna check and repair on routed parasitics at SS and FF
 
+set threads [ord::thread_count]
 source [file dirname [info script]]/load.tcl
-set_thread_count 8
+set_thread_count $threads
 read_db $::env(NPD_TOP_DIR)/4_2_balance.odb
 stage_settings
 set ::clock_tree_built 1

@@ -1,7 +1,8 @@
 # npd_top clock trees, routing and GDS
 
-# Every run from the tree on takes eight threads, so runs repeat exactly.
-TOP_ROUTE_THREADS := 8
+# Every run from the tree on takes eight threads unless TOP_ROUTE_THREADS
+# is given. The count goes into each stage's stamp, so runs repeat exactly.
+TOP_ROUTE_THREADS ?= 8
 TOP_ROUTE_OPENROAD := openroad -no_init -exit -threads $(TOP_ROUTE_THREADS)
 TOP_ROUTE_ENV := $(TOP_ENV) NPD_LANE_FAST_LIB=$(CURDIR)/$(LANE)/views/npd_lane_fast.lib
 

@@ -1,7 +1,8 @@
 # npd_top detailed route and antenna check
 
+set threads [ord::thread_count]
 source [file dirname [info script]]/load.tcl
-set_thread_count 8
+set_thread_count $threads
 read_db $::env(NPD_TOP_DIR)/5_3_shift_hold.odb
 
 # Detailed route

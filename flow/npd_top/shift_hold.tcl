@@ -1,7 +1,8 @@
 # npd_top shift hold repaired on global-route parasitics at SS and FF
 
+set threads [ord::thread_count]
 source [file dirname [info script]]/load.tcl
-set_thread_count 8
+set_thread_count $threads
 read_db $::env(NPD_TOP_DIR)/5_2_shift_legs.odb
 stage_settings
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -1,8 +1,9 @@
 # npd_top scan clock legs balanced again on global-route parasitics at SS
 # and FF
 
+set threads [ord::thread_count]
 source [file dirname [info script]]/load.tcl
-set_thread_count 8
+set_thread_count $threads
 read_db $::env(NPD_TOP_DIR)/5_1_grt.odb
 stage_settings
 set_routing_layers -signal M2-M7 -clock M4-M7
