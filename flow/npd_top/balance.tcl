@@ -23,7 +23,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Tree balance on the router's parasitics
-# The tree stage balances each branch on placement estimates. On the
+# The tree stage balances each branch on placement estimates, a gate
+# behind a regional gate being a branch too. On the
 # router's, the ungated clk_adp taps came 143 to 168 ps after the gated
 # registers' mean and the port B LPI branch 102 ps, so every balanced
 # branch has delay buffers added or taken off its chain once more, at
@@ -37,7 +38,9 @@ set targets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set registers [clock_sinks [[$inst findITerm GCLK] getNet] 1]
-    dict lappend targets [get_name [lindex [get_property [lindex $registers 0] clocks] 0]] {*}$registers
+    if {[llength $registers] > 0} {
+      dict lappend targets [get_name [lindex [get_property [lindex $registers 0] clocks] 0]] {*}$registers
+    }
   }
 }
 dict for {clock registers} $targets {
@@ -51,16 +54,17 @@ foreach inst [$block getInsts] {
     lappend branches $name clk_$port
   } elseif {[regexp {^clk_adp_(ungated|ungated_near|ungated_tap_[0-9]|tap_[0-9](_column_[0-9])?|engine)$} $name]} {
     lappend branches $name clk_adp
-  } elseif {[regexp {^u_ram_([ab])[0-3]_u_sram_(wclk|rclk)$} $name -> port pin]} {
-    lappend branches $name [expr {$pin eq "rclk" ? "clk_adp" : "clk_$port"}]
+  } elseif {[string match ICG* [[$inst getMaster] getName]] && [nested_gate $inst]} {
+    lappend branches $name [get_name [lindex [get_property [get_pins $name/CLK] clocks] 0]]
   }
 }
 
 foreach {name clock} $branches {
   set inst [$block findInst $name]
-  set mean [mean_arrival [clock_sinks [[$inst findITerm Y] getNet]]]
+  set chain [chain_name $name]
+  set mean [mean_arrival [clock_sinks [[clock_output $inst] getNet]]]
   set count 0
-  while {[$block findInst ${name}_delay_$count] ne "NULL"} {
+  while {[$block findInst ${chain}_delay_$count] ne "NULL"} {
     incr count
   }
   set master [expr {$clock eq "clk_adp" ? "BUFx2_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_L"}]
@@ -69,14 +73,14 @@ foreach {name clock} $branches {
   puts [format "balance: %s arrives at %.1f ps against %.1f, %d delay buffers %+d" \
     $name $mean $target($clock) $count $change]
   for {set step 0} {$step < $change} {incr step} {
-    set input [$inst findITerm A]
-    add_clock_buffer ${name}_delay_$count $master [$input getNet] [list $input] {*}[$inst getLocation]
+    set input [clock_input $inst]
+    add_clock_buffer ${chain}_delay_$count $master [$input getNet] [list $input] {*}[$inst getLocation]
     incr count
   }
   for {set step 0} {$step < -$change} {incr step} {
     incr count -1
-    set last [$block findInst ${name}_delay_$count]
-    set input [$inst findITerm A]
+    set last [$block findInst ${chain}_delay_$count]
+    set input [clock_input $inst]
     set output [$input getNet]
     $input disconnect
     $input connect [[$last findITerm A] getNet]

@@ -20,9 +20,6 @@ set dbu [$block getDbUnitsPerMicron]
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
-# An SRAM clock pin takes 25 fF: on a BUFx4 the SRAMs' read clocks saw
-# more than 60 ps of slew at TT in the third whole run.
-set sram_buffer BUFx16f_ASAP7_75t_L
 
 proc dbu {microns} {
   return [expr {round($microns * $::dbu)}]
@@ -92,61 +89,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $moved port buffers moved into the rows"
 
-# Clock roots
-# Each clock pin drives its scan mux, which is moved onto the pin. The
-# mux output is the root net of the domain.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach clock {clk_a clk_b clk_adp hclk} {
-  set pin [$block findBTerm $clock]
-  set mux [[lindex [[$pin getNet] getITerms] 0] getInst]
-  lassign [centre [lindex [$pin getBPins] 0]] x y
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$mux getMaster] getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
-  $mux setLocation $x $y
-  set root($clock) [[$mux findITerm Y] getNet]
-  # The mux's select inverter (test_mode to A2) goes on the row above it.
-  # Left where global placement put it, clk_b's stood 264 um west of its
-  # mux, and A2 saw 0.807 ns of slew at SS in the third whole run.
-  set select [driver_of [[$mux findITerm A2] getNet]]
-  if {![string match INV* [[$select getMaster] getName]] || [llength [loads_of [[$mux findITerm A2] getNet]]] != 1} {
-    error "the $clock root mux's A2 is not driven by an inverter of its own"
-  }
-  $select setLocation $x [expr {$y + ($y + $row_height <= [$core yMax] - $row_height ? $row_height : -$row_height)}]
-}
-
-# SRAM clock pins
-# The tree builder would put the SRAMs on a macro tree of their own,
-# clocked well before the registers. Their clock pins are taken off now
-# and get buffers of their own once the register trees are built.
-set sram_pins {}
-set read_clock_xs {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
-    continue
-  }
-  foreach name {wclk rclk} {
-    set iterm [$inst findITerm $name]
-    lappend sram_pins $iterm [$iterm getNet]
-    if {$name eq "rclk"} {
-      lappend read_clock_xs [lindex [centre $iterm] 0]
-    }
-    $iterm disconnect
-  }
-}
-
-# Gates and their enable registers
-# Each regional gate sits at its tap, with its enable register (and any
-# inverter between them) beside it.
-proc gates_on {net} {
-  set gates {}
-  foreach iterm [loads_of $net] {
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gates [$iterm getInst]
-    }
-  }
-  return $gates
-}
-
 # A cell moved out of its region's box leaves the region, or legalisation
 # would pull it back.
 proc leave_group {inst x y} {
@@ -162,12 +104,100 @@ proc leave_group {inst x y} {
   $group removeInst $inst
 }
 
+# Clock roots
+# Each clock pin drives its scan mux, which is moved onto the pin. The
+# mux output is the root net of the domain. A mux that placement had put
+# in a link's fence leaves it: clk_adp's and hclk's, placed under lane b3,
+# were pulled back 35 um from their pins into link b3's box, which put
+# about 60 ps of wire on both clocks at the tree stage.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach clock {clk_a clk_b clk_adp hclk} {
+  set pin [$block findBTerm $clock]
+  set mux [[lindex [[$pin getNet] getITerms] 0] getInst]
+  lassign [centre [lindex [$pin getBPins] 0]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$mux getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+  leave_group $mux $x $y
+  $mux setLocation $x $y
+  set root($clock) [[$mux findITerm Y] getNet]
+  # The mux's select inverter (test_mode to A2) goes on the row above it.
+  # Left where global placement put it, clk_b's stood 264 um west of its
+  # mux, and A2 saw 0.807 ns of slew at SS in the third whole run.
+  set select [driver_of [[$mux findITerm A2] getNet]]
+  if {![string match INV* [[$select getMaster] getName]] || [llength [loads_of [[$mux findITerm A2] getNet]]] != 1} {
+    error "the $clock root mux's A2 is not driven by an inverter of its own"
+  }
+  set select_y [expr {$y + ($y + $row_height <= [$core yMax] - $row_height ? $row_height : -$row_height)}]
+  leave_group $select $x $select_y
+  $select setLocation $x $select_y
+}
+
+# Gates behind the regional gates
+# A gate whose clock comes from another gate stands in front of an SRAM
+# clock pin or of a group of registers. Each is taken off its clock now
+# and hung on the tree once the trunks stand. The tree builder would put
+# the SRAMs on a macro tree of their own, clocked well before the
+# registers, so their pins are reached only through their gates.
+set sram_pins {}
+set sram_gate {}
+set register_gates {}
+set read_clock_xs {}
+set sram_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeregfile_128x64"} {
+    incr sram_count
+  }
+  if {![string match ICG* $master] || ![nested_gate $inst]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set output [[$inst findITerm GCLK] getNet]
+  set sram_loads {}
+  foreach iterm [loads_of $output] {
+    if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_128x64"} {
+      lappend sram_loads $iterm
+    }
+  }
+  if {[llength $sram_loads] > 0} {
+    if {[llength [loads_of $output]] != 1} {
+      error "gate [$inst getName] drives an SRAM clock pin and more"
+    }
+    set iterm [lindex $sram_loads 0]
+    lappend sram_pins $iterm [$clock_pin getNet]
+    dict set sram_gate $iterm $inst
+    if {[[$iterm getMTerm] getName] eq "rclk"} {
+      lappend read_clock_xs [lindex [centre $iterm] 0]
+    }
+  } else {
+    lappend register_gates $inst [$clock_pin getNet]
+  }
+  $clock_pin disconnect
+}
+if {[llength $sram_pins] != 4 * $sram_count} {
+  error "[expr {[llength $sram_pins] / 2}] of the [expr {2 * $sram_count}] SRAM clock pins have a gate of their own"
+}
+puts "cts: [expr {[llength $sram_pins] / 2}] SRAM clock gates, [expr {[llength $register_gates] / 2}] register gates"
+
+# Gates and their enable registers
+# Each regional gate sits at its tap, with its enable register (and any
+# inverter between them) beside it.
+proc gates_on {net} {
+  set gates {}
+  foreach iterm [loads_of $net] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  return $gates
+}
+
 set clock_cells {}
 
 # The chain runs west where east would leave the core: the engine's gate
 # stands at the east edge, and repair had put two wire buffers on its
 # enable.
-proc place_gate {gate x y} {
+proc place_gate {gate x y {west auto}} {
   leave_group $gate $x $y
   $gate setLocation $x $y
   lappend ::clock_cells $gate
@@ -181,7 +211,9 @@ proc place_gate {gate x y} {
     }
     set enable [driver_of [[$enable findITerm A] getNet]]
   }
-  set west [expr {$x + [[$gate getMaster] getWidth] + $chain_width > [[$::block getCoreArea] xMax]}]
+  if {$west eq "auto"} {
+    set west [expr {$x + [[$gate getMaster] getWidth] + $chain_width > [[$::block getCoreArea] xMax]}]
+  }
   if {!$west} {
     set x [expr {$x + [[$gate getMaster] getWidth]}]
   }
@@ -219,6 +251,47 @@ proc centroid {iterms} {
     incr sum_y $y
   }
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# An SRAM gate stands beside its pin, in the column between the pair, with
+# its enable chain running away from the SRAM. A register gate stands at
+# the centroid of its registers. Both take the eight-drive SLVT ICG. An
+# SRAM pin takes 25 fF, where a BUFx4 gave the read clocks more than 60 ps
+# of slew at TT in the third whole run. There the gate is within 1 ps of
+# the BUFx16f that stood at the pin before, and clk_adp had only about
+# 11 ps of insertion margin in release 1.1, with the read pins as its
+# latest sinks. A register gate drives the root of its registers' tree, as
+# a tap buffer does.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+foreach {iterm net} $sram_pins {
+  set gate [dict get $sram_gate $iterm]
+  $gate swapMaster $gate_master
+  lassign [centre $iterm] x y
+  set sram_box [[$iterm getInst] getBBox]
+  if {$x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+    place_gate $gate [expr {[$sram_box xMin] - [dbu 2.0] - [$gate_master getWidth]}] $y 1
+  } else {
+    place_gate $gate [expr {[$sram_box xMax] + [dbu 2.0]}] $y 0
+  }
+}
+foreach {gate net} $register_gates {
+  $gate swapMaster $gate_master
+  place_gate $gate {*}[centroid [loads_of [[$gate findITerm GCLK] getNet]]]
+}
+
+# The trunk net of a clock whose driver is nearest to x, y
+proc nearest_feed {net x y} {
+  set best NULL
+  set best_distance 0
+  foreach feed [dict get $::feed_nets [$net getName]] {
+    lassign [[driver_of $feed] getLocation] feed_x feed_y
+    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $feed
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 set gates {}
@@ -556,6 +629,19 @@ lappend trunk_nets $drive
 dict set feed_nets [$engine_net getName] $trunk_nets
 puts "cts: clk_adp trunk stops at [lmap x $stops {ord::dbu_to_microns $x}], engine tap with [llength $east] sinks"
 
+# Register gates
+# Each hangs on the trunk net of its clock nearest to it, as a tap does,
+# and the tree builder takes its registers below it.
+foreach {gate net} $register_gates {
+  set feed [nearest_feed $net {*}[$gate getLocation]]
+  [$gate findITerm CLK] connect $feed
+  set gated [[$gate findITerm GCLK] getNet]
+  lappend tree_nets [$gated getName]
+  lappend gates $gate
+  lappend balanced [$gate getName] [get_name [lindex [get_property [get_pins [[driver_of $feed] getName]/Y] clocks] 0]]
+  puts "cts: [$gate getName] on [$feed getName] with [llength [loads_of $gated]] registers"
+}
+
 # The engine trunk takes double spacing on the clock layers. At double
 # width as well, its wires broke ASAP7's rules against widths of an even
 # multiple of the minimum and against bends on M5 (51 router violations and
@@ -614,43 +700,32 @@ proc slvt_twin {master_name} {
   return $twin
 }
 
-# SRAM clock buffers
-# Each SRAM clock pin gets a buffer at the pin, which drives the pin's
-# 25 fF, fed from the trunk net of its clock whose driver is nearest. One
-# buffer beside that driver drives the wire towards the pin, and a write
-# clock whose lane's tap lies far along the band gets a repeater every
-# 100 um or less. One buffer beside the trunk gave the read clocks up to
-# 218 ps of slew at SS on global-route parasitics, and one buffer at the
-# pin left the long wires on the trunk nets. Repeaters stay out of the
-# cluster's rows, which hold no cells. A write clock starts at its gate's
-# output and its buffers are SLVT, because the far ones came up to 118 ps
-# after the port's registers with LVT buffers behind the lane's drive
-# buffer. The delay buffers that balance the branch go in front of the
-# buffer at the pin.
+# SRAM clock feeds
+# Each SRAM gate, which drives its pin's 25 fF, is fed from the trunk net
+# of its clock whose driver is nearest. One buffer beside that driver
+# drives the wire towards the gate, and a write clock whose lane's tap
+# lies far along the band gets a repeater every 100 um or less. One buffer
+# beside the trunk gave the read clocks up to 218 ps of slew at SS on
+# global-route parasitics, and one buffer at the pin left the long wires
+# on the trunk nets. Repeaters stay out of the cluster's rows, which hold
+# no cells. A write clock starts at its lane gate's output and its buffers
+# are SLVT, because the far ones came up to 118 ps after the port's
+# registers with LVT buffers behind the lane's drive buffer. The delay
+# buffers that balance the branch go in front of the gate.
 set cluster_x0 [tcl::mathfunc::min {*}[lmap {iterm net} $sram_pins {[[$iterm getInst] getBBox] xMin}]]
 set cluster_x1 [tcl::mathfunc::max {*}[lmap {iterm net} $sram_pins {[[$iterm getInst] getBBox] xMax}]]
 set repeater_span [dbu 100.0]
 foreach {iterm net} $sram_pins {
-  lassign [centre $iterm] x y
-  set best NULL
-  set best_distance 0
-  foreach feed [dict get $feed_nets [$net getName]] {
-    lassign [[driver_of $feed] getLocation] feed_x feed_y
-    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $feed
-      set best_distance $distance
-    }
-  }
+  set gate [dict get $sram_gate $iterm]
+  lassign [$gate getLocation] x y
+  set best [nearest_feed $net $x $y]
   set name [string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-  set pin_master $sram_buffer
   set hop_master $tap_buffer
   if {[[$iterm getMTerm] getName] eq "wclk"} {
-    set pin_master [slvt_twin $sram_buffer]
     set hop_master [slvt_twin $tap_buffer]
   }
-  add_clock_buffer $name $pin_master $best [list $iterm] $x $y
-  set load [[$block findInst $name] findITerm A]
+  set load [$gate findITerm CLK]
+  $load connect $best
   lassign [[driver_of $best] getLocation] feed_x feed_y
   set feed_y [expr {$feed_y + $row_height}]
   set hops [expr {int(ceil(double(abs($x - $feed_x)) / $repeater_span))}]
@@ -664,7 +739,7 @@ foreach {iterm net} $sram_pins {
   }
   add_clock_buffer ${name}_feed $hop_master $best [list $load] $feed_x $feed_y
   set clock [get_name [lindex [get_property [get_pins ${name}_feed/A] clocks] 0]]
-  lappend balanced $name $clock
+  lappend balanced [$gate getName] $clock
 }
 
 # clk_adp clock cells in SLVT
@@ -702,19 +777,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Balance
-# Ungated branches, SRAM clock pins and early taps are delayed to the mean
+# Ungated branches, SRAM and register gates and early taps are delayed to the mean
 # arrival of their clock's gated registers at SS. Each gets a chain of
 # small buffers in front of it, sized from the delay of its first buffer.
 
-# A delay buffer goes in front of the branch buffer, and the last one is
-# taken out again where the branch ends up late.
+# A delay buffer goes in front of the branch's buffer or gate, and the
+# last one is taken out again where the branch ends up late.
 proc delay_branch {name target {master ""}} {
   global delay_count
   if {$master eq ""} {
     set master $::delay_buffer
   }
   set inst [$::block findInst $name]
-  set pins [clock_sinks [[$inst findITerm Y] getNet]]
+  set chain [chain_name $name]
+  set pins [clock_sinks [[clock_output $inst] getNet]]
   set mean [mean_arrival $pins]
   set step 0
   if {![info exists delay_count($name)]} {
@@ -722,17 +798,17 @@ proc delay_branch {name target {master ""}} {
   }
   set start $delay_count($name)
   while {$mean < $target - $step / 2 && $delay_count($name) < $start + 40} {
-    set input [$inst findITerm A]
+    set input [clock_input $inst]
     lassign [$inst getLocation] x y
-    add_clock_buffer ${name}_delay_$delay_count($name) $master [$input getNet] [list $input] $x $y
+    add_clock_buffer ${chain}_delay_$delay_count($name) $master [$input getNet] [list $input] $x $y
     incr delay_count($name)
     set later [mean_arrival $pins]
     set step [expr {max($step, $later - $mean)}]
     set mean $later
   }
   while {$delay_count($name) > 0} {
-    set last [$::block findInst ${name}_delay_[expr {$delay_count($name) - 1}]]
-    set input [$inst findITerm A]
+    set last [$::block findInst ${chain}_delay_[expr {$delay_count($name) - 1}]]
+    set input [clock_input $inst]
     set feed [[$last findITerm A] getNet]
     set output [$input getNet]
     $input disconnect

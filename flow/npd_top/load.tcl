@@ -383,6 +383,42 @@ proc add_clock_buffer {name master input_net loads x y} {
   return $output
 }
 
+# A gate whose clock comes from another gate's output, through buffers
+# and inverters
+proc nested_gate {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Clock input and output of a tree cell, a buffer or a gate
+proc clock_input {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+}
+
+proc clock_output {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+}
+
+# Name of a branch's delay chain: a gate's hierarchical name would give
+# its buffers escaped brackets and dividers.
+proc chain_name {name} {
+  return [string trim [regsub -all {[^A-Za-z0-9_]+} $name _] _]
+}
+
 # Clock sinks of a net through buffers, gates left out
 proc clock_sinks {net {registers_only 0}} {
   set sinks {}
@@ -428,7 +464,8 @@ proc late_arrival {pin corner} {
 }
 
 # Stage reports at both corners: timing, tree latency and skew, the lane
-# clock pins' arrival, and a summary of figures that later runs compare
+# clock pins' arrival, the gate enables, and a summary of figures that
+# later runs compare
 proc report_stage {stage} {
   set reports $::env(NPD_TOP_DIR)/reports
   file mkdir $reports
@@ -482,6 +519,44 @@ proc report_stage {stage} {
       set late [tcl::mathfunc::max {*}$times]
       puts $summary [format "lane_clock_%s_%s_ps %.1f to %.1f, spread %.1f" \
         $clock $corner $early $late [expr {$late - $early}]]
+    }
+  }
+
+  # Gate enables
+  # The worst setup and hold path into every gate's enable, with the worst
+  # of each in the summary
+  set gates [open $reports/${stage}_gates.txt w]
+  puts $gates [format "%-56s %-6s %10s %10s" gate corner setup_ps hold_ps]
+  set gate_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr gate_count
+    set enable [get_pins [$inst getName]/ENA]
+    foreach corner {slow fast} {
+      set slacks {}
+      foreach {kind delay} {setup max hold min} {
+        set ends [find_timing_paths -to $enable -path_delay $delay -corner $corner \
+          -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends] == 0} {
+          error "no $kind path reaches the enable of [$inst getName] at $corner"
+        }
+        set slack [get_property [lindex $ends 0] slack]
+        lappend slacks $slack
+        if {![info exists worst_enable($kind,$corner)] || $slack < $worst_enable($kind,$corner)} {
+          set worst_enable($kind,$corner) $slack
+          set worst_gate($kind,$corner) [$inst getName]
+        }
+      }
+      puts $gates [format "%-56s %-6s %10.1f %10.1f" [$inst getName] $corner {*}$slacks]
+    }
+  }
+  close $gates
+  foreach corner {slow fast} {
+    foreach kind {setup hold} {
+      puts $summary [format "gate_enable_%s_%s_ps %.1f, worst of %d gates at %s" $kind $corner \
+        $worst_enable($kind,$corner) $gate_count $worst_gate($kind,$corner)]
     }
   }
   close $summary
