@@ -632,13 +632,18 @@ puts "cts: clk_adp trunk stops at [lmap x $stops {ord::dbu_to_microns $x}], engi
 # Register gates
 # Each hangs on the trunk net of its clock nearest to it, as a tap does,
 # and the tree builder takes its registers below it.
+set far_branches [list clk_adp_engine clk_adp]
 foreach {gate net} $register_gates {
   set feed [nearest_feed $net {*}[$gate getLocation]]
   [$gate findITerm CLK] connect $feed
   set gated [[$gate findITerm GCLK] getNet]
   lappend tree_nets [$gated getName]
   lappend gates $gate
-  lappend balanced [$gate getName] [get_name [lindex [get_property [get_pins [[driver_of $feed] getName]/Y] clocks] 0]]
+  set clock [get_name [lindex [get_property [get_pins [[driver_of $feed] getName]/Y] clocks] 0]]
+  lappend balanced [$gate getName] $clock
+  if {$clock eq "clk_adp"} {
+    lappend far_branches [$gate getName] $clock
+  }
   puts "cts: [$gate getName] on [$feed getName] with [llength [loads_of $gated]] registers"
 }
 
@@ -838,8 +843,13 @@ foreach gate $gates {
 # tree, so the engine is delayed first, once, to come within half the skew
 # limit of the latest tap. Balanced again in a second round, it followed
 # the taps that had been delayed to its own mean, and its chain grew from
-# 7 to 11 buffers. The other branches take two rounds, because
-# legalisation spreads the new buffers and moves them by up to 60 ps.
+# 7 to 11 buffers. The register gates, which hold the store's rows and the
+# correlation buffers, two thirds of the engine's registers, are delayed
+# first in the same way. Balanced to the mean alone, they set that mean,
+# arrived 100 ps before the read bus columns at the trunk's far end, and
+# clk_adp spread over 97.7 ps at the tree stage. The other branches take
+# two rounds, because legalisation spreads the new buffers and moves them
+# by up to 60 ps.
 set engine_margin 40.0
 set latest 0
 foreach {name clock} $balanced {
@@ -847,8 +857,10 @@ foreach {name clock} $balanced {
     set latest [expr {max($latest, [mean_arrival [clock_sinks [[[$block findInst $name] findITerm Y] getNet] 1]])}]
   }
 }
-lassign [delay_branch clk_adp_engine [expr {$latest - $engine_margin}] [slvt_twin $delay_buffer]] count mean
-puts [format "cts: clk_adp_engine has %d delay buffers and arrives at %.1f ps" $count $mean]
+foreach {name clock} $far_branches {
+  lassign [delay_branch $name [expr {$latest - $engine_margin}] [slvt_twin $delay_buffer]] count mean
+  puts [format "cts: %s has %d delay buffers and arrives at %.1f ps" $name $count $mean]
+}
 foreach round {1 2} {
   dict for {clock registers} $targets {
     set target($clock) [mean_arrival $registers]
