@@ -342,3 +342,30 @@ SRAM's typical-only view, so they are estimates.
      - not counted
      - not run again
      - 38 hand-off files, plain SDCs within 0.005 ps of sign-off
+   * - :doc:`top-r12-base-1`
+     - b212765 scripts, f264dc8 RTL
+     - top global route, four threads
+     - +152.0
+     - 0
+     - +30.8 (SS), +14.4 (FF)
+     - 36 gcells (first pass)
+     - not routed
+     - ``clk_adp`` and ``hclk`` root muxes 35 um from their pins: 457.5 and 254.6 ps at global route (estimate)
+   * - :doc:`top-r12-gates-1`
+     - 509c04e
+     - top global route with release 1.2's gates, four threads
+     - +140.1
+     - 0
+     - +32.2 (SS), +14.8 (FF)
+     - 36 gcells (first pass)
+     - not routed
+     - 42,072 synthesised; ``clk_adp`` 382.2 ps, spread 132.9 ps at global route (estimate)
+   * - :doc:`top-r12-gates-2`
+     - 3cae75a
+     - top global route with release 1.2's gates, four threads
+     - +113.7
+     - 0
+     - +28.3 (SS), +13.3 (FF)
+     - 36 gcells (first pass)
+     - not routed
+     - ``clk_adp`` 399.5 ps, spread 83.0 ps at global route (estimate)

@@ -671,9 +671,21 @@ lappend tree_nets [$root(hclk) getName]
 # before, it left the engine's gate at the east end on a 420 um branch of
 # a repeater tree built for the gate's placed position in the west, and
 # both enables reached it with 1.5 ns of slew.
+# The register gates' nets have no tree yet and are held out of it. In the
+# first runs with release 1.2's gates it took one store row's net for a
+# signal net and hung 418 of its 448 flops on four BUFx16f for
+# capacitance, so the tree builder saw 30 sinks on it, and one flop came
+# 55 ps after its leaf.
+set held_nets [lmap {gate net} $register_gates {[$gate findITerm GCLK] getNet}]
+foreach held $held_nets {
+  $held setDoNotTouch 1
+}
 unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
+foreach held $held_nets {
+  $held setDoNotTouch 0
+}
 
 # Trunk cells into legal rows, then fixed, before the trees are built
 # around them. Left placed, later steps moved a branch buffer 110 um.
@@ -787,7 +799,11 @@ estimate_parasitics -placement
 # small buffers in front of it, sized from the delay of its first buffer.
 
 # A delay buffer goes in front of the branch's buffer or gate, and the
-# last one is taken out again where the branch ends up late.
+# last one is taken out again where the branch ends up late. A net whose
+# pins change loses its estimated parasitics, so they are estimated again
+# after every change. Measured without that, the second round found the
+# engine's registers 51 ps later on average than the first had left them
+# (341.3 against 290.2 ps in run top-r12-gates-2).
 proc delay_branch {name target {master ""}} {
   global delay_count
   if {$master eq ""} {
@@ -807,6 +823,7 @@ proc delay_branch {name target {master ""}} {
     lassign [$inst getLocation] x y
     add_clock_buffer ${chain}_delay_$delay_count($name) $master [$input getNet] [list $input] $x $y
     incr delay_count($name)
+    estimate_parasitics -placement
     set later [mean_arrival $pins]
     set step [expr {max($step, $later - $mean)}]
     set mean $later
@@ -818,10 +835,12 @@ proc delay_branch {name target {master ""}} {
     set output [$input getNet]
     $input disconnect
     $input connect $feed
+    estimate_parasitics -placement
     set earlier [mean_arrival $pins]
     if {abs($earlier - $target) >= abs($mean - $target)} {
       $input disconnect
       $input connect $output
+      estimate_parasitics -placement
       break
     }
     odb::dbInst_destroy $last
@@ -857,6 +876,7 @@ foreach {name clock} $balanced {
     set latest [expr {max($latest, [mean_arrival [clock_sinks [[[$block findInst $name] findITerm Y] getNet] 1]])}]
   }
 }
+puts [format "cts: the latest clk_adp tap arrives at %.1f ps" $latest]
 foreach {name clock} $far_branches {
   lassign [delay_branch $name [expr {$latest - $engine_margin}] [slvt_twin $delay_buffer]] count mean
   puts [format "cts: %s has %d delay buffers and arrives at %.1f ps" $name $count $mean]
