@@ -27,3 +27,8 @@ max = 0
 [[goal]]
 figure = "bench_max_wake_markers_seen"
 min = 1
+
+# Release 1.2's power goal, on sign-off's figure at TT over the workload
+[[goal]]
+figure = "power_mw"
+max = 100

@@ -58,7 +58,7 @@ wait $lane_signoff
 step top_signoff verdict "$out/top.signoff" signoff run signoff/npd_top.toml -j "$cores" &
 top_signoff=$!
 steps scan-shift-top four-state-top flat-timing clock-report slvt-share idle-power well-taps \
-    flat-timing-fails clock-report-fails idle-power-fails well-taps-fails
+    pin-positions flat-timing-fails clock-report-fails idle-power-fails well-taps-fails pin-positions-fails
 wait $lane_checks
 wait $top_signoff
 
