@@ -10,6 +10,49 @@ eight snapshot SRAMs, the lane links, the clock trunks and the adaptation
 engine, and the east end holds the AHB-Lite slave and the register file. The
 block specification (NPD block specification, Floorplan) derives these sizes.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 recovers power by clock gates and a coefficient store that
+stands still (NPD block specification, Release 1.2: power recovery). The
+function, the pins, the outline, the lane slots, the SRAM cluster and the
+supply grid are release 1.1's, and both levels are implemented again from
+the new RTL, so every view is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+   * - pins
+     - none added, moved or removed, at either level. The pin positions check
+       compares every top pin with release 1.1's table and fails on any
+       difference
+   * - new clock gates
+     - 16 SRAM port gates in the snapshot wrappers (``u_ram_*/u_write_gate``
+       and ``u_read_gate``), eight row gates in the coefficient store and one
+       gate on correlation buffer one at the top, and five gates inside each
+       lane (the shadow set, the three commit groups and the snapshot word).
+       Each is an ICG that is open in reset and in ``shift``
+   * - their timing
+     - every gate's enable is timed against the gate's own clock pin at SS
+       and FF in both modes, with no exception. The clock report lists each
+       gate with its enable slack (page Clock report)
+   * - four-state simulation
+     - the coefficient store's turn counter has no reset, so a four-state
+       simulation of the top must deposit a value between 0 and 27 on
+       ``u_engine/u_store/turn`` (in the netlist, its five flops) before the
+       first round, or every head of the store stays unknown. Two-valued
+       simulation needs nothing
+   * - power views
+     - the Liberty views carry the gated clocks' power. Sign-off's power
+       figure adds the specification's assumed 3 mW to each SRAM on top of
+       its view, so 24 mW of the top's figure is fixed
+   * - port budgets
+     - the mean clock arrivals that the budgets count from are the new
+       trees', so the plain SDCs of release 1.2 must not be mixed with
+       earlier ones
+
 Changes in release 1.1
 ----------------------
 
