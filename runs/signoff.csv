@@ -1,18 +1,18 @@
 name,figure,value
 npd_lane,bench_decision_latency_cycles,3
 npd_lane,bench_symbols_per_clock,1
-npd_lane,cell_area_um2,2818.97
+npd_lane,cell_area_um2,2838.08
 npd_lane,core_area_um2,4703.22
 npd_lane,die_area_um2,5004.15
 npd_lane,excepted_endpoints,0
 npd_lane,exceptions,2
-npd_lane,hold_slack_ns,0.007673
+npd_lane,hold_slack_ns,0.010098
 npd_lane,period_ns,1.25
-npd_lane,power_mw,8.05009
-npd_lane,setup_slack_ns,0.12249
-npd_lane,synth_cells,21685
-npd_lane,timed_endpoints,8140
-npd_lane,wire_length_um,66071
+npd_lane,power_mw,5.69192
+npd_lane,setup_slack_ns,0.074798
+npd_lane,synth_cells,21698
+npd_lane,timed_endpoints,8150
+npd_lane,wire_length_um,67210.7
 npd_top,bench_decision_latency_cycles,3
 npd_top,bench_idle_end_ns,9933.4
 npd_top,bench_idle_start_ns,5933.4

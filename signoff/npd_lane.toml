@@ -89,3 +89,8 @@ name = "*"
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 modes = ["shift"]
+
+# Release 1.2's power goal, on sign-off's figure at TT over the lane's workload
+[[goal]]
+figure = "power_mw"
+max = 7.2
