@@ -278,6 +278,7 @@ proc join_regions {} {
       continue
     }
     set nearest {}
+    set nearest_box {}
     set nearest_distance 0
     foreach region [$block getRegions] {
       foreach box [$region getBoundaries] {
@@ -285,12 +286,21 @@ proc join_regions {} {
         set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
         if {$nearest eq "" || $dx + $dy < $nearest_distance} {
           set nearest $region
+          set nearest_box $box
           set nearest_distance [expr {$dx + $dy}]
         }
       }
     }
     if {$nearest ne ""} {
       [lindex [$nearest getGroups] 0] addInst $inst
+
+      # The legaliser did not bring a buffer that stood 0.6 um outside its
+      # region's box into it at any displacement (DPL-0017 on wire598 beside
+      # link_b1), so the cell is moved inside the box first.
+      set master [$inst getMaster]
+      set inside_x [expr {min(max($x, [$nearest_box xMin]), [$nearest_box xMax] - [$master getWidth])}]
+      set inside_y [expr {min(max($y, [$nearest_box yMin]), [$nearest_box yMax] - [$master getHeight])}]
+      $inst setLocation $inside_x $inside_y
       incr joined
     }
   }
