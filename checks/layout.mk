@@ -21,7 +21,7 @@ well-taps:
 # Bad inputs: lane copies without any tap cell and without those of the lower
 # half, and a missing GDS. Each must fail for its own reason, which is checked
 # beside the FAIL line.
-WELL_BAD := $(CHECKS_DIR)/well-taps-fails
+WELL_BAD = $(CHECKS_DIR)/well-taps-fails
 WELL_HALF_UM ?= 35
 
 well-taps-fails:
