@@ -369,3 +369,12 @@ SRAM's typical-only view, so they are estimates.
      - 36 gcells (first pass)
      - not routed
      - ``clk_adp`` 399.5 ps, spread 83.0 ps at global route (estimate)
+   * - :doc:`top-r12-gates-3`
+     - d872902
+     - top global route with release 1.2's gates, four threads
+     - +147.8
+     - 0
+     - +32.0 (SS), +14.6 (FF)
+     - 36 gcells (first pass)
+     - not routed
+     - ``clk_adp`` 329.3 ps, spread 37.3 ps at the tree stage; 382.1 ps, 60.1 ps at global route (estimate)
