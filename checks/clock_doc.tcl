@@ -84,8 +84,12 @@ proc shown {name column} {
   return $value
 }
 
-proc table {out title pattern} {
+# A design without local gates has no rows for their tables.
+proc table {out title pattern {optional 0}} {
   set rows [lsearch -all -inline -regexp $::names $pattern]
+  if {![llength $rows] && $optional} {
+    return
+  }
   if {![llength $rows]} {
     puts "clock-report-doc FAIL: no figure matches $pattern"
     exit 1
@@ -151,10 +155,13 @@ foreach line $notes {
   puts $out ""
 }
 table $out "Trunk taps" { at trunk tap }
-table $out "Gates" { at the gate of }
+table $out "Regional gates" { at the gate of }
+table $out "Local gates" { at the local gate } 1
 table $out "Lane clock pins" { at the clock pin of }
 table $out "Insertion, skew and lane pin spread" { (spread of|mean register arrival|insertion|skew) }
-table $out "Gate enables" { enable (setup|hold) slack|gate enables }
+table $out "Regional gate enables" {^(?!local gate ).* enable (setup|hold) slack|regional gate enables}
+table $out "Local gate enables" {^local gate .* enable (setup|hold) slack|local gate enables} 1
+table $out "All gate enables" {of the [0-9]+ gate enables}
 puts $out "Verdict"
 puts $out "-------"
 puts $out ""

@@ -110,9 +110,10 @@ foreach domain $domains {
   if {[llength $roots] != 1} {
     error "clock pin $domain drives [llength $roots] cells, not one root mux"
   }
-  set queue $roots
+  set queue [lmap net $roots {list $net 0}]
   while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue entry]
+    lassign $entry net depth
     set net_name [get_full_name $net]
     if {[info exists walked($net_name)]} {
       error "the clock net $net_name is reached twice, from $walked($net_name) and $domain"
@@ -129,7 +130,8 @@ foreach domain $domains {
       if {[info exists gate_clock_pin($instance_name)]} {
         if {$name eq "$instance_name/CLK"} {
           set gate_domain($instance_name) $domain
-          lappend queue [[[get_pins $instance_name/GCLK] net] highest_connected_net]
+          set gate_depth($instance_name) $depth
+          lappend queue [list [[[get_pins $instance_name/GCLK] net] highest_connected_net] [expr {$depth + 1}]]
         }
       } elseif {[info exists register_pin($name)]} {
         set domain_of($name) $domain
@@ -137,7 +139,7 @@ foreach domain $domains {
         if {[regexp $tap_pattern [get_name $instance]]} {
           lappend taps($domain) $load
         }
-        lappend queue [driven_net $instance]
+        lappend queue [list [driven_net $instance] $depth]
       }
     }
   }
@@ -218,6 +220,33 @@ foreach lane $lanes {
   set gate_lane($found) $lane
 }
 
+# Gate labels
+# A regional gate takes its clock from a root, a local gate from another
+# gate. A regional gate is named after its lane, and a local gate in front
+# of an SRAM clock pin after the SRAM and its pin.
+foreach gate [array names gate_clock_pin] {
+  if {![info exists gate_depth($gate)]} {
+    continue
+  }
+  if {$gate_depth($gate) == 0} {
+    set gate_label($gate) [expr {[info exists gate_lane($gate)] ? $gate_lane($gate) : $gate}]
+    continue
+  }
+  set label $gate
+  foreach load [sta::net_load_pins [[[get_pins $gate/GCLK] net] highest_connected_net]] {
+    if {[dict exists $sram_pins [get_full_name $load]]} {
+      set label [get_full_name $load]
+    }
+  }
+  set gate_label($gate) "local gate $label"
+}
+set regional 0
+set local_count 0
+foreach {gate depth} [array get gate_depth] {
+  incr [expr {$depth == 0 ? "regional" : "local_count"}]
+}
+note "A regional gate takes its clock from a clock root, and a local gate from the output of another gate. A local gate in front of an SRAM clock pin is named after that pin. The design has $regional regional and $local_count local gates."
+
 # Taps, gates and lane pins
 set details [open $out_dir/clock_pins.txt w]
 puts $details [format "%-44s %-8s %-8s %-10s %10s %10s" pin domain clock lane early late]
@@ -243,8 +272,11 @@ foreach gate [lsort [array names gate_clock_pin]] {
   lassign [latency $pin] early late
   set lane [expr {[info exists gate_lane($gate)] ? $gate_lane($gate) : "none"}]
   puts $details [format "%-44s %-8s %-8s %-10s %10.1f %10.1f" [get_full_name $pin] $domain [clock_at $pin] $lane $early $late]
-  set label [expr {$lane eq "none" ? $gate : $lane}]
-  row "$domain at the gate of $label (ps)" [ps $late]
+  if {$gate_depth($gate) == 0} {
+    row "$domain at the gate of $gate_label($gate) (ps)" [ps $late]
+  } else {
+    row "$domain at the $gate_label($gate) (ps)" [ps $late]
+  }
 }
 
 foreach lane [lsort $lanes] {
@@ -284,7 +316,7 @@ proc extreme {entries index order} {
 }
 
 puts $details ""
-puts $details [format "%-8s %9s %12s %12s %12s %12s  %s" domain registers "early min" "early max" "late min" "late max" "latest pin"]
+puts $details [format "%-8s %9s %12s %12s %12s %12s  %s" domain registers "early min" "early max" "late min" "late max" "latest and earliest pins"]
 foreach domain $domains {
   if {![info exists registers($domain)]} {
     fail "$domain reaches no register"
@@ -295,8 +327,8 @@ foreach domain $domains {
   lassign [extreme $entries 1 decreasing] early_max_pin early_max
   lassign [extreme $entries 2 increasing] late_min_pin late_min
   lassign [extreme $entries 2 decreasing] late_max_pin late_max
-  puts $details [format "%-8s %9d %12.1f %12.1f %12.1f %12.1f  %s" $domain [llength $entries] \
-    $early_min $early_max $late_min $late_max $late_max_pin]
+  puts $details [format "%-8s %9d %12.1f %12.1f %12.1f %12.1f  %s %s" $domain [llength $entries] \
+    $early_min $early_max $late_min $late_max $late_max_pin $late_min_pin]
 
   set sum 0.0
   foreach entry $entries {
@@ -327,7 +359,11 @@ close $details
 # Gate enables
 set enables [open $out_dir/enables.rpt w]
 foreach gate [lsort [array names gate_enable_pin]] {
-  set label [expr {[info exists gate_lane($gate)] ? "$gate_lane($gate) gate" : $gate}]
+  if {![info exists gate_depth($gate)]} {
+    continue
+  }
+  set kind [expr {$gate_depth($gate) == 0 ? "regional" : "local"}]
+  set label [expr {[info exists gate_lane($gate)] ? "$gate_lane($gate) gate" : $gate_label($gate)}]
   foreach {check min_max} {setup max hold min} {
     set name "$label enable $check slack (ps)"
     set path [worst $min_max -to $gate_enable_pin($gate)]
@@ -341,8 +377,10 @@ foreach gate [lsort [array names gate_enable_pin]] {
     if {[dict exists $sram_pins $start]} {
       on_sram $name
     }
-    if {![info exists worst_enable($check)] || $slack < $worst_enable($check)} {
-      set worst_enable($check) $slack
+    foreach group [list all $kind] {
+      if {![info exists worst_enable($check,$group)] || $slack < $worst_enable($check,$group)} {
+        set worst_enable($check,$group) $slack
+      }
     }
     puts $enables [captured report_checks -path_delay $min_max -to $gate_enable_pin($gate) \
       -format full_clock_expanded -fields {slew cap} -digits 1]
@@ -350,8 +388,13 @@ foreach gate [lsort [array names gate_enable_pin]] {
 }
 close $enables
 foreach check {setup hold} {
-  if {[info exists worst_enable($check)]} {
-    row "worst $check slack of the [llength $clock_gates] gate enables (ps)" [ps $worst_enable($check)] [judged "min 0"]
+  foreach {group count} [list regional $regional local $local_count] {
+    if {[info exists worst_enable($check,$group)]} {
+      row "worst $check slack of the $count $group gate enables (ps)" [ps $worst_enable($check,$group)] [judged "min 0"]
+    }
+  }
+  if {[info exists worst_enable($check,all)]} {
+    row "worst $check slack of the [llength $clock_gates] gate enables (ps)" [ps $worst_enable($check,all)] [judged "min 0"]
   }
 }
 close $sram_file

@@ -1,4 +1,4 @@
-# Stage-by-stage clock arrival of the latest and earliest sinks of one clock, routed top at SS
+# Stage-by-stage clock arrival of the latest and earliest sinks of one clock, and its gates, routed top at SS
 source [file dirname [file normalize [info script]]]/../flow/npd_top/load.tcl
 
 set top_dir $::env(NPD_TOP_DIR)
@@ -24,10 +24,10 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Routed length of a net in um, from its wire's points, or "unrouted"
-proc wire_um {net_name} {
-  set net [$::block findNet $net_name]
+proc wire_um {sta_net} {
+  set net [sta::sta_to_db_net $sta_net]
   if {$net eq "NULL"} {
-    error "net $net_name is not in the database"
+    error "net [get_full_name $sta_net] is not in the database"
   }
   if {[$net getWire] eq "NULL"} {
     return "unrouted"
@@ -70,10 +70,10 @@ proc location {pin} {
     [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
 }
 
-# Sinks of the clock: register clock pins and the SRAM read clocks
+# Sinks of the clock: register clock pins and the SRAM clock pins
 set clock [get_clocks $clock_name]
 set sinks [all_registers -clock $clock -clock_pins]
-foreach pin [get_pins -hierarchical */u_sram/rclk] {
+foreach pin [concat [get_pins -hierarchical */u_sram/rclk] [get_pins -hierarchical */u_sram/wclk]] {
   if {$clock_name in [lmap item [get_property $pin clocks] {get_name $item}]} {
     lappend sinks $pin
   }
@@ -109,7 +109,7 @@ proc stages {sink} {
         set driver $other
       }
     }
-    set length [wire_um [get_full_name $net]]
+    set length [wire_um $net]
     if {$driver eq ""} {
       set port [get_ports -of_objects $net]
       lappend rows [list [get_full_name $port] port 0.0 [ps [get_property $pin arrival_max_rise]] $length [location $pin] [get_full_name $pin]]
@@ -154,6 +154,39 @@ foreach {kind sink} [list latest $latest earliest $earliest] {
     }
     puts $out [format "%-48s %-22s %9s %9s %9s %8s  %s (%s)" $name $cell $start $arrival $stage $length $load $where]
   }
+}
+
+# Gates of the clock: arrival at the gate's clock pin and its output, and
+# the sinks behind it up to the next gate
+proc gate_sinks {pin} {
+  set count 0
+  set queue [list [get_nets -of_objects $pin]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      set lib_cell [get_lib_cells -quiet -of_objects $cell]
+      if {$lib_cell ne "" && [regexp {^(BUF|INV)} [get_property $lib_cell name]]} {
+        lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      } else {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+puts $out ""
+puts $out "gates"
+puts $out [format "%-56s %-22s %9s %9s %6s  %s" gate cell clk_ps gclk_ps sinks "location (x y um)"]
+foreach gate [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {get_full_name $cell}]] {
+  set clock_pin [get_pins $gate/CLK]
+  if {$clock_name ni [lmap item [get_property $clock_pin clocks] {get_name $item}]} {
+    continue
+  }
+  set output [get_pins $gate/GCLK]
+  puts $out [format "%-56s %-22s %9s %9s %6d  %s" $gate [get_property [get_cells $gate] ref_name] \
+    [ps [get_property $clock_pin arrival_max_rise]] [ps [get_property $output arrival_max_rise]] \
+    [gate_sinks $output] [location $output]]
 }
 close $out
 puts "clock stages of $clock_name written to $out_file"

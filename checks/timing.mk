@@ -157,3 +157,18 @@ clock-stages:
 		NPD_SRAM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
 		openroad -no_init -exit -threads 4 checks/clock_stages.tcl > $(STAGES_OUT)/$(STAGES_CLOCK).log 2>&1
 	cat $(STAGES_OUT)/$(STAGES_CLOCK).txt
+
+# Clock report before detailed routing
+# The top's netlist and SPEF are written from a globally routed stage
+# database with the router's estimates (checks/stage_views.tcl) and read in
+# place of the routed top's, so every figure is an estimate.
+CLOCK_STAGE_ODB ?= build/npd_top/5_1_grt.odb
+CLOCK_STAGE_VIEWS ?= build/checks/stage_views/$(basename $(notdir $(CLOCK_STAGE_ODB)))
+CLOCK_STAGE_OUT ?= build/checks/clock_report_$(basename $(notdir $(CLOCK_STAGE_ODB)))
+.PHONY: clock-report-stage
+clock-report-stage:
+	@mkdir -p $(dir $(CLOCK_STAGE_VIEWS))
+	env $(TOP_ENV) NPD_ODB=$(CLOCK_STAGE_ODB) NPD_OUT=$(CLOCK_STAGE_VIEWS) \
+		openroad -no_init -exit -threads 4 checks/stage_views.tcl > $(CLOCK_STAGE_VIEWS).log 2>&1
+	$(MAKE) --no-print-directory clock-report FLAT_TOP_NETLIST=$(CLOCK_STAGE_VIEWS).v \
+		FLAT_TOP_SPEF=$(CLOCK_STAGE_VIEWS).spef CLOCK_OUT=$(CLOCK_STAGE_OUT)

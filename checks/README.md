@@ -187,6 +187,37 @@ copy of `PIN_ODB` and passes only when the check fails on that pin alone, and
 on a database that does not exist. Release 1.0's final top fails the check on
 the two marker pins alone, with every other pin and both grids equal.
 
+## Clock gates in the clock report
+
+The clock report (`make clock-report`, `checks/clock_report.tcl`) finds
+every gate by its master (`ICG*`) and sorts it by where its clock comes
+from. A regional gate takes its clock from a clock root, as the eight lane
+gates and the engine's gate do. A local gate takes it from another gate's
+output: release 1.2 has one in front of each SRAM clock pin and one for
+each store row and for the correlation buffers. Each gate gets a row with
+its clock arrival and rows with its enable's setup and hold slack, in func
+and shift at SS and FF, and the worst of each kind is given for the
+regional gates, the local gates and all of them. A regional gate is named
+after its lane, and a local gate in front of an SRAM after that SRAM's
+pin (`local gate u_ram_a0/u_sram/rclk`). The limits and the `-fails`
+target are as before. The page of `make clock-report-doc` puts the
+regional and local gates in tables of their own and leaves the local
+tables out for a design without local gates.
+
+`make clock-stages` lists every gate of its clock after the latest and
+earliest sink, with its arrival at the gate's clock pin and output and the
+sinks behind it up to the next gate.
+
+Before detailed routing, `make clock-report-stage` writes the top's
+netlist and a SPEF of the global router's estimates from a stage database
+(`CLOCK_STAGE_ODB`, default `build/npd_top/5_1_grt.odb`) and runs the
+clock report on them with the routed lane. Its figures are estimates. The
+tree stage can't be judged this way, because placement estimates leave the
+clock nets out of the SPEF, and the report then fails on 824 drivers
+without parasitics. There the stage summary (`reports/4_cts_summary.txt`)
+gives each clock's insertion and spread and every gate enable's worst
+setup and hold slack.
+
 ## Bad inputs
 
 `make scan-shift-fails` moves the SI pin of a flop in the middle of lane chain
