@@ -378,3 +378,12 @@ SRAM's typical-only view, so they are estimates.
      - 36 gcells (first pass)
      - not routed
      - ``clk_adp`` 329.3 ps, spread 37.3 ps at the tree stage; 382.1 ps, 60.1 ps at global route (estimate)
+   * - :doc:`top-r12-gates-4`
+     - aabbe07
+     - top global route with release 1.2's gates, four threads (databases kept)
+     - +96.5
+     - 0
+     - +28.9 (SS), +14.8 (FF)
+     - 36 gcells (first pass)
+     - not routed
+     - ``clk_adp`` 323.1 ps, spread 42.4 ps at the tree stage; clock report at global route 371.5 ps, skew 84.5 ps at FF, as release 1.0's 369.1 and 85.8 ps there (estimate)
