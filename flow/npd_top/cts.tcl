@@ -630,19 +630,12 @@ dict set feed_nets [$engine_net getName] $trunk_nets
 puts "cts: clk_adp trunk stops at [lmap x $stops {ord::dbu_to_microns $x}], engine tap with [llength $east] sinks"
 
 # Register gates
-# Each is fed from the trunk net of its clock nearest to it by a buffer
-# beside that net's driver, and the tree builder takes its registers below
-# it. Hung on the trunk nets themselves, six gates on the drive net and
-# three on stop 2's, with their wires of up to 70 um, made those two trunk
-# hops 13.2 and 6.9 ps slower than release 1.0's at global route, and the
-# far end's read bus columns came to 382.1 ps.
+# Each hangs on the trunk net of its clock nearest to it, as a tap does,
+# and the tree builder takes its registers below it.
 set far_branches [list clk_adp_engine clk_adp]
 foreach {gate net} $register_gates {
   set feed [nearest_feed $net {*}[$gate getLocation]]
   [$gate findITerm CLK] connect $feed
-  lassign [[driver_of $feed] getLocation] feed_x feed_y
-  clock_buffer [chain_name [$gate getName]]_feed $tap_buffer $feed [list [$gate findITerm CLK]] \
-    $feed_x [expr {$feed_y + $row_height}]
   set gated [[$gate findITerm GCLK] getNet]
   lappend tree_nets [$gated getName]
   lappend gates $gate
