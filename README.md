@@ -12,14 +12,35 @@ for synthesis and our own Tcl stages after it. Eight hardened `npd_lane`
 instances sit in one row of a 6:1 strip above a band that holds the SRAMs, the
 lane links and the engine.
 
-![release 1.1's ECO area in run top-signoff-wake-1: the LPI region in the band, the new cells and nets in light blue, the released nets routed again in purple, and the two marker wires running east and north through the channel between lanes a3 and b0](runs/images/top_wake_area_1.png)
+## Release 1.2, in progress
 
-Main carries the work towards release 1.2, which recovers power by clock
-gates and a coefficient store that stands still, at release 1.1's function,
-speed, outline and pins (NPD block specification, Release 1.2: power
-recovery). Its RTL and benches are release 1.1's with the wake marker's
-patch folded in, and both levels are implemented again from them. Until
-release 1.2 is out, the figures below are those of the releases.
+Main carries release 1.2, which recovers power by clock gates and a
+coefficient store that stands still, at release 1.1's function, speed,
+outline and pins (NPD block specification, Release 1.2: power recovery;
+NPD design review, Review of release 1.2). Its RTL and benches are release
+1.1's with the wake marker's patch folded in, and both levels are
+implemented again from them. Release 1.2 is **not released**: the lane is
+signed off, and the top has not yet been through a whole run.
+
+![release 1.2's routed lane in run lane-r12-1: the five local clock gates at the centroids of their registers, the gated flops and their trees](runs/images/lane_r12_1.png)
+
+| Target | Limit or goal | Release 1.2 (main) | Release 1.1 |
+|---|---|---|---|
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lane-r12-3, recorded at 86ed4ab) | release 1.0's lane, SIGNOFF PASS |
+| lane power at TT, sign-off's figure | at most 7.2 mW | 5.69 mW: clock 0.47, sequential 1.17, combinational 4.04 | 8.05 mW: 1.65, 2.37, 4.03 |
+| lane setup and hold | not negative | +74.8 ps (SS), +10.1 ps (FF) | +122.5 ps, +7.7 ps |
+| lane clock insertion at SS | balanced by the top | 178.7 to 234.1 ps (routed, lane-r12-1) | 135.7 to 171.7 ps |
+| top power at TT, sign-off's figure | at most 100 mW | not yet measured; plan estimate about 90 mW | 125.4 mW (estimate) |
+| `clk_adp` insertion and spread at SS | 350 ps, 80 ps | 333.5 and 43.3 ps at the tree stage (top-r12-signoff-1, before routing) | 338.8 and 70.7 ps routed |
+| top pins | release 1.1's positions | all 335 signal pins equal (top-r12-base-1 and the placed top of top-r12-gates-4) | |
+| locked benches | every run passes | 12 of 12 at the top and 9 of 9 in the lane on the new RTL; coverage and mutants within their bars | the same |
+
+The top's runs to global route (top-r12-gates-1 to -4, with release 1.1's
+lane views) met every clock limit but `clk_adp`'s at global route, whose
+insertion and skew read 371.5 and 84.5 ps on the router's estimates, where
+release 1.0's own database read 369.1 and 85.8 ps at the same stage and
+338.8 and 70.7 ps once routed. The first whole run on the new lane, run
+top-r12-signoff-1, had reached global route when this was written.
 
 **Release 1.1 is commit 5376641.** It adds the wake markers `dec_a_wake`
 and `dec_b_wake`, which close design review S8, as a functional ECO on
