@@ -176,6 +176,7 @@ image-lane: $(LANE)/npd_lane_placed.png
 -include flow/handoff/handoff.mk
 -include flow/handoff/plain_sdc.mk
 -include $(sort $(wildcard checks/*.mk))
+-include tests/proofs/proofs.mk
 
 # CI: the test command of the README
 .PHONY: ci
