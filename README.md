@@ -155,7 +155,9 @@ self-test, `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the lane's proofs (`make proofs-lane`: the gated sequencer and
 snapshot writer against release 1.1's units, and the proof that the top's
 surviving mutant in the lane's `copy_step_two` changes no output, each with
-bad copies that it must reject), the top units' benches in `tb/unit` with the LPI control's
+bad copies that it must reject), the top's gate proofs (`make proofs-top`:
+the snapshot SRAM wrapper, the still coefficient store and the correlation
+unit against release 1.1's units, with their bad copies), the top units' benches in `tb/unit` with the LPI control's
 bad copies, the lane's flow through global placement with its gates
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the floorplan and scan target check and its bad inputs,
