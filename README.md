@@ -108,13 +108,15 @@ assumed 3 mW per SRAM, so they are estimates where marked.
 Closed in release 1.0: the specification, the design review, the bit-exact
 model, the RTL, both testbenches, constraints for `func` and `shift` at both
 levels, the lane with SIGNOFF PASS, and the top to GDS with every check but
-the tool's `wells` row passing (run top-signoff-8). Release 1.1 adds the wake
-marker: its specification (NPD interface specification, Wake marker; NPD
-block specification, Wake marker and Release 1.1 ECO), its review (NPD
-design review, Review of release 1.1), the RTL and bench patch in
-`eco/wake/`, the ECO stages in `flow/npd_top_wake/`, the configuration
-`signoff/npd_top_wake.toml` with its `[frozen]` table and goals, the own
-checks on the ECO's layout and the hand-off of release 1.1.
+the tool's `wells` row passing (run top-signoff-8). Release 1.1 added the wake
+marker as an ECO (NPD block specification, Release 1.1 ECO; NPD design
+review, Review of release 1.1), built at its own commit. On main, release
+1.2 has its specification (NPD block specification, Release 1.2: power
+recovery), its review (NPD design review, Review of release 1.2, P1 to P9),
+the RTL with 34 new clock gates and the still coefficient store, a proof
+against release 1.1's unit for each changed unit with bad copies
+(`make proofs-lane`, `make proofs-top`), the lane signed off at 5.69 mW,
+and the top's flow through the new gates to global route.
 
 Open, each listed in `signoff/pending`:
 
@@ -123,7 +125,16 @@ Open, each listed in `signoff/pending`:
   one holds a lane tap cell; `well-taps` finds none untapped in either GDS,
   and the lane alone passes the same item;
 - the design review's S6 (a large tone that grew after convergence locks
-  into wrong decisions after a wake), which the specification leaves as it is.
+  into wrong decisions after a wake), which the specification leaves as it is;
+- the top's mutant 21 (a store row gate's test enable stuck at 1), which the
+  locked benches cannot kill and the store's proof shows changes no output;
+- design review P4: the store's turn counter has no reset, so a four-state
+  simulation must deposit a value on it.
+
+Open in release 1.2, not yet in `signoff/pending` because no whole run of
+the top has given figures: the top's sign-off, its power against 100 mW,
+its routed clock report (`clk_adp` read 387.2 ps at global route in run
+top-r12-signoff-1, against 350 ps), and the own checks on its final layout.
 
 Weaknesses of release 1.1, each written up in its run record:
 
@@ -136,9 +147,27 @@ Weaknesses of release 1.1, each written up in its run record:
   because their wires crossed a new cell or broke a corner spacing rule with
   a new wire; no clock net but the two LPI leaves that take the new flops
   was among them.
-- The bench's check of a gate reopening when `rst_adp_n` is asserted has not
-  been seen to pass or fail on such a reopening, because the design never
-  made one in the runs.
+- The top bench's check of a gate reopening when `rst_adp_n` is asserted
+  has not been seen to pass or fail on such a reopening, because the design
+  never made one in the top's runs. The LPI control's unit bench now makes
+  reopenings of one to three lane edges and checks their flush and marker,
+  and fails on two bad copies (run lpi-reopen-bench-1); at the top at most
+  one lane edge can reopen, by reading of the RTL.
+
+Weaknesses of release 1.2 so far:
+
+- The lane's clock insertion rose by 53 to 63 ps with its local gates
+  (run lane-r12-1), and its setup slack fell from +122.5 to +74.8 ps.
+- The table and taps groups of the lane's commit gates keep hold
+  multiplexers that functional mode does not need (145 um2), because the
+  proofs leave `scan_en` free (run lane-gates-1).
+- The lane's proofs read release 1.1's units from commit 5376641 with `git
+  show`, so they fail in a clone without that commit.
+- The top's own logic grew from 33,234 to 42,072 cells, mostly the still
+  store's multiplexers (design review P5).
+- The lane of run top-r12-signoff-1 was copied from another build folder
+  whose stage inputs are the same files; no run from an empty `build/` has
+  been made for release 1.2.
 
 ## Tools
 
