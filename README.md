@@ -126,8 +126,6 @@ Open, each listed in `signoff/pending`:
   and the lane alone passes the same item;
 - the design review's S6 (a large tone that grew after convergence locks
   into wrong decisions after a wake), which the specification leaves as it is;
-- the top's mutant 21 (a store row gate's test enable stuck at 1), which the
-  locked benches cannot kill and the store's proof shows changes no output;
 - design review P4: the store's turn counter has no reset, so a four-state
   simulation must deposit a value on it.
 
