@@ -1070,8 +1070,11 @@ The lane gates take the command pins without the sequencer's busy flag, so
 they open on a few more edges than the loads, and the hold multiplexers keep
 the sets.
 
-Every enable is a register output or one or two gate levels from registers
-and input pins. The gate sees its clock before its registers do, by the
+Every enable but the store's is a register output or one or two gate levels
+from registers and input pins. A row gate's enable is the update unit's
+write strobe decoded with the row, about 14 cells deep, against the 2.5 ns
+``clk_adp`` period (+1,707 ps at SS on the synthesised netlist with ideal
+clocks, an estimate). The gate sees its clock before its registers do, by the
 tree below it (about 100 ps in the lane), so an enable path has the period
 less that and the input budget. The lane's command pins arrive 400 ps into
 the 1,250 ps cycle, which leaves more than 600 ps at SS. Every gate meets
@@ -1127,7 +1130,8 @@ give the figures.
      - about 0.5
      - the rows are clocked only when written, and the multiplexers change
        once a cycle
-   * - correlation buffer one
+   * - correlation buffer one (buffer two, in the update unit, loads at
+       each pair's start and is not gated)
      - about 0.3
      - under 0.1
      - loaded on 14 pass ends a pair at ``TAPS`` = 28
