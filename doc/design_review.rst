@@ -520,8 +520,8 @@ then reviewed again from the requirements and the plan alone, case by case
      - The cells and the engine region's density are taken from the top's
        synthesis and placement: the store grew from 7,641 to 16,240 cells
        and the top's own logic from 33,234 to 42,072 cells (6,660 to
-       7,691 um2), and the engine region was 50% full after global
-       placement (run top-r12-signoff-1). One gate per word instead of the
+       7,691 um2), and the engine region was 50% full after the placement
+       stage's repair (run top-r12-signoff-1). One gate per word instead of the
        load multiplexers would save about 8,600 cells (a scratch synthesis)
        at 224 gates on ``clk_adp``.
      - the top's synthesis and placement runs of release 1.2
