@@ -190,7 +190,9 @@ bad copies, the lane's flow through global placement with its gates
 unconnected supplies), the floorplan and scan target check and its bad inputs,
 the top's synthesis and `signoff run --early` on each level. Release 1.1's
 patched copy is no longer part of it, since its patches are in `rtl/` and
-`tb/`.
+`tb/`. On a clean clone of a66d7ad it passed 11 steps in 25 minutes, with a
+top flow of eight threads running beside it (the top's function checks
+took 11 of them).
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff`
 whole on each level (both modes), and runs the project's own checks on the
