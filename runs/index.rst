@@ -452,10 +452,10 @@ SRAM's typical-only view, so they are estimates.
      - ``clk_adp`` 323.1 ps, spread 42.4 ps at the tree stage; clock report at global route 371.5 ps, skew 84.5 ps at FF, as release 1.0's 369.1 and 85.8 ps there (estimate)
    * - :doc:`top-r12-signoff-1`
      - 844be4c
-     - release 1.2's top on the new lane to global route (whole run in progress)
-     - +120.3
+     - release 1.2's top on the new lane to detailed route (whole run in progress)
+     - +92.1 (routed)
      - 0
-     - +14.9 (FF)
+     - +7.6 (FF, routed)
      - 0
-     - not routed
-     - top 42,072 cells, 7,691 um2 synthesised; clk_adp 333.5 ps at the tree stage, 387.2 ps at global route
+     - 0 routing violations
+     - top 42,072 cells, 7,691 um2 synthesised; clk_adp 333.5 ps at the tree stage, 387.2 ps at global route, 344.2 ps routed; clk_a and clk_b skew 149.5 and 153.8 ps routed against 100

@@ -1,5 +1,5 @@
-Top, release 1.2: first whole run on the new lane (to global route)
-===================================================================
+Top, release 1.2: first whole run on the new lane (to detailed route)
+=====================================================================
 
 ``make gds-top image-top-route`` at 844be4c (the flow and RTL of f749ee2
 with the region fix below), in ``build/`` of the main checkout, at four
@@ -8,8 +8,9 @@ not run here: its build folder of run :doc:`lane-r12-3` was copied into
 ``build/npd_lane``, and make found every lane stage up to date, because the
 lane's RTL, scripts and constraints are the same files. The lane's sign-off
 then ran again in this build (SIGNOFF PASS, 28 passed). This record was
-written while the run was in detailed routing: no figure after global route
-is in it, and no sign-off of the top was run.
+written while the run was in its ECO stages, after detailed routing: no
+figure of the ECO, power recovery or final stages is in it, and no sign-off
+of the top was run.
 
 Synthesis of the gated RTL gives 42,072 cells and 7,691 um2 for the top's
 own logic, against 33,234 cells and 6,660 um2 for release 1.1 (run
@@ -100,9 +101,45 @@ caps at the tree stage, as the plan asks. At global route it reads 387.2 ps,
 register gates' own feed buffers of :doc:`top-r12-gates-4` (373.5 ps at
 global route) are not in this run, so that main's scripts rebuild it.
 
+Detailed route
+--------------
+
+Detailed routing took 47 minutes and ended with 0 violations and no antenna
+violation. The ECO stage's extraction of the routed database read setup
++92.1 ps and hold +28.3 ps at SS and +7.6 ps at FF in ``func``, before any
+repair. We ran the clock report on that database (its netlist written by
+``write_verilog`` from ``5_route.odb``, and the ECO's extraction
+``reports/5_4_eco_routed.spef``) with the final lane, outside ``make
+signoff``:
+
+.. code-block:: text
+
+   clk_adp insertion (ps)      344.2    247.0   (func SS, func FF)   <= 350
+   clk_adp skew (ps)            56.7     59.4                        <= 80
+   clk_a insertion (ps)        454.0    264.9                        <= 600
+   clk_a skew (ps)             149.5 *   93.4                        <= 100
+   clk_b skew (ps)             153.8 *   93.8                        <= 100
+   clk_a, clk_b spread of 4 lane pins (ps)   8.3, 9.4                <= 30
+   worst setup slack of the 74 gate enables (ps)   347.6   741.1     >= 0
+   worst hold slack of the 74 gate enables (ps)    128.4    54.1     >= 0
+   FAIL: clk_a skew (ps), func SS: 149.5, above the limit of 100
+   FAIL: clk_b skew (ps), func SS: 153.8, above the limit of 100
+
+``clk_adp`` meets its caps once routed (344.2 ps), 5.8 ps under 350, with
+the SRAM read gates in place of the pin buffers. The symbol clocks do not:
+their skew counts every register of the domain flat, the lanes' included,
+and the lane of release 1.2 spreads its own flops over 178.7 to 234.1 ps
+(55 ps, against 36 ps in release 1.1) with its local gates, while the top's
+tree still balances its own registers to the lane clock pins as before. The
+fix belongs in both levels: a lane tree whose gated and free flops arrive
+together, and the top's balance target taken from the lane's new views. The
+74 gate enables (9 regional, 25 local at the top and 5 in each of the eight
+lanes) all meet setup and hold at SS and FF in both modes.
+
 Not run or not finished
 -----------------------
 
-Detailed routing, the ECO and power recovery stages, fill and GDS had not
-finished when this was written, so there is no routed clock report, no
-sign-off of the top, no top power figure and no own check on the final top.
+The ECO and power recovery stages, fill and GDS had not finished when this
+was written, so there is no sign-off of the top, no top power figure and no
+own check on the final top. The clock report above is on the routed database
+before the ECO, read outside ``make signoff``.

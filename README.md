@@ -31,16 +31,18 @@ signed off, and the top has not yet been through a whole run.
 | lane setup and hold | not negative | +74.8 ps (SS), +10.1 ps (FF) | +122.5 ps, +7.7 ps |
 | lane clock insertion at SS | balanced by the top | 178.7 to 234.1 ps (routed, lane-r12-1) | 135.7 to 171.7 ps |
 | top power at TT, sign-off's figure | at most 100 mW | not yet measured; plan estimate about 90 mW | 125.4 mW (estimate) |
-| `clk_adp` insertion and spread at SS | 350 ps, 80 ps | 333.5 and 43.3 ps at the tree stage (top-r12-signoff-1, before routing) | 338.8 and 70.7 ps routed |
+| `clk_adp` insertion and skew at SS | 350 ps, 80 ps | 344.2 and 56.7 ps routed, before the ECO stages (top-r12-signoff-1) | 338.8 and 70.7 ps routed |
+| `clk_a`, `clk_b` skew at SS | 100 ps | **149.5 and 153.8 ps** routed, before the ECO stages (top-r12-signoff-1) | 94.5 and 91.0 ps |
+| gate enables at SS and FF | not negative | all 74 met, worst +347.6 ps setup, +54.1 ps hold (top-r12-signoff-1, routed) | the nine regional gates, +843.6 and +116.3 ps |
 | top pins | release 1.1's positions | all 335 signal pins equal (top-r12-base-1 and the placed top of top-r12-gates-4) | |
 | locked benches | every run passes | 12 of 12 at the top and 9 of 9 in the lane on the new RTL; coverage and mutants within their bars | the same |
 
-The top's runs to global route (top-r12-gates-1 to -4, with release 1.1's
-lane views) met every clock limit but `clk_adp`'s at global route, whose
-insertion and skew read 371.5 and 84.5 ps on the router's estimates, where
-release 1.0's own database read 369.1 and 85.8 ps at the same stage and
-338.8 and 70.7 ps once routed. The first whole run on the new lane, run
-top-r12-signoff-1, had reached global route when this was written.
+The first whole run of the top on the new lane, top-r12-signoff-1, routed
+with no violation, and its clock report on the routed database meets
+`clk_adp`'s caps but not the symbol clocks' skew: the lane's local gates
+spread its own flops over 55 ps (36 ps in release 1.1), and the top still
+balances to the lane clock pins as before. The run was in its ECO stages
+when this was written, so the top has no sign-off or power figure yet.
 
 **Release 1.1 is commit 5376641.** It adds the wake markers `dec_a_wake`
 and `dec_b_wake`, which close design review S8, as a functional ECO on
@@ -131,8 +133,8 @@ Open, each listed in `signoff/pending`:
 
 Open in release 1.2, not yet in `signoff/pending` because no whole run of
 the top has given figures: the top's sign-off, its power against 100 mW,
-its routed clock report (`clk_adp` read 387.2 ps at global route in run
-top-r12-signoff-1, against 350 ps), and the own checks on its final layout.
+the symbol clocks' skew (149.5 and 153.8 ps against 100 on the routed top
+of run top-r12-signoff-1), and the own checks on its final layout.
 
 Weaknesses of release 1.1, each written up in its run record:
 
