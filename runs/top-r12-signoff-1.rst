@@ -139,7 +139,7 @@ lanes) all meet setup and hold at SS and FF in both modes.
 A scratch copy of this run's placed top, with the tree script of aabbe07
 (each register gate fed by a buffer of its own), went through the tree stage
 and global route at four threads beside it: ``clk_adp`` read 325.8 ps at the
-tree stage and 377.1 ps at global route (72.6 and 85.7 ps of spread at SS
+tree stage and 377.1 ps at global route (73.3 and 85.7 ps of spread at SS
 and FF), 10 ps less insertion than this run at global route. It was not
 routed.
 
