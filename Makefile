@@ -87,6 +87,15 @@ $(LANE_VIEWS) &: $(LANE)/stamps/abstract
 		NPD_CORNER=$$corner $(TIMED) $(OPENROAD) flow/npd_lane/abstract.tcl 2>&1 | tee $(LANE)/logs/abstract_$$corner.log; \
 	done
 
+# Lane flop arrivals after its clock pin, at SS, for the top's tree
+$(LANE)/stamps/clock_arrivals: FORCE $(LANE)/6_final.odb $(LANE)/6_final.spef flow/npd_lane/clock_arrivals.tcl $(LANE_SCRIPTS) constraints/npd_lane_func.sdc
+	$(call stamp,$(THREADS))
+
+$(LANE)/views/npd_lane_clock_slow.txt: $(LANE)/stamps/clock_arrivals
+	@mkdir -p $(LANE)/logs
+	$(TIMED) $(OPENROAD) flow/npd_lane/clock_arrivals.tcl 2>&1 | tee $(LANE)/logs/clock_arrivals.log
+	test -s $@
+
 # Top synthesis
 # The lane is a black box here. Its views are needed only once the netlist is
 # loaded into a database.

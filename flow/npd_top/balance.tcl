@@ -28,8 +28,10 @@ foreach net [[ord::get_db_block] getNets] {
 # router's, the ungated clk_adp taps came 143 to 168 ps after the gated
 # registers' mean and the port B LPI branch 102 ps, so every balanced
 # branch has delay buffers added or taken off its chain once more, at
-# about 17 ps a buffer (14 ps for the SLVT ones of clk_adp). The targets are the mean arrivals of each clock's
-# gated registers, as at the tree stage. The global route that measures
+# about 17 ps a buffer (14 ps for the SLVT ones of clk_adp). The targets
+# are those of the tree stage: the mean arrival of clk_adp's and hclk's
+# gated registers, and for clk_a and clk_b the middle of the lanes' flop
+# arrivals (lane_flop_target). The global route that measures
 # them is thrown away, and the next stage routes the changed layout anew.
 global_route -allow_congestion -congestion_iterations 5
 estimate_parasitics -global_routing
@@ -46,11 +48,15 @@ foreach inst [$block getInsts] {
 dict for {clock registers} $targets {
   set target($clock) [mean_arrival $registers]
 }
+foreach clock {clk_a clk_b} {
+  set target($clock) [lane_flop_target $clock]
+  puts [format "balance: %s lane flops arrive at %.1f ps in the middle of their range, the target" $clock $target($clock)]
+}
 
 set branches {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^clk_([ab])_(ungated_[0-9]|side)$} $name -> port]} {
+  if {[regexp {^clk_([ab])_(ungated_[0-9]|link_[0-9]|side)$} $name -> port]} {
     lappend branches $name clk_$port
   } elseif {[regexp {^clk_adp_(ungated|ungated_near|ungated_tap_[0-9]|tap_[0-9](_column_[0-9])?|engine)$} $name]} {
     lappend branches $name clk_adp

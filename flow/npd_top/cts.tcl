@@ -373,6 +373,7 @@ foreach port {a b} {
     set register_net [clock_buffer ${clock}_link_$index $tap_buffer $drive_net $registers \
       [expr {$x - [dbu 4.0]}] $gate_y]
     lappend tree_nets [$register_net getName]
+    lappend balanced ${clock}_link_$index $clock
     dict set feed_nets [$lane_clock getName] [list $lane_clock]
     incr index
   }
@@ -885,6 +886,10 @@ foreach round {1 2} {
   dict for {clock registers} $targets {
     set target($clock) [mean_arrival $registers]
     puts [format "cts: %s gated registers arrive at %.1f ps on average at SS" $clock $target($clock)]
+  }
+  foreach clock {clk_a clk_b} {
+    set target($clock) [lane_flop_target $clock]
+    puts [format "cts: %s lane flops arrive at %.1f ps in the middle of their range at SS, the target" $clock $target($clock)]
   }
   foreach {name clock} $balanced {
     lassign [delay_branch $name $target($clock) [expr {$clock eq "clk_adp" ? [slvt_twin $delay_buffer] : $delay_buffer}]] count mean

@@ -460,6 +460,48 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Balance target of a symbol clock: the lane's flops
+# A lane's Liberty view folds its own tree into its arcs, so the top sees
+# only its clock pin. The lane's flops take the clock 188 to 213 ps after
+# that pin at SS in release 1.2 (135 to 160 in release 1.1), and the skew
+# of clk_a and clk_b counts them with the top's registers. Balanced to the
+# link's gated registers, as in release 1.1, the top's registers came 90 to
+# 150 ps before the lanes' flops, and the routed top's clk_a skew was
+# 149.5 ps against 100. The target is now the mean arrival at the port's
+# lane clock pins plus the middle of the lane's range of flop arrivals after
+# its pin, which the lane's stage clock_arrivals writes from its routed
+# database.
+proc lane_clock_offset {} {
+  set path $::env(NPD_LANE_CLOCK)
+  set file [open $path r]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^earliest ([0-9.]+)$} $text -> earliest] ||
+      ![regexp -line {^latest ([0-9.]+)$} $text -> latest]} {
+    error "$path: no earliest or latest line"
+  }
+  return [expr {($earliest + $latest) / 2.0}]
+}
+
+proc lane_flop_target {clock} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "npd_lane"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/clk]
+    if {[get_name [lindex [get_property $pin clocks] 0]] eq $clock} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {$count != 4} {
+    error "$clock reaches $count lane clock pins, not four"
+  }
+  return [expr {$sum / $count + [lane_clock_offset]}]
+}
+
 # Latest rising arrival at a pin at one corner, in ps
 proc late_arrival {pin corner} {
   set latest {}

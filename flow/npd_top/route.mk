@@ -4,7 +4,8 @@
 # is given. The count goes into each stage's stamp, so runs repeat exactly.
 TOP_ROUTE_THREADS ?= 8
 TOP_ROUTE_OPENROAD := openroad -no_init -exit -threads $(TOP_ROUTE_THREADS)
-TOP_ROUTE_ENV := $(TOP_ENV) NPD_LANE_FAST_LIB=$(CURDIR)/$(LANE)/views/npd_lane_fast.lib
+TOP_ROUTE_ENV := $(TOP_ENV) NPD_LANE_FAST_LIB=$(CURDIR)/$(LANE)/views/npd_lane_fast.lib \
+	NPD_LANE_CLOCK=$(CURDIR)/$(LANE)/views/npd_lane_clock_slow.txt
 
 # Route stages: $(1) script, $(2) results, $(3) inputs
 # As in placement, a warning that an SDC object matches nothing stops the
@@ -21,9 +22,9 @@ $(2) &: $(TOP)/stamps/$(1)
 	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(TOP)/logs/$(1).log | grep -v STA-1111
 endef
 
-$(eval $(call top_route_stage,cts,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(LANE)/views/npd_lane_fast.lib))
+$(eval $(call top_route_stage,cts,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(LANE)/views/npd_lane_fast.lib $(LANE)/views/npd_lane_clock_slow.txt))
 $(eval $(call top_route_stage,shift_clock,$(TOP)/4_1_shift.odb,$(TOP)/4_cts.odb constraints/npd_top_shift.sdc flow/npd_top/shift_ends.tcl))
-$(eval $(call top_route_stage,balance,$(TOP)/4_2_balance.odb,$(TOP)/4_1_shift.odb))
+$(eval $(call top_route_stage,balance,$(TOP)/4_2_balance.odb,$(TOP)/4_1_shift.odb $(LANE)/views/npd_lane_clock_slow.txt))
 $(eval $(call top_route_stage,global_route,$(TOP)/5_1_grt.odb,$(TOP)/4_2_balance.odb))
 $(eval $(call top_route_stage,shift_legs,$(TOP)/5_2_shift_legs.odb,$(TOP)/5_1_grt.odb constraints/npd_top_shift.sdc flow/npd_top/shift_ends.tcl))
 $(eval $(call top_route_stage,shift_hold,$(TOP)/5_3_shift_hold.odb,$(TOP)/5_2_shift_legs.odb constraints/npd_top_shift.sdc flow/npd_top/shift_ends.tcl))
