@@ -57,8 +57,17 @@ wait $lane_signoff
 # The top's sign-off reads the lane's whole run
 step top_signoff verdict "$out/top.signoff" signoff run signoff/npd_top.toml -j "$cores" &
 top_signoff=$!
-steps scan-shift-top four-state-top flat-timing clock-report slvt-share idle-power well-taps \
-    pin-positions flat-timing-fails clock-report-fails idle-power-fails well-taps-fails pin-positions-fails
+# Three groups side by side: the flat timing sessions and their bad inputs
+# (the two -fails targets write the same bad copies, so they stay in one
+# group), the idle power simulations, and the rest
+steps flat-timing flat-timing-fails clock-report-fails &
+flat_checks=$!
+steps idle-power idle-power-fails &
+idle_checks=$!
+steps scan-shift-top four-state-top clock-report slvt-share well-taps pin-positions \
+    well-taps-fails pin-positions-fails
+wait $flat_checks
+wait $idle_checks
 wait $lane_checks
 wait $top_signoff
 
