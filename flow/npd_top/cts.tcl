@@ -820,13 +820,23 @@ proc delay_branch {name target {master ""}} {
   }
   set start $delay_count($name)
   while {$mean < $target - $step / 2 && $delay_count($name) < $start + 40} {
-    set input [clock_input $inst]
-    lassign [$inst getLocation] x y
-    add_clock_buffer ${chain}_delay_$delay_count($name) $master [$input getNet] [list $input] $x $y
-    incr delay_count($name)
+    # Once one buffer's delay is known, all but the last of those still
+    # needed go in at once, and only the last ones are measured singly.
+    # Measured one at a time, the symbol clocks' 18 branches of 7 to 14
+    # buffers took about a minute each at the tree stage.
+    set batch 1
+    if {$step > 0} {
+      set batch [expr {max(1, min($start + 40 - $delay_count($name), int(floor(($target - $mean) / $step)) - 1))}]
+    }
+    for {set added 0} {$added < $batch} {incr added} {
+      set input [clock_input $inst]
+      lassign [$inst getLocation] x y
+      add_clock_buffer ${chain}_delay_$delay_count($name) $master [$input getNet] [list $input] $x $y
+      incr delay_count($name)
+    }
     estimate_parasitics -placement
     set later [mean_arrival $pins]
-    set step [expr {max($step, $later - $mean)}]
+    set step [expr {max($step, ($later - $mean) / $batch)}]
     set mean $later
   }
   while {$delay_count($name) > 0} {
