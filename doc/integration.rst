@@ -38,6 +38,14 @@ the new RTL, so every view is new.
      - every gate's enable is timed against the gate's own clock pin at SS
        and FF in both modes, with no exception. The clock report lists each
        gate with its enable slack (page Clock report)
+   * - symbol clock trees
+     - the lane's flops take the clock about 55 ps later after its clock pin
+       than in release 1.1 (188 to 213 ps at SS, late arrival, from the
+       earliest cell on the pin's net), and the top's own registers on
+       ``clk_a`` and ``clk_b`` are now delayed to the middle of that range,
+       about 130 ps later than in release 1.1, so that each port's
+       registers, the lanes' included, arrive together. The port budgets
+       count from the new mean arrivals (page Clock report)
    * - four-state simulation
      - the coefficient store's turn counter has no reset, so a four-state
        simulation of the top must deposit a value between 0 and 27 on

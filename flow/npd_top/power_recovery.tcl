@@ -51,34 +51,49 @@ set nets [unwire_changed $snapshot $resized]
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/5_5_power_congestion.rpt
 
-# Detailed route of the changed nets, as in the ECO's router session
-set violations 0
-if {[llength $nets] > 0} {
-  detailed_route -output_drc $reports/5_5_power_drc.rpt -verbose 1 -droute_end_iter 9
-  set violations [detailed_route_num_drvs]
+# State for the router's sessions
+# The router's session starts from this database and reads the figures
+# before recovery, the old masters (by name) and the counts from this file.
+write_db $::env(NPD_TOP_DIR)/5_5_1_power_placed.odb
+set master_names {}
+dict for {name master} $masters {
+  lappend master_names $name [$master getName]
 }
-note router_violations $violations
+set state [open $reports/5_5_power_state.tcl w]
+puts $state "# written by flow/npd_top/power_recovery.tcl for flow/npd_top/power_route.tcl"
+puts $state [list set before $before]
+puts $state [list set master_names $master_names]
+puts $state [list set reverted $reverted]
+puts $state [list set nets_count [llength $nets]]
+puts $state [list set setup_margin $setup_margin]
+puts $state [list set recovery_margin $recovery_margin]
+puts $state [list set hold_margin $hold_margin]
+close $state
 close $summary
 
-# The database is written ahead of extraction, which drops the router's
-# patches.
-write_db $::env(NPD_TOP_DIR)/5_5_power.odb
-if {$violations > 0} {
-  error "$violations routing violations remain, see $reports/5_5_power_drc.rpt"
+# Detailed route of the changed nets, in sessions of their own as in the
+# ECO. On a copy of the first whole run's ECO database the router stopped
+# with DRT-1231 (no access point on the scan input of
+# u_engine/u_store/g_row[1].words[183], a net that recovery had not
+# touched) in its third round, after 56 minutes of the stage. A try that
+# stops so lists the nets of the pins it names, and the next try takes
+# their wires off too.
+set access_nets $reports/5_5_power_access_nets.txt
+file delete $access_nets
+proc listed {} {
+  if {![file exists $::access_nets]} {
+    return 0
+  }
+  return [llength [split [string trim [exec cat $::access_nets]] \n]]
 }
-
-# Functional figures after routing
-extract_to $reports/5_5_power.spef
-foreach corner {slow fast typical} {
-  read_spef -corner $corner $reports/5_5_power.spef
-}
-set after [recovery_figures]
-
-write_recovery_report $reports/5_5_power_report.txt \
-  "Power recovery on the routed top, keeping $setup_margin ps of setup at SS (recovery stops at $recovery_margin ps) and $hold_margin ps of hold at SS and FF (func)" \
-  $before $after $changes $masters \
-  [list setup_margin_ps $setup_margin recovery_margin_ps $recovery_margin hold_margin_ps $hold_margin cells_reverted $reverted nets_routed_again [llength $nets] router_violations $violations]
-set misses [recovery_bounds_kept $before $after $setup_margin $hold_margin]
-if {[llength $misses] > 0} {
-  error "power recovery left [join $misses {, }]"
+set route_script [file join [file dirname [info script]] power_route.tcl]
+for {set try 1} {1} {incr try} {
+  set listed_before [listed]
+  puts "power: router try $try, $listed_before nets listed for pin access"
+  if {![catch {exec openroad -no_init -exit -threads $threads $route_script >@ stdout 2>@ stderr}]} {
+    break
+  }
+  if {[listed] == $listed_before || $try == 3} {
+    error "the router's session $try failed, see the log above"
+  }
 }
