@@ -1,4 +1,4 @@
-# npd_top power recovery after the ECO: cells with setup to spare take a higher Vt or a smaller drive
+# npd_top power recovery after the ECO, planning session: cells with setup to spare take a higher Vt
 
 set threads [ord::thread_count]
 source [file dirname [info script]]/load.tcl
@@ -23,77 +23,58 @@ set before [recovery_figures]
 
 # Recovery
 # Every path keeps at least 50 ps of setup at SS, and hold at SS and FF
-# stays at the ECO's 5 ps. The resized cells' nets are timed on their old
-# wires until they are routed again, so recovery itself stops at 65 ps.
-# Cells go to a higher Vt or a smaller drive, never to SLVT, and the kit's
-# fractional drives stay barred as in every other stage. No change may
-# leave a pin over the kit's slew limit of 320 ps.
+# stays at the ECO's 5 ps. Recovery itself stops at 65 ps. Cells go to a
+# higher Vt or a smaller drive, never to SLVT, and the kit's fractional
+# drives stay barred as in every other stage. No change may leave a pin
+# over the kit's slew limit of 320 ps.
+#
+# At the top only the changes that keep a cell's footprint (a higher Vt)
+# are kept, and this session only plans them: the next session swaps them
+# into the ECO's routed database, where every wire stays as it is. On a
+# copy of the first whole run's ECO database this session's own database
+# had lost the wires of every changed cell's nets (2,713), and routing them
+# again stopped with DRT-1231 after 56 minutes, in the third round. On a
+# copy of release 1.0's routed top the resizes (996 cells, mostly large
+# buffers to BUFx2) and swaps together saved 0.6% of OpenSTA's estimate of
+# the top's own power and cost 37 minutes of routing (run top-r12-power-1,
+# not merged). The lane's stage still resizes.
 set setup_margin 50
 set recovery_margin 65
 set slew_limit 320
 set hold_margin 5
-set snapshot [layout_snapshot]
 set masters [cell_masters $block]
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $recovery_margin
 set reverted [revert_below $block $masters $recovery_margin $slew_limit]
 set changes [recovery_changes $block $masters]
-
-# Legal placement and the changed nets
-# A swapped cell keeps its wires. A resized cell alone may move, and the
-# nets on it lose their wires and take new guides.
 set resized [dict get $changes resized]
-if {[llength $resized] > 0} {
-  legalise_changed $snapshot $resized {100 80}
+foreach inst $resized {
+  $inst swapMaster [dict get $masters [$inst getName]]
 }
-global_connect
-set nets [unwire_changed $snapshot $resized]
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/5_5_power_congestion.rpt
+set changes [recovery_changes $block $masters]
+if {[llength [dict get $changes resized]] > 0 || [llength [dict get $changes added]] > 0} {
+  error "the plan still holds resized or added cells"
+}
+note cells_resized_not_kept [llength $resized]
 
-# State for the router's sessions
-# The router's session starts from this database and reads the figures
-# before recovery, the old masters (by name) and the counts from this file.
-write_db $::env(NPD_TOP_DIR)/5_5_1_power_placed.odb
-set master_names {}
-dict for {name master} $masters {
-  lappend master_names $name [$master getName]
+# Plan for the next session: the figures before, the swaps by name
+set plan {}
+foreach inst [dict get $changes swapped] {
+  lappend plan [$inst getName] [[$inst getMaster] getName]
 }
 set state [open $reports/5_5_power_state.tcl w]
-puts $state "# written by flow/npd_top/power_recovery.tcl for flow/npd_top/power_route.tcl"
+puts $state "# written by flow/npd_top/power_recovery.tcl for flow/npd_top/power_apply.tcl"
 puts $state [list set before $before]
-puts $state [list set master_names $master_names]
+puts $state [list set plan $plan]
 puts $state [list set reverted $reverted]
-puts $state [list set nets_count [llength $nets]]
+puts $state [list set resized_not_kept [llength $resized]]
 puts $state [list set setup_margin $setup_margin]
 puts $state [list set recovery_margin $recovery_margin]
 puts $state [list set hold_margin $hold_margin]
 close $state
 close $summary
 
-# Detailed route of the changed nets, in sessions of their own as in the
-# ECO. On a copy of the first whole run's ECO database the router stopped
-# with DRT-1231 (no access point on the scan input of
-# u_engine/u_store/g_row[1].words[183], a net that recovery had not
-# touched) in its third round, after 56 minutes of the stage. A try that
-# stops so lists the nets of the pins it names, and the next try takes
-# their wires off too.
-set access_nets $reports/5_5_power_access_nets.txt
-file delete $access_nets
-proc listed {} {
-  if {![file exists $::access_nets]} {
-    return 0
-  }
-  return [llength [split [string trim [exec cat $::access_nets]] \n]]
-}
-set route_script [file join [file dirname [info script]] power_route.tcl]
-for {set try 1} {1} {incr try} {
-  set listed_before [listed]
-  puts "power: router try $try, $listed_before nets listed for pin access"
-  if {![catch {exec openroad -no_init -exit -threads $threads $route_script >@ stdout 2>@ stderr}]} {
-    break
-  }
-  if {[listed] == $listed_before || $try == 3} {
-    error "the router's session $try failed, see the log above"
-  }
+set apply_script [file join [file dirname [info script]] power_apply.tcl]
+if {[catch {exec openroad -no_init -exit -threads $threads $apply_script >@ stdout 2>@ stderr}]} {
+  error "the apply session failed, see the log above"
 }

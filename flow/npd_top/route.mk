@@ -39,11 +39,11 @@ $(eval $(call top_route_stage,eco,$(TOP)/5_4_eco.odb $(TOP)/reports/5_4_eco.spef
 $(eval $(call top_route_stage,eco_report,$(TOP)/reports/5_4_eco_report.txt,$(TOP)/5_4_eco.odb $(TOP)/reports/5_4_eco.spef $(TOP_ECO)))
 
 # Power recovery on the ECO's database, with TT loaded for the power
-# estimate (the router's tries in sessions of their own, power_route.tcl),
+# estimate (a planning session, and power_apply.tcl, which swaps the planned cells into the routed database),
 # and the shift figures after it in a session of their own
 TOP_POWER_ENV := $(TOP_ROUTE_ENV) NPD_LANE_TYP_LIB=$(CURDIR)/$(LANE)/views/npd_lane_typ.lib
 $(TOP)/stamps/power_recovery: FORCE $(TOP)/5_4_eco.odb $(TOP)/reports/5_4_eco.spef $(TOP)/reports/5_4_eco_report.txt \
-		$(LANE)/views/npd_lane_typ.lib flow/npd_top/power_recovery.tcl flow/npd_top/power_route.tcl flow/common/power_recovery.tcl \
+		$(LANE)/views/npd_lane_typ.lib flow/npd_top/power_recovery.tcl flow/npd_top/power_apply.tcl flow/common/power_recovery.tcl \
 		$(TOP_ECO) $(TOP_SCRIPTS) constraints/npd_top_func.sdc
 	$(call stamp,$(TOP_ROUTE_THREADS))
 
