@@ -459,3 +459,12 @@ SRAM's typical-only view, so they are estimates.
      - 0
      - 0 routing violations
      - top 42,072 cells, 7,691 um2 synthesised; clk_adp 333.5 ps at the tree stage, 387.2 ps at global route, 344.2 ps routed; clk_a and clk_b skew 149.5 and 153.8 ps routed against 100
+   * - :doc:`top-r12-signoff-2`
+     - fd13d1b
+     - release 1.2's top to GDS and sign-off: SIGNOFF OPEN on the tool's LVS wells row alone, 28 passed
+     - +107.7
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0 routing violations, no DRC marker beyond a stock block's
+     - 6,864 um2 placed; power 78.2 mW (estimate) against 125.4; clk_a and clk_b skew 27.7 and 36.8 ps, clk_adp 347.9 ps

@@ -41,19 +41,24 @@ lpi:
 # reset reopenings show: the token is not loaded when the gates reopen with
 # the port in QUIET (a reopening of three lane edges loses its marker), or
 # the marker is not held off once the gates have closed (a reopening of two
-# lane edges is marked). The target passes only when the bench fails each
-# copy with the error that its fault must give.
+# lane edges is marked). A third copy holds the engine gate's enable open
+# whenever the engine would be busy: its OR term `busy` stuck at 1, the
+# mutant that sign-off's draw of the top keeps alive (survivor 99, only
+# power changes at the top), which the bench must see as the gate open with
+# nothing to do. The target passes only when the bench fails each copy with
+# the error that its fault must give.
 LPI_FAILS = $(BUILD)/lpi_fails
 LPI_RTL = ../../rtl/top/npd_lpi_ctrl.sv
 
 lpi-fails:
 	rm -rf $(LPI_FAILS)
-	mkdir -p $(LPI_FAILS)/quiet_load $(LPI_FAILS)/cut_short
+	mkdir -p $(LPI_FAILS)/quiet_load $(LPI_FAILS)/cut_short $(LPI_FAILS)/busy_open
 	sed 's/if (gate_open_a & ~wake_open_a) begin/if (gate_open_a \& ~wake_open_a \& ~quiet_a) begin/' \
 	  $(LPI_RTL) > $(LPI_FAILS)/quiet_load/npd_lpi_ctrl.sv
 	sed 's/wake_a <= gate_open_a & wake_open_a & wake_line_a\[1\];/wake_a <= wake_open_a \& wake_line_a[1];/' \
 	  $(LPI_RTL) > $(LPI_FAILS)/cut_short/npd_lpi_ctrl.sv
-	@for copy in quiet_load cut_short; do \
+	sed 's/^\( *\)| busy$$/\1| 1'"'"'b1/' $(LPI_RTL) > $(LPI_FAILS)/busy_open/npd_lpi_ctrl.sv
+	@for copy in quiet_load cut_short busy_open; do \
 	  if cmp -s $(LPI_RTL) $(LPI_FAILS)/$$copy/npd_lpi_ctrl.sv; then \
 	    echo "lpi-fails FAIL: the $$copy fault did not apply to the LPI control"; exit 1; fi; \
 	done
@@ -61,17 +66,24 @@ lpi-fails:
 	  $(LPI_FAILS)/quiet_load/npd_lpi_ctrl.sv npd_lpi_ctrl_tb.sv > $(LPI_FAILS)/quiet_load/build.log 2>&1
 	$(VERILATOR) $(FLAGS) --top-module npd_lpi_ctrl_tb --Mdir $(LPI_FAILS)/cut_short $(LPI_SOURCES) \
 	  $(LPI_FAILS)/cut_short/npd_lpi_ctrl.sv npd_lpi_ctrl_tb.sv > $(LPI_FAILS)/cut_short/build.log 2>&1
+	$(VERILATOR) $(FLAGS) --top-module npd_lpi_ctrl_tb --Mdir $(LPI_FAILS)/busy_open $(LPI_SOURCES) \
+	  $(LPI_FAILS)/busy_open/npd_lpi_ctrl.sv npd_lpi_ctrl_tb.sv > $(LPI_FAILS)/busy_open/build.log 2>&1
 	-$(LPI_FAILS)/quiet_load/Vnpd_lpi_ctrl_tb > $(LPI_FAILS)/quiet_load/run.log 2>&1
 	-$(LPI_FAILS)/cut_short/Vnpd_lpi_ctrl_tb > $(LPI_FAILS)/cut_short/run.log 2>&1
+	-$(LPI_FAILS)/busy_open/Vnpd_lpi_ctrl_tb > $(LPI_FAILS)/busy_open/run.log 2>&1
 	@if $(call bench_passed,$(LPI_FAILS)/quiet_load/run.log); then \
 	  echo "lpi-fails FAIL: the bench passed a copy that loads no token on a reopening in QUIET"; exit 1; fi
 	@if $(call bench_passed,$(LPI_FAILS)/cut_short/run.log); then \
 	  echo "lpi-fails FAIL: the bench passed a copy that marks a wake cut short"; exit 1; fi
+	@if $(call bench_passed,$(LPI_FAILS)/busy_open/run.log); then \
+	  echo "lpi-fails FAIL: the bench passed a copy whose engine gate stays open"; exit 1; fi
 	@grep -q 'ERROR .*port A marker 0 with 1 due, 3 lane edges into the wake' $(LPI_FAILS)/quiet_load/run.log || \
 	  { echo "lpi-fails FAIL: the quiet_load copy failed without its missing marker"; exit 1; }
 	@grep -q 'ERROR .*port A marker 1 with 0 due, 2 lane edges into the wake' $(LPI_FAILS)/cut_short/run.log || \
 	  { echo "lpi-fails FAIL: the cut_short copy failed without its extra marker"; exit 1; }
-	@for copy in quiet_load cut_short; do \
+	@grep -q 'ERROR .*engine gate 1 with nothing to do' $(LPI_FAILS)/busy_open/run.log || \
+	  { echo "lpi-fails FAIL: the busy_open copy failed without its open engine gate"; exit 1; }
+	@for copy in quiet_load cut_short busy_open; do \
 	  echo "$$copy:"; grep -E 'ERROR|^note: (engine|markers)|BENCH' $(LPI_FAILS)/$$copy/run.log; \
 	done | tee $(LPI_FAILS)/summary.txt
-	@echo "lpi-fails PASS: the bench failed both bad copies of the LPI control" | tee -a $(LPI_FAILS)/summary.txt
+	@echo "lpi-fails PASS: the bench failed all three bad copies of the LPI control" | tee -a $(LPI_FAILS)/summary.txt

@@ -19,30 +19,52 @@ coefficient store that stands still, at release 1.1's function, speed,
 outline and pins (NPD block specification, Release 1.2: power recovery;
 NPD design review, Review of release 1.2). Its RTL and benches are release
 1.1's with the wake marker's patch folded in, and both levels are
-implemented again from them. Release 1.2 is **not released**: the lane is
-signed off, and the top has not yet been through a whole run.
+implemented again from them. Release 1.2 is **not released**: both levels
+have been through a whole run and sign-off in one build (run
+[top-r12-signoff-2](runs/top-r12-signoff-2.rst)), but the release run, one
+`make signoff` from an empty `build/` at the release commit, has not been
+made, and so neither has the hand-off of 1.2.
 
-![release 1.2's routed lane in run lane-r12-1: the five local clock gates at the centroids of their registers, the gated flops and their trees](runs/images/lane_r12_1.png)
+![release 1.2's top in run top-r12-signoff-2: the eight lanes, the link regions under them and the SRAM cluster; the symbol clocks' delay chains in the first colour, the lane, SRAM and register gates in the second](runs/images/top_r12_signoff_2.png)
 
-| Target | Limit or goal | Release 1.2 (main) | Release 1.1 |
-|---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lane-r12-3, recorded at 86ed4ab) | release 1.0's lane, SIGNOFF PASS |
-| lane power at TT, sign-off's figure | at most 7.2 mW | 5.69 mW: clock 0.47, sequential 1.17, combinational 4.04 | 8.05 mW: 1.65, 2.37, 4.03 |
-| lane setup and hold | not negative | +74.8 ps (SS), +10.1 ps (FF) | +122.5 ps, +7.7 ps |
-| lane clock insertion at SS | balanced by the top | 178.7 to 234.1 ps (routed, lane-r12-1) | 135.7 to 171.7 ps |
-| top power at TT, sign-off's figure | at most 100 mW | not yet measured; plan estimate about 90 mW | 125.4 mW (estimate) |
-| `clk_adp` insertion and skew at SS | 350 ps, 80 ps | 344.2 and 56.7 ps routed, before the ECO stages (top-r12-signoff-1) | 338.8 and 70.7 ps routed |
-| `clk_a`, `clk_b` skew at SS | 100 ps | **149.5 and 153.8 ps** routed, before the ECO stages (top-r12-signoff-1) | 94.5 and 91.0 ps |
-| gate enables at SS and FF | not negative | all 74 met, worst +347.6 ps setup, +54.1 ps hold (top-r12-signoff-1, routed) | the nine regional gates, +843.6 and +116.3 ps |
-| top pins | release 1.1's positions | all 335 signal pins equal (top-r12-base-1 and the placed top of top-r12-gates-4) | |
-| locked benches | every run passes | 12 of 12 at the top and 9 of 9 in the lane on the new RTL; coverage and mutants within their bars | the same |
+In run top-r12-signoff-2 the top gives SIGNOFF OPEN with 28 checks passed and only the tool's LVS `wells` row open, and the lane, built from
+the same files in run [lane-r12-3](runs/lane-r12-3.rst), SIGNOFF PASS
+with 28 checks passed. Every own check passes on the final layouts and
+fails on its bad input. The top's power at TT, sign-off's figure over the
+workload, fell from 125.4 to 78.2 mW against the goal of 100, and the
+lane's from 8.05 to 5.69 mW against 7.2.
 
-The first whole run of the top on the new lane, top-r12-signoff-1, routed
-with no violation, and its clock report on the routed database meets
-`clk_adp`'s caps but not the symbol clocks' skew: the lane's local gates
-spread its own flops over 55 ps (36 ps in release 1.1), and the top still
-balances to the lane clock pins as before. The run was in its ECO stages
-when this was written, so the top has no sign-off or power figure yet.
+| Target | Limit or goal | Release 1.2 (main, top-r12-signoff-2) | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, none failed, open: LVS `wells` (the tool fault, tried again on this top: 1,016 again) | SIGNOFF OPEN: 30 passed, none failed, open: LVS `wells` (a tool fault) | SIGNOFF OPEN: 27 passed, open: LVS `wells`, `record` (top-signoff-8); again at 5376641: 29 passed, open: LVS `wells` (top-release-2) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lane-r12-3; again in the same build folder in top-r12-signoff-1) | release 1.0's lane: SIGNOFF PASS, 28 passed | SIGNOFF PASS |
+| top power at TT, sign-off's figure | at most 100 mW (release 1.2's goal) | 78.2 mW (estimate: the SRAMs' 24 mW are the specification's assumption and their views typical only) | 125.4 mW (estimate) | 125.4 mW (estimate) |
+| lane power at TT, sign-off's figure | at most 7.2 mW (release 1.2's goal) | 5.69 mW: clock 0.47, sequential 1.17, combinational 4.04 | 8.05 mW: 1.65, 2.37, 4.03 | the same |
+| wake marker | one marker at each wake's symbol 0, none elsewhere | every marker due seen in every bench run, 0 misses (up to 60 in one run) | 137 markers seen of 137 due over the 12 bench runs, 0 misses | no marker (design review S8) |
+| throughput, sample to decision | 1 symbol per clock, at most 5 clocks | 1.0, 3 | 1.0, 3 | 1.0, 3 |
+| top setup | not negative | +107.7 ps; +74.8 ps flat (the lane's own path) | +267.9 ps; +122.5 ps flat | the same |
+| top hold at SS and FF | not negative | +30.0 ps (func SS), +12.3 ps (func FF), +22.1 and +12.3 ps (shift); flat +29.3 ps (SS), +11.2 ps (FF) | +5.5 ps (shift SS), +14.9 ps (func FF), +11.1 ps (shift FF); flat +30.6, +8.7 ps | +5.5, +14.9, +11.6 ps; flat +30.6, +8.7 ps |
+| insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 448.3, 477.7, 347.9 (estimate), 182.1 ps | 401.6, 412.6, 338.8 (estimate), 204.3 ps | 401.6, 412.6, 338.7, 204.3 ps |
+| skew | 100 ps symbol, 80 ps top-only | 27.7, 36.8, 61.1 (estimate), 8.9 ps | 94.5, 91.0, 70.7, 7.1 ps | the same |
+| a port's four lane clock pins | within 30 ps | 2.6 ps (A), 11.8 ps (B) | 9.4 ps (A), 7.6 ps (B) | the same |
+| gate enables at SS and FF | not negative | all 74 (9 regional, 25 local at the top, 5 in each lane): worst +223.2 ps setup, +98.9 ps hold | the nine regional gates: +843.6 ps, +116.3 ps | the same |
+| static IR drop | 2% share of 3% at the top | 0.70% worst rail (estimate) | 1.63% worst rail (estimate) | 1.26% (VDD), 1.63% (VSS) |
+| idle power at TT | at most 15% of full load | 3.35% (estimate): quiet 1.556 mW over workload 46.492 mW | 2.52% (estimate) | 2.51% |
+| 0.32% share | at most 32% | 0.32% | 0.31% | 0.31% |
+| LMS round | `512*TAPS + 128` = 14,464 cycles | 14,446 | 14,446 | 14,446 |
+| clock pin slew at TT | at most 60 ps | 57.8 ps | 49.8 ps | 49.8 ps |
+| routing, DRC | no violation | 0 routing violations; no DRC marker beyond a stock block's (164 of 816 windows) | 0 routing violations, no DRC marker beyond a stock block's | the same |
+| top pins and outline | release 1.1's | all 335 signal pins equal (`pin-positions`); 678.78 x 113.13 um, 10.8 um channels | | |
+| cells | top about 33,000 own | 42,056 synthesised (the still store, design review P5) | 33,218 synthesised, 38,258 routed | 32,963, 38,224 |
+| locked benches | every run passes | every run on the RTL and both netlists; coverage and mutants within their bars | the same | the same |
+
+The top of release 1.2 balances its own registers on `clk_a` and `clk_b`
+to the middle of the lanes' flop arrivals, which the lane's stage
+`clock_arrivals` writes: in the first whole run, balanced to the link
+registers as before, the routed top's skew was 149.5 and 153.8 ps against
+100 (run [top-r12-signoff-1](runs/top-r12-signoff-1.rst)). The top's power
+recovery keeps only Vt swaps, since resizing lost the wires of 2,713 nets
+and its router stopped with DRT-1231.
 
 **Release 1.1 is commit 5376641.** It adds the wake markers `dec_a_wake`
 and `dec_b_wake`, which close design review S8, as a functional ECO on
@@ -75,35 +97,22 @@ These outlines are goals in each level's locked limits
 
 ## Targets and results
 
-Release 1.1's figures come from run top-signoff-wake-1 (`make signoff-1.1`
-at 5376641) unless another run is named, and release 1.0's from run
+The table at the head of this page gives each target for releases 1.2, 1.1
+and 1.0. Release 1.2's figures come from run top-r12-signoff-2 (sign-off
+and the own checks on the final layouts of one build, with the flow of
+fd13d1b), release 1.1's from run top-signoff-wake-1 (`make signoff-1.1` at
+5376641) unless another run is named, and release 1.0's from run
 top-signoff-8 at 227ac9c. Timing figures are at the slow corner in
 functional mode unless named. The top's figures rest on the lane's Liberty
 view and the SRAM's typical-only view, and its IR drop and power on the
 assumed 3 mW per SRAM, so they are estimates where marked.
 
-| Target | Limit | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 passed, none failed, open: LVS `wells` (a tool fault) | SIGNOFF OPEN: 27 passed, open: LVS `wells`, `record` (top-signoff-8); again at 5376641: 29 passed, open: LVS `wells` (top-release-2) |
-| lane sign-off | SIGNOFF PASS | release 1.0's lane: SIGNOFF PASS, 28 passed | SIGNOFF PASS |
-| wake marker | one marker at each wake's symbol 0, none elsewhere | 137 markers seen of 137 due over the 12 bench runs, 0 misses | no marker (design review S8) |
-| throughput, sample to decision | 1 symbol per clock, at most 5 clocks | 1.0, 3 | 1.0, 3 |
-| LMS round | `512*TAPS + 128` = 14,464 cycles | 14,446 | 14,446 |
-| top setup | not negative | +267.9 ps; +122.5 ps flat (the lane's own path) | +267.9 ps; +122.5 ps flat |
-| top hold at SS and FF | not negative | +5.5 ps (shift SS), +14.9 ps (func FF), +11.1 ps (shift FF); flat +30.6 ps (SS), +8.7 ps (FF) | +5.5, +14.9, +11.6 ps; flat +30.6, +8.7 ps |
-| marker outputs | 560 ps output delay | setup +392.3 ps (`dec_a_wake`) and +421.4 ps (`dec_b_wake`) at SS | |
-| insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 401.6, 412.6, 338.8 (estimate), 204.3 ps | 401.6, 412.6, 338.7, 204.3 ps |
-| skew | 100 ps symbol, 80 ps top-only | 94.5, 91.0, 70.7, 7.1 ps | the same |
-| a port's four lane clock pins | within 30 ps | 9.4 ps (A), 7.6 ps (B) | the same |
-| gate enables at SS and FF | not negative | worst +843.6 ps setup, +116.3 ps hold | the same |
-| clock pin slew at TT | at most 60 ps | 49.8 ps | 49.8 ps |
-| static IR drop | 2% share of 3% at the top | 1.63% worst rail (estimate) | 1.26% (VDD), 1.63% (VSS) |
-| idle power at TT | at most 15% of full load | 2.52% (estimate) | 2.51% |
-| SLVT share | at most 32% | 0.31% | 0.31% |
-| routing, DRC | no violation | 0 routing violations, no DRC marker beyond a stock block's | the same |
-| ECO's footprint | what `[frozen]` names, with named exceptions | 34 cells added, 0 moved, resized or removed; 81 nets routed again; outline, lanes, SRAMs, other pins, M8 and M9 unchanged | |
-| cells | top about 33,000 own | 38,258 routed, 201,514 in the whole block | 38,224, 201,480 |
-| outline, channels | 6:1 strip, at most 12 um | 678.78 x 113.13 um, 10.8 um | the same |
+Rows of release 1.1 alone:
+
+| Target | Limit | Release 1.1 |
+|---|---|---|
+| marker outputs | 560 ps output delay | setup +392.3 ps (`dec_a_wake`) and +421.4 ps (`dec_b_wake`) at SS |
+| ECO's footprint | what `[frozen]` names, with named exceptions | 34 cells added, 0 moved, resized or removed; 81 nets routed again; outline, lanes, SRAMs, other pins, M8 and M9 unchanged |
 
 ## Status
 
@@ -118,23 +127,24 @@ recovery), its review (NPD design review, Review of release 1.2, P1 to P9),
 the RTL with 34 new clock gates and the still coefficient store, a proof
 against release 1.1's unit for each changed unit with bad copies
 (`make proofs-lane`, `make proofs-top`), the lane signed off at 5.69 mW,
-and the top's flow through the new gates to global route.
+and the top through a whole run and sign-off in one build (SIGNOFF OPEN on
+the tool's `wells` row alone, 78.2 mW, run top-r12-signoff-2) with every
+own check passing. What remains for release 1.2 is the release run: one
+`make signoff` from an empty `build/` at the release commit, `signoff run
+--release` on both levels, the hand-off and the generated pages from it.
 
 Open, each listed in `signoff/pending`:
 
-- LVS `wells` at the top of both releases, a fault of the tool's: it counts
+- LVS `wells` at the top of every release, a fault of the tool's: it counts
   the 1,016 n-wells inside the eight lane macros as untapped, although every
-  one holds a lane tap cell; `well-taps` finds none untapped in either GDS,
-  and the lane alone passes the same item;
+  one holds a lane tap cell; `well-taps` finds none untapped in any GDS,
+  and the lane alone passes the same item (tried again on release 1.2's
+  top in run top-r12-signoff-2: the same 1,016);
 - the design review's S6 (a large tone that grew after convergence locks
   into wrong decisions after a wake), which the specification leaves as it is;
 - design review P4: the store's turn counter has no reset, so a four-state
-  simulation must deposit a value on it.
-
-Open in release 1.2, not yet in `signoff/pending` because no whole run of
-the top has given figures: the top's sign-off, its power against 100 mW,
-the symbol clocks' skew (149.5 and 153.8 ps against 100 on the routed top
-of run top-r12-signoff-1), and the own checks on its final layout.
+  simulation reads the store's heads as unknown until a value is deposited
+  on it (the four-state check's control outputs stay known without one).
 
 Weaknesses of release 1.1, each written up in its run record:
 
@@ -156,18 +166,38 @@ Weaknesses of release 1.1, each written up in its run record:
 
 Weaknesses of release 1.2 so far:
 
-- The lane's clock insertion rose by 53 to 63 ps with its local gates
-  (run lane-r12-1), and its setup slack fell from +122.5 to +74.8 ps.
+- The lane's flops take the clock about 55 ps later after its pin than in
+  release 1.1, and spread over 24 to 25 ps at each edge against 11 to 15
+  (run top-r12-signoff-2 reads both lanes again; the 55 and 36 ps that
+  earlier records gave mixed early and late arrivals). Its setup slack fell
+  from +122.5 to +74.8 ps. The top now delays its own symbol-clock
+  registers by about 130 ps to meet them, with 3 to 14 delay buffers on
+  each of 26 branches.
+- `clk_adp` insertion is 347.9 ps against 350 on the final top (an
+  estimate, its latest sinks the SRAM read pins), 2.1 ps of margin; the
+  clock pin slew at TT is 57.8 ps against 60.
+- The top's power recovery keeps only Vt swaps (2,601 cells) and drops the
+  1,333 resizes it finds, because resizing on the routed top lost the wires
+  of every changed cell's nets and its router stopped with DRT-1231; the
+  lane's stage still resizes. The recovery saves 0.2% of OpenSTA's
+  estimate of the top's own power.
 - The table and taps groups of the lane's commit gates keep hold
   multiplexers that functional mode does not need (145 um2), because the
   proofs leave `scan_en` free (run lane-gates-1).
 - The lane's proofs read release 1.1's units from commit 5376641 with `git
   show`, so they fail in a clone without that commit.
-- The top's own logic grew from 33,234 to 42,072 cells, mostly the still
-  store's multiplexers (design review P5).
-- The lane of run top-r12-signoff-1 was copied from another build folder
-  whose stage inputs are the same files; no run from an empty `build/` has
-  been made for release 1.2.
+- The top's own logic grew from 33,234 to 42,056 cells, mostly the still
+  store's multiplexers (design review P5), and its wire length from 401,084
+  to 545,488 um.
+- Sign-off's draw of mutants at the top keeps three alive (all three in
+  logic older than release 1.2): the engine gate's test enable held at 1
+  (21), the engine gate's enable held open by `busy` (99, which the LPI
+  unit bench's `lpi-fails` now sees fail as a bad copy), and the lane's
+  `copy_step_two` after reset (101, which `make proofs-lane` shows changes
+  no output).
+- The lane of runs top-r12-signoff-1 and -2 was copied from another build
+  folder whose stage inputs are the same files; no run from an empty
+  `build/` has been made for release 1.2.
 
 ## Tools
 
@@ -202,7 +232,10 @@ final layouts, each of which also runs once on a bad input that it must
 reject. It fails where any of them misses, and while `signoff` leaves an
 item open. From an empty `build/` it took 3 h 7 min on eight threads in run
 top-signoff-7 (with a scratch run of four threads beside it for half an
-hour); results are in `build/signoff_run/`.
+hour); results are in `build/signoff_run/`. For release 1.2 the top alone took 3 h 0 min from
+the tree stage to GDS in run top-r12-signoff-2 (tree 48 minutes, detailed
+route 41, ECO 57 with one retry of its router), and its sign-off 48 minutes
+beside the own checks, which now run in three groups side by side.
 
 | Own check | Target | What it does |
 |---|---|---|
@@ -294,6 +327,7 @@ change is part of `rtl/` and `tb/`, and main implements both levels again.
 |---|---|---|---|
 | 1.0 | 227ac9c | `make signoff`; `make handoff` and `make plain-sdc`; `make clock-report-doc idle-power-doc pin-table DOC_RUN=NAME DOC_RUN_COMMIT=227ac9c` | `build/signoff_run/`, `build/handoff/` |
 | 1.1 | 5376641 | `make signoff-1.1` (release 1.0's levels, then the ECO: `wake-source wake-synth wake-gds wake-image`, its sign-off and own checks); `make handoff-1.1 handoff-1.1-check`; `make docs-wake DOC_RUN=NAME DOC_RUN_COMMIT=5376641` | `build/signoff_wake_run/`, `build/handoff_1.1/` |
+| 1.2 (not yet released) | main | `make signoff`; `signoff run --release` on `signoff/npd_lane.toml` and `signoff/npd_top.toml`; `make handoff` and `make plain-sdc`; `make clock-report-doc idle-power-doc pin-table DOC_RUN=NAME DOC_RUN_COMMIT=COMMIT` | `build/signoff_run/`, `build/handoff/` |
 
 `signoff run signoff/npd_top.toml --release` (1.0) and `signoff run
 signoff/npd_top_wake.toml --release` (1.1) apply the release bars at each
