@@ -99,7 +99,11 @@ def read_table(path, under):
                 values = [float(value) for value in numbers]
             except ValueError:
                 raise TableError(f"{path}:{number}: a figure is not a number: {line!r}")
-            if not all(math.isfinite(value) and value >= 0.0 for value in values):
+            # Liberty's internal power tables may hold negative entries, so
+            # a cell's internal power may be slightly negative (release 1.2's
+            # top: one AND2x2 at -3.9e-17 W); every other figure may not.
+            if not all(math.isfinite(value) for value in values) or \
+                    any(value < 0.0 for column, value in zip(COLUMNS[2:], values) if column != "internal_w"):
                 raise TableError(f"{path}:{number}: a figure is negative or not finite: {line!r}")
             internal, switching, leakage, total = values
             if abs(internal + switching + leakage - total) > 1e-6 * max(total, 1e-12):

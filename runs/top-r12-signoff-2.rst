@@ -302,8 +302,45 @@ Power
 
 The macro figure of sign-off (71.59 mW) holds the lanes, the SRAMs' views
 and the assumed 24 mW; the SRAM view figure here is that total less the
-lanes and the assumption. The split of the top's own cells by unit
-(``make power-units``) was not run on this build.
+lanes and the assumption. By unit, from sign-off's instance table of this run and of release 1.1's
+(run :doc:`power-baseline-1`), both read by ``checks/power_units.py``
+(``make power-units``; the script now lets a cell's internal power be
+negative, as Liberty's tables may, since one AND2x2 in this run's table
+reads -3.9e-17 W, and fails on any other negative figure as before):
+
+.. list-table:: Sign-off's power at TT by unit, mW
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1
+     - This run
+   * - lanes (each at its own run's figure)
+     - 64.40
+     - 45.54
+   * - SRAMs, with the assumed 24 mW and their wrappers' cells (estimate)
+     - 50.54
+     - 26.12
+   * - clock tree
+     - 3.90
+     - 2.25
+   * - engine store
+     - 2.81
+     - 0.57
+   * - correlation
+     - 1.92
+     - 1.78
+   * - update
+     - 0.51
+     - 0.52
+   * - links, read bus, register file, LPI control, engine control and the rest
+     - about 1.3
+     - 1.43
+   * - total
+     - 125.41
+     - 78.20
+
+88 cells fall in no unit of the script's list: the delay buffers of the
+symbol clocks and the ECO's two repeaters, 0.10 mW together.
 
 Not run
 -------
