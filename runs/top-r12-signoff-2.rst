@@ -333,8 +333,8 @@ reads -3.9e-17 W, and fails on any other negative figure as before):
      - 0.51
      - 0.52
    * - links, read bus, register file, LPI control, engine control and the rest
-     - about 1.3
-     - 1.43
+     - 1.34 (the total less the rows above)
+     - 1.43 (the same)
    * - total
      - 125.41
      - 78.20
