@@ -558,12 +558,30 @@ then reviewed again from the requirements and the plan alone, case by case
      - low
      - Figures corrected.
      - the plan
+   * - P10
+     - Found by the first whole run, not by either review: the lane's local
+       gates make its flops take the clock about 55 ps later after its pin
+       (188 to 213 ps at SS), while the top's tree still balanced its own
+       ``clk_a`` and ``clk_b`` registers to the link registers beside the
+       lane pins. The routed top's symbol-clock skew, which counts the
+       lanes' flops, was 149.5 and 153.8 ps against 100.
+     - high
+     - The lane writes its flops' arrival range after its clock pin from
+       its routed database, and the top's tree and balance stages delay
+       every symbol-clock branch to the lane pins' mean arrival plus the
+       middle of that range.
+     - the clock report on the final top of run top-r12-signoff-2 (27.7
+       and 36.8 ps)
 
 The second review could not decide from the plan alone the SRAM gates'
 delay against ``clk_adp``'s 11 ps of insertion margin and 9 ps of skew
 margin, the lane gates' effect on ``clk_a`` and ``clk_b`` insertion, and hold
 at FF between the read bus's last stage and the read gates. These are
-measured by the tree stage and the clock report of release 1.2's runs.
+measured by the tree stage and the clock report of release 1.2's runs. On
+the final top of run top-r12-signoff-2: ``clk_adp`` insertion 347.9 ps and
+skew 61.1 ps at SS (estimates, with the SRAM read pins the latest sinks),
+``clk_a`` and ``clk_b`` insertion 448.3 and 477.7 ps, and func hold at FF
++12.3 ps at the top (+11.2 ps flat).
 
 It also worked these cases, which held: the power tables and the goal's
 arithmetic (76, 57.6, 37.0 and 18.4 mW), the flop counts behind each gate,
