@@ -674,10 +674,18 @@ lane sits at its tap, with its enable register beside it on an ungated branch.
 The gate's output drives the lane's clock pin and the link's gated registers
 through one buffer each, and the SRAM's write clock through a branch of its
 own that runs east along the band with a repeater every 100 um or less. The
-write branches are SLVT, and each is delayed to the mean arrival of its
-port's gated registers where it comes early. The port's LPI registers at the
-strip's centre take a side trunk from the root with a strong buffer every
-100 um or less. ``clk_b`` is mirrored. ``hclk`` is
+write branches are SLVT. The port's LPI registers at the strip's centre
+take a side trunk from the root with a strong buffer every 100 um or less.
+Every branch of the port's own registers (the link's gated and ungated
+registers, the LPI branch and the SRAM write branches) is delayed to the
+middle of the lanes' flop arrivals: the mean arrival at the port's four lane
+clock pins plus the middle of the range in which the lane's flops take the
+clock after its pin, which the lane's stage ``clock_arrivals`` writes from
+its routed database at SS. The skew limit counts the lanes' flops with the
+top's registers, and in release 1.2 the lane's local gates put its flops
+188 to 213 ps after its pin (release 1.1: about 135 to 160), so the top's
+registers, balanced to the link's gated registers as in release 1.1, came
+90 to 150 ps early (design review P10). ``clk_b`` is mirrored. ``hclk`` is
 local to the east column. SRAM clock pins hang on the register trees, not on
 a macro tree.
 
