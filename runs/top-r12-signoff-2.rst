@@ -342,6 +342,35 @@ reads -3.9e-17 W, and fails on any other negative figure as before):
 88 cells fall in no unit of the script's list: the delay buffers of the
 symbol clocks and the ECO's two repeaters, 0.10 mW together.
 
+Hand-off targets on this build
+------------------------------
+
+``make handoff`` then ``make plain-sdc plain-sdc-check`` ran on this build
+as a trial of the release's steps; the folder is not release 1.2's
+hand-off. ``make handoff`` passed (24 files). The first
+``plain-sdc-check`` failed on the lane in ``shift``:
+
+.. code-block:: text
+
+   npd_lane  shift  SS  setup 5481.82 (report)  5481.34 (session)  hold 26.79 (report)  37.21 (session)  ends 2698  FAIL
+   plain-sdc-check FAIL: 3 of 12 runs differ by more than 1.0 ps
+
+The check's session reads the kit's sequential views for the lane, whose
+clock gate arcs pass no edge while the test enable is held at 1, so with
+``scan_en`` at 1 it left the flops behind the lane's five new gates untimed
+(2,698 endpoints against 8,150 in ``func``). Sign-off reads the gates
+without that condition, as the top's sessions already did. With the lane's
+sessions reading the same edited copies (``flow/handoff/plain_sdc_common.tcl``),
+the plain SDCs were written again and every one of the 12 runs came within
+0.005 ps of sign-off's report:
+
+.. code-block:: text
+
+   npd_lane  shift  SS  5481.82  5481.81  5481.81  26.79  26.79  26.79  ends 8150  PASS
+   npd_lane  shift  TT  5672.34  5672.34  5672.33  17.14  17.14  17.14  ends 8150  PASS
+   npd_lane  shift  FF  5783.50  5783.50  5783.50  10.10  10.10  10.10  ends 8150  PASS
+   plain-sdc-check PASS: 12 runs within 1.0 ps
+
 Not run
 -------
 
@@ -349,4 +378,5 @@ Not run
 image-top-route`` and the sign-off and own checks by hand, in this build
 folder, whose lane came from another build with the same stage inputs. The
 hand-off of release 1.2 and the generated pages were not written from this
-run. No release run from an empty ``build/`` was made.
+run (the hand-off targets ran only as the trial above). No release run
+from an empty ``build/`` was made.

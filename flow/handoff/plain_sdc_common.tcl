@@ -11,14 +11,17 @@ proc require_files {files} {
 }
 
 # Kit views of one corner as sign-off reads them, then the top's macros. The
-# top's sequential views come from NPD_SEQ_DIR, because sign-off reads the
-# clock gates without the when condition on their CLK to GCLK arcs.
+# sequential views come from NPD_SEQ_DIR, because sign-off reads the clock
+# gates without the when condition on their CLK to GCLK arcs. Since release
+# 1.2 the lane has clock gates of its own: read with the kit's views, its
+# shift sessions passed no edge through them and left their flops untimed
+# (worst shift hold 37.21 ps at SS against sign-off's 26.79).
 proc level_liberty {level corner} {
   global platform_dir
   set vts [dict get {npd_lane {RVT LVT} npd_top {RVT LVT SLVT}} $level]
   set files {}
   foreach file [liberty_files $corner $vts] {
-    if {$level eq "npd_top" && [string match *_SEQ_* [file tail $file]]} {
+    if {[string match *_SEQ_* [file tail $file]]} {
       set file $::env(NPD_SEQ_DIR)/[file tail $file]
     }
     lappend files $file

@@ -306,6 +306,12 @@ and adds delays needs only that file. The files of release 1.0 are in
 took 6 minutes to write and 3 to check, and every slack came within 0.007 ps
 of sign-off's at SS, TT and FF in both modes.
 
+Since release 1.2 the lane has clock gates, so the plain SDC check's lane
+sessions read the same edited sequential views as the top's; with the
+kit's views they left the gated flops untimed in `shift` (run
+top-r12-signoff-2, where `make handoff`, `make plain-sdc` and
+`make plain-sdc-check` then passed on that run's build as a trial).
+
 The hand-off folder of release 1.1 is written at its own commit (see
 Rebuilding the releases); its plain SDCs are kept in
 `constraints/handoff/1.1`.
