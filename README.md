@@ -50,11 +50,11 @@ lane's from 8.05 to 5.69 mW against 7.2.
 | gate enables at SS and FF | not negative | all 74 (9 regional, 25 local at the top, 5 in each lane): worst +223.2 ps setup, +98.9 ps hold | the nine regional gates: +843.6 ps, +116.3 ps | the same |
 | static IR drop | 2% share of 3% at the top | 0.70% worst rail (estimate) | 1.63% worst rail (estimate) | 1.26% (VDD), 1.63% (VSS) |
 | idle power at TT | at most 15% of full load | 3.35% (estimate): quiet 1.556 mW over workload 46.492 mW | 2.52% (estimate) | 2.51% |
-| 0.32% share | at most 32% | 0.32% | 0.31% | 0.31% |
+| SLVT share | at most 32% | 0.32% | 0.31% | 0.31% |
 | LMS round | `512*TAPS + 128` = 14,464 cycles | 14,446 | 14,446 | 14,446 |
 | clock pin slew at TT | at most 60 ps | 57.8 ps | 49.8 ps | 49.8 ps |
 | routing, DRC | no violation | 0 routing violations; no DRC marker beyond a stock block's (164 of 816 windows) | 0 routing violations, no DRC marker beyond a stock block's | the same |
-| top pins and outline | release 1.1's | all 335 signal pins equal (`pin-positions`); 678.78 x 113.13 um, 10.8 um channels | | |
+| top pins and outline | release 1.1's | all 337 pins equal in name, use, direction, layer and box (`pin-positions`); 678.78 x 113.13 um, 10.8 um channels | | |
 | cells | top about 33,000 own | 42,056 synthesised (the still store, design review P5) | 33,218 synthesised, 38,258 routed | 32,963, 38,224 |
 | locked benches | every run passes | every run on the RTL and both netlists; coverage and mutants within their bars | the same | the same |
 
