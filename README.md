@@ -222,9 +222,9 @@ bad copies, the lane's flow through global placement with its gates
 unconnected supplies), the floorplan and scan target check and its bad inputs,
 the top's synthesis and `signoff run --early` on each level. Release 1.1's
 patched copy is no longer part of it, since its patches are in `rtl/` and
-`tb/`. On a clean clone of a66d7ad it passed 11 steps in 25 minutes, with a
-top flow of eight threads running beside it (the top's function checks
-took 11 of them).
+`tb/`. On clean clones of 9767f84 and 8e05938 it passed 11 steps in 24 and
+22 minutes, the first with a top sign-off and own checks running beside
+it.
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff`
 whole on each level (both modes), and runs the project's own checks on the
