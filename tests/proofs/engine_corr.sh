@@ -17,5 +17,7 @@ check gated PASS prove
 check buffer_misses_last_pass FAIL bmc "s/assign buffer_open = pass_end || rst;/assign buffer_open = (pass_end \&\& end_pass != 4'(PASSES - 1)) || rst;/"
 check buffer_shut_in_reset FAIL bmc "s/assign buffer_open = pass_end || rst;/assign buffer_open = pass_end;/"
 check buffer_shut_in_test FAIL bmc "/u_buffer_gate/,/);/s/\.test_mode (test_mode)/.test_mode (1'b0)/"
+check buffer_open_in_test FAIL bmc "/u_buffer_gate/,/);/s/\.test_mode (test_mode)/.test_mode (1'b1)/"
+check buffer_open_in_sums FAIL bmc "s/assign buffer_open = pass_end || rst;/assign buffer_open = pass_end || sum_valid || rst;/"
 
 [ "$failures" -eq 0 ]

@@ -1,6 +1,7 @@
 // Release 1.1's correlation unit beside the gated one. Every output must
 // agree at every step, through resets and starts, and the buffer gate must
-// pass every edge while rst or test_mode is high.
+// pass every edge while rst or test_mode is high, and out of them only an
+// edge that ends a pass.
 module engine_corr_miter #(
   parameter int TAPS = 28
 ) (
@@ -117,15 +118,19 @@ module engine_corr_miter #(
     assert (registers_agree);
   end
 
-  // Gate open in reset and in test
-  // These latches hold what the gate saw in the clock's low phase.
+  // Gate open in reset and in test, and shut otherwise
+  // These latches hold what the gate saw in the clock's low phase. Out of
+  // reset and test the gate passes an edge only at the end of a pass; a gate
+  // held open changes no output and only costs power.
   logic reset_seen;
   logic test_seen;
+  logic pass_end_seen;
 
   always_latch begin
     if (!clk) begin
       reset_seen = rst;
       test_seen = test_mode;
+      pass_end_seen = gated.pass_end;
     end
   end
 
@@ -135,6 +140,9 @@ module engine_corr_miter #(
     end
     if (clk && test_seen) begin
       assert (gated.buffer_clk);
+    end
+    if (clk && !reset_seen && !test_seen && !pass_end_seen) begin
+      assert (!gated.buffer_clk);
     end
   end
 

@@ -20,6 +20,8 @@ done
 check row_misses_word_0 FAIL bad "s/assign row_open = row_write || rst;/assign row_open = (row_write \&\& !at_head[0]) || rst;/"
 check row_shut_in_reset FAIL bad "s/assign row_open = row_write || rst;/assign row_open = row_write;/"
 check row_shut_in_test FAIL bad "/u_row_gate/,/);/s/\.test_mode (test_mode)/.test_mode (1'b0)/"
+check row_open_in_test FAIL bad "/u_row_gate/,/);/s/\.test_mode (test_mode)/.test_mode (1'b1)/"
+check row_open_for_any_write FAIL bad "s/assign row_open = row_write || rst;/assign row_open = write_en || rst;/"
 check turn_restarted_by_clear FAIL bad "s/if (turn >= 5'(TAPS - 1)) begin/if (clear || turn >= 5'(TAPS - 1)) begin/"
 
 [ "$failures" -eq 0 ]

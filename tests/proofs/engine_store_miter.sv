@@ -1,7 +1,8 @@
 // Release 1.1's rotating coefficient store beside the still one. The phase
 // and the heads of row ROW must agree at every step, through clears and
-// resets, and every row gate must pass every edge while rst or test_mode is
-// high. The proof is run once for each row.
+// resets, every row gate must pass every edge while rst or test_mode is
+// high, and out of them only an edge at which its row is written. The proof
+// is run once for each row.
 module engine_store_miter #(
   parameter int TAPS = 28,
   parameter int ROW = 0
@@ -110,15 +111,23 @@ module engine_store_miter #(
     end
   end
 
-  // Gates open in reset and in test
-  // These latches hold what the gates saw in the clock's low phase.
-  logic reset_seen;
-  logic test_seen;
+  // Gates open in reset and in test, and shut otherwise
+  // These latches hold what the gates saw in the clock's low phase. A row
+  // gate must pass every edge while rst or test_mode is high, and out of
+  // reset and test it must pass an edge only when its row is written, as
+  // the store's header says. The second half sees a gate held open, which
+  // changes no output and only costs power.
+  logic       reset_seen;
+  logic       test_seen;
+  logic [7:0] write_seen;
 
   always_latch begin
     if (!clk) begin
       reset_seen = rst;
       test_seen = test_mode;
+      for (int r = 0; r < 8; r++) begin
+        write_seen[r] = write_en && write_row == 3'(r);
+      end
     end
   end
 
@@ -129,6 +138,9 @@ module engine_store_miter #(
       end
       if (clk && test_seen) begin
         assert (still.g_row[r].row_clk);
+      end
+      if (clk && !reset_seen && !test_seen && !write_seen[r]) begin
+        assert (!still.g_row[r].row_clk);
       end
     end
   end

@@ -7,30 +7,36 @@
 # the kit cell's latch model in a multiclock proof, so a gated register sees
 # an edge only when the enable was high in the clock's low phase, and traces
 # start with the clocks low. Every proof also shows each new gate passing
-# every edge while its domain's reset or test_mode is high. A script then runs
-# its bad copies, each of which must fail, and exits non-zero on any other
-# verdict.
+# every edge while its domain's reset or test_mode is high, and passing an
+# edge out of them only when its own enable term is high, so a gate held
+# open, which changes no output and only costs power, fails too. A script
+# then runs its bad copies, each of which must fail, and exits non-zero on
+# any other verdict.
 #
 # tests/proofs/snapshot_ram.sh: the snapshot SRAM wrapper with u_write_gate
 # and u_read_gate, on the SRAM model, gives the same read data and holds the
 # same word at every address, compared at one address chosen freely for each
 # trace. Bad copies: a write gate that misses address 127, a read gate that
 # misses address 0, write and read gates shut in reset, a write gate shut in
-# test. About 5 s.
+# test, write and read gates open in test (their test enable held at 1), a
+# read gate that also opens for writes. About 10 s.
 #
 # tests/proofs/engine_store.sh: the still coefficient store gives the phase
 # and the heads of the rotating store, at TAPS = 28 and once for each row.
 # Word w of a row matches the rotating row's word at (w - turn) mod TAPS, and
 # the turn starts below TAPS (one that powers up above it is 0 after the first
-# clock, with no word written). Bad copies: a row gate that misses word 0, row
-# gates shut in reset and in test, a turn that a clear restarts. About 2
-# minutes.
+# clock, with no word written). Each row gate passes an edge out of reset
+# and test only when its row is written. Bad copies: a row gate that misses
+# word 0, row gates shut in reset and in test, row gates open in test (their
+# test enable held at 1, a fault that changes no output), row gates open for
+# a write to any row, a turn that a clear restarts. About 2 minutes.
 #
 # tests/proofs/engine_corr.sh: the correlation unit with u_buffer_gate gives
 # done, rd_en, rd_addr and buffer one of release 1.1's, at TAPS = 28. Its
 # multipliers are cut in both copies and their products assumed to agree when
-# the operands agree. Bad copies: a buffer gate that misses the last pass, and
-# one shut in reset and in test. About 25 s.
+# the operands agree. Bad copies: a buffer gate that misses the last pass,
+# one shut in reset and in test, one open in test (its test enable held at
+# 1), and one that also opens for every sum. About 30 s.
 
 PROOFS_TOP := tests/proofs/snapshot_ram.sh tests/proofs/engine_store.sh tests/proofs/engine_corr.sh
 

@@ -19,5 +19,8 @@ check read_misses_first_word FAIL bmc "s/assign read_open = ren | rrst;/assign r
 check write_shut_in_reset FAIL bmc "s/assign write_open = wen | wrst;/assign write_open = wen;/"
 check read_shut_in_reset FAIL bmc "s/assign read_open = ren | rrst;/assign read_open = ren;/"
 check write_shut_in_test FAIL bmc "/u_write_gate/,/);/s/\.test_mode (test_mode)/.test_mode (1'b0)/"
+check write_open_in_test FAIL bmc "/u_write_gate/,/);/s/\.test_mode (test_mode)/.test_mode (1'b1)/"
+check read_open_in_test FAIL bmc "/u_read_gate/,/);/s/\.test_mode (test_mode)/.test_mode (1'b1)/"
+check read_open_for_writes FAIL bmc "s/assign read_open = ren | rrst;/assign read_open = ren | wen | rrst;/"
 
 [ "$failures" -eq 0 ]

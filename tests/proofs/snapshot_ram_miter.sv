@@ -1,6 +1,7 @@
 // Release 1.1's snapshot SRAM wrapper beside the gated one, each with the
-// SRAM model. Read data and memory words must agree at every step, and each
-// gate must pass every edge of its clock while its reset or test_mode is high.
+// SRAM model. Read data and memory words must agree at every step, each gate
+// must pass every edge of its clock while its reset or test_mode is high, and
+// out of them only an edge at which its port is enabled.
 module snapshot_ram_miter (
   input logic        wclk,
   input logic        wrst,
@@ -82,17 +83,22 @@ module snapshot_ram_miter (
     assert (agree_at_probe);
   end
 
-  // Gates open in reset and in test
-  // These latches hold what the gates saw in the clock's low phase.
+  // Gates open in reset and in test, and shut otherwise
+  // These latches hold what the gates saw in the clock's low phase. Out of
+  // reset and test a gate passes an edge only when its port is enabled; a
+  // gate held open changes no read data and only costs power.
   logic write_reset_seen;
   logic write_test_seen;
+  logic write_enable_seen;
   logic read_reset_seen;
   logic read_test_seen;
+  logic read_enable_seen;
 
   always_latch begin
     if (!wclk) begin
       write_reset_seen = wrst;
       write_test_seen = test_mode;
+      write_enable_seen = wen;
     end
   end
 
@@ -100,6 +106,7 @@ module snapshot_ram_miter (
     if (!rclk) begin
       read_reset_seen = rrst;
       read_test_seen = test_mode;
+      read_enable_seen = ren;
     end
   end
 
@@ -115,6 +122,12 @@ module snapshot_ram_miter (
     end
     if (rclk && read_test_seen) begin
       assert (gated.read_clk);
+    end
+    if (wclk && !write_reset_seen && !write_test_seen && !write_enable_seen) begin
+      assert (!gated.write_clk);
+    end
+    if (rclk && !read_reset_seen && !read_test_seen && !read_enable_seen) begin
+      assert (!gated.read_clk);
     end
   end
 
