@@ -43,7 +43,7 @@ step top_function verdict "$out/top_function.signoff" \
     signoff run signoff/npd_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
 step lane_gate_proofs make proofs-lane
 step top_gate_proofs make proofs-top
-step unit_benches make -C tb/unit all lpi-fails
+step unit_benches make -C tb/unit all lpi-fails top-gates-fails
 step lane_flow make flow-ci
 step flow_bad_inputs make bad-inputs
 step lane_early verdict "$out/lane_early.signoff" \

@@ -13,7 +13,7 @@ bench_passed = grep -q '^BENCH PASS$$' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
 .PHONY: all regs link lpi lpi-fails
 
-all: regs link lpi
+all: regs link lpi top-gates
 
 regs:
 	mkdir -p $(BUILD)/regs
@@ -87,3 +87,77 @@ lpi-fails:
 	  echo "$$copy:"; grep -E 'ERROR|^note: (engine|markers)|BENCH' $(LPI_FAILS)/$$copy/run.log; \
 	done | tee $(LPI_FAILS)/summary.txt
 	@echo "lpi-fails PASS: the bench failed all three bad copies of the LPI control" | tee -a $(LPI_FAILS)/summary.txt
+
+# The top's clock gates in place (npd_top_gates_tb.sv): every gate's clock
+# against its enable net and the block's test_mode pin
+TOP_RTL = $(addprefix ../../rtl/,common/npd_sync.sv common/npd_reset_sync.sv common/npd_clock_gate.sv \
+  common/npd_lane_clock_gate.sv common/npd_clock_mux.sv lane/npd_lane_input.sv lane/npd_slicer.sv \
+  lane/npd_predictor.sv lane/npd_coef_shadow.sv lane/npd_snapshot_writer.sv lane/npd_lane_output.sv \
+  lane/npd_lane.sv top/npd_clock_root.sv top/npd_lane_link.sv top/npd_snapshot_ram.sv top/npd_read_bus.sv \
+  top/npd_engine_store.sv top/npd_engine_corr.sv top/npd_engine_update.sv top/npd_engine_transfer.sv \
+  top/npd_engine_sender.sv top/npd_engine.sv top/npd_lpi_ctrl.sv top/npd_ahb_slave.sv top/npd_regs.sv)
+TOP_MODELS = ICGx1_ASAP7_75t_R.sv AO22x2_ASAP7_75t_R.sv ../fakeregfile_128x64.sv
+TOP_FLAGS = $(FLAGS) --x-assign unique --x-initial unique
+
+.PHONY: top-gates top-gates-fails
+
+top-gates:
+	mkdir -p $(BUILD)/top_gates
+	$(VERILATOR) $(TOP_FLAGS) --top-module npd_top_gates_tb --Mdir $(BUILD)/top_gates $(TOP_MODELS) \
+	  $(TOP_RTL) ../../rtl/top/npd_top.sv npd_top_gates_tb.sv > $(BUILD)/top_gates/build.log 2>&1 || \
+	  { tail -20 $(BUILD)/top_gates/build.log; exit 1; }
+	$(BUILD)/top_gates/Vnpd_top_gates_tb +verilator+rand+reset+2 +verilator+seed+7 | tee $(BUILD)/top_gates/run.log
+	$(call bench_passed,$(BUILD)/top_gates/run.log)
+
+# Bad copies for the gate bench, each of which changes no output of the
+# block and only costs power, so the block-level bench passes them: the
+# engine gate's test enable held at 1 (the mutant that sign-off's draw of
+# the top keeps alive, survivor 21), the store's row gates' test enable held
+# at 1, the link gate's test enable held at 1, and the SRAM read gate's
+# test enable held at 1. The bench compares each gate with its own enable
+# net, so it sees faults in the test enables, not in the enable logic, which
+# the LPI control's bench and the top's gate proofs check. The target passes
+# only when the bench fails each copy on the gate that its fault changes.
+TOP_FAILS = $(BUILD)/top_gates_fails
+TOP_COPIES = engine_test_open row_test_open link_test_open read_test_open
+
+top-gates-fails:
+	rm -rf $(TOP_FAILS)
+	mkdir -p $(addprefix $(TOP_FAILS)/,$(TOP_COPIES))
+	for copy in $(TOP_COPIES); do cp $(TOP_RTL) ../../rtl/top/npd_top.sv $(TOP_FAILS)/$$copy/; done
+	sed -i '/u_engine_gate (/,/);/s/\.test_mode (test_mode)/.test_mode (1'"'"'b1)/' \
+	  $(TOP_FAILS)/engine_test_open/npd_top.sv
+	sed -i '/u_row_gate (/,/);/s/\.test_mode (test_mode)/.test_mode (1'"'"'b1)/' \
+	  $(TOP_FAILS)/row_test_open/npd_engine_store.sv
+	sed -i '/u_gate (/,/);/s/\.test_mode (test_mode)/.test_mode (1'"'"'b1)/' \
+	  $(TOP_FAILS)/link_test_open/npd_lane_link.sv
+	sed -i '/u_read_gate (/,/);/s/\.test_mode (test_mode)/.test_mode (1'"'"'b1)/' \
+	  $(TOP_FAILS)/read_test_open/npd_snapshot_ram.sv
+	@for pair in engine_test_open:npd_top row_test_open:npd_engine_store link_test_open:npd_lane_link \
+	    read_test_open:npd_snapshot_ram; do \
+	  copy=$${pair%%:*}; unit=$${pair#*:}; \
+	  if cmp -s $(TOP_FAILS)/$$copy/$$unit.sv `ls ../../rtl/*/$$unit.sv`; then \
+	    echo "top-gates-fails FAIL: the $$copy fault did not apply to $$unit"; exit 1; fi; \
+	done
+	@for copy in $(TOP_COPIES); do \
+	  $(VERILATOR) $(TOP_FLAGS) --top-module npd_top_gates_tb --Mdir $(TOP_FAILS)/$$copy $(TOP_MODELS) \
+	    $(addprefix $(TOP_FAILS)/$$copy/,$(notdir $(TOP_RTL))) $(TOP_FAILS)/$$copy/npd_top.sv \
+	    npd_top_gates_tb.sv > $(TOP_FAILS)/$$copy/build.log 2>&1 || \
+	    { echo "top-gates-fails FAIL: the $$copy copy did not build"; exit 1; }; \
+	  $(TOP_FAILS)/$$copy/Vnpd_top_gates_tb +verilator+rand+reset+2 +verilator+seed+7 \
+	    > $(TOP_FAILS)/$$copy/run.log 2>&1; \
+	  if $(call bench_passed,$(TOP_FAILS)/$$copy/run.log); then \
+	    echo "top-gates-fails FAIL: the bench passed the $$copy copy"; exit 1; fi; \
+	done
+	@grep -q '^ERROR u_engine_gate: gated clock 1' $(TOP_FAILS)/engine_test_open/run.log || \
+	  { echo "top-gates-fails FAIL: the engine_test_open copy failed without its open engine gate"; exit 1; }
+	@grep -q '^ERROR u_engine.u_store.g_row\[0\].u_row_gate: gated clock 1' $(TOP_FAILS)/row_test_open/run.log || \
+	  { echo "top-gates-fails FAIL: the row_test_open copy failed without its open row gates"; exit 1; }
+	@grep -q '^ERROR u_link_a0.u_gate: gated clock 1' $(TOP_FAILS)/link_test_open/run.log || \
+	  { echo "top-gates-fails FAIL: the link_test_open copy failed without its open link gates"; exit 1; }
+	@grep -q '^ERROR u_ram_a0.u_read_gate: gated clock 1' $(TOP_FAILS)/read_test_open/run.log || \
+	  { echo "top-gates-fails FAIL: the read_test_open copy failed without its open read gates"; exit 1; }
+	@for copy in $(TOP_COPIES); do \
+	  echo "$$copy:"; grep -E '^ERROR|BENCH' $(TOP_FAILS)/$$copy/run.log | head -6; \
+	done | tee $(TOP_FAILS)/summary.txt
+	@echo "top-gates-fails PASS: the bench failed all four bad copies" | tee -a $(TOP_FAILS)/summary.txt
