@@ -468,3 +468,12 @@ SRAM's typical-only view, so they are estimates.
      - 0
      - 0 routing violations, no DRC marker beyond a stock block's
      - 6,864 um2 placed; power 78.2 mW (estimate) against 125.4; clk_a and clk_b skew 27.7 and 36.8 ps, clk_adp 347.9 ps
+   * - :doc:`top-gates-bench-1`
+     - b970f0f, 618506f
+     - gate bench of the top (34 gates in place) and the top's gate proofs shut out of test
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - bench passes; fails all four bad copies, mutant 21 among them; every proof passes and every new bad copy fails

@@ -190,11 +190,17 @@ Weaknesses of release 1.2 so far:
   store's multiplexers (design review P5), and its wire length from 401,084
   to 545,488 um.
 - Sign-off's draw of mutants at the top keeps three alive (all three in
-  logic older than release 1.2): the engine gate's test enable held at 1
-  (21), the engine gate's enable held open by `busy` (99, which the LPI
-  unit bench's `lpi-fails` now sees fail as a bad copy), and the lane's
-  `copy_step_two` after reset (101, which `make proofs-lane` shows changes
-  no output).
+  logic older than release 1.2), each of which changes no output of the
+  block: the engine gate's test enable held at 1 (21), the engine gate's
+  enable held open by `busy` (99), and the lane's `copy_step_two` after
+  reset (101). The LPI unit bench's `lpi-fails` fails 99 as a bad copy,
+  `make proofs-lane` shows that 101 changes no output, and, after the
+  release commit, the gate bench `make -C tb/unit top-gates` fails 21 as a
+  bad copy (`top-gates-fails`, run top-gates-bench-1).
+- The lane's gate proofs show that each gate passes every edge its
+  registers need, but not that it stays shut otherwise, so a lane gate held
+  open would pass them; the top's gate proofs check both since the commit
+  after the release.
 - The lane of runs top-r12-signoff-1 and -2 was copied from another build
   folder whose stage inputs are the same files; no run from an empty
   `build/` has been made for release 1.2.
@@ -216,8 +222,10 @@ snapshot writer against release 1.1's units, and the proof that the top's
 surviving mutant in the lane's `copy_step_two` changes no output, each with
 bad copies that it must reject), the top's gate proofs (`make proofs-top`:
 the snapshot SRAM wrapper, the still coefficient store and the correlation
-unit against release 1.1's units, with their bad copies), the top units' benches in `tb/unit` with the LPI control's
-bad copies, the lane's flow through global placement with its gates
+unit against release 1.1's units, with their bad copies), the top units'
+benches in `tb/unit` with the LPI control's bad copies and the gate bench
+of the top (every top gate's clock against its enable and the block's
+`test_mode`) with its bad copies, the lane's flow through global placement with its gates
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the floorplan and scan target check and its bad inputs,
 the top's synthesis and `signoff run --early` on each level. Release 1.1's
