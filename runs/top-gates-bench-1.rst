@@ -81,3 +81,27 @@ and ``buffer_open_in_sums`` on the correlation unit's).
 Both land after release 1.2's commit and change no RTL, constraint or
 flow script; sign-off's draw is unchanged and still reports mutant 21 as
 surviving its own bench.
+
+The lane's gate proofs
+----------------------
+
+The lane's proofs (``make proofs-lane``) had the same gap. Their miters
+now latch each gate's enable net or ``scan_en`` in the clock's low phase
+and assert that the gated clock stays low when that was 0 (the sequencer's
+four gates, the snapshot writer's word gate), with two new bad copies whose
+scan enable is held at 1. They check the scan enable's wiring and not the
+width of the enable terms: a gate opened by too wide a term passes them.
+``tests/proofs/lane_gates.sh`` took 44 s:
+
+.. code-block:: text
+
+   coef_shadow: PASS (wanted PASS)
+   coef_shadow_last_build_step: FAIL (wanted FAIL)
+   coef_shadow_table_on_taps_step: FAIL (wanted FAIL)
+   coef_shadow_taps_shut_in_reset: FAIL (wanted FAIL)
+   coef_shadow_open_in_scan: FAIL (wanted FAIL)   assertion coef_shadow_gates_miter.sv:131, step 1
+   snapshot_writer: PASS (wanted PASS)
+   snapshot_writer_first_byte: FAIL (wanted FAIL)
+   snapshot_writer_shut_in_reset: FAIL (wanted FAIL)
+   snapshot_writer_open_in_scan: FAIL (wanted FAIL)   assertion snapshot_writer_gates_miter.sv:97, step 1
+   snapshot_writer_no_reset_term: PASS (wanted PASS)

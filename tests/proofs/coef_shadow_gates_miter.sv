@@ -112,4 +112,27 @@ module coef_shadow_gates_miter #(
     end
   end
 
+  // Gates shut out of scan
+  // These latches hold what each gate saw in the clock's low phase: its
+  // enable net or scan_en. A gate may pass an edge only when that was 1, so
+  // a gate whose scan enable is held at 1, which changes no output and only
+  // costs power, fails here.
+  logic [3:0] open_seen;
+
+  always_latch begin
+    if (!clk) begin
+      open_seen = {gated.shadow_enable, gated.one_enable, gated.table_enable, gated.taps_enable}
+                | {4{scan_en}};
+    end
+  end
+
+  always_comb begin
+    if (clk && !first) begin
+      if (!open_seen[3]) assert (!gated.shadow_clk);
+      if (!open_seen[2]) assert (!gated.one_clk);
+      if (!open_seen[1]) assert (!gated.table_clk);
+      if (!open_seen[0]) assert (!gated.taps_clk);
+    end
+  end
+
 endmodule

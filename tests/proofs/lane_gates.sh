@@ -68,6 +68,8 @@ expect coef_shadow_table_on_taps_step FAIL "$(changed bad npd_coef_shadow coef_s
     's/^  assign table_enable = copy_step_one | rst;/  assign table_enable = copy_step_two | rst;/')"
 expect coef_shadow_taps_shut_in_reset FAIL "$(changed bad npd_coef_shadow coef_shadow_taps_shut_in_reset \
     's/^  assign taps_enable = copy_step_two | rst;/  assign taps_enable = copy_step_two;/')"
+expect coef_shadow_open_in_scan FAIL "$(changed bad npd_coef_shadow coef_shadow_open_in_scan \
+    '/u_shadow_gate (/,/);/s/\.scan_en   (scan_en)/.scan_en   (1'"'"'b1)/')"
 
 # Snapshot writer
 expect snapshot_writer PASS "$(verdict snapshot_writer snapshot_writer_gates.sby prove)"
@@ -75,6 +77,8 @@ expect snapshot_writer_first_byte FAIL "$(changed bad npd_snapshot_writer snapsh
     's/^  assign word_enable = capturing | rst;/  assign word_enable = (capturing \& (count != 10'"'"'d0)) | rst;/')"
 expect snapshot_writer_shut_in_reset FAIL "$(changed bad npd_snapshot_writer snapshot_writer_shut_in_reset \
     's/^  assign word_enable = capturing | rst;/  assign word_enable = capturing \& ~rst;/')"
+expect snapshot_writer_open_in_scan FAIL "$(changed bad npd_snapshot_writer snapshot_writer_open_in_scan \
+    '/u_word_gate (/,/);/s/\.scan_en   (scan_en)/.scan_en   (1'"'"'b1)/')"
 
 # The word register has no reset and loads only while capturing, so the word
 # gate's rst term changes no output.

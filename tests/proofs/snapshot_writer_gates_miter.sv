@@ -79,4 +79,23 @@ module snapshot_writer_gates_miter #(
     end
   end
 
+  // Gate shut out of scan
+  // This latch holds what the word gate saw in the clock's low phase: its
+  // enable net or scan_en. The gate may pass an edge only when that was 1,
+  // so a gate whose scan enable is held at 1, which changes no output and
+  // only costs power, fails here.
+  logic open_seen;
+
+  always_latch begin
+    if (!clk) begin
+      open_seen = gated.word_enable | scan_en;
+    end
+  end
+
+  always_comb begin
+    if (clk && !first && !open_seen) begin
+      assert (!gated.word_clk);
+    end
+  end
+
 endmodule

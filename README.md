@@ -197,10 +197,13 @@ Weaknesses of release 1.2 so far:
   `make proofs-lane` shows that 101 changes no output, and, after the
   release commit, the gate bench `make -C tb/unit top-gates` fails 21 as a
   bad copy (`top-gates-fails`, run top-gates-bench-1).
-- The lane's gate proofs show that each gate passes every edge its
-  registers need, but not that it stays shut otherwise, so a lane gate held
-  open would pass them; the top's gate proofs check both since the commit
-  after the release.
+- Release 1.2's gate proofs, at its commit, show that each gate passes
+  every edge its registers need, but not that it stays shut otherwise, so a
+  gate held open passed them. Since the commits after the release, the
+  top's proofs check that each gate passes an edge only for its own enable
+  term, reset or test, and the lane's that each gate passes an edge only
+  for its enable net or `scan_en`; a lane gate opened by too wide an enable
+  term would still pass the lane's (run top-gates-bench-1).
 - The lane of runs top-r12-signoff-1 and -2 was copied from another build
   folder whose stage inputs are the same files; no run from an empty
   `build/` has been made for release 1.2.
