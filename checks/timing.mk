@@ -112,11 +112,13 @@ define bad_copies
 endef
 
 # $(1) target, $(2) bad input, $(3) make variables, $(4) log folder, $(5) the
-# failure expected
+# failure expected. grep stops at the third match by itself: piped into head
+# under pipefail, it could take SIGPIPE when more lines matched, and the
+# recipe then failed a check that had failed for the planted reason.
 define must_fail
 	if $(MAKE) --no-print-directory $(1) $(3) > $(4)/$(2).log 2>&1; then \
 		echo "$(1) passed on $(2)"; exit 1; fi
-	grep -E '^FAIL: .*$(5)' $(4)/$(2).log | head -3 | grep . || \
+	grep -m 3 -E '^FAIL: .*$(5)' $(4)/$(2).log || \
 		{ echo "$(1) failed on $(2), but not for the reason planted"; exit 1; }
 endef
 
