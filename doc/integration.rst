@@ -17,7 +17,12 @@ Release 1.2 recovers power by clock gates and a coefficient store that
 stands still (NPD block specification, Release 1.2: power recovery). The
 function, the pins, the outline, the lane slots, the SRAM cluster and the
 supply grid are release 1.1's, and both levels are implemented again from
-the new RTL, so every view is new.
+the new RTL, so every view is new. Release 1.2 is commit 9c3e479; its
+hand-off (GDS, LEF and Liberty of both levels, netlists, SPEF, the SDCs
+and the self-contained SDCs, the manifest) is written by ``make handoff``
+and ``make plain-sdc`` from the final databases of its release run,
+top-r12-release-1, in which the self-contained SDCs timed each level and
+mode at SS, TT and FF within 0.005 ps of sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +42,12 @@ the new RTL, so every view is new.
    * - their timing
      - every gate's enable is timed against the gate's own clock pin at SS
        and FF in both modes, with no exception. The clock report lists each
-       gate with its enable slack (page Clock report)
+       gate with its enable slack (page Clock report); in run
+       top-r12-release-1 the worst of all 74 gates, the nine regional ones
+       included, is +223.2 ps setup and +98.9 ps hold. The self-contained
+       SDCs time the gates' enables as sign-off does, since their sessions
+       read the gates without the kit's ``when`` condition on the test
+       enable
    * - symbol clock trees
      - the lane's flops take the clock about 55 ps later after its clock pin
        than in release 1.1 (188 to 213 ps at SS, late arrival, from the
@@ -53,9 +63,14 @@ the new RTL, so every view is new.
        first round, or every head of the store stays unknown. Two-valued
        simulation needs nothing
    * - power views
-     - the Liberty views carry the gated clocks' power. Sign-off's power
-       figure adds the specification's assumed 3 mW to each SRAM on top of
-       its view, so 24 mW of the top's figure is fixed
+     - the Liberty views of both levels are written from the final
+       databases, so they carry the gated clocks' power. Sign-off's figure
+       at TT over the workload is 5.69 mW per lane (release 1.1: 8.05) and
+       78.2 mW for the top (125.4), an estimate, since it adds the
+       specification's assumed 3 mW to each SRAM on top of its typical-only
+       view, so 24 mW of the top's figure is fixed. The idle ratio is 3.35%
+       (quiet 1.556 mW over 46.492 mW of standard-cell power, page Idle
+       power)
    * - port budgets
      - the mean clock arrivals that the budgets count from are the new
        trees', so the plain SDCs of release 1.2 must not be mixed with
@@ -574,27 +589,27 @@ These figures and views are estimates:
 Known limits
 ------------
 
-The block is not signed off. The release run (top-signoff-8, commit 227ac9c)
-gives the lane SIGNOFF PASS and the top SIGNOFF OPEN: no check of the top
-fails, and these items stay open, each on the project's pending list.
+The block is not signed off. Release 1.2's release run (top-r12-release-1,
+commit 9c3e479) gives the lane SIGNOFF PASS and the top SIGNOFF OPEN: no
+check of the top fails, and one item stays open, on the project's pending
+list. Release 1.0's release run (top-signoff-8, commit 227ac9c) left the
+same item open, and also the sign-off record, which run top-release-1 then
+wrote.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in run top-signoff-8
+     - State in run top-r12-release-1
    * - LVS wells
      - a fault of the sign-off tool, which counts the 1,016 n-wells inside
        the lanes as untapped. The project's own well tap check finds every
-       n-well of the merged GDS tapped.
-   * - record
-     - the top's figures had no row in the sign-off record yet; run
-       top-release-1 writes it.
+       n-well of the merged GDS tapped (0 of 1,552 untapped at the top, 0 of
+       127 in the lane).
 
-Two limits of the design itself come from the design review (NPD design
-review, cases S6 and S8). A tone larger than half a level spacing that grew after the
+One limit of the design itself comes from the design review (NPD design
+review, case S6). A tone larger than half a level spacing that grew after the
 predictor converged can leave a pair's decisions wrong after a wake, as after a
-reset, and the block does not re-acquire such a pair from known symbols. No
-pin marks the first symbol after a wake, and the restart is specified only as
-within 4 cycles of a non-QUIET state, so the decoder can't place symbol 0 from
-the ports alone.
+reset, and the block does not re-acquire such a pair from known symbols. The
+second, S8 (no pin marked the first symbol after a wake), is closed since
+release 1.1 by ``dec_a_wake`` and ``dec_b_wake`` (Changes in release 1.1).

@@ -477,3 +477,12 @@ SRAM's typical-only view, so they are estimates.
      - not routed
      - not routed
      - bench passes; fails all four bad copies, mutant 21 among them; every proof passes and every new bad copy fails
+   * - :doc:`top-r12-release-1`
+     - 9c3e479
+     - release 1.2's release run: both levels from an empty build to GDS, sign-off (lane SIGNOFF PASS, top SIGNOFF OPEN on the tool's wells row alone, 29 passed), release bars, hand-off and pages
+     - +107.7
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0 routing violations, no DRC marker beyond a stock block's
+     - layouts byte for byte those of top-r12-signoff-2; power 78.2 mW (estimate), lane 5.69 mW; plain SDCs within 0.005 ps of sign-off; make signoff 22 of 24 steps (top OPEN, and clock-report-fails misjudged by its recipe, fixed at 2d71bb0)

@@ -12,38 +12,59 @@ for synthesis and our own Tcl stages after it. Eight hardened `npd_lane`
 instances sit in one row of a 6:1 strip above a band that holds the SRAMs, the
 lane links and the engine.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Main carries release 1.2, which recovers power by clock gates and a
+**Release 1.2 is commit 9c3e479.** It recovers power by clock gates and a
 coefficient store that stands still, at release 1.1's function, speed,
 outline and pins (NPD block specification, Release 1.2: power recovery;
 NPD design review, Review of release 1.2). Its RTL and benches are release
 1.1's with the wake marker's patch folded in, and both levels are
-implemented again from them. Release 1.2 is **not released**: both levels
-have been through a whole run and sign-off in one build (run
-[top-r12-signoff-2](runs/top-r12-signoff-2.rst)), but the release run, one
-`make signoff` from an empty `build/` at the release commit, has not been
-made, and so neither has the hand-off of 1.2.
+implemented again from them. The release run,
+[top-r12-release-1](runs/top-r12-release-1.rst), is one `make signoff` at
+9c3e479 from an empty `build/`, with every stage of both levels run in it,
+then `signoff run --release` on both levels, the hand-off and the
+generated pages, all at 9c3e479 in a clean checkout. Its final layouts are
+byte for byte those of run [top-r12-signoff-2](runs/top-r12-signoff-2.rst),
+and so is its picture. The design is **not signed off**: the
+top is open on the tool's LVS `wells` row, as releases 1.0 and 1.1 were.
 
-![release 1.2's top in run top-r12-signoff-2: the eight lanes, the link regions under them and the SRAM cluster; the symbol clocks' delay chains in the first colour, the lane, SRAM and register gates in the second](runs/images/top_r12_signoff_2.png)
+![release 1.2's top in its release run top-r12-release-1 (the same layout as top-r12-signoff-2): the eight lanes, the link regions under them and the SRAM cluster; the symbol clocks' delay chains in the first colour, the lane, SRAM and register gates in the second](runs/images/top_r12_release_1.png)
 
-In run top-r12-signoff-2 the top gives SIGNOFF OPEN with 28 checks passed and only the tool's LVS `wells` row open, and the lane, built from
-the same files in run [lane-r12-3](runs/lane-r12-3.rst), SIGNOFF PASS
-with 28 checks passed. Every own check passes on the final layouts and
-fails on its bad input. The top's power at TT, sign-off's figure over the
-workload, fell from 125.4 to 78.2 mW against the goal of 100, and the
-lane's from 8.05 to 5.69 mW against 7.2.
+In the release run the lane gives SIGNOFF PASS with 28 checks passed, and
+`--release` passes it too. The top gives SIGNOFF OPEN with 29 checks
+passed and only the tool's LVS `wells` row open, and `--release` fails it
+on that row alone. `make signoff` reported 22 steps passed and 2 failed:
+the top's sign-off, which it counts as a miss while an item is open, and
+`clock-report-fails`, whose recipe misjudged a check that had failed on
+both bad inputs for the planted reasons (a SIGPIPE race, fixed at 2d71bb0
+after the release; the run record has the logs). Every other own check
+passed on the final layouts and failed on its bad input. The top's power
+at TT, sign-off's figure over the workload, fell from 125.4 to 78.2 mW
+against the goal of 100, and the lane's from 8.05 to 5.69 mW against 7.2.
 
-| Target | Limit or goal | Release 1.2 (main, top-r12-signoff-2) | Release 1.1 | Release 1.0 |
+Power before and after, sign-off's figure at TT (mW; the SRAM figures
+rest on the typical-only view and the specification's assumed 3 mW each,
+so they and the totals are estimates; by unit in run top-r12-signoff-2):
+
+| Group | Release 1.1 | Release 1.2 |
+|---|---|---|
+| eight lanes, each at its own run's figure | 64.40 (8.05 each) | 45.54 (5.692 each) |
+| eight SRAMs: assumed 24.00, views and wrapper cells | 50.54 | 26.12 |
+| the top's clock tree | 3.90 | 2.25 |
+| the coefficient store | 2.81 | 0.57 |
+| the rest of the top's cells | 3.77 | 3.73 |
+| total | 125.4 | 78.2 |
+
+| Target | Limit or goal | Release 1.2 (9c3e479, top-r12-release-1) | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, none failed, open: LVS `wells` (the tool fault, tried again on this top: 1,016 again) | SIGNOFF OPEN: 30 passed, none failed, open: LVS `wells` (a tool fault) | SIGNOFF OPEN: 27 passed, open: LVS `wells`, `record` (top-signoff-8); again at 5376641: 29 passed, open: LVS `wells` (top-release-2) |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lane-r12-3; again in the same build folder in top-r12-signoff-1) | release 1.0's lane: SIGNOFF PASS, 28 passed | SIGNOFF PASS |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, none failed, open: LVS `wells` (the tool fault: 1,016 again); `--release` fails on that row alone | SIGNOFF OPEN: 30 passed, none failed, open: LVS `wells` (a tool fault) | SIGNOFF OPEN: 27 passed, open: LVS `wells`, `record` (top-signoff-8); again at 5376641: 29 passed, open: LVS `wells` (top-release-2) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; `--release` passes | release 1.0's lane: SIGNOFF PASS, 28 passed | SIGNOFF PASS |
 | top power at TT, sign-off's figure | at most 100 mW (release 1.2's goal) | 78.2 mW (estimate: the SRAMs' 24 mW are the specification's assumption and their views typical only) | 125.4 mW (estimate) | 125.4 mW (estimate) |
 | lane power at TT, sign-off's figure | at most 7.2 mW (release 1.2's goal) | 5.69 mW: clock 0.47, sequential 1.17, combinational 4.04 | 8.05 mW: 1.65, 2.37, 4.03 | the same |
 | wake marker | one marker at each wake's symbol 0, none elsewhere | every marker due seen in every bench run, 0 misses (up to 60 in one run) | 137 markers seen of 137 due over the 12 bench runs, 0 misses | no marker (design review S8) |
 | throughput, sample to decision | 1 symbol per clock, at most 5 clocks | 1.0, 3 | 1.0, 3 | 1.0, 3 |
 | top setup | not negative | +107.7 ps; +74.8 ps flat (the lane's own path) | +267.9 ps; +122.5 ps flat | the same |
-| top hold at SS and FF | not negative | +30.0 ps (func SS), +12.3 ps (func FF), +22.1 and +12.3 ps (shift); flat +29.3 ps (SS), +11.2 ps (FF) | +5.5 ps (shift SS), +14.9 ps (func FF), +11.1 ps (shift FF); flat +30.6, +8.7 ps | +5.5, +14.9, +11.6 ps; flat +30.6, +8.7 ps |
+| top hold at SS and FF | not negative | +30.0 ps (func SS), +12.3 ps (func FF), +19.3 and +12.3 ps (shift); flat +29.3 ps (SS), +11.2 ps (FF) | +5.5 ps (shift SS), +14.9 ps (func FF), +11.1 ps (shift FF); flat +30.6, +8.7 ps | +5.5, +14.9, +11.6 ps; flat +30.6, +8.7 ps |
 | insertion delay | 600 ps clk_a/clk_b, 350 ps clk_adp/hclk | 448.3, 477.7, 347.9 (estimate), 182.1 ps | 401.6, 412.6, 338.8 (estimate), 204.3 ps | 401.6, 412.6, 338.7, 204.3 ps |
 | skew | 100 ps symbol, 80 ps top-only | 27.7, 36.8, 61.1 (estimate), 8.9 ps | 94.5, 91.0, 70.7, 7.1 ps | the same |
 | a port's four lane clock pins | within 30 ps | 2.6 ps (A), 11.8 ps (B) | 9.4 ps (A), 7.6 ps (B) | the same |
@@ -98,9 +119,10 @@ These outlines are goals in each level's locked limits
 ## Targets and results
 
 The table at the head of this page gives each target for releases 1.2, 1.1
-and 1.0. Release 1.2's figures come from run top-r12-signoff-2 (sign-off
-and the own checks on the final layouts of one build, with the flow of
-fd13d1b), release 1.1's from run top-signoff-wake-1 (`make signoff-1.1` at
+and 1.0. Release 1.2's figures come from its release run top-r12-release-1
+(`make signoff` at 9c3e479 from an empty `build/`; its layouts and figures
+equal those of run top-r12-signoff-2, which also gives power by unit),
+release 1.1's from run top-signoff-wake-1 (`make signoff-1.1` at
 5376641) unless another run is named, and release 1.0's from run
 top-signoff-8 at 227ac9c. Timing figures are at the slow corner in
 functional mode unless named. The top's figures rest on the lane's Liberty
@@ -121,17 +143,18 @@ model, the RTL, both testbenches, constraints for `func` and `shift` at both
 levels, the lane with SIGNOFF PASS, and the top to GDS with every check but
 the tool's `wells` row passing (run top-signoff-8). Release 1.1 added the wake
 marker as an ECO (NPD block specification, Release 1.1 ECO; NPD design
-review, Review of release 1.1), built at its own commit. On main, release
-1.2 has its specification (NPD block specification, Release 1.2: power
-recovery), its review (NPD design review, Review of release 1.2, P1 to P9),
-the RTL with 34 new clock gates and the still coefficient store, a proof
-against release 1.1's unit for each changed unit with bad copies
+review, Review of release 1.1), built at its own commit. Release 1.2
+(9c3e479) has its specification (NPD block specification, Release 1.2:
+power recovery), its review (NPD design review, Review of release 1.2, P1
+to P10), the RTL with 34 new clock gates and the still coefficient store, a
+proof against release 1.1's unit for each changed unit with bad copies
 (`make proofs-lane`, `make proofs-top`), the lane signed off at 5.69 mW,
-and the top through a whole run and sign-off in one build (SIGNOFF OPEN on
-the tool's `wells` row alone, 78.2 mW, run top-r12-signoff-2) with every
-own check passing. What remains for release 1.2 is the release run: one
-`make signoff` from an empty `build/` at the release commit, `signoff run
---release` on both levels, the hand-off and the generated pages from it.
+the top at 78.2 mW, SIGNOFF OPEN on the tool's `wells` row alone, its
+release run from an empty `build/` (run top-r12-release-1), the release
+bars, the hand-off and the generated pages. After the release commit, main
+adds the gate bench of the top and proofs that each gate stays shut out of
+its enables (run top-gates-bench-1), and the fix of the own checks'
+bad-input recipe.
 
 Open, each listed in `signoff/pending`:
 
@@ -164,7 +187,7 @@ Weaknesses of release 1.1, each written up in its run record:
   and fails on two bad copies (run lpi-reopen-bench-1); at the top at most
   one lane edge can reopen, by reading of the RTL.
 
-Weaknesses of release 1.2 so far:
+Weaknesses of release 1.2:
 
 - The lane's flops take the clock about 55 ps later after its pin than in
   release 1.1, and spread over 24 to 25 ps at each edge against 11 to 15
@@ -179,8 +202,10 @@ Weaknesses of release 1.2 so far:
 - The top's power recovery keeps only Vt swaps (2,601 cells) and drops the
   1,333 resizes it finds, because resizing on the routed top lost the wires
   of every changed cell's nets and its router stopped with DRT-1231; the
-  lane's stage still resizes. The recovery saves 0.2% of OpenSTA's
-  estimate of the top's own power.
+  lane's stage still resizes. So the top has no stage that downsizes cells
+  after routing, as the lane has. The recovery saves 0.2% of OpenSTA's
+  estimate of the top's own power; the power goal is met by the gates and
+  the still store.
 - The table and taps groups of the lane's commit gates keep hold
   multiplexers that functional mode does not need (145 um2), because the
   proofs leave `scan_en` free (run lane-gates-1).
@@ -204,9 +229,15 @@ Weaknesses of release 1.2 so far:
   term, reset or test, and the lane's that each gate passes an edge only
   for its enable net or `scan_en`; a lane gate opened by too wide an enable
   term would still pass the lane's (run top-gates-bench-1).
-- The lane of runs top-r12-signoff-1 and -2 was copied from another build
-  folder whose stage inputs are the same files; no run from an empty
-  `build/` has been made for release 1.2.
+- In the release run, `clock-report-fails` was reported failed by its
+  recipe although the check failed on both bad inputs for the planted
+  reasons: the recipe piped `grep` into `head` under `pipefail`, and `grep`
+  took SIGPIPE (run top-r12-release-1). The fix (2d71bb0) is after the
+  release commit, so `make signoff` at 9c3e479 can report this step failed
+  again by chance.
+- The release run ran in the main checkout while later commits that change
+  no file the run reads landed on main; the release bars, hand-off and
+  pages ran in a clean checkout of 9c3e479.
 
 ## Tools
 
@@ -344,11 +375,11 @@ change is part of `rtl/` and `tb/`, and main implements both levels again.
 |---|---|---|---|
 | 1.0 | 227ac9c | `make signoff`; `make handoff` and `make plain-sdc`; `make clock-report-doc idle-power-doc pin-table DOC_RUN=NAME DOC_RUN_COMMIT=227ac9c` | `build/signoff_run/`, `build/handoff/` |
 | 1.1 | 5376641 | `make signoff-1.1` (release 1.0's levels, then the ECO: `wake-source wake-synth wake-gds wake-image`, its sign-off and own checks); `make handoff-1.1 handoff-1.1-check`; `make docs-wake DOC_RUN=NAME DOC_RUN_COMMIT=5376641` | `build/signoff_wake_run/`, `build/handoff_1.1/` |
-| 1.2 (not yet released) | main | `make signoff`; `signoff run --release` on `signoff/npd_lane.toml` and `signoff/npd_top.toml`; `make handoff` and `make plain-sdc`; `make clock-report-doc idle-power-doc pin-table DOC_RUN=NAME DOC_RUN_COMMIT=COMMIT` | `build/signoff_run/`, `build/handoff/` |
+| 1.2 | 9c3e479 | `make signoff` (about 4 h 40 min; its `clock-report-fails` step can be reported failed by the recipe's SIGPIPE race, fixed at 2d71bb0, so read its log); `signoff run signoff/npd_lane.toml --release` and `signoff run signoff/npd_top.toml --release`, each with its own `--out`; `make handoff`, then `make plain-sdc plain-sdc-check` after the top's sign-off report is written; each of `make pin-table`, `make clock-report-doc` and `make idle-power-doc` with `DOC_RUN=NAME DOC_RUN_COMMIT=9c3e479`, from a clean tree, restoring the page after each | `build/signoff_run/`, `build/handoff/` |
 
-`signoff run signoff/npd_top.toml --release` (1.0) and `signoff run
-signoff/npd_top_wake.toml --release` (1.1) apply the release bars at each
-commit. The first stage of each was run again from a clean clone at
+`signoff run signoff/npd_top.toml --release` (1.0 and 1.2) and `signoff
+run signoff/npd_top_wake.toml --release` (1.1) apply the release bars at
+each commit. The first stage of each was run again from a clean clone at
 2026-12-26 with the tools installed then: see run record
 [release-rebuild-1](runs/release-rebuild-1.rst).
 
