@@ -162,7 +162,7 @@ Open, each listed in `signoff/pending`:
   the 1,016 n-wells inside the eight lane macros as untapped, although every
   one holds a lane tap cell; `well-taps` finds none untapped in any GDS,
   and the lane alone passes the same item (tried again on release 1.2's
-  top in run top-r12-signoff-2: the same 1,016);
+  top in runs top-r12-signoff-2 and top-r12-release-1: the same 1,016);
 - the design review's S6 (a large tone that grew after convergence locks
   into wrong decisions after a wake), which the specification leaves as it is;
 - design review P4: the store's turn counter has no reset, so a four-state
@@ -274,10 +274,12 @@ final layouts, each of which also runs once on a bad input that it must
 reject. It fails where any of them misses, and while `signoff` leaves an
 item open. From an empty `build/` it took 3 h 7 min on eight threads in run
 top-signoff-7 (with a scratch run of four threads beside it for half an
-hour); results are in `build/signoff_run/`. For release 1.2 the top alone took 3 h 0 min from
-the tree stage to GDS in run top-r12-signoff-2 (tree 48 minutes, detailed
-route 41, ECO 57 with one retry of its router), and its sign-off 48 minutes
-beside the own checks, which now run in three groups side by side.
+hour); results are in `build/signoff_run/`. Release 1.2's release run,
+top-r12-release-1, took 4 h 37 min from an empty `build/` with the
+defaults: the lane 45 minutes to GDS, the top 3 h 5 min (tree 51 minutes,
+detailed route 40, ECO 58 with one retry of its router), and the top's
+sign-off 46 minutes beside the own checks, which run in three groups side
+by side.
 
 | Own check | Target | What it does |
 |---|---|---|
