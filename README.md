@@ -264,9 +264,8 @@ of the top (every top gate's clock against its enable and the block's
 unconnected supplies), the floorplan and scan target check and its bad inputs,
 the top's synthesis and `signoff run --early` on each level. Release 1.1's
 patched copy is no longer part of it, since its patches are in `rtl/` and
-`tb/`. On clean clones of 9767f84 and 8e05938 it passed 11 steps in 24 and
-22 minutes, the first with a top sign-off and own checks running beside
-it.
+`tb/`. On clean clones of 5e19b1f and 041748b it passed 11 steps in 20
+and 17 minutes, the first beside release 1.2's release run.
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff`
 whole on each level (both modes), and runs the project's own checks on the
