@@ -783,7 +783,8 @@ scaled for SLVT where the cell changed:
 Scan
 ----
 
-Every flop but the reset synchronisers' first two stages is scanned. Chains
+Every flop but the reset synchronisers' first two stages and the unused
+spare flops of release 1.3 (Release 1.3, Spare cells) is scanned. Chains
 never cross clock trees. The lane has eight chains (``scan_in[7:0]``,
 ``scan_out[7:0]``). At the top, lane chain ``i`` of a0 to a3 and the port A
 links form top chain ``i`` of port A, and likewise for port B. The top has 20
@@ -1109,9 +1110,10 @@ it was, and a clear restarts it. The turn counter has no reset and a clear
 does not restart it, because a rotating store's rows kept turning through
 both. A turn of 28 to 31 after power-up, which a rotating store has no
 counterpart for, wraps to 0 on the next edge, long before the first write.
-In a four-state simulation the turn stays unknown, and so does every head,
-so such a simulation must deposit a value on the turn counter (integration
-notes). A proof on the unit compares it with release 1.1's store at ``phase``
+In a four-state simulation the turn stayed unknown, and so did every head,
+so in release 1.2 such a simulation had to deposit a value on the turn
+counter. Release 1.3 restarts the turn at every clear (Release 1.3, Store
+turn). A proof on the unit compares it with release 1.1's store at ``phase``
 and ``head``, cycle by cycle, from any state that corresponds and through
 resets and clears (Proofs).
 
@@ -1168,3 +1170,188 @@ and the snapshot writer. The ICG is modelled as a latch that is open while
 the clock is low. Each proof is also run on bad copies (an enable that
 misses one load, a gate shut during reset), which it must reject.
 ``make proofs-top`` and ``make proofs-lane`` run them.
+
+Release 1.3: spare cells, a known store turn and clock margin
+-------------------------------------------------------------
+
+Release 1.2 meets every target and its own power goals, but it is not yet a
+base-layer hand-off. It has no spare cells, so any later fix needs new base
+layers. The coefficient store's turn counter has no start state, so a
+chip-level four-state simulation must deposit a value on it. And ``clk_adp``
+insertion (347.9 ps against 350 at SS) and the clock-pin slew at TT (57.8 ps
+against sign-off's 60) leave margins of 2 ps that a small change in the tree
+or a better SRAM view would take. Release 1.3 puts these right at release
+1.2's function, speed, power goals, outline, lane slots, SRAM cluster,
+supply grid and pins, and implements both levels again with release 1.2's
+stages. The lock keeps release 1.1's block-level benches and their cases.
+
+Spare cells
+~~~~~~~~~~~
+
+A late fix in the field is usually a few gates and a flop or two. We put
+groups of spare cells into every region of both levels so that such a fix
+can be made in metal alone: only wires and vias change, and every cell and
+fill cell stays where it is. Every group has the same mix, drawn from the
+cells that release 1.1's marker ECO and the flow's own repairs used, at the
+drive strengths the regions mostly use, in the level's first Vt (LVT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``
+     - 2
+     - inversion, and the select of the multiplexer
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - repeaters, port and slew fixes
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 1 each
+     - two-input logic, and wider gates built from them
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or and or-and terms (an input pair tied gives AOI21, OAI21)
+   * - ``XOR2x1``
+     - 1
+     - parity and compare
+   * - ``AO22x1``
+     - 1
+     - the 2:1 multiplexer, with one of the inverters on its select. The kit
+       has no multiplexer cell
+   * - ``SDFHx1``
+     - 4
+     - scan flip-flops, D, SI and SE tied low
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the group's own ties
+   * - group
+     - 18
+     -
+
+Every input of a spare is tied to its own group's tie cells and every
+output is left open. Every spare but the flops is ``dont_touch``, so timing
+repair, power recovery and the ECO stages never resize, swap or remove
+them. The flops are left free because the tree builder stops on a
+``dont_touch`` sink.
+
+Release 1.1's marker needed, for one port, four flops on the port's
+ungated clock, thirteen gates and one output buffer: five inverters, two
+NOR2, one each of NAND2, AND2, OR3, OR4, OA21 and AO21. Built from the mix,
+OR4 takes three OR2, OR3 a NOR2, an inverter and a NAND2, OA21 an AND2 and
+an AO22 (with its second term tied), and AO21 one AO22. That is six
+inverters, one buffer, two NAND2, three NOR2, two AND2, three OR2 and two
+AO22, which three groups hold. So the LPI, host and engine regions each get
+at least three groups, and at least four spare flops on every clock that
+the region's own registers use.
+
+Spare flops take the clock at the point of the tree where the region's own
+registers take it, so that an ECO that uses one changes no clock net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clocks of its spare flops
+   * - lane
+     - the lane's ``clk`` (behind the regional gate at the top)
+   * - link ``a0`` to ``b3``
+     - that link's lane clock (gated)
+   * - LPI control
+     - ``clk_a``, ``clk_b`` and ``clk_adp``, each ungated
+   * - engine
+     - the engine's gated ``clk_adp``, and the ungated ``clk_adp`` of its clear
+       latch
+   * - host
+     - ``hclk``
+
+The four flops of a group take the region's clocks in turn. Each spare flop
+is a sink of its tree like any other register, balanced with the region's
+registers. An unused spare flop is in no chain, since a chain through it
+would change when the flop is used. The scan rule becomes: every flop is on
+a chain but the reset synchronisers' first two stages and the unused spare
+flops.
+
+About 1% of each level's cells are spares. The lane has 21,700 synthesised
+cells, so it gets 12 groups (216 cells) on a 3 by 4 grid over its core. The
+grid points are 22.9 um apart in x and 17.1 um in y, so no cell is more than
+about 15 um from a group against the aim of 20. The top has about 42,000
+cells, so it gets about 23 groups (about 414 cells): one in each link
+region, three each in the LPI and host regions, and the rest on a grid over
+the engine region, no cell more than about 30 um from a group. The grid of
+each region is derived from its box, found by query, never typed.
+
+The groups are created and placed by script as the last step of the global
+placement stage of each level, each group's cells in a small cluster at its
+grid point and added to its region's group, so that CI's placed database
+holds them and detailed placement legalises them with the rest. Spares need
+no entry in sign-off. Their leakage and the spare flops' clock pins are in
+every power figure.
+
+The floorplan and scan check counts, per region, the groups, each group's
+mix, the spread, the ties, ``dont_touch`` and the spare flops per clock
+(traced to the clock port), and holds the scan rule above. It runs in CI on
+the lane's placed database and in ``make signoff`` on both levels' final
+databases, and it fails on a copy of the lane's placed database with one
+group removed. The integration notes carry a generated table of the groups
+(region, position, cells) from the final database.
+
+A metal-only ECO uses a group by cutting its tie wires and routing its
+inputs and outputs. It runs on the final database under its own sign-off
+configuration, whose ``[frozen]`` table keeps ``base_layers``, so any
+change to a cell, a fill cell or a base layer fails it.
+
+Store turn
+~~~~~~~~~~
+
+A store clear now restarts the turn counter with the phase counter. The
+restart moves which word of a row sits at its head, so it is safe only if
+no moved word is read as a coefficient afterwards. That holds for this
+reason. A clear clears every pair's valid bit. A pair whose valid bit is
+clear is read as zeros by the update unit (disabled taps always read as
+zero), and its first update after the clear writes every word of its row,
+disabled taps included, before its valid bit is set at the update's end.
+The coefficient window reads a row only while its valid bit is set. So the
+first read of any word after a clear is of a value written after it, at
+the position that the new turn gives it.
+
+A clear follows every ``hresetn``, so the turn is known from the first
+reset on, and a four-state simulation needs no deposit. The first update
+that reads a valid row through the turn is pair 0's second, about 16,300 to
+18,100 ``clk_adp`` cycles after the clear at ``TAPS`` = 28 (a pair's slot is
+1,792 cycles and a round about 14,500). The top's four-state check
+therefore runs past the second COMMIT of every pair, about 30,500 cycles,
+and fails if a store head is unknown while a valid row is read or if a
+decision or soft sample is unknown. It must fail on release 1.2's store
+without the deposit. The store's proof compares it with release 1.2's
+store: equal heads for every pair whose valid bit is set, through resets
+and clears.
+
+``clk_adp`` trunk
+~~~~~~~~~~~~~~~~~
+
+``clk_adp`` must come in at least 15 ps under 350 ps at SS on the final
+top, that is at most 335 ps, with the SRAM read pins still on the
+typical-only view, so the figure stays an estimate. The margin is taken on
+the trunk from the east pin to the SRAM cluster, about 215 um from the
+drive buffer to the centre of the read clock pins, which release 1.2 runs
+as three hops of strong buffers on double-spaced wires. The trunk runs
+along the band on M6, the horizontal layer above the lanes' M5, under a
+non-default rule of double width and double spacing, which halves its
+resistance per um and lowers its coupling. With the wire's delay down, the
+trunk needs fewer, stronger stages. M7 is vertical in the kit, so it serves
+only the short hops at the buffers. The SRAM branches and the pin stay
+where they are. The tree stage prints the insertion before routing, and the
+clock report gives it on the final database.
+
+Clock slew
+~~~~~~~~~~
+
+Sign-off's bar is 60 ps at TT on clock pins, and the SDCs set no
+clock-path slew limit. The final top holds at most 55 ps on clock pins at
+TT. Longer trunk hops raise the slew at the trunk buffers' own inputs,
+which the clock-pin bar does not see, so the clock report gives the worst
+slew over every pin of each clock tree (buffers, inverters, gates, muxes
+and clock pins) at SS and TT in both modes, with release 1.2's figures as
+limits that the new trunk must not exceed.
