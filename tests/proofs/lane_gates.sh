@@ -5,15 +5,22 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 out=build/proofs/lane_gates
-release=5376641
 mkdir -p "$out"
 
 # Release 1.1's units, renamed
+# The copies in tests/proofs/release_1_1 carry one line of their own above
+# the released text, so the proofs run in a clone without the release
+# commit. Where that commit is at hand, the copies must match it.
 for unit in npd_coef_shadow npd_snapshot_writer; do
-    git show "$release:rtl/lane/$unit.sv" | sed "s/^module $unit /module ${unit}_ungated /" \
+    sed "s/^module $unit /module ${unit}_ungated /" "tests/proofs/release_1_1/$unit.sv" \
         > "$out/${unit}_ungated.sv"
     if ! grep -q "^module ${unit}_ungated " "$out/${unit}_ungated.sv"; then
-        echo "FAIL: release 1.1's $unit was not read from $release"
+        echo "FAIL: no module $unit in tests/proofs/release_1_1/$unit.sv"
+        exit 1
+    fi
+    if git cat-file -e "5376641:rtl/lane/$unit.sv" 2> /dev/null \
+        && ! cmp -s <(tail -n +2 "tests/proofs/release_1_1/$unit.sv") <(git show "5376641:rtl/lane/$unit.sv"); then
+        echo "FAIL: tests/proofs/release_1_1/$unit.sv differs from rtl/lane/$unit.sv at 5376641"
         exit 1
     fi
 done
