@@ -112,26 +112,50 @@ module coef_shadow_gates_miter #(
     end
   end
 
-  // Gates shut out of scan
-  // These latches hold what each gate saw in the clock's low phase: its
-  // enable net or scan_en. A gate may pass an edge only when that was 1, so
-  // a gate whose scan enable is held at 1, which changes no output and only
-  // costs power, fails here.
-  logic [3:0] open_seen;
+  // Gates open in reset and scan, and shut otherwise
+  // These latches hold what each gate saw in the clock's low phase. Each
+  // gate's own term is written here from the command pins and release 1.1's
+  // sequencer state, never from the gated copy's enable nets: a WRITE on the
+  // pins or a table build for the shadow set, a COMMIT on the pins with a
+  // write pending for c1, and the second and third commit steps for the
+  // table and the taps. The shadow and c1 terms take the pins without busy,
+  // as the gates do. A gate must pass every edge while rst or scan_en is
+  // high, and out of them only an edge at which its own term holds, so a
+  // gate held open or opened by a wider term, which changes no output and
+  // only costs power, fails here.
+  localparam logic [1:0] WRITE = 2'b10;
+  localparam logic [1:0] COMMIT = 2'b11;
+
+  logic reset_seen;
+  logic scan_seen;
+  logic shadow_seen;
+  logic one_seen;
+  logic table_seen;
+  logic taps_seen;
 
   always_latch begin
     if (!clk) begin
-      open_seen = {gated.shadow_enable, gated.one_enable, gated.table_enable, gated.taps_enable}
-                | {4{scan_en}};
+      reset_seen = rst;
+      scan_seen = scan_en;
+      shadow_seen = (cmd_valid && cmd_op == WRITE) || ungated.building;
+      one_seen = cmd_valid && cmd_op == COMMIT && ungated.commit_flag;
+      table_seen = ungated.copy_step_one;
+      taps_seen = ungated.copy_step_two;
     end
   end
 
   always_comb begin
-    if (clk && !first) begin
-      if (!open_seen[3]) assert (!gated.shadow_clk);
-      if (!open_seen[2]) assert (!gated.one_clk);
-      if (!open_seen[1]) assert (!gated.table_clk);
-      if (!open_seen[0]) assert (!gated.taps_clk);
+    if (clk && !first && (reset_seen || scan_seen)) begin
+      assert (gated.shadow_clk);
+      assert (gated.one_clk);
+      assert (gated.table_clk);
+      assert (gated.taps_clk);
+    end
+    if (clk && !first && !reset_seen && !scan_seen) begin
+      if (!shadow_seen) assert (!gated.shadow_clk);
+      if (!one_seen) assert (!gated.one_clk);
+      if (!table_seen) assert (!gated.table_clk);
+      if (!taps_seen) assert (!gated.taps_clk);
     end
   end
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Proofs that the lane's gated sequencer and snapshot writer match release
-# 1.1's ungated units at their outputs, then bad copies that must fail.
+# 1.1's ungated units at their outputs and that each gate opens only for its
+# own term, its reset or scan_en, then bad copies that must fail.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -59,9 +60,18 @@ changed() {
 
 failed=0
 
-# expect NAME WANTED GOT
+# expect NAME WANTED GOT, naming the first failed assertion
 expect() {
-    echo "$1: $3 (wanted $2, log $out/$1.log)"
+    local where=""
+    local place
+    place=$(grep -m1 -o "failed assertion .* at [^ ]*" "$out/$1.log" 2> /dev/null | sed 's/.* at //')
+    if [ -n "$place" ]; then
+        local file=${place%%:*}
+        local line=${place#*:}
+        line=${line%%.*}
+        where=", assertion $file:$line: $(sed -n "${line}p" "tests/proofs/$file" | sed 's/^ *//')"
+    fi
+    echo "$1: $3 (wanted $2, log $out/$1.log$where)"
     if [ "$3" != "$2" ]; then
         failed=1
     fi
@@ -77,6 +87,18 @@ expect coef_shadow_taps_shut_in_reset FAIL "$(changed bad npd_coef_shadow coef_s
     's/^  assign taps_enable = copy_step_two | rst;/  assign taps_enable = copy_step_two;/')"
 expect coef_shadow_open_in_scan FAIL "$(changed bad npd_coef_shadow coef_shadow_open_in_scan \
     '/u_shadow_gate (/,/);/s/\.scan_en   (scan_en)/.scan_en   (1'"'"'b1)/')"
+expect coef_shadow_shut_in_scan FAIL "$(changed bad npd_coef_shadow coef_shadow_shut_in_scan \
+    '/u_shadow_gate (/,/);/s/\.scan_en   (scan_en)/.scan_en   (1'"'"'b0)/')"
+
+# Gates opened by a wider term than their own
+expect coef_shadow_open_for_any_command FAIL "$(changed bad npd_coef_shadow coef_shadow_open_for_any_command \
+    's/^  assign shadow_enable = (cmd_valid & (cmd_op == OP_WRITE)) | building | rst;/  assign shadow_enable = cmd_valid | building | rst;/')"
+expect coef_shadow_one_open_for_table_step FAIL "$(changed bad npd_coef_shadow coef_shadow_one_open_for_table_step \
+    's/^\(  assign one_enable = .*\) | rst;/\1 | copy_step_one | rst;/')"
+expect coef_shadow_table_open_for_taps_step FAIL "$(changed bad npd_coef_shadow coef_shadow_table_open_for_taps_step \
+    's/^  assign table_enable = copy_step_one | rst;/  assign table_enable = copy_step_one | copy_step_two | rst;/')"
+expect coef_shadow_taps_open_for_every_commit FAIL "$(changed bad npd_coef_shadow coef_shadow_taps_open_for_every_commit \
+    's/^  assign taps_enable = copy_step_two | rst;/  assign taps_enable = copy_step_two | commit_step_two | rst;/')"
 
 # Snapshot writer
 expect snapshot_writer PASS "$(verdict snapshot_writer snapshot_writer_gates.sby prove)"
@@ -86,6 +108,10 @@ expect snapshot_writer_shut_in_reset FAIL "$(changed bad npd_snapshot_writer sna
     's/^  assign word_enable = capturing | rst;/  assign word_enable = capturing \& ~rst;/')"
 expect snapshot_writer_open_in_scan FAIL "$(changed bad npd_snapshot_writer snapshot_writer_open_in_scan \
     '/u_word_gate (/,/);/s/\.scan_en   (scan_en)/.scan_en   (1'"'"'b1)/')"
+expect snapshot_writer_open_before_capture FAIL "$(changed bad npd_snapshot_writer snapshot_writer_open_before_capture \
+    's/^  assign word_enable = capturing | rst;/  assign word_enable = capturing | pending[1] | rst;/')"
+expect snapshot_writer_open_while_ready FAIL "$(changed bad npd_snapshot_writer snapshot_writer_open_while_ready \
+    's/^  assign word_enable = capturing | rst;/  assign word_enable = capturing | snap_ready | rst;/')"
 
 # The word register has no reset and loads only while capturing, so the word
 # gate's rst term changes no output.

@@ -79,21 +79,31 @@ module snapshot_writer_gates_miter #(
     end
   end
 
-  // Gate shut out of scan
-  // This latch holds what the word gate saw in the clock's low phase: its
-  // enable net or scan_en. The gate may pass an edge only when that was 1,
-  // so a gate whose scan enable is held at 1, which changes no output and
-  // only costs power, fails here.
-  logic open_seen;
+  // Gate open in scan, and shut otherwise
+  // These latches hold what the word gate saw in the clock's low phase. Its
+  // own term is a snapshot in progress, read from release 1.1's writer and
+  // never from the gated copy's enable net. The gate must pass every edge
+  // while scan_en is high, and out of scan and reset only an edge at which a
+  // snapshot is in progress, so a gate held open or opened by a wider term,
+  // which changes no output and only costs power, fails here. It need not
+  // open in reset, because the word register has no reset.
+  logic reset_seen;
+  logic scan_seen;
+  logic word_seen;
 
   always_latch begin
     if (!clk) begin
-      open_seen = gated.word_enable | scan_en;
+      reset_seen = rst;
+      scan_seen = scan_en;
+      word_seen = ungated.capturing;
     end
   end
 
   always_comb begin
-    if (clk && !first && !open_seen) begin
+    if (clk && !first && scan_seen) begin
+      assert (gated.word_clk);
+    end
+    if (clk && !first && !reset_seen && !scan_seen && !word_seen) begin
       assert (!gated.word_clk);
     end
   end
