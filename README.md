@@ -210,7 +210,9 @@ Weaknesses of release 1.2:
   multiplexers that functional mode does not need (145 um2), because the
   proofs leave `scan_en` free (run lane-gates-1).
 - The lane's proofs read release 1.1's units from commit 5376641 with `git
-  show`, so they fail in a clone without that commit.
+  show`, so they fail in a clone without that commit. Since the commits
+  after the release, they read copies of those units committed under
+  `tests/proofs/release_1_1`.
 - The top's own logic grew from 33,234 to 42,056 cells, mostly the still
   store's multiplexers (design review P5), and its wire length from 401,084
   to 545,488 um.
@@ -226,9 +228,9 @@ Weaknesses of release 1.2:
   every edge its registers need, but not that it stays shut otherwise, so a
   gate held open passed them. Since the commits after the release, the
   top's proofs check that each gate passes an edge only for its own enable
-  term, reset or test, and the lane's that each gate passes an edge only
-  for its enable net or `scan_en`; a lane gate opened by too wide an enable
-  term would still pass the lane's (run top-gates-bench-1).
+  term, reset or test (run top-gates-bench-1), and so do the lane's, with
+  each term written in the miter from the lane's command pins and release
+  1.1's state, so a lane gate opened by too wide an enable term now fails.
 - In the release run, `clock-report-fails` was reported failed by its
   recipe although the check failed on both bad inputs for the planted
   reasons: the recipe piped `grep` into `head` under `pipefail`, and `grep`
