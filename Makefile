@@ -71,7 +71,7 @@ endef
 $(eval $(call lane_stage,floorplan,$(LANE)/2_floorplan.odb,$(LANE)/synth/1_synth.odb))
 $(eval $(call lane_stage,pdn,$(LANE)/2_pdn.odb,$(LANE)/2_floorplan.odb))
 $(eval $(call lane_stage,scan_swap,$(LANE)/2_scan.odb,$(LANE)/2_pdn.odb))
-$(eval $(call lane_stage,global_place,$(LANE)/3_gpl.odb,$(LANE)/2_scan.odb))
+$(eval $(call lane_stage,global_place,$(LANE)/3_gpl.odb,$(LANE)/2_scan.odb flow/common/spares.tcl))
 $(eval $(call lane_stage,scan_stitch,$(LANE)/3_stitch.odb,$(LANE)/3_gpl.odb))
 $(eval $(call lane_stage,place,$(LANE)/3_place.odb,$(LANE)/3_stitch.odb))
 
@@ -148,8 +148,8 @@ check-floorplan-top: build/npd_top/3_place.odb
 	CHECK_LEVEL=top CHECK_ODB=$< CHECK_SETTINGS=flow/npd_top/settings.tcl \
 		$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(TOP_SYNTH)/logs/check_floorplan_top.log
 
-# The check must fail on the kept bad settings and on a copy of the lane with
-# a pin moved to the wrong edge.
+# The check must fail on the kept bad settings, on a copy of the lane with
+# a pin moved to the wrong edge and on one without its first spare group.
 BAD := $(LANE)/check_floorplan
 check-floorplan-fails: $(LANE)/3_stitch.odb
 	@mkdir -p $(BAD)
@@ -162,7 +162,12 @@ check-floorplan-fails: $(LANE)/3_stitch.odb
 		$(OPENROAD) flow/check_floorplan.tcl > $(BAD)/moved_pin.log 2>&1; then \
 		echo "check_floorplan accepted the moved pin"; exit 1; fi
 	grep "^FAIL" $(BAD)/moved_pin.log
-	@echo "check_floorplan failed on both bad inputs, as it must"
+	$(OPENROAD) tests/cases/check_floorplan_drop_group.tcl > $(BAD)/drop_group.log 2>&1
+	if CHECK_LEVEL=lane CHECK_ODB=$(BAD)/dropped_group.odb CHECK_SETTINGS=flow/npd_lane/settings.tcl \
+		$(OPENROAD) flow/check_floorplan.tcl > $(BAD)/dropped_group.log 2>&1; then \
+		echo "check_floorplan accepted the lane without a spare group"; exit 1; fi
+	grep "^FAIL" $(BAD)/dropped_group.log
+	@echo "check_floorplan failed on all three bad inputs, as it must"
 
 # Each stage gate must stop on its kept bad input.
 .PHONY: stage-gates-fail bad-inputs

@@ -23,6 +23,11 @@ set targets {
             south {sample* flush clk rst cmd_* snap_* scan_*}
             north {decision* soft*}
         }
+        resets {rst}
+        spare_reach 20
+        spare_regions {
+            lane {groups 12 clocks {clk 1}}
+        }
     }
     top {
         settings {max_routing_layer M7 scan_chains 20}
@@ -39,6 +44,9 @@ set targets {
             north {dec_* lpi_*}
             east {ahb_* hclk hresetn clk_adp rst_adp_n scan_clk scan_en test_mode scan_in* scan_out*}
         }
+        resets {rst_a_n rst_b_n hresetn rst_adp_n}
+        spare_reach 30
+        spare_regions {}
     }
 }
 set target [dict get $targets $level]
@@ -402,13 +410,353 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     result [expr {$fault eq ""}] chain-$chain [expr {$fault eq "" ? "$length flops and $segments block segments on [dict keys $clocks]" : $fault}]
 }
 result [expr {$chain_count == [dict get $target scan_chains]}] chains "$chain_count chains, target [dict get $target scan_chains]"
-set unchained 0
+
+# Registers outside the chains
+# Only the reset synchronisers' stages and unused spare flops may stay out.
+# A synchroniser's first stage samples a reset port through buffers, and
+# its second stage samples the first.
+proc driver_through_buffers {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [list $net ""]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            return [list $net $driver]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list NULL ""]
+}
+
+proc samples_reset {inst} {
+    global target
+    set data [$inst findITerm D]
+    if {$data eq "NULL"} {
+        return 0
+    }
+    lassign [driver_through_buffers [$data getNet]] net driver
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in [dict get $target resets]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc unused_spare {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set registers 0
+set synchronisers 0
+set idle_spares 0
+set stray {}
 foreach inst $cells {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $visited [$inst getName]]} {
-        incr unchained
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+    }
+    incr registers
+    if {[dict exists $visited [$inst getName]]} {
+        continue
+    }
+    if {[unused_spare $inst]} {
+        incr idle_spares
+        continue
+    }
+    set first [samples_reset $inst]
+    if {!$first} {
+        lassign [driver_through_buffers [[$inst findITerm D] getNet]] net driver
+        if {$driver ne "" && [[[$driver getInst] getMaster] isSequential]} {
+            set first [samples_reset [$driver getInst]]
+        }
+    }
+    if {$first} {
+        incr synchronisers
+        continue
+    }
+    if {[llength $stray] < 20} {
+        puts "  [$inst getName] ([$master getName]) is on no chain"
+    }
+    lappend stray $inst
+}
+result [expr {[llength $stray] == 0}] chained-flops \
+    "$registers registers ($scan_flops scan flops): $synchronisers reset synchroniser stages and $idle_spares unused spare flops on no chain, [llength $stray] others"
+
+# Spare cells
+# Groups are found by name, spare_<region>_<index>_<kind>, and each must
+# hold the whole mix, on the primary Vt, every input on its own group's
+# tie cells and every output open. Within each region every cell lies
+# within the reach of a group's centre, and the spare flops hang on the
+# clocks that the target names, each traced to its port through buffers
+# and gates.
+set spare_mix {
+    inv0 INVx1 inv1 INVx1 buf0 BUFx2 buf1 BUFx2 nand NAND2x1 nor NOR2x1
+    and AND2x2 or OR2x2 aoi AOI22x1 oai OAI22x1 xor XOR2x2 mux AO22x1
+    flop0 SDFHx1 flop1 SDFHx1 flop2 SDFHx1 flop3 SDFHx1
+    tiehi TIEHIx1 tielo TIELOx1
+}
+set spare_extras {or3 OR3x1 or4 OR4x1 oa21 OA21x2 ao21 AO21x1}
+set spare_suffix _ASAP7_75t_L
+
+# Clock of a pin: its port and the gates on the way, from the port down
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    set gates {}
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [join [concat [list [$bterm getName]] [lreverse $gates]] /]
+            }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return "undriven [$net getName]"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            lappend gates [$inst getName]
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return "[$inst getName] ($master)"
+        }
+    }
+    return "unconnected"
+}
+
+set spare_groups {}
+set spare_cells {}
+foreach inst $cells {
+    if {[regexp {^spare_(.+)_(\d+)_([a-z]+\d*)$} [$inst getName] -> region index kind]} {
+        dict set spare_groups $region $index $kind $inst
+        lappend spare_cells $inst
     }
 }
-result [expr {$unchained == 0}] chained-flops "$scan_flops scan flops, $unchained on no chain"
+set reach [dict get $target spare_reach]
+set spare_regions [dict get $target spare_regions]
+result [expr {[llength $spare_cells] > 0}] spare-cells "[llength $spare_cells] spare cells in [dict size $spare_groups] regions"
+dict for {region found} $spare_groups {
+    if {![dict exists $spare_regions $region]} {
+        result 0 spare-regions "spare cells named for $region, which is no region of the target"
+    }
+}
+
+dict for {region wanted} $spare_regions {
+    # Region box and member cells
+    if {$level eq "lane"} {
+        set boxes [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+        set members $cells
+    } else {
+        set db_region [$block findRegion $region]
+        if {$db_region eq "NULL"} {
+            result 0 spare-$region "no region $region in the database"
+            continue
+        }
+        set boxes [lmap box [$db_region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        set members {}
+        foreach group [$db_region getGroups] {
+            lappend members {*}[$group getInsts]
+        }
+    }
+    set groups [expr {[dict exists $spare_groups $region] ? [dict get $spare_groups $region] : {}}]
+
+    # Mix, Vt, ties, dont_touch and placement of each group
+    set faults {}
+    set centres {}
+    set flop_clocks {}
+    set kinds {}
+    set cell_count 0
+    dict for {index group} $groups {
+        set expected $spare_mix
+        if {[dict exists $group [lindex $spare_extras 0]]} {
+            lappend expected {*}$spare_extras
+        }
+        foreach kind [dict keys $group] {
+            if {![dict exists $expected $kind]} {
+                lappend faults "group $index has a stray $kind"
+            }
+        }
+        set sum_x 0
+        set sum_y 0
+        set prefix spare_${region}_$index
+        set ties {}
+        foreach tie {tiehi tielo} {
+            if {[dict exists $group $tie]} {
+                set output [lindex [lmap iterm [[dict get $group $tie] getITerms] {
+                    expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+                dict set ties $tie [$output getNet]
+            }
+        }
+        dict for {kind cell} $expected {
+            if {![dict exists $group $kind]} {
+                lappend faults "group $index lacks its $kind"
+                continue
+            }
+            set inst [dict get $group $kind]
+            incr cell_count
+            dict incr kinds $cell
+            set master [[$inst getMaster] getName]
+            if {$master ne "$cell$spare_suffix"} {
+                lappend faults "[$inst getName] is $master, not $cell$spare_suffix"
+            }
+            set box [$inst getBBox]
+            set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr sum_x $centre_x
+            incr sum_y $centre_y
+            set inside 0
+            foreach area $boxes {
+                lassign $area x0 y0 x1 y1
+                if {$centre_x >= $x0 && $centre_x <= $x1 && $centre_y >= $y0 && $centre_y <= $y1} {
+                    set inside 1
+                }
+            }
+            if {!$inside || ![$inst isPlaced]} {
+                lappend faults "[$inst getName] is not placed inside $region"
+            }
+            set flop [string match SDFH* $master]
+            if {!$flop && ![$inst isDoNotTouch]} {
+                lappend faults "[$inst getName] is not dont_touch"
+            }
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isOutputSignal] && $kind ni {tiehi tielo} && [$iterm getNet] ne "NULL"} {
+                    lappend faults "[$inst getName]/$pin drives [[$iterm getNet] getName]"
+                }
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {$flop && $pin eq "CLK"} {
+                    dict lappend flop_clocks [clock_source $iterm] $inst
+                    continue
+                }
+                set net [$iterm getNet]
+                set allowed [dict values $ties]
+                if {$flop} {
+                    set allowed [expr {[dict exists $ties tielo] ? [list [dict get $ties tielo]] : {}}]
+                }
+                if {$net eq "NULL" || $net ni $allowed} {
+                    lappend faults "[$inst getName]/$pin is not on a tie cell of its group"
+                }
+            }
+        }
+        set size [dict size $group]
+        if {$size > 0} {
+            lappend centres [list $index [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+        }
+    }
+    foreach fault [lrange $faults 0 19] {
+        puts "  $fault"
+    }
+    set group_count [dict size $groups]
+    set minimum [dict get $wanted groups]
+    result [expr {$group_count >= $minimum}] spare-groups-$region "$group_count groups of $cell_count cells, target at least $minimum groups"
+    result [expr {[llength $faults] == 0}] spare-mix-$region \
+        "[llength $faults] faults in mix, Vt, ties, dont_touch, open outputs and placement"
+    puts "INFO spare-cells-$region: [lmap {cell count} $kinds {list $cell $count}]"
+
+    # Spread
+    set farthest 0
+    set farthest_cell ""
+    set spare_names [lmap inst $spare_cells {$inst getName}]
+    foreach inst $members {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest inf
+        foreach centre $centres {
+            lassign $centre index centre_x centre_y
+            set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_cell [$inst getName]
+        }
+    }
+    set farthest [microns $farthest]
+    result [expr {[llength $centres] > 0 && $farthest <= $reach}] spare-spread-$region \
+        [format "farthest cell %.1f um from a group (%s), limit %s um" $farthest $farthest_cell $reach]
+
+    # Spare flops per clock
+    # The registers of the region are counted by clock as well, so that a
+    # clock that no register of the region uses shows.
+    set register_clocks {}
+    foreach inst $members {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+            dict incr register_clocks [clock_source $clock_pin]
+        }
+    }
+    set clock_faults {}
+    dict for {source count} [dict get $wanted clocks] {
+        set matched 0
+        set registers_on 0
+        dict for {found flops} $flop_clocks {
+            if {[string match $source $found]} {
+                incr matched [llength $flops]
+            }
+        }
+        dict for {found number} $register_clocks {
+            if {[string match $source $found]} {
+                incr registers_on $number
+            }
+        }
+        puts "INFO spare-flops-$region: $matched on $source, beside $registers_on registers of the region"
+        if {$matched < $count || $registers_on == 0} {
+            lappend clock_faults "$matched spare flops on $source, at least $count wanted, $registers_on registers"
+        }
+    }
+    dict for {found flops} $flop_clocks {
+        set known 0
+        foreach source [dict keys [dict get $wanted clocks]] {
+            if {[string match $source $found]} {
+                set known 1
+            }
+        }
+        if {!$known} {
+            lappend clock_faults "[llength $flops] spare flops on $found, which the target does not name"
+        }
+    }
+    result [expr {[llength $clock_faults] == 0}] spare-clocks-$region \
+        [expr {[llength $clock_faults] ? [join $clock_faults "; "] : "[dict size $flop_clocks] clocks, each as the target names"}]
+}
 
 if {$failures > 0} {
     error "check_floorplan: $failures failures on $odb_file"

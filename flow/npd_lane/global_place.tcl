@@ -22,6 +22,27 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* *_ASAP7_75t_SL}
 global_placement -timing_driven -routability_driven -density $place_density
 global_connect
 
+# Spare cells
+# Groups stand on a grid over the core whose cells lie within 16 um of
+# their centre, which keeps every cell within the check's 20 um of a group
+# once detailed placement has moved them. That gives 3 by 4 groups. Their
+# flops hang on the clock pin's net, beside the local gates, so that the
+# tree takes them as sinks of its root.
+source flow/common/spares.tcl
+set spare_suffix $primary_suffix
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set clock_net [[$block findBTerm clk] getNet]
+set spares {}
+set index 0
+foreach point [spare_grid [$core xMin] [$core yMin] [$core xMax] [$core yMax] [expr {16 * [$block getDbUnitsPerMicron]}]] {
+    lassign $point x y
+    lappend spares {*}[add_spare_group lane $index $x $y [lrepeat 4 $clock_net]]
+    incr index
+}
+protect_spares $spares
+puts "Spare cells: $index groups, [llength $spares] cells"
+
 check_macros
 check_supplies 0
 write_db $build_dir/3_gpl.odb

@@ -41,10 +41,23 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* *_ASAP7_75t_SL}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set masters [cell_masters $block]
+
+# Spare flops keep the primary Vt of their group. They are dont_touch for
+# the recovery alone, as the other spares are throughout.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend spare_flops $inst
+    }
+}
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $recovery_margin
 set reverted [revert_below $block $masters $recovery_margin $slew_limit]
 set changes [recovery_changes $block $masters]
+foreach inst $spare_flops {
+    $inst setDoNotTouch 0
+}
 
 # Legal placement
 # A resized cell keeps its origin, and only resized cells may move when

@@ -24,10 +24,15 @@ foreach inst [$block getInsts] {
 
 # Scan flops, all on the lane's one clock
 # A gated flop joins the chains like any other, since every gate is open
-# while scan_en is high.
+# while scan_en is high. Spare flops stay out until an ECO takes them.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
         continue
     }
     if {[[$inst findITerm CLK] getNet] ni $clock_nets} {
@@ -40,6 +45,7 @@ set count [llength $scan_flops]
 if {$count == 0} {
     error "no scan flops"
 }
+puts "Scan flops: $count, spare flops left out: $spare_flops"
 
 # Tie cells and buffers that drive only a net with no load left
 proc remove_dead_cone {net} {
