@@ -1188,12 +1188,14 @@ stages. The lock keeps release 1.1's block-level benches and their cases.
 Spare cells
 ~~~~~~~~~~~
 
-A late fix in the field is usually a few gates and a flop or two. We put
-groups of spare cells into every region of both levels so that such a fix
-can be made in metal alone: only wires and vias change, and every cell and
-fill cell stays where it is. Every group has the same mix, drawn from the
-cells that release 1.1's marker ECO and the flow's own repairs used, at the
-drive strengths the regions mostly use, in the level's first Vt (LVT):
+A late fix is usually a few gates and a flop or two. We put groups of
+spare cells into every region of both levels so that such a fix can be made
+in metal alone: only wires and vias change, and every cell and fill cell
+stays where it is. Every group has the same mix. Its cells are the kinds
+that release 1.1's marker ECO and the flow's own repairs used, at the drive
+strengths that both levels' cells mostly use in release 1.2's final
+databases, in LVT, the Vt that synthesis maps every flop, clock buffer and
+tie to and that any later ECO would take first:
 
 .. list-table::
    :header-rows: 1
@@ -1201,11 +1203,11 @@ drive strengths the regions mostly use, in the level's first Vt (LVT):
    * - Cell
      - Count
      - Use
-   * - ``INVx2``
+   * - ``INVx1``
      - 2
      - inversion, and the select of the multiplexer
-   * - ``BUFx2``, ``BUFx4``
-     - 1 each
+   * - ``BUFx2``
+     - 2
      - repeaters, port and slew fixes
    * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
      - 1 each
@@ -1213,13 +1215,13 @@ drive strengths the regions mostly use, in the level's first Vt (LVT):
    * - ``AOI22x1``, ``OAI22x1``
      - 1 each
      - and-or and or-and terms (an input pair tied gives AOI21, OAI21)
-   * - ``XOR2x1``
+   * - ``XOR2x2``
      - 1
      - parity and compare
    * - ``AO22x1``
      - 1
-     - the 2:1 multiplexer, with one of the inverters on its select. The kit
-       has no multiplexer cell
+     - the 2:1 multiplexer, with one of the inverters on its select, because
+       the kit has no multiplexer cell
    * - ``SDFHx1``
      - 4
      - scan flip-flops, D, SI and SE tied low
@@ -1234,68 +1236,87 @@ Every input of a spare is tied to its own group's tie cells and every
 output is left open. Every spare but the flops is ``dont_touch``, so timing
 repair, power recovery and the ECO stages never resize, swap or remove
 them. The flops are left free because the tree builder stops on a
-``dont_touch`` sink.
+``dont_touch`` sink, and power recovery skips them by name.
 
 Release 1.1's marker needed, for one port, four flops on the port's
 ungated clock, thirteen gates and one output buffer: five inverters, two
-NOR2, one each of NAND2, AND2, OR3, OR4, OA21 and AO21. Built from the mix,
-OR4 takes three OR2, OR3 a NOR2, an inverter and a NAND2, OA21 an AND2 and
-an AO22 (with its second term tied), and AO21 one AO22. That is six
-inverters, one buffer, two NAND2, three NOR2, two AND2, three OR2 and two
-AO22, which three groups hold. So the LPI, host and engine regions each get
-at least three groups, and at least four spare flops on every clock that
-the region's own registers use.
+NOR2, one each of NAND2, AND2, OR3, OR4, OA21 and AO21 (run top-wake-eco-1).
+Built from the mix, OR4 takes three OR2, OR3 a NOR2, an inverter and a
+NAND2, OA21 an AND2 and an AO22 (``(a & c) | (b & c)``), and AO21 one AO22.
+That is six inverters, one buffer, two NAND2, three NOR2, two AND2, three
+OR2 and two AO22, which three groups hold. So the LPI, host and engine
+regions each get at least three groups, and at least four spare flops on
+every clock that the region's own registers use.
 
 Spare flops take the clock at the point of the tree where the region's own
-registers take it, so that an ECO that uses one changes no clock net:
+registers take it, so that an ECO that uses one changes no clock net. Each
+is a sink of its tree like any other register, balanced with the region's
+registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Clocks of its spare flops
+     - Groups
+     - Spare flops
    * - lane
-     - the lane's ``clk`` (behind the regional gate at the top)
+     - 12, on a 3 by 4 grid over the core
+     - 48 on the lane's ``clk`` (behind the regional gate at the top)
    * - link ``a0`` to ``b3``
-     - that link's lane clock (gated)
+     - 1 each
+     - 2 on the link's gated lane clock and 2 on its ungated port clock
+       (reset synchroniser and gate enable register)
    * - LPI control
-     - ``clk_a``, ``clk_b`` and ``clk_adp``, each ungated
-   * - engine
-     - the engine's gated ``clk_adp``, and the ungated ``clk_adp`` of its clear
-       latch
+     - 3
+     - 4 each on the ungated ``clk_a``, ``clk_b`` and ``clk_adp``
    * - host
-     - ``hclk``
+     - 3
+     - 12 on ``hclk``
+   * - engine
+     - on a grid over each of its two boxes (the band and the east column),
+       at least 3
+     - 4 on the ungated ``clk_adp`` of the clear latch, in the group nearest
+       the gate, and the rest on the engine's gated ``clk_adp``
 
-The four flops of a group take the region's clocks in turn. Each spare flop
-is a sink of its tree like any other register, balanced with the region's
-registers. An unused spare flop is in no chain, since a chain through it
-would change when the flop is used. The scan rule becomes: every flop is on
-a chain but the reset synchronisers' first two stages and the unused spare
-flops.
+The engine's ungated flops stay in one group beside the gate and the
+ungated registers, because a spare flop on the ungated ``clk_adp`` elsewhere
+in the band would need a branch of its own, delayed to the gated
+registers, on the tree whose margin this release recovers. The read bus
+stages in the SRAM cluster's columns get no group of their own. A fix
+there takes a group of the LPI or engine region, 45 to 80 um away, and
+pays a repeater.
 
-About 1% of each level's cells are spares. The lane has 21,700 synthesised
-cells, so it gets 12 groups (216 cells) on a 3 by 4 grid over its core. The
-grid points are 22.9 um apart in x and 17.1 um in y, so no cell is more than
-about 15 um from a group against the aim of 20. The top has about 42,000
-cells, so it gets about 23 groups (about 414 cells): one in each link
-region, three each in the LPI and host regions, and the rest on a grid over
-the engine region, no cell more than about 30 um from a group. The grid of
-each region is derived from its box, found by query, never typed.
+An unused spare flop is in no chain, since a chain through it would change
+when the flop is used. The scan rule becomes: every flop is on a chain but
+the reset synchronisers' first two stages and the unused spare flops.
+
+About 1% of each level's cells are spares. The lane has 21,698 synthesised
+cells (run top-r12-release-1), so it gets 12 groups (216 cells). The grid
+points are 22.9 um apart in x and 17.1 um in y, so no cell is more than
+about 15 um from a group against the aim of 20. The top has 42,056
+synthesised cells (the same run), so it gets about 23 groups (about 414
+cells), no cell more than about 30 um from a group in its region. Each
+region's grid is derived from its boxes, found by query and taken one
+rectangle at a time, because the engine region is L-shaped and a grid over
+its bounding box would put groups on the lanes and none in the east
+column.
 
 The groups are created and placed by script as the last step of the global
 placement stage of each level, each group's cells in a small cluster at its
 grid point and added to its region's group, so that CI's placed database
 holds them and detailed placement legalises them with the rest. Spares need
 no entry in sign-off. Their leakage and the spare flops' clock pins are in
-every power figure.
+every power figure: about 0.5 mW at full load and a few uW in quiet
+(estimates from release 1.1's flop power), against the 100 mW goal and the
+idle allowance.
 
 The floorplan and scan check counts, per region, the groups, each group's
-mix, the spread, the ties, ``dont_touch`` and the spare flops per clock
-(traced to the clock port), and holds the scan rule above. It runs in CI on
-the lane's placed database and in ``make signoff`` on both levels' final
-databases, and it fails on a copy of the lane's placed database with one
-group removed. The integration notes carry a generated table of the groups
-(region, position, cells) from the final database.
+mix and Vt, the spread, the ties, ``dont_touch`` and the spare flops per
+clock (traced to the clock port), and holds the scan rule above. It runs in
+CI on the lane's placed database and in ``make signoff`` on both levels'
+final databases, and it fails on a copy of the lane's placed database with
+one group removed. The integration notes carry a generated table of the
+groups (region, position, cells) from the final database.
 
 A metal-only ECO uses a group by cutting its tie wires and routing its
 inputs and outputs. It runs on the final database under its own sign-off
@@ -1305,28 +1326,43 @@ change to a cell, a fill cell or a base layer fails it.
 Store turn
 ~~~~~~~~~~
 
-A store clear now restarts the turn counter with the phase counter. The
-restart moves which word of a row sits at its head, so it is safe only if
-no moved word is read as a coefficient afterwards. That holds for this
-reason. A clear clears every pair's valid bit. A pair whose valid bit is
-clear is read as zeros by the update unit (disabled taps always read as
-zero), and its first update after the clear writes every word of its row,
-disabled taps included, before its valid bit is set at the update's end.
-The coefficient window reads a row only while its valid bit is set. So the
-first read of any word after a clear is of a value written after it, at
-the position that the new turn gives it.
+A store clear now restarts the turn counter with the phase counter, on the
+edge at which the clear clears every pair's valid bit (the clear's start
+pulse drives all three). The restart moves which word of a row sits at its
+head, so it is safe only if no moved word is read as a coefficient
+afterwards. That holds for this reason:
+
+- While a pair's valid bit is clear, the update unit reads a tap's word as
+  zero until the running update has written it: taps below the sweep read
+  the store, which holds their new values, and the rest read zero.
+  Disabled taps always read zero. This is the Arithmetic's order, so the
+  first update after a clear gives the same coefficients as before.
+- The first update after the clear writes every word of the pair's row,
+  disabled taps included (with zero), before it sets the valid bit at its
+  end.
+- The coefficient window takes its word and the valid bit on one edge, and
+  returns zero while the bit is clear, so a window read that waits for its
+  tap across the clear returns zero.
+- ``rst_adp_n`` restarts neither counter and neither drops nor splits a
+  clear: the start pulse is one cycle and does all three.
+
+So the first read of any word after a clear is of a value written after
+it, at the position that the new turn gives it.
 
 A clear follows every ``hresetn``, so the turn is known from the first
-reset on, and a four-state simulation needs no deposit. The first update
-that reads a valid row through the turn is pair 0's second, about 16,300 to
-18,100 ``clk_adp`` cycles after the clear at ``TAPS`` = 28 (a pair's slot is
-1,792 cycles and a round about 14,500). The top's four-state check
-therefore runs past the second COMMIT of every pair, about 30,500 cycles,
-and fails if a store head is unknown while a valid row is read or if a
-decision or soft sample is unknown. It must fail on release 1.2's store
-without the deposit. The store's proof compares it with release 1.2's
-store: equal heads for every pair whose valid bit is set, through resets
-and clears.
+reset on, and a four-state simulation needs no deposit. The first read of
+a valid row through the turn is the coefficient transfer after pair 0's
+first update. Pair 0's second update is the first to read a valid row in
+the arithmetic, about one round (14,464 cycles at ``TAPS`` = 28) after its
+first, and pair 7's second COMMIT comes after about 30,500 ``clk_adp``
+cycles, the snapshot and configuration at the start included. The top's
+four-state check therefore runs until the second COMMIT has been
+acknowledged on all eight links, with a bound that fails if that is not
+reached. It fails if a store head is unknown while a valid row is read or if
+a decision or soft sample is unknown, and it must fail on release 1.2's
+store without the deposit. The store's proof compares it with release
+1.2's store: equal heads for every pair whose valid bit is set, through
+resets and clears.
 
 ``clk_adp`` trunk
 ~~~~~~~~~~~~~~~~~
