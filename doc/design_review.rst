@@ -592,3 +592,68 @@ shift mode through ``test_mode`` and ``scan_en``, enable setup at SS on the
 lane's command pins (about 620 ps) and on the SRAM write gate (about 650 ps),
 the 30 ps window of a port's lane clock pins, idle power, the lane's area and
 static IR drop.
+
+Review of release 1.3: spare cells, the store turn and clock margin
+-------------------------------------------------------------------
+
+The specification's own review of release 1.3 found T1 to T5 before the
+plan's section was written, and the section carries each fix. The section
+as written was then reviewed from the requirements and the plan alone,
+case by case (T6 to T18), and the plan was changed where the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A trunk of fewer, stronger stages has longer spans, so the slew at
+       the trunk buffers' inputs rises, and no target saw those pins: the
+       55 ps target and sign-off's 60 ps bar stand on clock pins only.
+     - medium
+     - The clock report gives each tree's worst slew over every pin at SS
+       and TT in both modes, with release 1.2's figures as limits, and the
+       clock pins stay at most 55 ps at TT.
+     - the clock report on release 1.3's final top, and its bad input with
+       a 1 ps tree limit (``clock-report-fails``)
+   * - T2
+     - Every first update of a round reads its row as zeros through the
+       clear valid bit, so a four-state check that stops at the first
+       COMMITs passes release 1.2 with no deposit and cannot show P4 fixed.
+     - medium
+     - The top's four-state check runs past the second COMMIT of every
+       pair and fails if a store head is unknown while a valid row is read.
+     - ``four-state-top`` and its bad input on release 1.2's store
+   * - T3
+     - Spare flops behind a regional gate cannot rebuild the marker in the
+       LPI control, whose registers are ungated, and unscannable spares
+       would leave a used spare outside the chains. The scan rule "spares
+       are the only flops outside the chains" was already false, since the
+       reset synchronisers' flops stay out.
+     - medium
+     - Spare flops are scan flops with D, SI and SE tied, on every clock
+       that the region's registers use, at the same point of the tree. The
+       scan check lets the reset synchronisers' flops and the unused spares,
+       and nothing else, stay outside the chains.
+     - the floorplan and scan check, per region and clock, and its bad
+       input with one group removed
+   * - T4
+     - The ``clk_adp`` trunk to the SRAM cluster is a horizontal wire of
+       about 330 um, and M7 is vertical in the kit, so a wide M7 trunk would
+       run against the layer's direction for its whole length.
+     - medium
+     - The trunk runs on M6 under a wider rule, with M7 for short hops at
+       the buffers only.
+     - the tree stage's and the clock report's ``clk_adp`` insertion on
+       release 1.3's runs
+   * - T5
+     - CI runs the floorplan check on the database of global placement, and
+       the plan placed the spares after it, so the check would count none.
+     - medium
+     - The spare groups are placed as the last step of the global
+       placement stage.
+     - CI's floorplan and scan check with its bad input
