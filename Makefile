@@ -148,6 +148,17 @@ check-floorplan-top: build/npd_top/3_place.odb
 	CHECK_LEVEL=top CHECK_ODB=$< CHECK_SETTINGS=flow/npd_top/settings.tcl \
 		$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(TOP_SYNTH)/logs/check_floorplan_top.log
 
+# The same check on the final databases, for sign-off. The top's reads the
+# lane's Liberty view for its macros.
+.PHONY: check-floorplan-lane-final check-floorplan-top-final
+check-floorplan-lane-final: $(LANE)/6_final.odb
+	CHECK_LEVEL=lane CHECK_ODB=$< CHECK_SETTINGS=flow/npd_lane/settings.tcl \
+		$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LANE)/logs/check_floorplan_final.log
+
+check-floorplan-top-final: build/npd_top/6_final.odb $(LANE)/views/npd_lane_slow.lib
+	CHECK_LEVEL=top CHECK_ODB=$< CHECK_SETTINGS=flow/npd_top/settings.tcl \
+		$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee build/npd_top/logs/check_floorplan_final.log
+
 # The check must fail on the kept bad settings, on a copy of the lane with
 # a pin moved to the wrong edge and on one without its first spare group.
 BAD := $(LANE)/check_floorplan

@@ -175,21 +175,27 @@ def expected_delay(elements):
     return math.ceil((time_ns - 0.75 * PERIOD_NS) / PERIOD_NS)
 
 
+def unused_spare(instance):
+    """A spare flop that no ECO has taken: named as a spare, QN driving nothing"""
+    return instance.name.startswith("spare_") and not any(pin == "QN" and bits for pin, bits in instance.pins)
+
+
 def scan_flops(design, module_name):
-    """Scan flops of a module and of every block below it, with the plain flops"""
+    """Scan flops of a module and of every block below it, with the plain
+    flops and the unused spare flops, which stay out of the chains"""
     module = design.modules[module_name]
-    scanned, plain = [], []
+    scanned, plain, spares = [], [], []
     for instance in module.instances:
         cell = base(instance.master)
         if cell.startswith("SDF"):
-            scanned.append(instance)
+            (spares if unused_spare(instance) else scanned).append(instance)
         elif re.match(r"^(DFF|DHL|DLL)", cell):
             plain.append(instance)
     total = len(scanned)
     for instance in module.instances:
         if instance.master in design.modules:
             total += scan_flops(design, instance.master)[0]
-    return total, scanned, plain
+    return total, scanned, plain, spares
 
 
 def trace_design(design, level):
@@ -210,7 +216,7 @@ def trace_design(design, level):
         for key in owned:
             for identity in tracer.chains[key]["visited"]:
                 seen[identity] = seen.get(identity, 0) + 1
-        _, scanned, _ = scan_flops(design, name)
+        _, scanned, _, _ = scan_flops(design, name)
         missing = [flop.name for flop in scanned if id(flop) not in seen]
         if missing:
             tracer.faults.append(f"{name}: {len(missing)} scan flops on no chain, first {missing[0]}")
@@ -334,9 +340,10 @@ def check(args):
         models = [SRAM_MODEL] if level == "top" else []
         design = netlist.Design(netlists, LEVELS[level]["top"], models)
         chains, faults = trace_design(design, level)
-        total, _, plain = scan_flops(design, LEVELS[level]["top"])
+        total, _, plain, spares = scan_flops(design, LEVELS[level]["top"])
         lines.append(f"netlists: {' '.join(netlists)}")
-        lines.append(f"{total} scan flops, {len(plain)} plain registers left out of the chains at this level")
+        lines.append(f"{total} scan flops, {len(plain)} plain registers and {len(spares)} unused spare flops"
+                     " left out of the chains at this level")
         for fault in faults[:20]:
             lines.append(f"trace fault: {fault}")
         if len(faults) > 20:

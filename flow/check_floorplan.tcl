@@ -46,7 +46,19 @@ set targets {
         }
         resets {rst_a_n rst_b_n hresetn rst_adp_n}
         spare_reach 30
-        spare_regions {}
+        spare_regions {
+            link_a0 {groups 2 clocks {clk_a/u_link_a0/u_gate/u_icg 8}}
+            link_a1 {groups 2 clocks {clk_a/u_link_a1/u_gate/u_icg 8}}
+            link_a2 {groups 2 clocks {clk_a/u_link_a2/u_gate/u_icg 8}}
+            link_a3 {groups 1 clocks {clk_a/u_link_a3/u_gate/u_icg 4}}
+            link_b0 {groups 2 clocks {clk_b/u_link_b0/u_gate/u_icg 8}}
+            link_b1 {groups 2 clocks {clk_b/u_link_b1/u_gate/u_icg 8}}
+            link_b2 {groups 2 clocks {clk_b/u_link_b2/u_gate/u_icg 8}}
+            link_b3 {groups 2 clocks {clk_b/u_link_b3/u_gate/u_icg 8}}
+            lpi {groups 3 eco 1 clocks {clk_a 4 clk_b 4 clk_adp 4} units u_lpi}
+            host {groups 2 eco 1 clocks {hclk 8}}
+            engine {groups 9 eco 1 clocks {clk_adp/u_engine_gate/u_icg 32 clk_adp 4}}
+        }
     }
 }
 set target [dict get $targets $level]
@@ -99,6 +111,11 @@ foreach inst [$block getInsts] {
         continue
     }
     lappend cells $inst
+    # Fill counts into no utilisation, so that a routed database reads as
+    # a placed one
+    if {[string match FILLER* [$master getName]]} {
+        continue
+    }
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set macro_area 0.0
@@ -518,6 +535,7 @@ set spare_extras {or3 OR3x1 or4 OR4x1 oa21 OA21x2 ao21 AO21x1}
 set spare_suffix _ASAP7_75t_L
 
 # Clock of a pin: its port and the gates on the way, from the port down
+# The top's clock root muxes are passed on their functional input (A1).
 proc clock_source {iterm} {
     set net [$iterm getNet]
     set gates {}
@@ -543,6 +561,8 @@ proc clock_source {iterm} {
         } elseif {[string match ICG* $master]} {
             lappend gates [$inst getName]
             set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match AO22* $master] && [[$inst getMaster] findMTerm A1] ne "NULL"} {
+            set net [[$inst findITerm A1] getNet]
         } else {
             return "[$inst getName] ($master)"
         }
@@ -681,6 +701,26 @@ dict for {region wanted} $spare_regions {
         "[llength $faults] faults in mix, Vt, ties, dont_touch, open outputs and placement"
     puts "INFO spare-cells-$region: [lmap {cell count} $kinds {list $cell $count}]"
 
+    # The wake marker's ECO for one port, by function: four inverters, two
+    # NOR2, one each of NAND2, AND2, OR3, OR4, OA21 and AO21, and four
+    # flops on one clock, which the clock rule holds
+    if {[dict exists $wanted eco]} {
+        set short {}
+        set functions {}
+        dict for {cell count} $kinds {
+            regsub {x\d+$} $cell {} function
+            dict incr functions $function $count
+        }
+        foreach {function count} {INV 4 NOR2 2 NAND2 1 AND2 1 OR3 1 OR4 1 OA21 1 AO21 1} {
+            set held [expr {[dict exists $functions $function] ? [dict get $functions $function] : 0}]
+            if {$held < $count} {
+                lappend short "$function $held of $count"
+            }
+        }
+        result [expr {[llength $short] == 0}] spare-eco-$region \
+            [expr {[llength $short] ? "short of the marker ECO's cells: [join $short {, }]" : "holds the marker ECO's cells for one port"}]
+    }
+
     # Spread
     set farthest 0
     set farthest_cell ""
@@ -712,11 +752,21 @@ dict for {region wanted} $spare_regions {
 
     # Spare flops per clock
     # The registers of the region are counted by clock as well, so that a
-    # clock that no register of the region uses shows.
+    # clock that none of them uses shows. The LPI control's clk_adp
+    # registers stand in the engine region and count for the LPI region.
     set register_clocks {}
+    set units [expr {[dict exists $wanted units] ? [dict get $wanted units] : {}}]
+    set member_set {}
     foreach inst $members {
+        dict set member_set $inst 1
+    }
+    foreach inst $cells {
         set master [$inst getMaster]
         if {![$master isSequential] || [string match ICG* [$master getName]] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set unit [lindex [split [$inst getName] /] 0]
+        if {$unit ni $units && ![dict exists $member_set $inst]} {
             continue
         }
         set clock_pin [$inst findITerm CLK]

@@ -48,8 +48,8 @@ step lane_gds make gds-lane abstract-lane image-lane-route
 # The lane's sign-off and own checks beside the top's flow
 step lane_signoff verdict "$out/lane.signoff" signoff run signoff/npd_lane.toml -j 4 &
 lane_signoff=$!
-steps scan-shift-lane four-state-lane lane-utilisation scan-shift-fails four-state-fails \
-    lane-utilisation-fails slvt-share-fails &
+steps scan-shift-lane four-state-lane lane-utilisation check-floorplan-lane-final scan-shift-fails \
+    four-state-fails lane-utilisation-fails slvt-share-fails check-floorplan-fails &
 lane_checks=$!
 step top_gds make gds-top image-top-route
 wait $lane_signoff
@@ -65,7 +65,7 @@ flat_checks=$!
 steps idle-power idle-power-fails &
 idle_checks=$!
 steps scan-shift-top four-state-top clock-report slvt-share well-taps pin-positions \
-    well-taps-fails pin-positions-fails
+    check-floorplan-top-final well-taps-fails pin-positions-fails
 wait $flat_checks
 wait $idle_checks
 wait $lane_checks

@@ -43,6 +43,15 @@ set recovery_margin 65
 set slew_limit 320
 set hold_margin 5
 set masters [cell_masters $block]
+
+# Spare flops keep the primary Vt of their group, so the plan leaves them
+# out. They are dont_touch for this session alone, as the other spares are
+# throughout.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+  }
+}
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $recovery_margin
 set reverted [revert_below $block $masters $recovery_margin $slew_limit]

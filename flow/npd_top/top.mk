@@ -30,7 +30,7 @@ endef
 $(eval $(call top_stage,floorplan,$(TOP)/2_floorplan.odb,$(TOP_NETLIST) $(TOP_VIEWS)))
 $(eval $(call top_stage,pdn,$(TOP)/2_pdn.odb,$(TOP)/2_floorplan.odb))
 $(eval $(call top_stage,scan,$(TOP)/2_scan.odb,$(TOP)/2_pdn.odb))
-$(eval $(call top_stage,global_place,$(TOP)/3_gpl.odb,$(TOP)/2_scan.odb))
+$(eval $(call top_stage,global_place,$(TOP)/3_gpl.odb,$(TOP)/2_scan.odb flow/common/spares.tcl))
 $(eval $(call top_stage,detail_place,$(TOP)/3_place.odb,$(TOP)/3_gpl.odb))
 $(eval $(call top_stage,report,$(TOP)/reports/3_place_summary.rpt,$(TOP)/3_place.odb))
 
