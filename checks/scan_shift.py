@@ -177,7 +177,7 @@ def expected_delay(elements):
 
 def unused_spare(instance):
     """A spare flop that no ECO has taken: named as a spare, QN driving nothing"""
-    return instance.name.startswith("spare_") and not any(pin == "QN" and bits for pin, bits in instance.pins)
+    return instance.name.startswith("spare_") and not instance.pins.get("QN")
 
 
 def scan_flops(design, module_name):
