@@ -117,3 +117,27 @@ PIN_PAGE ?= doc/integration_pins.rst
 pin-table:
 	@test -n "$(DOC_RUN)" -a -n "$(DOC_RUN_COMMIT)" || { echo "pin-table: set DOC_RUN and DOC_RUN_COMMIT"; exit 1; }
 	python3 flow/handoff/pin_table.py $(PIN_DEF) $(PIN_PAGE) --run "$(DOC_RUN)" --run-commit "$(DOC_RUN_COMMIT)"
+
+# Spare cell page for the integration notes and the pictures of the
+# groups, from both levels' final databases
+SPARE_LANE_ODB ?= $(HANDOFF_LANE_DIR)/6_final.odb
+SPARE_TOP_ODB ?= $(HANDOFF_TOP_DIR)/6_final.odb
+SPARE_PAGE ?= doc/integration_spares.rst
+SPARE_OUT ?= build/spares
+.PHONY: spare-table spare-images
+spare-table:
+	@test -n "$(DOC_RUN)" -a -n "$(DOC_RUN_COMMIT)" || { echo "spare-table: set DOC_RUN and DOC_RUN_COMMIT"; exit 1; }
+	@mkdir -p $(SPARE_OUT)
+	SPARE_ODB=$(SPARE_LANE_ODB) SPARE_TSV=$(SPARE_OUT)/lane_groups.tsv $(OPENROAD) flow/handoff/spare_dump.tcl
+	SPARE_ODB=$(SPARE_TOP_ODB) SPARE_TSV=$(SPARE_OUT)/top_groups.tsv $(OPENROAD) flow/handoff/spare_dump.tcl
+	python3 flow/handoff/spare_table.py $(SPARE_OUT)/lane_groups.tsv $(SPARE_OUT)/top_groups.tsv $(SPARE_PAGE) \
+		--lane-odb $(SPARE_LANE_ODB) --top-odb $(SPARE_TOP_ODB) --run "$(DOC_RUN)" --run-commit "$(DOC_RUN_COMMIT)"
+
+spare-images:
+	@mkdir -p $(SPARE_OUT)
+	SPARE_ODB=$(SPARE_LANE_ODB) SPARE_IMAGE=$(SPARE_OUT)/npd_lane_spares.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -gui -exit -threads $(THREADS) flow/handoff/spare_image.tcl
+	SPARE_ODB=$(SPARE_TOP_ODB) SPARE_IMAGE=$(SPARE_OUT)/npd_top_spares.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -gui -exit -threads $(THREADS) flow/handoff/spare_image.tcl
+	test -s $(SPARE_OUT)/npd_lane_spares.png
+	test -s $(SPARE_OUT)/npd_top_spares.png
