@@ -11,7 +11,11 @@ read_db $odb_file
 set db [ord::get_db]
 
 set swapped 0
+# Spare cells are dont_touch, and odb refuses to swap them
 foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        continue
+    }
     set name [[$inst getMaster] getName]
     if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
         set twin [$db findMaster ${stem}SL]
