@@ -47,16 +47,16 @@ set targets {
         resets {rst_a_n rst_b_n hresetn rst_adp_n}
         spare_reach 30
         spare_regions {
-            link_a0 {groups 2 clocks {clk_a/u_link_a0/u_gate/u_icg 8}}
-            link_a1 {groups 2 clocks {clk_a/u_link_a1/u_gate/u_icg 8}}
-            link_a2 {groups 2 clocks {clk_a/u_link_a2/u_gate/u_icg 8}}
-            link_a3 {groups 1 clocks {clk_a/u_link_a3/u_gate/u_icg 4}}
-            link_b0 {groups 2 clocks {clk_b/u_link_b0/u_gate/u_icg 8}}
-            link_b1 {groups 2 clocks {clk_b/u_link_b1/u_gate/u_icg 8}}
-            link_b2 {groups 2 clocks {clk_b/u_link_b2/u_gate/u_icg 8}}
-            link_b3 {groups 2 clocks {clk_b/u_link_b3/u_gate/u_icg 8}}
+            link_a0 {groups 2 clocks {clk_a/u_link_a0/u_gate/u_icg 4 clk_a 4}}
+            link_a1 {groups 2 clocks {clk_a/u_link_a1/u_gate/u_icg 4 clk_a 4}}
+            link_a2 {groups 2 clocks {clk_a/u_link_a2/u_gate/u_icg 4 clk_a 4}}
+            link_a3 {groups 1 clocks {clk_a/u_link_a3/u_gate/u_icg 2 clk_a 2}}
+            link_b0 {groups 2 clocks {clk_b/u_link_b0/u_gate/u_icg 4 clk_b 4}}
+            link_b1 {groups 2 clocks {clk_b/u_link_b1/u_gate/u_icg 4 clk_b 4}}
+            link_b2 {groups 2 clocks {clk_b/u_link_b2/u_gate/u_icg 4 clk_b 4}}
+            link_b3 {groups 2 clocks {clk_b/u_link_b3/u_gate/u_icg 4 clk_b 4}}
             lpi {groups 3 eco 1 clocks {clk_a 4 clk_b 4 clk_adp 4} units u_lpi}
-            host {groups 2 eco 1 clocks {hclk 8}}
+            host {groups 3 eco 1 clocks {hclk 12}}
             engine {groups 9 eco 1 clocks {clk_adp/u_engine_gate/u_icg 32 clk_adp 4}}
         }
     }
@@ -531,7 +531,6 @@ set spare_mix {
     flop0 SDFHx1 flop1 SDFHx1 flop2 SDFHx1 flop3 SDFHx1
     tiehi TIEHIx1 tielo TIELOx1
 }
-set spare_extras {or3 OR3x1 or4 OR4x1 oa21 OA21x2 ao21 AO21x1}
 set spare_suffix _ASAP7_75t_L
 
 # Clock of a pin: its port and the gates on the way, from the port down
@@ -614,9 +613,6 @@ dict for {region wanted} $spare_regions {
     set cell_count 0
     dict for {index group} $groups {
         set expected $spare_mix
-        if {[dict exists $group [lindex $spare_extras 0]]} {
-            lappend expected {*}$spare_extras
-        }
         foreach kind [dict keys $group] {
             if {![dict exists $expected $kind]} {
                 lappend faults "group $index has a stray $kind"
@@ -701,9 +697,10 @@ dict for {region wanted} $spare_regions {
         "[llength $faults] faults in mix, Vt, ties, dont_touch, open outputs and placement"
     puts "INFO spare-cells-$region: [lmap {cell count} $kinds {list $cell $count}]"
 
-    # The wake marker's ECO for one port, by function: four inverters, two
-    # NOR2, one each of NAND2, AND2, OR3, OR4, OA21 and AO21, and four
-    # flops on one clock, which the clock rule holds
+    # The wake marker's ECO for one port, built from the mix: its five
+    # inverters, two NOR2, NAND2, AND2 and output buffer, OR4 as three OR2,
+    # OR3 as a NOR2, an inverter and a NAND2, OA21 as an AND2 and an AO22,
+    # AO21 as an AO22. Its four flops on one clock are the clock rule's.
     if {[dict exists $wanted eco]} {
         set short {}
         set functions {}
@@ -711,7 +708,7 @@ dict for {region wanted} $spare_regions {
             regsub {x\d+$} $cell {} function
             dict incr functions $function $count
         }
-        foreach {function count} {INV 4 NOR2 2 NAND2 1 AND2 1 OR3 1 OR4 1 OA21 1 AO21 1} {
+        foreach {function count} {INV 6 BUF 1 NAND2 2 NOR2 3 AND2 2 OR2 3 AO22 2} {
             set held [expr {[dict exists $functions $function] ? [dict get $functions $function] : 0}]
             if {$held < $count} {
                 lappend short "$function $held of $count"

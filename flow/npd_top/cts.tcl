@@ -343,10 +343,13 @@ foreach port {a b} {
     set box [lindex [[[$gate getGroup] getRegion] getBoundaries] 0]
     set gate_y [expr {[$box yMax] - $row_height}]
     place_gate $gate $x $gate_y
+    # The link's spare flops on the ungated clock join its own registers.
     set unit [lindex [split [$gate getName] /] 0]
+    set spares spare_[string range $unit 2 end]_*
     set loads {}
     foreach iterm [loads_of $net] {
-      if {[string match $unit/* [[$iterm getInst] getName]]} {
+      set name [[$iterm getInst] getName]
+      if {[string match $unit/* $name] || [string match $spares $name]} {
         lappend loads $iterm
       }
     }

@@ -41,14 +41,13 @@ foreach region [$block getRegions] {
 # Each region takes groups on a grid over its boxes whose cells lie within
 # 26 um of their centre, which keeps every cell within the check's 30 um
 # of a group once detailed placement has moved them. The LPI, host and
-# engine regions take at least two groups, with the wake marker's extra
-# kinds in the first, enough for that ECO on one port. The LPI region
-# takes three, for four flops on each of its clocks.
+# engine regions take at least three groups, which hold the wake marker's
+# ECO for one port built from the mix, and the LPI region's three give
+# four flops on each of its clocks.
 source flow/common/spares.tcl
 set spare_suffix L
 set reach [expr {26.0 * $dbu}]
-set least_groups {lpi 3 host 2 engine 2}
-set extra_regions {lpi host engine}
+set least_groups {lpi 3 host 3 engine 3}
 
 # Clock port of a clock net, through buffers, gates and the root muxes'
 # functional input
@@ -165,6 +164,14 @@ foreach region [$block getRegions] {
     error "spare cells: region $name has no registers to take its clocks from"
   }
 
+  # A link's reset synchroniser and gate enable register run on the port's
+  # ungated clock, so half of its spare flops do too.
+  if {[string match link_* $name]} {
+    foreach port [dict keys [register_nets $members]] {
+      lappend spread [ungated_net $port]
+    }
+  }
+
   set index 0
   set flop 0
   foreach point $points {
@@ -177,8 +184,7 @@ foreach region [$block getRegions] {
         incr flop
       }
     }
-    set extras [expr {$index == 0 && $name in $extra_regions}]
-    lappend spares {*}[add_spare_group $name $index {*}$point $clocks $extras]
+    lappend spares {*}[add_spare_group $name $index {*}$point $clocks]
     foreach net $clocks {
       dict incr summary "$name [$net getName]"
     }
