@@ -1263,9 +1263,9 @@ registers.
      - 12, on a 3 by 4 grid over the core
      - 48 on the lane's ``clk`` (behind the regional gate at the top)
    * - link ``a0`` to ``b3``
-     - 1 each
-     - 2 on the link's gated lane clock and 2 on its ungated port clock
-       (reset synchroniser and gate enable register)
+     - 2 each (1 in ``a3``, whose region stops at the SRAM cluster)
+     - half on the link's gated lane clock and half on its ungated port
+       clock (reset synchroniser and gate enable register)
    * - LPI control
      - 3
      - 4 each on the ungated ``clk_a``, ``clk_b`` and ``clk_adp``
@@ -1273,8 +1273,8 @@ registers.
      - 3
      - 12 on ``hclk``
    * - engine
-     - on a grid over each of its two boxes (the band and the east column),
-       at least 3
+     - 9, on a grid over each of its two boxes (the band and the east
+       column)
      - 4 on the ungated ``clk_adp`` of the clear latch, in the group nearest
        the gate, and the rest on the engine's gated ``clk_adp``
 
@@ -1294,12 +1294,15 @@ About 1% of each level's cells are spares. The lane has 21,698 synthesised
 cells (run top-r12-release-1), so it gets 12 groups (216 cells). The grid
 points are 22.9 um apart in x and 17.1 um in y, so no cell is more than
 about 15 um from a group against the aim of 20. The top has 42,056
-synthesised cells (the same run), so it gets about 23 groups (about 414
-cells), no cell more than about 30 um from a group in its region. Each
-region's grid is derived from its boxes, found by query and taken one
-rectangle at a time, because the engine region is L-shaped and a grid over
-its bounding box would put groups on the lanes and none in the east
-column.
+synthesised cells (the same run), so 1% is about 23 groups. The regions'
+shapes ask for more: a grid point reaches 26 um, which keeps every cell
+within 30 um of a group once detailed placement has moved them, and a link
+region is a lane wide (70.7 um), so it takes two. That gives 30 groups (540
+cells, 1.3%): 15 in the links, three each in the LPI and host regions and
+nine in the engine. Each region's grid is derived from its boxes, found by
+query and taken one rectangle at a time, because the engine region is
+L-shaped and a grid over its bounding box would put groups on the lanes and
+none in the east column.
 
 The groups are created and placed by script as the last step of the global
 placement stage of each level, each group's cells in a small cluster at its
