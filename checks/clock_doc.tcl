@@ -43,6 +43,7 @@ foreach folder $sessions {
     set cell($name,$column) $value
     if {$limit ne ""} {
       set limits($name) $limit
+      set column_limits($name,$column) $limit
       lassign $limit kind bound
       if {![string is double -strict $value] || ($kind eq "min" && $value < $bound) || ($kind eq "max" && $value > $bound)} {
         set missed($name,$column) 1
@@ -85,7 +86,7 @@ proc shown {name column} {
 }
 
 # A design without local gates has no rows for their tables.
-proc table {out title pattern {optional 0}} {
+proc table {out title pattern {optional 0} {limit_title "Limit in func"}} {
   set rows [lsearch -all -inline -regexp $::names $pattern]
   if {![llength $rows] && $optional} {
     return
@@ -104,16 +105,22 @@ proc table {out title pattern {optional 0}} {
   foreach column $::columns {
     puts $out "     - $column"
   }
-  puts $out "     - Limit in func"
+  puts $out "     - $limit_title"
   foreach name $rows {
     puts $out "   * - [regsub { \(ps\)$} $name {}]"
     foreach column $::columns {
       puts $out "     - [shown $name $column]"
     }
-    set limit ""
-    if {[info exists ::limits($name)]} {
-      lassign $::limits($name) kind bound
-      set limit [expr {$kind eq "min" ? "at least $bound" : "at most $bound"}]
+    set shown {}
+    foreach column $::columns {
+      if {[info exists ::column_limits($name,$column)]} {
+        lassign $::column_limits($name,$column) kind bound
+        lappend shown $column [expr {$kind eq "min" ? "at least $bound" : "at most $bound"}]
+      }
+    }
+    set limit [lindex $shown 1]
+    if {[llength [lsort -unique [dict values $shown]]] > 1} {
+      set limit [join [lmap {column text} $shown {string cat "$text ($column)"}] ", "]
     }
     puts $out "     - $limit"
   }
@@ -133,7 +140,7 @@ puts $out "Every figure is in ps and comes from OpenSTA on the flat top, in whic
 puts $out "copy is its routed netlist with its own SPEF, in the mode and at the corner of"
 puts $out "its column."
 puts $out ""
-puts $out "The SRAM (``fakeregfile_128x64``) has a typical view only, which both corners read"
+puts $out "The SRAM (``fakeregfile_128x64``) has a typical view only, which every corner reads"
 puts $out "under the SDC's derate of 10%, and its clock pins load the tree with that view's"
 puts $out "capacitance. A figure marked as an estimate takes its extreme at an SRAM clock"
 puts $out "pin, or its worst path starts at an SRAM, so it rests on that view. A figure in"
@@ -162,6 +169,7 @@ table $out "Insertion, skew and lane pin spread" { (spread of|mean register arri
 table $out "Regional gate enables" {^(?!local gate ).* enable (setup|hold) slack|regional gate enables}
 table $out "Local gate enables" {^local gate .* enable (setup|hold) slack|local gate enables} 1
 table $out "All gate enables" {of the [0-9]+ gate enables}
+table $out "Slew" { (tree|clock pin) slew } 0 Limit
 puts $out "Verdict"
 puts $out "-------"
 puts $out ""

@@ -4,22 +4,25 @@ source [file dirname [info script]]/flat_design.tcl
 if {$level ne "flat"} {
   error "the clock report needs the flat top"
 }
-set column "$mode [dict get {slow SS fast FF} $corner]"
+set column "$mode [dict get {slow SS typical TT fast FF} $corner]"
 set lane_spread_limit [setting NPD_LANE_SPREAD_LIMIT]
 set insertion_limits [setting NPD_INSERTION_LIMITS]
 set skew_limits [setting NPD_SKEW_LIMITS]
 set tap_pattern [setting NPD_TAP_PATTERN]
 set trunk_domains [setting NPD_TRUNK_DOMAINS]
+set tree_slew_limits [setting NPD_TREE_SLEW_LIMITS]
+set pin_slew_limit [setting NPD_PIN_SLEW_LIMIT]
 set domains [dict keys $insertion_limits]
 set sram_file [open $out_dir/sram.txt w]
 
-note "Arrivals are the late arrival of the rising clock edge at SS or FF, with the SDC's 5% derate, from the edge at the clock's own pin. A lane pin has no timing node, so its arrival is taken at the lane's first clock cell on that net."
+note "Arrivals are the late arrival of the rising clock edge at SS, TT or FF, with the SDC's 5% derate, from the edge at the clock's own pin. A lane pin has no timing node, so its arrival is taken at the lane's first clock cell on that net."
 note "A domain is the part of the tree behind one clock pin's root mux (clk_a, clk_b, clk_adp, hclk). In shift every domain carries scan_clk through its mux."
 note "Spread is the latest minus the earliest lane pin of a port. Insertion is the latest arrival at any register clock pin of the domain, the lanes' flops and the SRAMs' clock pins included and the gates left out."
 note "The mean register arrival is the mean over the domain's register clock pins of the midpoint between early and late arrival. The port budgets of the SDC count from it."
 note "Skew is the larger of two spreads over every register clock pin of the domain, related or not: latest minus earliest late arrival, and latest minus earliest early arrival."
 note "A gate enable's slack is that of the worst path into the ICG's ENA pin, checked against the gate's own early clock, with no exception."
-note "Limits are judged in func only. In shift every gate is held open by its test enable, so its enable is reported and not judged, and the plan sets no insertion or skew limit for scan_clk."
+note "Limits are judged in func only. In shift every gate is held open by its test enable, so its enable is reported and not judged, and the plan sets no insertion or skew limit for scan_clk. The slew rows below are the exception."
+note "A tree's slew is the worst rising or falling slew at SS, TT or FF over every pin of the domain's tree: the root mux's clock inputs and output, every buffer, inverter and gate pin on the way, the lanes' own trees and every register and SRAM clock pin. At SS and TT, in func and in shift, it may not exceed release 1.2's figure for that tree, mode and corner. The clock pin slew is the worst over the register and SRAM clock pins of the top, the lanes' own flops left out as sign-off leaves them out, and at TT it may not exceed 55 ps in either mode."
 
 proc ps {value} {
   return [format %.1f $value]
@@ -110,6 +113,7 @@ foreach domain $domains {
   if {[llength $roots] != 1} {
     error "clock pin $domain drives [llength $roots] cells, not one root mux"
   }
+  set tree_pins($domain) [sta::net_load_pins [lindex [get_nets $domain] 0]]
   set queue [lmap net $roots {list $net 0}]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
@@ -119,6 +123,7 @@ foreach domain $domains {
       error "the clock net $net_name is reached twice, from $walked($net_name) and $domain"
     }
     set walked($net_name) $domain
+    lappend tree_pins($domain) {*}[sta::net_driver_pins $net]
     foreach load [sta::net_load_pins $net] {
       set name [get_full_name $load]
       set instance [$load instance]
@@ -126,6 +131,7 @@ foreach domain $domains {
       if {$cell eq "NULL"} {
         continue
       }
+      lappend tree_pins($domain) $load
       set instance_name [get_full_name $instance]
       if {[info exists gate_clock_pin($instance_name)]} {
         if {$name eq "$instance_name/CLK"} {
@@ -355,6 +361,66 @@ foreach domain $domains {
   }
 }
 close $details
+
+# Slew
+# The limits of a tree are release 1.2's figures at SS and TT, and FF is
+# reported only.
+proc slew {pin} {
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {![finite $value]} {
+      error "no slew at [get_full_name $pin]"
+    }
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+set slews [open $out_dir/slews.txt w]
+puts $slews [format "%-8s %-6s %10s  %s" domain kind slew_ps pin]
+foreach domain $domains {
+  set tree_worst {}
+  set pin_worst {}
+  foreach pin [lsort -unique $tree_pins($domain)] {
+    set name [get_full_name $pin]
+    set entry [list [slew $pin] $name]
+    lappend tree_worst $entry
+    if {[info exists register_pin($name)]} {
+      set inside_lane 0
+      foreach lane $lanes {
+        if {[string match $lane/* $name]} {
+          set inside_lane 1
+        }
+      }
+      if {!$inside_lane} {
+        lappend pin_worst $entry
+      }
+    }
+  }
+  if {![llength $pin_worst]} {
+    fail "$domain reaches no clock pin of the top"
+    continue
+  }
+  set tree_worst [lsort -real -decreasing -index 0 $tree_worst]
+  set pin_worst [lsort -real -decreasing -index 0 $pin_worst]
+  foreach entry [lrange $tree_worst 0 9] {
+    puts $slews [format "%-8s %-6s %10.1f  %s" $domain tree {*}$entry]
+  }
+  foreach entry [lrange $pin_worst 0 9] {
+    puts $slews [format "%-8s %-6s %10.1f  %s" $domain pin {*}$entry]
+  }
+
+  set limit ""
+  if {[dict exists $tree_slew_limits $mode $corner_tag $domain]} {
+    set limit "max [dict get $tree_slew_limits $mode $corner_tag $domain]"
+  }
+  row "$domain tree slew (ps)" [ps [lindex $tree_worst 0 0]] $limit
+  set limit [expr {$corner_tag eq "TT" ? "max $pin_slew_limit" : ""}]
+  row "$domain clock pin slew (ps)" [ps [lindex $pin_worst 0 0]] $limit
+}
+close $slews
 
 # Gate enables
 set enables [open $out_dir/enables.rpt w]

@@ -94,7 +94,7 @@ set level [setting NPD_LEVEL flat]
 set mode [setting NPD_MODE]
 set corner [setting NPD_CORNER]
 set out_dir [setting NPD_OUT]
-if {$level ni {flat top lane} || $mode ni {func shift} || $corner ni {slow fast}} {
+if {$level ni {flat top lane} || $mode ni {func shift} || $corner ni {slow typical fast}} {
   error "unknown session $level $mode $corner"
 }
 file mkdir $out_dir

@@ -25,6 +25,14 @@ CLOCK_SKEW_LIMITS ?= clk_a 100 clk_b 100 clk_adp 80 hclk 80
 # <domain>_ungated_tap_N by the clock tree stage. hclk has no trunk.
 CLOCK_TAP_PATTERN ?= _tap_[0-9]+(_column_[0-9]+)?$$
 CLOCK_TRUNK_DOMAINS ?= clk_a clk_b clk_adp
+# Worst slew over each tree's pins, in ps, by mode and corner: release
+# 1.2's figures, from the clock report on the final top of its release run
+# top-r12-release-1. No tree may get worse.
+CLOCK_TREE_SLEW_LIMITS ?= \
+	func {SS {clk_a 82.6 clk_b 83.6 clk_adp 90.8 hclk 103.7} TT {clk_a 76.9 clk_b 63.6 clk_adp 87.7 hclk 71.2}} \
+	shift {SS {clk_a 82.6 clk_b 83.6 clk_adp 90.8 hclk 103.7} TT {clk_a 76.9 clk_b 63.6 clk_adp 87.7 hclk 71.2}}
+# Clock pins of the top at TT, in ps (release 1.3's plan)
+CLOCK_PIN_SLEW_LIMIT ?= 55
 
 FLAT_STA := timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -exit -threads $(FLAT_THREADS)
 
@@ -52,6 +60,8 @@ $(FLAT_TARGETS): export NPD_INSERTION_LIMITS = $(CLOCK_INSERTION_LIMITS)
 $(FLAT_TARGETS): export NPD_SKEW_LIMITS = $(CLOCK_SKEW_LIMITS)
 $(FLAT_TARGETS): export NPD_TAP_PATTERN = $(CLOCK_TAP_PATTERN)
 $(FLAT_TARGETS): export NPD_TRUNK_DOMAINS = $(CLOCK_TRUNK_DOMAINS)
+$(FLAT_TARGETS): export NPD_TREE_SLEW_LIMITS = $(CLOCK_TREE_SLEW_LIMITS)
+$(FLAT_TARGETS): export NPD_PIN_SLEW_LIMIT = $(CLOCK_PIN_SLEW_LIMIT)
 
 # Flat timing
 # Both modes at SS and FF. The top with the lanes' Liberty views and the lane
@@ -67,14 +77,16 @@ flat-timing:
 		$(foreach mode,func shift,$(foreach corner,slow fast,$(foreach level,flat top lane,$(FLAT_OUT)/$(level)_$(mode)_$(corner))))
 
 # Clock report
-# Both modes on the flat top, one session a mode and corner
-CLOCK_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CLOCK_OUT)/flat_$(mode)_$(corner)))
+# Both modes on the flat top, one session a mode and corner. TT is there
+# for the slew rows.
+CLOCK_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(CLOCK_OUT)/flat_$(mode)_$(corner)))
 
 .PHONY: clock-report
 clock-report:
 	rm -rf $(CLOCK_OUT)
 	mkdir -p $(CLOCK_OUT)
-	printf 'flat func slow\nflat func fast\nflat shift slow\nflat shift fast\n' | $(call flat_sessions,$(CLOCK_OUT),checks/clock_report.tcl)
+	for mode in func shift; do for corner in slow typical fast; do echo flat $$mode $$corner; done; done | \
+		$(call flat_sessions,$(CLOCK_OUT),checks/clock_report.tcl)
 	tclsh checks/timing_table.tcl $(CLOCK_OUT)/summary "Clock report of the flat top, func and shift" $(CLOCK_SESSIONS)
 
 # Clock report document
@@ -93,8 +105,8 @@ clock-report-doc:
 # Bad inputs
 # Each must make its check fail for the planted reason: clock periods cut to
 # 200 ps, which takes setup and the gate enables below zero, a lane SPEF that
-# lacks one net, a top SPEF that is not there, and a lane pin spread limit
-# below any real spread.
+# lacks one net, a top SPEF that is not there, a lane pin spread limit
+# below any real spread, and a tree slew limit of 1 ps on clk_adp at SS.
 FLAT_BAD := build/checks/flat_timing_fails
 CLOCK_BAD := build/checks/clock_report_fails
 
@@ -135,6 +147,7 @@ clock-report-fails:
 	mkdir -p $(CLOCK_BAD)
 	$(call must_fail,clock-report,spread_limit,CLOCK_LANE_SPREAD_LIMIT=-1 CLOCK_OUT=$(CLOCK_BAD)/spread_limit,$(CLOCK_BAD),spread of .*above the limit of -1)
 	$(call must_fail,clock-report,short_period,FLAT_SDC_DIR=$(FLAT_BAD)/constraints CLOCK_OUT=$(CLOCK_BAD)/short_period,$(CLOCK_BAD),enable setup slack.*below the limit)
+	$(call must_fail,clock-report,tree_slew_limit,CLOCK_TREE_SLEW_LIMITS='func {SS {clk_adp 1}}' CLOCK_OUT=$(CLOCK_BAD)/tree_slew_limit,$(CLOCK_BAD),clk_adp tree slew .*above the limit of 1$$)
 	@echo "the clock report failed on every bad input, as it must"
 
 # One flat session, func at SS, for the bad inputs

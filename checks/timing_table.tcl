@@ -69,6 +69,7 @@ foreach folder $sessions {
     set scopes($name) $scope
     if {$limit ne ""} {
       set limits($name) $limit
+      set column_limits($name,$column) $limit
       lassign $limit kind bound
       if {![string is double -strict $value]
           || ($kind eq "min" && $value < $bound) || ($kind eq "max" && $value > $bound)} {
@@ -94,12 +95,22 @@ proc wrapped {text {width 78}} {
   return [join $lines "\n"]
 }
 
+# A row whose limit differs by column shows each column's own
 proc shown_limit {name} {
   if {![info exists ::limits($name)]} {
     return ""
   }
-  lassign $::limits($name) kind bound
-  return [expr {$kind eq "min" ? ">= $bound" : "<= $bound"}]
+  set shown {}
+  foreach column $::columns {
+    if {[info exists ::column_limits($name,$column)]} {
+      lassign $::column_limits($name,$column) kind bound
+      lappend shown $column [expr {$kind eq "min" ? ">= $bound" : "<= $bound"}]
+    }
+  }
+  if {[llength [lsort -unique [dict values $shown]]] == 1} {
+    return [lindex $shown 1]
+  }
+  return [join [lmap {column limit} $shown {string cat "$limit ($column)"}] ", "]
 }
 
 proc value {name column} {

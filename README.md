@@ -285,7 +285,7 @@ by side.
 | scan shift | `scan-shift-lane`, `scan-shift-top` | traces every chain in the routed netlist and shifts patterns through all of them in a gate-level simulation |
 | four-state | `four-state-lane`, `four-state-top` | Icarus from all-unknown registers, resets at their minimum length; no control output may stay unknown |
 | flat timing | `flat-timing` | OpenSTA on both routed netlists with each lane copy's SPEF, `func` and `shift` at SS and FF |
-| clock report | `clock-report` | trunk tap, gate and lane clock pin arrivals, insertion and skew per domain, every gate enable's setup and hold (regional and local gates), at SS and FF in func and shift |
+| clock report | `clock-report` | trunk tap, gate and lane clock pin arrivals, insertion and skew per domain, every gate enable's setup and hold (regional and local gates), and each tree's worst slew and its clock pins' worst slew, at SS, TT and FF in func and shift |
 | SLVT share | `slvt-share` | cells by threshold flavour over both levels |
 | lane utilisation | `lane-utilisation` | placed and routed cell area over the lane's core |
 | idle power | `idle-power` | standard-cell power at TT from gate-level activity of the top bench's quiet and workload windows |

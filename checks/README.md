@@ -246,6 +246,31 @@ target are as before. The page of `make clock-report-doc` puts the
 regional and local gates in tables of their own and leaves the local
 tables out for a design without local gates.
 
+Each domain also gets two slew rows in every session. The tree's slew is
+the worst rising or falling slew over every pin that the walk from its root
+mux reaches: the mux's clock inputs and output, every buffer, inverter
+and gate pin, the lanes' own trees and every register and SRAM clock pin.
+At SS and TT, in func and in shift, it may not exceed release 1.2's figure
+for that tree (`CLOCK_TREE_SLEW_LIMITS`, from the clock report on the
+final top of run top-r12-release-1). The clock pin slew is the worst over
+the top's own register and SRAM clock pins, the lanes' flops left out as
+sign-off leaves them out, and at TT it may not exceed 55 ps
+(`CLOCK_PIN_SLEW_LIMIT`). Each session writes the ten worst pins of each
+kind to `slews.txt`. For these rows the sessions run at TT as well.
+
+| Tree | func and shift SS | func and shift TT |
+|---|---|---|
+| `clk_a` | 82.6 | 76.9 |
+| `clk_b` | 83.6 | 63.6 |
+| `clk_adp` | 90.8 | 87.7 |
+| `hclk` | 103.7 | 71.2 |
+
+On release 1.2's final top the clock pins' worst slew at TT is 57.8 ps
+(`clk_a`, link a3's reset synchroniser, as sign-off reads it), 54.4 ps on
+`clk_b`, 41.4 ps on `clk_adp` and 14.1 ps on `hclk`, so the report fails
+there on `clk_a`. `make clock-report-fails` sets a tree slew limit of 1 ps
+on `clk_adp` at SS as a third bad input.
+
 `make clock-stages` lists every gate of its clock after the latest and
 earliest sink, with its arrival at the gate's clock pin and output and the
 sinks behind it up to the next gate.
