@@ -2,6 +2,7 @@
 
 set threads [ord::thread_count]
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/trunk_routes.tcl
 set_thread_count $threads
 read_db $::env(NPD_TOP_DIR)/4_1_shift.odb
 stage_settings
@@ -11,7 +12,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # The tree builder's own rules come off its nets, and only the engine
-# trunk keeps its double width and spacing. While gcells stayed congested,
+# trunks keep their wide rule. While gcells stayed congested,
 # the router dropped the rules one net at a time and started its rounds
 # again, about seven minutes each.
 foreach net [[ord::get_db_block] getNets] {
@@ -33,7 +34,7 @@ foreach net [[ord::get_db_block] getNets] {
 # gated registers, and for clk_a and clk_b the middle of the lanes' flop
 # arrivals (lane_flop_target). The global route that measures
 # them is thrown away, and the next stage routes the changed layout anew.
-global_route -allow_congestion -congestion_iterations 5
+route_with_trunks -allow_congestion -congestion_iterations 5
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set targets {}

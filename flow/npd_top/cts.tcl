@@ -418,11 +418,13 @@ foreach port {a b} {
 
 # Engine trunk
 # clk_adp enters at the east end, where the engine's gate is placed. Behind
-# the gate one buffer drives a trunk of strong buffers west along the band
-# to the SRAM cluster, with stops at most 110 um apart from the centre of
-# the SRAMs' read clock pins, and every stop has a tap for the registers
-# nearest it. The engine's east end, nearer the gate than the first stop,
-# has a tap of its own on the drive buffer's net.
+# the gate one buffer drives a trunk west along the band to the SRAM
+# cluster, with stops at most 110 um apart from the centre of the SRAMs'
+# read clock pins, and every stop has a tap for the registers nearest it.
+# The stop at the cluster has a buffer of its own for the column taps and
+# the SRAM read clocks. The engine's east end and its register gates hang
+# on feed buffers beside the trunk's own, which keep their branches off
+# the trunk's wire.
 set net $root(clk_adp)
 set gate [gates_on $net]
 if {[llength $gate] != 1} {
@@ -467,6 +469,36 @@ proc direct {sinks} {
 }
 set trunk_y [expr {$mux_y - [dbu 4.0]}]
 
+# A trunk is one wire on M6 at five times the minimum width, from a drive
+# buffer at its east end to its westmost stop, with a repeater every
+# 200 um or less. Each stop's taps hang on the span that passes it. In
+# release 1.2 the router took the trunk's minimum-width wires to M4 (20
+# ohm/um), and its four buffer stages from the drive to the cluster's taps
+# took 212 ps at SS on the final top. On the wide M6 (2.4 ohm/um) a
+# BUFx16f drove the whole 320 um in a scratch run on release 1.2's tree,
+# but with 106 ps of slew at the far end at SS, more than any pin of
+# release 1.2's clk_adp tree, and over 160 um with 62 ps. A BUFx24 was
+# 6 ps slower on either span.
+set trunk_span [dbu 200.0]
+proc trunk {name input_net taps drive_x y} {
+  set taps [lsort -integer -index 0 $taps]
+  set west_x [lindex $taps 0 0]
+  set spans [expr {max(1, int(ceil(double($drive_x - $west_x) / $::trunk_span)))}]
+  set nets {}
+  set loads {}
+  for {set span 1} {$span <= $spans} {incr span} {
+    set east_x [expr {$span == $spans ? $drive_x : $west_x + $span * ($drive_x - $west_x) / $spans}]
+    while {[llength $taps] > 0 && ($span == $spans || [lindex $taps 0 0] < $east_x)} {
+      set taps [lassign $taps tap]
+      lappend loads {*}[lindex $tap 1]
+    }
+    set buffer [expr {$span == $spans ? "${name}_drive" : "${name}_repeater_$span"}]
+    lappend nets [clock_buffer $buffer $::trunk_buffer $input_net $loads $east_x $y]
+    set loads [list [[$::block findInst $buffer] findITerm A]]
+  }
+  return $nets
+}
+
 # Ungated sinks
 # The gate's enable register and the other ungated sinks beside the root
 # get a buffer of their own. In the tree, the builder paired that register
@@ -474,10 +506,10 @@ set trunk_y [expr {$mux_y - [dbu 4.0]}]
 # control's synchronisers and the engine's reset synchroniser) lie in the
 # engine's region. Left to the tree builder when they lay along the whole
 # band, their first level was one unbuffered wire, 877 ps on global-route
-# estimates, so they get a trunk of their own: a strong buffer at each
-# stop from the east end to the westmost stop that has sinks, and a tap
-# there for the sinks nearest it. The sinks in the engine's east column
-# hang on one buffer at their centroid.
+# estimates, so they get a trunk of their own from the east end to the
+# westmost stop that has sinks, with a tap at each stop for the sinks
+# nearest it. The sinks in the engine's east column hang on one buffer at
+# their centroid.
 set ungated {}
 foreach iterm [loads_of $net] {
   if {[$iterm getInst] ne $gate} {
@@ -517,26 +549,20 @@ if {[llength $ungated_east] > 0} {
 set ungated_trunk_nets {}
 if {[dict size $ungated_groups] > 0} {
   set ungated_trunk_y [expr {$trunk_y - [dbu 2.0]}]
-  set chain {}
-  for {set stop [tcl::mathfunc::min {*}[dict keys $ungated_groups]]} {$stop < [llength $stops]} {incr stop} {
+  set taps {}
+  dict for {stop sinks} $ungated_groups {
     set x [expr {[lindex $stops $stop] + [dbu 2.0]}]
-    set loads $chain
-    if {[dict exists $ungated_groups $stop]} {
-      set sinks [dict get $ungated_groups $stop]
-      puts "cts: clk_adp ungated tap $stop has [llength $sinks] sinks"
-      if {[direct $sinks]} {
-        clock_buffer clk_adp_ungated_tap_$stop $trunk_buffer $net $sinks $x $ungated_trunk_y
-      } else {
-        set local [clock_buffer clk_adp_ungated_tap_$stop $tap_buffer $net $sinks $x $ungated_trunk_y]
-        lappend tree_nets [$local getName]
-      }
-      lappend balanced clk_adp_ungated_tap_$stop clk_adp
-      lappend loads [[$block findInst clk_adp_ungated_tap_$stop] findITerm A]
+    puts "cts: clk_adp ungated tap $stop has [llength $sinks] sinks"
+    if {[direct $sinks]} {
+      clock_buffer clk_adp_ungated_tap_$stop $trunk_buffer $net $sinks $x $ungated_trunk_y
+    } else {
+      set local [clock_buffer clk_adp_ungated_tap_$stop $tap_buffer $net $sinks $x $ungated_trunk_y]
+      lappend tree_nets [$local getName]
     }
-    lappend ungated_trunk_nets [clock_buffer clk_adp_ungated_trunk_$stop $trunk_buffer $net $loads $x $ungated_trunk_y]
-    set chain [list [[$block findInst clk_adp_ungated_trunk_$stop] findITerm A]]
+    lappend balanced clk_adp_ungated_tap_$stop clk_adp
+    lappend taps [list $x [list [[$block findInst clk_adp_ungated_tap_$stop] findITerm A]]]
   }
-  lappend ungated_trunk_nets [clock_buffer clk_adp_ungated_drive $trunk_buffer $net $chain $ungated_x $ungated_trunk_y]
+  set ungated_trunk_nets [trunk clk_adp_ungated $net $taps $ungated_x $ungated_trunk_y]
 }
 puts "cts: clk_adp ungated sinks: [llength $near] beside the root, [llength $ungated_east] in the east column,\
  [dict size $ungated_groups] trunk taps"
@@ -573,11 +599,10 @@ for {set index 0} {$index + 1 < [llength $rams]} {incr index 2} {
   lappend columns [list [lindex $rams $index 1] [lindex $rams [expr {$index + 1}] 0]]
 }
 
-set trunk_nets {}
-set chain {}
+set taps {}
 for {set stop 0} {$stop < [llength $stops]} {incr stop} {
   set x [lindex $stops $stop]
-  set loads $chain
+  set loads {}
   if {[dict exists $groups $stop]} {
     set sinks {}
     set in_column {}
@@ -618,17 +643,32 @@ for {set stop 0} {$stop < [llength $stops]} {incr stop} {
     lappend balanced clk_adp_tap_$stop clk_adp
     lappend loads [[$block findInst clk_adp_tap_$stop] findITerm A]
   }
-  set trunk [clock_buffer clk_adp_trunk_$stop $trunk_buffer $engine_net $loads $x $trunk_y]
-  lappend trunk_nets $trunk
-  set chain [list [[$block findInst clk_adp_trunk_$stop] findITerm A]]
+  if {$stop == 0} {
+    set cluster_net [clock_buffer clk_adp_trunk_0 $trunk_buffer $engine_net $loads $x $trunk_y]
+    set loads [list [[$block findInst clk_adp_trunk_0] findITerm A]]
+  }
+  if {[llength $loads] > 0} {
+    lappend taps [list $x $loads]
+  }
 }
-set east_net [clock_buffer clk_adp_engine $tap_buffer $engine_net $east {*}[centroid $east]]
+set trunk_nets [trunk clk_adp $engine_net $taps $drive_x $trunk_y]
+
+# Each trunk buffer has a feed buffer beside it, on the same input, for
+# the register gates nearest it. On one feed behind the gate, the nine
+# gates' branches gave 94 ps of slew at SS on placement estimates, and on
+# the trunk's own spans they would load its wire.
+set feeds [list $cluster_net]
+foreach trunk_net $trunk_nets {
+  set driver [driver_of $trunk_net]
+  lassign [$driver getLocation] x y
+  lappend feeds [clock_buffer [$driver getName]_feed $trunk_buffer [[$driver findITerm A] getNet] {} \
+    $x [expr {$y + [dbu 2.0]}]]
+}
+dict set feed_nets [$engine_net getName] $feeds
+set east_net [clock_buffer clk_adp_engine $tap_buffer [lindex $feeds end] $east {*}[centroid $east]]
 lappend tree_nets [$east_net getName]
-set drive [clock_buffer clk_adp_drive $trunk_buffer $engine_net [loads_of $engine_net] \
-  [expr {[lindex [$gate getLocation] 0] - [dbu 2.0]}] $trunk_y]
-lappend trunk_nets $drive
-dict set feed_nets [$engine_net getName] $trunk_nets
-puts "cts: clk_adp trunk stops at [lmap x $stops {ord::dbu_to_microns $x}], engine tap with [llength $east] sinks"
+puts "cts: clk_adp trunk stops at [lmap x $stops {ord::dbu_to_microns $x}] with [llength $trunk_nets] spans,\
+ engine tap with [llength $east] sinks"
 
 # Register gates
 # Each hangs on the trunk net of its clock nearest to it, as a tap does,
@@ -648,19 +688,46 @@ foreach {gate net} $register_gates {
   puts "cts: [$gate getName] on [$feed getName] with [llength [loads_of $gated]] registers"
 }
 
-# The engine trunk takes double spacing on the clock layers. At double
-# width as well, its wires broke ASAP7's rules against widths of an even
-# multiple of the minimum and against bends on M5 (51 router violations and
-# four DRC rules in the third whole run); with spacing alone the router
-# finished that layout clean in five rounds. The ungated trunk beside it
-# takes the same rule: global-route estimates leave the wider spacing out,
-# and with the rule on the engine trunk alone its stops came out 28 ps
-# faster at FF after extraction than estimated while the ungated trunk's
-# did not, which left the scan stitches from the read bus into the LPI
+# The engine trunks take double spacing on the clock layers, and on M6
+# and M7 a width of 0.16 um, five times the minimum and one of the widths
+# the kit allows there. At double width, the trunk's wires broke ASAP7's rules
+# against widths of an even multiple of the minimum and against bends on
+# M5 (51 router violations and four DRC rules in the third whole run). The
+# global stages route the nets with this rule on M6 and M7
+# (route_with_trunks). The ungated trunk beside it takes the same rule:
+# with the rule on the engine trunk alone its stops came out 28 ps faster
+# at FF after extraction than estimated while the ungated trunk's did not,
+# which left the scan stitches from the read bus into the LPI
 # synchronisers 14.4 ps short of hold at FF in the fourth whole run.
-create_ndr -name clock_trunk -spacing {M4:M7 *2}
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 0.16}
+set trunk_wires {}
 foreach trunk [concat $trunk_nets $ungated_trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$trunk getName]
+  lappend trunk_wires [$trunk getName]
+}
+set trunk_layer [[ord::get_db_tech] findLayer M6]
+set trunk_ratio [expr {double([$trunk_layer getWidth]) / [[[$block findNonDefaultRule clock_trunk] getLayerRule $trunk_layer] getWidth]}]
+
+# Placement estimates give every clock net M6 at its minimum width, so the
+# trunks' nets are estimated again with their rule's width, as the global
+# router's estimates scale them: the resistance falls with the width and
+# the capacitance stays.
+proc estimate_wires {} {
+  estimate_parasitics -placement
+  foreach corner [sta::scenes] {
+    set resistance($corner) [est::wire_clk_resistance $corner]
+    set capacitance($corner) [est::wire_clk_capacitance $corner]
+    est::set_h_wire_clk_rc_cmd $corner [expr {$resistance($corner) * $::trunk_ratio}] $capacitance($corner)
+    est::set_v_wire_clk_rc_cmd $corner [expr {$resistance($corner) * $::trunk_ratio}] $capacitance($corner)
+  }
+  foreach name $::trunk_wires {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  foreach corner [sta::scenes] {
+    est::set_h_wire_clk_rc_cmd $corner $resistance($corner) $capacitance($corner)
+    est::set_v_wire_clk_rc_cmd $corner $resistance($corner) $capacitance($corner)
+  }
+  sta::delays_invalid
 }
 
 lappend tree_nets [$root(hclk) getName]
@@ -792,7 +859,7 @@ while {[llength $queue] > 0} {
 puts "cts: $slvt_cells clk_adp clock cells swapped to SLVT"
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_wires
 
 # Balance
 # Ungated branches, SRAM and register gates and early taps are delayed to the mean
@@ -834,7 +901,7 @@ proc delay_branch {name target {master ""}} {
       add_clock_buffer ${chain}_delay_$delay_count($name) $master [$input getNet] [list $input] $x $y
       incr delay_count($name)
     }
-    estimate_parasitics -placement
+    estimate_wires
     set later [mean_arrival $pins]
     set step [expr {max($step, ($later - $mean) / $batch)}]
     set mean $later
@@ -846,12 +913,12 @@ proc delay_branch {name target {master ""}} {
     set output [$input getNet]
     $input disconnect
     $input connect $feed
-    estimate_parasitics -placement
+    estimate_wires
     set earlier [mean_arrival $pins]
     if {abs($earlier - $target) >= abs($mean - $target)} {
       $input disconnect
       $input connect $output
-      estimate_parasitics -placement
+      estimate_wires
       break
     }
     odb::dbInst_destroy $last
@@ -908,7 +975,7 @@ foreach round {1 2} {
   join_regions
   global_connect
   detailed_placement -max_displacement {100 80}
-  estimate_parasitics -placement
+  estimate_wires
 }
 
 # Port budgets from the built tree
@@ -916,7 +983,7 @@ foreach round {1 2} {
 # read again once the tree exists, before any repair sees the ports.
 set ::clock_tree_built 1
 read_sdc $::env(NPD_TOP_SDC)
-estimate_parasitics -placement
+estimate_wires
 report_stage 4_cts_tree
 
 # Repair at both corners
@@ -931,7 +998,7 @@ detailed_placement -max_displacement {100 80}
 optimize_mirroring
 check_placement -verbose
 
-estimate_parasitics -placement
+estimate_wires
 report_stage 4_cts
 report_design_area
 

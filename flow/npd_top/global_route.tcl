@@ -2,6 +2,7 @@
 
 set threads [ord::thread_count]
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/trunk_routes.tcl
 set_thread_count $threads
 read_db $::env(NPD_TOP_DIR)/4_2_balance.odb
 stage_settings
@@ -10,7 +11,7 @@ read_sdc $::env(NPD_TOP_SDC)
 
 # Global route
 # The top routes signals up to M7, and over the lanes only on M6 and M7,
-# where the floorplan blocks M1 to M5.
+# where the floorplan blocks M1 to M5. The engine trunks run on M6 and M7.
 set reports $::env(NPD_TOP_DIR)/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -20,7 +21,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # then stalled there.
 set_global_routing_layer_adjustment M2-M7 0.25
 
-global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose -allow_congestion \
+route_with_trunks -congestion_report_file $reports/5_1_congestion.rpt -verbose -allow_congestion \
   -congestion_iterations 5
 
 global_connect

@@ -24,8 +24,8 @@ endef
 
 $(eval $(call top_route_stage,cts,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(LANE)/views/npd_lane_fast.lib $(LANE)/views/npd_lane_clock_slow.txt))
 $(eval $(call top_route_stage,shift_clock,$(TOP)/4_1_shift.odb,$(TOP)/4_cts.odb constraints/npd_top_shift.sdc flow/npd_top/shift_ends.tcl))
-$(eval $(call top_route_stage,balance,$(TOP)/4_2_balance.odb,$(TOP)/4_1_shift.odb $(LANE)/views/npd_lane_clock_slow.txt))
-$(eval $(call top_route_stage,global_route,$(TOP)/5_1_grt.odb,$(TOP)/4_2_balance.odb))
+$(eval $(call top_route_stage,balance,$(TOP)/4_2_balance.odb,$(TOP)/4_1_shift.odb $(LANE)/views/npd_lane_clock_slow.txt flow/npd_top/trunk_routes.tcl))
+$(eval $(call top_route_stage,global_route,$(TOP)/5_1_grt.odb,$(TOP)/4_2_balance.odb flow/npd_top/trunk_routes.tcl))
 $(eval $(call top_route_stage,shift_legs,$(TOP)/5_2_shift_legs.odb,$(TOP)/5_1_grt.odb constraints/npd_top_shift.sdc flow/npd_top/shift_ends.tcl))
 $(eval $(call top_route_stage,shift_hold,$(TOP)/5_3_shift_hold.odb,$(TOP)/5_2_shift_legs.odb constraints/npd_top_shift.sdc flow/npd_top/shift_ends.tcl))
 $(eval $(call top_route_stage,route,$(TOP)/5_route.odb,$(TOP)/5_3_shift_hold.odb))
