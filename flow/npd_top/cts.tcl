@@ -359,7 +359,12 @@ foreach port {a b} {
         lappend ungated $iterm
       }
     }
-    clock_buffer ${clock}_ungated_$index $delay_buffer $tap_net $ungated [expr {$x + [dbu 2.0]}] [$box yMin]
+    # The link's ungated registers (its reset synchroniser and the gate's
+    # enable register) lie along its region. In release 1.2 a BUFx2 beside
+    # the tap drove them over up to 48 um of M2, and link a3's reset
+    # synchroniser saw 57.8 ps of clock slew at TT, the worst clock pin of
+    # the top. A BUFx4 at their centroid drives them now.
+    clock_buffer ${clock}_ungated_$index BUFx4_ASAP7_75t_L $tap_net $ungated {*}[centroid $ungated]
     lappend balanced ${clock}_ungated_$index $clock
 
     set drive_net [clock_buffer ${clock}_gate_$index $tap_buffer $lane_clock [loads_of $lane_clock] \
