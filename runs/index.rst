@@ -486,3 +486,12 @@ SRAM's typical-only view, so they are estimates.
      - 0
      - 0 routing violations, no DRC marker beyond a stock block's
      - layouts byte for byte those of top-r12-signoff-2; power 78.2 mW (estimate), lane 5.69 mW; plain SDCs within 0.005 ps of sign-off; make signoff 22 of 24 steps (top OPEN, and clock-report-fails misjudged by its recipe, fixed at 2d71bb0)
+   * - :doc:`lane-r13-1`
+     - b21f45c
+     - release 1.3's lane with 12 spare groups, to GDS and sign-off: SIGNOFF PASS, 28 passed
+     - +74.5
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 routing violations, no DRC marker beyond a stock block's
+     - 2,872 um2, 21,121 cells of which 216 spares; power 5.77 mW against 5.69 in release 1.2; farthest cell 14.2 um from a group
