@@ -2,9 +2,9 @@
 // counter walks every row once per TAPS cycles and selects its head, and a
 // write replaces the word at the head of its row, so the heads are those of a
 // store whose rows rotate one word per clock. The phase counter says which
-// tap is at the head (tap phase+1), and a clear restarts it but never the
-// turn. Each row's words sit behind a clock gate that opens only for a write
-// to that row and in reset.
+// tap is at the head (tap phase+1), and a clear restarts both counters. Each
+// row's words sit behind a clock gate that opens only for a write to that row
+// and in reset.
 
 module npd_engine_store #(
   parameter int TAPS = 24
@@ -21,14 +21,17 @@ module npd_engine_store #(
 );
 
   // Turn
-  // Like the phase, the turn has no reset and keeps counting through a
-  // clear. A rotating store's rows turn on in both, and the heads must move
-  // on as they did.
+  // The turn keeps counting through the engine reset, as the phase does, so
+  // the rows that stay valid over it keep their heads. A clear restarts the
+  // turn with the phase. That moves the words against the taps, but it
+  // leaves no row valid, and the first update after it writes every word of
+  // its row before the row's valid bit is set. It also gives the turn a known
+  // value from the first clear, which follows every hresetn.
   logic [4:0]      turn;
   logic [TAPS-1:0] at_head;
 
   always_ff @(posedge clk) begin
-    if (turn >= 5'(TAPS - 1)) begin
+    if (clear || turn >= 5'(TAPS - 1)) begin
       turn <= '0;
     end else begin
       turn <= turn + 5'd1;

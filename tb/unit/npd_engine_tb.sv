@@ -482,6 +482,21 @@ module npd_engine_tb #(
     end
   end
 
+  // Swap timing
+  // The proof of the store's valid bits takes it that no swap falls in the
+  // cycle of an update's done, since the next pair's correlation is longer
+  // than an update. A swap then would hand the starting transfer a new pair.
+  int swaps = 0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.pair_swap) begin
+      swaps++;
+      if (dut.update_done) begin
+        fail($sformatf("pair %0d swapped in the cycle of pair %0d's update done", dut.pair, dut.update_pair));
+      end
+    end
+  end
+
   // Slot length, from one pair's first read to the next pair's
   int slot_start = 0;
   int longest_slot = 0;
@@ -998,6 +1013,7 @@ module npd_engine_tb #(
       fail({"unknown test ", test_name});
     end
 
+    $display("FIGURE swaps %0d", swaps);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

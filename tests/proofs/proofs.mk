@@ -21,6 +21,21 @@
 # test, write and read gates open in test (their test enable held at 1), a
 # read gate that also opens for writes. About 10 s.
 #
+# tests/proofs/store_valid.sh: the valid-bit argument on the engine itself,
+# by PDR (abc pdr) at TAPS = 4, the smallest at which the update works (at 2
+# and 3 a sweep reads the tap before it ahead of that tap's write). From
+# the first clear after an engine reset, every valid row has had each of its
+# words written since the last clear, disabled taps included, and every head
+# that the update, the transfer or the coefficient window takes as a
+# coefficient holds a word written since then, while the window reads zero
+# for a row that is not valid. The turn equals the phase from that clear on.
+# The correlation unit's outputs are free, so a swap in the cycle of an
+# update's done is assumed away; the engine's unit bench asserts it. A cover
+# task reaches a valid row, a transfer word and a window word. Bad copies:
+# disabled taps not written, an update that reads words not yet written, a
+# window that reads a row that is not valid, a clear that cancels nothing,
+# a turn that a clear does not restart. About 10 minutes.
+#
 # tests/proofs/engine_store.sh: the still coefficient store gives the phase
 # and the heads of the rotating store, at TAPS = 28 and once for each row.
 # Word w of a row matches the rotating row's word at (w - turn) mod TAPS, and
@@ -38,7 +53,8 @@
 # one shut in reset and in test, one open in test (its test enable held at
 # 1), and one that also opens for every sum. About 30 s.
 
-PROOFS_TOP := tests/proofs/snapshot_ram.sh tests/proofs/engine_store.sh tests/proofs/engine_corr.sh
+PROOFS_TOP := tests/proofs/snapshot_ram.sh tests/proofs/store_valid.sh tests/proofs/engine_store.sh \
+	tests/proofs/engine_corr.sh
 
 .PHONY: proofs-top
 proofs-top:
