@@ -1,9 +1,10 @@
-# Proofs of the top's clock gates
+# Proofs of the top's clock gates and coefficient store
 #
-# Each proof sets a gated unit beside release 1.1's ungated one, read from the
-# release commit, and proves by k-induction (SymbiYosys, smtbmc with Yices)
-# that their outputs agree at every step from any pair of corresponding
-# states, with resets, clears and test_mode as free inputs. The clock gate is
+# Each gate proof sets a gated unit beside release 1.1's ungated one, read
+# from the release commit (the store's beside release 1.2's, from a committed
+# copy), and proves by k-induction (SymbiYosys, smtbmc with Yices) that their
+# outputs agree at every step from any pair of corresponding states, with
+# resets, clears and test_mode as free inputs. The clock gate is
 # the kit cell's latch model in a multiclock proof, so a gated register sees
 # an edge only when the enable was high in the clock's low phase, and traces
 # start with the clocks low. Every proof also shows each new gate passing
@@ -36,15 +37,22 @@
 # window that reads a row that is not valid, a clear that cancels nothing,
 # a turn that a clear does not restart. About 10 minutes.
 #
-# tests/proofs/engine_store.sh: the still coefficient store gives the phase
-# and the heads of the rotating store, at TAPS = 28 and once for each row.
-# Word w of a row matches the rotating row's word at (w - turn) mod TAPS, and
-# the turn starts below TAPS (one that powers up above it is 0 after the first
-# clock, with no word written). Each row gate passes an edge out of reset
-# and test only when its row is written. Bad copies: a row gate that misses
-# word 0, row gates shut in reset and in test, row gates open in test (their
-# test enable held at 1, a fault that changes no output), row gates open for
-# a write to any row, a turn that a clear restarts. About 2 minutes.
+# tests/proofs/engine_store.sh: the store whose turn a clear restarts gives
+# the phase of release 1.2's store (the copy npd_engine_store_r12.sv beside
+# it, so the proof needs no older commit), and its heads wherever the word
+# at the head has been written since the last clear, which every valid row
+# has, at TAPS = 28 and once for each row, through resets and clears. Word
+# w of a row matches release 1.2's word at (w + turn1.2 - turn) mod TAPS, the
+# valid bit is set only for a row written in full and cleared by a clear,
+# the turn equals the phase once a clear has been seen, and both turns start
+# below TAPS (one that powers up above it is 0 after the first clock, with no
+# word written). Each row gate passes an edge out of reset and test only
+# when its row is written. Bad copies: a row gate that misses word 0, row
+# gates shut in reset and in test, row gates open in test (their test enable
+# held at 1, a fault that changes no output), row gates open for a write to
+# any row, release 1.2's turn (not restarted by a clear), a turn that the
+# engine reset restarts too, and valid bits set by any update's done whether
+# or not the row was written in full. About 9 minutes.
 #
 # tests/proofs/engine_corr.sh: the correlation unit with u_buffer_gate gives
 # done, rd_en, rd_addr and buffer one of release 1.1's, at TAPS = 28. Its
