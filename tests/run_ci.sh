@@ -6,21 +6,20 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 
+# Each step leaves its log and a result file, so that steps can run in the
+# background and still be counted at the end
+rm -f "$out"/*.result
 step() {
     local name=$1
     shift
     echo "=== $name: $*"
     local start=$SECONDS
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo "PASS $((SECONDS - start))" > "$out/$name.result"
         echo "=== $name: PASS ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "FAIL $((SECONDS - start))" > "$out/$name.result"
         echo "=== $name: FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
         tail -25 "$out/$name.log"
     fi
@@ -36,13 +35,19 @@ verdict() {
     [ $status -eq 0 ] && tail -1 "$log" | grep -q '^SIGNOFF \(PASS\|PARTIAL\)'
 }
 
+# The proofs run on one core each beside the rest, since the engine's
+# valid-bit proof alone takes about ten minutes.
+(
+    step lane_gate_proofs make proofs-lane
+    step top_gate_proofs make proofs-top
+) &
+proofs=$!
+
 step model python3 -m model.test_npd_model
 step lane_function verdict "$out/lane_function.signoff" \
     signoff run signoff/npd_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/lane_function"
 step top_function verdict "$out/top_function.signoff" \
     signoff run signoff/npd_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
-step lane_gate_proofs make proofs-lane
-step top_gate_proofs make proofs-top
 step unit_benches make -C tb/unit all lpi-fails top-gates-fails
 step lane_flow make flow-ci
 step flow_bad_inputs make bad-inputs
@@ -52,8 +57,12 @@ step top_synth make synth-top
 step top_early verdict "$out/top_early.signoff" \
     signoff run signoff/npd_top.toml --early build/npd_top/synth/1_2_yosys.v --out "$out/top_early"
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+wait $proofs
+
+passed=$(grep -l '^PASS' "$out"/*.result | wc -l)
+failed=$(grep -l '^FAIL' "$out"/*.result | wc -l)
+for result in $(grep -l '^FAIL' "$out"/*.result); do
+    echo "failed: $(basename "$result" .result)"
 done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]
