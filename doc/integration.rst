@@ -211,9 +211,10 @@ Each clock pin drives a root mux (``npd_clock_root``) that selects
 the band to four taps, one under each lane of the port, and each tap drives the
 lane's regional clock gate. The gated clock also runs along the band to the
 lane's SRAM write clock. ``clk_b`` is mirrored. ``clk_adp`` enters at the east
-end, passes the engine's gate and runs a trunk of three stops west along the
-band to the SRAM cluster at the strip's centre (x = 289 to 408 um), which
-holds every ``clk_adp`` sink within about 380 um of the pin. ``hclk`` is local
+end, passes the engine's gate and runs a trunk west along the band to the
+SRAM cluster at the strip's centre (x = 289 to 408 um), which holds every
+``clk_adp`` sink within about 380 um of the pin. The trunk is one wide wire
+on M6 with one repeater and taps at three stops. ``hclk`` is local
 to the east end. The SRAM clock pins hang on the register trees.
 
 The arrivals at every trunk tap, gate and lane clock pin, the insertion delay,

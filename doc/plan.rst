@@ -691,21 +691,33 @@ a macro tree.
 
 ``clk_adp`` enters on the east edge at the band and passes its root mux and
 the engine's gate, both at the pin. The tree stage swaps the gate to the
-two-drive SLVT ICG. One buffer behind the gate drives the trunk, whose stops
-the tree stage places from the centre of the SRAMs' read clock pins towards
-the gate, at most 110 um apart (three stops, at x = 348.7, 455.8 and
-563.0 um). Each stop has a strong trunk buffer and a tap for the engine
-registers nearest it, each column of the SRAM cluster has a tap of its own
-for its read bus stage, and the tree builder drives only what lies below the
-taps. Engine registers east of the last stop hang on a tap at the drive
-buffer, and each SRAM read clock on a buffer at its pin fed from the first
-stop. The ungated sinks (the gate's enable register, the LPI control's
-synchronisers and the reset synchroniser) take a trunk of their own beside
-it. Every branch is delayed to the mean arrival of the gated registers, at
-the tree stage and again on global-route parasitics, because the taps near
-the gate and the ungated branch would otherwise arrive 60 to 240 ps early.
-Every clock cell on the ``clk_adp`` path is SLVT, about 530 cells. The
-trunks take double spacing on M4 to M7.
+two-drive SLVT ICG. One buffer behind the gate drives the trunk west along
+the band to the SRAM cluster. The trunk is one wire on M6 at 0.16 um, five
+times the minimum width, with a repeater every 200 um or less (one, at
+about x = 510 um). The tree stage places its stops from the centre of the SRAMs'
+read clock pins towards the gate, at most 110 um apart (three stops, at
+x = 348.7, 455.8 and 563.0 um). Each stop has a tap on the trunk's wire for
+the engine registers nearest it. The stop at the cluster has a buffer of its
+own, which drives a tap for each column of the cluster's read bus stages and
+the buffers of the SRAM read clocks, one at each pin. The tree builder drives
+only what lies below the taps. The register gates and the engine registers
+east of the last stop hang on feed buffers beside the drive buffer and the
+repeater, so that their branches stay off the trunk's wire. The ungated
+sinks (the gate's enable register, the LPI control's synchronisers and the
+reset synchroniser) take a trunk of their own beside it, built the same way.
+Every branch is delayed to the mean arrival of the gated registers, at the
+tree stage and again on global-route parasitics, because the taps near the
+gate and the ungated branch would otherwise arrive 60 to 240 ps early.
+Every clock cell on the ``clk_adp`` path is SLVT, about 530 cells.
+
+Both trunks take double spacing on M4 to M7 besides their width on M6 and
+M7, and the global stages route them on M6 and M7. At the minimum width M6
+has about 12 ohm/um and M4 20, and at 0.16 um M6 has about 2.4 ohm/um with
+about the same capacitance (0.18 fF/um) in the flow's estimates. In release
+1.2 the router took the trunk to M4 at the minimum width, and its four
+buffer stages from the drive buffer to the cluster's column taps took
+212 ps at SS on the final top of run top-r12-release-1, about 0.63 ps/um
+(run top-clock-adp-2).
 
 The ``clk_adp`` budget at SS, per stage, comes from run top-clock-adp-1,
 scaled for SLVT where the cell changed:

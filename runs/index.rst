@@ -486,3 +486,12 @@ SRAM's typical-only view, so they are estimates.
      - 0
      - 0 routing violations, no DRC marker beyond a stock block's
      - layouts byte for byte those of top-r12-signoff-2; power 78.2 mW (estimate), lane 5.69 mW; plain SDCs within 0.005 ps of sign-off; make signoff 22 of 24 steps (top OPEN, and clock-report-fails misjudged by its recipe, fixed at 2d71bb0)
+   * - :doc:`top-clock-adp-2`
+     - 24dc19d
+     - top tree stage and global route on release 1.2's placement, clk_adp trunk on wide M6
+     - +136.7
+     - 0
+     - +15.0 (FF)
+     - 0
+     - not routed
+     - clk_adp 270.7 ps at the tree stage (release 1.2 333.5), 291.6 ps at global route (389.7); worst clock pin at TT 34.2 ps on the router's estimates (release 1.2 58.3 there)
