@@ -657,3 +657,138 @@ case by case (T6 to T18), and the plan was changed where the table says.
      - The spare groups are placed as the last step of the global
        placement stage.
      - CI's floorplan and scan check with its bad input
+   * - T6
+     - The section took the ``clk_adp`` margin on the trunk without naming
+       the sinks that set release 1.2's 347.9 ps or the stage delays on
+       their path, and no stage figure added up to 335 ps. If the latest
+       sinks hang behind the last stop, or the balancing pads the saving
+       back, a faster trunk moves nothing.
+     - high
+     - Release 1.2's final top was traced: the latest sink is a read bus
+       register behind the westmost stop, and the trunk from the drive
+       buffer to the column tap takes 211.9 of the 347.9 ps. The plan
+       gives the budget per stage and the balancing target, which falls
+       with the trunk.
+     - run top-clock-adp-2 (``make clock-stages`` on release 1.2's final
+       top); the tree stage and the clock report on release 1.3's top
+   * - T7
+     - The trunk is about 329 um from the drive buffer to the cluster, not
+       215, and release 1.2 already double-spaces it, so the wider rule does
+       not lower coupling. Two hops of 165 um raise the wire's own RC by
+       about a fifth, against the section's own slew limit.
+     - medium
+     - Length and figures corrected. The trunk is one wire at 0.16 um on
+       M6 with a repeater every 200 um or less, chosen over one span whose
+       far-end slew (106 ps at SS) would exceed release 1.2's tree figure.
+       The stops and their taps stay.
+     - run top-clock-adp-2; the clock report's tree slew on release 1.3's
+       final top
+   * - T8
+     - A faster hop to the cluster moves the read bus registers' launch
+       earlier against the engine registers on the stops east of it, and
+       the saving at FF differs from SS, so hold on those paths falls.
+     - low
+     - The plan names the paths. Sign-off's hold at SS and FF and the flat
+       timing check judge them.
+     - sign-off's ``slack`` and ``flat-timing`` on release 1.3's final top
+   * - T9
+     - The 55 ps clock-pin target had no change behind it and named no
+       pin, and the trunk change touches trunk buffers only.
+     - medium
+     - Release 1.2's worst clock pins at TT are the links' ungated
+       registers, driven over up to 48 um of M2 by a BUFx2 beside the tap.
+       A BUFx4 at their centroid drives them now. The limits from release
+       1.2's final top are written into the plan, and SRAM pin figures are
+       marked as estimates.
+     - the clock report on release 1.3's final top
+   * - T10
+     - The section said a pair whose valid bit is clear reads its whole
+       row as zeros through its first update, which contradicts the
+       Arithmetic, where each tap's gradient uses the updated values of the
+       taps below it (a worked case with constant noise gives 508 against
+       255 for tap two).
+     - medium
+     - The text was wrong, not the RTL: while the bit is clear, the update
+       reads a word as zero only until the running update has written it.
+       The plan now says so.
+     - the locked top bench's comparison with the model; the engine's
+       valid-bit proof (``make proofs-top``)
+   * - T11
+     - The restart was not tied to the valid bits' clear on one edge, so a
+       window read waiting for its tap across the restart, or an engine
+       reset between restart and clear, could read a moved word.
+     - medium
+     - The clear's one-cycle start pulse restarts both counters and clears
+       the valid bits on one edge, the window takes its word and the valid
+       bit on one edge, and ``rst_adp_n`` restarts neither counter.
+     - the engine's valid-bit proof, which covers the window, with its
+       bad copies (a window that reads a row that is not valid, release
+       1.2's turn); the store's proof against release 1.2's store
+   * - T12
+     - The four-state check's length of about 30,500 cycles sat on its own
+       margin once the first snapshot and the configuration at the start
+       are counted.
+     - low
+     - The check runs until the second COMMIT is acknowledged on all eight
+       links, with a bound that fails if it is not reached.
+     - ``four-state-top`` and its bad input
+   * - T13
+     - A grid over the engine region's bounding box puts six of nine
+       groups on the lanes and none in the east column, so cells end up
+       about 48 um from a group.
+     - medium
+     - Each region's grid is taken over its boxes one rectangle at a
+       time, and the check measures the farthest cell from a group.
+     - the floorplan and scan check (engine: farthest cell 25.3 um on the
+       placed top, limit 30)
+   * - T14
+     - Engine groups that take the ungated ``clk_adp`` in turn would put a
+       spare flop on it at every grid point, each needing a branch of its
+       own, delayed to the gated registers, on the tree whose margin the
+       release recovers.
+     - low
+     - The engine's four ungated spare flops are in the group nearest the
+       ungated registers, and the rest take the gated clock.
+     - the floorplan and scan check's flops per clock
+   * - T15
+     - "In turn" restarted per group would give the LPI control six flops
+       on ``clk_a`` and three on ``clk_b`` and ``clk_adp``, too few to
+       rebuild port B's marker.
+     - low
+     - The LPI control's three groups give four flops on each clock, and
+       the check counts them against that.
+     - the floorplan and scan check's flops per clock
+   * - T16
+     - A link's group had flops on the gated lane clock only, so its
+       ungated registers had no spare on their clock, and the read bus
+       stages in the cluster's columns had no group within 44 um.
+     - low
+     - A link's spare flops are half on its gated lane clock and half on
+       the port's ungated clock, and the tree stage hangs the ungated ones
+       on the link's own ungated buffer. The read bus gets no group, and
+       the plan states the reach that a fix there accepts.
+     - the floorplan and scan check's flops per clock; the clock report
+   * - T17
+     - LVT spares were not explained against a plan that named RVT and
+       SLVT only, and they raise leakage.
+     - low
+     - The plan gives the reason (LVT is the Vt that synthesis maps every
+       flop, clock buffer and tie to) and the spares' power.
+     - the floorplan and scan check's Vt; sign-off's power on release
+       1.3's levels
+   * - T18
+     - Cell counts and the 347.9 and 57.8 ps figures named no run.
+     - low
+     - Each figure now names its run.
+     - the plan
+
+The review also worked these cases, which held: the group mix of 18 cells,
+the marker rebuilt from three groups (six inverters, one buffer, two NAND2,
+three NOR2, two AND2, three OR2 and two AO22), the lane's 12 groups at
+22.9 by 17.1 um and 14.3 um from the farthest cell, 1% of the top's cells,
+the lane's area with the spares (about 0.6 points of utilisation), the
+335 ps target, a slot and a round at ``TAPS`` = 28, the layers' directions,
+an engine reset alone, ``hresetn``'s length against the clear's path, the
+four-state check failing on release 1.2's store without the deposit, the
+store's proof against release 1.2's through a clear, the spares' power at
+full load and in quiet, spare flops with tied inputs, and the scan rule.

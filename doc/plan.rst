@@ -1384,25 +1384,91 @@ resets and clears.
 
 ``clk_adp`` must come in at least 15 ps under 350 ps at SS on the final
 top, that is at most 335 ps, with the SRAM read pins still on the
-typical-only view, so the figure stays an estimate. The margin is taken on
-the trunk from the east pin to the SRAM cluster, about 215 um from the
-drive buffer to the centre of the read clock pins, which release 1.2 runs
-as three hops of strong buffers on double-spaced wires. The trunk runs
-along the band on M6, the horizontal layer above the lanes' M5, under a
-non-default rule of double width and double spacing, which halves its
-resistance per um and lowers its coupling. With the wire's delay down, the
-trunk needs fewer, stronger stages. M7 is vertical in the kit, so it serves
-only the short hops at the buffers. The SRAM branches and the pin stay
-where they are. The tree stage prints the insertion before routing, and the
-clock report gives it on the final database.
+typical-only view, so the figure stays an estimate.
+
+Release 1.2's 347.9 ps is set by a read bus register in the SRAM cluster's
+column 1, behind the westmost trunk stop (run top-clock-adp-2, from the
+final database at SS). The pin, the root mux and the engine's gate take
+62.9 ps, the four trunk stages from the drive buffer at the east pin to the
+column tap 211.9 ps over 336 um, and the column's tap and tree 73.1 ps. So
+the trunk is where the time goes. Its nets had the rule of double spacing,
+but the router put them on M4 and M5 at the minimum width (20.3 ohm/um on
+M4), while the tree stage estimated them on M6, so the routed trunk came
+out about 15 ps later than the tree stage's figure.
+
+The trunk is now one wire from the drive buffer to the cluster stop on M6,
+the horizontal layer above the lanes' M5, under the rule ``clock_trunk``:
+double spacing on M4 to M7 and a width of 0.16 um on M6 and M7, one of the
+widths the kit allows there (0.032, 0.16, 0.288 um and up). That is
+2.4 ohm/um against 11.9 at M6's minimum width, at about the same
+capacitance per um. With the wire's delay down, the trunk needs a repeater
+only every 200 um: the drive buffer, one repeater near x = 510 um and the
+cluster stop's buffer, three stages where release 1.2 had four. The stops
+at x = 348.7, 455.8 and 563.0 um stay, and their taps for the nearest
+engine registers hang on the wire. The register gates and the engine's
+east tap move onto feed buffers beside the drive buffer and the repeater,
+so the trunk's own net carries only the trunk. M7 is vertical in the kit,
+so it serves only the short hops at the buffers. The SRAM branches and the
+pin stay where they are. Global route takes the trunk nets from a route
+with the clock layers at M6 and M7.
+
+One span from the drive buffer to the cluster would be 20 ps faster still,
+but its slew at the far end at SS (106 ps on placement estimates) would
+exceed release 1.2's worst ``clk_adp`` tree pin (90.8 ps), which is the
+limit below, so the trunk keeps the repeater.
+
+.. list-table:: ``clk_adp`` budget at SS
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.2, final top
+     - Release 1.3, plan
+   * - pin, root mux and gate
+     - 62.9 ps
+     - the same
+   * - drive buffer to the column tap's input
+     - 211.9 ps, four stages on M4 and M5
+     - about 140 ps, three stages on wide M6 (141.9 ps at global route on
+       release 1.2's placement)
+   * - column tap and its tree
+     - 73.1 ps
+     - the same
+   * - insertion
+     - 347.9 ps
+     - about 280 to 300 ps (291.6 ps at global route on release 1.2's
+       placement), against 335
+
+Every branch is still delayed to the mean arrival of the gated registers,
+so the insertion is the latest balanced branch, the cluster's column taps
+and tap 1, whose trees take about 70 ps below the tap. The balancing target
+falls with the trunk (the gated registers' mean from 305.1 to 240.3 ps at
+the tree stage), so the early branches are delayed less, not padded back
+to release 1.2's figure.
+
+The trunk's change moves the read bus registers and SRAM read pins on the
+cluster stop earlier than the engine registers on the stops east of it by
+a few picoseconds more than before. Their paths to the engine are the
+ones that could lose hold, at FF above all, since wire delay shrinks less
+than cell delay there. Sign-off's hold at SS and FF and the flat timing
+check judge them on the final top.
 
 Clock slew
 ~~~~~~~~~~
 
 Sign-off's bar is 60 ps at TT on clock pins, and the SDCs set no
 clock-path slew limit. The final top holds at most 55 ps on clock pins at
-TT. Longer trunk hops raise the slew at the trunk buffers' own inputs,
-which the clock-pin bar does not see, so the clock report gives the worst
-slew over every pin of each clock tree (buffers, inverters, gates, muxes
-and clock pins) at SS and TT in both modes, with release 1.2's figures as
-limits that the new trunk must not exceed.
+TT. Release 1.2's worst clock pins at TT are the links' ungated registers
+(link a3's reset synchroniser at 57.8 ps, link b1's at 54.4 ps), which one
+BUFx2 beside the link's tap drove over up to 48 um of M2. A BUFx4 at their
+centroid drives them now, with the branch's delay chain in front of it.
+
+Longer trunk spans raise the slew at the trunk buffers' own inputs, which
+the clock-pin bar does not see, so the clock report gives the worst slew
+over every pin of each clock tree (root mux, buffers, inverters, gates,
+muxes, the lanes' trees and clock pins) at SS and TT in both modes. A tree
+may not exceed release 1.2's figure there, from its final top at SS and TT:
+82.6 and 76.9 ps on ``clk_a``, 83.6 and 63.6 ps on ``clk_b``, 90.8 and
+87.7 ps on ``clk_adp``, 103.7 and 71.2 ps on ``hclk`` (run top-clock-adp-2,
+on a copy of run top-r12-release-1's final top). Pins on the SRAMs rest on
+their typical-only view, so their figures are estimates. The lane's own
+clock pins are the lane's sign-off, which holds them to 60 ps at TT.
