@@ -28,8 +28,12 @@ scan-shift-top:
 four-state-lane:
 	$(FOUR_STATE) --level lane --netlist $(FOUR_STATE_LANE_NETLIST) --work $(CHECKS)/four_state_lane
 
+# The top's run goes on to the second COMMIT of every pair, about 31,100
+# clk_adp cycles, so its simulation gets a longer time-out.
+FOUR_STATE_TOP_TIMEOUT ?= 10800
+
 four-state-top:
-	$(FOUR_STATE) --level top --netlist $(FOUR_STATE_TOP_NETLIST) \
+	$(FOUR_STATE) --level top --netlist $(FOUR_STATE_TOP_NETLIST) --timeout $(FOUR_STATE_TOP_TIMEOUT) \
 		--lane-netlist $(FOUR_STATE_LANE_NETLIST) --work $(CHECKS)/four_state_top
 
 # Netlist of the placed top, for the checks before the routed one exists
@@ -81,3 +85,23 @@ four-state-fails:
 	{ cat $(FOUR_STATE_FAILS)/remove_reset.log; grep "cmd_done unknown" $(FOUR_STATE_FAILS)/no_reset/summary.txt; \
 		grep "cannot run" $(FOUR_STATE_FAILS)/missing/summary.txt; } > $(FOUR_STATE_FAILS)/summary.txt
 	@echo "four-state-fails: PASS, the check failed on a control flop with no reset and on a missing netlist"
+
+# The top's turn counter given release 1.2's behaviour: each turn flop's D
+# pin moved to new gates that count and wrap the turn with no clear term, so
+# the turn never becomes known, and the check must find a valid row's head
+# unknown.
+FOUR_STATE_TOP_FAILS := $(CHECKS)/four_state_top_fails
+.PHONY: four-state-top-fails
+four-state-top-fails:
+	@mkdir -p $(FOUR_STATE_TOP_FAILS)
+	python3 checks/four_state.py release-turn --level top --netlist $(FOUR_STATE_TOP_NETLIST) \
+		--lane-netlist $(FOUR_STATE_LANE_NETLIST) --out $(FOUR_STATE_TOP_FAILS)/release_turn.v \
+		> $(FOUR_STATE_TOP_FAILS)/release_turn.log
+	if $(FOUR_STATE) --level top --netlist $(FOUR_STATE_TOP_FAILS)/release_turn.v --timeout $(FOUR_STATE_TOP_TIMEOUT) \
+		--lane-netlist $(FOUR_STATE_LANE_NETLIST) --work $(FOUR_STATE_TOP_FAILS)/release_turn > /dev/null; then \
+		echo "four-state-top-fails: FAIL, the check passed a turn that no clear restarts"; exit 1; fi
+	grep -qE "^  head[0-7] unknown" $(FOUR_STATE_TOP_FAILS)/release_turn/summary.txt
+	{ cat $(FOUR_STATE_TOP_FAILS)/release_turn.log; \
+		grep -E "^  (head|valid)[0-7] unknown|^first " $(FOUR_STATE_TOP_FAILS)/release_turn/summary.txt; } \
+		> $(FOUR_STATE_TOP_FAILS)/summary.txt
+	@echo "four-state-top-fails: PASS, the check failed on a valid row's head unknown, with a turn that no clear restarts"

@@ -57,15 +57,19 @@ wait $lane_signoff
 # The top's sign-off reads the lane's whole run
 step top_signoff verdict "$out/top.signoff" signoff run signoff/npd_top.toml -j "$cores" &
 top_signoff=$!
-# Three groups side by side: the flat timing sessions and their bad inputs
+# Four groups side by side: the flat timing sessions and their bad inputs
 # (the two -fails targets write the same bad copies, so they stay in one
-# group), the idle power simulations, and the rest
+# group), the idle power simulations, the top's four-state bad input (as
+# long as the check itself), and the rest
 steps flat-timing flat-timing-fails clock-report-fails &
 flat_checks=$!
 steps idle-power idle-power-fails &
 idle_checks=$!
+steps four-state-top-fails &
+four_state_fails=$!
 steps scan-shift-top four-state-top clock-report slvt-share well-taps pin-positions \
     well-taps-fails pin-positions-fails
+wait $four_state_fails
 wait $flat_checks
 wait $idle_checks
 wait $lane_checks
