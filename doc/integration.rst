@@ -57,11 +57,13 @@ mode at SS, TT and FF within 0.005 ps of sign-off.
        registers, the lanes' included, arrive together. The port budgets
        count from the new mean arrivals (page Clock report)
    * - four-state simulation
-     - the coefficient store's turn counter has no reset, so a four-state
-       simulation of the top must deposit a value between 0 and 27 on
-       ``u_engine/u_store/turn`` (in the netlist, its five flops) before the
-       first round, or every head of the store stays unknown. Two-valued
-       simulation needs nothing
+     - the coefficient store's turn counter restarts with the phase at
+       every store clear, and a clear follows every ``hresetn``, so the
+       turn is known from the first reset on and a four-state simulation of
+       the top needs no deposit. The turn of release 1.2 at commit 9c3e479
+       had no restart, so a four-state simulation of that release's
+       netlists must still deposit a value between 0 and 27 on its five
+       flops (``u_engine/u_store/turn``) before the first round
    * - power views
      - the Liberty views of both levels are written from the final
        databases, so they carry the gated clocks' power. Sign-off's figure

@@ -106,8 +106,10 @@ the same row), and the hand-off.
 
 The RTL is frozen at commit 9495dd1, which added the lane's wake flush (design
 review S5). Later RTL changes need a reason from a report, a review or a
-failing test. The one since is 6c6321f, which gives the lane's loop
-registers a known start on reset, because the four-state check failed.
+failing test. The first since is 6c6321f, which gives the lane's loop
+registers a known start on reset, because the four-state check failed. The
+coefficient store's turn now restarts at a store clear (design review P4),
+so that a four-state simulation needs no deposit on it.
 Release 1.1's RTL change was the patch `eco/wake/rtl.patch` at its own
 commit; main holds it in `rtl/`. The specification's lock now holds release
 1.1's block-level benches and the cases they read, not `rtl/`. At the freeze the placed lane holds 2,701 um2 of cells, which at
@@ -154,7 +156,12 @@ release run from an empty `build/` (run top-r12-release-1), the release
 bars, the hand-off and the generated pages. After the release commit, main
 adds the gate bench of the top and proofs that each gate stays shut out of
 its enables (run top-gates-bench-1), and the fix of the own checks'
-bad-input recipe.
+bad-input recipe. Release 1.3 so far adds a known start of the store's turn
+(design review P4): a store clear, which follows every `hresetn`, restarts
+it, a proof on the engine shows that no word moved by the restart is read
+as a coefficient, the store's proof now compares it with release 1.2's
+store, and the four-state check runs the top to every pair's second COMMIT
+with no deposit.
 
 Open, each listed in `signoff/pending`:
 
@@ -164,10 +171,7 @@ Open, each listed in `signoff/pending`:
   and the lane alone passes the same item (tried again on release 1.2's
   top in runs top-r12-signoff-2 and top-r12-release-1: the same 1,016);
 - the design review's S6 (a large tone that grew after convergence locks
-  into wrong decisions after a wake), which the specification leaves as it is;
-- design review P4: the store's turn counter has no reset, so a four-state
-  simulation reads the store's heads as unknown until a value is deposited
-  on it (the four-state check's control outputs stay known without one).
+  into wrong decisions after a wake), which the specification leaves as it is.
 
 Weaknesses of release 1.1, each written up in its run record:
 
@@ -254,9 +258,10 @@ self-test, `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the lane's proofs (`make proofs-lane`: the gated sequencer and
 snapshot writer against release 1.1's units, and the proof that the top's
 surviving mutant in the lane's `copy_step_two` changes no output, each with
-bad copies that it must reject), the top's gate proofs (`make proofs-top`:
-the snapshot SRAM wrapper, the still coefficient store and the correlation
-unit against release 1.1's units, with their bad copies), the top units'
+bad copies that it must reject), the top's proofs (`make proofs-top`: the
+snapshot SRAM wrapper and the correlation unit against release 1.1's units,
+the engine's valid bits and store reads, and the coefficient store against
+release 1.2's, with their bad copies), the top units'
 benches in `tb/unit` with the LPI control's bad copies and the gate bench
 of the top (every top gate's clock against its enable and the block's
 `test_mode`) with its bad copies, the lane's flow through global placement with its gates
@@ -283,7 +288,7 @@ by side.
 | Own check | Target | What it does |
 |---|---|---|
 | scan shift | `scan-shift-lane`, `scan-shift-top` | traces every chain in the routed netlist and shifts patterns through all of them in a gate-level simulation |
-| four-state | `four-state-lane`, `four-state-top` | Icarus from all-unknown registers, resets at their minimum length; no control output may stay unknown |
+| four-state | `four-state-lane`, `four-state-top` | Icarus from all-unknown registers, resets at their minimum length; no control output may stay unknown, and at the top no decision, soft sample or head of a valid store row up to every pair's second COMMIT |
 | flat timing | `flat-timing` | OpenSTA on both routed netlists with each lane copy's SPEF, `func` and `shift` at SS and FF |
 | clock report | `clock-report` | trunk tap, gate and lane clock pin arrivals, insertion and skew per domain, every gate enable's setup and hold (regional and local gates), at SS and FF in func and shift |
 | SLVT share | `slvt-share` | cells by threshold flavour over both levels |

@@ -45,24 +45,57 @@ without the delay, so no such race has been seen in this design.
 ## Four-state reset
 
 `make four-state-lane` and `make four-state-top` run Icarus with the kit's
-models and every register unknown. The clocks run at their functional periods,
-every input is known (samples are random), and each reset is held for exactly
-its minimum length from the block specification. The lane's `rst` is held for
-the two cycles that the specification promises every register. The outputs
-below are sampled at every falling edge of their clock, from the cycle given.
+models and every register unknown. No value is deposited on any register.
+The clocks run at their functional periods, every input is known (samples
+are random), and each reset is held for exactly its minimum length from the
+block specification. The lane's `rst` is held for the two cycles that the
+specification promises every register. The signals below are sampled at
+every falling edge of their clock, from the cycle given, and none may be
+unknown.
 
-| Level | Outputs | From |
+| Level | Signals | From |
 |---|---|---|
 | lane | `cmd_done`, `snap_ready`, `snap_wen`, `snap_waddr` | `rst` falls |
 | lane | `decision`, `soft_sample` | the 32nd cycle after `rst` falls |
 | top | `ahb_hreadyout`, `ahb_hresp` | `hresetn` rises |
 | top | `dec_a_*`, `dec_b_*` | the 36th cycle after `rst_a_n` or `rst_b_n` rises |
+| top | the store's valid bits (net `valid`), and `u_engine/head` of each row whose valid bit is set | the 8th `clk_adp` cycle after `hresetn` rises |
 | both | `scan_out` | after a flush of zeros as long as the longest chain, in shift mode |
+
+The lane's run ends 64 cycles after its reset. The top's run writes
+CTRL.ADAPT_EN over AHB four `hclk` cycles after `hresetn` rises and goes on
+until every lane has taken its second COMMIT, then 256 `clk_a` cycles more.
+At TAPS = 28 that is about 31,100 `clk_adp` cycles, so the decisions are
+checked under coefficients from two rounds and the store's heads while the
+update of every pair reads a valid row. The run fails if some lane has not
+taken two COMMITs 40,000 `clk_adp` cycles after `hresetn`, or if no row
+became valid or no update read a valid row. The summary gives each lane's COMMIT cycles, the first
+cycle with a valid row (its transfer reads it) and the first update that
+reads a valid row, which at TAPS = 28 is pair 0's second, about 16,800
+`clk_adp` cycles after `hresetn`.
+
+At the top each random sample is held for 32 cycles. With a new sample
+every cycle the eight lanes' datapaths toggle throughout, and a trial ran
+about ten times slower (0.66 s of wall time a `clk_adp` cycle over its first
+thousand cycles, against 0.07 s over the whole run below). The turn of the
+coefficient store has no reset, so its heads become known only through the
+store clear that follows `hresetn`, which restarts the turn.
 
 `snap_wdata` and `ahb_hrdata` are data and are left out, since they are
 defined only with `snap_wen` high or in a read data phase. The bench stops on
 any output that is neither checked nor left out, so a new port must be placed
 in one of the two lists.
+
+The top's check has not yet run on a routed top with the turn's restart. On
+the top of commit c513b8c through synthesis, floorplan, power grid and scan
+(no clock tree), with release 1.2's routed lane, it passed in 35 minutes
+(reset run 2,051 s, shift run 145 s): 296,763 samples, none unknown, the
+first valid row at `clk_adp` cycle 3,210 after `hresetn`, the first update
+of a valid row at 16,785 and lane b3's second COMMIT at 31,108. On release
+1.2's routed top (9c3e479), whose turn no clear restarts, it failed in 17
+minutes with the heads of all eight rows unknown from the cycle each row
+became valid (row 0 at 8,062.5 ns) and each port's decisions unknown from
+its first lane's first COMMIT.
 
 ## Idle power
 
@@ -272,12 +305,25 @@ depending on which flops the move joins. With the lane's loop reset the
 moved pin made chain 3 skip one flop, which still shifts cleanly, so only
 the trace caught it, and the target had been looking for a mismatch alone.
 
+`make four-state-top-fails` gives the top's turn counter release 1.2's
+behaviour, in which a clear does not restart the turn. `four_state.py
+release-turn` finds the five flops `u_engine/u_store/turn[0..4]`, adds 20
+kit gates that count the turn up from the flops' QN outputs and wrap it to 0
+from 27 up (TAPS = 28) with no term for the clear, and moves each flop's D
+pin onto them. Nothing else changes, and the gates that drove D before stay
+unloaded. The turn then keeps its unknown start, and the target passes only
+when the check fails with the head of a valid row unknown. On the
+scan-stage top named above it passed in 19 minutes, with the same unknown
+heads as release 1.2's routed top. In `make signoff` it runs beside
+`four-state-top`, since each takes about half an hour.
+
 ## Running
 
 The netlists are `build/npd_lane/6_final.v` and `build/npd_top/6_final.v`,
 and can be changed with `SCAN_LANE_NETLIST`, `SCAN_TOP_NETLIST`,
-`FOUR_STATE_LANE_NETLIST` and `FOUR_STATE_TOP_NETLIST`. `make
-netlist-top-placed` writes the placed top's netlist to
+`FOUR_STATE_LANE_NETLIST` and `FOUR_STATE_TOP_NETLIST`. The top's four-state
+simulation has a time-out of `FOUR_STATE_TOP_TIMEOUT` seconds (10,800), the
+others 900. `make netlist-top-placed` writes the placed top's netlist to
 `build/checks/netlists/npd_top_3_place.v`. Each target writes
 `build/checks/NAME/summary.txt` with the chains, lengths, results and run time,
 and prints one result line. A missing netlist, a simulator error, a time-out
