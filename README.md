@@ -64,9 +64,6 @@ Each is listed in `signoff/pending`:
   untapped in any GDS) stands in for it.
 - Design review S6: a large tone that grew after convergence locks into wrong
   decisions after a wake, which the specification leaves as it is.
-- Design review P4: the store's turn counter has no reset, so a four-state
-  simulation reads the store's heads as unknown until a value is deposited on
-  it (the four-state check's control outputs stay known without one).
 
 ## Tools
 
