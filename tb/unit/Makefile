@@ -11,9 +11,15 @@ LPI_SOURCES = $(COMMON) ICGx1_ASAP7_75t_R.sv ../../rtl/common/npd_clock_gate.sv 
 # its BENCH PASS line alone.
 bench_passed = grep -q '^BENCH PASS$$' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
-.PHONY: all regs link lpi lpi-fails
+.PHONY: all regs link lpi lpi-fails engine
 
-all: regs link lpi top-gates
+all: regs link lpi top-gates engine
+
+# The engine's bench at several TAPS, which also asserts that no pair swap
+# falls in the cycle of an update's done (an assumption of the valid-bit
+# proof)
+engine:
+	sh run_engine_tb.sh $(abspath $(BUILD))/engine
 
 regs:
 	mkdir -p $(BUILD)/regs
