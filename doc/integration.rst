@@ -10,6 +10,60 @@ eight snapshot SRAMs, the lane links, the clock trunks and the adaptation
 engine, and the east end holds the AHB-Lite slave and the register file. The
 block specification (NPD block specification, Floorplan) derives these sizes.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds spare cells for metal-only ECOs, gives the coefficient
+store's turn counter a known start and takes margin on the ``clk_adp``
+insertion delay (NPD block specification, Release 1.3: spare cells, a
+known store turn and clock margin). The function, the pins, the outline,
+the lane slots, the SRAM cluster and the supply grid are release 1.2's.
+Both levels are implemented again, so every view is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+   * - spare cells
+     - groups of 18 cells (two INVx1, two BUFx2, NAND2x1, NOR2x1, AND2x2,
+       OR2x2, AOI22x1, OAI22x1, XOR2x2, AO22x1 as a 2:1 multiplexer, four
+       SDFHx1 and a TIEHIx1 and TIELOx1 of the group's own, all LVT): 12 in
+       each lane and 30 at the top (15 in the link regions, three each in
+       the LPI and host regions, nine in the engine). They are named
+       ``spare_<region>_<group>_<kind>``, and the page Spare cells, written
+       from the final databases by ``make spare-table``, gives every group's
+       region, position and cells
+   * - spare flops
+     - each hangs on the clock that its region's registers use, at the same
+       point of the tree, as a balanced sink: the lane's ``clk``, a link's
+       gated lane clock and its port's ungated clock, the LPI control's
+       ungated ``clk_a``, ``clk_b`` and ``clk_adp``, the engine's gated
+       ``clk_adp`` and, beside the gate, its ungated ``clk_adp``, and
+       ``hclk``. They are on no scan chain, their D, SI and SE are tied low
+       and their QN is open
+   * - a metal-only ECO
+     - cuts a spare's tie wires and routes its inputs and outputs on the
+       final database, so that only wires and vias change and every cell
+       and fill cell stays where it is. Its own sign-off configuration keeps
+       ``base_layers`` in ``[frozen]``. Every spare but the flops is
+       ``dont_touch``. A spare flop that is used joins the chain that runs
+       nearest it, which is a wire change too
+   * - four-state simulation
+     - the coefficient store's turn counter restarts with the phase at
+       every store clear, and a clear follows every ``hresetn``, so the
+       turn is known from the first reset on and a four-state simulation of
+       the top needs no deposit
+   * - ``clk_adp`` trunk
+     - the trunk from the east pin to the SRAM cluster is one wire on M6 at
+       0.16 um (rule ``clock_trunk``, double spacing) with a repeater every
+       200 um or less, three stages where release 1.2 had four. The links'
+       ungated registers, whose clock pins were the block's worst at TT in
+       release 1.2, are driven by a BUFx4 at their centroid
+   * - cells
+     - the spares add 216 cells to each lane and 540 to the top, beside the
+       function's cells
+
 Changes in release 1.2
 ----------------------
 
@@ -57,13 +111,10 @@ mode at SS, TT and FF within 0.005 ps of sign-off.
        registers, the lanes' included, arrive together. The port budgets
        count from the new mean arrivals (page Clock report)
    * - four-state simulation
-     - the coefficient store's turn counter restarts with the phase at
-       every store clear, and a clear follows every ``hresetn``, so the
-       turn is known from the first reset on and a four-state simulation of
-       the top needs no deposit. The turn of release 1.2 at commit 9c3e479
-       had no restart, so a four-state simulation of that release's
-       netlists must still deposit a value between 0 and 27 on its five
-       flops (``u_engine/u_store/turn``) before the first round
+     - the coefficient store's turn counter has no start state, so a
+       four-state simulation of this release's netlists must deposit a
+       value between 0 and 27 on its five flops (``u_engine/u_store/turn``)
+       before the first round. Release 1.3 removes the need
    * - power views
      - the Liberty views of both levels are written from the final
        databases, so they carry the gated clocks' power. Sign-off's figure
