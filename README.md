@@ -86,20 +86,24 @@ and 17 minutes, the first beside release 1.2's release run.
 
 | Command | What it runs, each with bad copies it must reject |
 |---|---|
-| `make proofs-lane` | gated sequencer and snapshot writer against release 1.1's units; the top's surviving mutant in the lane's `copy_step_two` changes no output |
-| `make proofs-top` | snapshot SRAM wrapper, still coefficient store and correlation unit against release 1.1's units |
-| `make -C tb/unit all lpi-fails top-gates-fails` | top units' benches with the LPI control's bad copies; the top's gate bench (every top gate's clock against its enable and the block's `test_mode`) |
+| `make proofs-lane` | gated sequencer and snapshot writer against release 1.1's units (committed copies), each lane gate passing an edge only for its own enable term, reset or `scan_en`; the top's surviving mutant in the lane's `copy_step_two` changes no output |
+| `make proofs-top` | snapshot SRAM wrapper and correlation unit against release 1.1's units, the coefficient store against release 1.2's (a committed copy), and the engine's valid-bit argument for the store turn's restart (about 16 minutes in all) |
+| `make -C tb/unit all lpi-fails top-gates-fails` | top units' benches with the LPI control's bad copies; the top's gate bench (every top gate's clock against its enable and the block's `test_mode`); the engine's bench at four `TAPS` |
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff`
 whole on each level (both modes) and runs the own checks on the final layouts,
 each also once on a bad input that it must reject. It fails where any of them
 misses, and while `signoff` leaves an item open. Results are in
 `build/signoff_run/`. The own checks are `scan-shift-lane`, `scan-shift-top`,
-`four-state-lane`, `four-state-top`, `flat-timing`, `clock-report`,
-`slvt-share`, `lane-utilisation`, `idle-power`, `well-taps` and
-`pin-positions`, each with a `-fails` target. The SDCs set no clock-path slew
-limit, so no clock slew script is needed, and `signoff` itself judges the
-clock pin slew at TT.
+`four-state-lane`, `four-state-top` (to every pair's second COMMIT with no
+deposit), `flat-timing`, `clock-report` (with each tree's worst slew against
+release 1.2's), `slvt-share`, `lane-utilisation`, `idle-power`, `well-taps`,
+`pin-positions` and the floorplan and scan check on both final databases
+(`check-floorplan-lane-final`, `check-floorplan-top-final`, with the spare
+groups), each with a `-fails` target. The SDCs set no clock-path slew limit,
+so no clock slew script is needed, and `signoff` itself judges the clock pin
+slew at TT. `make spare-table` and `make spare-images` write the page of
+spare groups and their pictures from the final databases.
 
 The stages run from `synth-lane` to `gds-lane` in `build/npd_lane/` and from
 `synth-top` to `gds-top` in `build/npd_top/`. Each saves a database and reruns
