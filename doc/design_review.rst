@@ -756,7 +756,9 @@ case by case (T6 to T18), and the plan was changed where the table says.
        rebuild port B's marker.
      - low
      - The LPI control's three groups give four flops on each clock, and
-       the check counts them against that.
+       the check counts them against that. The first whole run then showed
+       the ``clk_adp`` ones misplaced (T20), so the plan now gives the LPI
+       region six each on ``clk_a`` and ``clk_b``.
      - the floorplan and scan check's flops per clock
    * - T16
      - A link's group had flops on the gated lane clock only, so its
@@ -781,6 +783,33 @@ case by case (T6 to T18), and the plan was changed where the table says.
      - low
      - Each figure now names its run.
      - the plan
+
+   * - T19
+     - Found by the first whole run, not by either review: the tree stage
+       and global route estimated the wide M6 trunk at 2.4 ohm/um, but the
+       extraction, the flow's and sign-off's, reads it at M6's minimum-width
+       resistance (13.8 ohm/um with vias), because the kit's rules know one
+       width. The balance stage aimed at arrivals about 27 ps too early on
+       the cluster's branch, so the final ``clk_adp`` skew was 83.9 ps
+       against 80, and a 210 um span took 107.8 ps of slew at TT against
+       release 1.2's 87.7.
+     - high
+     - Open. The trunk is to be estimated at the extraction's resistance,
+       with spans short enough for the slew, and the root mux's and gate's
+       added load (24 ps) taken back.
+     - run top-r13-1 (the clock report on its final top); the next run
+   * - T20
+     - Found by the first whole run: the LPI control's four spare flops on
+       ``clk_adp`` stand in the LPI region's box, but its own ``clk_adp``
+       registers stand in the engine region beside the gate, so the spares
+       took a tap of their own at the far end of the ungated trunk and
+       76.7 ps of clock slew at TT against 55.
+     - medium
+     - The LPI region's spare flops go on ``clk_a`` and ``clk_b`` only, six
+       each; the engine's four ungated spares beside the gate serve the LPI
+       control's ``clk_adp`` registers.
+     - run top-r13-1's clock report; the floorplan and scan check's flops
+       per clock on the next run
 
 The review also worked these cases, which held: the group mix of 18 cells,
 the marker rebuilt from three groups (six inverters, one buffer, two NAND2,

@@ -1280,7 +1280,9 @@ registers.
        clock (reset synchroniser and gate enable register)
    * - LPI control
      - 3
-     - 4 each on the ungated ``clk_a``, ``clk_b`` and ``clk_adp``
+     - 6 each on the ungated ``clk_a`` and ``clk_b``. Its ``clk_adp``
+       registers stand in the engine region beside the gate, where the
+       engine's ungated spare flops serve them
    * - host
      - 3
      - 12 on ``hclk``
@@ -1437,6 +1439,19 @@ limit below, so the trunk keeps the repeater.
      - 347.9 ps
      - about 280 to 300 ps (291.6 ps at global route on release 1.2's
        placement), against 335
+
+The first whole run of release 1.3 (run top-r13-1) showed that the flow's
+extraction, and sign-off's, which uses the same rules, reads the wide wire
+at M6's minimum-width resistance (13.8 ohm/um with its vias on the
+repeater's 210.6 um net), because the kit's rules know one width on M6.
+The estimates at 2.4 ohm/um then put the cluster's branch about 27 ps early
+at the balance stage, so the final skew was 83.9 ps against 80, and the
+210 um span's far end took 107.8 ps of slew at TT. Its final insertion was
+331.4 ps. The tree stage and global route must therefore estimate the
+trunk at the extraction's resistance, and the spans must be short enough
+for release 1.2's tree slew at that resistance. The root mux's load (the
+ungated trunk's drive buffer, 45.7 um away) and the gate's two trunk
+buffers added 24 ps in that run, which the next run takes back.
 
 Every branch is still delayed to the mean arrival of the gated registers,
 so the insertion is the latest balanced branch, the cluster's column taps
