@@ -496,11 +496,11 @@ SRAM's typical-only view, so they are estimates.
      - 0 routing violations, no DRC marker beyond a stock block's
      - 2,872 um2, 21,121 cells of which 216 spares; power 5.77 mW against 5.69 in release 1.2; farthest cell 14.2 um from a group
    * - :doc:`top-clock-adp-2`
-     - 24dc19d
-     - top tree stage and global route on release 1.2's placement, clk_adp trunk on wide M6
-     - +136.7
+     - 24dc19d (A), 128d2ca (B, a trial not on main)
+     - A: top routed and extracted; B: top global route; both on release 1.2's placement
+     - +137.2 (B, global route)
      - 0
-     - +15.0 (FF)
+     - +14.8 (FF, B)
      - 0
-     - not routed
-     - clk_adp 270.7 ps at the tree stage (release 1.2 333.5), 291.6 ps at global route (389.7); worst clock pin at TT 34.2 ps on the router's estimates (release 1.2 58.3 there)
+     - A: 0 routing violations
+     - clk_adp at SS: A 328.7 ps routed and extracted, skew 95.5 ps against 80; B 331.4 ps at the tree stage and 356.8 ps at global route (release 1.2 333.5 and 389.7); worst clock pin at TT 35.3 ps on A's routed top (release 1.2 58.0)
