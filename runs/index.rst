@@ -504,3 +504,12 @@ SRAM's typical-only view, so they are estimates.
      - 0
      - A: 0 routing violations
      - clk_adp at SS: A 328.7 ps routed and extracted, skew 95.5 ps against 80; B 331.4 ps at the tree stage and 356.8 ps at global route (release 1.2 333.5 and 389.7); worst clock pin at TT 35.3 ps on A's routed top (release 1.2 58.0)
+   * - :doc:`top-r13-1`
+     - 5e743f4
+     - release 1.3's first whole top: spares, restarted turn, wide M6 clk_adp trunk, to GDS and sign-off
+     - +97.7
+     - 0
+     - +11.1 (FF); -9.0 in shift at FF on two input ports
+     - 0
+     - 0 routing violations from the router; 9 M6 spacing markers at the wide trunk in sign-off
+     - clk_adp 331.4 ps, skew 83.9 ps against 80; 8 slew misses in the store; LPI clk_adp spares at 76.7 ps clock slew at TT; idle 3.37%

@@ -136,3 +136,145 @@ against release 1.2's 82.6, at link a1's gate output and the pins it
 drives (``u_link_a1/u_gate/u_icg/GCLK``, ``clk_a_gate_1/A``), which
 hold 4 spare flops more than in release 1.2; that branch was not changed
 otherwise, and was not traced further.
+
+Sign-off
+--------
+
+``signoff run signoff/npd_top.toml -j 8`` inside ``make signoff`` (the
+items below were in its log when this record was written, 44 minutes in;
+``drc``, ``mutants``, ``goals`` and ``record`` had not reported):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 8 pins over; worst u_engine/u_store/_17339_/B 0.3264 ns (at most 0.32), ...
+   FAIL  slack        35 of 36 items passed
+           fail hold/shift/FF: -0.008965 ns (at least 0), lpi_b_state[1] to u_lpi/state_b[1]$_SDFF_PP0_/D; 2 of 14326 endpoints miss
+   OPEN  lvs          6 of 7 items passed
+           fail wells: 1016 n-wells reach no tap ... [open: tool: ...]
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 76.705 ps (at most 60), spare_lpi_2_flop0/CLK; 4 of 6810 pins over
+   FAIL  routing      5 of 6 items passed
+           fail rules/Metal_Spacing/M6: 9 in .../routing/violations.txt: clk_adp_drive_net and u_engine/u_store/_14023_ at 649.668 17.008 um, ...
+   PASS  lock, size, design, structure, crossings, equiv, grid, bench, placement, coverage,
+         parasitics, corners, macros, power, exceptions, constrained, sdc, ir, rtl, gatesim
+
+Four misses besides the tool's ``wells`` row, so the top is not signed off
+in this run:
+
+- ``routing``: the router reported 0 violations, but sign-off's checker
+  finds nine M6 spacing markers between the wide trunk nets
+  (``clk_adp_drive_net``, ``clk_adp_repeater_1_net``,
+  ``clk_adp_ungated_drive_net``) and their neighbours. The technology
+  LEF's spacing table asks 0.072 um beside an M6 wire wider than 0.033 um,
+  and the rule gave double spacing, 0.064 um. Together with T19 this makes the wide wire the wrong choice:
+  the next run keeps M6 at the minimum width with double spacing.
+- ``clocks``: the LPI control's ``clk_adp`` spare flops (T20).
+- ``electrical``: eight pins in the store's head multiplexers (the turn
+  decode's loads) take up to 6.4 ps over the 320 ps slew limit after the
+  ECO's routing (``reports/5_4_eco_report.txt``: 50 pins over on the
+  routed top, 0 after repair, 8 after the ECO's own routing; release 1.2
+  ended at 0). The ECO's second repair round splits two-pin nets only, and
+  these nets have several loads.
+- ``slack``: hold in shift at FF on two input ports (``lpi_b_state[1]``
+  and ``[0]``), -9.0 ps. The flat timing check fails the same paths and
+  ``scan_in[16]`` to the read bus's first chain flop (flat -19.4 ps in
+  shift at FF). Not traced in this session.
+
+The lane's sign-off in the same run: SIGNOFF PASS, 28 passed (as in
+:doc:`lane-r13-1`).
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result in this run
+   * - ``scan-shift-top``
+     - pass (342 s), the 120 unused spare flops outside the chains
+   * - ``four-state-top-fails``
+     - pass: the check failed on the netlist whose turn has release 1.2's
+       behaviour (1,760 s)
+   * - ``four-state-top``
+     - had not finished when this record was written
+   * - ``flat-timing``
+     - fail: shift hold at FF -19.4 ps (above); every func session passes
+   * - ``flat-timing-fails``
+     - pass
+   * - ``clock-report``
+     - fail, 11 limits (above), run beside ``make signoff`` in a folder of
+       its own
+   * - ``idle-power``
+     - failed in ``make signoff`` at the gate build: the netlist writer left
+       the spares' open outputs out, and the simulator's missing-pin error
+       stopped it. With each open spare output on a net of its own
+       (checks/power_netlist.tcl), run again on the same databases: pass,
+       quiet 1.596 mW over workload 47.380 mW, 3.37% (estimate; release
+       1.2: 3.35%)
+   * - ``idle-power-fails``
+     - run again after that fix: fails on its window bad input as it must
+       (79.25%); the other two bad inputs had not finished when this
+       record was written
+   * - lane checks and their bad inputs
+     - pass (``scan-shift-lane``, ``four-state-lane``, ``lane-utilisation``,
+       ``check-floorplan-lane-final``, ``scan-shift-fails``,
+       ``four-state-fails``, ``lane-utilisation-fails``,
+       ``slvt-share-fails``, ``check-floorplan-fails``)
+   * - ``clock-report-fails``
+     - pass (1,157 s): the report failed on each of its three bad inputs
+   * - ``slvt-share``, ``well-taps``, ``pin-positions``,
+       ``check-floorplan-top-final`` and their bad inputs
+     - had not run when this record was written (they follow
+       ``four-state-top`` in ``make signoff``); the floorplan and scan check
+       passed on the placed top (every region's groups, mix, spread and
+       spare flops per clock)
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, func unless named)
+     - Release 1.2 (top-r12-release-1)
+     - This run
+   * - top cells, synthesised
+     - 42,056
+     - 41,888, and 540 spares placed at global placement
+   * - setup, top's own session
+     - +107.7 ps
+     - +97.7 ps
+   * - hold at FF, top's own session
+     - +12.3 ps
+     - +11.1 ps
+   * - ``clk_adp`` insertion, skew (clock report)
+     - 347.9, 61.1 ps (estimate)
+     - 331.4, 83.9 ps (estimate)
+   * - ``clk_a``, ``clk_b`` insertion
+     - 448.3, 477.7 ps
+     - 462.3, 481.9 ps
+   * - ``clk_a``, ``clk_b`` skew
+     - 27.7, 36.8 ps
+     - 37.3, 47.0 ps
+   * - a port's four lane clock pins
+     - 2.6 ps (A), 11.8 ps (B)
+     - 11.7 ps (A), 21.8 ps (B)
+   * - worst clock pin at TT
+     - 57.8 ps (``clk_a``, link a3)
+     - 76.7 ps (``clk_adp``, LPI spares); 34.6 ps ``clk_a``, 42.0 ps ``clk_b``
+   * - ``clk_adp`` tree slew at SS
+     - 90.8 ps
+     - 110.4 ps (the trunk's far end)
+   * - idle power
+     - 3.35% (estimate)
+     - 3.37% (estimate)
+   * - pins over the slew limit after the ECO
+     - 0
+     - 8
+
+Not done in this run: the hand-off, the plain SDCs and the generated pages
+(only the spare page was written, from these final databases); power by
+unit. Sign-off's power figure and its ``record`` check had not reported
+when this record was written.
