@@ -227,9 +227,10 @@ Own checks
    * - ``slvt-share``, ``well-taps``, ``pin-positions``,
        ``check-floorplan-top-final`` and their bad inputs
      - had not run when this record was written (they follow
-       ``four-state-top`` in ``make signoff``); the floorplan and scan check
+       ``four-state-top`` in ``make signoff``). The floorplan and scan check
        passed on the placed top (every region's groups, mix, spread and
-       spare flops per clock)
+       spare flops per clock), and ``make spare-table`` found all 30 groups
+       with their 540 cells in the final database
 
 Figures
 -------

@@ -19,6 +19,29 @@ records and rebuild commands are in the [release notes](doc/release_notes.rst).
 
 ![release 1.2's top, run top-r12-release-1](runs/images/top_r12_release_1.png)
 
+## Towards release 1.3
+
+Main holds release 1.3's specification and its review (NPD design review,
+Review of release 1.3, T1 to T20), the store turn's restart with its proofs
+and the four-state check to every pair's second COMMIT, spare groups in
+both levels with their check in CI and in `make signoff`, and the clock
+report's tree slew. Its first whole runs are development runs, not the
+release run:
+
+| Item | Target | First runs (lane-r13-1, top-r13-1) |
+|---|---|---|
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 5.77 mW |
+| top sign-off | PASS, or OPEN on the tool's `wells` row alone | FAIL: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps) |
+| spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) |
+| `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 |
+| clock pins at TT | at most 55 ps | 76.7 ps at the LPI's `clk_adp` spares; links 34.6 and 42.0 ps (release 1.2: 57.8) |
+| four-state, no deposit | every pair's second COMMIT | passes on the scan-stage netlist; fails on release 1.2's turn |
+
+The wide trunk does not hold: the kit's extraction rules read it at
+M6's minimum-width resistance, so the balancing aimed at the wrong
+arrivals, and its spacing breaks the technology LEF's table (run
+top-r13-1). The release run of 1.3 is still to come.
+
 ## Targets and results
 
 The design is **not signed off**, since the top is open on the tool's LVS
