@@ -794,9 +794,12 @@ case by case (T6 to T18), and the plan was changed where the table says.
        against 80, and a 210 um span took 107.8 ps of slew at TT against
        release 1.2's 87.7.
      - high
-     - Open. The trunk is to be estimated at the extraction's resistance,
-       with spans short enough for the slew, and the root mux's and gate's
-       added load (24 ps) taken back.
+     - Open. The wide wire also breaks the technology LEF's spacing table
+       (0.072 um beside an M6 wire wider than 0.033 um, against the rule's
+       0.064), so the trunk goes back to M6's minimum width with double
+       spacing, estimated at the extraction's resistance, with spans short
+       enough for the slew, and the root mux's and gate's added load (24 ps)
+       taken back.
      - run top-r13-1 (the clock report on its final top); the next run
    * - T20
      - Found by the first whole run: the LPI control's four spare flops on
