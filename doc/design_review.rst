@@ -810,7 +810,9 @@ case by case (T6 to T18), and the plan was changed where the table says.
      - medium
      - The LPI region's spare flops go on ``clk_a`` and ``clk_b`` only, six
        each; the engine's four ungated spares beside the gate serve the LPI
-       control's ``clk_adp`` registers.
+       control's ``clk_adp`` registers. Open in the flow: the global
+       placement stage and the check of run top-r13-1 still give the LPI
+       region four on each of its three clocks.
      - run top-r13-1's clock report; the floorplan and scan check's flops
        per clock on the next run
 
