@@ -140,9 +140,8 @@ otherwise, and was not traced further.
 Sign-off
 --------
 
-``signoff run signoff/npd_top.toml -j 8`` inside ``make signoff`` (the
-items below were in its log when this record was written, 44 minutes in;
-``drc``, ``mutants``, ``goals`` and ``record`` had not reported):
+``signoff run signoff/npd_top.toml -j 8`` inside ``make signoff`` (49
+minutes):
 
 .. code-block:: text
 
@@ -156,8 +155,13 @@ items below were in its log when this record was written, 44 minutes in;
            fail slew/func/TT: 76.705 ps (at most 60), spare_lpi_2_flop0/CLK; 4 of 6810 pins over
    FAIL  routing      5 of 6 items passed
            fail rules/Metal_Spacing/M6: 9 in .../routing/violations.txt: clk_adp_drive_net and u_engine/u_store/_14023_ at 649.668 17.008 um, ...
-   PASS  lock, size, design, structure, crossings, equiv, grid, bench, placement, coverage,
-         parasitics, corners, macros, power, exceptions, constrained, sdc, ir, rtl, gatesim
+   PASS  mutants      2 of 2 items passed (survivors 21, 99 and 101, as in release 1.2)
+   PASS  drc          3 of 3 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       25 of 25 items passed
+   figures: ... cell_area_um2=6933.8 wire_length_um=5.5026e+05 power_mw=79.055
+            setup_slack_ns=0.097706 hold_slack_ns=-0.008965 ...
+   SIGNOFF FAIL npd_top (not signed off): 25 passed; failed: routing, slack, clocks, electrical; open: lvs
 
 Four misses besides the tool's ``wells`` row, so the top is not signed off
 in this run:
@@ -268,6 +272,9 @@ Figures
    * - ``clk_adp`` tree slew at SS
      - 90.8 ps
      - 110.4 ps (the trunk's far end)
+   * - sign-off's power at TT
+     - 78.2 mW (estimate)
+     - 79.06 mW (estimate)
    * - idle power
      - 3.35% (estimate)
      - 3.37% (estimate)
@@ -275,7 +282,11 @@ Figures
      - 0
      - 8
 
+Sign-off's power at TT over the workload is 79.06 mW against the goal of
+100 (release 1.2: 78.2; an estimate, on the SRAMs' typical-only view and
+the assumed 3 mW each), so the spares and the other changes cost about
+0.9 mW at the top, 0.6 of it in the eight lanes.
+
 Not done in this run: the hand-off, the plain SDCs and the generated pages
 (only the spare page was written, from these final databases); power by
-unit. Sign-off's power figure and its ``record`` check had not reported
-when this record was written.
+unit.
