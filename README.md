@@ -31,7 +31,8 @@ release run:
 | Item | Target | First runs (lane-r13-1, top-r13-1) |
 |---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 5.77 mW |
-| top sign-off | PASS, or OPEN on the tool's `wells` row alone | FAIL: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps) |
+| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` |
+| top power at TT | at most 100 mW | 79.06 mW (estimate; release 1.2: 78.2) |
 | spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) |
 | `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 |
 | clock pins at TT | at most 55 ps | 76.7 ps at the LPI's `clk_adp` spares; links 34.6 and 42.0 ps (release 1.2: 57.8) |
