@@ -202,7 +202,12 @@ Own checks
      - pass: the check failed on the netlist whose turn has release 1.2's
        behaviour (1,760 s)
    * - ``four-state-top``
-     - had not finished when this record was written
+     - pass on the final netlists of both levels with no deposit (49 min):
+       31,251 ``clk_adp`` cycles, until every lane had taken its second
+       COMMIT (lane b3's at cycle 31,108 after ``hresetn``), 296,763
+       samples of heads, valid bits, decisions, soft samples and control
+       outputs, none unknown. The store turn's known start (design review
+       P4) is shown on the routed top
    * - ``flat-timing``
      - fail: shift hold at FF -19.4 ps (above); every func session passes
    * - ``flat-timing-fails``
@@ -218,9 +223,8 @@ Own checks
        quiet 1.596 mW over workload 47.380 mW, 3.37% (estimate; release
        1.2: 3.35%)
    * - ``idle-power-fails``
-     - run again after that fix: fails on its window bad input as it must
-       (79.25%); the other two bad inputs had not finished when this
-       record was written
+     - run again after that fix: pass, the check failed on all three bad
+       inputs
    * - lane checks and their bad inputs
      - pass (``scan-shift-lane``, ``four-state-lane``, ``lane-utilisation``,
        ``check-floorplan-lane-final``, ``scan-shift-fails``,

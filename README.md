@@ -36,7 +36,7 @@ release run:
 | spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) |
 | `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 |
 | clock pins at TT | at most 55 ps | 76.7 ps at the LPI's `clk_adp` spares; links 34.6 and 42.0 ps (release 1.2: 57.8) |
-| four-state, no deposit | every pair's second COMMIT | passes on the scan-stage netlist; fails on release 1.2's turn |
+| four-state, no deposit | every pair's second COMMIT | passes on the final netlists (31,251 `clk_adp` cycles); fails on release 1.2's turn |
 
 The wide trunk does not hold: the kit's extraction rules read it at
 M6's minimum-width resistance, so the balancing aimed at the wrong
