@@ -191,6 +191,11 @@ The lane's sign-off in the same run: SIGNOFF PASS, 28 passed (as in
 Own checks
 ----------
 
+``make signoff`` ended with 23 of its 28 steps passed. The five that failed
+are the top's sign-off, ``clock-report``, ``flat-timing``, and
+``idle-power`` with its bad inputs, whose failure was the netlist writer's
+(below).
+
 .. list-table::
    :header-rows: 1
 
@@ -225,6 +230,22 @@ Own checks
    * - ``idle-power-fails``
      - run again after that fix: pass, the check failed on all three bad
        inputs
+   * - lane checks and their bad inputs
+     - pass (``scan-shift-lane``, ``four-state-lane``, ``lane-utilisation``,
+       ``check-floorplan-lane-final``, ``scan-shift-fails``,
+       ``four-state-fails``, ``lane-utilisation-fails``,
+       ``slvt-share-fails``, ``check-floorplan-fails``)
+   * - ``clock-report-fails``
+     - pass (1,157 s): the report failed on each of its three bad inputs
+   * - ``check-floorplan-top-final``
+     - pass on the final top: 540 spare cells in 11 regions, every group's
+       mix, ties, ``dont_touch``, spread and spare flops per clock as the
+       target names, 24 reset synchroniser stages and the 120 unused spare
+       flops the only flops on no chain
+   * - ``slvt-share``, ``well-taps``, ``pin-positions`` and their bad inputs
+     - pass: SLVT 0.30% of 216,318 cells; 1,552 n-wells, 0 untapped; all
+       337 top pins equal release 1.1's table in name, use, direction,
+       layer and box
    * - lane checks and their bad inputs
      - pass (``scan-shift-lane``, ``four-state-lane``, ``lane-utilisation``,
        ``check-floorplan-lane-final``, ``scan-shift-fails``,
