@@ -105,8 +105,9 @@ levels, the proofs and unit benches below, the lane's flow through global
 placement with its gates (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), the floorplan and scan target
 check and its bad inputs, the top's synthesis and `signoff run --early` on
-each level. On clean clones of 5e19b1f and 041748b it passed 11 steps in 20
-and 17 minutes, the first beside release 1.2's release run.
+each level. The gate proofs run beside the other steps. On clean clones of
+3226279 and 262a78c it passed 11 steps in 22 and 20 minutes, both beside
+release 1.3's first whole run.
 
 | Command | What it runs, each with bad copies it must reject |
 |---|---|
