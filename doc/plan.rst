@@ -1398,67 +1398,76 @@ but the router put them on M4 and M5 at the minimum width (20.3 ohm/um on
 M4), while the tree stage estimated them on M6, so the routed trunk came
 out about 15 ps later than the tree stage's figure.
 
-The trunk is now one wire from the drive buffer to the cluster stop on M6,
-the horizontal layer above the lanes' M5, under the rule ``clock_trunk``:
-double spacing on M4 to M7 and a width of 0.16 um on M6 and M7, one of the
-widths the kit allows there (0.032, 0.16, 0.288 um and up). That is
-2.4 ohm/um against 11.9 at M6's minimum width, at about the same
-capacitance per um. With the wire's delay down, the trunk needs a repeater
-only every 200 um: the drive buffer, one repeater near x = 510 um and the
-cluster stop's buffer, three stages where release 1.2 had four. The stops
-at x = 348.7, 455.8 and 563.0 um stay, and their taps for the nearest
-engine registers hang on the wire. The register gates and the engine's
-east tap move onto feed buffers beside the drive buffer and the repeater,
-so the trunk's own net carries only the trunk. M7 is vertical in the kit,
-so it serves only the short hops at the buffers. The SRAM branches and the
-pin stay where they are. Global route takes the trunk nets from a route
-with the clock layers at M6 and M7.
+The trunk is one wire from the drive buffer to the cluster stop on M6, the
+horizontal layer above the lanes' M5, under the rule ``clock_trunk``:
+double spacing on M4 to M7 at the minimum width. The register gates and
+the engine's east tap hang on feed buffers beside the drive buffer and
+each repeater, so the trunk's own net carries only the trunk and the
+stops' taps. M7 is vertical in the kit, so it serves only the short hops at
+the buffers. Global route takes the trunk nets from a route with the clock
+layers at M6 and M7. The SRAM branches and the pin stay where they are.
 
-One span from the drive buffer to the cluster would be 20 ps faster still,
-but its slew at the far end at SS (106 ps on placement estimates) would
-exceed release 1.2's worst ``clk_adp`` tree pin (90.8 ps), which is the
-limit below, so the trunk keeps the repeater.
+The first whole run of release 1.3 (run top-r13-1) had the wire at 0.16 um
+and two spans of 160 um. The flow's extraction, and sign-off's, which uses
+the same rules, read the wide wire at M6's minimum-width resistance
+(13.8 ohm/um with its vias on the repeater's 210.6 um net, 0.120 fF/um),
+because the kit's rules know one width on M6. The estimates at 2.4 ohm/um
+put the cluster's branch about 27 ps early at the balance stage, so the
+final skew was 83.9 ps against 80, the far end of a span took 107.8 ps of
+slew at TT, and the wide wire's spacing broke the technology LEF's table
+(0.072 um beside an M6 wire wider than 0.033 um). Its final insertion was
+331.4 ps. So the trunk now has:
+
+- the minimum width, whose spacing the LEF's table allows, and double
+  spacing for less coupling;
+- three spans of about 107 um (a repeater every 120 um or less) from the
+  drive buffer near x = 670 um through repeaters near x = 563 and 456 um to
+  the cluster stop at x = 348.7 um, so that the far end's slew stays under
+  release 1.2's ``clk_adp`` tree figure;
+- estimates at the extraction's figures: the tree stage times the trunk
+  nets at 13.8 ohm/um and 0.120 fF/um (run top-r13-1's extraction) where
+  the layer gives 11.9 and 0.176;
+- the 24 ps that run top-r13-1 added ahead of the trunk taken back: the
+  root mux drives only the gate and one buffer beside it, which feeds every
+  ungated branch (the mux drove 45.7 um and took 52.7 ps there, 36.7 ps in
+  release 1.2), and the gate is an ICGx4, with the same clock pin load as
+  the ICGx2 and more drive for the drive buffer and its feed (31.7 ps on
+  ICGx2 there, 23.7 in release 1.2).
+
+Balance. The gated registers' mean is mostly the store's rows by the
+trunk's east end, and a branch at the far end can't be made earlier, so
+balanced to that mean the cluster's columns stayed 80 ps or more after the
+rows. The tree and balance stages now delay each ``clk_adp`` branch to at
+least the latest branch without delay buffers less 20 ps, and the ECO's
+first session, on the routed top's extraction, brings every ``clk_adp``
+branch within half a buffer (7 ps) of that latest branch less 15 ps,
+adding or taking off delay buffers. The insertion is still the latest
+branch, the cluster's column taps; the skew is that lag and the spread
+inside the branches.
 
 .. list-table:: ``clk_adp`` budget at SS
    :header-rows: 1
 
    * - Stage
      - Release 1.2, final top
+     - Run top-r13-1, final top
      - Release 1.3, plan
    * - pin, root mux and gate
      - 62.9 ps
-     - the same
+     - 86.9 ps
+     - about 65 ps
    * - drive buffer to the column tap's input
      - 211.9 ps, four stages on M4 and M5
-     - about 140 ps, three stages on wide M6 (141.9 ps at global route on
-       release 1.2's placement)
+     - 175.4 ps, three stages on M6
+     - about 180 ps, four stages on M6
    * - column tap and its tree
      - 73.1 ps
-     - the same
+     - 69.1 ps
+     - about 70 ps
    * - insertion
      - 347.9 ps
-     - about 280 to 300 ps (291.6 ps at global route on release 1.2's
-       placement), against 335
-
-The first whole run of release 1.3 (run top-r13-1) showed that the flow's
-extraction, and sign-off's, which uses the same rules, reads the wide wire
-at M6's minimum-width resistance (13.8 ohm/um with its vias on the
-repeater's 210.6 um net), because the kit's rules know one width on M6.
-The estimates at 2.4 ohm/um then put the cluster's branch about 27 ps early
-at the balance stage, so the final skew was 83.9 ps against 80, and the
-210 um span's far end took 107.8 ps of slew at TT. Its final insertion was
-331.4 ps. The tree stage and global route must therefore estimate the
-trunk at the extraction's resistance, and the spans must be short enough
-for release 1.2's tree slew at that resistance. The root mux's load (the
-ungated trunk's drive buffer, 45.7 um away) and the gate's two trunk
-buffers added 24 ps in that run, which the next run takes back.
-
-Every branch is still delayed to the mean arrival of the gated registers,
-so the insertion is the latest balanced branch, the cluster's column taps
-and tap 1, whose trees take about 70 ps below the tap. The balancing target
-falls with the trunk (the gated registers' mean from 305.1 to 240.3 ps at
-the tree stage), so the early branches are delayed less, not padded back
-to release 1.2's figure.
+     - 331.4 ps, skew 83.9 ps
+     - about 315 ps against 335, skew under 80 ps
 
 The trunk's change moves the read bus registers and SRAM read pins on the
 cluster stop earlier than the engine registers on the stops east of it by

@@ -55,7 +55,7 @@ set targets {
             link_b1 {groups 2 clocks {clk_b/u_link_b1/u_gate/u_icg 4 clk_b 4}}
             link_b2 {groups 2 clocks {clk_b/u_link_b2/u_gate/u_icg 4 clk_b 4}}
             link_b3 {groups 2 clocks {clk_b/u_link_b3/u_gate/u_icg 4 clk_b 4}}
-            lpi {groups 3 eco 1 clocks {clk_a 4 clk_b 4 clk_adp 4} units u_lpi}
+            lpi {groups 3 eco 1 clocks {clk_a 6 clk_b 6} units u_lpi}
             host {groups 3 eco 1 clocks {hclk 12}}
             engine {groups 9 eco 1 clocks {clk_adp/u_engine_gate/u_icg 32 clk_adp 4}}
         }

@@ -12,13 +12,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # The tree builder's own rules come off its nets, and only the engine
-# trunks keep their wide rule. While gcells stayed congested,
+# trunks keep their rule. While gcells stayed congested,
 # the router dropped the rules one net at a time and started its rounds
 # again, about seven minutes each.
 foreach net [[ord::get_db_block] getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
-    puts "balance: wide rule taken off [$net getName]"
+    puts "balance: rule taken off [$net getName]"
     $net setNonDefaultRule NULL
   }
 }
@@ -54,18 +54,16 @@ foreach clock {clk_a clk_b} {
   puts [format "balance: %s lane flops arrive at %.1f ps in the middle of their range, the target" $clock $target($clock)]
 }
 
-set branches {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^clk_([ab])_(ungated_[0-9]|link_[0-9]|side)$} $name -> port]} {
-    lappend branches $name clk_$port
-  } elseif {[regexp {^clk_adp_(ungated|ungated_near|ungated_tap_[0-9]|tap_[0-9](_column_[0-9])?|engine)$} $name]} {
-    lappend branches $name clk_adp
-  } elseif {[string match ICG* [[$inst getMaster] getName]] && [nested_gate $inst]} {
-    lappend branches $name [get_name [lindex [get_property [get_pins $name/CLK] clocks] 0]]
-  }
-}
+set branches [clock_branches]
 
+# clk_adp's target is at least the latest branch that has no delay
+# buffers, less clk_adp_lag. Its gated registers' mean is mostly the
+# store's rows by the trunk's east end, and a branch at the trunk's far
+# end can't be made earlier: in run top-r13-1 the store rows stayed at
+# that mean and the cluster's columns came 83.9 ps after them on the
+# final top, against the skew limit of 80.
+set clk_adp_lag 20.0
+set measured {}
 foreach {name clock} $branches {
   set inst [$block findInst $name]
   set chain [chain_name $name]
@@ -74,6 +72,27 @@ foreach {name clock} $branches {
   while {[$block findInst ${chain}_delay_$count] ne "NULL"} {
     incr count
   }
+  dict set measured $name [list $mean $count]
+}
+set latest 0.0
+dict for {name figures} $measured {
+  lassign $figures mean count
+  # SRAM clock pins set no target: the skew counts registers
+  set registers [clock_sinks [[clock_output [$block findInst $name]] getNet] 1]
+  if {[dict get $branches $name] eq "clk_adp" && $count == 0 && [llength $registers] > 0} {
+    set latest [expr {max($latest, [mean_arrival $registers])}]
+  }
+}
+if {$latest - $clk_adp_lag > $target(clk_adp)} {
+  puts [format "balance: clk_adp target %.1f ps, the latest branch without delay buffers (%.1f ps) less %.1f" \
+    [expr {$latest - $clk_adp_lag}] $latest $clk_adp_lag]
+  set target(clk_adp) [expr {$latest - $clk_adp_lag}]
+}
+
+foreach {name clock} $branches {
+  set inst [$block findInst $name]
+  set chain [chain_name $name]
+  lassign [dict get $measured $name] mean count
   set master [expr {$clock eq "clk_adp" ? "BUFx2_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_L"}]
   set step_ps [expr {$clock eq "clk_adp" ? 14.0 : 17.0}]
   set change [expr {max(-$count, int(round(($target($clock) - $mean) / $step_ps)))}]

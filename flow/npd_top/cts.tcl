@@ -441,7 +441,11 @@ if {[llength $gate] != 1} {
 set mux [driver_of $net]
 lassign [$mux getLocation] mux_x mux_y
 set gate_x [expr {$mux_x - [dbu 3.0]}]
-$gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+# The gate takes ICGx4, whose clock pin loads the root mux as ICGx2's
+# does (2.2 fF) and which drives the trunk's drive buffer and its feed
+# faster: on ICGx2 the gate's stage took 31.7 ps at SS on the final top
+# of run top-r13-1 with those two BUFx16f on it.
+$gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 place_gate $gate [expr {$gate_x - [dbu 2.0]}] $mux_y
 lappend gates $gate
 
@@ -477,17 +481,20 @@ proc direct {sinks} {
 }
 set trunk_y [expr {$mux_y - [dbu 4.0]}]
 
-# A trunk is one wire on M6 at five times the minimum width, from a drive
-# buffer at its east end to its westmost stop, with a repeater every
-# 200 um or less. Each stop's taps hang on the span that passes it. In
-# release 1.2 the router took the trunk's minimum-width wires to M4 (20
-# ohm/um), and its four buffer stages from the drive to the cluster's taps
-# took 212 ps at SS on the final top. On the wide M6 (2.4 ohm/um) a
-# BUFx16f drove the whole 320 um in a scratch run on release 1.2's tree,
-# but with 106 ps of slew at the far end at SS, more than any pin of
-# release 1.2's clk_adp tree, and over 160 um with 62 ps. A BUFx24 was
-# 6 ps slower on either span.
-set trunk_span [dbu 200.0]
+# A trunk is one wire on M6 at the minimum width with double spacing, from
+# a drive buffer at its east end to its westmost stop, with a repeater
+# every 120 um or less. Each stop's taps hang on the span that passes it.
+# In release 1.2 the router took the trunk's wires to M4 (20 ohm/um), and
+# its four buffer stages from the drive to the cluster's taps took 212 ps
+# at SS on the final top. Run top-r13-1 routed the trunk on M6 at 0.16 um,
+# but the kit's extraction rules know one width on M6 and read that wire
+# at the minimum width's resistance, so the width bought nothing there,
+# and its spacing broke the technology LEF's table (0.072 um beside a
+# wire wider than 0.033 um). On its two spans of 160 um the far end took
+# 107.8 ps of slew at TT, above release 1.2's worst clk_adp tree pin (90.8
+# ps at SS); three spans of about 107 um keep it lower for one more
+# stage.
+set trunk_span [dbu 120.0]
 proc trunk {name input_net taps drive_x y} {
   set taps [lsort -integer -index 0 $taps]
   set west_x [lindex $taps 0 0]
@@ -526,6 +533,16 @@ foreach iterm [loads_of $net] {
 }
 set ungated_x [expr {$gate_x - [dbu 4.0]}]
 set ungated_y [expr {$mux_y + $row_height}]
+
+# One buffer beside the root mux takes every ungated sink's branch, so the
+# mux drives only the gate and that buffer. With the branches' buffers on
+# its own net (the east column's at its registers' centroid), the mux
+# drove 45.7 um and took 52.7 ps at SS on the final top of run top-r13-1,
+# against 14.1 um and 36.7 ps in release 1.2, ahead of every clk_adp sink.
+set ungated_feed $net
+if {[llength $ungated] > 0} {
+  set ungated_feed [clock_buffer clk_adp_ungated_root $trunk_buffer $net $ungated $ungated_x $ungated_y]
+}
 set near {}
 set ungated_east {}
 set ungated_groups {}
@@ -546,11 +563,11 @@ foreach iterm $ungated {
   }
 }
 if {[llength $near] > 0} {
-  clock_buffer clk_adp_ungated_near $tap_buffer $net $near $ungated_x [expr {$ungated_y + $row_height}]
+  clock_buffer clk_adp_ungated_near $tap_buffer $ungated_feed $near $ungated_x [expr {$ungated_y + $row_height}]
   lappend balanced clk_adp_ungated_near clk_adp
 }
 if {[llength $ungated_east] > 0} {
-  set ungated_net [clock_buffer clk_adp_ungated $tap_buffer $net $ungated_east {*}[centroid $ungated_east]]
+  set ungated_net [clock_buffer clk_adp_ungated $tap_buffer $ungated_feed $ungated_east {*}[centroid $ungated_east]]
   lappend tree_nets [$ungated_net getName]
   lappend balanced clk_adp_ungated clk_adp
 }
@@ -562,15 +579,15 @@ if {[dict size $ungated_groups] > 0} {
     set x [expr {[lindex $stops $stop] + [dbu 2.0]}]
     puts "cts: clk_adp ungated tap $stop has [llength $sinks] sinks"
     if {[direct $sinks]} {
-      clock_buffer clk_adp_ungated_tap_$stop $trunk_buffer $net $sinks $x $ungated_trunk_y
+      clock_buffer clk_adp_ungated_tap_$stop $trunk_buffer $ungated_feed $sinks $x $ungated_trunk_y
     } else {
-      set local [clock_buffer clk_adp_ungated_tap_$stop $tap_buffer $net $sinks $x $ungated_trunk_y]
+      set local [clock_buffer clk_adp_ungated_tap_$stop $tap_buffer $ungated_feed $sinks $x $ungated_trunk_y]
       lappend tree_nets [$local getName]
     }
     lappend balanced clk_adp_ungated_tap_$stop clk_adp
     lappend taps [list $x [list [[$block findInst clk_adp_ungated_tap_$stop] findITerm A]]]
   }
-  set ungated_trunk_nets [trunk clk_adp_ungated $net $taps $ungated_x $ungated_trunk_y]
+  set ungated_trunk_nets [trunk clk_adp_ungated $ungated_feed $taps $ungated_x $ungated_trunk_y]
 }
 puts "cts: clk_adp ungated sinks: [llength $near] beside the root, [llength $ungated_east] in the east column,\
  [dict size $ungated_groups] trunk taps"
@@ -696,37 +713,37 @@ foreach {gate net} $register_gates {
   puts "cts: [$gate getName] on [$feed getName] with [llength [loads_of $gated]] registers"
 }
 
-# The engine trunks take double spacing on the clock layers, and on M6
-# and M7 a width of 0.16 um, five times the minimum and one of the widths
-# the kit allows there. At double width, the trunk's wires broke ASAP7's rules
-# against widths of an even multiple of the minimum and against bends on
-# M5 (51 router violations and four DRC rules in the third whole run). The
-# global stages route the nets with this rule on M6 and M7
-# (route_with_trunks). The ungated trunk beside it takes the same rule:
-# with the rule on the engine trunk alone its stops came out 28 ps faster
-# at FF after extraction than estimated while the ungated trunk's did not,
-# which left the scan stitches from the read bus into the LPI
+# The engine trunks take double spacing on the clock layers at the
+# minimum width. The global stages route the nets with this rule on M6
+# and M7 (route_with_trunks). The ungated trunk beside it takes the same
+# rule: with the rule on the engine trunk alone its stops came out 28 ps
+# faster at FF after extraction than estimated while the ungated trunk's
+# did not, which left the scan stitches from the read bus into the LPI
 # synchronisers 14.4 ps short of hold at FF in the fourth whole run.
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 0.16}
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk_wires {}
 foreach trunk [concat $trunk_nets $ungated_trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$trunk getName]
   lappend trunk_wires [$trunk getName]
 }
-set trunk_layer [[ord::get_db_tech] findLayer M6]
-set trunk_ratio [expr {double([$trunk_layer getWidth]) / [[[$block findNonDefaultRule clock_trunk] getLayerRule $trunk_layer] getWidth]}]
 
-# Placement estimates give every clock net M6 at its minimum width, so the
-# trunks' nets are estimated again with their rule's width, as the global
-# router's estimates scale them: the resistance falls with the width and
-# the capacitance stays.
+# Placement estimates give every clock net M6 (11.9 ohm/um, 0.176 fF/um).
+# The extraction reads a trunk span at 13.8 ohm/um with its vias and
+# 0.120 fF/um at double spacing: the net of clk_adp_repeater_1 in the
+# final top of run top-r13-1 has 2,909 ohm and 25.2 fF over 210.6 um. So
+# the trunks' nets are estimated again at those figures, and the tree's
+# balance aims at the arrivals that the extraction will give.
+set trunk_resistance_ratio [expr {13.8 / 11.86}]
+set trunk_capacitance_ratio [expr {0.120 / 0.176}]
 proc estimate_wires {} {
   estimate_parasitics -placement
   foreach corner [sta::scenes] {
     set resistance($corner) [est::wire_clk_resistance $corner]
     set capacitance($corner) [est::wire_clk_capacitance $corner]
-    est::set_h_wire_clk_rc_cmd $corner [expr {$resistance($corner) * $::trunk_ratio}] $capacitance($corner)
-    est::set_v_wire_clk_rc_cmd $corner [expr {$resistance($corner) * $::trunk_ratio}] $capacitance($corner)
+    est::set_h_wire_clk_rc_cmd $corner [expr {$resistance($corner) * $::trunk_resistance_ratio}] \
+      [expr {$capacitance($corner) * $::trunk_capacitance_ratio}]
+    est::set_v_wire_clk_rc_cmd $corner [expr {$resistance($corner) * $::trunk_resistance_ratio}] \
+      [expr {$capacitance($corner) * $::trunk_capacitance_ratio}]
   }
   foreach name $::trunk_wires {
     est::estimate_parasitic_net [get_nets $name]
@@ -967,10 +984,19 @@ foreach {name clock} $far_branches {
   lassign [delay_branch $name [expr {$latest - $engine_margin}] [slvt_twin $delay_buffer]] count mean
   puts [format "cts: %s has %d delay buffers and arrives at %.1f ps" $name $count $mean]
 }
+# clk_adp's target is at least the latest tap less clk_adp_lag, as in the
+# balance stage: the gated registers' mean is mostly the store's rows by
+# the trunk's east end, and in run top-r13-1 the cluster's columns came
+# 83.9 ps after them on the final top, against the skew limit of 80.
+set clk_adp_lag 20.0
 foreach round {1 2} {
   dict for {clock registers} $targets {
     set target($clock) [mean_arrival $registers]
     puts [format "cts: %s gated registers arrive at %.1f ps on average at SS" $clock $target($clock)]
+  }
+  if {$latest - $clk_adp_lag > $target(clk_adp)} {
+    set target(clk_adp) [expr {$latest - $clk_adp_lag}]
+    puts [format "cts: clk_adp target %.1f ps, the latest tap less %.1f" $target(clk_adp) $clk_adp_lag]
   }
   foreach clock {clk_a clk_b} {
     set target($clock) [lane_flop_target $clock]

@@ -13,8 +13,10 @@ source [file dirname [info script]]/eco_steps.tcl
 # Shift figures
 # The nets that the first session changed have no wires yet and are
 # timed on placement estimates here.
-read_shift_sdc
+# The parasitics come first, so that the SDC's port budgets are measured
+# on them, as sign-off's are.
 read_extracted $reports/5_4_eco_routed.spef
+read_shift_sdc none
 note_timing shift before
 note_electrical shift before
 

@@ -80,9 +80,92 @@ proc split_slow_wires {} {
 set snapshot [layout_snapshot]
 global_route -start_incremental
 
+# clk_adp balanced again on the extracted parasitics
+# The tree and balance stages aim at estimated arrivals; in run top-r13-1
+# the trunk's far end came about 27 ps later than they had planned, and
+# clk_adp's skew was 83.9 ps on the final top against 80. Here each
+# branch is brought within half a buffer of the latest branch that has
+# no delay buffers, less clk_adp_lag, by adding or taking off small
+# buffers in front of it, as the balance stage does. A net whose pins
+# change is estimated from here on; every other net keeps its extraction.
+set clk_adp_lag 15.0
+set step_ps 14.0
+set measured {}
+set latest 0.0
+foreach {name clock} [clock_branches] {
+  if {$clock ne "clk_adp"} {
+    continue
+  }
+  set mean [mean_arrival [clock_sinks [[clock_output [$block findInst $name]] getNet]]]
+  set count [delay_count $name]
+  dict set measured $name [list $mean $count]
+  # SRAM clock pins set no target: the skew counts registers
+  set registers [clock_sinks [[clock_output [$block findInst $name]] getNet] 1]
+  if {$count == 0 && [llength $registers] > 0} {
+    set latest [expr {max($latest, [mean_arrival $registers])}]
+  }
+}
+set target [expr {$latest - $clk_adp_lag}]
+note clk_adp_balance_target_ps [format %.1f $target]
+set added 0
+set taken 0
+set touched {}
+dict for {name figures} $measured {
+  lassign $figures mean count
+  set inst [$block findInst $name]
+  set chain [chain_name $name]
+  set change [expr {max(-$count, int(round(($target - $mean) / $step_ps)))}]
+  if {$change == 0} {
+    continue
+  }
+  puts [format "eco: %s arrives at %.1f ps against %.1f, %d delay buffers %+d" $name $mean $target $count $change]
+  for {set step 0} {$step < $change} {incr step} {
+    set input [clock_input $inst]
+    lappend touched [[$input getNet] getName]
+    set new [add_clock_buffer ${chain}_delay_$count BUFx2_ASAP7_75t_SL [$input getNet] [list $input] \
+      {*}[$inst getLocation]]
+    lappend touched [$new getName]
+    incr count
+    incr added
+  }
+  for {set step 0} {$step < -$change} {incr step} {
+    incr count -1
+    set last [$block findInst ${chain}_delay_$count]
+    set input [clock_input $inst]
+    set output [$input getNet]
+    set feed [[$last findITerm A] getNet]
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    lappend touched [$feed getName]
+    incr taken
+  }
+}
+note clk_adp_delay_buffers_added $added
+note clk_adp_delay_buffers_taken_off $taken
+# The nets whose pins changed lose their wires, which the ECO's router
+# gives them again, and the parasitics are read again: every net with
+# wires keeps its extraction and the others are estimated. Estimated one
+# net at a time instead, the repair below stopped with EST-0104
+# (inconsistent parasitics state).
+if {$added + $taken > 0} {
+  foreach net $touched {
+    set net [$block findNet $net]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  read_extracted $reports/5_4_eco_routed.spef
+}
+
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design -slew_margin 5 -cap_margin 5
+# The slew margin is 15 ps: in run top-r13-1 the repair left no pin over
+# the limit on its estimates, and 8 store pins (the turn decode's loads,
+# on nets of several loads) came out up to 6.4 ps over after this ECO's
+# routing.
+repair_design -slew_margin 15 -cap_margin 5
 split_slow_wires
 set_case_analysis 0 $test_ports
 repair_timing -hold -hold_margin 5

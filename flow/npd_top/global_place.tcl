@@ -43,7 +43,7 @@ foreach region [$block getRegions] {
 # of a group once detailed placement has moved them. The LPI, host and
 # engine regions take at least three groups, which hold the wake marker's
 # ECO for one port built from the mix, and the LPI region's three give
-# four flops on each of its clocks.
+# six flops on each of clk_a and clk_b.
 source flow/common/spares.tcl
 set spare_suffix L
 set reach [expr {26.0 * $dbu}]
@@ -116,9 +116,12 @@ foreach region [$block getRegions] {
 
   # Clocks: per port, the net at the clock pin of most of the region's
   # registers, spread over the groups. The engine's ungated clk_adp (its
-  # clear latch and the LPI synchronisers), and the LPI's, whose
-  # registers stand in the engine region, go to the one group nearest
-  # those registers.
+  # clear latch and the LPI control's clk_adp registers, which stand in
+  # the engine region) goes to the one group nearest those registers.
+  # The LPI region's spare flops take clk_a and clk_b only: in run
+  # top-r13-1 its four on the ungated clk_adp stood far from every
+  # clk_adp register and took a tap of their own at the far end of the
+  # ungated trunk, with 76.7 ps of clock slew at TT against 55.
   set spread {}
   dict for {port entries} [register_nets $members] {
     set counts {}
@@ -129,7 +132,10 @@ foreach region [$block getRegions] {
     lappend spread [$block findNet $best]
   }
   set near {}
-  if {$name in {engine lpi}} {
+  if {$name eq "lpi"} {
+    set spread [lsearch -all -inline -not -exact $spread [ungated_net clk_adp]]
+  }
+  if {$name eq "engine"} {
     set root [ungated_net clk_adp]
     set sum_x 0
     set sum_y 0

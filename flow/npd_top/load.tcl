@@ -313,16 +313,36 @@ proc join_regions {} {
 # enable is held at 1, so every register behind a gate would see no active
 # edge. The test enable is set to 0 on each such gate in this session only,
 # which passes the clock as through an open gate.
+# Shift mode's SDC
+# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, so the
+# gates' SE pins that test_mode holds at 1 are held at 0 instead, which
+# leaves every gate open for the timer. That is done before the SDC is
+# read, and so are the parasitics, because the SDC's port budgets take
+# the register nearest the mean clock arrival when they are read. Held
+# after it, as before, the budgets took the mean of the ungated registers
+# alone: in run top-r13-1 the ECO's shift session measured the inputs
+# from a register 37.7 ps later at FF than the one that sign-off takes
+# (spare_lpi_2_flop0 against u_engine/u_update/rho[27]), and sign-off
+# found lpi_b_state[1] 9.0 ps short of hold where the ECO had repaired it
+# to +13.8 ps. With estimate "none" the session's parasitics are kept.
+# Placement estimates give clock nets the clock wire only once the SDC's
+# clocks exist, so they are made again after it.
 proc read_shift_sdc {{estimate -placement}} {
   set ::clock_tree_built 1
-  read_sdc [file join [file dirname $::env(NPD_TOP_SDC)] npd_top_shift.sdc]
+  if {$estimate ne "none"} {
+    estimate_parasitics $estimate
+  }
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set pin [get_pins [get_full_name $gate]/SE]
     if {[sta::pin_sim_logic_value $pin] eq "1"} {
       set_case_analysis 0 $pin
     }
   }
-  estimate_parasitics $estimate
+  read_sdc [file join [file dirname $::env(NPD_TOP_SDC)] npd_top_shift.sdc]
+  if {$estimate ne "none"} {
+    estimate_parasitics $estimate
+  }
 }
 
 # Shift hold repair puts its buffers by the east pins, in the host
@@ -458,6 +478,33 @@ proc mean_arrival {pins} {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+
+# Branches that the balance stage and the ECO give delay chains: name and
+# clock of each
+proc clock_branches {} {
+  set branches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clk_([ab])_(ungated_[0-9]|link_[0-9]|side)$} $name -> port]} {
+      lappend branches $name clk_$port
+    } elseif {[regexp {^clk_adp_(ungated|ungated_near|ungated_tap_[0-9]|tap_[0-9](_column_[0-9])?|engine)$} $name]} {
+      lappend branches $name clk_adp
+    } elseif {[string match ICG* [[$inst getMaster] getName]] && [nested_gate $inst]} {
+      lappend branches $name [get_name [lindex [get_property [get_pins $name/CLK] clocks] 0]]
+    }
+  }
+  return $branches
+}
+
+# Number of delay buffers in front of a branch
+proc delay_count {name} {
+  set chain [chain_name $name]
+  set count 0
+  while {[[ord::get_db_block] findInst ${chain}_delay_$count] ne "NULL"} {
+    incr count
+  }
+  return $count
 }
 
 # Balance target of a symbol clock: the lane's flops

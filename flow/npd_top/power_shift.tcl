@@ -10,8 +10,10 @@ set block [ord::get_db_block]
 set summary [open $::env(NPD_TOP_DIR)/reports/5_5_power_shift_summary.txt w]
 source [file dirname [info script]]/eco_steps.tcl
 
-read_shift_sdc
+# The parasitics come first, so that the SDC's port budgets are measured
+# on them, as sign-off's are.
 read_extracted $reports/5_5_power.spef
+read_shift_sdc none
 note_timing shift recovered
 close $summary
 
