@@ -794,13 +794,19 @@ case by case (T6 to T18), and the plan was changed where the table says.
        against 80, and a 210 um span took 107.8 ps of slew at TT against
        release 1.2's 87.7.
      - high
-     - Open. The wide wire also breaks the technology LEF's spacing table
+     - The wide wire also breaks the technology LEF's spacing table
        (0.072 um beside an M6 wire wider than 0.033 um, against the rule's
-       0.064), so the trunk goes back to M6's minimum width with double
-       spacing, estimated at the extraction's resistance, with spans short
-       enough for the slew, and the root mux's and gate's added load (24 ps)
-       taken back.
-     - run top-r13-1 (the clock report on its final top); the next run
+       0.064). Fixed in the flow at 565c719: the trunk is back at M6's
+       minimum width with double spacing, in three spans of about 107 um;
+       the tree stage estimates its nets at the extraction's 13.8 ohm/um and
+       0.120 fF/um; the root mux drives only the gate and one buffer for
+       the ungated branches, and the gate is an ICGx4; every ``clk_adp``
+       branch is delayed to at least the latest undelayed branch less
+       20 ps at the tree and balance stages, and within 7 ps of that branch
+       less 15 ps in the ECO's first session on the routed top's
+       extraction.
+     - run top-r13-1 (the clock report on its final top); release 1.3's
+       release run (the clock report and sign-off's skew)
    * - T20
      - Found by the first whole run: the LPI control's four spare flops on
        ``clk_adp`` stand in the LPI region's box, but its own ``clk_adp``
@@ -810,11 +816,42 @@ case by case (T6 to T18), and the plan was changed where the table says.
      - medium
      - The LPI region's spare flops go on ``clk_a`` and ``clk_b`` only, six
        each; the engine's four ungated spares beside the gate serve the LPI
-       control's ``clk_adp`` registers. Open in the flow: the global
-       placement stage and the check of run top-r13-1 still give the LPI
-       region four on each of its three clocks.
+       control's ``clk_adp`` registers. Run top-r13-1's global placement
+       stage and check still gave the LPI region four on each of its three
+       clocks; both follow the plan from 565c719 (six on each of ``clk_a``
+       and ``clk_b``, and the check's target), and the check passed on a
+       placed top of that stage in a scratch build.
      - run top-r13-1's clock report; the floorplan and scan check's flops
-       per clock on the next run
+       per clock on release 1.3's final top
+   * - T21
+     - Found by tracing run top-r13-1's shift hold miss at FF
+       (``lpi_b_state[1]`` to ``u_lpi/state_b[1]``, -9.0 ps in sign-off,
+       +13.8 ps in the flow): the flow read the shift SDC before holding
+       the gates' SE pins at 0, so when the SDC's port budgets chose the
+       register nearest the mean clock arrival, every register behind a
+       gate was unclocked for the timer and left out of the mean. The
+       flow's inputs then counted from a register 37.7 ps later at FF than
+       sign-off's (``spare_lpi_2_flop0`` against
+       ``u_engine/u_update/rho[27]``), and its shift hold repair missed
+       these paths. The flat timing check's -19.4 ps (``scan_in[16]``) is
+       the same cause.
+     - high
+     - The top's stages hold the SE pins and estimate the parasitics before
+       they read the shift SDC, and the ECO's shift sessions read the
+       extraction first. A scratch session in that order on run
+       top-r13-1's final top chose sign-off's register and read -8.97 ps
+       on the path, against sign-off's -8.965.
+     - sign-off's shift hold and the flat timing check on release 1.3's
+       final top
+   * - T22
+     - Run top-r13-1's ECO left eight store pins up to 6.4 ps over the
+       320 ps slew limit after its own routing, on nets of several loads
+       that its second repair round, which splits two-pin nets, does not
+       take.
+     - medium
+     - The ECO's first session repairs slew with a margin of 15 ps in place
+       of 5.
+     - sign-off's electrical item on release 1.3's final top
 
 The review also worked these cases, which held: the group mix of 18 cells,
 the marker rebuilt from three groups (six inverters, one buffer, two NAND2,

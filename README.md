@@ -22,7 +22,7 @@ records and rebuild commands are in the [release notes](doc/release_notes.rst).
 ## Towards release 1.3
 
 Main holds release 1.3's specification and its review (NPD design review,
-Review of release 1.3, T1 to T20), the store turn's restart with its proofs
+Review of release 1.3, T1 to T22), the store turn's restart with its proofs
 and the four-state check to every pair's second COMMIT, spare groups in
 both levels with their check in CI and in `make signoff`, and the clock
 report's tree slew. Its first whole runs are development runs, not the
