@@ -38,7 +38,7 @@ Both levels are implemented again, so every view is new.
      - each hangs on the clock that its region's registers use, at the same
        point of the tree, as a balanced sink: the lane's ``clk``, a link's
        gated lane clock and its port's ungated clock, the LPI control's
-       ungated ``clk_a``, ``clk_b`` and ``clk_adp``, the engine's gated
+       ungated ``clk_a`` and ``clk_b``, the engine's gated
        ``clk_adp`` and, beside the gate, its ungated ``clk_adp``, and
        ``hclk``. They are on no scan chain, their D, SI and SE are tied low
        and their QN is open
@@ -56,8 +56,12 @@ Both levels are implemented again, so every view is new.
        the top needs no deposit
    * - ``clk_adp`` trunk
      - the trunk from the east pin to the SRAM cluster is one wire on M6 at
-       0.16 um (rule ``clock_trunk``, double spacing) with a repeater every
-       200 um or less, three stages where release 1.2 had four. The links'
+       the minimum width with double spacing (rule ``clock_trunk``) and a
+       repeater every 120 um or less, four stages from the drive buffer to
+       the cluster stop as in release 1.2, but on M6 where release 1.2's ran
+       on M4 and M5. The root mux drives only the engine's gate (an ICGx4)
+       and one buffer for the ungated branches. Every ``clk_adp`` branch is
+       balanced again on the routed top's extraction in the ECO. The links'
        ungated registers, whose clock pins were the block's worst at TT in
        release 1.2, are driven by a BUFx4 at their centroid
    * - cells
