@@ -311,11 +311,19 @@ foreach clock {clk_a clk_b clk_adp hclk} {
 # ungated registers and the port's LPI control hang on branches that are
 # delayed later to arrive with the gated registers. The LPI branch starts
 # beside the root buffer, so that both branch points see the same wire.
+#
+# A lane's gate takes ICGx2 in LVT, as the trunk's buffers are. Synthesis
+# gives it ICGx1 in RVT, whose output took 84.5 ps of slew at SS in run
+# top-r13-1 (u_link_a1/u_gate/u_icg, driving the lane's buffer and the
+# SRAM write clock's feed), above release 1.2's clk_a tree figure of 82.6,
+# and port B's reached 83.1 against 83.6.
+set lane_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
 foreach port {a b} {
   set clock clk_$port
   set net $root($clock)
   set taps {}
   foreach gate [gates_on $net] {
+    $gate swapMaster $lane_gate_master
     set lane_clock [[$gate findITerm GCLK] getNet]
     set lane_pin NULL
     foreach iterm [loads_of $lane_clock] {

@@ -18,10 +18,11 @@ source $reports/5_5_power_state.tcl
 set masters [cell_masters $block]
 
 # Swaps
-# Each planned master must have the old one's footprint, so that every
-# wire of the routed database stays as it is.
+# The slew swaps come first, then the recovery's, whose master for a cell
+# that both name is the last. Each planned master must have the old one's
+# footprint, so that every wire of the routed database stays as it is.
 set db [ord::get_db]
-foreach {name master_name} $plan {
+foreach {name master_name} [concat $slew_plan $plan] {
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {

@@ -42,6 +42,70 @@ set setup_margin 50
 set recovery_margin 65
 set slew_limit 320
 set hold_margin 5
+
+# Slew by Vt
+# The ECO repairs slew on placement estimates of the nets that it changes,
+# and on a scratch copy of run top-r13-1's routed top its routing left 5
+# store pins up to 29.8 ps over the limit (a BUFx3 in RVT driving 10 loads
+# over 39 fF of wire), with a repair margin of 15 ps. Here, on the ECO's
+# extraction, the driver of every net with a pin within 5 ps of the limit
+# takes the next faster Vt of its own footprint (RVT to LVT to SLVT), which
+# needs no new wire, until none is left or no faster Vt remains. These
+# swaps come ahead of the recovery, which may take none of them back.
+set slew_plan {}
+set slew_stuck {}
+# The SDC's limit is lowered by the 5 ps for the search and set back to
+# the kit's after it.
+set_max_transition [expr {$slew_limit - 5}] [current_design]
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [dict create]
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set faster ""
+    foreach {from to} {_R _L _L _SL} {
+      if {[string match *$from [$master getName]]} {
+        set faster [[ord::get_db] findMaster [regsub "${from}\$" [$master getName] $to]]
+        break
+      }
+    }
+    if {$faster eq "" || $faster eq "NULL" || [footprint $faster] ne [footprint $master]} {
+      dict set slew_stuck $name 1
+      continue
+    }
+    $inst swapMaster $faster
+    dict set slew_plan_map $name [$faster getName]
+  }
+}
+set_max_transition $slew_limit [current_design]
+if {[info exists slew_plan_map]} {
+  set slew_plan [dict get $slew_plan_map]
+}
+note slew_drivers_swapped [expr {[llength $slew_plan] / 2}]
+note slew_drivers_without_faster_vt [dict size $slew_stuck]
 set masters [cell_masters $block]
 
 # Spare flops keep the primary Vt of their group, so the plan leaves them
@@ -74,6 +138,7 @@ foreach inst [dict get $changes swapped] {
 set state [open $reports/5_5_power_state.tcl w]
 puts $state "# written by flow/npd_top/power_recovery.tcl for flow/npd_top/power_apply.tcl"
 puts $state [list set before $before]
+puts $state [list set slew_plan $slew_plan]
 puts $state [list set plan $plan]
 puts $state [list set reverted $reverted]
 puts $state [list set resized_not_kept [llength $resized]]
