@@ -796,15 +796,15 @@ case by case (T6 to T18), and the plan was changed where the table says.
      - high
      - The wide wire also breaks the technology LEF's spacing table
        (0.072 um beside an M6 wire wider than 0.033 um, against the rule's
-       0.064). Fixed in the flow at 565c719: the trunk is back at M6's
+       0.064). Fixed in the flow at 565c719 and a61253d: the trunk is back at M6's
        minimum width with double spacing, in three spans of about 107 um;
        the tree stage estimates its nets at the extraction's 13.8 ohm/um and
        0.120 fF/um; the root mux drives only the gate and one buffer for
        the ungated branches, and the gate is an ICGx4; every ``clk_adp``
        branch is delayed to at least the latest undelayed branch less
-       20 ps at the tree and balance stages, and within 7 ps of that branch
-       less 15 ps in the ECO's first session on the routed top's
-       extraction.
+       20 ps at the tree and balance stages, and to at most one delay
+       buffer under that branch less 15 ps in the ECO's first session on
+       the routed top's extraction.
      - run top-r13-1 (the clock report on its final top); release 1.3's
        release run (the clock report and sign-off's skew)
    * - T20

@@ -1440,8 +1440,9 @@ balanced to that mean the cluster's columns stayed 80 ps or more after the
 rows. The tree and balance stages now delay each ``clk_adp`` branch to at
 least the latest branch without delay buffers less 20 ps, and the ECO's
 first session, on the routed top's extraction, brings every ``clk_adp``
-branch within half a buffer (7 ps) of that latest branch less 15 ps,
-adding or taking off delay buffers. The insertion is still the latest
+register branch to at most one delay buffer (about 16.5 ps) under that
+latest branch less 15 ps, adding or taking off delay buffers, and never
+past it. The insertion is still the latest
 branch, the cluster's column taps; the skew is that lag and the spread
 inside the branches.
 

@@ -84,24 +84,31 @@ global_route -start_incremental
 # The tree and balance stages aim at estimated arrivals; in run top-r13-1
 # the trunk's far end came about 27 ps later than they had planned, and
 # clk_adp's skew was 83.9 ps on the final top against 80. Here each
-# branch is brought within half a buffer of the latest branch that has
-# no delay buffers, less clk_adp_lag, by adding or taking off small
-# buffers in front of it, as the balance stage does. A net whose pins
-# change is estimated from here on; every other net keeps its extraction.
+# branch is brought to at most one buffer's delay under the latest branch
+# that has no delay buffers, less clk_adp_lag, by adding or taking off
+# small buffers in front of it, as the balance stage does. A branch that is
+# early takes as many buffers as fit below the target, never one more:
+# on a scratch copy of run top-r13-1's routed top, a delay buffer took
+# 16.0 to 17.3 ps on the extraction after routing, not the 14 ps that the
+# balance stage counts, and rounded to the nearest count the store's rows
+# ended up to 25 ps past the target, at 340.6 ps. The SRAM gates, whose
+# pins are no registers, keep their branches: there one buffer took 28 ps.
 set clk_adp_lag 15.0
-set step_ps 14.0
+set step_ps 16.5
 set measured {}
 set latest 0.0
 foreach {name clock} [clock_branches] {
   if {$clock ne "clk_adp"} {
     continue
   }
+  set registers [clock_sinks [[clock_output [$block findInst $name]] getNet] 1]
+  if {[llength $registers] == 0} {
+    continue
+  }
   set mean [mean_arrival [clock_sinks [[clock_output [$block findInst $name]] getNet]]]
   set count [delay_count $name]
   dict set measured $name [list $mean $count]
-  # SRAM clock pins set no target: the skew counts registers
-  set registers [clock_sinks [[clock_output [$block findInst $name]] getNet] 1]
-  if {$count == 0 && [llength $registers] > 0} {
+  if {$count == 0} {
     set latest [expr {max($latest, [mean_arrival $registers])}]
   }
 }
@@ -114,7 +121,8 @@ dict for {name figures} $measured {
   lassign $figures mean count
   set inst [$block findInst $name]
   set chain [chain_name $name]
-  set change [expr {max(-$count, int(round(($target - $mean) / $step_ps)))}]
+  set steps [expr {($target - $mean) / $step_ps}]
+  set change [expr {$steps > 0 ? int(floor($steps)) : max(-$count, int(round($steps)))}]
   if {$change == 0} {
     continue
   }
