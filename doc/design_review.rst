@@ -805,8 +805,10 @@ case by case (T6 to T18), and the plan was changed where the table says.
        20 ps at the tree and balance stages, and to at most one delay
        buffer under that branch less 15 ps in the ECO's first session on
        the routed top's extraction.
-     - run top-r13-1 (the clock report on its final top); release 1.3's
-       release run (the clock report and sign-off's skew)
+     - run top-r13-1 (the clock report on its final top); on a copy of its
+       routed top the ECO's balance took the spread from 83.9 to 37.0 ps
+       at 331.2 ps (run top-r13-fixes-1); the next whole run (the clock
+       report and sign-off's skew)
    * - T20
      - Found by the first whole run: the LPI control's four spare flops on
        ``clk_adp`` stand in the LPI region's box, but its own ``clk_adp``
@@ -822,7 +824,7 @@ case by case (T6 to T18), and the plan was changed where the table says.
        and ``clk_b``, and the check's target), and the check passed on a
        placed top of that stage in a scratch build.
      - run top-r13-1's clock report; the floorplan and scan check's flops
-       per clock on release 1.3's final top
+       per clock on the next whole run's final top
    * - T21
      - Found by tracing run top-r13-1's shift hold miss at FF
        (``lpi_b_state[1]`` to ``u_lpi/state_b[1]``, -9.0 ps in sign-off,
@@ -841,8 +843,8 @@ case by case (T6 to T18), and the plan was changed where the table says.
        extraction first. A scratch session in that order on run
        top-r13-1's final top chose sign-off's register and read -8.97 ps
        on the path, against sign-off's -8.965.
-     - sign-off's shift hold and the flat timing check on release 1.3's
-       final top
+     - sign-off's shift hold and the flat timing check on the next whole
+       run's final top
    * - T22
      - Run top-r13-1's ECO left eight store pins up to 6.4 ps over the
        320 ps slew limit after its own routing, on nets of several loads
@@ -850,8 +852,15 @@ case by case (T6 to T18), and the plan was changed where the table says.
        take.
      - medium
      - The ECO's first session repairs slew with a margin of 15 ps in place
-       of 5.
-     - sign-off's electrical item on release 1.3's final top
+       of 5. That alone did not hold on a copy of run top-r13-1's routed
+       top: the session resized a driver on its placement estimate, and
+       routed again its net read up to 414 ps (run top-r13-fixes-1). So
+       the power recovery stage first swaps the driver of every net within
+       5 ps of the limit to a faster Vt of its footprint (a61253d), and a
+       last round of the ECO after its router takes such a driver, if a
+       buffer or an inverter, to twice its drive and routes its nets again
+       (``flow/npd_top/eco_slew.tcl``).
+     - sign-off's electrical item on the next whole run's final top
 
 The review also worked these cases, which held: the group mix of 18 cells,
 the marker rebuilt from three groups (six inverters, one buffer, two NAND2,

@@ -24,24 +24,20 @@ records and rebuild commands are in the [release notes](doc/release_notes.rst).
 Main holds release 1.3's specification and its review (NPD design review,
 Review of release 1.3, T1 to T22), the store turn's restart with its proofs
 and the four-state check to every pair's second COMMIT, spare groups in
-both levels with their check in CI and in `make signoff`, and the clock
-report's tree slew. Its first whole runs are development runs, not the
-release run:
+both levels with their check in CI and in `make signoff`, the clock
+report's tree slew, and the flow's fixes for what release 1.3's first whole
+run missed. The release run of 1.3 has not been made: its first whole runs
+are development runs.
 
-| Item | Target | First runs (lane-r13-1, top-r13-1) |
-|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 5.77 mW |
-| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` |
-| top power at TT | at most 100 mW | 79.06 mW (estimate; release 1.2: 78.2) |
-| spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) |
-| `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 |
-| clock pins at TT | at most 55 ps | 76.7 ps at the LPI's `clk_adp` spares; links 34.6 and 42.0 ps (release 1.2: 57.8) |
-| four-state, no deposit | every pair's second COMMIT | passes on the final netlists (31,251 `clk_adp` cycles); fails on release 1.2's turn |
-
-The wide trunk does not hold: the kit's extraction rules read it at
-M6's minimum-width resistance, so the balancing aimed at the wrong
-arrivals, and its spacing breaks the technology LEF's table (run
-top-r13-1). The release run of 1.3 is still to come.
+| Item | Target | First whole run (lane-r13-1, top-r13-1) | Since (top-r13-fixes-1) |
+|---|---|---|---|
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 5.77 mW | the same lane from an empty build in a clean clone at 6c8244f: SIGNOFF PASS, 5.77 mW (the lock item not applicable there, with no specification folder beside the clone) |
+| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` | trunk at M6's minimum width, LPI spares on `clk_a` and `clk_b`, slew fixed after the ECO by Vt and by a last resize round, shift SDC read as sign-off reads it (sign-off's -8.97 ps reproduced); not yet signed off |
+| top power at TT | at most 100 mW | 79.06 mW (estimate; release 1.2: 78.2) | |
+| spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) | |
+| `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 | on a copy of the routed top, the ECO's balance: 331.2 ps, spread 37.0 ps (estimate) |
+| clock pins at TT | at most 55 ps | 76.7 ps at the LPI's `clk_adp` spares; links 34.6 and 42.0 ps (release 1.2: 57.8) | |
+| four-state, no deposit | every pair's second COMMIT | passes on the final netlists (31,251 `clk_adp` cycles); fails on release 1.2's turn | |
 
 ## Targets and results
 
