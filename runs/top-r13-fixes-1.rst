@@ -126,7 +126,7 @@ inverter, to the next drive of its kind at least twice its own in the
 same Vt, and routes the nets on its pins again: on a copy of that
 database it took ``u_engine/u_store/_16694_`` from BUFx3 to BUFx6f (the
 other driver over, a TIEHIx1 on an SRAM's tied pins in ``u_ram_a2``, is
-no buffer and stays). SLEWROUND
+no buffer and stays). Its router had not finished when this record was written.
 
 LPI spare flops (T20)
 ---------------------
@@ -175,7 +175,7 @@ ICGx2. Setup at global route +209.4 ps, hold +28.8 ps (SS) and +14.0 ps
 (FF). The tree stage took 69.6 minutes at four threads beside the other
 runs.
 
-DEVEXTRACT
+The run had reached detailed routing when this record was written.
 
 Release runs started and stopped
 --------------------------------
