@@ -856,10 +856,15 @@ case by case (T6 to T18), and the plan was changed where the table says.
        top: the session resized a driver on its placement estimate, and
        routed again its net read up to 414 ps (run top-r13-fixes-1). So
        the power recovery stage first swaps the driver of every net within
-       5 ps of the limit to a faster Vt of its footprint (a61253d), and a
-       last round of the ECO after its router takes such a driver, if a
-       buffer or an inverter, to twice its drive and routes its nets again
-       (``flow/npd_top/eco_slew.tcl``).
+       5 ps of the limit to a faster Vt of its footprint (a61253d); on the
+       first copy that took 5 pins over to 0, on the second (up to 414 ps)
+       only to 5. A last round that resized such a driver after the ECO's
+       router and routed again was tried and dropped: on that copy its
+       router took a tie net of 64 SRAM pins a longer way, and 64 pins were
+       over after it. Open: the ECO's first session chose a weaker Vt
+       (BUFx2 in LVT to BUFx3 in RVT) on the placement estimate; barring
+       that, or a repair that counts the net's old routed length, is the
+       next step.
      - sign-off's electrical item on the next whole run's final top
 
 The review also worked these cases, which held: the group mix of 18 cells,

@@ -514,11 +514,11 @@ SRAM's typical-only view, so they are estimates.
      - 0 routing violations from the router; 9 M6 spacing markers at the wide trunk in sign-off
      - clk_adp 331.4 ps, skew 83.9 ps against 80; 8 slew misses in the store; LPI clk_adp spares at 76.7 ps clock slew at TT; idle 3.37%
    * - :doc:`top-r13-fixes-1`
-     - 565c719 to 0fb4165
+     - 565c719 to 0fb4165 (its slew round dropped after it)
      - stage scripts on copies of top-r13-1's databases; a development top with the fixes to global route and beyond
      - +209.4 (development top, global route)
      - 0
      - +14.0 (FF, development top, global route); shift hold at FF as sign-off reads it (-8.97 ps against sign-off's -8.965 on top-r13-1)
      - 0
      - not judged
-     - clk_adp on a copy of top-r13-1's routed top after the ECO's balance: 331.2 ps, spread 37.0 ps (from 83.9); development top at global route: 331.0 ps, spread 36.1 ps; store slew after the ECO: 10 pins, 5 after Vt swaps, a resize round added
+     - clk_adp on a copy of top-r13-1's routed top after the ECO's balance: 331.2 ps, spread 37.0 ps (from 83.9); development top at global route: 331.0 ps, spread 36.1 ps; store slew after the ECO: 10 pins, 5 after Vt swaps; a resize round tried and dropped (64 pins after it)

@@ -120,13 +120,22 @@ Vt), and the stage's report read 5 pins over the limit before and 0 after.
 On the second form's ECO database the router had taken the same net
 further (46.5 fF of wire), and 10 pins were over, up to 414.1 ps. The Vt
 swaps (that BUFx3 to LVT and then SLVT) left 5 over, so the swaps alone
-do not hold. A last round of the ECO (``flow/npd_top/eco_slew.tcl``, after
-its router) now takes the driver of each such net, if a buffer or an
-inverter, to the next drive of its kind at least twice its own in the
-same Vt, and routes the nets on its pins again: on a copy of that
-database it took ``u_engine/u_store/_16694_`` from BUFx3 to BUFx6f (the
-other driver over, a TIEHIx1 on an SRAM's tied pins in ``u_ram_a2``, is
-no buffer and stays). Its router had not finished when this record was written.
+do not hold. A last round of the ECO after its router was tried next (a
+script ``eco_slew.tcl`` at 0fb4165, dropped again at the next commit): it
+took the driver of each such net, if a buffer or an inverter, to the next
+drive of its kind at least twice its own in the same Vt, and routed the
+nets on its pins again. On a copy of that database it took
+``u_engine/u_store/_16694_`` from BUFx3 to BUFx6f (the other driver
+within 5 ps of the limit, a TIEHIx1 driving 64 write-mask pins of
+``u_ram_a2``, is no buffer and stayed). Its router started from 82
+violations over the whole top, needed 37 minutes at four threads and
+ended with none, but after it 64 pins were over the limit: the tie net's
+64 SRAM pins at up to 674.8 ps, where they had been within 5 ps of the
+limit. So the round was dropped. The ECO's first session had chosen the
+weaker Vt for that driver on the net's placement estimate (BUFx2 in LVT
+to BUFx3 in RVT); keeping the ECO's repair off the slower Vt, or judging
+a resized driver on its net's old routed length, is left for the next
+run.
 
 LPI spare flops (T20)
 ---------------------
@@ -189,9 +198,10 @@ by hand; none is a release run of 1.3:
   still open (fixed at a61253d);
 - at a61253d, stopped in the lane's stages, once the ECO's balance was
   seen to overshoot (fixed at 6c8244f);
-- at 6c8244f, stopped in the top's tree stage, when the slew round
-  (``eco_slew.tcl``) was found to be needed and the session's time left no
-  room for the run's end. Its lane reached GDS in 57 minutes and gave
+- at 6c8244f, stopped in the top's tree stage, once the second ECO copy (above)
+  had shown the store's slew after the ECO still open (10 pins, 5
+  after the Vt swaps) and the session's time left no room for the run's
+  end. Its lane reached GDS in 57 minutes and gave
   SIGNOFF PASS with 27 items (5.77 mW, setup +74.5 ps, hold +7.4 ps, as
   in run :doc:`lane-r13-1`); the ``lock`` item was not applicable there,
   because the clone had no specification folder beside it. Its top's tree

@@ -67,9 +67,3 @@ for {set try 1} {1} {incr try} {
     error "the router's session $try failed, see the log above"
   }
 }
-
-# Last slew round on the routed ECO's extraction (eco_slew.tcl)
-set slew_script [file join [file dirname [info script]] eco_slew.tcl]
-if {[catch {exec openroad -no_init -exit -threads $threads $slew_script >@ stdout 2>@ stderr}]} {
-  error "the slew round's session failed, see the log above"
-}

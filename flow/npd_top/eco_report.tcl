@@ -20,7 +20,7 @@ close $summary
 # Report
 # Figures of the sessions, the slack as a table by mode and corner
 set figures [dict create]
-foreach file {5_4_1_eco_func 5_4_2_eco_shift 5_4_3_eco_route 5_4_5_eco_slew 5_4_4_eco_after} {
+foreach file {5_4_1_eco_func 5_4_2_eco_shift 5_4_3_eco_route 5_4_4_eco_after} {
   set channel [open $reports/${file}_summary.txt]
   foreach line [split [string trim [read $channel]] \n] {
     if {[llength $line] != 2} {
@@ -54,8 +54,6 @@ foreach {label name} {
 puts $report [format "%-32s %10s" "nets routed again" [figure 5_4_3_eco_route nets_to_route]]
 puts $report [format "%-32s %10s" "other nets rewired" [figure 5_4_3_eco_route other_nets_rewired]]
 puts $report [format "%-32s %10s" "router violations" [figure 5_4_3_eco_route router_violations]]
-puts $report [format "%-32s %10s" "slew round: drivers resized" [figure 5_4_5_eco_slew drivers_resized]]
-puts $report [format "%-32s %10s" "slew round: drivers left" [figure 5_4_5_eco_slew drivers_left]]
 puts $report ""
 puts $report [format "%-6s %-5s %-6s %10s %10s" mode check corner before after]
 foreach corner {slow fast} {

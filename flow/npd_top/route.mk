@@ -35,7 +35,7 @@ $(eval $(call top_route_stage,route,$(TOP)/5_route.odb,$(TOP)/5_3_shift_hold.odb
 TOP_ECO := flow/npd_top/eco_steps.tcl
 $(eval $(call top_route_stage,eco_extract,$(TOP)/reports/5_4_eco_routed.spef,$(TOP)/5_route.odb $(TOP_ECO)))
 $(eval $(call top_route_stage,eco_func,$(TOP)/5_4_1_eco_func.odb,$(TOP)/5_route.odb $(TOP)/reports/5_4_eco_routed.spef $(TOP_ECO)))
-$(eval $(call top_route_stage,eco,$(TOP)/5_4_eco.odb $(TOP)/reports/5_4_eco.spef,$(TOP)/5_4_1_eco_func.odb $(TOP)/reports/5_4_eco_routed.spef constraints/npd_top_shift.sdc flow/npd_top/eco_route.tcl flow/npd_top/eco_slew.tcl $(TOP_ECO)))
+$(eval $(call top_route_stage,eco,$(TOP)/5_4_eco.odb $(TOP)/reports/5_4_eco.spef,$(TOP)/5_4_1_eco_func.odb $(TOP)/reports/5_4_eco_routed.spef constraints/npd_top_shift.sdc flow/npd_top/eco_route.tcl $(TOP_ECO)))
 $(eval $(call top_route_stage,eco_report,$(TOP)/reports/5_4_eco_report.txt,$(TOP)/5_4_eco.odb $(TOP)/reports/5_4_eco.spef $(TOP_ECO)))
 
 # Power recovery on the ECO's database, with TT loaded for the power
