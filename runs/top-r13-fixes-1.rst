@@ -186,6 +186,14 @@ runs.
 
 The run had reached detailed routing when this record was written.
 
+The tool's ``wells`` row again
+------------------------------
+
+``signoff run signoff/npd_top.toml --only lvs`` (signoff 1.6d) on run
+top-r13-1's final top: the ``wells`` item again counted 1,016 n-wells
+inside the eight lane macros as untapped, the fault that the pending row
+describes, and gave SIGNOFF PARTIAL with ``lvs`` open on that row.
+
 Release runs started and stopped
 --------------------------------
 
