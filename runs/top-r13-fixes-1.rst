@@ -184,7 +184,27 @@ ICGx2. Setup at global route +209.4 ps, hold +28.8 ps (SS) and +14.0 ps
 (FF). The tree stage took 69.6 minutes at four threads beside the other
 runs.
 
-The run had reached detailed routing when this record was written.
+Detailed routing ended with no violation (106 minutes at four threads
+beside the other runs). On the routed top, extracted by the ECO's first
+stage, ``clk_adp`` read at SS (the same probe as above, on
+``5_route.odb`` and ``5_4_eco_routed.spef``):
+
+.. code-block:: text
+
+   probe clk_adp: latest 320.2 (u_engine/u_store/g_row[7].words[331]$_DFFE_PP_/CLK)
+                  earliest 283.5 (u_engine/u_corr/samples[55]$_SDFF_PP0_/CLK) spread 36.8
+
+So the new trunk and root came out 11.2 ps faster than the global route's
+estimate (331.0 ps), and the balance's lag held the spread. The ECO's
+first session set its target at 295.4 ps (the latest branch without
+delay buffers, a cluster column, at 310.4 ps, less 15) and took one delay
+buffer off each of eight branches that had come out above it (six store
+rows, the engine's tap and tap 2), adding none. Setup on the routed top
++170.0 ps at SS, hold +28.2 ps (SS) and +8.9 ps (FF); 44 pins over the
+slew limit before the ECO's repair (50 in run top-r13-1). The run was
+in the ECO's later sessions when this record was written, and was
+stopped there at the end of the session: its final top, sign-off and the
+clock report on it are not known.
 
 The tool's ``wells`` row again
 ------------------------------

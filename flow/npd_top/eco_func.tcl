@@ -172,9 +172,16 @@ unset_case_analysis $test_ports
 # The slew margin is 15 ps: in run top-r13-1 the repair left no pin over
 # the limit on its estimates, and 8 store pins (the turn decode's loads,
 # on nets of several loads) came out up to 6.4 ps over after this ECO's
-# routing.
+# routing. The slew repair takes no RVT cell. On a copy of that run's
+# routed top it took a store driver from BUFx2 in LVT to BUFx3 in RVT on
+# the net's placement estimate, and routed again the net's 10 pins read
+# up to 414 ps. Hold repair may still take RVT.
+set rvt [get_lib_cells *_ASAP7_75t_R]
+set_dont_use $rvt
 repair_design -slew_margin 15 -cap_margin 5
 split_slow_wires
+unset_dont_use $rvt
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_case_analysis 0 $test_ports
 repair_timing -hold -hold_margin 5
 
