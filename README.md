@@ -35,7 +35,7 @@ are development runs.
 | top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` | trunk at M6's minimum width, LPI spares on `clk_a` and `clk_b`, slew after the ECO partly fixed by Vt swaps (5 of 10 pins on a copy of the routed top), shift SDC read as sign-off reads it (sign-off's -8.97 ps reproduced); not yet signed off |
 | top power at TT | at most 100 mW | 79.06 mW (estimate; release 1.2: 78.2) | |
 | spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) | |
-| `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 | on a copy of the routed top, the ECO's balance: 331.2 ps, spread 37.0 ps (estimate) |
+| `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 | on a copy of the routed top, the ECO's balance: 331.2 ps, spread 37.0 ps; a development top with the new trunk, routed and extracted before its ECO: 320.2 ps, spread 36.8 ps (estimates) |
 | clock pins at TT | at most 55 ps | 76.7 ps at the LPI's `clk_adp` spares; links 34.6 and 42.0 ps (release 1.2: 57.8) | |
 | four-state, no deposit | every pair's second COMMIT | passes on the final netlists (31,251 `clk_adp` cycles); fails on release 1.2's turn | |
 
