@@ -807,8 +807,10 @@ case by case (T6 to T18), and the plan was changed where the table says.
        the routed top's extraction.
      - run top-r13-1 (the clock report on its final top); on a copy of its
        routed top the ECO's balance took the spread from 83.9 to 37.0 ps
-       at 331.2 ps (run top-r13-fixes-1); the next whole run (the clock
-       report and sign-off's skew)
+       at 331.2 ps, and a development top with the new trunk read 320.2 ps
+       with a spread of 36.8 ps on its routed extraction before its ECO
+       (run top-r13-fixes-1); the next whole run (the clock report and
+       sign-off's skew)
    * - T20
      - Found by the first whole run: the LPI control's four spare flops on
        ``clk_adp`` stand in the LPI region's box, but its own ``clk_adp``
@@ -861,10 +863,10 @@ case by case (T6 to T18), and the plan was changed where the table says.
        only to 5. A last round that resized such a driver after the ECO's
        router and routed again was tried and dropped: on that copy its
        router took a tie net of 64 SRAM pins a longer way, and 64 pins were
-       over after it. Open: the ECO's first session chose a weaker Vt
-       (BUFx2 in LVT to BUFx3 in RVT) on the placement estimate; barring
-       that, or a repair that counts the net's old routed length, is the
-       next step.
+       over after it. The ECO's first session had chosen a weaker Vt
+       (BUFx2 in LVT to BUFx3 in RVT) on the placement estimate, so its
+       slew repair now takes no RVT cell (3b56bdd). Open until a whole run
+       shows the store's pins within the limit on the final top.
      - sign-off's electrical item on the next whole run's final top
 
 The review also worked these cases, which held: the group mix of 18 cells,
