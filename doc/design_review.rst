@@ -865,8 +865,10 @@ case by case (T6 to T18), and the plan was changed where the table says.
        router took a tie net of 64 SRAM pins a longer way, and 64 pins were
        over after it. The ECO's first session had chosen a weaker Vt
        (BUFx2 in LVT to BUFx3 in RVT) on the placement estimate, so its
-       slew repair now takes no RVT cell (3b56bdd). Open until a whole run
-       shows the store's pins within the limit on the final top.
+       slew repair now takes no RVT cell (3b56bdd); on the same copy the
+       ECO then left 3 pins up to 322.2 ps and the Vt swaps 0. Open until
+       a whole run shows the store's pins within the limit on the final
+       top.
      - sign-off's electrical item on the next whole run's final top
 
 The review also worked these cases, which held: the group mix of 18 cells,

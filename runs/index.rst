@@ -521,4 +521,4 @@ SRAM's typical-only view, so they are estimates.
      - +14.0 (FF, development top, global route); shift hold at FF as sign-off reads it (-8.97 ps against sign-off's -8.965 on top-r13-1)
      - 0
      - not judged
-     - clk_adp on a copy of top-r13-1's routed top after the ECO's balance: 331.2 ps, spread 37.0 ps (from 83.9); development top at global route: 331.0 ps, spread 36.1 ps; store slew after the ECO: 10 pins, 5 after Vt swaps; a resize round tried and dropped (64 pins after it)
+     - clk_adp on a copy of top-r13-1's routed top after the ECO's balance: 331.2 ps, spread 37.0 ps (from 83.9); development top at global route: 331.0 ps, spread 36.1 ps; store slew after the ECO on the copy: with the repair barred from RVT, 3 pins (322.2 ps), 0 after Vt swaps; a resize round tried and dropped (64 pins after it)

@@ -133,9 +133,13 @@ ended with none, but after it 64 pins were over the limit: the tie net's
 64 SRAM pins at up to 674.8 ps, where they had been within 5 ps of the
 limit. So the round was dropped. The ECO's first session had chosen the
 weaker Vt for that driver on the net's placement estimate (BUFx2 in LVT
-to BUFx3 in RVT); keeping the ECO's repair off the slower Vt, or judging
-a resized driver on its net's old routed length, is left for the next
-run.
+to BUFx3 in RVT), so its slew repair now takes no RVT cell (3b56bdd;
+hold repair still may). The same chain of the ECO and the power recovery
+stage on the same routed top with that bar: the first session resized 5
+cells (7 before), the router left 3 store pins over, up to 322.2 ps
+(``u_engine/u_store/_17645_/A2``), and the power recovery's Vt swaps (2
+drivers, one more without a faster Vt) left 0; its report read setup
++95.4 ps at SS and hold +14.4 ps at FF after the recovery.
 
 LPI spare flops (T20)
 ---------------------

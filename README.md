@@ -32,7 +32,7 @@ are development runs.
 | Item | Target | First whole run (lane-r13-1, top-r13-1) | Since (top-r13-fixes-1) |
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 5.77 mW | the same lane from an empty build in a clean clone at 6c8244f: SIGNOFF PASS, 5.77 mW (the lock item not applicable there, with no specification folder beside the clone) |
-| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` | trunk at M6's minimum width, LPI spares on `clk_a` and `clk_b`, slew after the ECO partly fixed by Vt swaps (5 of 10 pins on a copy of the routed top), shift SDC read as sign-off reads it (sign-off's -8.97 ps reproduced); not yet signed off |
+| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` | trunk at M6's minimum width, LPI spares on `clk_a` and `clk_b`, slew after the ECO: no RVT in its slew repair and Vt swaps after it (on a copy of the routed top 3 pins up to 322.2 ps, then 0), shift SDC read as sign-off reads it (sign-off's -8.97 ps reproduced); not yet signed off |
 | top power at TT | at most 100 mW | 79.06 mW (estimate; release 1.2: 78.2) | |
 | spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) | |
 | `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 | on a copy of the routed top, the ECO's balance: 331.2 ps, spread 37.0 ps; a development top with the new trunk, routed and extracted before its ECO: 320.2 ps, spread 36.8 ps (estimates) |
