@@ -15,7 +15,11 @@ source [file dirname [info script]]/eco_steps.tcl
 # timed on placement estimates here.
 # The parasitics come first, so that the SDC's port budgets are measured
 # on them, as sign-off's are.
-read_extracted $reports/5_4_eco_routed.spef
+# The first session's list of the delay buffers it took off
+set listing [open $reports/5_4_eco_gone.txt r]
+set gone [split [string trim [read $listing]] \n]
+close $listing
+read_extracted $reports/5_4_eco_routed.spef $gone
 read_shift_sdc none
 note_timing shift before
 note_electrical shift before

@@ -117,6 +117,7 @@ note clk_adp_balance_target_ps [format %.1f $target]
 set added 0
 set taken 0
 set touched {}
+set gone {}
 dict for {name figures} $measured {
   lassign $figures mean count
   set inst [$block findInst $name]
@@ -144,6 +145,7 @@ dict for {name figures} $measured {
     set feed [[$last findITerm A] getNet]
     $input disconnect
     $input connect $feed
+    lappend gone [$last getName] [$output getName]
     odb::dbInst_destroy $last
     odb::dbNet_destroy $output
     lappend touched [$feed getName]
@@ -152,6 +154,11 @@ dict for {name figures} $measured {
 }
 note clk_adp_delay_buffers_added $added
 note clk_adp_delay_buffers_taken_off $taken
+# The buffers taken off and their output nets, for the sessions that read
+# the routed extraction again
+set listing [open $reports/5_4_eco_gone.txt w]
+puts $listing [join $gone \n]
+close $listing
 # The nets whose pins changed lose their wires, which the ECO's router
 # gives them again, and the parasitics are read again: every net with
 # wires keeps its extraction and the others are estimated. Estimated one
@@ -164,7 +171,7 @@ if {$added + $taken > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  read_extracted $reports/5_4_eco_routed.spef
+  read_extracted $reports/5_4_eco_routed.spef $gone
 }
 
 set test_ports [get_ports {scan_en test_mode}]

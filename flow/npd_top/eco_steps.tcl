@@ -30,11 +30,43 @@ proc extract_to {spef} {
 # with those nets estimated. So each net without wires is estimated after
 # the SPEF is read, as the repair itself does, and the delays are
 # computed again.
-proc read_extracted {spef} {
+#
+# A cell that an earlier session took off, and its output net, still stand
+# in the SPEF, and read_spef warns of each of their entries (STA-1650 for
+# a net, STA-1648 for an instance pin). Those names come in gone: their
+# warnings are counted and left out of the log, and every other line is
+# printed as read_spef gave it, so that the stage's check for objects that
+# are not found still sees any other miss.
+proc read_extracted {spef {gone {}}} {
   estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  set expected [dict create]
+  foreach name $gone {
+    dict set expected $name 1
   }
+  set skipped 0
+  foreach corner {slow fast} {
+    utl::redirectStringBegin
+    set failed [catch {read_spef -corner $corner $spef} message]
+    set log [utl::redirectStringEnd]
+    foreach line [split $log \n] {
+      if {[regexp {^\[WARNING STA-(?:1650|1648)\] .*, (net|instance) (\S+) not found\.$} $line -> kind name]} {
+        if {$kind eq "instance"} {
+          regsub {:[^:]+$} $name {} name
+        }
+        if {[dict exists $expected $name]} {
+          incr skipped
+          continue
+        }
+      }
+      if {$line ne ""} {
+        puts $line
+      }
+    }
+    if {$failed} {
+      error $message
+    }
+  }
+  note spef_entries_of_cells_taken_off_[file rootname [file tail $spef]] $skipped
   set estimated 0
   foreach net [$::block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
