@@ -866,10 +866,30 @@ case by case (T6 to T18), and the plan was changed where the table says.
        over after it. The ECO's first session had chosen a weaker Vt
        (BUFx2 in LVT to BUFx3 in RVT) on the placement estimate, so its
        slew repair now takes no RVT cell (3b56bdd); on the same copy the
-       ECO then left 3 pins up to 322.2 ps and the Vt swaps 0. Open until
-       a whole run shows the store's pins within the limit on the final
-       top.
+       ECO then left 3 pins up to 322.2 ps and the Vt swaps 0. In run
+       top-r13-2 the ECO left 3 pins over on its own extraction, the Vt
+       swaps took them to 0 and sign-off's electrical item passed on the
+       final top.
      - sign-off's electrical item on the next whole run's final top
+   * - T23
+     - Found by release 1.3's first release run (78721e1): the ECO's
+       ``clk_adp`` balance took eight delay buffers off and read the routed
+       extraction again, whose entries for those buffers and their output
+       nets no longer match the database; read_spef warned of each (162
+       lines), and the stage's check for objects that are not found
+       stopped the ECO, so the run ended without a final top. On the copy
+       where the balance was tried it only added buffers.
+     - high
+     - The first session lists the buffers it takes off and their output
+       nets in ``reports/5_4_eco_gone.txt``; the sessions that read the
+       routed extraction again count read_spef's warnings for those names
+       and leave them out of the log, and print every other line, so the
+       check still sees any other miss (b918b53). On the routed lane with
+       one buffer taken off: 334 warnings counted and none printed with
+       the names given, all 334 printed without them.
+     - run top-r13-2 (the same build resumed at b918b53: the ECO's first
+       session counted 162, its second 162, and the ECO ran through);
+       the release run of 1.3
 
 The review also worked these cases, which held: the group mix of 18 cells,
 the marker rebuilt from three groups (six inverters, one buffer, two NAND2,
