@@ -522,3 +522,12 @@ SRAM's typical-only view, so they are estimates.
      - 0
      - not judged
      - clk_adp on a copy of top-r13-1's routed top after the ECO's balance: 331.2 ps, spread 37.0 ps (from 83.9); development top at global route: 331.0 ps, spread 36.1 ps; store slew after the ECO on the copy: with the repair barred from RVT, 3 pins (322.2 ps), 0 after Vt swaps; a resize round tried and dropped (64 pins after it)
+   * - :doc:`top-r13-2`
+     - 78721e1 to the detailed route, b918b53 from the ECO (resumed in the same build)
+     - both levels to GDS and sign-off in a clean clone; meant as the release run, stopped in the ECO (T23) and resumed after the fix, so a development run
+     - +118.45
+     - 0
+     - +10.0 (both modes)
+     - 0
+     - 0 routing violations; sign-off's routing and drc pass
+     - top SIGNOFF OPEN on `wells` alone (29 passed), lane SIGNOFF PASS; clk_adp 312.6 ps, skew 32.3 ps; clock pins at most 45.2 ps at TT; clock report fails on clk_b tree slew at TT, 64.4 ps against 63.6; power 79.17 mW; idle 3.52%

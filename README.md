@@ -22,22 +22,27 @@ records and rebuild commands are in the [release notes](doc/release_notes.rst).
 ## Towards release 1.3
 
 Main holds release 1.3's specification and its review (NPD design review,
-Review of release 1.3, T1 to T22), the store turn's restart with its proofs
+Review of release 1.3, T1 to T23), the store turn's restart with its proofs
 and the four-state check to every pair's second COMMIT, spare groups in
 both levels with their check in CI and in `make signoff`, the clock
 report's tree slew, and the flow's fixes for what release 1.3's first whole
-run missed. The release run of 1.3 has not been made: its first whole runs
-are development runs.
+run missed. The release run of 1.3 has not been made. Its first attempt, at
+78721e1 from an empty build in a clean clone, stopped in the top's ECO
+(T23, fixed at b918b53); the same build, brought to b918b53 and resumed
+from the ECO, is the development run
+[top-r13-2](runs/top-r13-2.rst), whose figures are below.
 
-| Item | Target | First whole run (lane-r13-1, top-r13-1) | Since (top-r13-fixes-1) |
+| Item | Target | First whole run (lane-r13-1, top-r13-1) | top-r13-2 (b918b53, resumed from the ECO) |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 5.77 mW | the same lane from an empty build in a clean clone at 6c8244f: SIGNOFF PASS, 5.77 mW (the lock item not applicable there, with no specification folder beside the clone) |
-| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` | trunk at M6's minimum width, LPI spares on `clk_a` and `clk_b`, slew after the ECO: no RVT in its slew repair and Vt swaps after it (on a copy of the routed top 3 pins up to 322.2 ps, then 0), shift SDC read as sign-off reads it (sign-off's -8.97 ps reproduced); not yet signed off |
-| top power at TT | at most 100 mW | 79.06 mW (estimate; release 1.2: 78.2) | |
-| spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) | |
-| `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 | on a copy of the routed top, the ECO's balance: 331.2 ps, spread 37.0 ps; a development top with the new trunk, routed and extracted before its ECO: 320.2 ps, spread 36.8 ps (estimates) |
-| clock pins at TT | at most 55 ps | 76.7 ps at the LPI's `clk_adp` spares; links 34.6 and 42.0 ps (release 1.2: 57.8) | |
-| four-state, no deposit | every pair's second COMMIT | passes on the final netlists (31,251 `clk_adp` cycles); fails on release 1.2's turn | |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 5.77 mW | SIGNOFF PASS, 28 passed with the `lock` item, 5.77 mW; `--release` passes |
+| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` | SIGNOFF OPEN, 29 passed, open: `wells` alone (1,016 again); setup +118.45 ps, hold +10.0 ps |
+| top power at TT | at most 100 mW | 79.06 mW (estimate; release 1.2: 78.2) | 79.17 mW (estimate) |
+| spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) | the same groups; the floorplan and scan check passes on both final databases |
+| `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 | 312.6 ps (estimate), skew 32.3 ps |
+| clock pins at TT | at most 55 ps | 76.7 ps at the LPI's `clk_adp` spares; links 34.6 and 42.0 ps (release 1.2: 57.8) | 45.2 ps (`clk_adp`) |
+| each tree's slew at SS and TT | not above release 1.2's | `clk_a` 84.5 ps at SS against 82.6, `clk_adp` 110.4 and 107.8 ps against 90.8 and 87.7 | `clk_b` 64.4 ps at TT against 63.6, at a trunk net whose west half lost its M6 route, so `clock-report` fails; every other tree under its figure |
+| four-state, no deposit | every pair's second COMMIT | passes on the final netlists (31,251 `clk_adp` cycles); fails on release 1.2's turn | passes on the final netlists with no deposit: 31,251 `clk_adp` cycles (lane b3's second COMMIT at 31,108), 296,763 samples, none unknown; fails on release 1.2's turn |
+| idle power at TT | at most 15% | 3.37% (estimate) | 3.52% (estimate): quiet 1.671 mW over workload 47.505 mW |
 
 ## Targets and results
 
