@@ -311,9 +311,12 @@ counts as a miss while an item is open, and ``clock-report`` (above).
        ``four-state-fails``, ``lane-utilisation-fails``,
        ``slvt-share-fails``, ``check-floorplan-fails``)
 
-``make handoff`` in the same build passed (24 files). ``make plain-sdc
-plain-sdc-check`` was started after it; its result is in the next section
-if it ended before this record was written.
+``make handoff`` in the same build passed (24 files), and ``make plain-sdc
+plain-sdc-check`` after it passed: each level, mode and corner's
+self-contained SDC timed within 0.006 ps of a session set up as sign-off's
+(12 runs, for example the top in func at SS: setup +118.45 ps, hold
++33.00 ps, 670 ports and 28,911 endpoints). As the build was not empty at
+b918b53, this is not release 1.3's hand-off.
 
 Figures
 -------

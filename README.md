@@ -107,8 +107,8 @@ placement with its gates (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), the floorplan and scan target
 check and its bad inputs, the top's synthesis and `signoff run --early` on
 each level. The gate proofs run beside the other steps. On clean clones of
-7d4a243 and 9ddc48c it passed 11 steps in 26 minutes each, beside the
-runs of the fixes for release 1.3.
+78721e1 and b918b53 it passed 11 steps in 24 and 22 minutes, beside the
+runs of top-r13-2.
 
 | Command | What it runs, each with bad copies it must reject |
 |---|---|
