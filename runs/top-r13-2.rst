@@ -365,9 +365,53 @@ What this run decides
   extraction entries. Every target of release 1.3 is met but one row of the
   clock report.
 - The ``clk_b`` tree slew at TT (0.8 ps over release 1.2's figure) needs a
-  fix in the flow before the release run: the symbol trunks' nets should
-  keep a route on M6 as in release 1.2. A trial of that on a copy of this
-  run's database follows below if it ended in this session.
+  fix in the flow before the release run (below).
 - This run is not the release run: its build was not empty at b918b53. The
   release run of 1.3 is still to be made, from an empty build in a clean
   clone of the release commit.
+
+The ``clk_b`` trunk net, traced
+-------------------------------
+
+Sessions at one corner on the top alone (the kit's views, the lane's and
+the SRAM's, the final SPEF; ``clk_b_branch_west/A`` read 64.4 ps at TT
+there as in the clock report), on this run's final top and on release
+1.2's (run top-r12-release-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_b_trunk_net``, TT
+     - Release 1.2
+     - This run
+     - Scratch copy, net rerouted
+   * - slew at ``clk_b_trunk/A`` (the driver's input)
+     - 33.5 ps
+     - 33.9 ps
+     - 
+   * - slew at ``clk_b_branch_west/A``
+     - 60.9 ps
+     - 64.4 ps
+     - 63.8 ps
+   * - the net's capacitance in the SPEF
+     - 30.5 fF
+     - 29.3 fF
+     - 29.2 fF
+   * - the net's resistance, sum of its SPEF segments
+     - 2,544 ohm
+     - 2,859 ohm
+     - 2,830 ohm
+
+So the rise at the west branch comes from the wire's resistance (12% more,
+with the west half on M4 and more vias), not from its load, and release
+1.2's limit of 63.6 ps was set elsewhere in that tree. The scratch copy took
+this run's power-recovered database, took the wires off ``clk_a_trunk_net``
+and ``clk_b_trunk_net``, routed them again with the clock layers at M6-M7
+(incremental global route, then detailed route: 0 violations) and extracted
+it: 63.8 ps, still over the limit, and the resistance barely moved, so the
+incremental router did not put the west half back on M6. Not tried: the
+global route stage's two-pass trunk routing (``route_with_trunks``, which
+gives the ``clk_adp`` trunk M6 and M7) for the symbol trunks' nets as well,
+or a buffer of its own for each half of the trunk. Either changes the
+tree's and the router's stages, so it needs a whole run before it goes into
+a release run.
