@@ -409,9 +409,22 @@ this run's power-recovered database, took the wires off ``clk_a_trunk_net``
 and ``clk_b_trunk_net``, routed them again with the clock layers at M6-M7
 (incremental global route, then detailed route: 0 violations) and extracted
 it: 63.8 ps, still over the limit, and the resistance barely moved, so the
-incremental router did not put the west half back on M6. Not tried: the
-global route stage's two-pass trunk routing (``route_with_trunks``, which
-gives the ``clk_adp`` trunk M6 and M7) for the symbol trunks' nets as well,
-or a buffer of its own for each half of the trunk. Either changes the
-tree's and the router's stages, so it needs a whole run before it goes into
-a release run.
+incremental router did not put the west half back on M6. A second trial, in a scratch clone that was not committed, added
+``clk_a_trunk_net`` and ``clk_b_trunk_net`` to the nets whose route the
+two-pass trunk routing (``route_with_trunks``, which gives the ``clk_adp``
+trunk M6 and M7) takes from its M6-M7 pass, and ran the balance and global
+route stages again from this run's ``4_1_shift.odb``:
+
+.. code-block:: text
+
+   balance:      trunk net clk_b_trunk_net on ... M6 161.3 um, M7 4.6 um
+   global route: trunk net clk_b_trunk_net on ... M4 140.2 um, M5 6.8 um, M6 25.1 um, M7 1.1 um
+   global route: trunk net clk_a_trunk_net on ... M6 169.3 um, M7 6.3 um
+   lane_clock_clk_b_slow_ps 249.9 to 257.4, spread 7.5   (this run: 244.5 to 258.4, spread 14.0)
+
+So in the global route stage the M6-M7 pass left ``clk_b``'s trunk on M4
+again while it took ``clk_a``'s to M6, and the change does not yet do what
+it is for; it was not landed. Not tried: finding why the global route
+stage's M6-M7 pass differs from the balance stage's there, or a buffer of
+its own for each half of the trunk. Either changes the tree's or the
+router's stages, so it needs a whole run before it goes into a release run.
