@@ -267,7 +267,8 @@ are ignored.
    * - ``0x014``
      - ROUNDS
      - RO
-     - ``[15:0]`` completed rounds since ``rst_adp_n``, modulo 2^16
+     - ``[15:0]`` completed rounds since ``rst_adp_n``, modulo 2^16; 0 while
+       the engine domain is in reset
    * - ``0x018``
      - INFO
      - RO
@@ -375,7 +376,8 @@ LPI
 ---
 
 ``lpi_a_state`` and ``lpi_b_state`` are registered on their port's clock. The
-port asks for a release on QUIET (``10``) and withdraws it on any other state.
+port asks for a release on QUIET (``10``) and, on any other state, withdraws it
+once the engine has acknowledged it.
 The lane clocks of a port stop at most 256 ``clk_a`` cycles after QUIET
 arrives when the engine is running (a command time-out and the guard time
 bound it), and at most 16 cycles after it when the engine domain is in reset,

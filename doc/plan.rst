@@ -346,9 +346,12 @@ acknowledges. While the engine domain is in reset the port takes its release as
 granted, since the engine sends nothing then. The port's four gates close only
 when the release is granted and all four links are idle: each link has seen its
 request low for the synchroniser's depth, has finished any command and has its
-acknowledge low. On any other state the gates reopen at once, and the engine
-sees the port again after the release request falls. A snapshot cut by a quiet
-period is discarded and taken again.
+acknowledge low. On any other state the gates reopen at once. The release is
+a four-phase handshake: the request is raised only once the last acknowledge
+has fallen and falls only once it has been acknowledged, so an acknowledge is
+never taken as the grant of a later request, and the engine sees the port
+again after the request falls. A snapshot cut by a quiet period is discarded
+and taken again.
 
 A lane keeps its noise history and partial sums while its clock is stopped,
 and they no longer match the noise when it restarts. On a strong-tone pair,

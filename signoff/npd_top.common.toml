@@ -68,7 +68,7 @@ reason = "ADAPT_EN is a level that the engine side only samples"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_engine.valid", "u_engine.skip_toggle", "u_engine.rounds_gray"]
-reason = "status into hclk: each valid bit is an independent level, each skip flag a toggle, and ROUNDS is Gray-coded so that one bit changes per round"
+reason = "status into hclk: each valid bit is an independent level, each skip flag a toggle, and ROUNDS is Gray-coded so that one bit changes per round; the engine's reset clears the toggles and the count a clk_adp cycle or more after its reset flag, which reaches the register file no later, and the register file takes no skip and reads ROUNDS as 0 while it sees the flag"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -48,7 +48,7 @@ step lane_function verdict "$out/lane_function.signoff" \
     signoff run signoff/npd_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/lane_function"
 step top_function verdict "$out/top_function.signoff" \
     signoff run signoff/npd_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
-step unit_benches make -C tb/unit all lpi-fails top-gates-fails
+step unit_benches make -C tb/unit all lpi-fails top-gates-fails status-cross-fails
 step lane_flow make flow-ci
 step flow_bad_inputs make bad-inputs
 step lane_early verdict "$out/lane_early.signoff" \

@@ -106,15 +106,18 @@ module npd_lpi_ctrl (
 
   assign quiet_a = state_a == LPI_QUIET;
 
-  // A new release is raised only after the last acknowledge has fallen, so a
-  // stale acknowledge is never taken as the grant of a second quiet period.
+  // The release is a four-phase handshake. It is raised in QUIET once the
+  // last acknowledge has fallen and is withdrawn only once it has been
+  // acknowledged, so the engine sees every level and a stale acknowledge is
+  // never taken as the grant of a second quiet period. The gates do not wait
+  // for the withdrawal: any other state opens them at once.
   always_ff @(posedge clk_a) begin
     if (port_a_rst) begin
       state_a <= LPI_ACTIVE;
       release_a <= 1'b0;
     end else begin
       state_a <= lpi_a_state;
-      release_a <= quiet_a & (release_a | ~ack_a);
+      release_a <= quiet_a ? (release_a | ~ack_a) : (release_a & ~ack_a);
     end
   end
 
@@ -201,7 +204,7 @@ module npd_lpi_ctrl (
       release_b <= 1'b0;
     end else begin
       state_b <= lpi_b_state;
-      release_b <= quiet_b & (release_b | ~ack_b);
+      release_b <= quiet_b ? (release_b | ~ack_b) : (release_b & ~ack_b);
     end
   end
 

@@ -71,6 +71,8 @@ module npd_regs #(
   logic [15:0]     rounds_sync;
   logic [15:0]     rounds;
   logic [15:0]     rounds_next;
+  logic            status_frozen;
+  logic [7:0]      skip_seen;
   logic [1:0]      released_sync;
   logic            clear_ack_sync;
 
@@ -185,18 +187,30 @@ module npd_regs #(
     end
   end
 
+  // The engine's reset clears the skip toggles and the Gray count together,
+  // at least a clk_adp cycle after its reset flag rises, and its first skip
+  // comes at least two cycles after the flag falls. Each crossing is bounded
+  // to 1,250 ps, so the flag leaves its synchroniser no later than the
+  // cleared bits and falls there no later than the first skip arrives. While
+  // the flag is seen, the register file takes no skip and ROUNDS reads 0, so
+  // neither the clear nor a mix of old and cleared Gray bits reaches STATUS
+  // or ROUNDS.
+  assign status_frozen = engine_rst_sync;
+
   // Skip flags, set by a toggle and cleared by writing 1
   always_ff @(posedge clk) begin
     skip_prev <= skip_sync;
   end
 
+  assign skip_seen = status_frozen ? 8'd0 : skip_sync ^ skip_prev;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       skip <= 8'd0;
     end else if (reg_write & (reg_addr == ADDR_STATUS)) begin
-      skip <= (skip & ~reg_wdata[7:0]) | (skip_sync ^ skip_prev);
+      skip <= (skip & ~reg_wdata[7:0]) | skip_seen;
     end else begin
-      skip <= skip | (skip_sync ^ skip_prev);
+      skip <= skip | skip_seen;
     end
   end
 
@@ -208,7 +222,7 @@ module npd_regs #(
   end
 
   always_ff @(posedge clk) begin
-    rounds <= rounds_next;
+    rounds <= status_frozen ? 16'd0 : rounds_next;
   end
 
   // Coefficient window. Taps above TAPS are answered at once with zero. A

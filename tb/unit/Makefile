@@ -11,9 +11,9 @@ LPI_SOURCES = $(COMMON) ICGx1_ASAP7_75t_R.sv ../../rtl/common/npd_clock_gate.sv 
 # its BENCH PASS line alone.
 bench_passed = grep -q '^BENCH PASS$$' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
-.PHONY: all regs link lpi lpi-fails engine
+.PHONY: all regs link lpi lpi-fails engine status-cross status-cross-fails
 
-all: regs link lpi top-gates engine
+all: regs link lpi top-gates engine status-cross
 
 # The engine's bench at several TAPS, which also asserts that no pair swap
 # falls in the cycle of an update's done (an assumption of the valid-bit
@@ -27,6 +27,42 @@ regs:
 	  ../../rtl/top/npd_ahb_slave.sv ../../rtl/top/npd_regs.sv npd_regs_tb.sv
 	$(BUILD)/regs/Vnpd_regs_tb | tee $(BUILD)/regs/run.log
 	$(call bench_passed,$(BUILD)/regs/run.log)
+
+# The skip toggles and the Gray count into the register file at an engine
+# reset, each bit with its own delay (npd_status_cross_tb.sv)
+STATUS_SOURCES = $(COMMON) ../../rtl/top/npd_regs.sv npd_status_cross_tb.sv
+
+status-cross:
+	mkdir -p $(BUILD)/status_cross
+	$(VERILATOR) $(FLAGS) --top-module npd_status_cross_tb --Mdir $(BUILD)/status_cross $(STATUS_SOURCES) \
+	  > $(BUILD)/status_cross/build.log 2>&1 || { tail -20 $(BUILD)/status_cross/build.log; exit 1; }
+	$(BUILD)/status_cross/Vnpd_status_cross_tb +verilator+seed+5 | tee $(BUILD)/status_cross/run.log
+	$(call bench_passed,$(BUILD)/status_cross/run.log)
+
+# A bad copy of the register file that takes the status while the engine's
+# reset flag is seen, as release 1.2 did: the bench must fail it both with
+# a false SKIP and with a ROUNDS value that the engine never held.
+STATUS_FAILS = $(BUILD)/status_cross_fails
+
+status-cross-fails:
+	rm -rf $(STATUS_FAILS)
+	mkdir -p $(STATUS_FAILS)
+	sed 's/assign status_frozen = engine_rst_sync;/assign status_frozen = 1'"'"'b0;/' \
+	  ../../rtl/top/npd_regs.sv > $(STATUS_FAILS)/npd_regs.sv
+	@if cmp -s ../../rtl/top/npd_regs.sv $(STATUS_FAILS)/npd_regs.sv; then \
+	  echo "status-cross-fails FAIL: the fault did not apply to the register file"; exit 1; fi
+	$(VERILATOR) $(FLAGS) --top-module npd_status_cross_tb --Mdir $(STATUS_FAILS) $(COMMON) \
+	  $(STATUS_FAILS)/npd_regs.sv npd_status_cross_tb.sv > $(STATUS_FAILS)/build.log 2>&1
+	-$(STATUS_FAILS)/Vnpd_status_cross_tb +verilator+seed+5 > $(STATUS_FAILS)/run.log 2>&1
+	@if $(call bench_passed,$(STATUS_FAILS)/run.log); then \
+	  echo "status-cross-fails FAIL: the bench passed a register file that takes the reset's clear"; exit 1; fi
+	@grep -q 'ERROR .*SKIP [0-9a-f]* after an engine reset' $(STATUS_FAILS)/run.log || \
+	  { echo "status-cross-fails FAIL: the bad copy failed without a false SKIP"; exit 1; }
+	@grep -q 'ERROR .*a count the engine never held' $(STATUS_FAILS)/run.log || \
+	  { echo "status-cross-fails FAIL: the bad copy failed without a false ROUNDS"; exit 1; }
+	@grep -E '^ERROR' $(STATUS_FAILS)/run.log | head -6 | tee $(STATUS_FAILS)/summary.txt
+	@grep -E '^note|BENCH' $(STATUS_FAILS)/run.log | tee -a $(STATUS_FAILS)/summary.txt
+	@echo "status-cross-fails PASS: the bench failed the register file that takes the reset's clear" | tee -a $(STATUS_FAILS)/summary.txt
 
 link:
 	mkdir -p $(BUILD)/link
@@ -51,20 +87,24 @@ lpi:
 # whenever the engine would be busy: its OR term `busy` stuck at 1, the
 # mutant that sign-off's draw of the top keeps alive (survivor 99, only
 # power changes at the top), which the bench must see as the gate open with
-# nothing to do. The target passes only when the bench fails each copy with
-# the error that its fault must give.
+# nothing to do. A fourth copy withdraws port A's release on any state
+# other than QUIET before its acknowledge, the release 1.2 handshake, whose
+# stale acknowledge reopens the gates in QUIET. The target passes only when
+# the bench fails each copy with the error that its fault must give.
 LPI_FAILS = $(BUILD)/lpi_fails
 LPI_RTL = ../../rtl/top/npd_lpi_ctrl.sv
 
 lpi-fails:
 	rm -rf $(LPI_FAILS)
-	mkdir -p $(LPI_FAILS)/quiet_load $(LPI_FAILS)/cut_short $(LPI_FAILS)/busy_open
+	mkdir -p $(LPI_FAILS)/quiet_load $(LPI_FAILS)/cut_short $(LPI_FAILS)/busy_open $(LPI_FAILS)/early_withdraw
 	sed 's/if (gate_open_a & ~wake_open_a) begin/if (gate_open_a \& ~wake_open_a \& ~quiet_a) begin/' \
 	  $(LPI_RTL) > $(LPI_FAILS)/quiet_load/npd_lpi_ctrl.sv
 	sed 's/wake_a <= gate_open_a & wake_open_a & wake_line_a\[1\];/wake_a <= wake_open_a \& wake_line_a[1];/' \
 	  $(LPI_RTL) > $(LPI_FAILS)/cut_short/npd_lpi_ctrl.sv
 	sed 's/^\( *\)| busy$$/\1| 1'"'"'b1/' $(LPI_RTL) > $(LPI_FAILS)/busy_open/npd_lpi_ctrl.sv
-	@for copy in quiet_load cut_short busy_open; do \
+	sed 's/release_a <= quiet_a ? (release_a | ~ack_a) : (release_a \& ~ack_a);/release_a <= quiet_a \& (release_a | ~ack_a);/' \
+	  $(LPI_RTL) > $(LPI_FAILS)/early_withdraw/npd_lpi_ctrl.sv
+	@for copy in quiet_load cut_short busy_open early_withdraw; do \
 	  if cmp -s $(LPI_RTL) $(LPI_FAILS)/$$copy/npd_lpi_ctrl.sv; then \
 	    echo "lpi-fails FAIL: the $$copy fault did not apply to the LPI control"; exit 1; fi; \
 	done
@@ -74,25 +114,32 @@ lpi-fails:
 	  $(LPI_FAILS)/cut_short/npd_lpi_ctrl.sv npd_lpi_ctrl_tb.sv > $(LPI_FAILS)/cut_short/build.log 2>&1
 	$(VERILATOR) $(FLAGS) --top-module npd_lpi_ctrl_tb --Mdir $(LPI_FAILS)/busy_open $(LPI_SOURCES) \
 	  $(LPI_FAILS)/busy_open/npd_lpi_ctrl.sv npd_lpi_ctrl_tb.sv > $(LPI_FAILS)/busy_open/build.log 2>&1
+	$(VERILATOR) $(FLAGS) --top-module npd_lpi_ctrl_tb --Mdir $(LPI_FAILS)/early_withdraw $(LPI_SOURCES) \
+	  $(LPI_FAILS)/early_withdraw/npd_lpi_ctrl.sv npd_lpi_ctrl_tb.sv > $(LPI_FAILS)/early_withdraw/build.log 2>&1
 	-$(LPI_FAILS)/quiet_load/Vnpd_lpi_ctrl_tb > $(LPI_FAILS)/quiet_load/run.log 2>&1
 	-$(LPI_FAILS)/cut_short/Vnpd_lpi_ctrl_tb > $(LPI_FAILS)/cut_short/run.log 2>&1
 	-$(LPI_FAILS)/busy_open/Vnpd_lpi_ctrl_tb > $(LPI_FAILS)/busy_open/run.log 2>&1
+	-$(LPI_FAILS)/early_withdraw/Vnpd_lpi_ctrl_tb > $(LPI_FAILS)/early_withdraw/run.log 2>&1
 	@if $(call bench_passed,$(LPI_FAILS)/quiet_load/run.log); then \
 	  echo "lpi-fails FAIL: the bench passed a copy that loads no token on a reopening in QUIET"; exit 1; fi
 	@if $(call bench_passed,$(LPI_FAILS)/cut_short/run.log); then \
 	  echo "lpi-fails FAIL: the bench passed a copy that marks a wake cut short"; exit 1; fi
 	@if $(call bench_passed,$(LPI_FAILS)/busy_open/run.log); then \
 	  echo "lpi-fails FAIL: the bench passed a copy whose engine gate stays open"; exit 1; fi
+	@if $(call bench_passed,$(LPI_FAILS)/early_withdraw/run.log); then \
+	  echo "lpi-fails FAIL: the bench passed a copy that withdraws a release before its acknowledge"; exit 1; fi
 	@grep -q 'ERROR .*port A marker 0 with 1 due, 3 lane edges into the wake' $(LPI_FAILS)/quiet_load/run.log || \
 	  { echo "lpi-fails FAIL: the quiet_load copy failed without its missing marker"; exit 1; }
 	@grep -q 'ERROR .*port A marker 1 with 0 due, 2 lane edges into the wake' $(LPI_FAILS)/cut_short/run.log || \
 	  { echo "lpi-fails FAIL: the cut_short copy failed without its extra marker"; exit 1; }
 	@grep -q 'ERROR .*engine gate 1 with nothing to do' $(LPI_FAILS)/busy_open/run.log || \
 	  { echo "lpi-fails FAIL: the busy_open copy failed without its open engine gate"; exit 1; }
-	@for copy in quiet_load cut_short busy_open; do \
-	  echo "$$copy:"; grep -E 'ERROR|^note: (engine|markers)|BENCH' $(LPI_FAILS)/$$copy/run.log; \
+	@grep -q 'ERROR .*port A gates reopened with QUIET registered' $(LPI_FAILS)/early_withdraw/run.log || \
+	  { echo "lpi-fails FAIL: the early_withdraw copy failed without a reopening in QUIET"; exit 1; }
+	@for copy in quiet_load cut_short busy_open early_withdraw; do \
+	  echo "$$copy:"; grep -E 'ERROR|^note: (engine|markers|[0-9]+ excursions)|BENCH' $(LPI_FAILS)/$$copy/run.log | head -12; \
 	done | tee $(LPI_FAILS)/summary.txt
-	@echo "lpi-fails PASS: the bench failed all three bad copies of the LPI control" | tee -a $(LPI_FAILS)/summary.txt
+	@echo "lpi-fails PASS: the bench failed all four bad copies of the LPI control" | tee -a $(LPI_FAILS)/summary.txt
 
 # The top's clock gates in place (npd_top_gates_tb.sv): every gate's clock
 # against its enable net and the block's test_mode pin

@@ -221,6 +221,39 @@ module npd_lpi_ctrl_tb;
     end
   end
 
+  // Once a port's gates have closed with QUIET registered they stay closed
+  // until another state is registered. The only other reopening is the one
+  // that an engine reset asserted while the gates are closed on the
+  // engine's acknowledge gives (NPD interface specification, Wake marker), so
+  // the watch rests while the engine is in reset and for 12 port cycles
+  // after, and while the port is in reset or in test mode.
+  bit closed_in_quiet [2] = '{1'b0, 1'b0};
+  int engine_rst_age [2] = '{1000, 1000};
+  int quiet_reopenings = 0;
+
+  task automatic quiet_watch(input int port, input logic gate_en, input logic [1:0] state,
+                             input logic port_rst);
+    string name = port == 0 ? "A" : "B";
+    engine_rst_age[port] = engine_rst ? 0 : engine_rst_age[port] + 1;
+    if (port_rst || test_mode || engine_rst_age[port] <= 12 || state !== LPI_QUIET) begin
+      closed_in_quiet[port] = 1'b0;
+    end else if (gate_en === 1'b0) begin
+      closed_in_quiet[port] = 1'b1;
+    end else if (closed_in_quiet[port]) begin
+      fail($sformatf("port %s gates reopened with QUIET registered", name));
+      quiet_reopenings++;
+      closed_in_quiet[port] = 1'b0;
+    end
+  endtask
+
+  always @(posedge clk_a) begin
+    quiet_watch(0, gate_en_a, u_lpi.state_a, u_lpi.port_a_rst);
+  end
+
+  always @(posedge clk_b) begin
+    quiet_watch(1, gate_en_b, u_lpi.state_b, u_lpi.port_b_rst);
+  end
+
   // Wake flush. Lane a0 must sample flush_a high on exactly its first 32
   // edges after every gap in its clock, and flush_b must be high for the 32
   // cycles after each edge that opens port B's gates. A reset reopens the
@@ -459,6 +492,47 @@ module npd_lpi_ctrl_tb;
       lpi_a_state = LPI_ACTIVE;
       repeat (60) @(posedge clk_a);
     end
+  endtask
+
+  // A short excursion out of QUIET before the engine has acknowledged the
+  // release: the gates open at once, and a later QUIET must not take the
+  // acknowledge of the first request as the grant of the second. With the
+  // engine answering on its first edge, ACTIVE for 2 samples, QUIET for 8,
+  // SLEEP for 2 and QUIET again reopened the gates in QUIET when the request
+  // was withdrawn before its acknowledge. The sweep covers the lengths
+  // around that case and three answer delays.
+  task automatic test_requiet_through_sleep();
+    int cycles;
+    int trials = 0;
+    for (int delay = 1; delay <= 3; delay++) begin
+      for (int active = 1; active <= 3; active++) begin
+        for (int quiet = 4; quiet <= 12; quiet++) begin
+          for (int sleep = 1; sleep <= 4; sleep++) begin
+            ack_delay = delay;
+            set_port_state(0, LPI_QUIET);
+            wait_gate_a(1'b0, 200, "quiet before the excursion", cycles);
+            port_cycles(0, 20);
+            set_port_state(0, LPI_ACTIVE);
+            port_cycles(0, active - 1);
+            set_port_state(0, LPI_QUIET);
+            port_cycles(0, quiet - 1);
+            set_port_state(0, LPI_SLEEP);
+            port_cycles(0, sleep - 1);
+            set_port_state(0, LPI_QUIET);
+            port_cycles(0, 120);
+            if (gate_en_a !== 1'b0 || release_ack[0] !== 1'b1) begin
+              fail($sformatf("QUIET after ACTIVE %0d, QUIET %0d, SLEEP %0d with answer delay %0d not granted",
+                             active, quiet, sleep, delay));
+            end
+            set_port_state(0, LPI_ACTIVE);
+            port_cycles(0, 60);
+            trials++;
+          end
+        end
+      end
+    end
+    ack_delay = 6;
+    $display("note: %0d excursions out of QUIET, %0d reopenings in QUIET", trials, quiet_reopenings);
   endtask
 
   // A command raised on the edge that resets the engine, while port A waits
@@ -865,6 +939,7 @@ module npd_lpi_ctrl_tb;
     test_quiet_running();
     test_links_busy();
     test_quick_requiet();
+    test_requiet_through_sleep();
     test_request_at_engine_reset();
     test_reset_opens_gate();
     test_quiet_engine_reset();

@@ -114,7 +114,7 @@ runs of top-r13-2.
 |---|---|
 | `make proofs-lane` | gated sequencer and snapshot writer against release 1.1's units (committed copies), each lane gate passing an edge only for its own enable term, reset or `scan_en`; the top's surviving mutant in the lane's `copy_step_two` changes no output |
 | `make proofs-top` | snapshot SRAM wrapper and correlation unit against release 1.1's units, the coefficient store against release 1.2's (a committed copy), and the engine's valid-bit argument for the store turn's restart (about 16 minutes in all) |
-| `make -C tb/unit all lpi-fails top-gates-fails` | top units' benches with the LPI control's bad copies; the top's gate bench (every top gate's clock against its enable and the block's `test_mode`); the engine's bench at four `TAPS` |
+| `make -C tb/unit all lpi-fails top-gates-fails status-cross-fails` | top units' benches with the LPI control's bad copies (one of them the release withdrawn before its acknowledge); the top's gate bench (every top gate's clock against its enable and the block's `test_mode`); the engine's bench at four `TAPS`; the status crossing at an engine reset, each bit with its own delay, with the register file that takes the reset's clear as its bad copy |
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff`
 whole on each level (both modes) and runs the own checks on the final layouts,
