@@ -424,7 +424,7 @@ visit, and the other port runs on. Decisions are defined from the 32nd cycle
 after a lane leaves reset. ``rst_adp_n`` alone stops adaptation but keeps the
 trained coefficients, so the live lanes are not pulled towards zero. While the
 engine is in reset the ports take their releases as granted, and window reads
-end in ERROR. ``hresetn`` alone returns every register to its reset value, so
+end in ERROR. ``hresetn`` alone returns every register but ROUNDS to its reset value, so
 ADAPT_EN is cleared and adaptation stops at the next pair boundary, and it
 clears the store's valid bits, so each pair's next update starts from zero
 coefficients. The slave
@@ -447,8 +447,9 @@ clock. A port in QUIET stops its lanes' clocks as follows.
 3. Once the release is granted and all four links are idle, the port's four
    regional gates close. This is at most 256 ``clk_a`` cycles after QUIET with
    the engine running, and at most 16 with the engine in reset.
-4. While the gates are closed the ``dec_*`` pins hold their last values, and
-   decisions are not defined.
+4. While the gates are closed the ``dec_*`` pins hold their last values.
+   Decisions during a quiet period carry no data (NPD interface
+   specification, LPI).
 5. On any other state the gates reopen within 4 cycles, and the LPI control
    holds the four lanes' ``flush`` for 32 cycles so that decisions made from
    the stale history are not fed back. The release request falls once the
@@ -520,8 +521,10 @@ A typical start is the following.
 
 STEP, LEAK and TAP_EN are captured when a pair's correlation starts, so a write
 takes effect at the next pair. Clearing ADAPT_EN also stops at the next pair
-boundary, and a disabled engine still answers releases. CTRL.CLEAR empties the
-store and cancels any update in progress.
+boundary: the pair whose correlation started with ADAPT_EN set is still
+updated and sent, and the engine resumes with the next pair in order when
+ADAPT_EN is set again. A disabled engine still answers releases. CTRL.CLEAR
+empties the store and cancels any update in progress.
 
 Scan
 ----

@@ -244,7 +244,8 @@ are ignored.
      - CTRL
      - RW
      - ``[0]`` ADAPT_EN (0); ``[1]`` CLEAR, write 1 to clear the coefficient
-       store, reads 1 while the clear is pending (0)
+       store, reads 1 while a clear written here is pending (0). The clear
+       that follows ``hresetn`` shows only in STATUS.VALID
    * - ``0x004``
      - STEP
      - RW
@@ -261,14 +262,16 @@ are ignored.
    * - ``0x010``
      - STATUS
      - RO, W1C
-     - ``[7:0]`` SKIP, sticky per pair, write 1 to clear (0); ``[15:8]`` VALID,
-       the store's valid bits; ``[16]`` ENGINE_RESET, the engine domain is in
-       reset; ``[17]`` RELEASED_A; ``[18]`` RELEASED_B
+     - ``[7:0]`` SKIP, sticky per pair, set only by a skip, cleared by writing
+       1 and by ``hresetn`` (0); ``[15:8]`` VALID, the store's valid bits;
+       ``[16]`` ENGINE_RESET, the engine domain is in reset; ``[17]``
+       RELEASED_A and ``[18]`` RELEASED_B, 1 while the engine acknowledges the
+       port's release, 0 while the engine domain is in reset
    * - ``0x014``
      - ROUNDS
      - RO
      - ``[15:0]`` completed rounds since ``rst_adp_n``, modulo 2^16; 0 while
-       the engine domain is in reset
+       the engine domain is in reset; ``hresetn`` leaves it
    * - ``0x018``
      - INFO
      - RO
@@ -277,13 +280,19 @@ are ignored.
      - COEF window
      - RO
      - pair ``haddr[9:7]``, tap ``haddr[6:2] + 1``: ``[15:0]`` the store word
-       as the engine would use it (0 for a disabled tap or an invalid pair),
-       sign-extended to ``[31:16]``; taps above TAPS read 0 without a crossing
+       as the engine would use it (0 for a tap that the TAP_EN last captured
+       by the engine disables (every tap is enabled from ``rst_adp_n`` until
+       the next capture), or for an invalid pair), sign-extended to
+       ``[31:16]``; taps above TAPS read 0 without a crossing, with OKAY and no
+       wait state, also while the engine domain is in reset
 
 Status bits from the engine domain (VALID, SKIP, RELEASED, ROUNDS) reach
 ``hclk`` through synchronisers, and ROUNDS is carried in Gray code, so a read
-can lag the engine by up to four ``hclk`` cycles. A write to a read-only field
-is ignored.
+can lag the engine by up to four ``hclk`` cycles. Bits that the table does not
+list read 0. Writes to them, to read-only fields and to the COEF window are
+ignored with OKAY. Every transfer has no wait state except a window read and
+the ERROR response. A read returns every earlier write, including one in the
+transfer just before it.
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~
@@ -293,10 +302,10 @@ A read of the window holds ``ahb_hreadyout`` low while the request crosses to
 is a four-phase handshake with a sequence bit that toggles on every window
 access. The slave raises a request only when the answer of the previous one has
 fallen, and takes an answer only when its sequence bit matches, so an answer
-from before a reset is never taken for the next access. The read ends with an
-ERROR response when the engine domain is in reset (STATUS.ENGINE_RESET) at the
-start of the access or becomes so during it, or when no answer has arrived
-after 64 ``hclk`` cycles. A normal answer takes about 12 ``hclk`` cycles.
+from before a reset is never taken for the next access. A read of a tap up to
+TAPS ends with an ERROR response when the engine domain is in reset
+(STATUS.ENGINE_RESET) at the start of the access or becomes so during it, or
+when no answer has arrived after 64 ``hclk`` cycles. A normal answer takes about 12 ``hclk`` cycles.
 
 Configuration capture
 ~~~~~~~~~~~~~~~~~~~~~
@@ -382,9 +391,9 @@ The lane clocks of a port stop at most 256 ``clk_a`` cycles after QUIET
 arrives when the engine is running (a command time-out and the guard time
 bound it), and at most 16 cycles after it when the engine domain is in reset,
 provided the port's links are idle. They restart within 4
-cycles of any other state. Decisions during a quiet period are not defined,
-and the decision and soft pins hold their last values while the clocks are
-stopped.
+cycles of any other state. Decisions during a quiet period carry no data.
+While the lane clocks run, they still follow the arithmetic, and the decision
+and soft pins hold their last values while the clocks are stopped.
 
 A lane whose clock stops keeps its noise history and partial sums, and on a
 strong-tone pair a prediction from that stale history can start a run of

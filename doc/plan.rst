@@ -388,8 +388,10 @@ wait, configuration or window handshake is not at rest, while a store clear is
 pending, and while a round is due (CTRL.ADAPT_EN set and some port not
 released). It closes only when the engine is idle and every port is either
 active with adaptation off or released. A disable (ADAPT_EN cleared) takes
-effect at the next pair boundary. A disabled engine still answers releases,
-because a pending release opens its gate.
+effect at the next pair boundary. The pair whose correlation started with
+ADAPT_EN set is still updated and sent, and the engine resumes with the next
+pair in order when ADAPT_EN is set again. A disabled engine still answers
+releases, because a pending release opens its gate.
 
 Every gate's enable register sits beside the gate on an ungated branch that
 arrives with the rest of its domain, so it is balanced like any other register.
@@ -433,11 +435,11 @@ four registers are reset by the port's reset, and the marker is defined from
 then on.
 
 A gate-open edge that no LPI state change caused is a wake too. The case is
-the end of an engine reset while a port is released on a grant that the
-reset gave: the port sees the engine out of reset at least five cycles before
-the engine's acknowledge comes back, so its gates reopen for that long, with
-flush and marker. This is release 1.0's grant logic, which the ECO leaves as
-it is, and the interface page states the outcome.
+an engine reset asserted while a port's gates are closed on the engine's
+acknowledge: the acknowledge can fall before the port sees the engine in
+reset, and the gates reopen until the reset's own grant takes over, with
+flush and marker (interface, Wake marker). At the end of an engine reset the
+gates stay closed.
 
 The plan first had the token loaded at the edge that opens the gates, from
 the gate enable itself. That enable is a gate of the port's LPI state, its
