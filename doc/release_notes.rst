@@ -224,6 +224,16 @@ Weaknesses
   ``scan_en`` free (run lane-gates-1).
 - The lane's proofs read release 1.1's units from commit 5376641 with ``git
   show``, so they fail in a clone without that commit.
+- Two crossing faults of every release up to 1.2, found after it and fixed
+  on main at 611d140. A port's release request fell on any state other than
+  QUIET before the engine had acknowledged it, so a short excursion out of
+  QUIET (ACTIVE for 2 samples, QUIET for 8, SLEEP for 2) could let the
+  acknowledge of the withdrawn request grant the next one and reopen the
+  gates in QUIET, with a wake marker. And the register file took the engine
+  reset's clear of the skip toggles as skips (STATUS.SKIP set with no skip)
+  and could take the clear of the Gray-coded round count at different edges
+  (ROUNDS reading a count the engine never held for an ``hclk`` cycle).
+  Neither loses data: only whole coefficient sets reach the lanes.
 - The top's own logic grew from 33,234 to 42,056 cells, mostly the still
   store's multiplexers (design review P5), and its wire length from 401,084
   to 545,488 um.

@@ -26,7 +26,13 @@ Review of release 1.3, T1 to T23), the store turn's restart with its proofs
 and the four-state check to every pair's second COMMIT, spare groups in
 both levels with their check in CI and in `make signoff`, the clock
 report's tree slew, and the flow's fixes for what release 1.3's first whole
-run missed. The release run of 1.3 has not been made. Its first attempt, at
+run missed. It also fixes two crossing faults that every release up to 1.2
+has (release notes, Release 1.2, Weaknesses): each port's release request now
+falls only once the engine has acknowledged it, and the register file takes
+no skip and reads ROUNDS as 0 while it sees the engine's reset, so an engine
+reset alone sets no STATUS.SKIP bit and shows no ROUNDS value that the count
+never held. The LPI control's unit bench and the status crossing's bench
+fail on the RTL before the fix (`lpi-fails`, `status-cross-fails`). The release run of 1.3 has not been made. Its first attempt, at
 78721e1 from an empty build in a clean clone, stopped in the top's ECO
 (T23, fixed at b918b53); the same build, brought to b918b53 and resumed
 from the ECO, is the development run
