@@ -1,0 +1,200 @@
+The crossing fixes implemented: both levels from main at 2a323ed (not finished)
+==============================================================================
+
+.. image:: images/top_r13_3_placed.png
+
+This run implements main with the fixes of 611d140: each port's release
+request falls only once the engine has acknowledged it, and the register
+file takes no skip and reads ROUNDS as 0 while it sees the engine's reset.
+Both changes are in the top's own units (``npd_lpi_ctrl``, ``npd_regs``), so
+the lane is unchanged and the top is implemented again from its synthesis.
+The picture is the placed top of this run.
+
+The run is a clean clone with the specification's folder beside it and
+``build/`` a link to a new, empty folder, with the Makefile's defaults
+(``THREADS`` 4, the top's stages from the tree on at eight threads). The
+lane was started from the empty build at aa62390 while the fixes were
+written (its inputs are the same at 2a323ed: the fixes change ``rtl/top``,
+documents, unit benches and the top's sign-off configuration). The clone was
+then brought to 2a323ed (611d140 and the documents-only 2a323ed on top) and
+``make synth-top`` and, once the lane's views stood, ``make signoff`` ran in
+the same build. The content stamps kept the lane's stages. So it is a
+development run, not a release run.
+
+The run did not reach the top's sign-off in this session: when this record
+was written the top was in detailed routing, which started at 03:58.
+
+Stages
+------
+
+Minutes from the logs (``logs/*.time`` for the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - This run
+     - top-r13-2
+   * - lane, synthesis to GDS and views (four threads)
+     - 98 (detailed route 39, power recovery 47)
+     - 56.6
+   * - top synthesis (beside the lane)
+     - 3
+     - 
+   * - top floorplan, grid, scan, global placement with spares, detailed
+       placement
+     - 12.2
+     - 4.1
+   * - tree
+     - 99.0
+     - 53.1
+   * - shift clock, balance, global route (0 overflow)
+     - 17.0
+     - 
+   * - shift legs and hold, detailed route, ECO, power recovery, final
+     - 7.8 and 5.1; the rest not finished when this record was written
+     - 20.2 (legs and hold with the three above), 55.5, 59.2, 13.2
+
+The tree stage ran while CI ran on a clean clone of 2a323ed at lower
+priority (``nice -n 10``), and the lane's power recovery beside the
+function sign-off's mutants, the top's proofs and unit benches on the
+checkout; the stages run at fixed thread counts, so their results do not
+depend on that, only their times.
+
+Lane
+----
+
+``signoff run signoff/npd_lane.toml -j 4`` in ``make signoff``: SIGNOFF PASS,
+28 passed, the ``lock`` item included (19 minutes). Power 5.7653 mW, setup
++74.5 ps, hold +7.36 ps, as in run top-r13-2, and the lane's final DEF is
+byte for byte that run's (SHA-256 ca9b0d69851c...). Every own check of the
+lane and its bad input passed (``scan-shift-lane``, ``four-state-lane``,
+``lane-utilisation``, ``check-floorplan-lane-final``, ``scan-shift-fails``,
+``four-state-fails``, ``lane-utilisation-fails``, ``slvt-share-fails``,
+``check-floorplan-fails``).
+
+Top up to global route
+----------------------
+
+Synthesis gave 41,561 cells and 7,649.4 um2 (Yosys's count, spares not yet
+placed). From the stage summaries, SS and FF in functional mode on the
+stage's estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tree stage
+     - global route
+     - top-r13-2 at global route
+   * - setup, SS / FF
+     - +202.5 / +451.8 ps
+     - +224.6 / +451.1 ps
+     - 
+   * - hold, SS / FF
+     - +25.0 / +9.1 ps
+     - +24.5 / +13.6 ps
+     - 
+   * - ``clk_adp`` insertion and spread, SS
+     - 306.2, 58.7 ps
+     - 352.7, 38.2 ps
+     - 331.0, 36.1 ps
+   * - ``clk_a`` / ``clk_b`` insertion, SS
+     - 440.8 / 437.8 ps
+     - 464.8 / 460.9 ps
+     - 
+   * - lane clock pins' spread, ``clk_a`` / ``clk_b``, SS
+     - 
+     - 5.7 / 8.6 ps
+     - 
+   * - overflow
+     - 
+     - 0 gcells
+     - 0 gcells
+
+``clk_adp`` reads 21.7 ps later at global route than in run top-r13-2; the
+ECO's balance on the routed extraction sets its final figure (295.4 ps
+target in top-r13-2), so the margin to 335 ps is judged on the final top.
+
+At global route, ``clk_a_trunk_net`` runs on M4 for 165.9 um and
+``clk_b_trunk_net`` on M4 for 90.6 um and on M6 for 70.7 um (the guides in
+``5_1_grt.odb``), so the ``clk_b`` tree slew at TT that failed the clock
+report in run top-r13-2 (64.4 ps against release 1.2's 63.6) is likely to
+be near its limit again.
+
+The symbol trunks through the two-pass trunk routing, tried
+-------------------------------------------------------------
+
+On two scratch copies of this run's ``4_2_balance.odb``, the global route
+stage ran at four threads with ``route_with_trunks`` taking
+``clk_a_trunk_net`` and ``clk_b_trunk_net`` besides the nets with the rule
+``clock_trunk`` (a by-name list in a scratch clone; not landed), one copy also
+with the symbol trunks' buffers set FIRM before the repair's legalisation.
+Both gave the same result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the end of the global route stage
+     - This run's flow
+     - Symbol trunks in the two-pass routing
+   * - ``clk_a_trunk_net`` guides
+     - M4 165.9 um
+     - M6 168.7 um, M7 6.3 um
+   * - ``clk_b_trunk_net`` guides
+     - M4 90.6 um, M6 70.7 um
+     - M6 163.6 um, M7 11.4 um
+   * - ``clk_a`` / ``clk_b`` insertion, SS
+     - 464.8 / 460.9 ps
+     - 458.0 / 461.8 ps
+   * - lane clock pins' spread, ``clk_a`` / ``clk_b``, SS
+     - 5.7 / 8.6 ps
+     - 4.6 / 3.9 ps
+   * - setup, SS / FF; hold, SS / FF
+     - +224.6 / +451.1; +24.5 / +13.6 ps
+     - +224.6 / +453.2; +24.5 / +13.6 ps
+
+A third copy, from this run's ``4_1_shift.odb``, ran the balance stage and
+then the global route stage with the same change (four threads), so that
+the balance measured the trunks as routed on M6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the end of the global route stage
+     - This run's flow
+     - Balance and global route with the change
+   * - trunk guides, ``clk_a`` / ``clk_b``
+     - M4 165.9 um / M4 90.6 um, M6 70.7 um
+     - M6 168.7 um / M6 162.4 um, M7 8.6 um
+   * - ``clk_adp`` insertion and spread, SS
+     - 352.7, 38.2 ps
+     - 342.0, 34.0 ps
+   * - ``clk_a`` / ``clk_b`` insertion, SS
+     - 464.8 / 460.9 ps
+     - 458.0 / 456.5 ps
+   * - lane clock pins' spread, ``clk_a`` / ``clk_b``, SS
+     - 5.7 / 8.6 ps
+     - 4.4 / 3.9 ps
+   * - setup, SS / FF; hold, SS / FF
+     - +224.6 / +451.1; +24.5 / +13.6 ps
+     - +207.5 / +452.9; +33.0 / +13.8 ps
+   * - overflow
+     - 0 gcells
+     - 0 gcells
+
+The buffers on both trunks were already FIRM in this run, so the repair's
+legalisation does not make the trunk nets dirty, and the trunks kept M6
+through the stage's incremental routes. This differs from the trial of run
+top-r13-2, whose global route stage put ``clk_b``'s trunk back on M4; that
+trial's scripts were on the machine of that session and were not kept, so
+the cause of the difference was not found. The slew at the far pins was not
+read after detailed routing or at TT. The change is left for the work
+towards release 1.3 and is not in this run.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of 2a323ed with an empty ``HOME``:
+11 of 11 steps passed in 47 minutes, beside this run's tree stage and at
+lower priority.

@@ -32,7 +32,12 @@ falls only once the engine has acknowledged it, and the register file takes
 no skip and reads ROUNDS as 0 while it sees the engine's reset, so an engine
 reset alone sets no STATUS.SKIP bit and shows no ROUNDS value that the count
 never held. The LPI control's unit bench and the status crossing's bench
-fail on the RTL before the fix (`lpi-fails`, `status-cross-fails`). The release run of 1.3 has not been made. Its first attempt, at
+fail on the RTL before the fix (`lpi-fails`, `status-cross-fails`). The
+layouts of main with these fixes are not signed off yet: their run,
+[top-r13-3](runs/top-r13-3.rst) at 2a323ed, gave the lane SIGNOFF PASS
+(its layout is that of top-r13-2) and had the top in detailed routing when
+this was written. The figures below
+are those of top-r13-2, from before the fixes. The release run of 1.3 has not been made. Its first attempt, at
 78721e1 from an empty build in a clean clone, stopped in the top's ECO
 (T23, fixed at b918b53); the same build, brought to b918b53 and resumed
 from the ECO, is the development run
@@ -112,9 +117,10 @@ levels, the proofs and unit benches below, the lane's flow through global
 placement with its gates (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), the floorplan and scan target
 check and its bad inputs, the top's synthesis and `signoff run --early` on
-each level. The gate proofs run beside the other steps. On clean clones of
-78721e1 and b918b53 it passed 11 steps in 24 and 22 minutes, beside the
-runs of top-r13-2.
+each level. The gate proofs run beside the other steps. On a clean clone of
+2a323ed it passed 11 steps in 47 minutes, at lower priority beside the tree
+stage of run top-r13-3 (22 to 24 minutes on clean clones of 78721e1 and
+b918b53 beside the runs of top-r13-2).
 
 | Command | What it runs, each with bad copies it must reject |
 |---|---|
