@@ -533,10 +533,10 @@ SRAM's typical-only view, so they are estimates.
      - top SIGNOFF OPEN on `wells` alone (29 passed), lane SIGNOFF PASS; clk_adp 312.6 ps, skew 32.3 ps; clock pins at most 45.2 ps at TT; clock report fails on clk_b tree slew at TT, 64.4 ps against 63.6; power 79.17 mW; idle 3.52%
    * - :doc:`top-r13-3`
      - aa62390 for the lane, 2a323ed for the top (the crossing fixes), in one build
-     - both levels in a clean clone; lane to GDS and sign-off, top to global route, then in detailed routing; not finished in its session
+     - both levels in a clean clone; lane to GDS and sign-off, top through detailed routing, then in the ECO; not finished in its session
      - +224.6 (global route)
      - 0
      - +13.6 (FF, global route)
      - 0 at global route
-     - not routed yet
+     - 0 routing violations after detailed routing
      - lane SIGNOFF PASS (28 passed, its layout that of top-r13-2); top 41,561 cells synthesised; clk_adp 352.7 ps at global route; the symbol trunks on M6 through the two-pass routing tried at balance and global route on copies (lane clock spread 8.6 to 3.9 ps on clk_b), not landed

@@ -1,14 +1,19 @@
 The crossing fixes implemented: both levels from main at 2a323ed (not finished)
-==============================================================================
+===============================================================================
 
 .. image:: images/top_r13_3_placed.png
+
+.. image:: images/top_r13_3_routed.png
 
 This run implements main with the fixes of 611d140: each port's release
 request falls only once the engine has acknowledged it, and the register
 file takes no skip and reads ROUNDS as 0 while it sees the engine's reset.
 Both changes are in the top's own units (``npd_lpi_ctrl``, ``npd_regs``), so
 the lane is unchanged and the top is implemented again from its synthesis.
-The picture is the placed top of this run.
+The pictures are the placed top of this run and its detailed route
+(``5_route.odb``, drawn by ``flow/npd_top/route_image.tcl`` with that
+database named in place of the final one; supply and clock nets, trunks
+highlighted).
 
 The run is a clean clone with the specification's folder beside it and
 ``build/`` a link to a new, empty folder, with the Makefile's defaults
@@ -21,8 +26,9 @@ then brought to 2a323ed (611d140 and the documents-only 2a323ed on top) and
 the same build. The content stamps kept the lane's stages. So it is a
 development run, not a release run.
 
-The run did not reach the top's sign-off in this session: when this record
-was written the top was in detailed routing, which started at 03:58.
+The run did not reach the top's sign-off in this session. The top's
+detailed routing ended at 05:21 with 0 violations; the ECO was running when
+this record was last written.
 
 Stages
 ------
@@ -52,7 +58,8 @@ Minutes from the logs (``logs/*.time`` for the top):
      - 17.0
      - 
    * - shift legs and hold, detailed route, ECO, power recovery, final
-     - 7.8 and 5.1; the rest not finished when this record was written
+     - 7.8 and 5.1; detailed route 83.6 (0 violations); the ECO and the
+       rest not finished in the session
      - 20.2 (legs and hold with the three above), 55.5, 59.2, 13.2
 
 The tree stage ran while CI ran on a clean clone of 2a323ed at lower
@@ -73,8 +80,8 @@ lane and its bad input passed (``scan-shift-lane``, ``four-state-lane``,
 ``four-state-fails``, ``lane-utilisation-fails``, ``slvt-share-fails``,
 ``check-floorplan-fails``).
 
-Top up to global route
-----------------------
+Top up to detailed routing
+--------------------------
 
 Synthesis gave 41,561 cells and 7,649.4 um2 (Yosys's count, spares not yet
 placed). From the stage summaries, SS and FF in functional mode on the
@@ -111,6 +118,10 @@ stage's estimates:
      - 
      - 0 gcells
      - 0 gcells
+
+Detailed routing (``reports/5_route_summary.txt``, ``logs/route.log``):
+0 router violations, 0 antenna violations, 542,604 um of wire (top-r13-2:
+0 violations).
 
 ``clk_adp`` reads 21.7 ps later at global route than in run top-r13-2; the
 ECO's balance on the routed extraction sets its final figure (295.4 ps
@@ -189,8 +200,11 @@ through the stage's incremental routes. This differs from the trial of run
 top-r13-2, whose global route stage put ``clk_b``'s trunk back on M4; that
 trial's scripts were on the machine of that session and were not kept, so
 the cause of the difference was not found. The slew at the far pins was not
-read after detailed routing or at TT. The change is left for the work
-towards release 1.3 and is not in this run.
+read after detailed routing or at TT: the third copy's shift stages and
+detailed routing were started at four threads, and the routing was stopped
+in its first pass after 35 minutes, so that it would not slow this run's
+own detailed routing. The change is left for the work towards release 1.3
+and is not in this run.
 
 CI
 --
