@@ -123,15 +123,45 @@ Detailed routing (``reports/5_route_summary.txt``, ``logs/route.log``):
 0 router violations, 0 antenna violations, 542,604 um of wire (top-r13-2:
 0 violations).
 
+A one-corner TT session on ``5_route.odb`` with the ECO's routed
+extraction (``reports/5_4_eco_routed.spef``; the kit's TT views, the lane's
+TT view and the SRAM's; the functional SDC) read these slews at the symbol
+trunks' far pins. It is a preview on the routed database before the ECO,
+not the clock report, which is judged on the final top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, TT, rise / fall
+     - This run, routed, before the ECO
+     - top-r13-2, final
+   * - ``clk_b_trunk/A`` (the trunk's driver)
+     - 33.3 / 29.6 ps
+     - 33.9 ps
+   * - ``clk_b_branch_west/A``
+     - 50.9 / 49.1 ps
+     - 64.4 ps
+   * - ``clk_b_branch_east/A``
+     - 56.9 / 55.2 ps
+     - 
+   * - ``clk_a_branch_west/A``, ``clk_a_branch_east/A``
+     - 32.3, 40.7 ps (rise)
+     - 
+
+In that extraction ``clk_b_trunk_net`` has 28.4 fF and 2,747 ohm summed
+over its segments (top-r13-2's final: 29.3 fF, 2,859 ohm), and
+``clk_a_trunk_net`` 16.3 fF and 3,206 ohm.
+
 ``clk_adp`` reads 21.7 ps later at global route than in run top-r13-2; the
 ECO's balance on the routed extraction sets its final figure (295.4 ps
 target in top-r13-2), so the margin to 335 ps is judged on the final top.
 
 At global route, ``clk_a_trunk_net`` runs on M4 for 165.9 um and
 ``clk_b_trunk_net`` on M4 for 90.6 um and on M6 for 70.7 um (the guides in
-``5_1_grt.odb``), so the ``clk_b`` tree slew at TT that failed the clock
-report in run top-r13-2 (64.4 ps against release 1.2's 63.6) is likely to
-be near its limit again.
+``5_1_grt.odb``). The ``clk_b`` tree slew at TT failed the clock report in
+run top-r13-2 (64.4 ps against release 1.2's 63.6); the preview above reads
+the trunk's far pins lower in this run, but the report's worst pin is over
+the whole tree and is judged on the final top.
 
 The symbol trunks through the two-pass trunk routing, tried
 -------------------------------------------------------------
