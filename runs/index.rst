@@ -533,7 +533,7 @@ SRAM's typical-only view, so they are estimates.
      - top SIGNOFF OPEN on `wells` alone (29 passed), lane SIGNOFF PASS; clk_adp 312.6 ps, skew 32.3 ps; clock pins at most 45.2 ps at TT; clock report fails on clk_b tree slew at TT, 64.4 ps against 63.6; power 79.17 mW; idle 3.52%
    * - :doc:`top-r13-3`
      - aa62390 for the lane, 2a323ed for the top (the crossing fixes), in one build
-     - both levels in a clean clone; lane to GDS and sign-off, top through detailed routing, then in the ECO; not finished in its session
+     - both levels in a clean clone; lane to GDS and sign-off, top through detailed routing and the ECO's functional session; stopped with the session in the ECO's shift session; not finished in its session
      - +224.6 (global route)
      - 0
      - +13.6 (FF, global route)

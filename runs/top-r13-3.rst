@@ -27,8 +27,11 @@ the same build. The content stamps kept the lane's stages. So it is a
 development run, not a release run.
 
 The run did not reach the top's sign-off in this session. The top's
-detailed routing ended at 05:21 with 0 violations; the ECO was running when
-this record was last written.
+detailed routing ended at 05:21 with 0 violations, the ECO's extraction and
+its functional session at 05:28, and the ECO's shift session and router
+were running when the session ended, which stops the run there. The build
+keeps every finished stage, so ``make signoff`` in the same clone resumes
+at the ECO's shift session.
 
 Stages
 ------
@@ -58,8 +61,9 @@ Minutes from the logs (``logs/*.time`` for the top):
      - 17.0
      - 
    * - shift legs and hold, detailed route, ECO, power recovery, final
-     - 7.8 and 5.1; detailed route 83.6 (0 violations); the ECO and the
-       rest not finished in the session
+     - 7.8 and 5.1; detailed route 83.6 (0 violations); the ECO's
+       extraction 0.8 and functional session 6.1; the rest not finished in
+       the session
      - 20.2 (legs and hold with the three above), 55.5, 59.2, 13.2
 
 The tree stage ran while CI ran on a clean clone of 2a323ed at lower
@@ -151,6 +155,16 @@ not the clock report, which is judged on the final top:
 In that extraction ``clk_b_trunk_net`` has 28.4 fF and 2,747 ohm summed
 over its segments (top-r13-2's final: 29.3 fF, 2,859 ohm), and
 ``clk_a_trunk_net`` 16.3 fF and 3,206 ohm.
+
+The ECO's functional session on the routed extraction
+(``logs/eco_func.log``): setup +205.6 ps at SS and hold +26.6 / +10.5 ps
+at SS / FF before its repairs; the ``clk_adp`` balance took its target at
+316.1 ps and took 3 delay buffers off (the store's rows 2 and 3 and
+``clk_adp_engine``), and read_spef's 76 warnings for those cells and nets
+were counted and left out as T23's fix does (``spef_entries_of_cells_taken_off``);
+46 pins over the slew limit before its repairs and 0 after, on its
+estimates; 135 cells added, 3 removed, hold at FF +5.9 ps after it, on its
+estimates. The shift session and the router come next.
 
 ``clk_adp`` reads 21.7 ps later at global route than in run top-r13-2; the
 ECO's balance on the routed extraction sets its final figure (295.4 ps
