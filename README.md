@@ -37,12 +37,13 @@ layouts of main with these fixes are not signed off yet: their run,
 [top-r13-3](runs/top-r13-3.rst) at 2a323ed, gave the lane SIGNOFF PASS
 (its layout is that of top-r13-2) and routed the top with 0 violations;
 the rest of the top's ECO, its power recovery, final stage and sign-off are
-still to come. The figures below
-are those of top-r13-2, from before the fixes. The release run of 1.3 has not been made. Its first attempt, at
-78721e1 from an empty build in a clean clone, stopped in the top's ECO
-(T23, fixed at b918b53); the same build, brought to b918b53 and resumed
-from the ECO, is the development run
-[top-r13-2](runs/top-r13-2.rst), whose figures are below.
+still to come.
+
+The release run of 1.3 has not been made. Its first attempt, at 78721e1
+from an empty build in a clean clone, stopped in the top's ECO (T23, fixed
+at b918b53); the same build, brought to b918b53 and resumed from the ECO,
+is the development run [top-r13-2](runs/top-r13-2.rst), whose figures,
+from before the crossing fixes, are below.
 
 | Item | Target | First whole run (lane-r13-1, top-r13-1) | top-r13-2 (b918b53, resumed from the ECO) |
 |---|---|---|---|
