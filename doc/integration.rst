@@ -453,8 +453,9 @@ clock. A port in QUIET stops its lanes' clocks as follows.
 5. On any other state the gates reopen within 4 cycles, and the LPI control
    holds the four lanes' ``flush`` for 32 cycles so that decisions made from
    the stale history are not fed back. The release request falls once the
-   engine has acknowledged it, the engine sees the port again after that, and
-   a snapshot cut by the quiet period is taken again.
+   engine has acknowledged it, or at once with the engine in reset (the port
+   then asks for no release for 24 cycles); the engine sees the port again
+   after that, and a snapshot cut by the quiet period is taken again.
 
 The idle-power limit is 15% of full load with both ports quiet, for the
 standard cells at TT. The page Idle power gives the figure of the routed

@@ -386,7 +386,9 @@ LPI
 
 ``lpi_a_state`` and ``lpi_b_state`` are registered on their port's clock. The
 port asks for a release on QUIET (``10``) and, on any other state, withdraws it
-once the engine has acknowledged it.
+once the engine has acknowledged it, or at once while it sees the engine
+domain in reset. After a withdrawal in an engine reset it asks again no
+sooner than 24 ``clk_a`` cycles later.
 The lane clocks of a port stop at most 256 ``clk_a`` cycles after QUIET
 arrives when the engine is running (a command time-out and the guard time
 bound it), and at most 16 cycles after it when the engine domain is in reset,

@@ -350,7 +350,14 @@ acknowledge low. On any other state the gates reopen at once. The release is
 a four-phase handshake: the request is raised only once the last acknowledge
 has fallen and falls only once it has been acknowledged, so an acknowledge is
 never taken as the grant of a later request, and the engine sees the port
-again after the request falls. A snapshot cut by a quiet period is discarded
+again after the request falls. An engine reset clears the acknowledge and the
+engine takes no request in it, so while the port sees the engine domain in
+reset a request on any state but QUIET falls at once, and the engine never
+leaves its reset to find an active port released. The engine can leave the
+reset before the port sees it and acknowledge the withdrawn request; that
+acknowledge rises and falls again at the port within 19 ns of the withdrawal,
+so after a withdrawal in a reset the port raises no request for 24 of its
+cycles (30 ns). A snapshot cut by a quiet period is discarded
 and taken again.
 
 A lane keeps its noise history and partial sums while its clock is stopped,

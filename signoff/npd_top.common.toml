@@ -53,7 +53,7 @@ reason = "snap_ready is a level driven by a lane register, high until the next S
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lpi.release_a", "u_lpi.release_b", "u_engine.release_ack"]
-reason = "four-phase release handshake between each port's LPI control and the engine"
+reason = "four-phase release handshake between each port's LPI control and the engine; a request that an engine reset withdraws is followed by 24 port cycles with none, longer than a stale acknowledge takes to rise and fall at the port"
 
 [[crossing]]
 scheme = "synchroniser"

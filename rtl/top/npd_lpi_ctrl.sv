@@ -54,10 +54,15 @@ module npd_lpi_ctrl (
   // flush pin to the prepared sum
   localparam int FLUSH_CYCLES = 32;
 
+  // Port cycles without a new release request after one was withdrawn in an
+  // engine reset before its acknowledge
+  localparam int WITHDRAW_WAIT = 24;
+
   logic       port_a_rst;
   logic [1:0] state_a;
   logic       quiet_a;
   logic       release_a;
+  logic [4:0] withdraw_wait_a;
   logic       ack_a;
   logic       engine_rst_a;
   logic [2:0] engine_rst_seen_a;
@@ -71,6 +76,7 @@ module npd_lpi_ctrl (
   logic [1:0] state_b;
   logic       quiet_b;
   logic       release_b;
+  logic [4:0] withdraw_wait_b;
   logic       ack_b;
   logic       engine_rst_b;
   logic [2:0] engine_rst_seen_b;
@@ -107,17 +113,37 @@ module npd_lpi_ctrl (
   assign quiet_a = state_a == LPI_QUIET;
 
   // The release is a four-phase handshake. It is raised in QUIET once the
-  // last acknowledge has fallen and is withdrawn only once it has been
+  // last acknowledge has fallen and is withdrawn once it has been
   // acknowledged, so the engine sees every level and a stale acknowledge is
-  // never taken as the grant of a second quiet period. The gates do not wait
-  // for the withdrawal: any other state opens them at once.
+  // never taken as the grant of a second quiet period. An engine reset
+  // clears the acknowledge and the engine takes no request in it, so while
+  // the port sees the engine in reset a request outside QUIET is withdrawn at
+  // once, and the engine does not find an active port released when it
+  // leaves the reset. The engine may have left the reset before the port sees
+  // it, and may then acknowledge the withdrawn request. From the withdrawal
+  // that acknowledge rises and falls again at the port within 19 ns (two
+  // crossings of at most 1,250 ps, three clk_adp edges to the engine's
+  // synchroniser, two for its acknowledge behind its own gate, three clk_a
+  // edges back), so after such a withdrawal the port raises no new request
+  // for WITHDRAW_WAIT cycles (30 ns). The gates do not wait for the
+  // withdrawal: any other state opens them at once.
   always_ff @(posedge clk_a) begin
     if (port_a_rst) begin
       state_a <= LPI_ACTIVE;
       release_a <= 1'b0;
+      withdraw_wait_a <= '0;
     end else begin
       state_a <= lpi_a_state;
-      release_a <= quiet_a ? (release_a | ~ack_a) : (release_a & ~ack_a);
+      if (quiet_a) begin
+        release_a <= release_a | (~ack_a & (withdraw_wait_a == '0));
+      end else begin
+        release_a <= release_a & ~ack_a & ~engine_rst_a;
+      end
+      if (!quiet_a && release_a && !ack_a && engine_rst_a) begin
+        withdraw_wait_a <= 5'(WITHDRAW_WAIT);
+      end else if (withdraw_wait_a != '0) begin
+        withdraw_wait_a <= withdraw_wait_a - 5'd1;
+      end
     end
   end
 
@@ -202,9 +228,19 @@ module npd_lpi_ctrl (
     if (port_b_rst) begin
       state_b <= LPI_ACTIVE;
       release_b <= 1'b0;
+      withdraw_wait_b <= '0;
     end else begin
       state_b <= lpi_b_state;
-      release_b <= quiet_b ? (release_b | ~ack_b) : (release_b & ~ack_b);
+      if (quiet_b) begin
+        release_b <= release_b | (~ack_b & (withdraw_wait_b == '0));
+      end else begin
+        release_b <= release_b & ~ack_b & ~engine_rst_b;
+      end
+      if (!quiet_b && release_b && !ack_b && engine_rst_b) begin
+        withdraw_wait_b <= 5'(WITHDRAW_WAIT);
+      end else if (withdraw_wait_b != '0) begin
+        withdraw_wait_b <= withdraw_wait_b - 5'd1;
+      end
     end
   end
 

@@ -89,37 +89,43 @@ lpi:
 # power changes at the top), which the bench must see as the gate open with
 # nothing to do. A fourth copy withdraws port A's release on any state
 # other than QUIET before its acknowledge, the release 1.2 handshake, whose
-# stale acknowledge reopens the gates in QUIET. The target passes only when
-# the bench fails each copy with the error that its fault must give.
+# stale acknowledge reopens the gates in QUIET. A fifth keeps an
+# unacknowledged request outside QUIET through an engine reset, so that the
+# engine finds the active port released when it leaves the reset. A sixth
+# withdraws in an engine reset but raises the next request without the wait,
+# so that an engine which left the reset before the port saw it grants the
+# new request with the withdrawn one's acknowledge and then drops it. The
+# target passes only when the bench fails each copy with the error that its
+# fault must give.
 LPI_FAILS = $(BUILD)/lpi_fails
 LPI_RTL = ../../rtl/top/npd_lpi_ctrl.sv
+LPI_COPIES = quiet_load cut_short busy_open early_withdraw reset_linger no_wait
 
 lpi-fails:
 	rm -rf $(LPI_FAILS)
-	mkdir -p $(LPI_FAILS)/quiet_load $(LPI_FAILS)/cut_short $(LPI_FAILS)/busy_open $(LPI_FAILS)/early_withdraw
+	mkdir -p $(addprefix $(LPI_FAILS)/,$(LPI_COPIES))
 	sed 's/if (gate_open_a & ~wake_open_a) begin/if (gate_open_a \& ~wake_open_a \& ~quiet_a) begin/' \
 	  $(LPI_RTL) > $(LPI_FAILS)/quiet_load/npd_lpi_ctrl.sv
 	sed 's/wake_a <= gate_open_a & wake_open_a & wake_line_a\[1\];/wake_a <= wake_open_a \& wake_line_a[1];/' \
 	  $(LPI_RTL) > $(LPI_FAILS)/cut_short/npd_lpi_ctrl.sv
 	sed 's/^\( *\)| busy$$/\1| 1'"'"'b1/' $(LPI_RTL) > $(LPI_FAILS)/busy_open/npd_lpi_ctrl.sv
-	sed 's/release_a <= quiet_a ? (release_a | ~ack_a) : (release_a \& ~ack_a);/release_a <= quiet_a \& (release_a | ~ack_a);/' \
+	sed 's/release_a <= release_a & ~ack_a & ~engine_rst_a;/release_a <= 1'"'"'b0;/' \
 	  $(LPI_RTL) > $(LPI_FAILS)/early_withdraw/npd_lpi_ctrl.sv
-	@for copy in quiet_load cut_short busy_open early_withdraw; do \
+	sed 's/release_a <= release_a & ~ack_a & ~engine_rst_a;/release_a <= release_a \& ~ack_a;/' \
+	  $(LPI_RTL) > $(LPI_FAILS)/reset_linger/npd_lpi_ctrl.sv
+	sed 's/release_a <= release_a | (~ack_a & (withdraw_wait_a == '"'"'0));/release_a <= release_a | ~ack_a;/' \
+	  $(LPI_RTL) > $(LPI_FAILS)/no_wait/npd_lpi_ctrl.sv
+	@for copy in $(LPI_COPIES); do \
 	  if cmp -s $(LPI_RTL) $(LPI_FAILS)/$$copy/npd_lpi_ctrl.sv; then \
 	    echo "lpi-fails FAIL: the $$copy fault did not apply to the LPI control"; exit 1; fi; \
 	done
-	$(VERILATOR) $(FLAGS) --top-module npd_lpi_ctrl_tb --Mdir $(LPI_FAILS)/quiet_load $(LPI_SOURCES) \
-	  $(LPI_FAILS)/quiet_load/npd_lpi_ctrl.sv npd_lpi_ctrl_tb.sv > $(LPI_FAILS)/quiet_load/build.log 2>&1
-	$(VERILATOR) $(FLAGS) --top-module npd_lpi_ctrl_tb --Mdir $(LPI_FAILS)/cut_short $(LPI_SOURCES) \
-	  $(LPI_FAILS)/cut_short/npd_lpi_ctrl.sv npd_lpi_ctrl_tb.sv > $(LPI_FAILS)/cut_short/build.log 2>&1
-	$(VERILATOR) $(FLAGS) --top-module npd_lpi_ctrl_tb --Mdir $(LPI_FAILS)/busy_open $(LPI_SOURCES) \
-	  $(LPI_FAILS)/busy_open/npd_lpi_ctrl.sv npd_lpi_ctrl_tb.sv > $(LPI_FAILS)/busy_open/build.log 2>&1
-	$(VERILATOR) $(FLAGS) --top-module npd_lpi_ctrl_tb --Mdir $(LPI_FAILS)/early_withdraw $(LPI_SOURCES) \
-	  $(LPI_FAILS)/early_withdraw/npd_lpi_ctrl.sv npd_lpi_ctrl_tb.sv > $(LPI_FAILS)/early_withdraw/build.log 2>&1
-	-$(LPI_FAILS)/quiet_load/Vnpd_lpi_ctrl_tb > $(LPI_FAILS)/quiet_load/run.log 2>&1
-	-$(LPI_FAILS)/cut_short/Vnpd_lpi_ctrl_tb > $(LPI_FAILS)/cut_short/run.log 2>&1
-	-$(LPI_FAILS)/busy_open/Vnpd_lpi_ctrl_tb > $(LPI_FAILS)/busy_open/run.log 2>&1
-	-$(LPI_FAILS)/early_withdraw/Vnpd_lpi_ctrl_tb > $(LPI_FAILS)/early_withdraw/run.log 2>&1
+	for copy in $(LPI_COPIES); do \
+	  $(VERILATOR) $(FLAGS) --top-module npd_lpi_ctrl_tb --Mdir $(LPI_FAILS)/$$copy $(LPI_SOURCES) \
+	    $(LPI_FAILS)/$$copy/npd_lpi_ctrl.sv npd_lpi_ctrl_tb.sv > $(LPI_FAILS)/$$copy/build.log 2>&1 || exit 1; \
+	done
+	-for copy in $(LPI_COPIES); do \
+	  $(LPI_FAILS)/$$copy/Vnpd_lpi_ctrl_tb > $(LPI_FAILS)/$$copy/run.log 2>&1; \
+	done
 	@if $(call bench_passed,$(LPI_FAILS)/quiet_load/run.log); then \
 	  echo "lpi-fails FAIL: the bench passed a copy that loads no token on a reopening in QUIET"; exit 1; fi
 	@if $(call bench_passed,$(LPI_FAILS)/cut_short/run.log); then \
@@ -128,6 +134,10 @@ lpi-fails:
 	  echo "lpi-fails FAIL: the bench passed a copy whose engine gate stays open"; exit 1; fi
 	@if $(call bench_passed,$(LPI_FAILS)/early_withdraw/run.log); then \
 	  echo "lpi-fails FAIL: the bench passed a copy that withdraws a release before its acknowledge"; exit 1; fi
+	@if $(call bench_passed,$(LPI_FAILS)/reset_linger/run.log); then \
+	  echo "lpi-fails FAIL: the bench passed a copy that keeps a request through an engine reset"; exit 1; fi
+	@if $(call bench_passed,$(LPI_FAILS)/no_wait/run.log); then \
+	  echo "lpi-fails FAIL: the bench passed a copy that raises a request at once after a withdrawal in an engine reset"; exit 1; fi
 	@grep -q 'ERROR .*port A marker 0 with 1 due, 3 lane edges into the wake' $(LPI_FAILS)/quiet_load/run.log || \
 	  { echo "lpi-fails FAIL: the quiet_load copy failed without its missing marker"; exit 1; }
 	@grep -q 'ERROR .*port A marker 1 with 0 due, 2 lane edges into the wake' $(LPI_FAILS)/cut_short/run.log || \
@@ -136,10 +146,14 @@ lpi-fails:
 	  { echo "lpi-fails FAIL: the busy_open copy failed without its open engine gate"; exit 1; }
 	@grep -q 'ERROR .*port A gates reopened with QUIET registered' $(LPI_FAILS)/early_withdraw/run.log || \
 	  { echo "lpi-fails FAIL: the early_withdraw copy failed without a reopening in QUIET"; exit 1; }
-	@for copy in quiet_load cut_short busy_open early_withdraw; do \
-	  echo "$$copy:"; grep -E 'ERROR|^note: (engine|markers|[0-9]+ excursions)|BENCH' $(LPI_FAILS)/$$copy/run.log | head -12; \
+	@grep -q 'ERROR .*engine out of reset found active port A released' $(LPI_FAILS)/reset_linger/run.log || \
+	  { echo "lpi-fails FAIL: the reset_linger copy failed without the engine finding port A released"; exit 1; }
+	@grep -q 'ERROR .*port A gates reopened in QUIET after closing on the acknowledge' $(LPI_FAILS)/no_wait/run.log || \
+	  { echo "lpi-fails FAIL: the no_wait copy failed without a reopening after closing on the acknowledge"; exit 1; }
+	@for copy in $(LPI_COPIES); do \
+	  echo "$$copy:"; grep -E 'ERROR|^note: (engine|markers|[0-9]+ excursions|[0-9]+ withdrawals)|BENCH' $(LPI_FAILS)/$$copy/run.log | head -12; \
 	done | tee $(LPI_FAILS)/summary.txt
-	@echo "lpi-fails PASS: the bench failed all four bad copies of the LPI control" | tee -a $(LPI_FAILS)/summary.txt
+	@echo "lpi-fails PASS: the bench failed all six bad copies of the LPI control" | tee -a $(LPI_FAILS)/summary.txt
 
 # The top's clock gates in place (npd_top_gates_tb.sv): every gate's clock
 # against its enable net and the block's test_mode pin

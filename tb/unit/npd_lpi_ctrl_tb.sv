@@ -535,6 +535,116 @@ module npd_lpi_ctrl_tb;
     $display("note: %0d excursions out of QUIET, %0d reopenings in QUIET", trials, quiet_reopenings);
   endtask
 
+  // A request outside QUIET with the engine in reset is withdrawn at once:
+  // the reset has cleared the acknowledge, and an engine that leaves the
+  // reset must not find an active port released. Port A enters QUIET with
+  // no answer from the engine, the engine is reset and port A goes ACTIVE.
+  int withdraw_late = 0;
+
+  task automatic test_withdraw_in_engine_reset();
+    for (int hold = 0; hold < 4; hold++) begin
+      ack_delay = 1000;
+      set_port_state(0, LPI_QUIET);
+      port_cycles(0, 20);
+      if (u_lpi.release_a !== 1'b1) begin
+        fail("withdrawal in engine reset: no release request in QUIET");
+      end
+      @(posedge clk_adp);
+      engine_rst = 1'b1;
+      port_cycles(0, 6 + hold);
+      set_port_state(0, LPI_ACTIVE);
+      // registered on the next edge, withdrawn on the one after
+      port_cycles(0, 2);
+      #0.1;
+      if (u_lpi.release_a !== 1'b0) begin
+        fail("port A release request kept outside QUIET with the engine in reset");
+        withdraw_late++;
+      end
+      port_cycles(0, 20);
+      ack_delay = 1;
+      @(posedge clk_adp);
+      engine_rst = 1'b0;
+      for (int i = 0; i < 40; i++) begin
+        @(posedge clk_adp);
+        if (release_req[0] !== 1'b0 || release_ack[0] !== 1'b0) begin
+          fail("engine out of reset found active port A released");
+          withdraw_late++;
+          break;
+        end
+      end
+      ack_delay = 6;
+      port_cycles(0, 40);
+    end
+    $display("note: 4 withdrawals in an engine reset, %0d late", withdraw_late);
+  endtask
+
+  // The engine may leave its reset before the port sees it, acknowledge a
+  // request that the port then withdraws as in the reset, and drop that
+  // acknowledge once it sees the withdrawal. Port A enters QUIET with the
+  // engine in reset; the reset ends at one of four phases against clk_a, and
+  // port A leaves QUIET for 1 to 3 cycles, from 3.75 ns before the reset's
+  // end to 3.75 ns after it in steps of half a port cycle. The engine answers
+  // on its first edge. Once the gates have closed in QUIET on the engine's
+  // acknowledge they must stay closed, and the port must end granted. (The
+  // gates may close on the reset's own grant and reopen when it ends, before
+  // the acknowledge: that is the engine reset's reopening.)
+  int stale_reopenings = 0;
+
+  task automatic test_withdraw_at_reset_end();
+    int  trials = 0;
+    bit  closed_on_ack;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int shift = -6; shift <= 6; shift++) begin
+        for (int active = 1; active <= 3; active++) begin
+          ack_delay = 1;
+          @(posedge clk_adp);
+          engine_rst = 1'b1;
+          set_port_state(0, LPI_QUIET);
+          port_cycles(0, 20);
+          @(posedge clk_adp);
+          #(0.3 * phase);
+          fork
+            begin
+              #5.0;
+              engine_rst = 1'b0;
+            end
+            begin
+              #(5.05 + 0.625 * shift);
+              lpi_a_state = LPI_ACTIVE;
+              #(1.25 * active);
+              lpi_a_state = LPI_QUIET;
+            end
+          join
+          closed_on_ack = 1'b0;
+          for (int i = 0; i < 150; i++) begin
+            port_cycles(0, 1);
+            #0.1;
+            if (u_lpi.state_a == LPI_QUIET) begin
+              if (!gate_en_a && u_lpi.release_a && u_lpi.ack_a) begin
+                closed_on_ack = 1'b1;
+              end else if (gate_en_a && closed_on_ack) begin
+                fail($sformatf("port A gates reopened in QUIET after closing on the acknowledge (reset phase %0d, shift %0d, %0d cycles out)",
+                               phase, shift, active));
+                stale_reopenings++;
+                closed_on_ack = 1'b0;
+              end
+            end
+          end
+          if (gate_en_a !== 1'b0 || release_ack[0] !== 1'b1) begin
+            fail($sformatf("QUIET after the excursion at the reset's end not granted (reset phase %0d, shift %0d, %0d cycles out)",
+                           phase, shift, active));
+          end
+          set_port_state(0, LPI_ACTIVE);
+          port_cycles(0, 60);
+          trials++;
+        end
+      end
+    end
+    ack_delay = 6;
+    $display("note: %0d excursions out of QUIET at the engine reset's end, %0d reopenings after closing on the acknowledge",
+             trials, stale_reopenings);
+  endtask
+
   // A command raised on the edge that resets the engine, while port A waits
   // for its release, must reach the link before the reset counts as a grant.
   // The request comes from the gated clock and a longer wire, so it is
@@ -940,6 +1050,8 @@ module npd_lpi_ctrl_tb;
     test_links_busy();
     test_quick_requiet();
     test_requiet_through_sleep();
+    test_withdraw_in_engine_reset();
+    test_withdraw_at_reset_end();
     test_request_at_engine_reset();
     test_reset_opens_gate();
     test_quiet_engine_reset();
