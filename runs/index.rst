@@ -533,10 +533,10 @@ SRAM's typical-only view, so they are estimates.
      - top SIGNOFF OPEN on `wells` alone (29 passed), lane SIGNOFF PASS; clk_adp 312.6 ps, skew 32.3 ps; clock pins at most 45.2 ps at TT; clock report fails on clk_b tree slew at TT, 64.4 ps against 63.6; power 79.17 mW; idle 3.52%
    * - :doc:`top-r13-3`
      - aa62390 for the lane, 2a323ed for the top (the crossing fixes), in one build
-     - both levels in a clean clone; lane to GDS and sign-off, top through detailed routing and the ECO's functional session; stopped with the session in the ECO's shift session; not finished in its session
-     - +224.6 (global route)
+     - both levels to GDS and sign-off in a clean clone; stopped in the ECO's shift session with its session and resumed there in the next, so a development run
+     - +216.4
      - 0
-     - +13.6 (FF, global route)
-     - 0 at global route
-     - 0 routing violations after detailed routing
-     - lane SIGNOFF PASS (28 passed, its layout that of top-r13-2); top 41,561 cells synthesised; clk_adp 352.7 ps at global route; the symbol trunks on M6 through the two-pass routing tried at balance and global route on copies (lane clock spread 8.6 to 3.9 ps on clk_b), not landed
+     - +5.5 (both modes)
+     - 0
+     - 0 routing violations; sign-off's routing and drc pass
+     - top SIGNOFF FAIL: gatesim r5 (611d140's handshake kept a request through an engine reset; fixed at 9522283) and record (setup 108.6 ps over release 1.2's figure); open: wells; lane SIGNOFF PASS; clock report passes (clk_b tree slew 60.9 ps at TT); clk_adp 332.2 ps; power 79.00 mW; idle 3.46%

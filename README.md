@@ -28,34 +28,36 @@ both levels with their check in CI and in `make signoff`, the clock
 report's tree slew, and the flow's fixes for what release 1.3's first whole
 run missed. It also fixes two crossing faults that every release up to 1.2
 has (release notes, Release 1.2, Weaknesses): each port's release request now
-falls only once the engine has acknowledged it, and the register file takes
-no skip and reads ROUNDS as 0 while it sees the engine's reset, so an engine
-reset alone sets no STATUS.SKIP bit and shows no ROUNDS value that the count
-never held. The LPI control's unit bench and the status crossing's bench
-fail on the RTL before the fix (`lpi-fails`, `status-cross-fails`). The
-layouts of main with these fixes are not signed off yet: their run,
-[top-r13-3](runs/top-r13-3.rst) at 2a323ed, gave the lane SIGNOFF PASS
-(its layout is that of top-r13-2) and routed the top with 0 violations;
-the rest of the top's ECO, its power recovery, final stage and sign-off are
-still to come.
+falls only once the engine has acknowledged it, or at once while the port sees
+the engine in reset (and the port then asks for no release for 24 cycles), and
+the register file takes no skip and reads ROUNDS as 0 while it sees the
+engine's reset, so an engine reset alone sets no STATUS.SKIP bit and shows no
+ROUNDS value that the count never held. The LPI control's unit bench and the
+status crossing's bench fail on bad copies of the RTL that carry each fault
+(`lpi-fails`, `status-cross-fails`). The first form of the handshake fix,
+611d140, kept a request up through an engine reset; its layout, run
+[top-r13-3](runs/top-r13-3.rst) at 2a323ed, failed sign-off's gate-level
+simulation of the locked bench's case r5, since the engine found an active
+port released when it left its reset, and 9522283 fixes that. The layouts of
+main at 9522283 are not signed off yet.
 
 The release run of 1.3 has not been made. Its first attempt, at 78721e1
 from an empty build in a clean clone, stopped in the top's ECO (T23, fixed
 at b918b53); the same build, brought to b918b53 and resumed from the ECO,
-is the development run [top-r13-2](runs/top-r13-2.rst), whose figures,
-from before the crossing fixes, are below.
+is the development run [top-r13-2](runs/top-r13-2.rst). Its figures, from
+before the crossing fixes, and those of top-r13-3 are below.
 
-| Item | Target | First whole run (lane-r13-1, top-r13-1) | top-r13-2 (b918b53, resumed from the ECO) |
-|---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 5.77 mW | SIGNOFF PASS, 28 passed with the `lock` item, 5.77 mW; `--release` passes |
-| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` | SIGNOFF OPEN, 29 passed, open: `wells` alone (1,016 again); setup +118.45 ps, hold +10.0 ps |
-| top power at TT | at most 100 mW | 79.06 mW (estimate; release 1.2: 78.2) | 79.17 mW (estimate) |
-| spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) | the same groups; the floorplan and scan check passes on both final databases |
-| `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 | 312.6 ps (estimate), skew 32.3 ps |
-| clock pins at TT | at most 55 ps | 76.7 ps at the LPI's `clk_adp` spares; links 34.6 and 42.0 ps (release 1.2: 57.8) | 45.2 ps (`clk_adp`) |
-| each tree's slew at SS and TT | not above release 1.2's | `clk_a` 84.5 ps at SS against 82.6, `clk_adp` 110.4 and 107.8 ps against 90.8 and 87.7 | `clk_b` 64.4 ps at TT against 63.6, at a trunk net whose west half lost its M6 route, so `clock-report` fails; every other tree under its figure |
-| four-state, no deposit | every pair's second COMMIT | passes on the final netlists (31,251 `clk_adp` cycles); fails on release 1.2's turn | passes on the final netlists with no deposit: 31,251 `clk_adp` cycles (lane b3's second COMMIT at 31,108), 296,763 samples, none unknown; fails on release 1.2's turn |
-| idle power at TT | at most 15% | 3.37% (estimate) | 3.52% (estimate): quiet 1.671 mW over workload 47.505 mW |
+| Item | Target | First whole run (lane-r13-1, top-r13-1) | top-r13-2 (b918b53, resumed from the ECO) | top-r13-3 (2a323ed, the first crossing fixes) |
+|---|---|---|---|---|
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 5.77 mW | SIGNOFF PASS, 28 passed with the `lock` item, 5.77 mW; `--release` passes | SIGNOFF PASS, 28 passed with the `lock` item, 5.77 mW |
+| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` | SIGNOFF OPEN, 29 passed, open: `wells` alone (1,016 again); setup +118.45 ps, hold +10.0 ps | SIGNOFF FAIL, 27 passed: `gatesim` fails r5 (611d140's handshake, fixed at 9522283), `record` (setup +216.4 ps against release 1.2's +107.7); open: `wells` (1,016 again) |
+| top power at TT | at most 100 mW | 79.06 mW (estimate; release 1.2: 78.2) | 79.17 mW (estimate) | 79.00 mW (estimate) |
+| spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) | the same groups; the floorplan and scan check passes on both final databases | the same groups; the floorplan and scan check passes on the final top |
+| `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 | 312.6 ps (estimate), skew 32.3 ps | 332.2 ps (estimate), skew 31.5 ps |
+| clock pins at TT | at most 55 ps | 76.7 ps at the LPI's `clk_adp` spares; links 34.6 and 42.0 ps (release 1.2: 57.8) | 45.2 ps (`clk_adp`) | 39.8 ps (`clk_adp`) |
+| each tree's slew at SS and TT | not above release 1.2's | `clk_a` 84.5 ps at SS against 82.6, `clk_adp` 110.4 and 107.8 ps against 90.8 and 87.7 | `clk_b` 64.4 ps at TT against 63.6, at a trunk net whose west half lost its M6 route, so `clock-report` fails; every other tree under its figure | every tree under its figure (`clk_b` 60.9 ps at TT against 63.6), so `clock-report` passes |
+| four-state, no deposit | every pair's second COMMIT | passes on the final netlists (31,251 `clk_adp` cycles); fails on release 1.2's turn | passes on the final netlists with no deposit: 31,251 `clk_adp` cycles (lane b3's second COMMIT at 31,108), 296,763 samples, none unknown; fails on release 1.2's turn | passes on the final netlists with no deposit: 296,763 samples, none unknown |
+| idle power at TT | at most 15% | 3.37% (estimate) | 3.52% (estimate): quiet 1.671 mW over workload 47.505 mW | 3.46% (estimate): quiet 1.635 mW over workload 47.322 mW |
 
 ## Targets and results
 
