@@ -454,7 +454,7 @@ clock. A port in QUIET stops its lanes' clocks as follows.
    holds the four lanes' ``flush`` for 32 cycles so that decisions made from
    the stale history are not fed back. The release request falls once the
    engine has acknowledged it, or at once with the engine in reset (the port
-   then asks for no release for 24 cycles); the engine sees the port again
+   then asks for no release for up to 24 cycles); the engine sees the port again
    after that, and a snapshot cut by the quiet period is taken again.
 
 The idle-power limit is 15% of full load with both ports quiet, for the

@@ -387,8 +387,9 @@ LPI
 ``lpi_a_state`` and ``lpi_b_state`` are registered on their port's clock. The
 port asks for a release on QUIET (``10``) and, on any other state, withdraws it
 once the engine has acknowledged it, or at once while it sees the engine
-domain in reset. After a withdrawal in an engine reset it asks again no
-sooner than 24 ``clk_a`` cycles later.
+domain in reset. After a withdrawal in an engine reset it asks again 24
+``clk_a`` cycles later, or as soon as it has still seen the engine domain in
+reset 14 cycles after the withdrawal.
 The lane clocks of a port stop at most 256 ``clk_a`` cycles after QUIET
 arrives when the engine is running (a command time-out and the guard time
 bound it), and at most 16 cycles after it when the engine domain is in reset,
@@ -495,7 +496,15 @@ registers the end of QUIET, E0 is the next edge.
      - 0, and the gates stay closed. The engine acknowledges on its first edge
        out of reset, and the port holds the reset's grant for three cycles
        after it sees the engine out of reset, which outlasts the
-       acknowledge's crossing.
+       acknowledge's crossing. The next row is the exception.
+   * - ``lpi_a_state`` leaves QUIET and returns to it around the end of an
+       engine reset, leaving it less than 19 ``clk_a`` cycles before the
+       engine domain leaves its reset
+     - The port's release request is not up again when the reset's grant
+       ends, since a request withdrawn in the reset waits (LPI), or QUIET
+       came back after the reset. The gates can then reopen until the engine
+       acknowledges the new request, which is a wake with its flush although
+       ``lpi_a_state`` is QUIET, and the rows above give the marker.
    * - port reset (``rst_a_n`` low)
      - A marker loaded at one of the first three edges that sample
        ``rst_a_n`` low still appears. From the fourth such edge until the

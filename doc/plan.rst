@@ -357,7 +357,12 @@ leaves its reset to find an active port released. The engine can leave the
 reset before the port sees it and acknowledge the withdrawn request; that
 acknowledge rises and falls again at the port within 19 ns of the withdrawal,
 so after a withdrawal in a reset the port raises no request for 24 of its
-cycles (30 ns). A snapshot cut by a quiet period is discarded
+cycles (30 ns), unless it still sees the engine in reset 14 cycles after the
+withdrawal: the engine then leaves the reset with the withdrawal seen. A port
+that leaves QUIET less than 19 cycles before the engine domain leaves its
+reset and returns to QUIET can therefore reopen its gates at the reset's end,
+until the engine acknowledges its new request (NPD interface specification,
+Wake marker). A snapshot cut by a quiet period is discarded
 and taken again.
 
 A lane keeps its noise history and partial sums while its clock is stopped,

@@ -55,8 +55,10 @@ module npd_lpi_ctrl (
   localparam int FLUSH_CYCLES = 32;
 
   // Port cycles without a new release request after one was withdrawn in an
-  // engine reset before its acknowledge
+  // engine reset before its acknowledge, and the cycles after which the wait
+  // ends early if the port still sees the engine in reset
   localparam int WITHDRAW_WAIT = 24;
+  localparam int WITHDRAW_SEEN = 13;
 
   logic       port_a_rst;
   logic [1:0] state_a;
@@ -125,8 +127,13 @@ module npd_lpi_ctrl (
   // crossings of at most 1,250 ps, three clk_adp edges to the engine's
   // synchroniser, two for its acknowledge behind its own gate, three clk_a
   // edges back), so after such a withdrawal the port raises no new request
-  // for WITHDRAW_WAIT cycles (30 ns). The gates do not wait for the
-  // withdrawal: any other state opens them at once.
+  // for WITHDRAW_WAIT cycles (30 ns). The engine's synchroniser shows the
+  // withdrawal within 8.75 ns, and the port sees the engine's reset end
+  // within 5 ns of it, so if the port still sees the engine in reset
+  // WITHDRAW_SEEN + 1 cycles (17.5 ns) after the withdrawal, the engine
+  // leaves the reset with the withdrawal seen, no stale acknowledge can come,
+  // and the wait ends there. The gates do not wait for the withdrawal: any
+  // other state opens them at once.
   always_ff @(posedge clk_a) begin
     if (port_a_rst) begin
       state_a <= LPI_ACTIVE;
@@ -141,6 +148,8 @@ module npd_lpi_ctrl (
       end
       if (!quiet_a && release_a && !ack_a && engine_rst_a) begin
         withdraw_wait_a <= 5'(WITHDRAW_WAIT);
+      end else if (engine_rst_a && withdraw_wait_a <= 5'(WITHDRAW_WAIT - WITHDRAW_SEEN)) begin
+        withdraw_wait_a <= '0;
       end else if (withdraw_wait_a != '0) begin
         withdraw_wait_a <= withdraw_wait_a - 5'd1;
       end
@@ -238,6 +247,8 @@ module npd_lpi_ctrl (
       end
       if (!quiet_b && release_b && !ack_b && engine_rst_b) begin
         withdraw_wait_b <= 5'(WITHDRAW_WAIT);
+      end else if (engine_rst_b && withdraw_wait_b <= 5'(WITHDRAW_WAIT - WITHDRAW_SEEN)) begin
+        withdraw_wait_b <= '0;
       end else if (withdraw_wait_b != '0) begin
         withdraw_wait_b <= withdraw_wait_b - 5'd1;
       end

@@ -94,12 +94,14 @@ lpi:
 # engine finds the active port released when it leaves the reset. A sixth
 # withdraws in an engine reset but raises the next request without the wait,
 # so that an engine which left the reset before the port saw it grants the
-# new request with the withdrawn one's acknowledge and then drops it. The
-# target passes only when the bench fails each copy with the error that its
-# fault must give.
+# new request with the withdrawn one's acknowledge and then drops it. A
+# seventh never ends the wait early, so that after an excursion out of QUIET
+# well inside a reset the request is not up again when the reset ends and
+# the gates reopen there. The target passes only when the bench fails each
+# copy with the error that its fault must give.
 LPI_FAILS = $(BUILD)/lpi_fails
 LPI_RTL = ../../rtl/top/npd_lpi_ctrl.sv
-LPI_COPIES = quiet_load cut_short busy_open early_withdraw reset_linger no_wait
+LPI_COPIES = quiet_load cut_short busy_open early_withdraw reset_linger no_wait no_clear
 
 lpi-fails:
 	rm -rf $(LPI_FAILS)
@@ -115,6 +117,8 @@ lpi-fails:
 	  $(LPI_RTL) > $(LPI_FAILS)/reset_linger/npd_lpi_ctrl.sv
 	sed 's/release_a <= release_a | (~ack_a & (withdraw_wait_a == '"'"'0));/release_a <= release_a | ~ack_a;/' \
 	  $(LPI_RTL) > $(LPI_FAILS)/no_wait/npd_lpi_ctrl.sv
+	sed 's/end else if (engine_rst_a \&\& withdraw_wait_a <= /end else if (1'"'"'b0 \&\& withdraw_wait_a <= /' \
+	  $(LPI_RTL) > $(LPI_FAILS)/no_clear/npd_lpi_ctrl.sv
 	@for copy in $(LPI_COPIES); do \
 	  if cmp -s $(LPI_RTL) $(LPI_FAILS)/$$copy/npd_lpi_ctrl.sv; then \
 	    echo "lpi-fails FAIL: the $$copy fault did not apply to the LPI control"; exit 1; fi; \
@@ -138,6 +142,8 @@ lpi-fails:
 	  echo "lpi-fails FAIL: the bench passed a copy that keeps a request through an engine reset"; exit 1; fi
 	@if $(call bench_passed,$(LPI_FAILS)/no_wait/run.log); then \
 	  echo "lpi-fails FAIL: the bench passed a copy that raises a request at once after a withdrawal in an engine reset"; exit 1; fi
+	@if $(call bench_passed,$(LPI_FAILS)/no_clear/run.log); then \
+	  echo "lpi-fails FAIL: the bench passed a copy whose wait never ends early in an engine reset"; exit 1; fi
 	@grep -q 'ERROR .*port A marker 0 with 1 due, 3 lane edges into the wake' $(LPI_FAILS)/quiet_load/run.log || \
 	  { echo "lpi-fails FAIL: the quiet_load copy failed without its missing marker"; exit 1; }
 	@grep -q 'ERROR .*port A marker 1 with 0 due, 2 lane edges into the wake' $(LPI_FAILS)/cut_short/run.log || \
@@ -150,10 +156,12 @@ lpi-fails:
 	  { echo "lpi-fails FAIL: the reset_linger copy failed without the engine finding port A released"; exit 1; }
 	@grep -q 'ERROR .*port A gates reopened in QUIET after closing on the acknowledge' $(LPI_FAILS)/no_wait/run.log || \
 	  { echo "lpi-fails FAIL: the no_wait copy failed without a reopening after closing on the acknowledge"; exit 1; }
+	@grep -q 'ERROR .*port A gates reopened in QUIET at the end of an engine reset' $(LPI_FAILS)/no_clear/run.log || \
+	  { echo "lpi-fails FAIL: the no_clear copy failed without a reopening at the reset's end"; exit 1; }
 	@for copy in $(LPI_COPIES); do \
 	  echo "$$copy:"; grep -E 'ERROR|^note: (engine|markers|[0-9]+ excursions|[0-9]+ withdrawals)|BENCH' $(LPI_FAILS)/$$copy/run.log | head -12; \
 	done | tee $(LPI_FAILS)/summary.txt
-	@echo "lpi-fails PASS: the bench failed all six bad copies of the LPI control" | tee -a $(LPI_FAILS)/summary.txt
+	@echo "lpi-fails PASS: the bench failed all seven bad copies of the LPI control" | tee -a $(LPI_FAILS)/summary.txt
 
 # The top's clock gates in place (npd_top_gates_tb.sv): every gate's clock
 # against its enable net and the block's test_mode pin

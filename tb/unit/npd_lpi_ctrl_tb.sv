@@ -645,6 +645,57 @@ module npd_lpi_ctrl_tb;
              trials, stale_reopenings);
   endtask
 
+  // An excursion out of QUIET well inside an engine reset: the withdrawal's
+  // wait ends while the port still sees the engine in reset, the port raises
+  // its request again in the reset, and when the reset ends the gates stay
+  // closed on the reset's grant and then on the engine's acknowledge, as for
+  // a port that stayed in QUIET. Port A leaves QUIET for 2 cycles and the
+  // reset ends 16 to 40 port cycles after its return.
+  int long_reset_reopenings = 0;
+
+  task automatic test_withdraw_in_long_reset();
+    int  trials = 0;
+    bit  closed;
+    for (int lead = 16; lead <= 40; lead++) begin
+      ack_delay = 1;
+      @(posedge clk_adp);
+      engine_rst = 1'b1;
+      set_port_state(0, LPI_QUIET);
+      port_cycles(0, 30);
+      set_port_state(0, LPI_ACTIVE);
+      port_cycles(0, 1);
+      set_port_state(0, LPI_QUIET);
+      closed = 1'b0;
+      for (int i = 0; i < lead + 150; i++) begin
+        if (i == lead) begin
+          @(posedge clk_adp);
+          #0.1;
+          engine_rst = 1'b0;
+        end
+        port_cycles(0, 1);
+        #0.1;
+        if (u_lpi.state_a == LPI_QUIET && i > 8) begin
+          if (!gate_en_a) begin
+            closed = 1'b1;
+          end else if (closed) begin
+            fail($sformatf("port A gates reopened in QUIET at the end of an engine reset %0d cycles after an excursion", lead));
+            long_reset_reopenings++;
+            closed = 1'b0;
+          end
+        end
+      end
+      if (gate_en_a !== 1'b0 || release_ack[0] !== 1'b1) begin
+        fail($sformatf("QUIET after an excursion %0d cycles before the engine reset's end not granted", lead));
+      end
+      set_port_state(0, LPI_ACTIVE);
+      port_cycles(0, 60);
+      trials++;
+    end
+    ack_delay = 6;
+    $display("note: %0d excursions out of QUIET inside an engine reset, %0d reopenings at its end",
+             trials, long_reset_reopenings);
+  endtask
+
   // A command raised on the edge that resets the engine, while port A waits
   // for its release, must reach the link before the reset counts as a grant.
   // The request comes from the gated clock and a longer wire, so it is
@@ -1052,6 +1103,7 @@ module npd_lpi_ctrl_tb;
     test_requiet_through_sleep();
     test_withdraw_in_engine_reset();
     test_withdraw_at_reset_end();
+    test_withdraw_in_long_reset();
     test_request_at_engine_reset();
     test_reset_opens_gate();
     test_quiet_engine_reset();
