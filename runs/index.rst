@@ -539,4 +539,4 @@ SRAM's typical-only view, so they are estimates.
      - +5.5 (both modes)
      - 0
      - 0 routing violations; sign-off's routing and drc pass
-     - top SIGNOFF FAIL: gatesim r5 (611d140's handshake kept a request through an engine reset; fixed at 9522283) and record (setup 108.6 ps over release 1.2's figure); open: wells; lane SIGNOFF PASS; clock report passes (clk_b tree slew 60.9 ps at TT); clk_adp 332.2 ps; power 79.00 mW; idle 3.46%
+     - top SIGNOFF FAIL: gatesim r5 (611d140's handshake kept a request through an engine reset; fixed at 9522283 and 5e8a38f) and record (setup 108.6 ps over release 1.2's figure); open: wells; lane SIGNOFF PASS; clock report passes (clk_b tree slew 60.9 ps at TT); clk_adp 332.2 ps; power 79.00 mW; idle 3.46%

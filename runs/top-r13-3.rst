@@ -302,7 +302,18 @@ bench with the withdrawal but without a wait). So after a withdrawal in a
 reset the port raises no request for 24 cycles, longer than that
 acknowledge takes to rise and fall (19 ns). On the RTL bench at 9522283, r5
 passed at all 60 seeds, and every case of the top bench passed at seeds 1 to
-6 and with all ones. The layout of 9522283 is run top-r13-4.
+6 and with all ones.
+
+That fixed wait left the gates of a port that left QUIET and came back
+inside an engine reset reopening at the reset's end when the reset ended
+within 28 cycles of the withdrawal (the unit bench's sweep; about 6 cycles
+at aa62390). 5e8a38f ends the wait early once the port has still seen the
+engine in reset 14 cycles after the withdrawal, since the engine's
+synchroniser has then seen the withdrawal before the engine leaves the
+reset; the window is 18 cycles, and the interface's wake-marker table
+states it. The top bench on 5e8a38f passed as above (r5 at 60 seeds, every
+case at seeds 1 to 6 and all ones). The layout of 5e8a38f is run
+top-r13-4.
 
 Clock report
 ------------
@@ -438,8 +449,8 @@ What this run decides
 ---------------------
 
 - 611d140's handshake change fails the locked top bench at gate level
-  (r5), so this layout is not a candidate for release; the fix is 9522283,
-  and its layout is run top-r13-4.
+  (r5), so this layout is not a candidate for release; the fix is 9522283
+  with 5e8a38f, and its layout is run top-r13-4.
 - The flow as it stands at 2a323ed gives a top whose clock report passes,
   the ``clk_b`` tree slew included, with no change to the flow since run
   top-r13-2. The ``clk_b`` trunk net read 2,747 ohm in the ECO's extraction

@@ -29,7 +29,8 @@ report's tree slew, and the flow's fixes for what release 1.3's first whole
 run missed. It also fixes two crossing faults that every release up to 1.2
 has (release notes, Release 1.2, Weaknesses): each port's release request now
 falls only once the engine has acknowledged it, or at once while the port sees
-the engine in reset (and the port then asks for no release for 24 cycles), and
+the engine in reset (the port then waits up to 24 cycles before it asks
+again, so that no stale acknowledge is taken as a grant), and
 the register file takes no skip and reads ROUNDS as 0 while it sees the
 engine's reset, so an engine reset alone sets no STATUS.SKIP bit and shows no
 ROUNDS value that the count never held. The LPI control's unit bench and the
@@ -38,8 +39,8 @@ status crossing's bench fail on bad copies of the RTL that carry each fault
 611d140, kept a request up through an engine reset; its layout, run
 [top-r13-3](runs/top-r13-3.rst) at 2a323ed, failed sign-off's gate-level
 simulation of the locked bench's case r5, since the engine found an active
-port released when it left its reset, and 9522283 fixes that. The layouts of
-main at 9522283 are not signed off yet.
+port released when it left its reset; 9522283 and 5e8a38f fix that. The
+layouts of main at 5e8a38f are not signed off yet.
 
 The release run of 1.3 has not been made. Its first attempt, at 78721e1
 from an empty build in a clean clone, stopped in the top's ECO (T23, fixed
@@ -50,7 +51,7 @@ before the crossing fixes, and those of top-r13-3 are below.
 | Item | Target | First whole run (lane-r13-1, top-r13-1) | top-r13-2 (b918b53, resumed from the ECO) | top-r13-3 (2a323ed, the first crossing fixes) |
 |---|---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 5.77 mW | SIGNOFF PASS, 28 passed with the `lock` item, 5.77 mW; `--release` passes | SIGNOFF PASS, 28 passed with the `lock` item, 5.77 mW |
-| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` | SIGNOFF OPEN, 29 passed, open: `wells` alone (1,016 again); setup +118.45 ps, hold +10.0 ps | SIGNOFF FAIL, 27 passed: `gatesim` fails r5 (611d140's handshake, fixed at 9522283), `record` (setup +216.4 ps against release 1.2's +107.7); open: `wells` (1,016 again) |
+| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` | SIGNOFF OPEN, 29 passed, open: `wells` alone (1,016 again); setup +118.45 ps, hold +10.0 ps | SIGNOFF FAIL, 27 passed: `gatesim` fails r5 (611d140's handshake, fixed at 9522283 and 5e8a38f), `record` (setup +216.4 ps against release 1.2's +107.7); open: `wells` (1,016 again) |
 | top power at TT | at most 100 mW | 79.06 mW (estimate; release 1.2: 78.2) | 79.17 mW (estimate) | 79.00 mW (estimate) |
 | spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) | the same groups; the floorplan and scan check passes on both final databases | the same groups; the floorplan and scan check passes on the final top |
 | `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 | 312.6 ps (estimate), skew 32.3 ps | 332.2 ps (estimate), skew 31.5 ps |
@@ -130,7 +131,7 @@ b918b53 beside the runs of top-r13-2).
 |---|---|
 | `make proofs-lane` | gated sequencer and snapshot writer against release 1.1's units (committed copies), each lane gate passing an edge only for its own enable term, reset or `scan_en`; the top's surviving mutant in the lane's `copy_step_two` changes no output |
 | `make proofs-top` | snapshot SRAM wrapper and correlation unit against release 1.1's units, the coefficient store against release 1.2's (a committed copy), and the engine's valid-bit argument for the store turn's restart (about 16 minutes in all) |
-| `make -C tb/unit all lpi-fails top-gates-fails status-cross-fails` | top units' benches with the LPI control's bad copies (one of them the release withdrawn before its acknowledge); the top's gate bench (every top gate's clock against its enable and the block's `test_mode`); the engine's bench at four `TAPS`; the status crossing at an engine reset, each bit with its own delay, with the register file that takes the reset's clear as its bad copy |
+| `make -C tb/unit all lpi-fails top-gates-fails status-cross-fails` | top units' benches with the LPI control's seven bad copies (among them the release withdrawn before its acknowledge, kept through an engine reset, or raised again without the wait); the top's gate bench (every top gate's clock against its enable and the block's `test_mode`); the engine's bench at four `TAPS`; the status crossing at an engine reset, each bit with its own delay, with the register file that takes the reset's clear as its bad copy |
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff`
 whole on each level (both modes) and runs the own checks on the final layouts,
