@@ -283,7 +283,7 @@ are ignored.
        as the engine would use it (0 for a tap that the TAP_EN last captured
        by the engine disables (every tap is enabled from ``rst_adp_n`` until
        the next capture), or for an invalid pair), sign-extended to
-       ``[31:16]``; taps above TAPS read 0 without a crossing, with OKAY and no
+       ``[31:16]``; taps above TAPS read 0 without a crossing, with OKAY after one
        wait state, also while the engine domain is in reset
 
 Status bits from the engine domain (VALID, SKIP, RELEASED, ROUNDS) reach
@@ -497,14 +497,14 @@ registers the end of QUIET, E0 is the next edge.
        out of reset, and the port holds the reset's grant for three cycles
        after it sees the engine out of reset, which outlasts the
        acknowledge's crossing. The next row is the exception.
-   * - ``lpi_a_state`` leaves QUIET and returns to it around the end of an
-       engine reset, leaving it less than 19 ``clk_a`` cycles before the
-       engine domain leaves its reset
-     - The port's release request is not up again when the reset's grant
-       ends, since a request withdrawn in the reset waits (LPI), or QUIET
-       came back after the reset. The gates can then reopen until the engine
-       acknowledges the new request, which is a wake with its flush although
-       ``lpi_a_state`` is QUIET, and the rows above give the marker.
+   * - ``lpi_a_state`` leaves QUIET less than 19 ``clk_a`` cycles before the
+       engine domain leaves its reset and returns to it, or returns to QUIET
+       less than 5 cycles before or after the engine domain leaves its reset
+     - The reset's grant ends before the engine has acknowledged a new
+       request: one withdrawn in the reset waits (LPI), and one raised at
+       the return to QUIET cannot be acknowledged in time. The gates then
+       reopen until the engine acknowledges, which is a wake with its flush
+       although ``lpi_a_state`` is QUIET, and the rows above give the marker.
    * - port reset (``rst_a_n`` low)
      - A marker loaded at one of the first three edges that sample
        ``rst_a_n`` low still appears. From the fourth such edge until the

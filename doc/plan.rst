@@ -359,10 +359,12 @@ acknowledge rises and falls again at the port within 19 ns of the withdrawal,
 so after a withdrawal in a reset the port raises no request for 24 of its
 cycles (30 ns), unless it still sees the engine in reset 14 cycles after the
 withdrawal: the engine then leaves the reset with the withdrawal seen. A port
-that leaves QUIET less than 19 cycles before the engine domain leaves its
-reset and returns to QUIET can therefore reopen its gates at the reset's end,
-until the engine acknowledges its new request (NPD interface specification,
-Wake marker). A snapshot cut by a quiet period is discarded
+can therefore reopen its gates at the reset's end, until the engine
+acknowledges its new request, when it leaves QUIET less than 19 cycles before
+the engine domain leaves its reset and returns to QUIET, and also when it
+returns to QUIET less than 5 cycles before or after the engine domain leaves
+its reset, since the reset's grant ends before a request raised then can be
+acknowledged (NPD interface specification, Wake marker). A snapshot cut by a quiet period is discarded
 and taken again.
 
 A lane keeps its noise history and partial sums while its clock is stopped,
@@ -446,12 +448,15 @@ line and the marker, so the gates that the reset reopens make no wake. All
 four registers are reset by the port's reset, and the marker is defined from
 then on.
 
-A gate-open edge that no LPI state change caused is a wake too. The case is
-an engine reset asserted while a port's gates are closed on the engine's
-acknowledge: the acknowledge can fall before the port sees the engine in
-reset, and the gates reopen until the reset's own grant takes over, with
-flush and marker (interface, Wake marker). At the end of an engine reset the
-gates stay closed.
+A gate-open edge that no LPI state change caused is a wake too, with flush
+and marker (interface, Wake marker). There are two causes. An engine reset
+asserted while a port's gates are closed on the engine's acknowledge: the
+acknowledge can fall before the port sees the engine in reset, and the gates
+reopen until the reset's own grant takes over. And a port that leaves QUIET
+and returns to it, or only returns to it, close to the end of an engine
+reset, in the cases that LPI and clock gating gives: the gates reopen at the
+reset's end until the engine acknowledges the new request. At the end of
+any other engine reset the gates stay closed.
 
 The plan first had the token loaded at the edge that opens the gates, from
 the gate enable itself. That enable is a gate of the port's LPI state, its

@@ -224,10 +224,9 @@ Weaknesses
   ``scan_en`` free (run lane-gates-1).
 - The lane's proofs read release 1.1's units from commit 5376641 with ``git
   show``, so they fail in a clone without that commit.
-- Two crossing faults of every release up to 1.2, found after it and fixed
-  on main at 611d140, 9522283 and 5e8a38f (the last two keep release 1.2's
-  withdrawal of a request in an engine reset, which 611d140 had dropped,
-  with a wait against a stale acknowledge at the reset's end). A port's release request fell on any state other than
+- Two crossing faults of every release up to 1.2, fixed on main (NPD
+  block specification, LPI and clock gating). A port's release request fell
+  on any state other than
   QUIET before the engine had acknowledged it, so a short excursion out of
   QUIET (ACTIVE for 2 samples, QUIET for 8, SLEEP for 2) could let the
   acknowledge of the withdrawn request grant the next one and reopen the

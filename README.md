@@ -27,7 +27,7 @@ and the four-state check to every pair's second COMMIT, spare groups in
 both levels with their check in CI and in `make signoff`, the clock
 report's tree slew, and the flow's fixes for what release 1.3's first whole
 run missed. It also fixes two crossing faults that every release up to 1.2
-has (release notes, Release 1.2, Weaknesses): each port's release request now
+has (release notes, Release 1.2, Weaknesses): each port's release request
 falls only once the engine has acknowledged it, or at once while the port sees
 the engine in reset (the port then waits up to 24 cycles before it asks
 again, so that no stale acknowledge is taken as a grant), and
@@ -35,11 +35,7 @@ the register file takes no skip and reads ROUNDS as 0 while it sees the
 engine's reset, so an engine reset alone sets no STATUS.SKIP bit and shows no
 ROUNDS value that the count never held. The LPI control's unit bench and the
 status crossing's bench fail on bad copies of the RTL that carry each fault
-(`lpi-fails`, `status-cross-fails`). The first form of the handshake fix,
-611d140, kept a request up through an engine reset; its layout, run
-[top-r13-3](runs/top-r13-3.rst) at 2a323ed, failed sign-off's gate-level
-simulation of the locked bench's case r5, since the engine found an active
-port released when it left its reset; 9522283 and 5e8a38f fix that. The
+(`lpi-fails`, `status-cross-fails`). The
 layouts of main at 5e8a38f are not signed off yet.
 
 The release run of 1.3 has not been made. Its first attempt, at 78721e1
@@ -123,8 +119,9 @@ placement with its gates (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), the floorplan and scan target
 check and its bad inputs, the top's synthesis and `signoff run --early` on
 each level. The gate proofs run beside the other steps. On a clean clone of
-2a323ed it passed 11 steps in 47 minutes, at lower priority beside the tree
-stage of run top-r13-3 (22 to 24 minutes on clean clones of 78721e1 and
+5caa1b1 it passed in 32 minutes (CI's own run), and on one of 2a323ed it
+passed 11 steps in 47 minutes, at lower priority beside the tree stage of
+run top-r13-3 (22 to 24 minutes on clean clones of 78721e1 and
 b918b53 beside the runs of top-r13-2).
 
 | Command | What it runs, each with bad copies it must reject |
