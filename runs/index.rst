@@ -541,11 +541,11 @@ SRAM's typical-only view, so they are estimates.
      - 0 routing violations; sign-off's routing and drc pass
      - top SIGNOFF FAIL: gatesim r5 (611d140's handshake kept a request through an engine reset; fixed at 9522283 and 5e8a38f) and record (setup 108.6 ps over release 1.2's figure); open: wells; lane SIGNOFF PASS; clock report passes (clk_b tree slew 60.9 ps at TT); clk_adp 332.2 ps; power 79.00 mW; idle 3.46%
    * - :doc:`top-r13-4`
-     - 5caa1b1 (the layout of 5e8a38f)
-     - both levels to GDS and sign-off in a clean clone from an empty build; running
-     - 
-     - 
-     - 
-     - 
-     - 
-     - lane final DEF byte for byte top-r13-3's
+     - 5caa1b1 (the design of 5e8a38f)
+     - both levels to GDS and sign-off in a clean clone from an empty build (make signoff, 4 h 35 min)
+     - +211.3
+     - 0
+     - +12.1
+     - 0
+     - 0 routing violations; sign-off's routing and drc pass
+     - lane SIGNOFF PASS; top SIGNOFF FAIL on record alone (setup 103.6 ps over release 1.2's figure), then SIGNOFF OPEN on wells alone with its figures recorded; gatesim passes (r5 included); clock-report fails (hclk tree slew 106.3 ps at SS against 103.7, clk_b 69.5 ps at TT against 63.6); four-state-top fails (gradient[32] and [33] of the update: D is q & ~q of the register's own output); power 79.19 mW; idle 3.49%

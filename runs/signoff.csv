@@ -23,19 +23,19 @@ npd_top,bench_symbols_per_clock,1
 npd_top,bench_wake_marker_misses,0
 npd_top,bench_wake_markers_due,0
 npd_top,bench_wake_markers_seen,0
-npd_top,cell_area_um2,6863.75
+npd_top,cell_area_um2,6982.67
 npd_top,core_area_um2,75084.5
 npd_top,die_area_um2,76790.4
 npd_top,excepted_endpoints,728
 npd_top,exceptions,29
-npd_top,hold_slack_ns,0.012339
+npd_top,hold_slack_ns,0.012097
 npd_top,max_delays_ns,1.25
 npd_top,period_ns,1.25
-npd_top,power_mw,78.2028
-npd_top,setup_slack_ns,0.107728
-npd_top,synth_cells,42056
-npd_top,timed_endpoints,29024
-npd_top,wire_length_um,545488
+npd_top,power_mw,79.1917
+npd_top,setup_slack_ns,0.211301
+npd_top,synth_cells,41803
+npd_top,timed_endpoints,29064
+npd_top,wire_length_um,556065
 npd_top_wake,bench_decision_latency_cycles,3
 npd_top_wake,bench_idle_end_ns,9933.4
 npd_top_wake,bench_idle_start_ns,5933.4

@@ -35,26 +35,33 @@ the register file takes no skip and reads ROUNDS as 0 while it sees the
 engine's reset, so an engine reset alone sets no STATUS.SKIP bit and shows no
 ROUNDS value that the count never held. The LPI control's unit bench and the
 status crossing's bench fail on bad copies of the RTL that carry each fault
-(`lpi-fails`, `status-cross-fails`). The
-layouts of main at 5e8a38f are not signed off yet.
+(`lpi-fails`, `status-cross-fails`). Main's layouts are those of run
+[top-r13-4](runs/top-r13-4.rst), `make signoff` at 5caa1b1 (the design of
+5e8a38f) from an empty build: the lane is SIGNOFF PASS, and the top passes
+sign-off's gate-level simulation and every other check but `record`, with
+`wells` open. Two of the project's own checks fail on that top and are
+open: `clock-report` (the `hclk` and `clk_b` trees' slew is above release
+1.2's figures) and `four-state-top` (two gradient registers of the
+engine's update stay unknown in the four-state simulation, where their
+two-valued input is 0; run top-r13-4, The four-state failure).
 
 The release run of 1.3 has not been made. Its first attempt, at 78721e1
 from an empty build in a clean clone, stopped in the top's ECO (T23, fixed
 at b918b53); the same build, brought to b918b53 and resumed from the ECO,
 is the development run [top-r13-2](runs/top-r13-2.rst). Its figures, from
-before the crossing fixes, and those of top-r13-3 are below.
+before the crossing fixes, and those of top-r13-4 are below.
 
-| Item | Target | First whole run (lane-r13-1, top-r13-1) | top-r13-2 (b918b53, resumed from the ECO) | top-r13-3 (2a323ed, the first crossing fixes) |
+| Item | Target | First whole run (lane-r13-1, top-r13-1) | top-r13-2 (b918b53, resumed from the ECO) | top-r13-4 (5caa1b1, main's layout) |
 |---|---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 5.77 mW | SIGNOFF PASS, 28 passed with the `lock` item, 5.77 mW; `--release` passes | SIGNOFF PASS, 28 passed with the `lock` item, 5.77 mW |
-| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` | SIGNOFF OPEN, 29 passed, open: `wells` alone (1,016 again); setup +118.45 ps, hold +10.0 ps | SIGNOFF FAIL, 27 passed: `gatesim` fails r5 (611d140's handshake, fixed at 9522283 and 5e8a38f), `record` (setup +216.4 ps against release 1.2's +107.7); open: `wells` (1,016 again) |
-| top power at TT | at most 100 mW | 79.06 mW (estimate; release 1.2: 78.2) | 79.17 mW (estimate) | 79.00 mW (estimate) |
+| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` | SIGNOFF OPEN, 29 passed, open: `wells` alone (1,016 again); setup +118.45 ps, hold +10.0 ps | SIGNOFF FAIL in `make signoff`, 28 passed: `record` alone (setup +211.3 ps against release 1.2's +107.7); open: `wells` (1,016 again); with the figures recorded from it, SIGNOFF OPEN on `wells` alone; `gatesim` passes (r5 included) |
+| top power at TT | at most 100 mW | 79.06 mW (estimate; release 1.2: 78.2) | 79.17 mW (estimate) | 79.19 mW (estimate) |
 | spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) | the same groups; the floorplan and scan check passes on both final databases | the same groups; the floorplan and scan check passes on the final top |
-| `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 | 312.6 ps (estimate), skew 32.3 ps | 332.2 ps (estimate), skew 31.5 ps |
-| clock pins at TT | at most 55 ps | 76.7 ps at the LPI's `clk_adp` spares; links 34.6 and 42.0 ps (release 1.2: 57.8) | 45.2 ps (`clk_adp`) | 39.8 ps (`clk_adp`) |
-| each tree's slew at SS and TT | not above release 1.2's | `clk_a` 84.5 ps at SS against 82.6, `clk_adp` 110.4 and 107.8 ps against 90.8 and 87.7 | `clk_b` 64.4 ps at TT against 63.6, at a trunk net whose west half lost its M6 route, so `clock-report` fails; every other tree under its figure | every tree under its figure (`clk_b` 60.9 ps at TT against 63.6), so `clock-report` passes |
-| four-state, no deposit | every pair's second COMMIT | passes on the final netlists (31,251 `clk_adp` cycles); fails on release 1.2's turn | passes on the final netlists with no deposit: 31,251 `clk_adp` cycles (lane b3's second COMMIT at 31,108), 296,763 samples, none unknown; fails on release 1.2's turn | passes on the final netlists with no deposit: 296,763 samples, none unknown |
-| idle power at TT | at most 15% | 3.37% (estimate) | 3.52% (estimate): quiet 1.671 mW over workload 47.505 mW | 3.46% (estimate): quiet 1.635 mW over workload 47.322 mW |
+| `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 | 312.6 ps (estimate), skew 32.3 ps | 326.6 ps (estimate), skew 34.7 ps |
+| clock pins at TT | at most 55 ps | 76.7 ps at the LPI's `clk_adp` spares; links 34.6 and 42.0 ps (release 1.2: 57.8) | 45.2 ps (`clk_adp`) | 45.0 ps (`clk_adp`) |
+| each tree's slew at SS and TT | not above release 1.2's | `clk_a` 84.5 ps at SS against 82.6, `clk_adp` 110.4 and 107.8 ps against 90.8 and 87.7 | `clk_b` 64.4 ps at TT against 63.6, at a trunk net whose west half lost its M6 route, so `clock-report` fails; every other tree under its figure | `hclk` 106.3 ps at SS and 72.9 at TT against 103.7 and 71.2, `clk_b` 69.5 ps at TT against 63.6, so `clock-report` fails; every other tree under its figure |
+| four-state, no deposit | every pair's second COMMIT | passes on the final netlists (31,251 `clk_adp` cycles); fails on release 1.2's turn | passes on the final netlists with no deposit: 31,251 `clk_adp` cycles (lane b3's second COMMIT at 31,108), 296,763 samples, none unknown; fails on release 1.2's turn | fails: `gradient[32]` and `[33]` of the engine's update stay unknown from the start (their D is `q & ~q` of their own output, 0 in two-valued logic), so the store's heads and then both ports' decisions are unknown; fails on release 1.2's turn too |
+| idle power at TT | at most 15% | 3.37% (estimate) | 3.52% (estimate): quiet 1.671 mW over workload 47.505 mW | 3.49% (estimate): quiet 1.660 mW over workload 47.536 mW |
 
 ## Targets and results
 
