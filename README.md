@@ -109,6 +109,23 @@ Each is listed in `signoff/pending`:
 - Design review S6: a large tone that grew after convergence locks into wrong
   decisions after a wake, which the specification leaves as it is.
 
+Two of the project's own checks fail on main's layout (run top-r13-4) and
+are open; sign-off's items do not cover them, so they are not in
+`signoff/pending`:
+
+- `clock-report`: the `hclk` tree's slew at its root buffer's input is
+  106.3 ps at SS and 72.9 ps at TT (release 1.2: 103.7 and 71.2), and the
+  `clk_b` tree's 69.5 ps at TT (63.6), at the first delay buffer behind
+  the write gate of pair b1's snapshot SRAM. The next layout or a clock ECO on the routed
+  top has to bring them back.
+- `four-state-top`: in this netlist the D input of the engine update's
+  `gradient[32]` and `gradient[33]` is a reconvergent function of the
+  register's own output (`q & ~q`), 0 in two-valued logic but unknown in
+  the four-state simulation, so those bits never become known and the
+  unknown reaches the store and both ports' decisions. Sign-off's
+  two-valued gate-level simulation passes on the same netlist. The check
+  stays as it is.
+
 ## Tools
 
 `signoff` (the machine's sign-off command) is required: only SIGNOFF PASS from
