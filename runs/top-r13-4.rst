@@ -248,10 +248,12 @@ cells). The check is left as it is and fails; sign-off's ``gatesim``
 
 A diagnostic copy of the check's bench (not committed) forced the D inputs
 of the two registers to 0 from 5,898.0 to 5,899.0 ns, across one load
-edge, and ran the same stimulus. It printed no unknown head or decision up
-to lane a1's second COMMIT (20,272 ``clk_adp`` cycles after ``hresetn``),
-where the original run had its first unknown head at 8,062.5 ns; the
-simulator then stopped without its closing lines, and a second try was
-still running when this record was written. That points to these two
-registers as the only source of the unknowns up to there; it is no pass
-of the check, which stays failed.
+edge, and ran the same stimulus with the final netlists. A first try
+printed no unknown up to lane a1's second COMMIT and then stopped without
+its closing lines (its cause was not looked into). A second try ran to the
+end (lane b3's second COMMIT at 31,108 ``clk_adp`` cycles after
+``hresetn``) and counted 0 unknown samples in every group: AHB, both ports'
+decisions and soft samples, both wake markers, and every row's valid bit
+and head. So these two registers are the only source of the unknowns in
+this netlist. That is a diagnostic with a forced value, not a pass of the
+check, which stays failed.

@@ -143,8 +143,9 @@ placement with its gates (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), the floorplan and scan target
 check and its bad inputs, the top's synthesis and `signoff run --early` on
 each level. The gate proofs run beside the other steps. On a clean clone of
-5caa1b1 it passed in 32 minutes (CI's own run), and on one of 2a323ed it
-passed 11 steps in 47 minutes, at lower priority beside the tree stage of
+d52e123 it passed 11 steps in 30 minutes (niced beside a diagnostic
+simulation), on one of 5caa1b1 in 32 minutes (CI's own run), and on one of
+2a323ed in 47 minutes, at lower priority beside the tree stage of
 run top-r13-3 (22 to 24 minutes on clean clones of 78721e1 and
 b918b53 beside the runs of top-r13-2).
 
