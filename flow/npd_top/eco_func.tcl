@@ -174,6 +174,117 @@ if {$added + $taken > 0} {
   read_extracted $reports/5_4_eco_routed.spef $gone
 }
 
+# Clock tree slew held under release 1.2's figures
+# The clock report holds each tree's worst slew at SS and TT to release
+# 1.2's figures. In run top-r13-4 two pins missed them after routing: the
+# hclk tree's root buffer clkbuf_0_hclk_root, 77 um from its root mux
+# (an AO22x2 in RVT, the kit's largest AO22), read 106.3 ps at SS against
+# 103.7, and the first delay buffer in front of pair b1's write gate read
+# 69.5 ps at TT against clk_b's 63.6. This session times SS and FF only,
+# so each tree has a target at SS below both of its figures, with the
+# ratio of TT to SS that its drivers have (about 0.7 for the RVT root
+# muxes, 0.95 for the LVT and SLVT buffers). Each net of the top's own
+# trees, from the root mux through buffers, inverters and gates to the
+# registers, SRAMs and lanes, whose worst load slew at SS is above its
+# tree's target is mended once:
+# - behind a root mux with a single load, that load (the tree's root
+#   buffer) moves next to the mux, so that the buffer drives the long
+#   wire in place of the mux;
+# - behind a buffer, the buffer takes the next size of its kind and Vt.
+# Any other net over its target is counted and left.
+set tree_slew_targets {clk_a 74.0 clk_b 60.0 clk_adp 84.0 hclk 98.0}
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [loads_of $net] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  return $worst
+}
+proc tree_nets {root} {
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        set output [[clock_output $inst] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+set slew_cells {}
+set slew_nets {}
+set slew_left 0
+foreach clock {clk_a clk_b clk_adp hclk} {
+  set mux [$block findInst u_clock_root/u_${clock}_mux/u_mux]
+  set target [dict get $tree_slew_targets $clock]
+  foreach net [tree_nets [[$mux findITerm Y] getNet]] {
+    set slew [worst_load_slew $net]
+    if {$slew <= $target} {
+      continue
+    }
+    set driver [driver_of $net]
+    set master [[$driver getMaster] getName]
+    set loads [loads_of $net]
+    if {$driver eq $mux && [llength $loads] == 1} {
+      set load [[lindex $loads 0] getInst]
+      lassign [$mux getLocation] x y
+      set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+      set core [$block getCoreArea]
+      set y [expr {$y + ($y + 2 * $row_height <= [$core yMax] ? $row_height : -$row_height)}]
+      puts [format "eco: %s at %.1f ps against %.1f: %s moves next to %s" [$net getName] $slew $target \
+        [$load getName] [$driver getName]]
+      $load setLocation $x $y
+      lappend slew_cells $load
+    } elseif {[regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\S+)$} $master -> size vt] && \
+              [set index [lsearch -exact $buffer_sizes $size]] >= 0 && \
+              $index + 1 < [llength $buffer_sizes]} {
+      set bigger [lindex $buffer_sizes [expr {$index + 1}]]_$vt
+      puts [format "eco: %s at %.1f ps against %.1f: %s from %s to %s" [$net getName] $slew $target \
+        [$driver getName] $master $bigger]
+      replace_cell [$driver getName] $bigger
+      lappend slew_cells $driver
+    } else {
+      puts [format "eco: %s at %.1f ps against %.1f, driven by %s (%s), left" [$net getName] $slew $target \
+        [$driver getName] $master]
+      incr slew_left
+      continue
+    }
+    foreach iterm [[lindex $slew_cells end] getITerms] {
+      set other [$iterm getNet]
+      if {$other ne "NULL" && ![$other isSpecial]} {
+        lappend slew_nets [$other getName]
+      }
+    }
+  }
+}
+note clock_slew_cells_mended [llength $slew_cells]
+note clock_slew_nets_left $slew_left
+# The mended cells are legalised with the repairs' cells below; fixed by
+# the tree stage, they are placed again so that legalisation may move them.
+foreach inst $slew_cells {
+  $inst setPlacementStatus PLACED
+}
+if {[llength $slew_cells] > 0} {
+  foreach net [lsort -unique $slew_nets] {
+    set net [$block findNet $net]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  read_extracted $reports/5_4_eco_routed.spef $gone
+}
+
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 # The slew margin is 15 ps: in run top-r13-1 the repair left no pin over
@@ -192,7 +303,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_case_analysis 0 $test_ports
 repair_timing -hold -hold_margin 5
 
+# The moved root buffers keep their masters, so they are added by name.
 set changed [changed_cells $snapshot]
+foreach inst $slew_cells {
+  if {[lsearch -exact $changed $inst] < 0} {
+    lappend changed $inst
+  }
+}
 note_cells $snapshot $changed
 legalise_changed $snapshot $changed {100 80}
 global_connect
