@@ -1468,6 +1468,14 @@ past it. The insertion is still the latest
 branch, the cluster's column taps; the skew is that lag and the spread
 inside the branches.
 
+Tree slew. The same session times each net of the top's own trees on the
+routed extraction at SS against a target per tree (clk_a 74, clk_b 60,
+clk_adp 84 and hclk 98 ps, below release 1.2's figures at SS and TT) and
+mends each net over it once: a root mux's single load, the tree's root
+buffer, moves next to the mux, and a buffer takes the next size of its
+kind. A net whose slew is the wire's, such as a long feed to a delay
+chain, keeps it; that needs a repeater or another place in the layout.
+
 .. list-table:: ``clk_adp`` budget at SS
    :header-rows: 1
 

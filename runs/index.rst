@@ -549,3 +549,12 @@ SRAM's typical-only view, so they are estimates.
      - 0
      - 0 routing violations; sign-off's routing and drc pass
      - lane SIGNOFF PASS; top SIGNOFF FAIL on record alone (setup 103.6 ps over release 1.2's figure), then SIGNOFF OPEN on wells alone with its figures recorded; gatesim passes (r5 included); clock-report fails (hclk tree slew 106.3 ps at SS against 103.7, clk_b 69.5 ps at TT against 63.6); four-state-top fails (gradient[32] and [33] of the update: D is q & ~q of the register's own output); power 79.19 mW; idle 3.49%
+   * - :doc:`top-r13-5`
+     - 84e01c9 (the ECO's clock slew step)
+     - both levels from an empty build at 443e002 to the top's detailed route, then the top from the ECO's first session on at 84e01c9 in a copy of that build, and the top's sign-off and own checks (a development run)
+     - +194.2
+     - 0
+     - +14.5
+     - 0
+     - 0 routing violations; sign-off's routing and drc pass
+     - lane SIGNOFF PASS; top SIGNOFF OPEN on wells alone, record 25 of 25; clock-report fails on clk_b alone (70.4 ps at TT against 63.6, a 79 um wire), hclk passes (68.5 / 47.2 ps at SS / TT); four-state-top fails as in top-r13-4; power 79.20 mW; idle 3.50%

@@ -35,33 +35,36 @@ the register file takes no skip and reads ROUNDS as 0 while it sees the
 engine's reset, so an engine reset alone sets no STATUS.SKIP bit and shows no
 ROUNDS value that the count never held. The LPI control's unit bench and the
 status crossing's bench fail on bad copies of the RTL that carry each fault
-(`lpi-fails`, `status-cross-fails`). Main's layouts are those of run
-[top-r13-4](runs/top-r13-4.rst), `make signoff` at 5caa1b1 (the design of
-5e8a38f) from an empty build: the lane is SIGNOFF PASS, and the top passes
-sign-off's gate-level simulation and every other check but `record`, with
-`wells` open. Two of the project's own checks fail on that top and are
-open: `clock-report` (the `hclk` and `clk_b` trees' slew is above release
-1.2's figures) and `four-state-top` (two gradient registers of the
-engine's update stay unknown in the four-state simulation, where their
-two-valued input is 0; run top-r13-4, The four-state failure).
+(`lpi-fails`, `status-cross-fails`). The top's ECO mends, once, each net
+of the top's own clock trees whose slew at SS is above its tree's target,
+by moving a root buffer next to its root mux or sizing up a buffer. Main's
+layouts are those of run [top-r13-5](runs/top-r13-5.rst) (84e01c9): both
+levels from an empty build to the top's detailed route, then the top from
+the ECO on in a copy of that build, so a development run. The lane is
+SIGNOFF PASS and the top SIGNOFF OPEN on `wells` alone, with `record`
+passing against top-r13-4's figures. Two of the project's own checks fail
+on that top and are open: `clock-report` (the `clk_b` tree's slew at TT)
+and `four-state-top` (two gradient registers of the engine's update stay
+unknown in the four-state simulation, where their two-valued input is 0;
+run top-r13-4, The four-state failure).
 
 The release run of 1.3 has not been made. Its first attempt, at 78721e1
 from an empty build in a clean clone, stopped in the top's ECO (T23, fixed
 at b918b53); the same build, brought to b918b53 and resumed from the ECO,
 is the development run [top-r13-2](runs/top-r13-2.rst). Its figures, from
-before the crossing fixes, and those of top-r13-4 are below.
+before the crossing fixes, and those of top-r13-4 and top-r13-5 are below.
 
-| Item | Target | First whole run (lane-r13-1, top-r13-1) | top-r13-2 (b918b53, resumed from the ECO) | top-r13-4 (5caa1b1, main's layout) |
-|---|---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 5.77 mW | SIGNOFF PASS, 28 passed with the `lock` item, 5.77 mW; `--release` passes | SIGNOFF PASS, 28 passed with the `lock` item, 5.77 mW |
-| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` | SIGNOFF OPEN, 29 passed, open: `wells` alone (1,016 again); setup +118.45 ps, hold +10.0 ps | SIGNOFF FAIL in `make signoff`, 28 passed: `record` alone (setup +211.3 ps against release 1.2's +107.7); open: `wells` (1,016 again); with the figures recorded from it, SIGNOFF OPEN on `wells` alone; `gatesim` passes (r5 included) |
-| top power at TT | at most 100 mW | 79.06 mW (estimate; release 1.2: 78.2) | 79.17 mW (estimate) | 79.19 mW (estimate) |
-| spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) | the same groups; the floorplan and scan check passes on both final databases | the same groups; the floorplan and scan check passes on the final top |
-| `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 | 312.6 ps (estimate), skew 32.3 ps | 326.6 ps (estimate), skew 34.7 ps |
-| clock pins at TT | at most 55 ps | 76.7 ps at the LPI's `clk_adp` spares; links 34.6 and 42.0 ps (release 1.2: 57.8) | 45.2 ps (`clk_adp`) | 45.0 ps (`clk_adp`) |
-| each tree's slew at SS and TT | not above release 1.2's | `clk_a` 84.5 ps at SS against 82.6, `clk_adp` 110.4 and 107.8 ps against 90.8 and 87.7 | `clk_b` 64.4 ps at TT against 63.6, at a trunk net whose west half lost its M6 route, so `clock-report` fails; every other tree under its figure | `hclk` 106.3 ps at SS and 72.9 at TT against 103.7 and 71.2, `clk_b` 69.5 ps at TT against 63.6, so `clock-report` fails; every other tree under its figure |
-| four-state, no deposit | every pair's second COMMIT | passes on the final netlists (31,251 `clk_adp` cycles); fails on release 1.2's turn | passes on the final netlists with no deposit: 31,251 `clk_adp` cycles (lane b3's second COMMIT at 31,108), 296,763 samples, none unknown; fails on release 1.2's turn | fails: `gradient[32]` and `[33]` of the engine's update stay unknown from the start (their D is `q & ~q` of their own output, 0 in two-valued logic), so the store's heads and then both ports' decisions are unknown; fails on release 1.2's turn too |
-| idle power at TT | at most 15% | 3.37% (estimate) | 3.52% (estimate): quiet 1.671 mW over workload 47.505 mW | 3.49% (estimate): quiet 1.660 mW over workload 47.536 mW |
+| Item | Target | First whole run (lane-r13-1, top-r13-1) | top-r13-2 (b918b53, resumed from the ECO) | top-r13-4 (5caa1b1) | top-r13-5 (84e01c9, main's layout) |
+|---|---|---|---|---|---|
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 5.77 mW | SIGNOFF PASS, 28 passed with the `lock` item, 5.77 mW; `--release` passes | SIGNOFF PASS, 28 passed with the `lock` item, 5.77 mW | SIGNOFF PASS, 28 passed with the `lock` item (lane built at 443e002, the same lane) |
+| top sign-off | PASS, or OPEN on the tool's `wells` row alone | SIGNOFF FAIL, 25 passed: M6 spacing at the wide trunk, clock slew at the LPI control's `clk_adp` spares, 8 slew pins in the store, shift hold at FF on two inputs (-9.0 ps); open: `wells` | SIGNOFF OPEN, 29 passed, open: `wells` alone (1,016 again); setup +118.45 ps, hold +10.0 ps | SIGNOFF FAIL in `make signoff`, 28 passed: `record` alone (setup +211.3 ps against release 1.2's +107.7); open: `wells` (1,016 again); with the figures recorded from it, SIGNOFF OPEN on `wells` alone; `gatesim` passes (r5 included) | SIGNOFF OPEN, 29 passed, open: `wells` alone (1,016 again); `record` passes against top-r13-4's figures; setup +194.2 ps, hold +14.5 ps |
+| top power at TT | at most 100 mW | 79.06 mW (estimate; release 1.2: 78.2) | 79.17 mW (estimate) | 79.19 mW (estimate) | 79.20 mW (estimate) |
+| spare cells | about 1% of each level, in every region | lane 216 of 21,121 cells (12 groups), top 540 beside 41,888 synthesised (30 groups) | the same groups; the floorplan and scan check passes on both final databases | the same groups; the floorplan and scan check passes on the final top | the same groups; the floorplan and scan check passes on the final top |
+| `clk_adp` insertion at SS | at most 335 ps | 331.4 ps (estimate), skew 83.9 ps against 80 | 312.6 ps (estimate), skew 32.3 ps | 326.6 ps (estimate), skew 34.7 ps | 326.9 ps (estimate) |
+| clock pins at TT | at most 55 ps | 76.7 ps at the LPI's `clk_adp` spares; links 34.6 and 42.0 ps (release 1.2: 57.8) | 45.2 ps (`clk_adp`) | 45.0 ps (`clk_adp`) | 45.3 ps (`clk_adp`) |
+| each tree's slew at SS and TT | not above release 1.2's | `clk_a` 84.5 ps at SS against 82.6, `clk_adp` 110.4 and 107.8 ps against 90.8 and 87.7 | `clk_b` 64.4 ps at TT against 63.6, at a trunk net whose west half lost its M6 route, so `clock-report` fails; every other tree under its figure | `hclk` 106.3 ps at SS and 72.9 at TT against 103.7 and 71.2, `clk_b` 69.5 ps at TT against 63.6, so `clock-report` fails; every other tree under its figure | `hclk` 68.5 and 47.2 ps (the root buffer moved next to its mux); `clk_b` 70.4 ps at TT against 63.6 at the same pin, whose 79 um wire sets its slew, so `clock-report` fails; every other tree under its figure |
+| four-state, no deposit | every pair's second COMMIT | passes on the final netlists (31,251 `clk_adp` cycles); fails on release 1.2's turn | passes on the final netlists with no deposit: 31,251 `clk_adp` cycles (lane b3's second COMMIT at 31,108), 296,763 samples, none unknown; fails on release 1.2's turn | fails: `gradient[32]` and `[33]` of the engine's update stay unknown from the start (their D is `q & ~q` of their own output, 0 in two-valued logic), so the store's heads and then both ports' decisions are unknown; fails on release 1.2's turn too | fails on the same groups as top-r13-4 (the update's logic is that netlist's); fails on release 1.2's turn too |
+| idle power at TT | at most 15% | 3.37% (estimate) | 3.52% (estimate): quiet 1.671 mW over workload 47.505 mW | 3.49% (estimate): quiet 1.660 mW over workload 47.536 mW | 3.50% (estimate): quiet 1.666 mW over workload 47.549 mW |
 
 ## Targets and results
 
@@ -109,15 +112,17 @@ Each is listed in `signoff/pending`:
 - Design review S6: a large tone that grew after convergence locks into wrong
   decisions after a wake, which the specification leaves as it is.
 
-Two of the project's own checks fail on main's layout (run top-r13-4) and
+Two of the project's own checks fail on main's layout (run top-r13-5) and
 are open; sign-off's items do not cover them, so they are not in
 `signoff/pending`:
 
-- `clock-report`: the `hclk` tree's slew at its root buffer's input is
-  106.3 ps at SS and 72.9 ps at TT (release 1.2: 103.7 and 71.2), and the
-  `clk_b` tree's 69.5 ps at TT (63.6), at the first delay buffer behind
-  the write gate of pair b1's snapshot SRAM. The next layout or a clock ECO on the routed
-  top has to bring them back.
+- `clock-report`: the `clk_b` tree's slew is 70.4 ps at TT (release 1.2:
+  63.6) at the first delay buffer in front of the write gate of pair b1's
+  snapshot SRAM. Its net runs 79 um from the feed buffer beside lane b1's
+  clock, and the wire sets the slew: the ECO's larger feed buffer left it
+  at 73.4 ps at SS (73.0 before). A repeater on that net, or the delay
+  chain placed toward the feed, is left for the next layout. The `hclk`
+  row, which failed on top-r13-4, passes (68.5 ps at SS).
 - `four-state-top`: in this netlist the D input of the engine update's
   `gradient[32]` and `gradient[33]` is a reconvergent function of the
   register's own output (`q & ~q`), 0 in two-valued logic but unknown in
@@ -142,7 +147,8 @@ levels, the proofs and unit benches below, the lane's flow through global
 placement with its gates (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), the floorplan and scan target
 check and its bad inputs, the top's synthesis and `signoff run --early` on
-each level. The gate proofs run beside the other steps. On a clean clone of
+each level. The gate proofs run beside the other steps. On clean clones of 443e002
+and 84e01c9 it passed 11 steps in 24 and 21 minutes (beside run top-r13-5's stages); on one of
 d52e123 it passed 11 steps in 30 minutes (niced beside a diagnostic
 simulation), on one of 5caa1b1 in 32 minutes (CI's own run), and on one of
 2a323ed in 47 minutes, at lower priority beside the tree stage of
